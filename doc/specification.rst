@@ -1,0 +1,476 @@
+IMPOST-IGR specification
+========================
+
+IMPOST-IGR is the ingress of one 800G Ethernet lane group. Eight lanes arrive from their SerDes and FEC slices on their own recovered clocks. Each lane is locked and moved into the core clock by a hardened lane partition, ``igr_lane``. The top, ``impost_igr``, deskews the lanes of each port, reorders, descrambles and decodes them, realigns each packet to start a 64-byte word and writes it into on-chip banks. Two 512-bit valid/ready streams, one for each half of the group, carry the packets out cut-through. The block is built on ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The ports and registers are given in the interface description, and the placement of the partitions and memories in the floorplan section below.
+
+Formats
+-------
+
+Blocks
+~~~~~~
+
+A 66-bit block ``b[65:0]`` is held with ``b[0]`` as the first bit on the wire. ``b[1:0]`` is the sync header and ``b[65:2]`` the payload ``p[63:0]``. Byte ``n`` of the payload is ``p[8n+7:8n]``, and byte 0 is sent first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sync header ``b[1:0]``
+     - meaning
+   * - ``2'b10`` (wire order 0, 1)
+     - data block, eight data bytes
+   * - ``2'b01`` (wire order 1, 0)
+     - control block, block type in byte 0
+   * - ``2'b00``, ``2'b11``
+     - invalid header
+
+The control block types that the decoder uses are those of IEEE 802.3 clause 82. Every other control block is an idle or ordered set for this design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block type
+     - meaning
+   * - 0x1E
+     - idle
+   * - 0x4B
+     - ordered set
+   * - 0x78
+     - start, bytes 1 to 7 hold the preamble and SFD
+   * - 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF
+     - terminate with 0 to 7 data bytes in bytes 1 to k
+
+A packet is the data bytes between a start block and the next terminate block. Its first byte is byte 0 of the first data block after the start block. Its length is ``8 m + k`` bytes for ``m`` data blocks and a terminate block with ``k`` data bytes.
+
+Lane data
+~~~~~~~~~
+
+``lane<i>_data[131:0]`` holds 132 consecutive bits of the lane, with ``lane<i>_data[0]`` the earliest. The word boundary has no relation to the block boundary until block lock.
+
+Lane word
+~~~~~~~~~
+
+The partition delivers ``lane_word[137:0]`` in core_clk. Its fields are given below. Every field but ``valid`` is undefined when ``valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 65:0
+     - block0
+     - first block of the word
+   * - 131:66
+     - block1
+     - second block of the word
+   * - 132
+     - valid
+     - the word is present in this cycle
+   * - 133
+     - marker
+     - block0 is the lane's alignment marker
+   * - 134
+     - bip_err
+     - the marker's BIP-8 did not match (only with marker)
+   * - 135
+     - hdr_err0
+     - block0 has an invalid sync header
+   * - 136
+     - hdr_err1
+     - block1 has an invalid sync header
+   * - 137
+     - lock
+     - the lane held block lock and AM lock when the word was taken
+
+Alignment markers
+~~~~~~~~~~~~~~~~~
+
+A marker is a control block (sync header ``2'b01``) whose payload bytes are ``M0 M1 M2 BIP3 M4 M5 M6 BIP7``, with ``M4 M5 M6`` the complements of ``M0 M1 M2`` and ``BIP7`` the complement of ``BIP3``. The marker number is found from ``M0 M1 M2`` in the table below, which holds the markers of PCS lanes 0 to 7 of IEEE 802.3 clause 82. A block is a marker only when all six M bytes match one row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - M0
+     - M1
+     - M2
+   * - 0
+     - 0xC1
+     - 0x68
+     - 0x21
+   * - 1
+     - 0x9D
+     - 0x71
+     - 0x8E
+   * - 2
+     - 0x59
+     - 0x4B
+     - 0xE8
+   * - 3
+     - 0x4D
+     - 0x95
+     - 0x7B
+   * - 4
+     - 0xF5
+     - 0x07
+     - 0x09
+   * - 5
+     - 0xDD
+     - 0x14
+     - 0xC2
+   * - 6
+     - 0x9A
+     - 0x4A
+     - 0x26
+   * - 7
+     - 0x7B
+     - 0x45
+     - 0x66
+
+Marker numbers count from 0 within each port. A port of ``n`` lanes accepts the numbers 0 to ``n-1``, each exactly once, so a 100G port always carries marker 0 and the second 400G port carries 0 to 3 like the first.
+
+Bit ``i`` of ``BIP3`` is the even parity, over every block from the previous marker (included) to this marker (excluded), of the block bits ``b[2+i+8m]`` for ``m`` = 0 to 7. Bit 3 also covers ``b[0]`` and bit 4 also covers ``b[1]``.
+
+The marker spacing ``S`` is the ``AM_SPACING`` register, 16,384 blocks after reset. A marker stands on each lane at every ``S``-th block. ``S`` is even, so once a marker is block0 of a word every later marker is block0 too.
+
+Port streams
+~~~~~~~~~~~~
+
+A port of ``n`` lanes (n = 4, 2 or 1) sends one stream of blocks. The transmitter scrambles the payloads of the stream with the self-synchronising scrambler ``1 + x^39 + x^58`` of IEEE 802.3 clause 49.2.6, and deals the blocks out row by row. A row is one word on each of the port's lanes. Its blocks, in stream order, are block0 of logical lanes 0 to ``n-1``, then block1 of logical lanes 0 to ``n-1``. In a marker row every block0 is a marker. The markers are not scrambled, take no place in the stream and are skipped by the scrambler.
+
+The descrambler computes ``p[j] = s[j] ^ s[j-39] ^ s[j-58]`` over the stream's payload bits ``s`` in stream order, so each block needs only the payload of the block before it in the stream.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MODE``
+     - mode
+     - ports
+     - lanes of port p
+     - banks of port p
+     - words per port
+   * - 0
+     - 2x400G
+     - 2
+     - 4p to 4p+3
+     - 4p to 4p+3
+     - 256
+   * - 1
+     - 4x200G
+     - 4
+     - 2p, 2p+1
+     - 2p, 2p+1
+     - 128
+   * - 2
+     - 8x100G
+     - 8
+     - p
+     - p
+     - 64
+   * - 3
+     - reserved
+     - none
+     - none
+     - none
+     - none
+
+Half ``h`` holds lanes and banks ``4h`` to ``4h+3``, and stream ``out<h>`` carries its ports. ``out<h>_port`` is the port's index within the half, so global port ``p`` is ``h * (ports / 2) + out<h>_port``. Each half has four port units, one at each of its lanes. A port is served by the unit at its first lane, so units 0 (width 8), 2 (width 4) and 1 and 3 (width 2) serve the modes below. The width is the most blocks that a unit takes in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - active units of a half
+     - blocks per cycle of each
+   * - 2x400G
+     - 0
+     - 8
+   * - 4x200G
+     - 0, 2
+     - 4
+   * - 8x100G
+     - 0, 1, 2, 3
+     - 2
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - domain
+   * - ``lane<i>_clk``
+     - 830.08 MHz +/-100 ppm
+     - partition ``i``, lane side
+   * - ``core_clk``
+     - 1.0 GHz
+     - partitions' core side and the whole top datapath
+   * - ``hclk``
+     - 250 MHz
+     - AHB-Lite registers and counter reads
+   * - ``scan_clk``
+     - 100 MHz
+     - every register in shift mode
+
+All clocks are asynchronous to each other. In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every register runs on ``scan_clk`` through a clock mux at the root of its tree.
+
+Each domain has one reset, asserted asynchronously and released by a two-flop synchronizer in the domain. All other registers reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+   * - ``lane<i>_rst_n``
+     - Lane ``i`` loses block lock and AM lock, its elastic buffer empties, and its configuration copy returns to the default and then asks the core side for the running one. Its port's deskew sees the lane fault, closes any open packet with error and starts again once the lane relocks. The error counters of the lane restart from zero. No other lane and no register changes.
+   * - ``core_rst_n``
+     - The top datapath, deskew buffers, banks, descriptor queues, port counters and every elastic buffer's read side empty. The streams drop ``out<h>_valid`` at once, and a packet already started on a stream is not finished. The lanes keep block lock and AM lock. The core's configuration copy returns to the default and asks hclk for the running one, then the datapath restarts in the running mode.
+   * - ``hresetn``
+     - The registers return to their defaults and the counter reads restart. The core and the lanes keep their running configuration and traffic until the next update handshake.
+
+No port accepts a transfer while the logic behind it is in reset. ``out<h>_valid`` is low while ``core_rst_n`` is held or synchronized, ``hreadyout`` is low until the hclk synchronizer has released, and lane words are dropped by a lane in reset. A transfer that an AHB-Lite master starts in the first cycle after ``hresetn`` rises is recorded by the address-phase registers, which have no reset, and is carried out when the synchronizer releases.
+
+Lane partition
+--------------
+
+Block lock
+~~~~~~~~~~
+
+The partition registers ``lane_data`` and ``lane_valid``. Block lock follows the block lock state diagram of IEEE 802.3 clause 82, taking the two blocks of a word in order. A sync header is valid when it is ``2'b01`` or ``2'b10``. Out of lock, 64 valid headers in a row give lock and one invalid header causes a slip. In lock, 65 invalid headers within a count of 1,024 headers lose lock and cause a slip. A slip moves the block boundary one bit later, so 66 slips return to the first offset. The blocks are cut from a 197-bit window of the previous and the current word by a log shifter. Headers are judged only in cycles with ``lane_valid``.
+
+AM lock and BIP-8
+~~~~~~~~~~~~~~~~~
+
+After block lock the partition searches both block positions for a marker. Its first marker gives the lane's number and position. A second marker of the same number ``S`` blocks later gives AM lock, and any other block there restarts the search. In lock, each block ``S`` blocks after the last marker is checked. A marker of the lane's number there clears the bad count, and anything else adds one. Four bad markers in a row lose AM lock and restart the search. The lane words are re-phased, by holding block1 back for one word, so that a marker is always block0.
+
+Each marker's ``BIP3`` is compared with the parity computed since the previous marker. The first marker after a search is not checked. A mismatch sets ``bip_err`` in the marker's word.
+
+Error counters
+~~~~~~~~~~~~~~
+
+Five 32-bit counters per lane count in lane_clk and wrap. Each is held in Gray code and crosses to hclk through its own synchronizers, so none may step by more than one in a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - adds one for each
+   * - ``cnt_hdr0_gray``
+     - word with an invalid header in block0, while in block lock
+   * - ``cnt_hdr1_gray``
+     - word with an invalid header in block1, while in block lock
+   * - ``cnt_bip_gray``
+     - marker whose BIP-8 did not match, while in AM lock
+   * - ``cnt_block_loss_gray``
+     - loss of block lock
+   * - ``cnt_am_loss_gray``
+     - loss of AM lock, including one forced by an elastic buffer overflow
+
+The counters are cleared by the lane reset alone. hclk adds the two header counters for the ``HDR_ERR`` register.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Every lane word taken in block lock is written, with its flags, into an 8-entry buffer of flip-flops in lane_clk. The core side reads one entry in every cycle in which the buffer is not empty and registers it as ``lane_word``, or clears ``valid``. The pointers cross as 4-bit Gray codes through two-flop synchronizers. A write into a full buffer drops the word and forces AM lock off, so the port deskews again. Each side's reset is synchronized into the other side. Both pointers stay at zero, and ``valid`` low, until both sides are out of reset, so a reset of either side empties the buffer and never replays an old word.
+
+Configuration in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side takes ``cfg_lane_enable`` and ``cfg_am_spacing[15:0]`` from its pins and carries them into lane_clk by the four-phase handshake described under registers. A disabled lane holds block lock and AM lock in reset and writes nothing.
+
+Top datapath
+------------
+
+Each stage below is one core_clk cycle. From the edge at which a word's last block leaves ``lane_word`` to the edge at which its bank captures the word takes nine cycles with aligned lanes, plus any wait in the block FIFO. A word's last block is the block that completes it, which for a packet's final word is the terminate block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 1
+     - deskew write into the lane's register files
+   * - 2
+     - deskew read
+   * - 3
+     - reorder
+   * - 4
+     - descramble
+   * - 5
+     - decode
+   * - 6
+     - tracking, write into the block FIFO
+   * - 7
+     - realign, word complete
+   * - 8
+     - writer
+   * - 9
+     - bank write
+
+The latency is at most 11 cycles. The two cycles beyond the nine are the most that a block may wait in the block FIFO, and the tracking stage drops a packet at its start when the words already waiting would make it wait longer.
+
+Deskew
+~~~~~~
+
+Each lane has 32 words of 138 bits in three ``fakeregfile_32x46`` macros. Every valid lane word with ``lock`` set is written at the lane's write pointer, and the address of the lane's last marker word is kept.
+
+A port deskews as follows. Once every lane of the port has written a marker since the port started searching, each lane's read pointer is set to its last marker word, and the port is aligned. An aligned port reads one word from each of its lanes in every cycle in which all of them hold one. The deskew read never stalls a lane. A port that searches longer than the buffer can absorb, counted as 28 words written on the first lane after its marker, reports skew beyond the buffer.
+
+An aligned port restarts its search, and reports a deskew fault, on any of the following.
+
+* The marker flags of a row are not all equal.
+* A marker number in a marker row is not below the port's lane count, or appears twice.
+* A marker number changes from one marker row to the next.
+* A lane's buffer overflows, or a lane writes a word without ``lock``.
+* A lane of the port delivers no valid word for 64 core cycles. This covers a pulled cable or a stopped recovered clock, in which both locks would otherwise hold.
+
+A deskew fault closes the port's open packet with error and adds one to the port's ``DESKEW_ERR`` counter.
+
+Reorder, descramble, decode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first marker row of an aligned port sets its lane map, in which logical lane ``j`` takes the physical lane whose marker number is ``j``. The reorder stage places each row in logical order, and the descrambler works along the stream order of the port, skipping markers by a per-block valid mask. Only block0 of a marker word is the marker, and block1 is data.
+
+The decoder classifies each block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - blocks
+   * - start
+     - control block of type 0x78
+   * - data
+     - data block
+   * - terminate (k)
+     - control block of a terminate type, with ``k`` data bytes
+   * - idle
+     - every other control block of a known type
+   * - error
+     - an invalid sync header or an unknown block type
+
+Tracking and the block FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port unit follows packet starts and ends. A packet starts at a start block and its data blocks, including a terminate block with data bytes, go into the unit's block FIFO. A data or terminate block outside a packet is ignored. A start, idle or error block inside a packet ends it with error. A packet shorter than 64 bytes is dropped whole at its terminate block and counted as a drop.
+
+A packet is dropped whole, and counted, when at its start block the FIFO cannot hold it or the words already waiting for the realigner would hold its first block longer than the latency allows. The check that a descriptor is free is made only at the writer.
+
+Realign
+~~~~~~~
+
+The realigner takes up to eight blocks a cycle from the FIFO into a 64-byte word, so that each packet starts at byte 0 of a word, and emits at most one word a cycle. The word-fill offset (0 to 7 blocks) is updated in one cycle, because the next word's alignment depends on it. A word is emitted once it holds eight blocks and the next block of the packet is known, or once its packet has ended. It carries ``sop`` for a packet's first word, ``eop`` for its last and ``mty``, the number of empty bytes at the top of the last word.
+
+Writer and banks
+~~~~~~~~~~~~~~~~
+
+Each bank is two ``fakeram7_64x256`` single-port macros, 64 words of 512 bits. A port's words are striped over its banks by word address, so word ``a`` is at row ``a / nb`` of bank ``first + a mod nb`` for ``nb`` banks. A write has priority, and a read that meets a write in the same bank waits one cycle.
+
+The writer keeps a count of free words for each port and never overwrites an unread word. A packet whose first word finds no free word or no free descriptor is dropped whole, before any of it is written, and counted. A packet that runs out of words part way is cut. Its later words are dropped, its descriptor is completed with error, and it is counted as cut.
+
+Descriptor queues
+~~~~~~~~~~~~~~~~~
+
+Each port unit has ``DESC_DEPTH`` descriptors, each with the start address, the length in words, the last word's ``mty``, an error bit and a complete bit. A descriptor is opened when the packet's first word reaches the writer and completed with its last word. It is freed in the cycle in which the stream issues the read of the packet's last word, and in that cycle it can be opened again. A one-word packet's descriptor is thus free two cycles after it is opened.
+
+Output streams
+~~~~~~~~~~~~~~
+
+Each half's stream reads its banks cut-through, one word a cycle, and holds the words in a short output queue so that ``out<h>_ready`` only advances the queue. Ports take turns word by word in a fixed rotation, so beats of different ports may interleave, while the order within a port is kept. The stream reads a word of a packet once the word has been written and is either not the packet's newest word or its packet is complete, so that ``eop`` is always known.
+
+A packet cut short by a lane fault, by bank space or by a datapath disable ends on a beat with ``out<h>_eop`` and ``out<h>_err`` set. The data and ``mty`` of a beat with ``err`` set carry no meaning.
+
+Registers and configuration
+---------------------------
+
+The AHB-Lite registers hold the running configuration in hclk. A write to ``CTRL``, ``LANE_EN`` or ``AM_SPACING`` starts an update, which carries the whole configuration to the core by a four-phase handshake. Request and acknowledge are both low in reset. The receiver keeps its own copy, reset only by its own reset, and raises a pull request once after its reset ends, which the sender answers with an update. The sender holds its data word stable from before it raises the request until the acknowledge falls, and the word has no reset, so a reset of the sender in mid-transfer never changes it.
+
+The core applies a received configuration as follows. Lane enables and the marker spacing go to the partitions at once. A change of mode, or a clear of ``DP_ENABLE``, closes the datapath. Every open packet then ends with error, the deskew of every port restarts, and the new mode takes effect once no packet is open and every bank is empty.
+
+Throughput
+----------
+
+A 400G port lands one word per cycle. Packets of 64 bytes at 400G arrive once per 1.68 cycles and are carried at full rate in every mode with ready high, at ``DESC_DEPTH`` = 2 and at its set value. Packets of 65 to 79 bytes need up to 1.18 words per cycle and 129-byte packets 1.007, so these may run below line rate, with whole packets dropped and counted.
+
+Implementation units
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - level
+     - function
+   * - ``igr_lane``
+     - partition
+     - lane partition
+   * - ``igr_lane_block_lock``
+     - partition
+     - input registers, 197-bit window, block lock
+   * - ``igr_lane_am_lock``
+     - partition
+     - marker lock, BIP-8, re-phase
+   * - ``igr_lane_counters``
+     - partition
+     - five Gray error counters
+   * - ``igr_lane_elastic``
+     - partition
+     - elastic buffer and the reset exchange of its two sides
+   * - ``impost_igr``
+     - top
+     - partitions, halves, registers, synchronizers, clock muxes
+   * - ``igr_half``
+     - top
+     - one half's datapath
+   * - ``igr_deskew``
+     - top
+     - deskew buffers, port search, lane faults
+   * - ``igr_reorder``
+     - top
+     - logical lane order
+   * - ``igr_descramble``
+     - top
+     - descrambler with marker skip
+   * - ``igr_decode``
+     - top
+     - 64b/66b block decode
+   * - ``igr_track``
+     - top
+     - packet start and end, admission, block FIFO
+   * - ``igr_realign``
+     - top
+     - word assembly
+   * - ``igr_writer``
+     - top
+     - bank writes, free-word counts
+   * - ``igr_desc_queue``
+     - top
+     - descriptor queue of one port unit
+   * - ``igr_stream``
+     - top
+     - bank reads and one output stream
+   * - ``igr_ahb_regs``
+     - top
+     - AHB-Lite slave and registers
+   * - ``igr_core_cfg``
+     - top
+     - core configuration copy and mode changes
+   * - ``igr_cfg_send``, ``igr_cfg_recv``
+     - both
+     - four-phase configuration handshake
+   * - ``igr_gray_counter``
+     - both
+     - 32-bit counter with a Gray output register
+   * - ``igr_sync``, ``igr_reset_sync``, ``igr_clock_mux``
+     - both
+     - synchronizer, reset synchronizer and clock mux wrappers
+   * - ``igr_regfile_32x138``, ``igr_bank_64x512``
+     - top
+     - memory wrappers

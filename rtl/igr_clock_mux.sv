@@ -1,0 +1,11 @@
+module igr_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  // test_mode is static in each mode, so no glitch-free switch is needed
+  assign clk_out = test_mode ? clk_test : clk_func;
+
+endmodule
