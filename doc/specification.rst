@@ -278,7 +278,9 @@ The counters are cleared by the lane reset alone. hclk adds the two header count
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-Every lane word taken in block lock is written, with its flags, into an 8-entry buffer of flip-flops in lane_clk. The core side reads one entry in every cycle in which the buffer is not empty and registers it as ``lane_word``, or clears ``valid``. The pointers cross as 4-bit Gray codes through two-flop synchronizers. A write into a full buffer drops the word and forces AM lock off, so the port deskews again. Each side's reset is synchronized into the other side. Both pointers stay at zero, and ``valid`` low, until both sides are out of reset, so a reset of either side empties the buffer and never replays an old word.
+Every lane word taken in block lock is written, with its flags, into an 8-entry buffer of flip-flops in lane_clk. The core side reads one entry in every cycle in which the buffer is not empty and registers it as ``lane_word``, or clears ``valid``. The pointers cross as 4-bit Gray codes through two-flop synchronizers. A write into a full buffer drops the word and forces AM lock off, so the port deskews again.
+
+The buffer has a reset synchronizer on each side, and both are cleared at once, asynchronously, by either raw reset (``lane_rst_n`` or ``core_rst_n``). Each side leaves this reset four edges of its own clock after both raw resets are high, with its pointer at zero and ``valid`` low. Four stages outlast the zeroing of both pointers (one edge) and the crossing of the zero pointers (two edges of the other clock), so neither side sees the other's pointer jump back while it runs. A reset of either domain therefore empties the buffer and never replays an old word. A scheme that only synchronizes each side's reset into the other fails, because the other side's pointer returns to zero while the first side still reads, which the formal model of the buffer shows.
 
 Configuration in the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,9 +392,31 @@ A packet cut short by a lane fault, by bank space or by a datapath disable ends 
 Registers and configuration
 ---------------------------
 
-The AHB-Lite registers hold the running configuration in hclk. A write to ``CTRL``, ``LANE_EN`` or ``AM_SPACING`` starts an update, which carries the whole configuration to the core by a four-phase handshake. Request and acknowledge are both low in reset. The receiver keeps its own copy, reset only by its own reset, and raises a pull request once after its reset ends, which the sender answers with an update. The sender holds its data word stable from before it raises the request until the acknowledge falls, and the word has no reset, so a reset of the sender in mid-transfer never changes it.
+The AHB-Lite registers hold the running configuration in hclk. A write to ``CTRL``, ``LANE_EN`` or ``AM_SPACING`` starts an update, which carries the whole configuration to the core by a four-phase handshake. Request and acknowledge are both low in reset. The receiver keeps its own copy, reset only by its own reset, and raises a pull request once after its reset ends, which the sender answers with an update. The sender loads its data word only when it raises the request, and the word has no reset, so a reset of the sender in mid-transfer never changes it.
+
+The sender starts a transfer only after its request has been low for eight of its own cycles and its synchronized acknowledge is low. A reset of either side can drop the acknowledge before the receiver has seen the request fall, and without this quiet time the sender could load a new word under a request that the receiver still sees high. Eight cycles of the sender outlast the receiver's synchronizer for both uses of the handshake (hclk to core_clk, and core_clk to lane_clk in the partition).
 
 The core applies a received configuration as follows. Lane enables and the marker spacing go to the partitions at once. A change of mode, or a clear of ``DP_ENABLE``, closes the datapath. Every open packet then ends with error, the deskew of every port restarts, and the new mode takes effect once no packet is open and every bank is empty.
+
+Formal models
+-------------
+
+Two protocols of the block have reset hazards that a simulation reaches only by chance, so each has a model in the Murphi language, checked by an explicit-state model checker. Both let a synchronizer pass the present value after any delay, so a short pulse can be missed, and stand for each fixed wait of the design by a guard that the wait outlasts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - what is checked
+     - what it leaves out
+   * - configuration handshake
+     - The word never changes under a request that the receiver can see, a settled receiver holds the last word sent, and every write and pull is answered. Up to five writes and resets of either side, three values.
+     - The width of the word, and the count of cycles in the quiet time.
+   * - elastic buffer reset
+     - After a reset of either side the reader never sees more words than the buffer holds, never reads a stale word, and never skips or repeats one, and traffic always resumes. Two entries, up to four resets.
+     - The depth of eight, the Gray coding (a crossed pointer is either old or new), and the lock machines.
+
+Each model was seen to fail on a weakened design: without the quiet time, or with a sender that starts while its acknowledge is still high (handshake), and with a reset that reaches one side only, or a release before the zero pointers have crossed (buffer).
 
 Throughput
 ----------

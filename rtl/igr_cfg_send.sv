@@ -1,5 +1,6 @@
 module igr_cfg_send #(
-  parameter int WIDTH = 8
+  parameter int WIDTH        = 8,
+  parameter int QUIET_CYCLES = 8
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -22,12 +23,30 @@ module igr_cfg_send #(
   logic   pending;
   logic   ack_sync;
   logic   pull_sync;
+  logic   start;
+  logic [$clog2(QUIET_CYCLES+1)-1:0] quiet_count;
+  logic   quiet;
 
   igr_sync #(.WIDTH(2)) u_sync (
     .clk (clk),
     .d   ({ack_async, pull_async}),
     .q   ({ack_sync, pull_sync})
   );
+
+  // A new word is loaded only after the request has been low for
+  // QUIET_CYCLES, which outlasts the receiver's synchronizer. After a reset of
+  // either side the acknowledge can fall before the receiver has seen the
+  // request fall, and the word must not change under a request it still sees.
+  always_ff @(posedge clk) begin
+    if (rst || req) begin
+      quiet_count <= '0;
+    end else if (!quiet) begin
+      quiet_count <= quiet_count + 1'b1;
+    end
+  end
+
+  assign quiet = (quiet_count == ($clog2(QUIET_CYCLES+1))'(QUIET_CYCLES));
+  assign start = (state == IDLE) && quiet && !ack_sync && (pending || pull_sync);
 
   // request and acknowledge are both low in reset
   always_ff @(posedge clk) begin
@@ -36,12 +55,9 @@ module igr_cfg_send #(
       req     <= 1'b0;
       pending <= 1'b0;
     end else begin
-      if (update) begin
-        pending <= 1'b1;
-      end
       case (state)
         IDLE: begin
-          if (pending || update || pull_sync) begin
+          if (start) begin
             req     <= 1'b1;
             pending <= 1'b0;
             state   <= WAIT_ACK;
@@ -59,13 +75,19 @@ module igr_cfg_send #(
           end
         end
       endcase
+
+      // an update in the cycle of a start is sent again, since cfg_in may
+      // not show it yet
+      if (update) begin
+        pending <= 1'b1;
+      end
     end
   end
 
   // data has no reset: a reset of this side in mid-transfer must not
   // change the word under a request that the receiver still sees high
   always_ff @(posedge clk) begin
-    if (state == IDLE && !rst && (pending || update || pull_sync)) begin
+    if (start && !rst) begin
       data <= cfg_in;
     end
   end
