@@ -1,0 +1,151 @@
+module igr_decode
+  import igr_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [1:0]            mode,
+  input  logic                  enable,
+  input  logic [3:0][1:0][65:0] blocks,
+  input  logic [3:0][1:0]       block_valid,
+  input  logic [3:0]            in_fault,
+  output logic [3:0][7:0]       dec_valid,
+  output logic [3:0][7:0][2:0]  dec_kind,
+  output logic [3:0][7:0][2:0]  dec_nbytes,
+  output logic [3:0][7:0][63:0] dec_data,
+  output logic [3:0]            dec_fault
+);
+
+  // block decode at each place
+  logic [3:0][1:0][2:0]  kind;
+  logic [3:0][1:0][2:0]  nbytes;
+  logic [3:0][1:0][63:0] data;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 2; b++) begin
+        kind[p][b]   = KIND_ERROR;
+        nbytes[p][b] = '0;
+        data[p][b]   = '0;
+        if (blocks[p][b][1:0] == SH_DATA) begin
+          kind[p][b] = KIND_DATA;
+          data[p][b] = blocks[p][b][65:2];
+        end else if (blocks[p][b][1:0] == SH_CONTROL) begin
+          unique case (blocks[p][b][9:2])
+            8'h1e, 8'h4b: kind[p][b] = KIND_IDLE;
+            8'h78: kind[p][b] = KIND_START;
+            8'h87: kind[p][b] = KIND_TERM;
+            8'h99: begin
+              kind[p][b]   = KIND_TERM;
+              nbytes[p][b] = 3'd1;
+            end
+            8'haa: begin
+              kind[p][b]   = KIND_TERM;
+              nbytes[p][b] = 3'd2;
+            end
+            8'hb4: begin
+              kind[p][b]   = KIND_TERM;
+              nbytes[p][b] = 3'd3;
+            end
+            8'hcc: begin
+              kind[p][b]   = KIND_TERM;
+              nbytes[p][b] = 3'd4;
+            end
+            8'hd2: begin
+              kind[p][b]   = KIND_TERM;
+              nbytes[p][b] = 3'd5;
+            end
+            8'he1: begin
+              kind[p][b]   = KIND_TERM;
+              nbytes[p][b] = 3'd6;
+            end
+            8'hff: begin
+              kind[p][b]   = KIND_TERM;
+              nbytes[p][b] = 3'd7;
+            end
+            default: ;
+          endcase
+          // terminate data moves down to byte 0
+          for (int j = 0; j < 7; j++) begin
+            if (j < 32'(nbytes[p][b])) begin
+              data[p][b][8*j +: 8] = blocks[p][b][8*j+10 +: 8];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // places to stream order, one register set per block a unit can take
+  for (genvar u = 0; u < 4; u++) begin : g_unit
+    for (genvar k = 0; k < 8; k++) begin : g_block
+      localparam bit USE_400 = u == 0;
+      localparam bit USE_200 = (u % 2 == 0) && (k < 4);
+      localparam bit USE_100 = k < 2;
+      localparam int PLACE_400 = k % 4;
+      localparam int BLOCK_400 = k / 4;
+      localparam int PLACE_200 = USE_200 ? u + k % 2 : 0;
+      localparam int BLOCK_200 = (k / 2) % 2;
+      localparam int BLOCK_100 = k % 2;
+
+      if (USE_400 || USE_200 || USE_100) begin : g_used
+        logic        take_400;
+        logic        take_200;
+        logic        take_100;
+        logic        valid_q;
+        logic [2:0]  kind_q;
+        logic [2:0]  nbytes_q;
+        logic [63:0] data_q;
+
+        assign take_400 = USE_400 && mode == MODE_2X400G;
+        assign take_200 = USE_200 && mode == MODE_4X200G;
+        assign take_100 = USE_100 && mode == MODE_8X100G;
+
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            valid_q <= 1'b0;
+          end else begin
+            valid_q <= enable & ((take_400 & block_valid[PLACE_400][BLOCK_400])
+                               | (take_200 & block_valid[PLACE_200][BLOCK_200])
+                               | (take_100 & block_valid[u][BLOCK_100]));
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          kind_q   <= ({3{take_400}} & kind[PLACE_400][BLOCK_400])
+                    | ({3{take_200}} & kind[PLACE_200][BLOCK_200])
+                    | ({3{take_100}} & kind[u][BLOCK_100]);
+          nbytes_q <= ({3{take_400}} & nbytes[PLACE_400][BLOCK_400])
+                    | ({3{take_200}} & nbytes[PLACE_200][BLOCK_200])
+                    | ({3{take_100}} & nbytes[u][BLOCK_100]);
+          data_q   <= ({64{take_400}} & data[PLACE_400][BLOCK_400])
+                    | ({64{take_200}} & data[PLACE_200][BLOCK_200])
+                    | ({64{take_100}} & data[u][BLOCK_100]);
+        end
+
+        assign dec_valid[u][k]  = valid_q;
+        assign dec_kind[u][k]   = kind_q;
+        assign dec_nbytes[u][k] = nbytes_q;
+        assign dec_data[u][k]   = data_q;
+      end else begin : g_unused
+        assign dec_valid[u][k]  = 1'b0;
+        assign dec_kind[u][k]   = '0;
+        assign dec_nbytes[u][k] = '0;
+        assign dec_data[u][k]   = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_fault <= '0;
+    end else begin
+      dec_fault <= {4{enable}} & in_fault;
+    end
+  end
+
+  // a fault never shares a cycle with its unit's blocks
+  for (genvar u = 0; u < 4; u++) begin : g_fault_check
+    assert property (@(posedge clk) disable iff (rst) dec_fault[u] |-> dec_valid[u] == 8'd0);
+  end
+
+endmodule
