@@ -1,23 +1,22 @@
-module igr_reset_sync (
+module igr_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n_async,
   output logic rst_n
 );
 
-  // asserted at once, released after two edges of clk
-  logic stage1;
-  logic stage2;
+  // asserted at once, released after STAGES edges of clk
+  logic [STAGES-1:0] stages;
 
   always_ff @(posedge clk or negedge rst_n_async) begin
     if (!rst_n_async) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      stages <= '0;
     end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
+      stages <= {stages[STAGES-2:0], 1'b1};
     end
   end
 
-  assign rst_n = stage2;
+  assign rst_n = stages[STAGES-1];
 
 endmodule
