@@ -243,7 +243,7 @@ Lane partition
 Block lock
 ~~~~~~~~~~
 
-The partition registers ``lane_data`` and ``lane_valid``. Block lock follows the block lock state diagram of IEEE 802.3 clause 82, taking the two blocks of a word in order. A sync header is valid when it is ``2'b01`` or ``2'b10``. Out of lock, 64 valid headers in a row give lock and one invalid header causes a slip. In lock, 65 invalid headers within a count of 1,024 headers lose lock and cause a slip. A slip moves the block boundary one bit later, so 66 slips return to the first offset. The blocks are cut from a 197-bit window of the previous and the current word by a log shifter. Headers are judged only in cycles with ``lane_valid``.
+The partition registers ``lane_data`` and ``lane_valid``. Block lock follows the block lock state diagram of IEEE 802.3 clause 82, taking the two blocks of a word in order. A sync header is valid when it is ``2'b01`` or ``2'b10``. Out of lock, 64 valid headers in a row give lock and one invalid header causes a slip. In lock, 65 invalid headers within a count of 1,024 headers lose lock and cause a slip. A slip moves the block boundary one bit later, so 66 slips return to the first offset. A slip on block0 leaves block1 of that word unjudged. The blocks are cut from a 197-bit window of the previous and the current word by a shifter in two stages (a coarse step of eight bits, then a fine step), and the lock machine judges the shifted word in the next cycle. Headers are judged only in cycles with ``lane_valid``. A slip discards the three words still in the pipeline, so the longest search takes about 300 valid words.
 
 AM lock and BIP-8
 ~~~~~~~~~~~~~~~~~
@@ -251,6 +251,8 @@ AM lock and BIP-8
 After block lock the partition searches both block positions for a marker. Its first marker gives the lane's number and position. A second marker of the same number ``S`` blocks later gives AM lock, and any other block there restarts the search. In lock, each block ``S`` blocks after the last marker is checked. A marker of the lane's number there clears the bad count, and anything else adds one. Four bad markers in a row lose AM lock and restart the search. The lane words are re-phased, by holding block1 back for one word, so that a marker is always block0.
 
 Each marker's ``BIP3`` is compared with the parity computed since the previous marker. The first marker after a search is not checked. A mismatch sets ``bip_err`` in the marker's word.
+
+``marker`` is set only on a marker of the lane's number at its expected position. ``lock`` is the AM lock state once block0 of the word has been judged, so the word of the confirming marker is the first with ``lock`` set, and the word of the fourth bad marker has it clear. Every word taken while block lock holds is written to the elastic buffer. While the lane searches, a change of phase can repeat or drop one block, in words with ``lock`` clear only.
 
 Error counters
 ~~~~~~~~~~~~~~
@@ -273,7 +275,7 @@ Five 32-bit counters per lane count in lane_clk and wrap. Each is held in Gray c
    * - ``cnt_am_loss_gray``
      - loss of AM lock, including one forced by an elastic buffer overflow
 
-The counters are cleared by the lane reset alone. hclk adds the two header counters for the ``HDR_ERR`` register.
+The header counters count the words as they leave the re-phase stage. The two loss counters count every fall of the lock, including a fall caused by a disable or, for AM lock, by a loss of block lock. The counters are cleared by the lane reset alone. hclk adds the two header counters for the ``HDR_ERR`` register.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -333,12 +335,16 @@ An aligned port restarts its search, and reports a deskew fault, on any of the f
 * A lane's buffer overflows, or a lane writes a word without ``lock``.
 * A lane of the port delivers no valid word for 64 core cycles. This covers a pulled cable or a stopped recovered clock, in which both locks would otherwise hold.
 
-A deskew fault closes the port's open packet with error and adds one to the port's ``DESKEW_ERR`` counter.
+A deskew fault closes the port's open packet with error and adds one to the port's ``DESKEW_ERR`` counter. Lane faults are judged only while the port is aligned, and skew and lane-map errors only while it searches. A search that reaches the skew limit restarts and counts one ``DESKEW_ERR``, so a port with a lane missing counts one in every marker period. A word without ``lock`` during the search restarts the search without an event. The marker number is taken from ``M0`` alone, because the partition has already matched all six bytes. On a fault, the faulty row and the read started after it are dropped, and ``dec_fault`` follows the port's last decoded block.
+
+The marker spacing must exceed twice the sum of the buffer's skew limit and the lane skew (about 2 x (27 + 27) words). Below that, a lane can pass on to its next marker during the search, and the port would align one marker period off.
 
 Reorder, descramble, decode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first marker row of an aligned port sets its lane map, in which logical lane ``j`` takes the physical lane whose marker number is ``j``. The reorder stage places each row in logical order, and the descrambler works along the stream order of the port, skipping markers by a per-block valid mask. Only block0 of a marker word is the marker, and block1 is data.
+The first marker row of an aligned port sets its lane map, in which logical lane ``j`` takes the physical lane whose marker number is ``j``. The reorder stage places each row in logical order, and the descrambler works along the stream order of the port, skipping markers by a per-block valid mask. Only block0 of a marker word is the marker, and block1 is data. A marker row is not packed, so its first ``n`` block positions come out with their valid bits low.
+
+The descrambler of a port is seeded at alignment from the block ahead of the marker on the last logical lane, which the deskew buffer still holds, so that the first data block after alignment is descrambled correctly.
 
 The decoder classifies each block.
 
@@ -354,9 +360,9 @@ The decoder classifies each block.
    * - terminate (k)
      - control block of a terminate type, with ``k`` data bytes
    * - idle
-     - every other control block of a known type
+     - idle (0x1E) and ordered set (0x4B)
    * - error
-     - an invalid sync header or an unknown block type
+     - an invalid sync header or any other block type
 
 Tracking and the block FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
