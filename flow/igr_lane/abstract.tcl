@@ -1,0 +1,30 @@
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS)/3_place.odb
+set corner $::env(CORNER_NAME)
+if {$corner eq "slow"} {
+  write_def $::env(OUT)/igr_lane.def
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/igr_lane.lef
+}
+
+# functional constraints without set_driving_cell, which write_timing_model would count into every arc
+set channel [open $::env(PROJECT_ROOT)/constraints/igr_lane.func.sdc]
+set lines [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*set_driving_cell}]
+close $channel
+uplevel #0 [join $lines "\n"]
+
+# one view for both modes: the test pins are left free and scan_clk gets its own arcs
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+
+source $::env(PROJECT_ROOT)/flow/igr_lane/parasitics.tcl
+estimate_parasitics -placement
+
+# the model counts no source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name igr_lane_$corner $::env(OUT)/igr_lane_$corner.lib
