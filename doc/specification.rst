@@ -287,7 +287,7 @@ The buffer has a reset synchronizer on each side, and both are cleared at once, 
 Configuration in the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core side takes ``cfg_lane_enable`` and ``cfg_am_spacing[15:0]`` from its pins and carries them into lane_clk by the four-phase handshake described under registers. A disabled lane holds block lock and AM lock in reset and writes nothing.
+The core side takes ``cfg_lane_enable`` and ``cfg_am_spacing[15:0]`` from its pins and carries them into lane_clk by the four-phase handshake described under registers. It sends only while ``cfg_valid`` is high, which the top raises once its core copy holds the running configuration. After a core reset alone the top's copy holds the defaults until hclk answers its pull, and without this gate the lanes would briefly take the default spacing and lose AM lock. A disabled lane holds block lock and AM lock in reset and writes nothing.
 
 Top datapath
 ------------

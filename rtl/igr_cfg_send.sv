@@ -6,6 +6,7 @@ module igr_cfg_send #(
   input  logic             rst,
   input  logic [WIDTH-1:0] cfg_in,
   input  logic             update,
+  input  logic             allow,
   input  logic             ack_async,
   input  logic             pull_async,
   output logic             req,
@@ -46,7 +47,7 @@ module igr_cfg_send #(
   end
 
   assign quiet = (quiet_count == ($clog2(QUIET_CYCLES+1))'(QUIET_CYCLES));
-  assign start = (state == IDLE) && quiet && !ack_sync && (pending || pull_sync);
+  assign start = (state == IDLE) && allow && quiet && !ack_sync && (pending || pull_sync);
 
   // request and acknowledge are both low in reset
   always_ff @(posedge clk) begin

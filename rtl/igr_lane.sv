@@ -15,6 +15,7 @@ module igr_lane
   output logic [31:0]  cnt_bip_gray,
   output logic [31:0]  cnt_block_loss_gray,
   output logic [31:0]  cnt_am_loss_gray,
+  input  logic         cfg_valid,
   input  logic         cfg_lane_enable,
   // the spacing is even, so bit 0 is not carried
   /* verilator lint_off UNUSEDSIGNAL */
@@ -84,7 +85,8 @@ module igr_lane
     .clk        (core_clk),
     .rst        (core_rst),
     .cfg_in     (cfg_pins),
-    .update     (!cfg_busy && cfg_pins != cfg_data),
+    .update     (cfg_valid && !cfg_busy && cfg_pins != cfg_data),
+    .allow      (cfg_valid),
     .ack_async  (cfg_ack),
     .pull_async (cfg_pull),
     .req        (cfg_req),

@@ -1,0 +1,114 @@
+module igr_count_read (
+  input  logic                  clk,
+  input  logic [7:0][31:0]      hdr0_gray,
+  input  logic [7:0][31:0]      hdr1_gray,
+  input  logic [7:0][31:0]      bip_gray,
+  input  logic [7:0][31:0]      block_loss_gray,
+  input  logic [7:0][31:0]      am_loss_gray,
+  input  logic [7:0][3:0][31:0] unit_gray,
+  input  logic                  unit_select,
+  input  logic [2:0]            number,
+  input  logic [1:0]            field,
+  output logic [31:0]           value
+);
+
+  logic [7:0][31:0]      hdr0_sync;
+  logic [7:0][31:0]      hdr1_sync;
+  logic [7:0][31:0]      bip_sync;
+  logic [7:0][31:0]      block_loss_sync;
+  logic [7:0][31:0]      am_loss_sync;
+  logic [7:0][3:0][31:0] unit_sync;
+  logic [31:0]           first_gray;
+  logic [31:0]           second_gray;
+
+  // prefix form, five XOR levels instead of a 32-bit chain
+  function automatic logic [31:0] gray_to_binary(input logic [31:0] gray);
+    logic [31:0] binary;
+    binary = gray;
+    for (int shift = 1; shift < 32; shift *= 2) begin
+      binary = binary ^ (binary >> shift);
+    end
+    return binary;
+  endfunction
+
+  // lane counters, one synchronizer per bus
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    igr_sync #(.WIDTH(32)) u_sync_hdr0 (
+      .clk (clk),
+      .d   (hdr0_gray[i]),
+      .q   (hdr0_sync[i])
+    );
+
+    igr_sync #(.WIDTH(32)) u_sync_hdr1 (
+      .clk (clk),
+      .d   (hdr1_gray[i]),
+      .q   (hdr1_sync[i])
+    );
+
+    igr_sync #(.WIDTH(32)) u_sync_bip (
+      .clk (clk),
+      .d   (bip_gray[i]),
+      .q   (bip_sync[i])
+    );
+
+    igr_sync #(.WIDTH(32)) u_sync_block_loss (
+      .clk (clk),
+      .d   (block_loss_gray[i]),
+      .q   (block_loss_sync[i])
+    );
+
+    igr_sync #(.WIDTH(32)) u_sync_am_loss (
+      .clk (clk),
+      .d   (am_loss_gray[i]),
+      .q   (am_loss_sync[i])
+    );
+  end
+
+  // port-unit counters
+  for (genvar g = 0; g < 8; g++) begin : g_unit
+    igr_sync #(.WIDTH(32)) u_sync_pkt (
+      .clk (clk),
+      .d   (unit_gray[g][0]),
+      .q   (unit_sync[g][0])
+    );
+
+    igr_sync #(.WIDTH(32)) u_sync_drop (
+      .clk (clk),
+      .d   (unit_gray[g][1]),
+      .q   (unit_sync[g][1])
+    );
+
+    igr_sync #(.WIDTH(32)) u_sync_cut (
+      .clk (clk),
+      .d   (unit_gray[g][2]),
+      .q   (unit_sync[g][2])
+    );
+
+    igr_sync #(.WIDTH(32)) u_sync_deskew_err (
+      .clk (clk),
+      .d   (unit_gray[g][3]),
+      .q   (unit_sync[g][3])
+    );
+  end
+
+  // select in Gray, convert only the selected words
+  always_comb begin
+    second_gray = '0;
+    if (unit_select) begin
+      first_gray = unit_sync[number][field];
+    end else begin
+      case (field)
+        2'd0: begin
+          first_gray  = hdr0_sync[number];
+          second_gray = hdr1_sync[number];
+        end
+        2'd1: first_gray = bip_sync[number];
+        2'd2: first_gray = block_loss_sync[number];
+        default: first_gray = am_loss_sync[number];
+      endcase
+    end
+  end
+
+  assign value = gray_to_binary(first_gray) + gray_to_binary(second_gray);
+
+endmodule
