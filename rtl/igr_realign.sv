@@ -1,0 +1,258 @@
+module igr_realign #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 32
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic [DEPTH-1:0][63:0] fifo_data,
+  input  logic [DEPTH-1:0][6:0]  fifo_flags,
+  input  logic [$clog2(DEPTH):0] fifo_wr,
+  output logic                   word_valid,
+  output logic [7:0][63:0]       word_data,
+  output logic                   word_sop,
+  output logic                   word_eop,
+  output logic                   word_err,
+  output logic [5:0]             word_mty,
+  output logic                   done,
+  output logic                   idle
+);
+
+  localparam int PW   = $clog2(DEPTH) + 1;
+  localparam int ROWS = DEPTH / 8;
+  localparam int RW   = $clog2(ROWS);
+
+  logic [PW-1:0]      rd;
+  logic [7:0][RW-1:0] rd_rows;
+  logic [2:0]    fill;
+  logic [2:0]    rot;
+  logic          first;
+
+  // read window of nine entries
+  logic [7:0][63:0]    bank_data;
+  logic [8:0][6:0]     win_flags;
+  logic [PW-1:0]       count;
+  logic [8:0]          valid;
+
+  assign count  = fifo_wr - rd;
+
+  // flags straight from the read position, data through the row of each bank, so that
+  // neither select drives the other's wide fan-out
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      bank_data[k] = fifo_data[int'(rd_rows[k]) * 8 + k];
+    for (int p = 0; p < 9; p++)
+      win_flags[p] = fifo_flags[int'((PW-1)'(rd + PW'(p)))];
+    for (int p = 0; p < 9; p++)
+      valid[p] = count > PW'(p);
+  end
+
+  // one step of word assembly
+  logic [8:0]    last;
+  logic [8:0]    has_data;
+  logic [3:0]    room;
+  logic [7:0]    in_word;
+  logic [7:0]    end_here;
+  logic [7:0]    end_before;
+  logic [7:0]    end_at;
+  logic          seen_end;
+  logic [7:0]    taken;
+  logic [7:0][3:0] bytes_at;
+  logic          end_found;
+  logic          end_full;
+  logic          full;
+  logic          close;
+  logic          eop;
+  logic          drop;
+  logic          err;
+  logic [2:0]    end_slot;
+  logic [3:0]    end_bytes;
+  logic [2:0]    word_slot;
+  logic [3:0]    word_bytes;
+
+  always_comb begin
+    for (int p = 0; p < 9; p++) begin
+      last[p]     = valid[p] && win_flags[p][4];
+      has_data[p] = win_flags[p][3];
+    end
+    room = 4'd8 - 4'(fill);
+
+    // the first packet end among the entries that fit the word
+    for (int p = 0; p < 8; p++) begin
+      in_word[p]  = 4'(p) < room;
+      end_here[p] = last[p] && in_word[p];
+      bytes_at[p] = {win_flags[p][3] && win_flags[p][2:0] == 3'd0, win_flags[p][2:0]};
+    end
+    seen_end = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      end_before[p] = seen_end;
+      seen_end = seen_end || end_here[p];
+    end
+    end_at    = end_here & ~end_before;
+    end_found = |end_here;
+    end_full = !end_found && last[room] && !has_data[room];
+    full     = !end_found && !end_full && valid[room];
+
+    // entries whose data goes into the word, the newest held back for its successor
+    // unless it ends the packet
+    for (int p = 0; p < 8; p++)
+      taken[p] = valid[p] && in_word[p] && !end_before[p]
+              && (last[p] ? has_data[p] : !(4'(p) + 4'd1 == room && !valid[room]));
+
+    drop = end_full && win_flags[room][6];
+    err  = end_full && win_flags[room][5];
+    end_slot  = end_full ? 3'd7 : 3'd0;
+    end_bytes = end_full ? 4'd8 : 4'd0;
+    for (int p = 0; p < 8; p++) begin
+      drop = drop || (end_at[p] && win_flags[p][6]);
+      err  = err || (end_at[p] && win_flags[p][5]);
+      end_slot  = end_slot | (end_at[p] ? 3'(fill + 3'(p)) : '0);
+      end_bytes = end_bytes | (end_at[p] ? bytes_at[p] : '0);
+    end
+
+    eop   = end_found || end_full;
+    close = eop || full;
+  end
+
+  // next read position and the row each bank reads there, from sums that do not wait
+  // for the decision
+  logic [PW-1:0]      rd_next;
+  logic [7:0][RW-1:0] rows_next;
+
+  function automatic logic [7:0][RW-1:0] rows_at(input logic [PW-2:0] position);
+    for (int k = 0; k < 8; k++)
+      rows_at[k] = RW'(RW'(position >> 3) + RW'(k < int'(position[2:0])));
+  endfunction
+
+  always_comb begin
+    logic [PW-1:0] at_end;
+    logic [PW-1:0] at_room;
+    logic [PW-1:0] at_wr;
+    at_room   = rd + PW'(room);
+    at_end    = at_room + PW'(1);
+    at_wr     = fifo_wr - PW'(4'(count) == room);
+    rd_next   = '0;
+    rows_next = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (end_at[p]) begin
+        rd_next   = rd_next | PW'(rd + PW'(p + 1));
+        rows_next = rows_next | rows_at((PW-1)'(rd + PW'(p + 1)));
+      end
+    end
+    if (end_full) begin
+      rd_next   = rd_next | at_end;
+      rows_next = rows_next | rows_at(at_end[PW-2:0]);
+    end
+    if (full) begin
+      rd_next   = rd_next | at_room;
+      rows_next = rows_next | rows_at(at_room[PW-2:0]);
+    end
+    if (!close) begin
+      rd_next   = rd_next | at_wr;
+      rows_next = rows_next | rows_at(at_wr[PW-2:0]);
+    end
+  end
+
+  // word slots, where bytes past the end of a packet keep old data for the writer to clear
+  logic [7:0] slot_write;
+
+  always_comb
+    for (int s = 0; s < 8; s++)
+      slot_write[s] = 3'(s) >= fill && taken[3'(s) - fill];
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < 8; s++)
+      if (slot_write[s])
+        word_data[s] <= bank_data[3'(rot + 3'(s))];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd         <= '0;
+      rd_rows    <= rows_at('0);
+      fill       <= '0;
+      rot        <= '0;
+      first      <= 1'b1;
+      word_valid <= 1'b0;
+      word_sop   <= 1'b0;
+      word_eop   <= 1'b0;
+      word_err   <= 1'b0;
+      word_slot  <= '0;
+      word_bytes <= '0;
+      done       <= 1'b0;
+    end else begin
+      rd         <= rd_next;
+      rd_rows    <= rows_next;
+      word_valid <= (eop && !drop) || full;
+      word_sop   <= first;
+      word_eop   <= eop;
+      word_err   <= err;
+      word_slot  <= end_slot;
+      word_bytes <= end_bytes;
+      done       <= close;
+      if (close) begin
+        fill  <= '0;
+        rot   <= rd_next[2:0];
+        first <= eop;
+      end else begin
+        fill  <= 3'(fill + 3'(count) - 3'(4'(count) == room));
+      end
+    end
+  end
+
+  // empty bytes of the last word, formed behind the register for the writer
+  assign word_mty = 6'(7'd64 - 7'({word_slot, 3'b000}) - 7'(word_bytes));
+
+  assign idle = count == '0 && fill == '0 && !word_valid;
+
+`ifndef SYNTHESIS
+  // cycle in which each entry became readable
+  int unsigned   now;
+  int unsigned   stamp [DEPTH];
+  logic [PW-1:0] wr_seen;
+  logic          kept;
+  logic          wait_ok;
+  logic [DEPTH-1:0] fresh;
+  logic [PW-1:0]    popped;
+
+  assign popped = rd_next - rd;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now     <= 0;
+      wr_seen <= '0;
+      kept    <= 1'b0;
+    end else begin
+      now     <= now + 1;
+      wr_seen <= fifo_wr;
+      kept    <= !close && popped != count && count != '0;
+      for (int i = 0; i < DEPTH; i++)
+        if (fresh[i])
+          stamp[i] <= now;
+    end
+  end
+
+  always_comb
+    for (int i = 0; i < DEPTH; i++)
+      fresh[i] = PW'((PW-1)'(i - int'(wr_seen))) < PW'(fifo_wr - wr_seen);
+
+  // A block leaves within two cycles of becoming readable, except the one held back
+  // for its successor. The block that completes a word is never held back.
+  always_comb begin
+    wait_ok = 1'b1;
+    for (int p = 0; p < 9; p++) begin
+      int unsigned age;
+      logic [PW-2:0] index;
+      index = (PW-1)'(rd + PW'(p));
+      age   = fresh[index] ? 0 : now - stamp[index];
+      if (PW'(p) < popped && age > 2 && !(p == 0 && kept))
+        wait_ok = 1'b0;
+      if (full && 4'(p) == room && age > 2)
+        wait_ok = 1'b0;
+    end
+  end
+
+  a_fifo_wait: assert property (@(posedge clk) disable iff (rst) wait_ok);
+  // the next row may be written in full past the last entry
+  a_fifo_room: assert property (@(posedge clk) disable iff (rst) count - popped + PW'(WIDTH) <= PW'(DEPTH));
+`endif
+
+endmodule

@@ -1,0 +1,204 @@
+module igr_stream
+  import igr_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [1:0]            mode,
+  input  logic [3:0]            head_valid,
+  input  logic [3:0]            head_complete,
+  input  logic [3:0]            head_err,
+  input  logic [3:0][5:0]       head_mty,
+  input  logic [3:0][7:0]       head_last,
+  input  logic [3:0]            collide,
+  input  logic [3:0]            bank_read,
+  input  logic [3:0][511:0]     bank_rdata,
+  output logic [3:0]            read_grant,
+  output logic [3:0][7:0]       read_addr,
+  output logic [3:0]            desc_free,
+  output logic                  out_valid,
+  output logic [511:0]          out_data,
+  output logic                  out_sop,
+  output logic                  out_eop,
+  output logic [5:0]            out_mty,
+  output logic [1:0]            out_port,
+  output logic                  out_err,
+  input  logic                  out_ready,
+  output logic                  idle
+);
+
+  localparam int QUEUE = 4;
+
+  // word address range of units 0 to 3
+  localparam logic [3:0][7:0] ADDR_MASK = {8'h3f, 8'h7f, 8'h3f, 8'hff};
+
+  typedef struct packed {
+    logic       sop;
+    logic       eop;
+    logic       err;
+    logic [5:0] mty;
+    logic [1:0] port;
+  } beat_t;
+
+  // read pointers and packet starts per unit
+  logic [3:0][7:0] rptr;
+  logic [3:0]      at_start;
+  logic [3:0]      last_word;
+  logic [3:0]      request;
+  logic            room;
+  logic [2:0]      queued;
+  logic            issued_valid;
+  beat_t           issued;
+  logic            fetched_valid;
+  beat_t           fetched;
+  logic [3:0]      fetched_bank;
+
+  assign room = 3'(queued) + 3'(issued_valid) + 3'(fetched_valid) < 3'(QUEUE);
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      last_word[u] = head_complete[u] && rptr[u] == head_last[u];
+      request[u]   = head_valid[u] && (head_complete[u] || rptr[u] != head_last[u]) && !collide[u] && room;
+    end
+  end
+
+  // word by word rotation over the units
+  logic [1:0] turn;
+
+  always_comb begin
+    read_grant = '0;
+    for (int i = 4; i >= 1; i--) begin
+      logic [1:0] u;
+      u = 2'(turn + 2'(i));
+      if (request[u])
+        read_grant = 4'(1) << u;
+    end
+  end
+
+  assign read_addr = rptr;
+  assign desc_free = read_grant & last_word;
+
+  // beat fields of every unit, picked by the one-hot grant
+  beat_t [3:0] offer;
+  beat_t       granted;
+
+  always_comb begin
+    granted = '0;
+    for (int u = 0; u < 4; u++) begin
+      offer[u].sop = at_start[u];
+      offer[u].eop = last_word[u];
+      offer[u].err = last_word[u] && head_err[u];
+      offer[u].mty = last_word[u] ? head_mty[u] : '0;
+      case (mode)
+        MODE_2X400G: offer[u].port = 2'd0;
+        MODE_4X200G: offer[u].port = 2'(u >> 1);
+        default:     offer[u].port = 2'(u);
+      endcase
+      if (read_grant[u])
+        granted = granted | offer[u];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rptr     <= '0;
+      at_start <= '1;
+      turn     <= 2'd3;
+    end else begin
+      for (int u = 0; u < 4; u++) begin
+        if (read_grant[u]) begin
+          rptr[u]     <= (rptr[u] + 8'd1) & ADDR_MASK[u];
+          at_start[u] <= last_word[u];
+          turn        <= 2'(u);
+        end
+      end
+    end
+  end
+
+  // bank read pipeline
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued_valid  <= 1'b0;
+      fetched_valid <= 1'b0;
+    end else begin
+      issued_valid  <= |read_grant;
+      fetched_valid <= issued_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued       <= granted;
+    fetched      <= issued;
+    fetched_bank <= bank_read;
+  end
+
+  logic [511:0] fetched_data;
+
+  always_comb begin
+    fetched_data = '0;
+    for (int b = 0; b < 4; b++)
+      if (fetched_bank[b])
+        fetched_data = fetched_data | bank_rdata[b];
+  end
+
+  // output register with a ring of three behind it, so that out_ready only loads the register
+  localparam int RING = QUEUE - 1;
+
+  logic [RING-1:0][511:0] ring_data;
+  beat_t [RING-1:0]       ring_beat;
+  logic [1:0]             head;
+  logic [1:0]             tail;
+  logic [1:0]             stored;
+  logic                   load;
+  logic                   bypass;
+  beat_t                  out_beat;
+
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    next_slot = (slot == 2'(RING - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  assign load   = !out_valid || out_ready;
+  assign bypass = stored == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head      <= '0;
+      tail      <= '0;
+      stored    <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      if (load)
+        out_valid <= !bypass || fetched_valid;
+      if (load && !bypass)
+        head <= next_slot(head);
+      if (fetched_valid && !(load && bypass))
+        tail <= next_slot(tail);
+      stored <= stored + 2'(fetched_valid && !(load && bypass)) - 2'(load && !bypass);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetched_valid) begin
+      ring_data[tail] <= fetched_data;
+      ring_beat[tail] <= fetched;
+    end
+    if (load) begin
+      out_data <= bypass ? fetched_data : ring_data[head];
+      out_beat <= bypass ? fetched : ring_beat[head];
+    end
+  end
+
+  assign queued   = 3'(stored) + 3'(out_valid);
+  assign out_sop  = out_beat.sop;
+  assign out_eop  = out_beat.eop;
+  assign out_err  = out_beat.err;
+  assign out_mty  = out_beat.mty;
+  assign out_port = out_beat.port;
+
+  assign idle = !issued_valid && !fetched_valid && queued == '0;
+
+`ifndef SYNTHESIS
+  a_one_read: assert property (@(posedge clk) disable iff (rst) $onehot0(read_grant));
+  a_queue_room: assert property (@(posedge clk) disable iff (rst) !(fetched_valid && stored == 2'(RING) && !out_ready));
+`endif
+
+endmodule

@@ -1,0 +1,275 @@
+module igr_track
+  import igr_pkg::*;
+#(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 32,
+  parameter int WAIT_LIMIT = 2
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         enable,
+  input  logic [WIDTH-1:0]             dec_valid,
+  input  logic [WIDTH-1:0][2:0]        dec_kind,
+  input  logic [WIDTH-1:0][2:0]        dec_nbytes,
+  input  logic [WIDTH-1:0][63:0]       dec_data,
+  input  logic                         dec_fault,
+  input  logic                         done,
+  output logic [DEPTH-1:0][63:0]       fifo_data,
+  output logic [DEPTH-1:0][6:0]        fifo_flags,
+  output logic [$clog2(DEPTH):0]       fifo_wr,
+  output logic                         drop,
+  output logic                         open
+);
+
+  // entry flags: {drop, err, last, has_data, nbytes[2:0]}, with nbytes 0 for eight bytes
+  localparam int PW   = $clog2(DEPTH) + 1;
+  localparam int ROWS = DEPTH / 8;
+  localparam int RW   = (ROWS > 1) ? $clog2(ROWS) : 1;
+  localparam int CW   = $clog2(WIDTH + 1);
+
+  logic [2:0] wr_low;
+  logic [2:0] fill;
+  logic       seen;
+  logic       big;
+  logic [3:0] work;
+
+  assign wr_low = fifo_wr[2:0];
+
+  // block classes
+  logic [WIDTH-1:0] is_data;
+  logic [WIDTH-1:0] is_term;
+  logic [WIDTH-1:0] is_start;
+  logic [WIDTH-1:0] is_end;
+  logic [WIDTH-1:0] term_bytes;
+
+  always_comb begin
+    for (int j = 0; j < WIDTH; j++) begin
+      is_data[j]  = dec_valid[j] && dec_kind[j] == KIND_DATA;
+      is_term[j]  = dec_valid[j] && dec_kind[j] == KIND_TERM;
+      is_start[j] = dec_valid[j] && dec_kind[j] == KIND_START;
+      is_end[j]   = dec_valid[j] && dec_kind[j] != KIND_DATA;
+      term_bytes[j] = is_term[j] && dec_nbytes[j] != 3'd0;
+    end
+  end
+
+  // carried packet up to its first non-data block
+  logic [WIDTH-1:0] before_end;
+  logic [WIDTH-1:0] carry_data;
+  logic [WIDTH-1:0] carry_end;
+  logic [WIDTH-1:0] carry_last_data;
+  logic             carry_ends;
+  logic             close;
+
+  always_comb begin
+    logic run;
+    run = 1'b1;
+    for (int j = 0; j < WIDTH; j++) begin
+      before_end[j] = run;
+      run = run && !is_end[j];
+    end
+    for (int j = 0; j < WIDTH; j++) begin
+      carry_data[j] = open && is_data[j] && before_end[j];
+      carry_end[j]  = open && is_end[j] && before_end[j];
+    end
+    for (int j = 0; j < WIDTH; j++) begin
+      carry_last_data[j] = carry_data[j];
+      for (int i = j + 1; i < WIDTH; i++)
+        if (carry_data[i])
+          carry_last_data[j] = 1'b0;
+    end
+    carry_ends = |carry_end;
+    close      = open && !carry_ends && (dec_fault || !enable);
+  end
+
+  // last start of the row, and whether its packet runs past the row
+  logic [WIDTH-1:0] start_before;
+  logic [WIDTH-1:0] end_after;
+  logic [WIDTH-1:0] new_data;
+  logic             cont;
+  logic             many_starts;
+
+  always_comb begin
+    logic started;
+    logic ended;
+    started = 1'b0;
+    for (int j = 0; j < WIDTH; j++) begin
+      start_before[j] = started;
+      started = started || is_start[j];
+    end
+    ended = 1'b0;
+    for (int j = WIDTH - 1; j >= 0; j--) begin
+      end_after[j] = ended;
+      ended = ended || is_end[j];
+    end
+    cont = 1'b0;
+    for (int j = 0; j < WIDTH; j++)
+      if (is_start[j] && !end_after[j])
+        cont = 1'b1;
+    for (int j = 0; j < WIDTH; j++)
+      new_data[j] = cont && is_data[j] && !end_after[j];
+    many_starts = 1'b0;
+    for (int j = 0; j < WIDTH; j++)
+      if (is_start[j] && start_before[j])
+        many_starts = 1'b1;
+  end
+
+  // data count of the carried packet
+  logic [CW-1:0] carry_count;
+  logic [CW-1:0] new_count;
+  logic [3:0]    total;
+  logic          runt;
+  logic          crossing;
+  logic          end_item;
+  logic [1:0]    ahead;
+
+  always_comb begin
+    carry_count = '0;
+    new_count   = '0;
+    for (int j = 0; j < WIDTH; j++) begin
+      carry_count = carry_count + CW'(carry_data[j]);
+      new_count   = new_count + CW'(new_data[j]);
+    end
+    total    = 4'(fill) + 4'(carry_count);
+    runt     = !big && !total[3];
+    // a word counts once the block after it, or the packet end, is in the FIFO
+    crossing = (seen && fill == 3'd0 && carry_count != '0) || total > 4'd8
+            || (|(carry_end & term_bytes) && (seen || carry_count != '0) && total[2:0] == 3'd0);
+    end_item = carry_ends || close;
+    ahead    = 2'(crossing) + 2'(end_item);
+  end
+
+  // admission against the words the realigner finishes ahead of a new packet
+  logic [3:0] work_now;
+  logic [3:0] work_next;
+  logic       admit;
+  logic [3:0] room_for;
+
+  always_comb begin
+    logic [3:0] busy;
+    busy     = (work_now == '0) ? 4'd1 : work_now;
+    room_for = (busy > 4'(WAIT_LIMIT + 1)) ? '0 : 4'(WAIT_LIMIT + 1) - busy;
+  end
+
+  always_comb begin
+    work_now  = work - 4'(done);
+    admit     = cont && enable && !dec_fault && (4'(ahead) <= room_for);
+    work_next = work_now + 4'(ahead);
+  end
+
+  // entries of the row, in order
+  logic [WIDTH-1:0]         entry;
+  logic [WIDTH-1:0][6:0]    entry_flags;
+  logic [WIDTH-1:0][7:0]    entry_bank;
+  logic [7:0]               bank;
+  logic                     close_alone;
+
+  always_comb begin
+    for (int j = 0; j < WIDTH; j++) begin
+      logic last;
+      logic err;
+      last = carry_end[j] || (close && carry_last_data[j]);
+      err  = (carry_end[j] && !is_term[j]) || (close && carry_last_data[j]);
+      entry[j] = carry_data[j] || carry_end[j] || new_data[j];
+      if (is_data[j])
+        entry_flags[j] = {last && runt, err, last, 4'b1000};
+      else if (is_term[j])
+        entry_flags[j] = {runt, 1'b0, 1'b1, term_bytes[j], dec_nbytes[j]};
+      else
+        entry_flags[j] = {runt, 1'b1, 1'b1, 4'd0};
+    end
+    // bank of each entry as a one-hot word, rotated once per entry before it
+    bank = 8'(1) << wr_low;
+    for (int j = 0; j < WIDTH; j++) begin
+      entry_bank[j] = bank;
+      if (entry[j])
+        bank = {bank[6:0], bank[7]};
+    end
+    close_alone = close && carry_count == '0;
+  end
+
+  // Placement over the eight banks of the storage. The next WIDTH places are written in
+  // every cycle, entries or not, and only those taken into fifo_wr count. The admission
+  // keeps these places clear of unread entries.
+  logic [RW-1:0]       wr_row;
+  logic [7:0][63:0]    bank_data;
+  logic [7:0][6:0]     bank_flags;
+  logic [7:0]          bank_write;
+  logic [7:0][RW-1:0]  bank_row;
+
+  assign wr_row = RW'(fifo_wr[PW-2:0] >> 3);
+
+  // a bank below the write position takes the next row
+  always_comb
+    for (int k = 0; k < 8; k++) begin
+      bank_row[k]   = RW'(wr_row + RW'(k < int'(wr_low)));
+      bank_write[k] = int'(3'(3'(k) - wr_low)) < WIDTH;
+    end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      bank_data[k]  = '0;
+      bank_flags[k] = '0;
+      for (int j = 0; j < WIDTH; j++) begin
+        if (entry[j] && entry_bank[j][k]) begin
+          bank_data[k]  = bank_data[k] | dec_data[j];
+          bank_flags[k] = bank_flags[k] | entry_flags[j];
+        end
+      end
+      if (close_alone && wr_low == 3'(k))
+        bank_flags[k] = {runt, 1'b1, 1'b1, 4'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (bank_write[k] && bank_row[k] == RW'(r)) begin
+          fifo_data[r*8+k]  <= bank_data[k];
+          fifo_flags[r*8+k] <= bank_flags[k];
+        end
+      end
+    end
+  end
+
+  // packet state
+  logic [PW-1:0] wr_carry;
+  logic [PW-1:0] wr_both;
+
+  // both write positions are formed before the admission settles
+  assign wr_carry = fifo_wr + PW'(carry_count) + PW'(|carry_end) + PW'(close_alone);
+  assign wr_both  = wr_carry + PW'(new_count);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open    <= 1'b0;
+      fill    <= '0;
+      seen    <= 1'b0;
+      big     <= 1'b0;
+      work    <= '0;
+      fifo_wr <= '0;
+      drop    <= 1'b0;
+    end else begin
+      fifo_wr <= admit ? wr_both : wr_carry;
+      work    <= work_next;
+      drop    <= ((carry_ends || close) && runt) || many_starts || (|is_start && !admit);
+      if (admit) begin
+        open <= 1'b1;
+        fill <= 3'(new_count);
+        seen <= new_count != '0;
+        big  <= 1'b0;
+      end else if (carry_ends || close) begin
+        open <= 1'b0;
+      end else begin
+        fill <= total[2:0];
+        seen <= seen || carry_count != '0;
+        big  <= big || total[3];
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  a_work_no_underflow: assert property (@(posedge clk) disable iff (rst) work >= 4'(done));
+  a_work_bounded: assert property (@(posedge clk) disable iff (rst) work_next <= 4'd12);
+`endif
+
+endmodule
