@@ -367,9 +367,9 @@ The decoder classifies each block.
 Tracking and the block FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port unit follows packet starts and ends. A packet starts at a start block and its data blocks, including a terminate block with data bytes, go into the unit's block FIFO. A data or terminate block outside a packet is ignored. A start, idle or error block inside a packet ends it with error. A packet shorter than 64 bytes is dropped whole at its terminate block and counted as a drop.
+Each port unit follows packet starts and ends. A packet starts at a start block and its data blocks, including a terminate block with data bytes, go into the unit's block FIFO. A data or terminate block outside a packet is ignored. A start, idle or error block inside a packet, a ``dec_fault`` or a datapath disable closes the packet with error, and a start block then opens a new one. A closed packet of 64 bytes or more is delivered with ``eop`` and ``err`` and counted as cut. A packet shorter than 64 bytes, whether it ends normally or is closed, is dropped whole and counted as a drop.
 
-A packet is dropped whole, and counted, when at its start block the FIFO cannot hold it or the words already waiting for the realigner would hold its first block longer than the latency allows. The check that a descriptor is free is made only at the writer.
+A packet is dropped whole, and counted, when at its start block the words already waiting for the realigner would hold its first block longer than the latency allows. A word counts as waiting once the block after it, or the packet's end, is in the FIFO, and a packet is admitted while that backlog, taken as at least one, plus the words finished earlier in the same row is at most three. Each unit's FIFO is sized so that an admitted packet always finds room (32 blocks for unit 0 and 16 for the others). The check that a descriptor is free is made only at the writer. When several packets are dropped in one row, up to three drops are carried to later cycles for the counter.
 
 Realign
 ~~~~~~~
@@ -381,17 +381,17 @@ Writer and banks
 
 Each bank is two ``fakeram7_64x256`` single-port macros, 64 words of 512 bits. A port's words are striped over its banks by word address, so word ``a`` is at row ``a / nb`` of bank ``first + a mod nb`` for ``nb`` banks. A write has priority, and a read that meets a write in the same bank waits one cycle.
 
-The writer keeps a count of free words for each port and never overwrites an unread word. A packet whose first word finds no free word or no free descriptor is dropped whole, before any of it is written, and counted. A packet that runs out of words part way is cut. Its later words are dropped, its descriptor is completed with error, and it is counted as cut.
+The writer keeps a count of free words for each port and never overwrites an unread word. A packet whose first word finds no free word or no free descriptor is dropped whole, before any of it is written, and counted. A packet that runs out of words part way is cut. Its later words are dropped, its descriptor is completed with error at the first word that finds no space, so that the last word written carries ``eop`` and ``err``, and it is counted as cut. The writer zeroes the bytes past the end of a packet's last word.
 
 Descriptor queues
 ~~~~~~~~~~~~~~~~~
 
-Each port unit has ``DESC_DEPTH`` descriptors, each with the start address, the length in words, the last word's ``mty``, an error bit and a complete bit. A descriptor is opened when the packet's first word reaches the writer and completed with its last word. It is freed in the cycle in which the stream issues the read of the packet's last word, and in that cycle it can be opened again. A one-word packet's descriptor is thus free two cycles after it is opened.
+Each port unit has ``DESC_DEPTH`` descriptors, each with the address of its packet's newest written word, the last word's ``mty``, an error bit and a complete bit. A packet's start follows the end of the packet before it, so no start address or length is kept, and a cut-through packet's length needs no bound. A descriptor is opened when the packet's first word reaches the writer and completed with its last word. It is freed in the cycle in which the stream issues the read of the packet's last word, and in that cycle it can be opened again. A one-word packet's descriptor is thus free two cycles after it is opened.
 
 Output streams
 ~~~~~~~~~~~~~~
 
-Each half's stream reads its banks cut-through, one word a cycle, and holds the words in a short output queue so that ``out<h>_ready`` only advances the queue. Ports take turns word by word in a fixed rotation, so beats of different ports may interleave, while the order within a port is kept. The stream reads a word of a packet once the word has been written and is either not the packet's newest word or its packet is complete, so that ``eop`` is always known.
+Each half's stream reads its banks cut-through, one word a cycle, in a three-stage read, and holds the words in an output register with a three-entry queue behind it, so that ``out<h>_ready`` only loads that register. ``out<h>_valid`` is also cleared by the synchronized core reset at the top, so it falls in the cycle that the reset is asserted. Ports take turns word by word in a fixed rotation, so beats of different ports may interleave, while the order within a port is kept. The stream reads a word of a packet once the word has been written and is either not the packet's newest word or its packet is complete, so that ``eop`` is always known.
 
 A packet cut short by a lane fault, by bank space or by a datapath disable ends on a beat with ``out<h>_eop`` and ``out<h>_err`` set. The data and ``mty`` of a beat with ``err`` set carry no meaning.
 
@@ -402,7 +402,9 @@ The AHB-Lite registers hold the running configuration in hclk. A write to ``CTRL
 
 The sender starts a transfer only after its request has been low for eight of its own cycles and its synchronized acknowledge is low. A reset of either side can drop the acknowledge before the receiver has seen the request fall, and without this quiet time the sender could load a new word under a request that the receiver still sees high. Eight cycles of the sender outlast the receiver's synchronizer for both uses of the handshake (hclk to core_clk, and core_clk to lane_clk in the partition).
 
-The core applies a received configuration as follows. Lane enables and the marker spacing go to the partitions at once. A change of mode, or a clear of ``DP_ENABLE``, closes the datapath. Every open packet then ends with error, the deskew of every port restarts, and the new mode takes effect once no packet is open and every bank is empty.
+A read takes one wait state, because ``hrdata`` is registered to meet its 2 ns output budget, and a write takes none. ``hsize``, ``hburst``, ``hprot`` and ``hmastlock`` are ignored, so a narrow write loads the whole register. The bus must drive ``hready`` high at least once during every reset, so that the address-phase registers, which have no reset, are known.
+
+The core applies a received configuration as follows. Lane enables and the marker spacing go to the partitions at once. A change of mode, or a clear of ``DP_ENABLE``, closes the datapath. Every open packet then ends with error, the deskew of every port restarts, and the new mode takes effect once no packet is open and every bank and output queue is empty. ``empty`` is trusted only after the datapath has been closed for two cycles, because it is registered. Holding ``out<h>_ready`` low therefore delays a mode change. Mode 3 keeps the datapath closed.
 
 Formal models
 -------------
