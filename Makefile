@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all FORCE synth-igr_lane synth-impost_igr place-igr_lane abstract-igr_lane check-igr_lane
+.PHONY: all FORCE synth-igr_lane synth-impost_igr place-igr_lane route-igr_lane final-igr_lane abstract-igr_lane \
+  check-igr_lane picture-igr_lane
 
 include tools/tools.mk
 -include flow/impost_igr/impost_igr.mk
@@ -8,7 +9,7 @@ include tools/tools.mk
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
-all: place-igr_lane abstract-igr_lane check-igr_lane $(if $(wildcard flow/impost_igr/impost_igr.mk),impost_igr)
+all: place-igr_lane final-igr_lane abstract-igr_lane check-igr_lane $(if $(wildcard flow/impost_igr/impost_igr.mk),impost_igr)
 
 # a stamp file holds the sums of its inputs and is rewritten only when they change
 define stamp
@@ -51,6 +52,7 @@ LANE_FLOW    = flow/igr_lane
 LANE_CONFIG  = $(LANE_FLOW)/config.mk
 LANE_WORK    = build/igr_lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/igr_lane/base
+LANE_REPORTS = $(LANE_WORK)/reports/asap7/igr_lane/base
 LANE_STAMPS  = $(LANE_WORK)/stamps
 LANE_PLAN    = $(LANE_WORK)/floorplan
 LANE_SETTINGS = $(LANE_CONFIG) tools/tools.mk
@@ -106,18 +108,75 @@ $(eval $(call lane_stage,place_report,$(LANE_STAMPS)/detail_place.done,$(LANE_RE
 
 place-igr_lane: $(LANE_STAMPS)/place_report.done
 
-# abstract for the top and the early sign-off run, each corner's view in a session of its own
+# clock tree, routing and finishing
+LANE_SCRIPT_ENV += SLOW_LIBS="$(strip $(ASAP7_SLOW_LIBS))" FAST_LIBS="$(strip $(ASAP7_FAST_LIBS))" \
+  RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules REPORTS=$(LANE_REPORTS)
+LANE_REPORT = $(LANE_FLOW)/stage_report.tcl
+
+$(eval $(call lane_stage,cts,$(LANE_STAMPS)/detail_place.done,$(LANE_RESULTS)/3_place.odb, \
+  $(LANE_SETTINGS) $(LANE_SDC) $(LANE_FLOW)/pre_cts.tcl $(LANE_FLOW)/post_cts.tcl $(LANE_FLOW)/shift_merge.sdc \
+  $(LANE_REPORT) $(LANE_FLOW)/parasitics.tcl, \
+  $(call flow_step,$(LANE_CONFIG),do-4_1_cts do-4_cts)))
+
+$(eval $(call lane_stage,global_route,$(LANE_STAMPS)/cts.done,$(LANE_RESULTS)/4_cts.odb, \
+  $(LANE_SETTINGS) $(LANE_FLOW)/post_global_route.tcl $(LANE_REPORT), \
+  $(call flow_step,$(LANE_CONFIG),do-5_1_grt)))
+
+$(eval $(call lane_stage,detail_route,$(LANE_STAMPS)/global_route.done,$(LANE_RESULTS)/5_1_grt.odb,$(LANE_SETTINGS), \
+  $(call flow_step,$(LANE_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)))
+
+# timing repair on the extracted, routed partition, in place of the flow's density fill, which ASAP7 lacks:
+# shift mode first, then functional mode, each from the committed constraints. Extraction and repair take
+# a session each, since extraction drops the router's patches.
+LANE_ECO = $(LANE_WORK)/eco
+lane_eco = mkdir -p $(LANE_ECO) && $(LANE_SCRIPT_ENV) ECO=$(LANE_ECO) DONT_USE="$(FLOW_DONT_USE)" \
+  IN=$(2) OUT=$(3) MODE=$(4) $(call layout_script,$(LANE_FLOW)/$(1).tcl,$(LANE_ECO)/$(1)_$(2).log)
+
+$(eval $(call lane_stage,eco,$(LANE_STAMPS)/detail_route.done,$(LANE_RESULTS)/5_route.odb, \
+  $(LANE_FLOW)/eco_extract.tcl $(LANE_FLOW)/eco.tcl $(LANE_REPORT) $(LANE_FLOW)/parasitics.tcl $(LANE_SETTINGS) \
+  constraints/igr_lane.func.sdc constraints/igr_lane.shift.sdc, \
+  $(call lane_eco,eco_extract,5_route) && $(call lane_eco,eco,5_route,5_4_eco_shift,shift) \
+  && $(call lane_eco,eco_extract,5_4_eco_shift) && $(call lane_eco,eco,5_4_eco_shift,6_1_fill,func)))
+
+LANE_FINAL = $(LANE_WORK)/final
+
+$(eval $(call lane_stage,final,$(LANE_STAMPS)/eco.done,$(LANE_RESULTS)/6_1_fill.odb,$(LANE_SETTINGS), \
+  $(call flow_step,$(LANE_CONFIG),do-6_final.sdc do-6_report do-gds) \
+  && mkdir -p $(LANE_FINAL) && cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/igr_lane.def \
+  && cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL)/igr_lane.gds && cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL)/igr_lane.v \
+  && cp $(LANE_RESULTS)/6_final.spef $(LANE_FINAL)/igr_lane.spef))
+
+# slack, clocks and limits of the routed partition in both modes, from its extracted parasitics
+lane_report = $(LANE_SCRIPT_ENV) MODE=$(1) \
+  $(call layout_script,$(LANE_FLOW)/final_report.tcl,$(LANE_WORK)/reports/final_$(1).log)
+
+$(eval $(call lane_stage,final_report,$(LANE_STAMPS)/final.done,$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef, \
+  $(LANE_FLOW)/final_report.tcl $(LANE_REPORT) constraints/igr_lane.func.sdc constraints/igr_lane.shift.sdc tools/tools.mk, \
+  $(call lane_report,func) && $(call lane_report,shift)))
+
+route-igr_lane: $(LANE_STAMPS)/eco.done
+final-igr_lane: $(LANE_STAMPS)/final_report.done $(LANE_STAMPS)/abstract.done
+
+# picture of the routed partition for the documents, drawn by OpenROAD's viewer
+picture-igr_lane: $(LANE_STAMPS)/final.done
+	mkdir -p $(LANE_WORK)/picture
+	QT_QPA_PLATFORM=offscreen LEFS="$(strip $(ASAP7_LEFS))" DEF=$(LANE_FINAL)/igr_lane.def OUT=doc/igr_lane_routed.png \
+	  openroad -exit $(LANE_FLOW)/picture.tcl > $(LANE_WORK)/picture/picture.log 2>&1 || { tail -20 $(LANE_WORK)/picture/picture.log; exit 1; }
+
+# views for the top, from the routed partition, each corner's in a session of its own
 LANE_ABSTRACT = $(LANE_WORK)/abstract
 lane_view = mkdir -p $(LANE_ABSTRACT) && $(LANE_SCRIPT_ENV) OUT=$(LANE_ABSTRACT) CORNER_NAME=$(1) LIBS="$(strip $(2))" \
   $(call layout_script,$(LANE_FLOW)/abstract.tcl,$(LANE_ABSTRACT)/abstract_$(1).log)
 
-$(eval $(call lane_stage,abstract,$(LANE_STAMPS)/detail_place.done,$(LANE_RESULTS)/3_place.odb, \
+$(eval $(call lane_stage,abstract,$(LANE_STAMPS)/final.done,$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef, \
   $(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/parasitics.tcl constraints/igr_lane.func.sdc tools/tools.mk, \
   $(call lane_view,slow,$(ASAP7_SLOW_LIBS)) && $(call lane_view,typical,$(ASAP7_TYPICAL_LIBS)) \
   && $(call lane_view,fast,$(ASAP7_FAST_LIBS))))
 
 abstract-igr_lane: $(LANE_STAMPS)/abstract.done
 
-check-igr_lane: $(LANE_STAMPS)/abstract.done
-	$(PYTHON) scripts/check_floorplan.py --def $(LANE_ABSTRACT)/igr_lane.def \
+check-igr_lane: $(LANE_STAMPS)/final_report.done
+	$(PYTHON) scripts/check_floorplan.py --def $(LANE_REPORTS)/6_final_cells.def \
 	  --settings $(LANE_FLOW)/floorplan.toml --config $(LANE_CONFIG) $(addprefix --lef ,$(ASAP7_LEFS))
+
+-include ci.mk

@@ -35,14 +35,19 @@ set_input_delay {*}$lane -min 0.0 [get_ports {lane_data[*] lane_valid}]
 
 # core interface, north edge
 # clock-to-output of the top's configuration copy and up to 450 um of buffered wire
-set_input_delay {*}$core -max 450.0 [get_ports {cfg_lane_enable cfg_am_spacing[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {cfg_lane_enable cfg_am_spacing[*]}]
+set_input_delay {*}$core -max 450.0 [get_ports {cfg_valid cfg_lane_enable cfg_am_spacing[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {cfg_valid cfg_lane_enable cfg_am_spacing[*]}]
 # 650 ps for the top's wire to the deskew register files and their setup
 set_output_delay {*}$core -max 650.0 [get_ports {lane_word[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {lane_word[*]}]
 # leaves the top 430 ps of its 800 ps crossing bound to the hclk synchronizers
 set_output_delay {*}$core -max 700.0 [get_ports {stat_block_lock stat_am_lock}]
 set_output_delay {*}$core -min 0.0 [get_ports {stat_block_lock stat_am_lock}]
+
+# scan_clk only reaches the lane clock mux, which test_mode holds on lane_clk, so it is
+# timed as a plain input of this mode
+set_input_delay {*}$lane -max 550.0 [get_ports scan_clk]
+set_input_delay {*}$lane -min 0.0 [get_ports scan_clk]
 
 # counter outputs, lane domain
 # Gray launch flops sit at their pins, and the rest of the top's 800 ps bound is its wire

@@ -27,8 +27,13 @@ set scan [at_mean_arrival scan_clk]
 
 # every port but the clocks, against scan_clk
 # the top's 2.0 ns outside and up to 200 ps of its own wiring between port and pin
-set shift_inputs [get_ports {lane_rst_n core_rst_n lane_data[*] lane_valid cfg_lane_enable cfg_am_spacing[*] scan_in[*]}]
+set shift_inputs [get_ports {lane_rst_n core_rst_n lane_data[*] lane_valid cfg_valid cfg_lane_enable cfg_am_spacing[*] scan_in[*]}]
 set_input_delay {*}$scan -max 2200.0 $shift_inputs
 set_input_delay {*}$scan -min 0.0 $shift_inputs
 set_output_delay {*}$scan -max 2200.0 [all_outputs]
 set_output_delay {*}$scan -min 0.0 [all_outputs]
+
+# lane_clk only reaches the lane clock mux, which test_mode holds on scan_clk, so it is
+# timed as a plain input of this mode
+set_input_delay {*}$scan -max 2200.0 [get_ports lane_clk]
+set_input_delay {*}$scan -min 0.0 [get_ports lane_clk]

@@ -3,3 +3,12 @@ igr_lane_place_1,igr_lane,3_place,0.0549,0.0,-0.0077,not_routed,not_routed,1598.
 igr_lane_place_2,igr_lane,3_place,0.0963,0.0,0.0167,not_routed,not_routed,1598.6,8854,working tree before c8c6177 with synthesis derate 1.10
 igr_lane_place_3,igr_lane,3_place,0.0393,0.0,0.0176,not_routed,not_routed,1604.8,8894,c8c6177
 igr_lane_place_4,igr_lane,3_place,0.0340,0.0,0.0167,not_routed,not_routed,1604.8,8894,c8c6177 with chains in columns
+impost_igr_place_1,impost_igr,3_place,-0.020,-0.020,not_read,0,not_routed,23938.4,166131,working tree before 11fe2d1 with stand-in clock constraints and a 60 um band
+impost_igr_place_2,impost_igr,3_place,-0.149,-1.354,0.006,0,not_routed,24058.7,173489,working tree after 11fe2d1 with a 76 um band
+igr_lane_cts_1,igr_lane,4_cts,0.0896,0.0,0.0121,not_routed,not_routed,1658.6,9357,9883129 with the working-tree layout flow
+igr_lane_route_1,igr_lane,6_final,0.0670,0.0,-0.0944,0,0,1673.5,9417,11fe2d1 with the working-tree layout flow
+igr_lane_route_2,igr_lane,6_final,0.0000,0.0,0.0110,0,0,1719.9,10077,11fe2d1 with the working-tree layout flow
+igr_lane_route_3,igr_lane,6_final,0.0904,0.0,0.0122,0,0,1681.7,9609,11fe2d1 with the working-tree layout flow
+igr_lane_signoff_1,igr_lane,signoff,0.0964,0.0,0.0124,0,0,1682.0,9616,11fe2d1 with the working-tree layout flow and testbench
+igr_lane_signoff_2,igr_lane,signoff,0.0964,0.0,0.0124,0,0,1682.0,9616,11fe2d1 with the working-tree layout flow and testbench
+igr_lane_signoff_3,igr_lane,signoff,0.0964,0.0,0.0124,0,0,1682.0,9616,11fe2d1 with the working-tree layout flow and testbench

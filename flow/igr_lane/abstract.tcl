@@ -4,14 +4,23 @@ foreach lef $::env(LEFS) {
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
-read_db $::env(RESULTS)/3_place.odb
+read_db $::env(RESULTS)/6_final.odb
+read_spef $::env(RESULTS)/6_final.spef
+
+# each view is written beside its old copy and then renamed, since the top may be reading the old one
 set corner $::env(CORNER_NAME)
+proc publish {name} {
+  file rename -force $::env(OUT)/$name.new $::env(OUT)/$name
+}
 if {$corner eq "slow"} {
-  write_def $::env(OUT)/igr_lane.def
-  write_abstract_lef -bloat_occupied_layers $::env(OUT)/igr_lane.lef
+  write_def $::env(OUT)/igr_lane.def.new
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/igr_lane.lef.new
+  publish igr_lane.def
+  publish igr_lane.lef
 }
 
 # functional constraints without set_driving_cell, which write_timing_model would count into every arc
+set ::clock_tree_built 1
 set channel [open $::env(PROJECT_ROOT)/constraints/igr_lane.func.sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*set_driving_cell}]
 close $channel
@@ -21,10 +30,10 @@ uplevel #0 [join $lines "\n"]
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
-
-source $::env(PROJECT_ROOT)/flow/igr_lane/parasitics.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS)/6_final.spef
 
 # the model counts no source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name igr_lane_$corner $::env(OUT)/igr_lane_$corner.lib
+write_timing_model -library_name igr_lane_$corner $::env(OUT)/igr_lane_$corner.lib.new
+publish igr_lane_$corner.lib
