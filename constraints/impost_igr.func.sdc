@@ -37,6 +37,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ahb [at_mean_arrival hclk]
 
+# scan_clk only reaches the clock muxes, which test_mode holds on the functional clocks,
+# so it is timed as a plain input of this mode
+set_input_delay {*}$core -max 450.0 [get_ports scan_clk]
+set_input_delay {*}$core -min 0.0 [get_ports scan_clk]
+
 # lane interfaces
 foreach lane {0 1 2 3 4 5 6 7} {
   set ports [get_ports "lane${lane}_data[*] lane${lane}_valid"]

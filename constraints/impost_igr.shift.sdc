@@ -28,11 +28,13 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
-# every port but the clocks and the test pins, against scan_clk
+# every port but scan_clk and the test pins, against scan_clk
+# the functional clocks only reach their clock muxes, which test_mode holds on scan_clk,
+# so they are timed as plain inputs of this mode
 set shift_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {![string match *clk $name] && $name ni {test_mode scan_en}} {
+  if {$name ni {scan_clk test_mode scan_en}} {
     lappend shift_inputs $port
   }
 }
