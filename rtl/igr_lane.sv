@@ -38,6 +38,7 @@ module igr_lane
   logic         core_rst;
 
   logic [15:0]  cfg_pins;
+  logic         cfg_pins_valid;
   logic [15:0]  cfg_data;
   logic         cfg_req;
   logic         cfg_ack;
@@ -78,15 +79,24 @@ module igr_lane
   assign lane_rst = !lane_rst_n_sync;
   assign core_rst = !core_rst_n_sync;
 
-  // configuration, sent again once idle whenever the pins differ from the word last sent
-  assign cfg_pins = {cfg_am_spacing[15:1], cfg_lane_enable};
+  // configuration pins registered at the edge, then sent again once idle
+  // whenever they differ from the word last sent
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      cfg_pins       <= '0;
+      cfg_pins_valid <= 1'b0;
+    end else begin
+      cfg_pins       <= {cfg_am_spacing[15:1], cfg_lane_enable};
+      cfg_pins_valid <= cfg_valid;
+    end
+  end
 
   igr_cfg_send #(.WIDTH(16)) u_cfg_send (
     .clk        (core_clk),
     .rst        (core_rst),
     .cfg_in     (cfg_pins),
-    .update     (cfg_valid && !cfg_busy && cfg_pins != cfg_data),
-    .allow      (cfg_valid),
+    .update     (cfg_pins_valid && !cfg_busy && cfg_pins != cfg_data),
+    .allow      (cfg_pins_valid),
     .ack_async  (cfg_ack),
     .pull_async (cfg_pull),
     .req        (cfg_req),

@@ -56,6 +56,12 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.70]
 
+# only reaches the lane clock mux, held on lane_clk in this mode
+[[timing.port]]
+name = ["scan_clk"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
