@@ -1,0 +1,1174 @@
+`define IGR_TB_LANE(index, call) \
+  case (index) \
+    0: g_lane[0].u_driver.call; \
+    1: g_lane[1].u_driver.call; \
+    2: g_lane[2].u_driver.call; \
+    3: g_lane[3].u_driver.call; \
+    4: g_lane[4].u_driver.call; \
+    5: g_lane[5].u_driver.call; \
+    6: g_lane[6].u_driver.call; \
+    default: g_lane[7].u_driver.call; \
+  endcase
+
+`define IGR_TB_LANE_GET(index, result, member) \
+  case (index) \
+    0: result = g_lane[0].u_driver.member; \
+    1: result = g_lane[1].u_driver.member; \
+    2: result = g_lane[2].u_driver.member; \
+    3: result = g_lane[3].u_driver.member; \
+    4: result = g_lane[4].u_driver.member; \
+    5: result = g_lane[5].u_driver.member; \
+    6: result = g_lane[6].u_driver.member; \
+    default: result = g_lane[7].u_driver.member; \
+  endcase
+
+module igr_tb_env (
+  output logic [7:0]        lane_clk,
+  output logic [7:0]        lane_rst_n,
+  output logic [7:0][131:0] lane_data,
+  output logic [7:0]        lane_valid,
+
+  input  logic [1:0]        out_valid,
+  input  logic [1:0][511:0] out_data,
+  input  logic [1:0]        out_sop,
+  input  logic [1:0]        out_eop,
+  input  logic [1:0][5:0]   out_mty,
+  input  logic [1:0][1:0]   out_port,
+  input  logic [1:0]        out_err,
+  output logic [1:0]        out_ready,
+
+  output logic              core_clk,
+  output logic              core_rst_n,
+
+  output logic              hclk,
+  output logic              hresetn,
+  output logic              hsel,
+  output logic [11:0]       haddr,
+  output logic [1:0]        htrans,
+  output logic              hwrite,
+  output logic [2:0]        hsize,
+  output logic [2:0]        hburst,
+  output logic [3:0]        hprot,
+  output logic              hmastlock,
+  output logic [31:0]       hwdata,
+  output logic              hready,
+  input  logic [31:0]       hrdata,
+  input  logic              hreadyout,
+  input  logic              hresp,
+
+  output logic              scan_clk,
+  output logic              test_mode,
+  output logic              scan_en,
+  output logic [39:0]       scan_in,
+  input  logic [39:0]       scan_out
+);
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  localparam real LANE_PERIOD = 1.2045;
+
+  // register map
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_LANE_EN     = 12'h008;
+  localparam logic [11:0] REG_AM_SPACING  = 12'h00C;
+  localparam logic [11:0] REG_STATUS      = 12'h010;
+  localparam logic [11:0] REG_LANE_STATUS = 12'h014;
+  localparam logic [11:0] REG_PORT_STATUS = 12'h018;
+  localparam logic [31:0] ID_VALUE        = 32'h4947_5201;
+
+  localparam int HDR_ERR = 0, BIP_ERR = 1, BLOCK_LOSS = 2, AM_LOSS = 3;
+  localparam int PKT = 0, DROP = 1, CUT = 2, DESKEW_ERR = 3;
+
+  string test;
+  int    errors;
+  real   watchdog_ns = 100000.0;
+  longint core_cycles;
+
+  // clocks
+  real core_period = 1.0;
+
+  initial begin
+    core_clk = 1'b0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    forever #2.0 hclk = ~hclk;
+  end
+
+  always @(posedge core_clk) core_cycles <= core_cycles + 1;
+
+  initial begin
+    scan_clk  = 1'b0;
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+  end
+
+  // lanes
+  real lane_period  [8];
+  real lane_phase   [8];
+  bit  lane_clock_on[8];
+  bit  lane_hold    [8];
+  bit  lane_zeros   [8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    igr_tb_lane_driver u_driver (
+      .period_ns (lane_period[i]),
+      .phase_ns  (lane_phase[i]),
+      .clock_on  (lane_clock_on[i]),
+      .hold      (lane_hold[i]),
+      .zeros     (lane_zeros[i]),
+      .clk       (lane_clk[i]),
+      .data      (lane_data[i]),
+      .valid     (lane_valid[i])
+    );
+  end
+
+  // register bus
+  igr_tb_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hmastlock (hmastlock),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  // streams
+  logic [1:0] sb_mode;
+
+  igr_tb_scoreboard u_sb (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .mode  (sb_mode),
+    .valid (out_valid),
+    .ready (out_ready),
+    .sop   (out_sop),
+    .eop   (out_eop),
+    .err   (out_err),
+    .mty   (out_mty),
+    .port  (out_port),
+    .data  (out_data)
+  );
+
+  function automatic void fail(string msg);
+    if (errors < 30) $display("%0t ns ERROR %s", $realtime, msg);
+    errors++;
+  endfunction
+
+  function automatic void note(string msg);
+    $display("%0t ns %s", $realtime, msg);
+  endfunction
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(real t);
+    #(t);
+  endtask
+
+  // register access
+  task automatic reg_write(logic [11:0] addr, logic [31:0] value);
+    u_ahb.write(addr, value);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] value);
+    u_ahb.read(addr, value);
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] mask, logic [31:0] value, string name);
+    logic [31:0] got;
+    reg_read(addr, got);
+    if ((got & mask) != (value & mask))
+      fail($sformatf("%s reads %08x, expected %08x under mask %08x", name, got, value, mask));
+  endtask
+
+  function automatic logic [11:0] lane_counter(int lane, int k);
+    return 12'h100 + 12'(16 * lane + 4 * k);
+  endfunction
+
+  function automatic logic [11:0] unit_counter(int unit, int k);
+    return 12'h200 + 12'(16 * unit + 4 * k);
+  endfunction
+
+  task automatic read_lane_counters(int lane, output logic [31:0] value [4]);
+    for (int k = 0; k < 4; k++) reg_read(lane_counter(lane, k), value[k]);
+  endtask
+
+  task automatic read_unit_counters(int unit, output logic [31:0] value [4]);
+    for (int k = 0; k < 4; k++) reg_read(unit_counter(unit, k), value[k]);
+  endtask
+
+  // modes
+  function automatic int ports_of(int mode);
+    return mode == 0 ? 2 : mode == 1 ? 4 : 8;
+  endfunction
+
+  function automatic int unit_of(int mode, int port);
+    return port * (8 / ports_of(mode));
+  endfunction
+
+  function automatic int port_of_lane(int mode, int lane);
+    return lane / (8 / ports_of(mode));
+  endfunction
+
+  function automatic logic [7:0] lanes_of_port(int mode, int port);
+    logic [7:0] mask;
+    int width;
+    width = 8 / ports_of(mode);
+    mask = '0;
+    for (int i = 0; i < width; i++) mask[port * width + i] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic logic [7:0] all_ports(int mode);
+    return 8'((1 << ports_of(mode)) - 1);
+  endfunction
+
+  // wait for the running configuration to reach the core
+  task automatic wait_active(int mode, bit active, real timeout_ns);
+    logic [31:0] status;
+    real limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[0] && status[1] == active && (!active || int'(status[5:4]) == mode)) break;
+      if ($realtime > limit) begin
+        fail($sformatf("STATUS %08x, mode %0d %s not reached", status, mode, active ? "open" : "closed"));
+        break;
+      end
+    end
+  endtask
+
+  // case files
+  string case_name;
+  string case_dir;
+  int    case_mode;
+  int    case_lines;
+  logic [31:0] case_spacing;
+  logic [11:0] case_reg_addr [$];
+  logic [31:0] case_reg_data [$];
+
+  function automatic int mode_of_case(string name);
+    int n;
+    n = name.len();
+    if (n > 6 && name.substr(n - 5, n - 1) == "2x400") return 0;
+    if (n > 6 && name.substr(n - 5, n - 1) == "4x200") return 1;
+    return 2;
+  endfunction
+
+  task automatic read_case(string name);
+    int fd;
+    int code;
+    logic [47:0] entry;
+    string line;
+    case_name = name;
+    case_dir = {"tests/cases/", name};
+    case_mode = mode_of_case(name);
+    case_lines = 0;
+    case_spacing = 32'h4000;
+    case_reg_addr.delete();
+    case_reg_data.delete();
+    fd = $fopen({case_dir, "/length.hex"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("%s/length.hex missing", case_dir));
+      return;
+    end
+    code = $fscanf(fd, "%h", case_lines);
+    $fclose(fd);
+    if (code != 1 || case_lines <= 0 || case_lines > 32768) fail($sformatf("%s/length.hex unreadable", case_dir));
+    fd = $fopen({case_dir, "/regs.hex"}, "r");
+    if (fd != 0) begin
+      while ($fgets(line, fd) > 0) begin
+        if (line.len() < 12) continue;
+        if ($sscanf(line, "%h", entry) != 1) begin
+          fail($sformatf("%s/regs.hex: unreadable line %s", case_dir, line));
+          continue;
+        end
+        case_reg_addr.push_back(entry[43:32]);
+        case_reg_data.push_back(entry[31:0]);
+        if (entry[43:32] == REG_AM_SPACING) case_spacing = entry[31:0];
+        if (entry[43:32] == REG_CTRL && int'(entry[5:4]) != case_mode)
+          fail($sformatf("%s: regs.hex sets mode %0d", case_dir, entry[5:4]));
+      end
+      $fclose(fd);
+    end
+  endtask
+
+  task automatic configure(real timeout_ns);
+    bit ctrl_written;
+    ctrl_written = 1'b0;
+    foreach (case_reg_addr[k]) begin
+      reg_write(case_reg_addr[k], case_reg_data[k]);
+      if (case_reg_addr[k] == REG_CTRL) ctrl_written = 1'b1;
+    end
+    if (!ctrl_written) reg_write(REG_CTRL, 32'(case_mode << 4) | 32'h1);
+    wait_active(case_mode, 1'b1, timeout_ns);
+    sb_mode = 2'(case_mode);
+  endtask
+
+  // lane src[i] of the case drives physical lane i
+  task automatic load_lanes(int src [8]);
+    for (int i = 0; i < 8; i++) begin
+      int found;
+      string path;
+      path = $sformatf("%s/lane%0d.hex", case_dir, src[i]);
+      `IGR_TB_LANE(i, load(path, case_lines))
+      `IGR_TB_LANE_GET(i, found, find_markers())
+      if (found < 2) fail($sformatf("%s: %0d markers found", path, found));
+    end
+    if (u_sb.load({case_dir, "/expect.hex"}) == 0) fail({case_dir, "/expect.hex holds no beat"});
+  endtask
+
+  function automatic int first_marker_line(int lane);
+    int pos;
+    int line;
+    `IGR_TB_LANE_GET(lane, pos, marker_pos[0])
+    `IGR_TB_LANE_GET(lane, line, line_of(pos))
+    return line;
+  endfunction
+
+  function automatic int marker_line(int lane, int k);
+    int pos;
+    int line;
+    `IGR_TB_LANE_GET(lane, pos, marker_pos[k])
+    `IGR_TB_LANE_GET(lane, line, line_of(pos))
+    return line;
+  endfunction
+
+  // start every lane so that its first marker arrives arrive[i] ns after a common time
+  real play_base;
+
+  task automatic play(real arrive [8]);
+    real start [8];
+    real earliest;
+    earliest = 1.0e9;
+    for (int i = 0; i < 8; i++) begin
+      start[i] = arrive[i] - real'(first_marker_line(i)) * lane_period[i];
+      if (start[i] < earliest) earliest = start[i];
+    end
+    play_base = $realtime + 20.0 - earliest;
+    for (int i = 0; i < 8; i++) begin
+      `IGR_TB_LANE(i, start(play_base + start[i]))
+    end
+  endtask
+
+  function automatic real marker_time(int lane, int k);
+    real start;
+    `IGR_TB_LANE_GET(lane, start, play_at)
+    return start + real'(marker_line(lane, k)) * lane_period[lane];
+  endfunction
+
+  function automatic real line_time(int lane, int line);
+    real start;
+    `IGR_TB_LANE_GET(lane, start, play_at)
+    return start + real'(line) * lane_period[lane];
+  endfunction
+
+  function automatic bit lanes_done();
+    bit all;
+    all = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      bit d;
+      `IGR_TB_LANE_GET(i, d, done)
+      all &= d;
+    end
+    return all;
+  endfunction
+
+  task automatic wait_lanes_done();
+    while (!lanes_done()) cycles(64);
+  endtask
+
+  task automatic wait_until(real t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  // resets
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    hresetn    = 1'b0;
+    lane_rst_n = '0;
+    out_ready  = 2'b11;
+    #30.3;
+    lane_rst_n = '1;
+    core_rst_n = 1'b1;
+    hresetn    = 1'b1;
+    cycles(20);
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+  endtask
+
+  // figures and the verdict
+  task automatic finish_run();
+    int total;
+    cycles(10);
+    $display("FIGURE cycles %0d", core_cycles);
+    total = errors + u_sb.errors + u_ahb.errors;
+    $display("%s: %0d errors (bench %0d, scoreboard %0d, bus %0d), %0d core cycles",
+             test, total, errors, u_sb.errors, u_ahb.errors, core_cycles);
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        $display("%0t ns ERROR watchdog: %s did not finish", $realtime, test);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // default lane set-up: nominal clocks, own files, random phases
+  int  identity [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  real aligned  [8] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+
+  initial begin
+    for (int i = 0; i < 8; i++) begin
+      lane_period[i]   = LANE_PERIOD;
+      lane_phase[i]    = 0.137 * real'(i + 1);
+      lane_clock_on[i] = 1'b1;
+      lane_hold[i]     = 1'b0;
+      lane_zeros[i]    = 1'b0;
+    end
+    sb_mode    = 2'd0;
+    out_ready  = 2'b11;
+    core_rst_n = 1'b0;
+    hresetn    = 1'b0;
+    lane_rst_n = '0;
+  end
+
+  // case start: configuration, lane files and playback
+  task automatic start_case(string name, int src [8], real arrive [8]);
+    read_case(name);
+    configure(3000.0);
+    load_lanes(src);
+    play(arrive);
+  endtask
+
+  task automatic end_case(real drain_ns, bit tail_may_be_lost);
+    wait_lanes_done();
+    #(drain_ns);
+    u_sb.finish(tail_may_be_lost);
+  endtask
+
+  task automatic check_lanes_clean(logic [7:0] lanes);
+    logic [31:0] value [4];
+    for (int i = 0; i < 8; i++)
+      if (lanes[i]) begin
+        read_lane_counters(i, value);
+        for (int k = 0; k < 4; k++)
+          if (value[k] != 0) fail($sformatf("lane %0d counter %0d is %0d, expected 0", i, k, value[k]));
+      end
+  endtask
+
+  // port-unit counters against what the scoreboard saw since the case was loaded
+  localparam int CHECK_PKT = 1, CHECK_DROP = 2, CHECK_CUT = 4;
+
+  task automatic check_units(int mode, logic [31:0] base [8][4], int deskew [8], int checks);
+    logic [31:0] value [4];
+    for (int p = 0; p < ports_of(mode); p++) begin
+      int g;
+      g = unit_of(mode, p);
+      read_unit_counters(g, value);
+      if ((checks & CHECK_PKT) != 0 && value[PKT] - base[g][PKT] != 32'(u_sb.exact[p]))
+        fail($sformatf("unit %0d PKT %0d, %0d exact packets delivered", g, value[PKT] - base[g][PKT], u_sb.exact[p]));
+      // a loss before the first delivery may fall before the port aligned, where nothing counts
+      if ((checks & CHECK_DROP) != 0 && (value[DROP] - base[g][DROP] < 32'(u_sb.missing_after[p]) ||
+                                         value[DROP] - base[g][DROP] > 32'(u_sb.missing[p])))
+        fail($sformatf("unit %0d DROP %0d, %0d packets missing, %0d of them after the first delivered",
+                       g, value[DROP] - base[g][DROP], u_sb.missing[p], u_sb.missing_after[p]));
+      if ((checks & CHECK_CUT) != 0 && value[CUT] - base[g][CUT] != 32'(u_sb.with_err[p]))
+        fail($sformatf("unit %0d CUT %0d, %0d packets ended with err", g, value[CUT] - base[g][CUT], u_sb.with_err[p]));
+      if (deskew[g] >= 0 && value[DESKEW_ERR] - base[g][DESKEW_ERR] != 32'(deskew[g]))
+        fail($sformatf("unit %0d DESKEW_ERR %0d, expected %0d", g, value[DESKEW_ERR] - base[g][DESKEW_ERR], deskew[g]));
+      note($sformatf("port %0d: %0d exact, %0d with err, %0d missing (%0d after the first), PKT %0d DROP %0d CUT %0d DESKEW_ERR %0d",
+                     p, u_sb.exact[p], u_sb.with_err[p], u_sb.missing[p], u_sb.missing_after[p],
+                     value[PKT] - base[g][PKT], value[DROP] - base[g][DROP], value[CUT] - base[g][CUT],
+                     value[DESKEW_ERR] - base[g][DESKEW_ERR]));
+    end
+  endtask
+
+  task automatic read_all_units(output logic [31:0] base [8][4]);
+    for (int g = 0; g < 8; g++) begin
+      logic [31:0] value [4];
+      read_unit_counters(g, value);
+      for (int k = 0; k < 4; k++) base[g][k] = value[k];
+    end
+  endtask
+
+  function automatic void zero_base(output logic [31:0] base [8][4]);
+    for (int g = 0; g < 8; g++)
+      for (int k = 0; k < 4; k++) base[g][k] = '0;
+  endfunction
+
+  function automatic void no_deskew(output int deskew [8]);
+    for (int g = 0; g < 8; g++) deskew[g] = 0;
+  endfunction
+
+  function automatic int markers_of(int lane);
+    int n;
+    `IGR_TB_LANE_GET(lane, n, marker_pos.size())
+    return n;
+  endfunction
+
+  task automatic need_markers(int lane, int count);
+    if (markers_of(lane) < count)
+      fail($sformatf("%s: lane %0d has %0d markers, the run needs %0d", case_name, lane, markers_of(lane), count));
+  endtask
+
+  // largest spread of first-marker arrival among the lanes of each port
+  task automatic report_skew(int mode);
+    for (int p = 0; p < ports_of(mode); p++) begin
+      real lo;
+      real hi;
+      lo = 1.0e9;
+      hi = -1.0e9;
+      for (int i = 0; i < 8; i++)
+        if (lanes_of_port(mode, p)[i]) begin
+          real t;
+          t = marker_time(i, 0);
+          if (t < lo) lo = t;
+          if (t > hi) hi = t;
+        end
+      note($sformatf("port %0d: markers arrive %.3f ns apart", p, hi - lo));
+      if (hi - lo > 32.0 + LANE_PERIOD) fail($sformatf("port %0d skew %.3f ns exceeds 32 ns", p, hi - lo));
+    end
+  endtask
+
+  // delivered over offered 64-byte packets of the case just played
+  task automatic line_rate(string figure, output real pct);
+    int delivered;
+    int offered;
+    real first;
+    real last;
+    u_sb.count_offered();
+    delivered = 0;
+    offered = 0;
+    first = 1.0e12;
+    last = 0.0;
+    for (int p = 0; p < ports_of(case_mode); p++) begin
+      delivered += u_sb.small_delivered[p];
+      offered += u_sb.small_offered[p];
+      if (u_sb.first_index[p] >= 0 && u_sb.first_time[p] < first) first = u_sb.first_time[p];
+      if (u_sb.last_time[p] > last) last = u_sb.last_time[p];
+    end
+    pct = offered == 0 ? 0.0 : 100.0 * real'(delivered) / real'(offered);
+    note($sformatf("%s: %0d of %0d 64-byte packets delivered over %.0f core cycles", case_name, delivered, offered,
+                   (last - first) / core_period));
+    $display("FIGURE %s %.2f", figure, pct);
+    if (pct < 99.5) fail($sformatf("%s: line rate %.2f%% below 99.5%%", case_name, pct));
+    if ((last - first) / core_period < 2000.0) fail($sformatf("%s: line-rate window shorter than 2000 core cycles", case_name));
+  endtask
+
+  // 1: 64-byte packets at line rate, 2x400G, aligned
+  task automatic run_workload();
+    logic [31:0] base [8][4];
+    int deskew [8];
+    real pct;
+    watchdog_ns = 60000.0;
+    reset_all();
+    start_case("workload_2x400", identity, aligned);
+    end_case(400.0, 1'b0);
+    line_rate("line_rate_pct", pct);
+    zero_base(base);
+    no_deskew(deskew);
+    check_units(0, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
+    check_lanes_clean(8'hFF);
+  endtask
+
+  // 64-byte packets at line rate in every mode, no drop allowed
+  task automatic run_line_rate_all();
+    string names [3] = '{"workload_2x400", "small64_4x200", "small64_8x100"};
+    logic [31:0] base [8][4];
+    int deskew [8];
+    real pct;
+    watchdog_ns = 80000.0;
+    reset_all();
+    for (int g = 0; g < 8; g++) deskew[g] = -1;
+    for (int c = 0; c < 3; c++) begin
+      if (c > 0) lanes_restart();
+      read_all_units(base);
+      start_case(names[c], identity, aligned);
+      end_case(400.0, 1'b0);
+      line_rate($sformatf("line_rate_pct_%s", names[c]), pct);
+      for (int p = 0; p < ports_of(case_mode); p++)
+        if (u_sb.missing[p] != 0) fail($sformatf("%s port %0d: %0d packets missing", names[c], p, u_sb.missing[p]));
+      check_units(case_mode, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
+      for (int p = 0; p < ports_of(case_mode); p++) begin
+        logic [31:0] value [4];
+        read_unit_counters(unit_of(case_mode, p), value);
+        if (value[DROP] != base[unit_of(case_mode, p)][DROP])
+          fail($sformatf("%s unit %0d dropped %0d packets", names[c], unit_of(case_mode, p),
+                         value[DROP] - base[unit_of(case_mode, p)][DROP]));
+      end
+    end
+  endtask
+
+  // 2 to 4: skewed lanes, clocks off by up to 100 ppm, lanes swapped within ports
+  task automatic run_skew(string name, int src [8], real arrive [8], real ppm [8]);
+    logic [31:0] base [8][4];
+    int deskew [8];
+    watchdog_ns = 60000.0;
+    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD * (1.0 + ppm[i] * 1.0e-6);
+    reset_all();
+    start_case(name, src, arrive);
+    report_skew(case_mode);
+    end_case(400.0, 1'b0);
+    zero_base(base);
+    no_deskew(deskew);
+    check_units(case_mode, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
+    check_lanes_clean(8'hFF);
+  endtask
+
+  // configuration writes that change nothing
+  task automatic rewrite_config(int count);
+    for (int k = 0; k < count; k++)
+      if (k % 2 == 0) reg_write(REG_AM_SPACING, case_spacing);
+      else reg_write(REG_CTRL, 32'(case_mode << 4) | 32'h1);
+  endtask
+
+  // 5: a lane reset in mid-traffic, after one and after two configuration writes
+  task automatic run_reset_lane();
+    logic [31:0] base [8][4];
+    logic [31:0] value [4];
+    logic [31:0] status;
+    int deskew [8];
+    int lanes [2] = '{3, 6};
+    int at [2];
+    int faults_before;
+    watchdog_ns = 60000.0;
+    reset_all();
+    read_case("mix_8x100");
+    configure(3000.0);
+    load_lanes(identity);
+    need_markers(3, 12);
+    at[0] = markers_of(3) / 3;
+    at[1] = 2 * markers_of(3) / 3;
+    // two BIP errors before the first reset, so that the restart from zero shows
+    g_lane[3].u_driver.corrupt_bip(at[0] - 2, 1);
+    g_lane[3].u_driver.corrupt_bip(at[0] - 1, 6);
+    play(aligned);
+    for (int r = 0; r < 2; r++) begin
+      int lane;
+      lane = lanes[r];
+      wait_until(marker_time(lane, at[r]) + 40.0);
+      read_lane_counters(3, value);
+      if (value[BIP_ERR] != (r == 0 ? 2 : 0)) fail($sformatf("lane 3 BIP_ERR %0d before reset %0d", value[BIP_ERR], r));
+      deskew_count(lane, faults_before);
+      rewrite_config(r + 1);
+      u_sb.open_window(8'(1 << lane), $realtime + 600.0);
+      lane_rst_n[lane] = 1'b0;
+      #17.3;
+      lane_rst_n[lane] = 1'b1;
+      reg_read(REG_LANE_STATUS, status);
+      #100.0;
+      reg_read(REG_LANE_STATUS, status);
+      if (status[8 + lane]) fail($sformatf("lane %0d AM lock still set after its reset", lane));
+      read_lane_counters(lane, value);
+      for (int k = 0; k < 4; k++)
+        if (value[k] != 0) fail($sformatf("lane %0d counter %0d is %0d after its reset", lane, k, value[k]));
+      expect_reg(REG_CTRL, 32'h33, 32'(case_mode << 4) | 32'h1, "CTRL");
+      expect_reg(REG_AM_SPACING, 32'hFFFF, case_spacing, "AM_SPACING");
+      expect_deskew(lane, faults_before, 1, $sformatf("the reset of lane %0d", lane));
+    end
+    end_case(400.0, 1'b0);
+    zero_base(base);
+    no_deskew(deskew);
+    deskew[3] = -1;
+    deskew[6] = -1;
+    check_units(2, base, deskew, CHECK_PKT);
+    check_lanes_clean(8'hFF);
+    expect_reg(REG_LANE_STATUS, 32'hFFFF, 32'hFFFF, "LANE_STATUS");
+  endtask
+
+  // 6: a core reset in mid-traffic, after one and after two configuration writes
+  task automatic run_reset_core();
+    logic [31:0] base [8][4];
+    logic [31:0] status;
+    int deskew [8];
+    int at [2];
+    int delivered_at_reset [8];
+    watchdog_ns = 60000.0;
+    reset_all();
+    read_case("mix_4x200");
+    configure(3000.0);
+    load_lanes(identity);
+    need_markers(0, 12);
+    at[0] = markers_of(0) / 3;
+    at[1] = 2 * markers_of(0) / 3;
+    play(aligned);
+    for (int r = 0; r < 2; r++) begin
+      wait_until(marker_time(0, at[r]) + 70.0);
+      rewrite_config(r + 1);
+      core_rst_n = 1'b0;
+      @(posedge core_clk);
+      #0.1;
+      u_sb.abandon();
+      u_sb.open_window(all_ports(case_mode), $realtime + 700.0);
+      #21.7;
+      core_rst_n = 1'b1;
+      reg_read(REG_STATUS, status);
+      for (int p = 0; p < 8; p++) delivered_at_reset[p] = u_sb.exact[p];
+      #60.0;
+      expect_reg(REG_LANE_STATUS, 32'hFFFF, 32'hFFFF, "LANE_STATUS after core reset");
+      expect_reg(REG_CTRL, 32'h33, 32'(case_mode << 4) | 32'h1, "CTRL after core reset");
+      wait_active(case_mode, 1'b1, 2000.0);
+    end
+    end_case(400.0, 1'b0);
+    zero_base(base);
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] value [4];
+      int g;
+      g = unit_of(1, p);
+      read_unit_counters(g, value);
+      if (value[PKT] != 32'(u_sb.exact[p] - delivered_at_reset[p]))
+        fail($sformatf("unit %0d PKT %0d after the core reset, %0d packets delivered since", g, value[PKT], u_sb.exact[p] - delivered_at_reset[p]));
+      if (value[DESKEW_ERR] != 0) fail($sformatf("unit %0d DESKEW_ERR %0d", g, value[DESKEW_ERR]));
+      if (value[CUT] != 0) fail($sformatf("unit %0d CUT %0d", g, value[CUT]));
+    end
+    check_lanes_clean(8'hFF);
+  endtask
+
+  // 7: hresetn alone, with a transfer in the first cycle after it
+  task automatic run_reset_hclk();
+    logic [31:0] base [8][4];
+    logic [31:0] value;
+    logic [31:0] pkt_before;
+    logic [31:0] unused;
+    int deskew [8];
+    int at [2];
+    watchdog_ns = 60000.0;
+    reset_all();
+    read_case("mix_4x200");
+    configure(3000.0);
+    load_lanes(identity);
+    need_markers(0, 12);
+    at[0] = markers_of(0) / 3;
+    at[1] = 2 * markers_of(0) / 3;
+    play(aligned);
+
+    // even count, then a write in the first cycle: the update carries the defaults and closes the datapath
+    wait_until(marker_time(0, at[0]) + 70.0);
+    rewrite_config(2);
+    u_sb.open_window(all_ports(case_mode), 1.0e9);
+    fork
+      begin
+        #1.3;
+        hresetn = 1'b0;
+        #9.1;
+        hresetn = 1'b1;
+      end
+      u_ahb.first_after_reset(1'b1, REG_AM_SPACING, case_spacing, unused);
+    join
+    expect_reg(REG_AM_SPACING, 32'hFFFF, case_spacing, "AM_SPACING written in the first cycle");
+    expect_reg(REG_CTRL, 32'h33, 32'h0, "CTRL after hresetn");
+    wait_active(case_mode, 1'b0, 2000.0);
+    reg_write(REG_CTRL, 32'(case_mode << 4) | 32'h1);
+    wait_active(case_mode, 1'b1, 2000.0);
+    u_sb.open_window(all_ports(case_mode), $realtime + 500.0);
+
+    // odd count, then a read in the first cycle: traffic runs on untouched
+    wait_until(marker_time(0, at[1]) + 70.0);
+    for (int p = 0; p < 4; p++)
+      if (u_sb.tolerant[p]) fail($sformatf("port %0d: no exact packet since the datapath reopened", p));
+    reg_read(unit_counter(0, PKT), pkt_before);
+    rewrite_config(1);
+    fork
+      begin
+        #0.7;
+        hresetn = 1'b0;
+        #13.9;
+        hresetn = 1'b1;
+      end
+      begin
+        u_ahb.first_after_reset(1'b0, REG_ID, '0, value);
+        if (value != ID_VALUE) fail($sformatf("ID read in the first cycle after hresetn gives %08x", value));
+      end
+    join
+    expect_reg(REG_CTRL, 32'h33, 32'h0, "CTRL after hresetn");
+    expect_reg(REG_LANE_EN, 32'hFF, 32'hFF, "LANE_EN after hresetn");
+    expect_reg(REG_AM_SPACING, 32'hFFFF, 32'h4000, "AM_SPACING after hresetn");
+    expect_reg(REG_STATUS, 32'h32, 32'(case_mode << 4) | 32'h2, "STATUS after hresetn");
+    reg_read(unit_counter(0, PKT), value);
+    if (value < pkt_before) fail($sformatf("PKT went from %0d to %0d over hresetn", pkt_before, value));
+    end_case(400.0, 1'b0);
+    check_lanes_clean(8'hFF);
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] count [4];
+      read_unit_counters(unit_of(1, p), count);
+      if (count[DESKEW_ERR] != 0) fail($sformatf("unit %0d DESKEW_ERR %0d", unit_of(1, p), count[DESKEW_ERR]));
+    end
+  endtask
+
+  // 8: out_ready held low over long packets, then released
+  task automatic run_ready_low();
+    logic [31:0] base [8][4];
+    int deskew [8];
+    int drops;
+    int cuts;
+    real release_at;
+    watchdog_ns = 80000.0;
+    reset_all();
+    start_case("long_2x400", identity, aligned);
+    need_markers(0, 10);
+    // ready falls at the start of a 9,216-byte packet, so that the next long one is cut. The
+    // banks drain at about 0.2 words a cycle once it rises, so drops can go on to the end of
+    // the case: every loss must then be a counted drop and every err ending a counted cut.
+    wait_until(marker_time(0, 2));
+    wait_long_open(0, 140);
+    // away from the clock edge, where the flops would see the new value first
+    #0.3;
+    out_ready = 2'b00;
+    u_sb.open_window(8'h03, 1.0e9);
+    #700.0;
+    out_ready = 2'b11;
+    end_case(600.0, 1'b1);
+    zero_base(base);
+    no_deskew(deskew);
+    check_units(0, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
+    drops = 0;
+    cuts = 0;
+    for (int p = 0; p < 2; p++) begin
+      drops += u_sb.missing_after[p];
+      cuts += u_sb.with_err[p];
+    end
+    if (drops == 0) fail("no packet was dropped while ready was low");
+    if (cuts == 0) fail("no packet was cut while ready was low");
+    check_lanes_clean(8'hFF);
+  endtask
+
+  // deskew faults of one unit since a reading
+  task automatic deskew_count(int unit, output int count);
+    logic [31:0] value;
+    reg_read(unit_counter(unit, DESKEW_ERR), value);
+    count = int'(value);
+  endtask
+
+  task automatic expect_deskew(int unit, int faults_before, int delta, string what);
+    int now;
+    deskew_count(unit, now);
+    if (now - faults_before != delta) fail($sformatf("unit %0d: %0d deskew faults on %s, expected %0d", unit, now - faults_before, what, delta));
+    else note($sformatf("unit %0d: %0d deskew fault on %s", unit, delta, what));
+  endtask
+
+  // HDR_ERR of one lane read over and over; it never falls
+  bit  watch_on;
+  int  watch_lane;
+  int  watch_reads;
+
+  task automatic watch_hdr_err();
+    logic [31:0] last;
+    logic [31:0] value;
+    last = '0;
+    watch_reads = 0;
+    while (watch_on) begin
+      reg_read(lane_counter(watch_lane, HDR_ERR), value);
+      watch_reads++;
+      if (value < last) fail($sformatf("lane %0d HDR_ERR fell from %0d to %0d", watch_lane, last, value));
+      last = value;
+    end
+  endtask
+
+  // wait for a long packet to be open on the stream of port p
+  task automatic wait_long_open(int p, int beats);
+    forever begin
+      @(posedge core_clk);
+      if (u_sb.observed_len[p] >= 1 && u_sb.observed_len[p] <= 2 &&
+          u_sb.next_packet[p] < u_sb.packet_count[p] &&
+          u_sb.packet_beats[p][u_sb.next_packet[p]] >= beats) break;
+    end
+  endtask
+
+  // wait for the open packet of port p to end, with err, within limit cycles
+  task automatic expect_err_end(int p, int limit, string what);
+    int errs;
+    int n;
+    errs = u_sb.with_err[p];
+    n = 0;
+    while (u_sb.with_err[p] == errs && n < limit) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (u_sb.with_err[p] == errs) fail($sformatf("port %0d: open packet not ended with err within %0d cycles of %s", p, limit, what));
+    else note($sformatf("port %0d: open packet ended with err %0d cycles after %s", p, n, what));
+  endtask
+
+  // 9: header errors, BIP errors, a duplicated marker number and stopped lanes
+  task automatic run_errors();
+    logic [31:0] base [8][4];
+    logic [31:0] value [4];
+    int deskew [8];
+    int pos;
+    int faults_before [8];
+    real last_header;
+    watchdog_ns = 80000.0;
+    reset_all();
+    read_case("long_2x400");
+    configure(3000.0);
+    load_lanes(identity);
+    need_markers(1, 18);
+
+    // port 0, lane 1: 40 single invalid headers from marker 4, block0 and block1 alternately
+    pos = g_lane[1].u_driver.marker_pos[4];
+    for (int j = 1; j <= 40; j++) g_lane[1].u_driver.corrupt_header(pos + 132 * 7 * j + (j % 2 == 0 ? 66 : 0));
+    // port 1, lane 5: BIP errors on markers 5 to 7
+    for (int m = 0; m < 3; m++) g_lane[5].u_driver.corrupt_bip(5 + m, m + 2);
+    // port 1, lane 6: marker 8 carries the number of lane 7's marker
+    g_lane[6].u_driver.renumber_marker(8, g_lane[7].u_driver.marker_num[8]);
+
+    play(aligned);
+    wait_until(marker_time(1, 4) - 60.0);
+    deskew_count(0, faults_before[0]);
+    deskew_count(4, faults_before[4]);
+    last_header = line_time(1, g_lane[1].u_driver.line_of(pos + 132 * 7 * 41));
+    wait_until(marker_time(1, 4) - 20.0);
+    u_sb.open_window(8'h01, last_header + 500.0);
+    watch_lane = 1;
+    watch_on = 1'b1;
+    fork
+      watch_hdr_err();
+    join_none
+    wait_until(last_header + 100.0);
+    watch_on = 1'b0;
+
+    // port 1: the duplicated marker number
+    wait_until(marker_time(6, 8) - 20.0);
+    u_sb.open_window(8'h02, marker_time(6, 8) + 500.0);
+    expect_deskew(0, faults_before[0], 0, "40 invalid headers");
+    expect_deskew(4, faults_before[4], 0, "three BIP errors");
+    wait_until(marker_time(6, 8) + 80.0);
+    expect_deskew(4, faults_before[4], 1, "a duplicated marker number");
+    read_lane_counters(1, value);
+    if (value[HDR_ERR] != 40) fail($sformatf("lane 1 HDR_ERR %0d after 40 invalid headers", value[HDR_ERR]));
+    if (value[BLOCK_LOSS] != 0 || value[AM_LOSS] != 0)
+      fail($sformatf("lane 1 lost lock on 40 invalid headers: BLOCK_LOSS %0d AM_LOSS %0d", value[BLOCK_LOSS], value[AM_LOSS]));
+    note($sformatf("lane 1 HDR_ERR %0d, read %0d times while counting", value[HDR_ERR], watch_reads));
+    read_lane_counters(5, value);
+    if (value[BIP_ERR] != 3) fail($sformatf("lane 5 BIP_ERR %0d after three BIP errors", value[BIP_ERR]));
+    if (value[AM_LOSS] != 0) fail($sformatf("lane 5 AM_LOSS %0d", value[AM_LOSS]));
+
+    // port 0 stops by lane_valid, port 1 by its clocks, each in mid-packet
+    wait_until(marker_time(0, 9));
+    deskew_count(0, faults_before[0]);
+    deskew_count(4, faults_before[4]);
+    wait_long_open(0, 40);
+    u_sb.open_window(8'h01, $realtime + 700.0);
+    for (int i = 0; i < 4; i++) lane_hold[i] = 1'b1;
+    expect_err_end(0, 200, "lane_valid low");
+    expect_deskew(0, faults_before[0], 1, "lanes stopped by lane_valid");
+    #150.0;
+    for (int i = 0; i < 4; i++) lane_hold[i] = 1'b0;
+    wait_until(marker_time(4, 11));
+    wait_long_open(1, 40);
+    u_sb.open_window(8'h02, $realtime + 700.0);
+    for (int i = 4; i < 8; i++) lane_clock_on[i] = 1'b0;
+    expect_err_end(1, 200, "the lane clocks stopped");
+    expect_deskew(4, faults_before[4], 1, "lanes stopped by their clocks");
+    #150.0;
+    for (int i = 4; i < 8; i++) lane_clock_on[i] = 1'b1;
+
+    // port 0, lane 2: invalid headers in both blocks until block lock is lost
+    wait_until(marker_time(2, 13) - 100.0);
+    deskew_count(0, faults_before[0]);
+    wait_until(marker_time(2, 13) + 30.0);
+    u_sb.open_window(8'h01, $realtime + 400.0);
+    watch_lane = 2;
+    watch_on = 1'b1;
+    fork
+      watch_hdr_err();
+    join_none
+    lane_zeros[2] = 1'b1;
+    #(LANE_PERIOD * 120.0);
+    lane_zeros[2] = 1'b0;
+    #100.0;
+    watch_on = 1'b0;
+    #100.0;
+    expect_deskew(0, faults_before[0], 1, "the loss of block lock");
+    read_lane_counters(2, value);
+    if (value[HDR_ERR] < 64 || value[HDR_ERR] > 66)
+      fail($sformatf("lane 2 HDR_ERR %0d, expected 65 invalid headers faults_before the loss", value[HDR_ERR]));
+    if (value[BLOCK_LOSS] != 1) fail($sformatf("lane 2 BLOCK_LOSS %0d, expected 1", value[BLOCK_LOSS]));
+    if (value[AM_LOSS] > 1) fail($sformatf("lane 2 AM_LOSS %0d", value[AM_LOSS]));
+    note($sformatf("lane 2: HDR_ERR %0d, BLOCK_LOSS %0d, AM_LOSS %0d, %0d reads", value[HDR_ERR],
+                   value[BLOCK_LOSS], value[AM_LOSS], watch_reads));
+
+    end_case(500.0, 1'b0);
+    zero_base(base);
+    for (int g = 0; g < 8; g++) deskew[g] = -1;
+    check_units(0, base, deskew, CHECK_PKT);
+    check_lanes_clean(8'b1101_1001);
+    expect_reg(REG_LANE_STATUS, 32'hFFFF, 32'hFFFF, "LANE_STATUS");
+  endtask
+
+  // stop playback on every lane, then reset the lanes so that the next case locks afresh
+  task automatic lanes_restart();
+    for (int i = 0; i < 8; i++) begin
+      `IGR_TB_LANE(i, stop())
+    end
+    #10.0;
+    for (int i = 0; i < 8; i++) lane_hold[i] = 1'b0;
+    lane_rst_n = '0;
+    #20.0;
+    lane_rst_n = '1;
+  endtask
+
+  // 10: mode changes in mid-traffic, each held off by a full bank
+  task automatic run_mode_change();
+    string names [3] = '{"mix_2x400", "mix_8x100", "mix_4x200"};
+    logic [31:0] status;
+    watchdog_ns = 80000.0;
+    reset_all();
+    for (int c = 0; c < 3; c++) begin
+      if (c > 0) begin
+        lanes_restart();
+        read_case(names[c]);
+        sb_mode = 2'(case_mode);
+        configure(3000.0);
+        load_lanes(identity);
+        play(aligned);
+      end else begin
+        start_case(names[c], identity, aligned);
+      end
+      if (c < 2) begin
+        int next;
+        next = mode_of_case(names[c + 1]);
+        need_markers(0, 10);
+        wait_until(marker_time(0, 5) + 50.0);
+        out_ready = 2'b00;
+        reg_write(REG_CTRL, 32'(next << 4) | 32'h1);
+        u_sb.open_window(all_ports(case_mode), 1.0e9);
+        #100.0;
+        for (int i = 0; i < 8; i++) lane_hold[i] = 1'b1;
+        for (int n = 0; n < 4; n++) begin
+          reg_read(REG_STATUS, status);
+          if (int'(status[5:4]) != case_mode)
+            fail($sformatf("mode %0d active while a bank still holds words (STATUS %08x)", status[5:4], status));
+          #50.0;
+        end
+        out_ready = 2'b11;
+        wait_active(next, 1'b1, 3000.0);
+        #200.0;
+        u_sb.finish(1'b1);
+      end else begin
+        end_case(400.0, 1'b0);
+      end
+    end
+  endtask
+
+  // 11: odd packet sizes, aligned, 2x400G then 8x100G
+  task automatic run_odd_sizes();
+    logic [31:0] base [8][4];
+    int deskew [8];
+    watchdog_ns = 80000.0;
+    reset_all();
+    start_case("odd_2x400", identity, aligned);
+    end_case(400.0, 1'b0);
+    zero_base(base);
+    no_deskew(deskew);
+    check_units(0, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
+    lanes_restart();
+    read_all_units(base);
+    start_case("odd_8x100", identity, aligned);
+    end_case(400.0, 1'b0);
+    check_units(2, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
+  endtask
+
+  // counters of one lane against the expected four
+  task automatic expect_lane(int lane, int hdr, int bip, int block_loss, int am_loss);
+    logic [31:0] value [4];
+    read_lane_counters(lane, value);
+    if (value[HDR_ERR] != 32'(hdr) || value[BIP_ERR] != 32'(bip) || value[BLOCK_LOSS] != 32'(block_loss) ||
+        value[AM_LOSS] != 32'(am_loss))
+      fail($sformatf("%s lane %0d: HDR_ERR %0d BIP_ERR %0d BLOCK_LOSS %0d AM_LOSS %0d, expected %0d %0d %0d %0d",
+                     case_name, lane, value[HDR_ERR], value[BIP_ERR], value[BLOCK_LOSS], value[AM_LOSS],
+                     hdr, bip, block_loss, am_loss));
+  endtask
+
+  // 12: the error cases of the reference model, against its expectations and counts
+  task automatic run_model_errors();
+    logic [31:0] base [8][4];
+    logic [31:0] value [4];
+    int deskew [8];
+    watchdog_ns = 80000.0;
+    reset_all();
+    for (int g = 0; g < 8; g++) deskew[g] = -1;
+
+    start_case("err_hdr_2x400", identity, aligned);
+    end_case(400.0, 1'b0);
+    expect_lane(1, 126, 6, 0, 0);
+    expect_lane(6, 0, 8, 0, 0);
+    check_lanes_clean(8'b1011_1101);
+    zero_base(base);
+    check_units(0, base, deskew, CHECK_PKT);
+
+    lanes_restart();
+    read_all_units(base);
+    start_case("err_map_4x200", identity, aligned);
+    end_case(400.0, 1'b0);
+    expect_lane(2, 0, 0, 0, 1);
+    check_lanes_clean(8'b1111_1011);
+    check_units(1, base, deskew, CHECK_PKT);
+    read_unit_counters(2, value);
+    if (value[DESKEW_ERR] - base[2][DESKEW_ERR] == 0) fail("err_map_4x200: no deskew fault on unit 2");
+
+    lanes_restart();
+    read_all_units(base);
+    start_case("err_loss_8x100", identity, aligned);
+    end_case(400.0, 1'b0);
+    expect_lane(5, 64, 0, 1, 1);
+    check_lanes_clean(8'b1101_1111);
+    check_units(2, base, deskew, CHECK_PKT);
+    read_unit_counters(5, value);
+    if (value[DESKEW_ERR] - base[5][DESKEW_ERR] != 1)
+      fail($sformatf("err_loss_8x100: unit 5 DESKEW_ERR rose by %0d, expected 1", value[DESKEW_ERR] - base[5][DESKEW_ERR]));
+  endtask
+
+  int  swap_2x400 [8] = '{2, 0, 3, 1, 5, 7, 4, 6};
+  int  swap_4x200 [8] = '{1, 0, 2, 3, 5, 4, 7, 6};
+  real skew_2x400 [8] = '{0.0, 31.5, 12.4, 25.1, 31.2, 0.3, 19.3, 7.9};
+  real skew_4x200 [8] = '{0.0, 31.5, 31.4, 0.0, 5.5, 26.8, 16.2, 0.0};
+  real skew_8x100 [8] = '{0.0, 31.5, 8.0, 24.0, 16.0, 4.0, 28.0, 12.0};
+  real ppm_skew   [8] = '{100.0, -100.0, 55.0, -70.0, -100.0, 100.0, -20.0, 85.0};
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    note($sformatf("run %s, core clock %.4f ns", test, core_period));
+    case (test)
+      "workload":    run_workload();
+      "skew_2x400":  run_skew("mix_2x400", swap_2x400, skew_2x400, ppm_skew);
+      "skew_4x200":  run_skew("mix_4x200", swap_4x200, skew_4x200, ppm_skew);
+      "skew_8x100":  run_skew("mix_8x100", identity, skew_8x100, ppm_skew);
+      "reset_lane":  run_reset_lane();
+      "reset_core":  run_reset_core();
+      "reset_hclk":  run_reset_hclk();
+      "ready_low":   run_ready_low();
+      "errors":      run_errors();
+      "mode_change": run_mode_change();
+      "odd_sizes":   run_odd_sizes();
+      "model_errors": run_model_errors();
+      "line_rate_all": run_line_rate_all();
+      default:       fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,25 @@
+#!/bin/sh
+# 64-byte packets at line rate in every mode, at DESC_DEPTH = 2 and at the default depth.
+# Run from anywhere; the simulator builds go under $BUILD (default build/tests/depth2).
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD:-$root/build/tests/depth2}
+mkdir -p "$build"
+
+sources="$root/rtl/igr_pkg.sv $(ls $root/rtl/*.sv | grep -v '/igr_pkg.sv$') $root/models/fakeram7_64x256.sv $root/models/fakeregfile_32x46.sv $(ls $root/tb/igr_tb_*.sv)"
+
+status=0
+for top in igr_depth2_tb impost_igr_tb; do
+  if [ $top = igr_depth2_tb ]; then bench=$root/tests/depth2/igr_depth2_tb.sv; else bench=$root/tb/impost_igr_tb.sv; fi
+  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split 20000 --output-split-cfuncs 1000 --top $top \
+    -Mdir "$build/$top" -o sim $sources $bench > "$build/$top.build.log" 2>&1
+  (cd "$root" && "$build/$top/sim" +test=line_rate_all +period_ns=1.0) > "$build/$top.log" 2>&1 || true
+  grep -E '^FIGURE|ERROR' "$build/$top.log" | sed "s/^/$top: /"
+  if [ "$(grep -v '^- ' "$build/$top.log" | tail -1)" != "BENCH PASS" ]; then
+    echo "$top: FAIL"
+    status=1
+  else
+    echo "$top: PASS"
+  fi
+done
+exit $status
