@@ -1,0 +1,83 @@
+# continuous integration: make ci, from a fresh clone
+
+include tools/equiv.mk
+
+CI = build/ci
+CI_THREADS = 4
+
+# levels whose function run also draws mutants, once their testbench passes (igr_lane, impost_igr)
+CI_MUTANTS ?=
+ci_function_checks = lock,design,bench$(if $(filter $(1),$(CI_MUTANTS)),$(comma)mutants)
+
+CI_STEPS = ci-model ci-function-igr_lane ci-function-impost_igr ci-depth2 ci-place-igr_lane \
+  ci-equiv-igr_lane ci-early-igr_lane ci-early-impost_igr ci-floorplan-igr_lane \
+  $(if $(wildcard flow/impost_igr/targets.json),ci-floorplan-impost_igr)
+
+.PHONY: ci ci-model ci-depth2 ci-place-igr_lane ci-equiv-igr_lane ci-floorplan-igr_lane \
+  ci-floorplan-impost_igr ci-floorplan-impost_igr-check
+
+# each step is a make call of its own, so that it sees the files of the steps before it
+ci:
+	@mkdir -p $(CI)
+	@rm -f $(CI)/times.txt
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "CI step $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "CI FAIL at $$step after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  echo "$$step $$(( $$(date +%s) - start )) s" | tee -a $(CI)/times.txt; \
+	done
+	@echo "CI PASS"
+
+# reference model
+ci-model:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# sign-off of the sources and testbenches, one folder a run since a run empties its folder
+ci_signoff = mkdir -p $(CI)/signoff && signoff run signoff/$(1).toml $(2) -j $(CI_THREADS) --out $(CI)/signoff/$(1).$(3) \
+  > $(CI)/signoff/$(1).$(3).log 2>&1; status=$$?; cat $(CI)/signoff/$(1).$(3).log; test $$status -eq 0
+
+ci-function-%:
+	$(call ci_signoff,$*,--only $(call ci_function_checks,$*),function)
+
+# 64-byte packets at line rate with two descriptors a unit
+ci-depth2:
+	BUILD=$(CURDIR)/$(CI)/depth2 sh tests/depth2/run.sh
+
+# partition through placement, then its placed design and netlist for the checks below
+CI_LANE = $(CI)/igr_lane
+CI_LANE_PLACED = $(CI_LANE)/placed
+
+ci-place-igr_lane: place-igr_lane
+	mkdir -p $(CI_LANE)
+	$(LANE_SCRIPT_ENV) CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_OUT=$(CI_LANE_PLACED) \
+	  $(call layout_script,flow/checks/write_placed.tcl,$(CI_LANE)/write_placed.log)
+	@status=0; for mode in func shift; do \
+	  ( $(LANE_SCRIPT_ENV) CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_SDC=constraints/igr_lane.$$mode.sdc \
+	    CHECK_REPORTS=$(CI_LANE)/checks $(call layout_script,flow/checks/placed_checks.tcl,$(CI_LANE)/placed_checks_$$mode.log) ) \
+	  || status=1; \
+	  grep -h '^PLACED CHECKS' $(CI_LANE)/placed_checks_$$mode.log; \
+	done; exit $$status
+
+ci-equiv-igr_lane: EQUIV_LANE_NETLIST = $(CI_LANE_PLACED)/igr_lane.v
+ci-equiv-igr_lane: equiv-igr_lane
+
+# constraints and taps of every level before routing
+ci-early-igr_lane:
+	$(call ci_signoff,igr_lane,--early $(CI_LANE_PLACED)/igr_lane.def,early)
+
+ci-early-impost_igr: synth-impost_igr
+	$(call ci_signoff,impost_igr,--early $(SYNTH)/impost_igr/impost_igr.v,early)
+
+# floorplan and scan targets of the placed design and the flow's settings
+ci-floorplan-igr_lane:
+	$(PYTHON) scripts/check_floorplan.py --def $(CI_LANE_PLACED)/igr_lane.def --settings $(LANE_FLOW)/floorplan.toml \
+	  --config $(LANE_CONFIG) $(addprefix --lef ,$(ASAP7_LEFS))
+
+# the top is placed against the routed partition's abstract, which a new make call then finds
+ci-floorplan-impost_igr: synth-impost_igr abstract-igr_lane
+	$(MAKE) --no-print-directory impost_igr_place
+	$(MAKE) --no-print-directory ci-floorplan-impost_igr-check
+
+ci-floorplan-impost_igr-check:
+	$(PYTHON) scripts/check_floorplan.py --def $(IGR_TOP_RESULTS)/3_place.odb.def --settings flow/impost_igr/targets.json \
+	  --config flow/impost_igr/config.mk $(addprefix --lef ,$(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF))
