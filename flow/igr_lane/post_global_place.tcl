@@ -9,4 +9,7 @@ if {[llength $loads] != 1 || ![string match BUF* [get_property $first ref_name]]
     -buffer_name test_mode_buf -net_name test_mode_buffered
 }
 
+# the scan port buffers and the test_mode buffer are new since the grid was connected
+global_connect
+
 estimate_parasitics -placement
