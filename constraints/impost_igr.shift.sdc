@@ -40,6 +40,9 @@ foreach port [all_inputs] {
 }
 set_input_delay {*}$scan -max 2000.0 $shift_inputs
 set_input_delay {*}$scan -min 0.0 $shift_inputs
+# the functional clocks' only paths end in clock gating checks at the muxes that test_mode holds
+# on scan_clk
+set_false_path -from [get_ports {lane*_clk core_clk hclk}]
 set_output_delay {*}$scan -max 2000.0 [all_outputs]
 set_output_delay {*}$scan -min 0.0 [all_outputs]
 
