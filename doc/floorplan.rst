@@ -1,0 +1,318 @@
+Top-level floorplan
+===================
+
+The top, ``impost_igr``, is a block of 690 um by 218.16 um on ASAP7. Its width is set by the row of sixteen ``fakeram7_64x256`` macros along the north edge. The eight ``igr_lane`` partitions stand along the south edge in lane order, each with its three ``fakeregfile_32x46`` macros directly north of it, and the top's datapath fills the band between the register files and the SRAM row. Data flows from the lane pins on the south edge northwards through the partitions, the register files and the band into the banks, and leaves by the stream pins on the north edge.
+
+Every position below is derived by ``flow/impost_igr/floorplan.py`` from the partition's abstract, the memories' LEF views and the synthesized netlist's cell area, and is placed by query in the floorplan hooks. Instances are found by master and hierarchical name, never from a list.
+
+.. figure:: impost_igr_placed.png
+   :width: 100%
+
+   The top after detailed placement in run impost_igr_place_3. The SRAM pairs are along the north edge and the partitions (blue) along the south edge with their register files above them. Standard cells are grey, and the reserved M7 stripes dark red.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - width
+     - 690.0 um
+     - 8 bank pairs of 84 um (two macros of 33.25 um, a 17 um channel and a 0.5 um gap) and two end margins of 9 um
+   * - height
+     - 218.16 um
+     - strip, partition, Gray rows, register file row, datapath band, SRAM row and output band, rounded up to 808 rows of 0.27 um
+   * - aspect
+     - 3.16
+     - the datapath band grew from 20 um to 76.13 um (see the datapath band)
+   * - standard-cell rows
+     - 93,369 um2
+     - die less the partitions, memories and their halos
+
+The outline holds the synthesized standard-cell area with 20% growth (port, repair, hold and clock buffers and scan flops) at no more than 55% of the rows. The SRAM row alone sets the width, so a larger netlist makes the block taller, never wider.
+
+Partitions
+----------
+
+The partitions are placed in R0 from west to east in lane order, ``u_lane0`` first, on a pitch of the partition width plus at most 12 um, rounded down to the 48 nm M5 track so that the partition's pins land on the top's tracks. With the current abstract of 43.038 um by 63.99 um, the pitch is 55.008 um, the channels are 11.97 um wide and the eight partitions span 428.1 um, centred, which leaves 130.9 um at each end for the register and test logic.
+
+The partitions sit 2.304 um above the south edge. The strip below holds eight rows (2.16 um), rounded up to a multiple of 0.192 um so that the partitions' M4 and M6 shapes stay on the top's tracks. Each lane's input buffers are fenced into the strip under its own partition, and nothing else is placed there.
+
+A partition routes on M1 to M6 and has its supply pins on M6. The top crosses it on M7 only, which runs vertically, so no horizontal route of the top passes over a partition.
+
+Register files
+--------------
+
+Each lane's three register files are placed in R0 directly north of its partition, with their pins on the west edge. The three macros of 6.08 um and three pin channels of 8.266 um share the partition's width, so every register file has its own channel to the west for the deskew logic and the hold buffers at its inputs.
+
+Between a partition and its register files lie 22 rows (5.94 um) that hold the first synchronizer flops of the partition's five Gray counter buses, 160 flops in an exclusive region the width of the partition. The rows are sized for 25% utilization plus the two row halos and a row for taps, because the placer refused a region sized for 50% (183% by its own count). The flops are found by connectivity, as the sequential loads of the partition's ``cnt_*`` output pins.
+
+SRAM row and bank channels
+--------------------------
+
+Bank ``b`` is macros ``2b`` and ``2b+1`` (``u_land<h>.g_bank[j].u_bank.u_ram0`` and ``u_ram1``, ``b = 4h + j``). The pair faces a shared channel: ``u_ram0`` is mirrored (MY) so that its pins face east, and ``u_ram1`` stays in R0 with its pins facing west. The banks of half 0 take the west half of the row and those of half 1 the east half. ``place_macro`` snaps each copy to the track grid, so neighbouring pairs are kept 0.5 um apart back to back.
+
+A channel holds its bank's registers and the buffers at the macros' inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - area
+   * - write data, write and read address registers (528 flops of 0.2916 um2)
+     - 154.0 um2
+   * - write select, two levels over 512 bits (0.131 um2 a bit)
+     - 134.1 um2
+   * - two hold buffers at each of the 2 x 265 macro inputs (0.0875 um2)
+     - 92.8 um2
+   * - total
+     - 380.9 um2
+
+At 45% utilization, since the 523 pins on one 46.8 um edge take half the channel's lower metal for their escapes, this needs 16.7 um over the macro height and its halos, rounded up to 17 um.
+
+Datapath band
+-------------
+
+The band runs from the top of the register file row (89.04 um) to the SRAM row (165.168 um). The reorder, descramble, decode, tracking, realign and writer logic of half 0 belongs over lanes 0 to 3 and that of half 1 over lanes 4 to 7. No region holds it there, since the placer closes a region to all other cells, so the placer finds that order from the connections. The ends below the band are kept for the register and test logic by placement blockages of 30% maximum density, which are removed after global placement.
+
+The band's horizontal cut is the number of wires on M2, M4 and M6 that cross a vertical line within the band, found from the router's guides at global route by ``flow/impost_igr/band_cut.py``, over the number of tracks of those layers in the band. The limit is 70%. The column figure counts every horizontal wire across the line over the whole height, against every horizontal track that the top has there (M6 alone over a memory, none over a partition).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - band
+     - worst band cut
+     - cut between lanes 0 and 1
+     - worst column
+   * - impost_igr_place_1, band 20 um
+     - 20.2 um
+     - 125%
+     - 92%
+     - 158%
+   * - impost_igr_place_1, band 36 um
+     - 36.1 um
+     - 101%
+     - 86%
+     - 111%
+   * - impost_igr_place_1, band 48 um
+     - 48.0 um
+     - 90%
+     - 74%
+     - 94%
+   * - impost_igr_place_1, band 60 um
+     - 60.2 um
+     - 80%
+     - 67%
+     - 83%
+   * - impost_igr_place_2, band 60 um
+     - 60.2 um
+     - 79%
+     - 68%
+     - 81%
+   * - impost_igr_place_2, band 76 um
+     - 76.1 um
+     - 68%
+     - 61%
+     - 74%
+   * - impost_igr_place_3
+     - 76.1 um
+     - 67%
+     - 63%
+     - 67%
+
+The runs differ in their constraints and netlists (see the run records). In runs 1 and 2 about 4,650 wires crossed a column over lanes 0 and 1 at any band height, so the share fell only as tracks were added. The band is set to 76 um, the least at which its worst cut fell under 70%.
+
+Output band
+-----------
+
+The stream registers, the output queues and the output port buffers of both halves lie in 6.21 um (23 rows) along the north edge, above the SRAM row. Their 3,150 registers, the bank read select and the port buffers come to 1,413 um2, sized at 50% utilization over the width plus a 2 um halo. Their wires to the banks run on M5 and M6 over the macros, which block M1 to M4 only.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span
+   * - ``lane<i>_*``
+     - south
+     - M5
+     - under partition ``i``, each pin on the track nearest the partition pin that it feeds
+   * - ``out0_data``
+     - north
+     - M5
+     - 9 um to 341 um, bit 0 westmost, around the control window
+   * - other ``out0_*``
+     - north
+     - M5
+     - 171 um to 179 um
+   * - ``core_clk``, ``core_rst_n``
+     - north
+     - M5
+     - 344 um to 346 um
+   * - ``out1_data``
+     - north
+     - M5
+     - 349 um to 681 um, around the control window
+   * - other ``out1_*``
+     - north
+     - M5
+     - 511 um to 519 um
+   * - ``h*`` (AHB-Lite)
+     - west
+     - M4
+     - 6.3 um to 89.0 um
+   * - ``scan_*``, ``test_mode``
+     - east
+     - M4
+     - 6.3 um to 89.0 um
+
+Pins are 24 nm wide and 192 nm deep, one to a track on the 48 nm M4 and M5 grids. Every port must match a group, and the floorplan stops on one that does not.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7, clocks on M4 to M7, and M8 and M9 carry the supply alone. The global router derates M2 to M7 by 0.25.
+
+A third of the M7 tracks is kept free over the whole block for routes of the integration. The reservation is 30 vertical routing blockages, each 120 tracks (7.68 um) wide, every 359 tracks (22.976 um), centred on the block's 10,782 M7 tracks. This holds 3,600 tracks, 33.4% of them. Stripe ``n`` (``n`` = 0 to 29) runs over the full height from x = 7.984 + 22.976 n um to x = 15.664 + 22.976 n um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stripes
+     - x (um)
+   * - 0 to 4
+     - 7.984-15.664, 30.960-38.640, 53.936-61.616, 76.912-84.592, 99.888-107.568
+   * - 5 to 9
+     - 122.864-130.544, 145.840-153.520, 168.816-176.496, 191.792-199.472, 214.768-222.448
+   * - 10 to 14
+     - 237.744-245.424, 260.720-268.400, 283.696-291.376, 306.672-314.352, 329.648-337.328
+   * - 15 to 19
+     - 352.624-360.304, 375.600-383.280, 398.576-406.256, 421.552-429.232, 444.528-452.208
+   * - 20 to 24
+     - 467.504-475.184, 490.480-498.160, 513.456-521.136, 536.432-544.112, 559.408-567.088
+   * - 25 to 29
+     - 582.384-590.064, 605.360-613.040, 628.336-636.016, 651.312-658.992, 674.288-681.968
+
+Power grid
+----------
+
+The grid is written by ``flow/impost_igr/pdn.tcl``. The supply enters the block on its M9 straps, which are its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width, spacing
+     - pitch, offset
+   * - M1, M2
+     - rails along the rows
+     - 18 nm
+     - 0.54 um
+   * - M5
+     - vertical VDD/VSS pairs
+     - 0.12 um, 0.072 um
+     - 5.4 um, 0.3 um
+   * - M6
+     - horizontal pairs
+     - 0.288 um, 0.096 um
+     - 5.4 um, 0.513 um
+   * - M7
+     - via landings of the M6 to M9 stacks only
+     - 
+     - 
+   * - M8
+     - horizontal pairs
+     - 1.6 um, 4.0 um
+     - 21.6 um, 4.0 um
+   * - M9
+     - two vertical pairs a period, the block's supply pins
+     - 1.6 um, 2.0 um
+     - 22.976 um, 17.296 um and 24.128 um
+   * - M5 over the SRAMs
+     - vertical pairs on the macros' M4 pins
+     - 0.12 um, 0.072 um
+     - 2.7 um, 0.3 um from the macro
+   * - M5 over the register files
+     - vertical pairs on the macros' M4 pins
+     - 0.12 um, 0.072 um
+     - 1.08 um, 0.3 um from the macro
+
+The M9 pairs repeat at the period of the M7 reservation, two to each 15.3 um gap between reserved stripes with equal space around them, so the stacks from M6 to M9 never land in a reserved stripe. The stacks join the M9 straps to the top's M6 straps and to each partition's M6 supply pins through M7 and M8. The memories have M5 straps of their own over their M4 supply pins, tied to the top's M6 straps, because the top's 5.4 um pitch leaves a 6.08 um register file one strap a net. Their grids have no halo, so the top's straps still reach the rows between the macros. Every via array above M6 uses a cut pitch of 114 nm, because pdngen's default arrays there break the kit's cut spacing.
+
+The static drop at the top is limited to 2% of the supply on each rail (12.6 mV at 0.63 V), and 1% inside each partition comes on top of it. After placement in run impost_igr_place_3, with each SRAM at 6 mW, each register file at 1.5 mW and the cells at the analysis's default activity, the worst drop was 3.8 mV on VDD and 7.2 mV on VSS at a cell and 4.5 mV and 9.4 mV at a register file. With each partition at an assumed 15 mW the drop at the partitions' nodes was 12.3 mV and 24.0 mV. The analysis attaches a partition's power at one node near its centre, so that figure is one of the model rather than of the grid, and it is open until the partition's own power is known.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the north edge and passes the test mux ``u_core_clk_mux`` next to the pin. One tree from the mux reaches the top's registers, the clock pins of the 16 SRAM and 24 register file macros, and the ``core_clk`` pins of the eight partitions, whose own insertion delay is taken from their Liberty views. The insertion delay must be at most 600 ps and the skew at most 100 ps, measured flat through the partitions. The routed partition carries 339 ps of insertion behind its ``core_clk`` pin, so the top's tree has about 260 ps to reach the partitions' pins, and the top's registers are balanced to the partitions' registers.
+
+The macros are clocked ahead of the registers that drive them, so that the 50 ps hold of every macro input is covered by the clock lead rather than by buffers. Their clock pins are taken off the net before the tree is built and joined to the register tree afterwards, ahead of the leaves. ``hclk`` enters on the west edge with the AHB-Lite pins and has a tree of its own over the register logic at the west end and the Gray synchronizers above the partitions.
+
+The tree is not built yet. Every placement so far was timed with ideal clocks, at which the partitions' timing models count their internal insertion against every path into them.
+
+Placement steering
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region or blockage
+     - cells
+     - kind
+   * - ``strip_lane<i>``, the strip under partition ``i``
+     - the buffers of the ``lane<i>_*`` inputs
+     - exclusive fence
+   * - ``gray_lane<i>``, the rows between partition ``i`` and its register files
+     - the first synchronizer flops of its Gray buses
+     - exclusive fence
+   * - both ends below the band
+     - all
+     - 30% maximum density, during global placement only
+
+The placer keeps every region to its own cells, whatever the region's type, so no region is larger than its cells need. The port buffers are inserted before the fences are made and are held with ``dont_touch`` through the flow's buffer removal, which is lifted after global placement.
+
+Building
+--------
+
+The top's stages are make targets of ``flow/impost_igr/impost_igr.mk``, which the project's Makefile includes. Each stage redoes only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``impost_igr_synth``
+     - the netlist, by the project's synthesis
+   * - ``impost_igr_floorplan``
+     - outline, slots, pins, M7 reservation and power grid (``2_floorplan.odb``)
+   * - ``impost_igr_place``
+     - global and detailed placement at the slow corner (``3_place.odb`` and its DEF)
+   * - ``impost_igr_cut``
+     - slack by clock, cell counts and the band's cut at global route
+   * - ``impost_igr_ir``
+     - the static drop on the placed grid
+   * - ``impost_igr_picture``
+     - the picture of the placed top in this document
+   * - ``impost_igr``
+     - all of the above
+
+The targets that the floorplan check holds the layout to (outline, partitions, macros, pin sides, routing layers, the M7 share and the band's cut) are in ``flow/impost_igr/targets.json``.
+
+Open items
+----------
+
+* The outline is 218.16 um high at an aspect of 3.16, against the 4:1 of the first sizing, because the netlist is 4.7 times the top's estimate of 32,000 cells.
+* The placed top has 167,896 standard cells, against the specification's ceiling of 64,000.
+* The static drop at the partitions' nodes is 3.8% on VSS under an assumed 15 mW a partition.
+* The lane scan inputs stand on the east edge, up to 460 um from their partitions, and fail their functional-mode budget at ideal clocks.
+* Scan flops are not yet swapped in at the top, and its chains are not stitched.
+* The clock tree, routing and the static drop with the partitions' own power are not yet run.

@@ -1,0 +1,109 @@
+IGR_TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+IGR_TOP_ROOT := $(abspath $(IGR_TOP_FLOW)/../..)
+IGR_TOP_BUILD ?= $(IGR_TOP_ROOT)/build/impost_igr
+IGR_TOP_PICTURE ?= $(IGR_TOP_ROOT)/doc/impost_igr_placed.png
+IGR_TOP_STAMPS := $(IGR_TOP_BUILD)/stamps
+IGR_TOP_WORK := $(IGR_TOP_BUILD)/orfs
+IGR_TOP_RESULTS := $(IGR_TOP_WORK)/results/asap7/impost_igr/base
+
+# as the top-level Makefile names them, relative to the project root, so that its rules make them
+IGR_TOP_SYNTH ?= build/synth/impost_igr
+IGR_TOP_NETLIST ?= $(IGR_TOP_SYNTH)/impost_igr.v
+IGR_TOP_LANE_DONE ?= build/igr_lane/stamps/abstract.done
+IGR_TOP_SDC ?= $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc
+IGR_TOP_LANE_VIEWS ?= $(IGR_TOP_ROOT)/build/igr_lane/abstract
+IGR_TOP_ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+# least height of the datapath band in um, set where its cut at global route falls under 70 %
+IGR_TOP_BAND ?= 76
+
+# the memories' views for the top's synthesis; the partition stays a black box there
+TOP_MACRO_LIBS ?= $(IGR_TOP_ASAP7)/lib/NLDM/fakeram7_64x256.lib $(IGR_TOP_ASAP7)/lib/NLDM/fakeregfile_32x46.lib
+TOP_MACRO_LEFS ?= $(IGR_TOP_ASAP7)/lef/fakeram7_64x256.lef $(IGR_TOP_ASAP7)/lef/fakeregfile_32x46.lef
+
+# the placed partition's abstract, made by the partition's flow
+IGR_TOP_LANE_LEF = $(IGR_TOP_LANE_VIEWS)/igr_lane.lef
+IGR_TOP_LANE_LIB = $(IGR_TOP_LANE_VIEWS)/igr_lane_slow.lib
+
+IGR_TOP_FLOW_ARGS = WORK_HOME=$(IGR_TOP_WORK) IMPOST_IGR_BUILD=$(IGR_TOP_BUILD) \
+  SYNTH_NETLIST_FILES=$(abspath $(IGR_TOP_NETLIST)) SDC_FILE=$(abspath $(IGR_TOP_SDC)) \
+  LANE_LEF=$(IGR_TOP_LANE_LEF) LANE_LIB=$(IGR_TOP_LANE_LIB)
+
+IGR_TOP_SCRIPT_ENV = IGR_TOP_RESULTS=$(IGR_TOP_RESULTS) IGR_TOP_BUILD=$(IGR_TOP_BUILD) \
+  FASTROUTE_TCL=$(IGR_TOP_FLOW)/fastroute.tcl PLATFORM_DIR=$(IGR_TOP_ASAP7)
+
+# a stamp holds the sums of its inputs and its settings, and is rewritten only when they change
+define igr_top_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(strip $(2))' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: impost_igr_synth impost_igr_floorplan impost_igr_place impost_igr_cut impost_igr_ir impost_igr_picture impost_igr
+FORCE:
+
+$(IGR_TOP_STAMPS)/floorplan_inputs: $(IGR_TOP_NETLIST) $(IGR_TOP_LANE_DONE) FORCE
+	$(call igr_top_stamp,$(IGR_TOP_FLOW)/floorplan.py $(IGR_TOP_LANE_LEF) $(IGR_TOP_SYNTH)/cells.txt \
+	  $(IGR_TOP_ASAP7)/lef/fakeram7_64x256.lef $(IGR_TOP_ASAP7)/lef/fakeregfile_32x46.lef,band $(IGR_TOP_BAND))
+
+$(IGR_TOP_STAMPS)/floorplan_setup: $(IGR_TOP_NETLIST) $(IGR_TOP_LANE_DONE) FORCE
+	$(call igr_top_stamp,$(IGR_TOP_NETLIST) $(IGR_TOP_SDC) $(IGR_TOP_LANE_LEF) $(IGR_TOP_LANE_LIB) \
+	  $(addprefix $(IGR_TOP_FLOW)/,config.mk pins.tcl macros.tcl pdn.tcl fastroute.tcl))
+
+$(IGR_TOP_STAMPS)/place_setup: FORCE
+	$(call igr_top_stamp,$(addprefix $(IGR_TOP_FLOW)/,config.mk place.tcl place_end.tcl))
+
+$(IGR_TOP_STAMPS)/report_setup: FORCE
+	$(call igr_top_stamp,$(addprefix $(IGR_TOP_FLOW)/,report_place.tcl band_cut.tcl band_cut.py ir.tcl picture.tcl))
+
+$(IGR_TOP_BUILD)/floorplan/floorplan.tcl: $(IGR_TOP_STAMPS)/floorplan_inputs
+	python3 $(IGR_TOP_FLOW)/floorplan.py --band $(IGR_TOP_BAND) --lane-lef $(IGR_TOP_LANE_LEF) --cell-usage $(IGR_TOP_SYNTH)/cells.txt \
+	  --ram-lef $(IGR_TOP_ASAP7)/lef/fakeram7_64x256.lef \
+	  --regfile-lef $(IGR_TOP_ASAP7)/lef/fakeregfile_32x46.lef --out $(@D)
+
+# the netlist enters the flow as the synthesis result, so the flow runs no synthesis of its own
+$(IGR_TOP_BUILD)/floorplan.done: $(IGR_TOP_BUILD)/floorplan/floorplan.tcl $(IGR_TOP_STAMPS)/floorplan_setup
+	mkdir -p $(IGR_TOP_RESULTS)
+	cp $(IGR_TOP_NETLIST) $(IGR_TOP_RESULTS)/1_2_yosys.v
+	cp $(IGR_TOP_SDC) $(IGR_TOP_RESULTS)/1_2_yosys.sdc
+	$(call flow_step,$(IGR_TOP_FLOW)/config.mk,$(IGR_TOP_FLOW_ARGS) do-1_synth do-floorplan)
+	touch $@
+
+$(IGR_TOP_BUILD)/place.done: $(IGR_TOP_BUILD)/floorplan.done $(IGR_TOP_STAMPS)/place_setup
+	$(call flow_step,$(IGR_TOP_FLOW)/config.mk,$(IGR_TOP_FLOW_ARGS) do-place)
+	$(call flow_step,$(IGR_TOP_FLOW)/config.mk,$(IGR_TOP_FLOW_ARGS) 3_place.odb.def)
+	touch $@
+
+# slack by clock, and the band's cut at global route
+$(IGR_TOP_BUILD)/reports/place.done: $(IGR_TOP_BUILD)/place.done $(IGR_TOP_STAMPS)/report_setup
+	mkdir -p $(@D)
+	$(IGR_TOP_SCRIPT_ENV) IGR_TOP_REPORTS=$(@D) LIBS="$(strip $(ASAP7_SLOW_LIBS) $(TOP_MACRO_LIBS) $(IGR_TOP_LANE_LIB))" \
+	  $(call layout_script,$(IGR_TOP_FLOW)/report_place.tcl,$(@D)/place.log)
+	$(IGR_TOP_SCRIPT_ENV) IGR_TOP_REPORTS=$(@D) $(call layout_script,$(IGR_TOP_FLOW)/band_cut.tcl,$(@D)/band_cut.log)
+	python3 $(IGR_TOP_FLOW)/band_cut.py --guides $(@D)/route.guide --floorplan $(IGR_TOP_BUILD)/floorplan/floorplan.json \
+	  --out $(@D)/band_cut.json
+	touch $@
+
+# static drop on the placed grid; a partition counts at this estimate until its own power run gives one
+IGR_TOP_LANE_POWER_W ?= 0.015
+
+$(IGR_TOP_BUILD)/reports/ir.done: $(IGR_TOP_BUILD)/place.done $(IGR_TOP_STAMPS)/report_setup
+	mkdir -p $(@D)
+	$(IGR_TOP_SCRIPT_ENV) IGR_TOP_REPORTS=$(@D) IGR_TOP_LANE_POWER_W=$(IGR_TOP_LANE_POWER_W) \
+	  LIBS="$(strip $(ASAP7_SLOW_LIBS) $(TOP_MACRO_LIBS) $(IGR_TOP_LANE_LIB))" \
+	  $(call layout_script,$(IGR_TOP_FLOW)/ir.tcl,$(@D)/ir.log)
+	touch $@
+
+$(IGR_TOP_PICTURE): $(IGR_TOP_BUILD)/place.done $(IGR_TOP_STAMPS)/report_setup
+	QT_QPA_PLATFORM=offscreen IGR_TOP_DEF=$(IGR_TOP_RESULTS)/3_place.odb.def IGR_TOP_PICTURE=$@ \
+	  IGR_TOP_LEFS="$(strip $(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF))" \
+	  openroad -exit $(IGR_TOP_FLOW)/picture.tcl > $(IGR_TOP_BUILD)/picture.log 2>&1
+
+impost_igr_synth: $(IGR_TOP_NETLIST)
+impost_igr_floorplan: $(IGR_TOP_BUILD)/floorplan.done
+impost_igr_place: $(IGR_TOP_BUILD)/place.done
+impost_igr_cut: $(IGR_TOP_BUILD)/reports/place.done
+impost_igr_ir: $(IGR_TOP_BUILD)/reports/ir.done
+impost_igr_picture: $(IGR_TOP_PICTURE)
+impost_igr: impost_igr_cut impost_igr_ir impost_igr_picture

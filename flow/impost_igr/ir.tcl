@@ -1,0 +1,26 @@
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(IGR_TOP_RESULTS)/3_place.odb
+read_sdc $::env(IGR_TOP_RESULTS)/3_place.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# the platform leaves M8 and M9 without resistance; these are the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# memories at the specification's power, partitions at their estimate until their own run gives one
+set macro_power [dict create fakeram7_64x256 6.0e-3 fakeregfile_32x46 1.5e-3 igr_lane $::env(IGR_TOP_LANE_POWER_W)]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [dict exists $macro_power $master] } {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  }
+}
+
+# the block is fed over its M9 pins, so sources sit along the M9 straps
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type STRAPS -voltage_file $::env(IGR_TOP_REPORTS)/ir_$net.csv
+}
+report_power > $::env(IGR_TOP_REPORTS)/power.rpt

@@ -1,0 +1,50 @@
+source $::env(IMPOST_IGR_FLOORPLAN)
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: rails, M5/M6 mesh, M8/M9 mesh for the block pins
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# two M9 pairs in each gap between reserved M7 stripes, at their period, so the M6 to M9 stacks stay out
+set strap 1.6
+set pair_spacing 2.0
+set pair [expr { 2 * $strap + $pair_spacing }]
+set first_free [lindex $::fp_m7_stripes 0 1]
+set next_reserved [lindex $::fp_m7_stripes 1 0]
+set gap [expr { ($next_reserved - $first_free - 2 * $pair) / 3.0 }]
+foreach n {0 1} {
+  set offset [expr { $first_free + $gap + $n * ($pair + $gap) }]
+  add_pdn_stripe -grid top -layer M9 -width $strap -spacing $pair_spacing -pitch $::fp_m7_period -offset $offset
+}
+add_pdn_stripe -grid top -layer M8 -width $strap -spacing 4.0 -pitch 21.6 -offset 4.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# via pitches: the kit's cut spacing is wider than pdngen's default arrays above M6
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+
+# partitions: M6 power pins joined to the M9 straps through M7 and M8
+define_pdn_grid -name partition -macro -cells igr_lane -voltage_domains CORE -halo $halo
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch 0.114
+
+# memories: straps of their own on M5 over the M4 pins, tied up to the M6 straps, since the top's 5.4 um
+# pitch leaves a 6.08 um register file one strap a net; no halo, so the top's straps still reach the rows
+# between the macros
+foreach {grid cells pitch} {sram fakeram7_64x256 2.7 regfile fakeregfile_32x46 1.08} {
+  define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
