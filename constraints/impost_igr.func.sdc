@@ -92,6 +92,10 @@ set_input_delay {*}$ahb -max 2000.0 [get_ports {scan_in[38] scan_in[39]}]
 set_input_delay {*}$ahb -min 0.0 [get_ports {scan_in[38] scan_in[39]}]
 set_output_delay {*}$ahb -max 2000.0 [get_ports {scan_out[38] scan_out[39]}]
 set_output_delay {*}$ahb -min 0.0 [get_ports {scan_out[38] scan_out[39]}]
+# scan_en is held low in this mode, so no scan flop takes its scan input and the scan
+# outputs carry no functional data; the chains are timed in shift mode
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # resets
 # core_rst_n and hresetn are asynchronous and reach only the top's reset synchronizers and the partitions

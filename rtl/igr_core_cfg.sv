@@ -21,7 +21,7 @@ module igr_core_cfg
   logic [1:0]          target_mode;
   logic                target_enable;
   logic                mode_change;
-  logic [1:0]          closed_age;
+  logic [2:0]          closed_age;
   logic                drained;
 
   igr_cfg_recv #(
@@ -49,17 +49,18 @@ module igr_core_cfg
   assign target_enable = cfg[0] && (target_mode != 2'd3);
   assign mode_change   = target_mode != active_mode;
 
-  // the halves' empty flags lag the enable by up to two cycles, so they are
-  // trusted only once the datapath has been closed for two cycles
+  // the halves see the enable through their own copy register, and their
+  // empty flags are registered too, so the flags are trusted only once the
+  // datapath has been closed for three cycles
   always_ff @(posedge clk) begin
     if (rst) begin
-      closed_age <= 2'b00;
+      closed_age <= 3'b000;
     end else begin
-      closed_age <= {closed_age[0], !active_enable};
+      closed_age <= {closed_age[1:0], !active_enable};
     end
   end
 
-  assign drained = closed_age[1] && (&half_empty);
+  assign drained = closed_age[2] && (&half_empty);
 
   // the mode is switched one cycle ahead of the enable, so that a status
   // read in hclk which sees the datapath open also sees its mode

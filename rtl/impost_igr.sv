@@ -111,6 +111,10 @@ module impost_igr
   logic [15:0]                     am_spacing;
   logic [1:0]                      active_mode;
   logic                            active_enable;
+  logic [1:0]                      align_mode [2];
+  logic [1:0]                      align_enable;
+  logic [1:0]                      land_mode [2];
+  logic [1:0]                      land_enable;
   logic                            cfg_req;
   logic [CFG_BITS-1:0]             cfg_data;
   logic                            cfg_ack;
@@ -384,12 +388,29 @@ module impost_igr
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
+  // Each half's front and back take their own copy of the datapath
+  // configuration, one register stage after the core copy, so that the wide
+  // fan-out in a half starts at a flop placed in that half.
+  always_ff @(posedge core_clk_root) begin
+    if (core_rst) begin
+      align_mode   <= '{default: MODE_2X400G};
+      align_enable <= '0;
+      land_mode    <= '{default: MODE_2X400G};
+      land_enable  <= '0;
+    end else begin
+      align_mode   <= '{active_mode, active_mode};
+      align_enable <= {active_enable, active_enable};
+      land_mode    <= '{active_mode, active_mode};
+      land_enable  <= {active_enable, active_enable};
+    end
+  end
+
   // half datapaths
   igr_align u_align0 (
     .clk           (core_clk_root),
     .rst           (core_rst),
-    .mode          (active_mode),
-    .enable        (active_enable),
+    .mode          (align_mode[0]),
+    .enable        (align_enable[0]),
     .lane_word     (lane_word[3:0]),
     .dec_valid     (dec_valid[0]),
     .dec_kind      (dec_kind[0]),
@@ -405,8 +426,8 @@ module impost_igr
   ) u_land0 (
     .clk        (core_clk_root),
     .rst        (core_rst),
-    .mode       (active_mode),
-    .enable     (active_enable),
+    .mode       (land_mode[0]),
+    .enable     (land_enable[0]),
     .dec_valid  (dec_valid[0]),
     .dec_kind   (dec_kind[0]),
     .dec_nbytes (dec_nbytes[0]),
@@ -429,8 +450,8 @@ module impost_igr
   igr_align u_align1 (
     .clk           (core_clk_root),
     .rst           (core_rst),
-    .mode          (active_mode),
-    .enable        (active_enable),
+    .mode          (align_mode[1]),
+    .enable        (align_enable[1]),
     .lane_word     (lane_word[7:4]),
     .dec_valid     (dec_valid[1]),
     .dec_kind      (dec_kind[1]),
@@ -446,8 +467,8 @@ module impost_igr
   ) u_land1 (
     .clk        (core_clk_root),
     .rst        (core_rst),
-    .mode       (active_mode),
-    .enable     (active_enable),
+    .mode       (land_mode[1]),
+    .enable     (land_enable[1]),
     .dec_valid  (dec_valid[1]),
     .dec_kind   (dec_kind[1]),
     .dec_nbytes (dec_nbytes[1]),
