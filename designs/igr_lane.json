@@ -25,7 +25,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -55,7 +55,11 @@
       "+test=lock",
       "+test=errors",
       "+test=resets",
-      "+test=config"
+      "+test=config",
+      "+test=window",
+      "+test=overflow",
+      "+test=gate",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,6 +6,7 @@ module igr_lane_tb;
   localparam int  MAX_LINES  = 16384;
   localparam int  MAX_BLOCKS = 2 * MAX_LINES + 8;
   localparam real LANE_PERIOD = 1.2045;
+  localparam real SCAN_PERIOD = 10.0;
 
   localparam logic [23:0] MARKER_M [8] = '{
     24'h2168C1, 24'h8E719D, 24'hE84B59, 24'h7B954D,
@@ -33,6 +34,22 @@ module igr_lane_tb;
     forever #(LANE_PERIOD / 2.0) lane_clk = ~lane_clk;
   end
 
+  // scan_clk runs only in the shift run
+  logic scan_clk = 1'b0;
+  logic test_mode;
+  bit   scan_running;
+
+  initial begin
+    #2.0;
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      if (scan_running || scan_clk) scan_clk = ~scan_clk;
+    end
+  end
+
+  // the clock that the lane side runs on, for the stimulus
+  wire lane_side_clk = test_mode ? scan_clk : lane_clk;
+
   // partition
   logic [131:0] lane_data;
   logic         lane_valid;
@@ -45,15 +62,17 @@ module igr_lane_tb;
   logic [15:0]  cfg_am_spacing;
   logic [3:0]   scan_out;
 
-  // the core's configuration copy is valid a few cycles after core reset
+  // the core's configuration copy is valid a few cycles after core reset,
+  // or later while cfg_held stands for a top that waits for hclk
   logic [7:0] cfg_loaded;
+  bit         cfg_held;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) cfg_loaded <= '0;
     else cfg_loaded <= {cfg_loaded[6:0], 1'b1};
   end
 
-  assign cfg_valid = cfg_loaded[7];
+  assign cfg_valid = cfg_loaded[7] && !cfg_held;
 
   igr_lane dut (
     .lane_clk            (lane_clk),
@@ -73,8 +92,8 @@ module igr_lane_tb;
     .cfg_valid           (cfg_valid),
     .cfg_lane_enable     (cfg_lane_enable),
     .cfg_am_spacing      (cfg_am_spacing),
-    .scan_clk            (1'b0),
-    .test_mode           (1'b0),
+    .scan_clk            (scan_clk),
+    .test_mode           (test_mode),
     .scan_en             (1'b0),
     .scan_in             (4'b0000),
     .scan_out            (scan_out)
@@ -100,7 +119,7 @@ module igr_lane_tb;
   bit           bad_slot [MAX_BLOCKS];
   int           block_count;
 
-  always @(negedge lane_clk) begin
+  always @(negedge lane_side_clk) begin
     if (playing && play_index < line_count) begin
       lane_valid <= lines[play_index][132];
       lane_data  <= lines[play_index][131:0];
@@ -283,6 +302,7 @@ module igr_lane_tb;
   int  resyncs;
   real first_word_at;
   real first_lock_at;
+  logic [131:0] first_word;
   bit  expect_quiet;
   bit  check_on;
   bit  relaxed;
@@ -310,7 +330,10 @@ module igr_lane_tb;
     if (check_on && lane_word[132]) begin
       logic [65:0] b0;
       logic [65:0] b1;
-      if (first_word_at < 0.0) first_word_at = $realtime;
+      if (first_word_at < 0.0) begin
+        first_word_at = $realtime;
+        first_word = lane_word[131:0];
+      end
       if (first_lock_at < 0.0 && lane_word[137]) first_lock_at = $realtime;
       b0 = lane_word[65:0];
       b1 = lane_word[131:66];
@@ -398,7 +421,7 @@ module igr_lane_tb;
     return b;
   endfunction
 
-  always @(posedge lane_clk) begin
+  always @(posedge lane_side_clk) begin
     for (int c = 0; c < 5; c++) begin
       if (cnt_gray[c] != gray_last[c] && lane_rst_n) begin
         if ($countones(cnt_gray[c] ^ gray_last[c]) != 1 ||
@@ -407,6 +430,21 @@ module igr_lane_tb;
         steps[c]++;
       end
       gray_last[c] <= cnt_gray[c];
+    end
+  end
+
+  // in test mode the lane side runs on scan_clk, so its counters move only on a rising scan_clk edge
+  bit  edge_check;
+  int  counter_moves;
+  real scan_rise_at = -1.0;
+
+  always @(posedge scan_clk) scan_rise_at = $realtime;
+
+  always @(cnt_gray[0], cnt_gray[1], cnt_gray[2], cnt_gray[3], cnt_gray[4]) begin
+    if (edge_check) begin
+      if (!test_mode || $realtime != scan_rise_at)
+        fail($sformatf("lane counters changed %.3f ns after the last rising scan_clk edge", $realtime - scan_rise_at));
+      counter_moves++;
     end
   end
 
@@ -432,8 +470,8 @@ module igr_lane_tb;
 
   real start_at;
 
-  task automatic start_stream();
-    play_index = 0;
+  task automatic start_stream(int from = 0);
+    play_index = from;
     start_at = $realtime;
     synced = 1'b0;
     need_marker = 1'b1;
@@ -447,13 +485,14 @@ module igr_lane_tb;
     first_word_at = -1.0;
     first_lock_at = -1.0;
     check_on = 1'b1;
-    @(negedge lane_clk);
+    @(negedge lane_side_clk);
     playing = 1'b1;
   endtask
 
   task automatic wait_stream();
     while (playing) cycles(16);
     cycles(40);
+    if (test_mode) #(SCAN_PERIOD * 12.0);
   endtask
 
   task automatic reset_both();
@@ -627,6 +666,195 @@ module igr_lane_tb;
     note($sformatf("AM-lock loss counter %0d after the spacing change", count_of(4)));
   endtask
 
+  // block0 of the first word judged after a reset is cut from the last 65 bits of the
+  // word before and the current word, so it starts at bit 67 to 132 of the stream
+  function automatic int first_judged(int offset);
+    int n;
+    n = 0;
+    while (offset + 66 * n < 67) n++;
+    return n;
+  endfunction
+
+  // line 0 goes in ahead of a reset of both sides, so the first word judged after
+  // the reset has the stream's own word before it
+  task automatic primed_start(int offset);
+    int count;
+    serialise(offset, 0);
+    count = line_count;
+    check_on = 1'b0;
+    play_index = 0;
+    line_count = 1;
+    @(negedge lane_side_clk);
+    playing = 1'b1;
+    wait (!playing);
+    reset_both();
+    line_count = count;
+    listed_count = 0;
+    listed_index = 0;
+    start_stream(1);
+  endtask
+
+  // blocks judged from the reset to the first block delivered, -1 if none was
+  function automatic int headers_to_lock(int offset);
+    int j;
+    if (first_word_at < 0.0) return -1;
+    j = find_pair(first_word[65:0], first_word[131:66], 0);
+    if (j < 0) begin
+      fail($sformatf("offset %0d: first word matches no pair of blocks", offset));
+      return -1;
+    end
+    return j - first_judged(offset);
+  endfunction
+
+  task automatic run_window();
+    int fewest;
+    int aligned;
+    int first;
+    int hdr;
+    cfg_am_spacing = 16'd256;
+
+    // 64 valid headers give lock: the one offset that needs no slip delivers the 65th block first
+    fewest = 1 << 30;
+    aligned = -1;
+    for (int offset = 0; offset < 66; offset++) begin
+      int used;
+      generate_blocks(104, 0, 1 << 30, 1, 1 << 30, 1);
+      primed_start(offset);
+      wait_stream();
+      used = headers_to_lock(offset);
+      if (used >= 0 && used < 64) fail($sformatf("offset %0d: block lock after %0d valid headers", offset, used));
+      if (used >= 0 && used < fewest) begin
+        fewest = used;
+        aligned = offset;
+      end
+    end
+    if (fewest != 64) begin
+      fail($sformatf("no start offset gives block lock after exactly 64 valid headers (fewest %0d)", fewest));
+      return;
+    end
+    note($sformatf("block lock after 64 valid headers from offset %0d", aligned));
+
+    // the 1,024-header windows start after lock: 64 invalid headers at the end of the
+    // first and 64 at the start of the second keep lock, 65 within the third lose it
+    first = first_judged(aligned) + 64;
+    generate_blocks(first + 3400, 0, 1 << 30, 1, 1 << 30, 1);
+    for (int n = first + 960; n < first + 1088; n++) blocks[n][1:0] = n % 2 == 0 ? 2'b00 : 2'b11;
+    for (int n = first + 2400; n < first + 2465; n++) blocks[n][1:0] = 2'b11;
+    primed_start(aligned);
+    wait (play_index >= (first + 2200) / 2);
+    hdr = int'(count_of(0) + count_of(1));
+    if (headers_to_lock(aligned) != 64)
+      fail($sformatf("offset %0d: block lock after %0d valid headers this time", aligned, headers_to_lock(aligned)));
+    if (count_of(3) != 0 || !stat_block_lock) fail("block lock lost with 64 invalid headers in each of two windows");
+    if (hdr != 128) fail($sformatf("header counters %0d after 128 invalid headers in lock", hdr));
+    wait_stream();
+    if (count_of(3) != 1) fail($sformatf("block-lock loss counter %0d after 65 invalid headers in one window", count_of(3)));
+    note($sformatf("header counters %0d, block-lock losses %0d", hdr, count_of(3)));
+  endtask
+
+  task automatic run_overflow();
+    cfg_am_spacing = 16'd256;
+    reset_both();
+    generate_blocks(9000, 4, 300, 256, 1 << 30, 256);
+    place_markers(4);
+    play_generated(77, 0);
+    wait (play_index >= 1500);
+    if (!stat_am_lock) fail("no AM lock ahead of the overflow");
+
+    // a core clock slower than the lane fills the buffer
+    core_period = 1.5;
+    #400.0;
+    if (stat_am_lock) fail("AM lock held through an elastic buffer overflow");
+    core_period = 1.0;
+    wait_stream();
+    expect_counts(0, 0, 0, 0, 1, 1);
+    if (!stat_am_lock) fail("no AM relock after the overflow");
+    if (resyncs < 2) fail($sformatf("%0d synchronisations, expected 2 (start, after the overflow)", resyncs));
+  endtask
+
+  task automatic run_gate();
+    int lane_steps;
+    cfg_am_spacing = 16'd256;
+    reset_both();
+    generate_blocks(16000, 0, 300, 256, 1 << 30, 256);
+    place_markers(0);
+
+    // both resets while the top's copy is not valid yet and the pins show another
+    // configuration: the lane runs on its defaults until cfg_valid rises
+    cfg_held = 1'b1;
+    cfg_lane_enable = 1'b0;
+    cfg_am_spacing = 16'd200;
+    lane_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    #20.3;
+    lane_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    cycles(10);
+    for (int c = 0; c < 5; c++) gray_last[c] = cnt_gray[c];
+    play_generated(61, 29);
+    #1500.0;
+    if (!stat_block_lock || first_word_at < 0.0) fail("no block lock on the default configuration while cfg_valid is low");
+    if (stat_am_lock) fail("AM lock at a spacing of 256 while cfg_valid is low and the lane holds the default");
+    cfg_lane_enable = 1'b1;
+    cfg_am_spacing = 16'd256;
+    cfg_held = 1'b0;
+    #1500.0;
+    if (!stat_am_lock) fail("no AM lock after cfg_valid rose");
+
+    // core reset alone: the pins show the defaults and then a disabled lane until cfg_valid rises
+    lane_steps = steps[3] + steps[4];
+    cfg_held = 1'b1;
+    core_rst_n = 1'b0;
+    cycles(2);
+    synced = 1'b0;
+    need_marker = 1'b0;
+    cfg_am_spacing = 16'h4000;
+    #25.0;
+    core_rst_n = 1'b1;
+    #500.0;
+    cfg_lane_enable = 1'b0;
+    cfg_am_spacing = 16'd200;
+    #500.0;
+    if (!stat_block_lock || !stat_am_lock) fail("lock lost while cfg_valid is low after a core reset");
+    cfg_lane_enable = 1'b1;
+    cfg_am_spacing = 16'd256;
+    cfg_held = 1'b0;
+    wait_stream();
+    if (steps[3] + steps[4] != lane_steps) fail("the lane lost a lock while cfg_valid was low");
+    expect_counts(0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic run_shift();
+    cfg_am_spacing = 16'd256;
+
+    // test_mode moves the lane side to scan_clk while the lane is held in reset.
+    // scan_en stays low, because the stitched netlist would shift its chains instead.
+    check_on = 1'b0;
+    lane_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    scan_running = 1'b1;
+    #30.0;
+    test_mode = 1'b1;
+    #30.0;
+    lane_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    #(SCAN_PERIOD * 8.0);
+    for (int c = 0; c < 5; c++) gray_last[c] = cnt_gray[c];
+
+    generate_blocks(2800, 7, 300, 256, 1 << 30, 256);
+    for (int k = 0; k < 24; k++) blocks[1500 + 41 * k][1:0] = k % 2 == 0 ? 2'b00 : 2'b11;
+    place_markers(7);
+    counter_moves = 0;
+    edge_check = 1'b1;
+    play_generated(19, 0);
+    wait_stream();
+    edge_check = 1'b0;
+    expect_counts(24, 24, 0, 0, 0, 0);
+    if (counter_moves < 24) fail($sformatf("only %0d counter steps seen on scan_clk", counter_moves));
+    if (!stat_am_lock) fail("no AM lock with the lane side on scan_clk");
+    if (marker_words < 4) fail($sformatf("only %0d markers delivered on scan_clk", marker_words));
+  endtask
+
   initial begin
     forever begin
       #1000.0;
@@ -643,6 +871,10 @@ module igr_lane_tb;
     core_rst_n = 1'b0;
     lane_valid = 1'b0;
     lane_data = '0;
+    test_mode = 1'b0;
+    scan_running = 1'b0;
+    cfg_held = 1'b0;
+    edge_check = 1'b0;
     cfg_lane_enable = 1'b1;
     cfg_am_spacing = 16'd256;
     void'($urandom(1234));
@@ -653,6 +885,10 @@ module igr_lane_tb;
       "errors": run_errors();
       "resets": run_resets();
       "config": run_config();
+      "window": run_window();
+      "overflow": run_overflow();
+      "gate":   run_gate();
+      "shift":  run_shift();
       default:  fail($sformatf("unknown test %s", test));
     endcase
     $display("%s: %0d errors", test, errors);
