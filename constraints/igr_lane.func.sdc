@@ -48,8 +48,6 @@ set_output_delay {*}$core -min 0.0 [get_ports {stat_block_lock stat_am_lock}]
 # timed as a plain input of this mode
 set_input_delay {*}$lane -max 550.0 [get_ports scan_clk]
 set_input_delay {*}$lane -min 0.0 [get_ports scan_clk]
-# its only paths end in the clock gating check at the mux that test_mode holds on lane_clk
-set_false_path -from [get_ports scan_clk]
 
 # counter outputs, lane domain
 # Gray launch flops sit at their pins, and the rest of the top's 800 ps bound is its wire

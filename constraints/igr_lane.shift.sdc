@@ -37,5 +37,3 @@ set_output_delay {*}$scan -min 0.0 [all_outputs]
 # timed as a plain input of this mode
 set_input_delay {*}$scan -max 2200.0 [get_ports lane_clk]
 set_input_delay {*}$scan -min 0.0 [get_ports lane_clk]
-# its only paths end in the clock gating check at the mux that test_mode holds on scan_clk
-set_false_path -from [get_ports lane_clk]
