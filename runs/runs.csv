@@ -12,6 +12,5 @@ igr_lane_route_3,igr_lane,6_final,0.0904,0.0,0.0122,0,0,1681.7,9609,11fe2d1 with
 igr_lane_signoff_1,igr_lane,signoff,0.0964,0.0,0.0124,0,0,1682.0,9616,11fe2d1 with the working-tree layout flow and testbench
 igr_lane_signoff_2,igr_lane,signoff,0.0964,0.0,0.0124,0,0,1682.0,9616,11fe2d1 with the working-tree layout flow and testbench
 igr_lane_signoff_3,igr_lane,signoff,0.0964,0.0,0.0124,0,0,1682.0,9616,11fe2d1 with the working-tree layout flow and testbench
-impost_igr_place_1,impost_igr,3_place,-0.020,-0.020,not_read,0,not_routed,23938.4,166131,working tree before 11fe2d1 with stand-in clock constraints and a 60 um band
-impost_igr_place_2,impost_igr,3_place,-0.149,-1.354,0.006,0,not_routed,24058.7,173489,working tree after 11fe2d1 with a 76 um band
 impost_igr_place_3,impost_igr,3_place,-0.519,-4.341,-1.849,0,not_routed,24134.3,167896,90b888b with the working-tree top flow
+igr_lane_signoff_7,igr_lane,signoff,0.0563,0.0,0.0070,0,0,1770.4,10592,552665a
