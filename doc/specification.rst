@@ -323,9 +323,11 @@ The latency is at most 11 cycles. The two cycles beyond the nine are the most th
 Deskew
 ~~~~~~
 
-Each lane has 32 words of 138 bits in three ``fakeregfile_32x46`` macros. Every valid lane word with ``lock`` set is written at the lane's write pointer, and the address of the lane's last marker word is kept.
+Each lane has 32 words of 138 bits in three ``fakeregfile_32x46`` macros. Every valid lane word with ``lock`` set is written at the lane's write pointer, and the address of the lane's last marker word is kept. A lane holds lock from a word with ``lock`` set until a word without it, or until it has delivered no valid word for 64 core cycles.
 
-A port deskews as follows. Once every lane of the port has written a marker since the port started searching, each lane's read pointer is set to its last marker word, and the port is aligned. An aligned port reads one word from each of its lanes in every cycle in which all of them hold one. The deskew read never stalls a lane. A port that searches longer than the buffer can absorb, counted as 28 words written on the first lane after its marker, reports skew beyond the buffer.
+A port deskews as follows. A lane's marker counts for the search while the lane holds lock, and a lane that loses lock drops its marker. Once every lane of the port has a marker that counts, each lane's read pointer is set to its last marker word, and the port is aligned. An aligned port reads one word from each of its lanes in every cycle in which all of them hold one. The deskew read never stalls a lane. The markers of one search must lie within the skew that the buffer can absorb, so the search restarts, and every lane drops its marker, once the first lane has written 28 words after its marker without the markers of all lanes. A marker written in the cycle of the restart opens the new search.
+
+The last word ahead of each lane's marker is kept for the descrambler's seed, whether or not it carries ``lock``, because a lane that locks on this marker has written no word before it.
 
 An aligned port restarts its search, and reports a deskew fault, on any of the following.
 
@@ -335,7 +337,7 @@ An aligned port restarts its search, and reports a deskew fault, on any of the f
 * A lane's buffer overflows, or a lane writes a word without ``lock``.
 * A lane of the port delivers no valid word for 64 core cycles. This covers a pulled cable or a stopped recovered clock, in which both locks would otherwise hold.
 
-A deskew fault closes the port's open packet with error and adds one to the port's ``DESKEW_ERR`` counter. Lane faults are judged only while the port is aligned, and skew and lane-map errors only while it searches. A search that reaches the skew limit restarts and counts one ``DESKEW_ERR``, so a port with a lane missing counts one in every marker period. A word without ``lock`` during the search restarts the search without an event. The marker number is taken from ``M0`` alone, because the partition has already matched all six bytes. On a fault, the faulty row and the read started after it are dropped, and ``dec_fault`` follows the port's last decoded block.
+A deskew fault closes the port's open packet with error and adds one to the port's ``DESKEW_ERR`` counter. Lane faults are judged only while the port is aligned, and skew and lane-map errors only while it searches. A search that reaches the skew limit while every lane of the port holds lock reports skew beyond the buffer as a deskew fault, so a port whose lanes are locked but too far apart counts one in every marker period. While a lane of the port does not hold lock, the search restarts at the limit without an event and waits for that lane, because a lane that has not yet locked, or has stopped, is not skew. The marker number is taken from ``M0`` alone, because the partition has already matched all six bytes. On a fault, the faulty row and the read started after it are dropped, and ``dec_fault`` follows the port's last decoded block.
 
 The marker spacing must exceed twice the sum of the buffer's skew limit and the lane skew (about 2 x (27 + 27) words). Below that, a lane can pass on to its next marker during the search, and the port would align one marker period off.
 

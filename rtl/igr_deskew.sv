@@ -71,7 +71,9 @@ module igr_deskew
   logic [3:0][5:0]   write_pointer;
   logic [3:0][5:0]   read_pointer;
   logic [3:0][5:0]   idle_count;
+  logic [3:0]        lock_held;
   logic [3:0]        seen;
+  logic [3:0][4:0]   search_depth;
   logic [3:0][2:0]   number;
   logic [3:0]        read_enable;
   logic [3:0][137:0] row_word;
@@ -87,6 +89,7 @@ module igr_deskew
   logic [3:0][5:0] occupancy;
   logic [3:0]      nonempty_next;
   logic [3:0]      timeout;
+  logic [3:0]      lock_dropped;
   logic [3:0]      overflow;
   logic [3:0]      too_deep;
   logic [3:0]      row_flag;
@@ -101,8 +104,9 @@ module igr_deskew
       occupancy[l]     = write_pointer[l] - read_pointer[l];
       nonempty_next[l] = write[l] | (occupancy[l] > 6'(read_enable[l]));
       timeout[l]       = ~lane_word[l][WORD_VALID] & (idle_count[l] == 6'(IDLE_CYCLES - 1));
+      lock_dropped[l]  = lockless[l] | timeout[l];
       overflow[l]      = write[l] & occupancy[l][5];
-      too_deep[l]      = seen[l] & (occupancy[l] > 6'(SKEW_WORDS));
+      too_deep[l]      = seen[l] & (search_depth[l] > 5'(SKEW_WORDS));
       row_flag[l]      = row_word[l][WORD_MARKER];
       number_match[l]  = row_word[l][WORD_BLOCK0+2 +: 8] == MARKER_M[number[l]][7:0];
     end
@@ -115,7 +119,9 @@ module igr_deskew
   logic [3:0]      map_error;
   logic [3:0]      skew_error;
   logic [3:0]      lane_error;
-  logic [3:0]      port_unlocked;
+  logic [3:0]      port_locked;
+  logic [3:0]      port_dropped;
+  logic [3:0]      expire;
   logic [3:0]      row_bad;
   logic [3:0]      fault;
   logic [3:0]      restart;
@@ -131,24 +137,29 @@ module igr_deskew
           numbers_held[u][number[l]] = 1'b1;
         end
       end
-      map_error[u]     = all_seen[u] & (numbers_held[u] != number_set);
-      skew_error[u]    = |(port_lanes[u] & too_deep);
-      lane_error[u]    = |(port_lanes[u] & (lockless | overflow | timeout));
-      port_unlocked[u] = |(port_lanes[u] & lockless);
-      row_bad[u]       = ((|(port_lanes[u] & row_flag)) & ~(&(row_flag | ~port_lanes[u])))
-                       | (|(port_lanes[u] & row_flag & ~number_match));
+      map_error[u]    = all_seen[u] & (numbers_held[u] != number_set);
+      skew_error[u]   = |(port_lanes[u] & too_deep);
+      lane_error[u]   = |(port_lanes[u] & (lockless | overflow | timeout));
+      port_locked[u]  = &(lock_held | ~port_lanes[u]);
+      port_dropped[u] = |(port_lanes[u] & lock_dropped);
+      row_bad[u]      = ((|(port_lanes[u] & row_flag)) & ~(&(row_flag | ~port_lanes[u])))
+                      | (|(port_lanes[u] & row_flag & ~number_match));
+      // a lane without lock is not skew, so the limit then restarts the search without an event
       if (aligned[u]) begin
-        fault[u] = enable & (lane_error[u] | (read_valid[u] & row_bad[u]));
+        fault[u]  = enable & (lane_error[u] | (read_valid[u] & row_bad[u]));
+        expire[u] = 1'b0;
       end else begin
-        fault[u] = enable & (skew_error[u] | map_error[u]);
+        fault[u]  = enable & ((skew_error[u] & port_locked[u]) | map_error[u]);
+        expire[u] = skew_error[u] & ~port_locked[u];
       end
-      restart[u]      = fault[u] | (~aligned[u] & port_unlocked[u]);
-      aligned_next[u] = enable & ~fault[u] & (aligned[u] | (all_seen[u] & ~port_unlocked[u]));
+      restart[u]      = fault[u] | expire[u];
+      aligned_next[u] = enable & ~fault[u] & (aligned[u] | (all_seen[u] & ~port_dropped[u]));
       read_next[u]    = aligned_next[u] & (&(nonempty_next | ~port_lanes[u]));
     end
   end
 
   // a searching lane points its read at its last marker until the port holds all of them
+  // a marker written as the search restarts opens the new search
   logic [3:0] hold_marker;
 
   always_comb begin
@@ -162,6 +173,7 @@ module igr_deskew
       write_pointer <= '0;
       read_pointer  <= '0;
       idle_count    <= '0;
+      lock_held     <= '0;
       seen          <= '0;
       read_enable   <= '0;
       aligned       <= '0;
@@ -180,7 +192,16 @@ module igr_deskew
         end else if (!timeout[l]) begin
           idle_count[l] <= idle_count[l] + 6'd1;
         end
-        seen[l]        <= enable & ~restart[lane_unit[l]] & (seen[l] | marker_write[l]);
+        if (lane_word[l][WORD_VALID]) begin
+          lock_held[l] <= lane_word[l][WORD_LOCK];
+        end else if (timeout[l]) begin
+          lock_held[l] <= 1'b0;
+        end
+        if (restart[lane_unit[l]]) begin
+          seen[l] <= enable & ~lock_dropped[l] & hold_marker[l];
+        end else begin
+          seen[l] <= enable & ~lock_dropped[l] & (seen[l] | hold_marker[l]);
+        end
         read_enable[l] <= read_next[lane_unit[l]];
       end
       // a fault takes the slot of the read already issued, so dec_fault follows the last block
@@ -192,21 +213,26 @@ module igr_deskew
     end
   end
 
-  // marker number of each lane
+  // marker number and search depth of each lane
+  // the depth is counted apart from the pointers to keep the subtractor off the search path
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
       if (hold_marker[l]) begin
-        number[l] <= write_number[l];
+        number[l]       <= write_number[l];
+        search_depth[l] <= 5'd1;
+      end else if (write[l] && search_depth[l] != '1) begin
+        search_depth[l] <= search_depth[l] + 5'd1;
       end
     end
   end
 
   // the word before a lane's marker seeds the descrambler of the last logical lane
+  // a lane that locks on this marker wrote no word before it, so words without lock are taken too
   logic [3:0][57:0] before_marker;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      if (write[l] && !seen[l] && !lane_word[l][WORD_MARKER]) begin
+      if (lane_word[l][WORD_VALID] && !seen[l] && !lane_word[l][WORD_MARKER]) begin
         before_marker[l] <= lane_word[l][WORD_BLOCK1+8 +: 58];
       end
     end
