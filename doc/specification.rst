@@ -346,7 +346,7 @@ Reorder, descramble, decode
 
 The first marker row of an aligned port sets its lane map, in which logical lane ``j`` takes the physical lane whose marker number is ``j``. The reorder stage places each row in logical order, and the descrambler works along the stream order of the port, skipping markers by a per-block valid mask. Only block0 of a marker word is the marker, and block1 is data. A marker row is not packed, so its first ``n`` block positions come out with their valid bits low.
 
-The descrambler of a port is seeded at alignment from the block ahead of the marker on the last logical lane, which the deskew buffer still holds, so that the first data block after alignment is descrambled correctly.
+The descrambler of a port is seeded at alignment from the block ahead of the marker on the last logical lane, which the deskew keeps for each lane, so that the first data block after alignment is descrambled correctly.
 
 The decoder classifies each block.
 
