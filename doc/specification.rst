@@ -371,7 +371,7 @@ Tracking and the block FIFO
 
 Each port unit follows packet starts and ends. A packet starts at a start block and its data blocks, including a terminate block with data bytes, go into the unit's block FIFO. A data or terminate block outside a packet is ignored. A start, idle or error block inside a packet, a ``dec_fault`` or a datapath disable closes the packet with error, and a start block then opens a new one. A closed packet of 64 bytes or more is delivered with ``eop`` and ``err`` and counted as cut. A packet shorter than 64 bytes, whether it ends normally or is closed, is dropped whole and counted as a drop.
 
-A packet is dropped whole, and counted, when at its start block the words already waiting for the realigner would hold its first block longer than the latency allows. A word counts as waiting once the block after it, or the packet's end, is in the FIFO, and a packet is admitted while that backlog, taken as at least one, plus the words finished earlier in the same row is at most three. Each unit's FIFO is sized so that an admitted packet always finds room (32 blocks for unit 0 and 16 for the others). The check that a descriptor is free is made only at the writer. When several packets are dropped in one row, up to three drops are carried to later cycles for the counter.
+A packet is dropped whole, and counted, when at its start block the words already waiting for the realigner would hold its first block longer than the latency allows. A word counts as waiting once the block after it, or the packet's end, is in the FIFO, and a packet is admitted while that backlog, taken as at least one, plus the words finished earlier in the same row is at most three. The four units of a half share one FIFO store of four rows of eight blocks, which the mode deals out: all four rows to unit 0 in 2x400G, two rows each to units 0 and 2 in 4x200G and one row to each unit in 8x100G. An admitted packet always finds room, because the two-cycle bound leaves at most 24, 12 and 6 blocks waiting in those modes. A word keeps the rotation of its packet's first block through the FIFO and the banks, and the stream turns it back as it leaves. The check that a descriptor is free is made only at the writer. When several packets are dropped in one row, up to three drops are carried to later cycles for the counter.
 
 Realign
 ~~~~~~~
@@ -383,7 +383,7 @@ Writer and banks
 
 Each bank is two ``fakeram7_64x256`` single-port macros, 64 words of 512 bits. A port's words are striped over its banks by word address, so word ``a`` is at row ``a / nb`` of bank ``first + a mod nb`` for ``nb`` banks. A write has priority, and a read that meets a write in the same bank waits one cycle.
 
-The writer keeps a count of free words for each port and never overwrites an unread word. A packet whose first word finds no free word or no free descriptor is dropped whole, before any of it is written, and counted. A packet that runs out of words part way is cut. Its later words are dropped, its descriptor is completed with error at the first word that finds no space, so that the last word written carries ``eop`` and ``err``, and it is counted as cut. The writer zeroes the bytes past the end of a packet's last word.
+The writer keeps a count of free words for each port and never overwrites an unread word. A packet whose first word finds no free word or no free descriptor is dropped whole, before any of it is written, and counted. A packet that runs out of words part way is cut. Its later words are dropped, its descriptor is completed with error at the first word that finds no space, so that the last word written carries ``eop`` and ``err``, and it is counted as cut.
 
 Descriptor queues
 ~~~~~~~~~~~~~~~~~
@@ -395,7 +395,7 @@ Output streams
 
 Each half's stream reads its banks cut-through, one word a cycle, in a three-stage read, and holds the words in an output register with a three-entry queue behind it, so that ``out<h>_ready`` only loads that register. ``out<h>_valid`` is also cleared by the synchronized core reset at the top, so it falls in the cycle that the reset is asserted. Ports take turns word by word in a fixed rotation, so beats of different ports may interleave, while the order within a port is kept. The stream reads a word of a packet once the word has been written and is either not the packet's newest word or its packet is complete, so that ``eop`` is always known.
 
-A packet cut short by a lane fault, by bank space or by a datapath disable ends on a beat with ``out<h>_eop`` and ``out<h>_err`` set. The data and ``mty`` of a beat with ``err`` set carry no meaning.
+The stream zeroes the bytes past the end of a packet's last word. A packet cut short by a lane fault, by bank space or by a datapath disable ends on a beat with ``out<h>_eop`` and ``out<h>_err`` set. The data and ``mty`` of a beat with ``err`` set carry no meaning.
 
 Registers and configuration
 ---------------------------

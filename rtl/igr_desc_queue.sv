@@ -9,12 +9,14 @@ module igr_desc_queue #(
   input  logic          close,
   input  logic          err,
   input  logic [5:0]    mty,
+  input  logic [2:0]    rot,
   input  logic [AW-1:0] addr,
   input  logic          free,
   output logic          head_valid,
   output logic          head_complete,
   output logic          head_err,
   output logic [5:0]    head_mty,
+  output logic [2:0]    head_rot,
   output logic [AW-1:0] head_last
 );
 
@@ -26,6 +28,7 @@ module igr_desc_queue #(
   logic [DEPTH-1:0]         complete;
   logic [DEPTH-1:0]         error;
   logic [DEPTH-1:0][5:0]    last_mty;
+  logic [DEPTH-1:0][2:0]    first_rot;
   logic [DEPTH-1:0][AW-1:0] last;
   logic [HW-1:0]            head;
   logic [HW-1:0]            tail;
@@ -57,6 +60,8 @@ module igr_desc_queue #(
   end
 
   always_ff @(posedge clk) begin
+    if (open)
+      first_rot[tail] <= rot;
     if (write)
       last[tail] <= addr;
     if (close) begin
@@ -69,6 +74,7 @@ module igr_desc_queue #(
   assign head_complete = complete[head];
   assign head_err      = error[head];
   assign head_mty      = last_mty[head];
+  assign head_rot      = first_rot[head];
   assign head_last     = last[head];
 
 `ifndef SYNTHESIS

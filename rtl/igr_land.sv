@@ -1,4 +1,6 @@
-module igr_land #(
+module igr_land
+  import igr_pkg::*;
+#(
   parameter int DESC_DEPTH = 4
 ) (
   input  logic                  clk,
@@ -24,14 +26,15 @@ module igr_land #(
   output logic [3:0]            ev_cut
 );
 
-  // unit widths and block FIFO depths
+  // unit widths and block FIFO depths at their widest mode
   localparam int WIDTH [4] = '{8, 2, 4, 2};
-  localparam int FIFO [4]  = '{32, 16, 16, 16};
+  localparam int FIFO [4]  = '{32, 8, 16, 8};
   localparam int AW [4]    = '{8, 6, 7, 6};
 
   logic [3:0]            word_valid;
   logic [3:0][511:0]     word_data;
   logic [3:0]            word_sop;
+  logic [3:0][2:0]       word_rot;
   logic [3:0]            word_eop;
   logic [3:0]            word_err;
   logic [3:0][5:0]       word_mty;
@@ -39,14 +42,70 @@ module igr_land #(
   logic [3:0]            track_open;
   logic [3:0]            realign_idle;
 
-  for (genvar u = 0; u < 4; u++) begin : g_unit
-    localparam int W = WIDTH[u];
-    localparam int D = FIFO[u];
+  // Block FIFO storage, four rows of eight banks. No mode uses more than four rows at once:
+  // unit 0 takes all four in 2x400G, units 0 and 2 two each in 4x200G, every unit one in 8x100G.
+  // The data is held inverted, as at the banks, so that a word slot loads it without inverters.
+  logic [3:0][7:0][63:0] fifo_data_n;
+  logic [3:0][7:0][63:0] fifo_data;
+  logic [3:0][7:0][6:0]  fifo_flags;
+  logic [3:0][7:0][63:0] put_data;
+  logic [3:0][7:0][6:0]  put_flags;
+  logic [3:0][7:0]       put_write;
+  logic [3:0][7:0][1:0]  put_row;
+  logic [3:0][3:0]       places;
+  logic [1:0]            mask_wide;
+  logic                  mask_middle;
 
-    logic [D-1:0][63:0]      fifo_data;
-    logic [D-1:0][6:0]       fifo_flags;
-    logic [$clog2(D):0]      fifo_wr;
-    logic                    done;
+  // The mode is registered here, off the paths from the mode input. It changes only while the
+  // datapath is closed and every FIFO is empty, so the lag of a cycle is not seen.
+  logic mode_wide;
+  logic mode_narrow;
+
+  always_ff @(posedge clk) begin
+    mode_wide   <= mode == MODE_2X400G;
+    mode_narrow <= mode != MODE_2X400G && mode != MODE_4X200G;
+  end
+
+  always_comb begin
+    places[0]   = mode_wide ? 4'd8 : mode_narrow ? 4'd2 : 4'd4;
+    places[1]   = 4'd2;
+    places[2]   = mode_narrow ? 4'd2 : 4'd4;
+    places[3]   = 4'd2;
+    mask_wide   = mode_wide ? 2'd3 : mode_narrow ? 2'd0 : 2'd1;
+    mask_middle = !mode_narrow;
+  end
+
+  for (genvar u = 0; u < 4; u++) begin : g_unit
+    localparam int W    = WIDTH[u];
+    localparam int D    = FIFO[u];
+    localparam int ROWS = D / 8;
+    localparam int RW   = (ROWS > 1) ? $clog2(ROWS) : 1;
+
+    logic [RW-1:0]          row_mask;
+    logic [ROWS-1:0][7:0][63:0] rows_data;
+    logic [ROWS-1:0][7:0][6:0]  rows_flags;
+    logic [7:0][RW-1:0]     row;
+    logic [$clog2(D):0]     fifo_wr;
+    logic                   done;
+
+    // storage rows of the unit: 0 to 3 for unit 0, 2 and 3 for unit 2, its own for units 1 and 3
+    if (u == 0) begin : g_wide
+      assign row_mask   = mask_wide;
+      assign rows_data  = fifo_data;
+      assign rows_flags = fifo_flags;
+    end else if (u == 2) begin : g_middle
+      assign row_mask   = mask_middle;
+      assign rows_data  = fifo_data[3:2];
+      assign rows_flags = fifo_flags[3:2];
+    end else begin : g_narrow
+      assign row_mask   = 1'b0;
+      assign rows_data  = fifo_data[u];
+      assign rows_flags = fifo_flags[u];
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_bank
+      assign put_row[u][k] = 2'(u) | 2'(row[k] & row_mask);
+    end
 
     igr_track #(
       .WIDTH (W),
@@ -61,25 +120,30 @@ module igr_land #(
       .dec_data   (dec_data[u][W-1:0]),
       .dec_fault  (dec_fault[u]),
       .done       (done),
-      .fifo_data  (fifo_data),
-      .fifo_flags (fifo_flags),
+      .places     (places[u]),
+      .put_data   (put_data[u]),
+      .put_flags  (put_flags[u]),
+      .put_write  (put_write[u]),
+      .put_row    (row),
       .fifo_wr    (fifo_wr),
       .drop       (track_drop[u]),
       .open       (track_open[u])
     );
 
     igr_realign #(
-      .WIDTH (W),
       .DEPTH (D)
     ) u_realign (
       .clk        (clk),
       .rst        (rst),
-      .fifo_data  (fifo_data),
-      .fifo_flags (fifo_flags),
+      .row_mask   (row_mask),
+      .places     (places[u]),
+      .fifo_data  (rows_data),
+      .fifo_flags (rows_flags),
       .fifo_wr    (fifo_wr),
       .word_valid (word_valid[u]),
       .word_data  (word_data[u]),
       .word_sop   (word_sop[u]),
+      .word_rot   (word_rot[u]),
       .word_eop   (word_eop[u]),
       .word_err   (word_err[u]),
       .word_mty   (word_mty[u]),
@@ -87,6 +151,29 @@ module igr_land #(
       .idle       (realign_idle[u])
     );
   end
+
+  // unit that writes each storage row
+  logic [3:0][1:0] row_owner;
+
+  always_comb begin
+    row_owner[0] = 2'd0;
+    row_owner[1] = mode_narrow ? 2'd1 : 2'd0;
+    row_owner[2] = mode_wide ? 2'd0 : 2'd2;
+    row_owner[3] = mode_wide ? 2'd0 : mode_narrow ? 2'd3 : 2'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (put_write[row_owner[r]][k] && put_row[row_owner[r]][k] == 2'(r)) begin
+          fifo_data_n[r][k] <= ~put_data[row_owner[r]][k];
+          fifo_flags[r][k]  <= put_flags[row_owner[r]][k];
+        end
+      end
+    end
+  end
+
+  assign fifo_data = ~fifo_data_n;
 
   logic [3:0]        read_grant;
   logic [3:0][7:0]   read_addr;
@@ -102,6 +189,7 @@ module igr_land #(
   logic [3:0]        desc_close;
   logic [3:0]        desc_err;
   logic [3:0][5:0]   desc_mty;
+  logic [3:0][2:0]   desc_rot;
   logic [3:0][7:0]   desc_addr;
   logic              writer_idle;
 
@@ -114,6 +202,7 @@ module igr_land #(
     .word_valid (word_valid),
     .word_data  (word_data),
     .word_sop   (word_sop),
+    .word_rot   (word_rot),
     .word_eop   (word_eop),
     .word_err   (word_err),
     .word_mty   (word_mty),
@@ -131,6 +220,7 @@ module igr_land #(
     .desc_close (desc_close),
     .desc_err   (desc_err),
     .desc_mty   (desc_mty),
+    .desc_rot   (desc_rot),
     .desc_addr  (desc_addr),
     .ev_pkt     (ev_pkt),
     .ev_drop    (ev_drop),
@@ -153,6 +243,7 @@ module igr_land #(
   logic [3:0]      head_complete;
   logic [3:0]      head_err;
   logic [3:0][5:0] head_mty;
+  logic [3:0][2:0] head_rot;
   logic [3:0][7:0] head_last;
 
   for (genvar u = 0; u < 4; u++) begin : g_desc
@@ -171,12 +262,14 @@ module igr_land #(
       .close         (desc_close[u]),
       .err           (desc_err[u]),
       .mty           (desc_mty[u]),
+      .rot           (desc_rot[u]),
       .addr          (desc_addr[u][A-1:0]),
       .free          (desc_free[u]),
       .head_valid    (head_valid[u]),
       .head_complete (head_complete[u]),
       .head_err      (head_err[u]),
       .head_mty      (head_mty[u]),
+      .head_rot      (head_rot[u]),
       .head_last     (last)
     );
 
@@ -193,6 +286,7 @@ module igr_land #(
     .head_complete (head_complete),
     .head_err      (head_err),
     .head_mty      (head_mty),
+    .head_rot      (head_rot),
     .head_last     (head_last),
     .collide       (collide),
     .bank_read     (bank_ce & ~bank_we),
@@ -217,6 +311,12 @@ module igr_land #(
     else
       empty <= !(|track_open) && &realign_idle && writer_idle && stream_idle;
   end
+
+`ifndef SYNTHESIS
+  // the registered mode decode relies on a mode that changes only over an empty datapath
+  a_mode_quiet: assert property (@(posedge clk) disable iff (rst)
+    mode != $past(mode) |-> $past(!(|track_open) && &realign_idle));
+`endif
 
   if (DESC_DEPTH < 2 || DESC_DEPTH > 8) begin : g_depth_check
     $error("DESC_DEPTH must be 2 to 8");

@@ -1,28 +1,38 @@
 module igr_realign #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 32
+  parameter int DEPTH = 32,
+  parameter int RW = (DEPTH > 8) ? $clog2(DEPTH / 8) : 1
 ) (
-  input  logic                   clk,
-  input  logic                   rst,
-  input  logic [DEPTH-1:0][63:0] fifo_data,
-  input  logic [DEPTH-1:0][6:0]  fifo_flags,
-  input  logic [$clog2(DEPTH):0] fifo_wr,
-  output logic                   word_valid,
-  output logic [7:0][63:0]       word_data,
-  output logic                   word_sop,
-  output logic                   word_eop,
-  output logic                   word_err,
-  output logic [5:0]             word_mty,
-  output logic                   done,
-  output logic                   idle
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic [RW-1:0]                 row_mask,
+  input  logic [3:0]                    places,
+  input  logic [DEPTH/8-1:0][7:0][63:0] fifo_data,
+  input  logic [DEPTH/8-1:0][7:0][6:0]  fifo_flags,
+  input  logic [$clog2(DEPTH):0]        fifo_wr,
+  output logic                          word_valid,
+  output logic [7:0][63:0]              word_data,
+  output logic                          word_sop,
+  output logic [2:0]                    word_rot,
+  output logic                          word_eop,
+  output logic                          word_err,
+  output logic [5:0]                    word_mty,
+  output logic                          done,
+  output logic                          idle
 );
 
   localparam int PW   = $clog2(DEPTH) + 1;
   localparam int ROWS = DEPTH / 8;
-  localparam int RW   = $clog2(ROWS);
+
+  // the rows in use follow the mode, so a position is masked to them on every read
+  function automatic int row_at(input logic [RW-1:0] row);
+    logic [RW-1:0] used;
+    used   = row & row_mask;
+    row_at = (ROWS > 1) ? int'(used) : 0;
+  endfunction
 
   logic [PW-1:0]      rd;
   logic [7:0][RW-1:0] rd_rows;
+  logic [8:0][RW-1:0] flag_rows;
   logic [2:0]    fill;
   logic [2:0]    rot;
   logic          first;
@@ -35,13 +45,18 @@ module igr_realign #(
 
   assign count  = fifo_wr - rd;
 
-  // flags straight from the read position, data through the row of each bank, so that
-  // neither select drives the other's wide fan-out
+  // data and flags through the row of each bank, from copies of the rows so that neither
+  // select drives the other's wide fan-out
+  logic [7:0][6:0] bank_flags;
+
   always_comb begin
-    for (int k = 0; k < 8; k++)
-      bank_data[k] = fifo_data[int'(rd_rows[k]) * 8 + k];
-    for (int p = 0; p < 9; p++)
-      win_flags[p] = fifo_flags[int'((PW-1)'(rd + PW'(p)))];
+    for (int k = 0; k < 8; k++) begin
+      bank_data[k]  = fifo_data[row_at(rd_rows[k])][k];
+      bank_flags[k] = fifo_flags[row_at(flag_rows[k])][k];
+    end
+    for (int p = 0; p < 8; p++)
+      win_flags[p] = bank_flags[3'(rd[2:0] + 3'(p))];
+    win_flags[8] = fifo_flags[row_at(flag_rows[8])][rd[2:0]];
     for (int p = 0; p < 9; p++)
       valid[p] = count > PW'(p);
   end
@@ -116,11 +131,13 @@ module igr_realign #(
   // next read position and the row each bank reads there, from sums that do not wait
   // for the decision
   logic [PW-1:0]      rd_next;
-  logic [7:0][RW-1:0] rows_next;
+  logic [8:0][RW-1:0] rows_next;
 
-  function automatic logic [7:0][RW-1:0] rows_at(input logic [PW-2:0] position);
+  // row of each bank at a position, and the row of the ninth entry
+  function automatic logic [8:0][RW-1:0] rows_at(input logic [PW-2:0] position);
     for (int k = 0; k < 8; k++)
       rows_at[k] = RW'(RW'(position >> 3) + RW'(k < int'(position[2:0])));
+    rows_at[8] = RW'(RW'(position >> 3) + RW'(1));
   endfunction
 
   always_comb begin
@@ -152,27 +169,35 @@ module igr_realign #(
     end
   end
 
-  // word slots, where bytes past the end of a packet keep old data for the writer to clear
+  // Word slots stay in the banks of the block FIFO, so slot s of a word is held in bank
+  // rot + s. Every word of a packet has the rotation of its first block, and the stream turns
+  // the word back. Bytes past the end of a packet keep old data for the stream to clear.
   logic [7:0] slot_write;
+  logic [7:0] bank_write;
 
-  always_comb
+  always_comb begin
     for (int s = 0; s < 8; s++)
       slot_write[s] = 3'(s) >= fill && taken[3'(s) - fill];
+    for (int k = 0; k < 8; k++)
+      bank_write[k] = slot_write[3'(3'(k) - rot)];
+  end
 
   always_ff @(posedge clk)
-    for (int s = 0; s < 8; s++)
-      if (slot_write[s])
-        word_data[s] <= bank_data[3'(rot + 3'(s))];
+    for (int k = 0; k < 8; k++)
+      if (bank_write[k])
+        word_data[k] <= bank_data[k];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rd         <= '0;
-      rd_rows    <= rows_at('0);
+      rd_rows    <= rows_at('0)[7:0];
+      flag_rows  <= rows_at('0);
       fill       <= '0;
       rot        <= '0;
       first      <= 1'b1;
       word_valid <= 1'b0;
       word_sop   <= 1'b0;
+      word_rot   <= '0;
       word_eop   <= 1'b0;
       word_err   <= 1'b0;
       word_slot  <= '0;
@@ -180,9 +205,11 @@ module igr_realign #(
       done       <= 1'b0;
     end else begin
       rd         <= rd_next;
-      rd_rows    <= rows_next;
+      rd_rows    <= rows_next[7:0];
+      flag_rows  <= rows_next;
       word_valid <= (eop && !drop) || full;
       word_sop   <= first;
+      word_rot   <= rot;
       word_eop   <= eop;
       word_err   <= err;
       word_slot  <= end_slot;
@@ -252,7 +279,8 @@ module igr_realign #(
 
   a_fifo_wait: assert property (@(posedge clk) disable iff (rst) wait_ok);
   // the next row may be written in full past the last entry
-  a_fifo_room: assert property (@(posedge clk) disable iff (rst) count - popped + PW'(WIDTH) <= PW'(DEPTH));
+  a_fifo_room: assert property (@(posedge clk) disable iff (rst)
+    count - popped + PW'(places) <= PW'({row_mask, 3'b111}) + PW'(1));
 `endif
 
 endmodule

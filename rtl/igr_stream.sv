@@ -8,6 +8,7 @@ module igr_stream
   input  logic [3:0]            head_complete,
   input  logic [3:0]            head_err,
   input  logic [3:0][5:0]       head_mty,
+  input  logic [3:0][2:0]       head_rot,
   input  logic [3:0][7:0]       head_last,
   input  logic [3:0]            collide,
   input  logic [3:0]            bank_read,
@@ -51,6 +52,9 @@ module igr_stream
   logic            fetched_valid;
   beat_t           fetched;
   logic [3:0]      fetched_bank;
+  logic [2:0]      granted_rot;
+  logic [2:0]      issued_rot;
+  logic [2:0]      fetched_rot;
 
   assign room = 3'(queued) + 3'(issued_valid) + 3'(fetched_valid) < 3'(QUEUE);
 
@@ -82,7 +86,8 @@ module igr_stream
   beat_t       granted;
 
   always_comb begin
-    granted = '0;
+    granted     = '0;
+    granted_rot = '0;
     for (int u = 0; u < 4; u++) begin
       offer[u].sop = at_start[u];
       offer[u].eop = last_word[u];
@@ -93,8 +98,10 @@ module igr_stream
         MODE_4X200G: offer[u].port = 2'(u >> 1);
         default:     offer[u].port = 2'(u);
       endcase
-      if (read_grant[u])
-        granted = granted | offer[u];
+      if (read_grant[u]) begin
+        granted     = granted | offer[u];
+        granted_rot = granted_rot | head_rot[u];
+      end
     end
   end
 
@@ -127,17 +134,35 @@ module igr_stream
 
   always_ff @(posedge clk) begin
     issued       <= granted;
+    issued_rot   <= granted_rot;
     fetched      <= issued;
+    fetched_rot  <= issued_rot;
     fetched_bank <= bank_read;
   end
 
-  logic [511:0] fetched_data;
+  // Bank select, then the turn of the word by its packet's rotation, with a select per
+  // byte that also clears the bytes past the end of the packet.
+  logic [7:0][63:0] read_data;
+  logic [63:0]      keep;
+  logic [7:0][63:0] take;
+  logic [511:0]     fetched_data;
 
   always_comb begin
-    fetched_data = '0;
+    read_data = '0;
     for (int b = 0; b < 4; b++)
       if (fetched_bank[b])
-        fetched_data = fetched_data | bank_rdata[b];
+        read_data = read_data | bank_rdata[b];
+    for (int i = 0; i < 64; i++)
+      keep[i] = !(fetched.eop && !fetched.err && 7'(i) >= 7'd64 - 7'(fetched.mty));
+    for (int i = 0; i < 64; i++)
+      for (int r = 0; r < 8; r++)
+        take[r][i] = fetched_rot == 3'(r) && keep[i];
+    fetched_data = '0;
+    for (int s = 0; s < 8; s++)
+      for (int r = 0; r < 8; r++)
+        for (int i = 0; i < 8; i++)
+          if (take[r][s*8+i])
+            fetched_data[s*64+i*8 +: 8] = fetched_data[s*64+i*8 +: 8] | read_data[(s + r) % 8][i*8 +: 8];
   end
 
   // output register with a ring of three behind it, so that out_ready only loads the register
@@ -151,6 +176,9 @@ module igr_stream
   logic                   load;
   logic                   bypass;
   beat_t                  out_beat;
+
+  // the output word is held inverted, as the bank write data is
+  logic [511:0]           out_data_n;
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
     next_slot = (slot == 2'(RING - 1)) ? 2'd0 : slot + 2'd1;
@@ -182,10 +210,12 @@ module igr_stream
       ring_beat[tail] <= fetched;
     end
     if (load) begin
-      out_data <= bypass ? fetched_data : ring_data[head];
-      out_beat <= bypass ? fetched : ring_beat[head];
+      out_data_n <= ~(bypass ? fetched_data : ring_data[head]);
+      out_beat   <= bypass ? fetched : ring_beat[head];
     end
   end
+
+  assign out_data = ~out_data_n;
 
   assign queued   = 3'(stored) + 3'(out_valid);
   assign out_sop  = out_beat.sop;

@@ -3,7 +3,8 @@ module igr_track
 #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 32,
-  parameter int WAIT_LIMIT = 2
+  parameter int WAIT_LIMIT = 2,
+  parameter int RW = (DEPTH > 8) ? $clog2(DEPTH / 8) : 1
 ) (
   input  logic                         clk,
   input  logic                         rst,
@@ -14,8 +15,11 @@ module igr_track
   input  logic [WIDTH-1:0][63:0]       dec_data,
   input  logic                         dec_fault,
   input  logic                         done,
-  output logic [DEPTH-1:0][63:0]       fifo_data,
-  output logic [DEPTH-1:0][6:0]        fifo_flags,
+  input  logic [3:0]                   places,
+  output logic [7:0][63:0]             put_data,
+  output logic [7:0][6:0]              put_flags,
+  output logic [7:0]                   put_write,
+  output logic [7:0][RW-1:0]           put_row,
   output logic [$clog2(DEPTH):0]       fifo_wr,
   output logic                         drop,
   output logic                         open
@@ -23,8 +27,6 @@ module igr_track
 
   // entry flags: {drop, err, last, has_data, nbytes[2:0]}, with nbytes 0 for eight bytes
   localparam int PW   = $clog2(DEPTH) + 1;
-  localparam int ROWS = DEPTH / 8;
-  localparam int RW   = (ROWS > 1) ? $clog2(ROWS) : 1;
   localparam int CW   = $clog2(WIDTH + 1);
 
   logic [2:0] wr_low;
@@ -187,47 +189,32 @@ module igr_track
     close_alone = close && carry_count == '0;
   end
 
-  // Placement over the eight banks of the storage. The next WIDTH places are written in
-  // every cycle, entries or not, and only those taken into fifo_wr count. The admission
-  // keeps these places clear of unread entries.
-  logic [RW-1:0]       wr_row;
-  logic [7:0][63:0]    bank_data;
-  logic [7:0][6:0]     bank_flags;
-  logic [7:0]          bank_write;
-  logic [7:0][RW-1:0]  bank_row;
+  // Placement over the eight banks of the storage. The next places of the active width are
+  // written in every cycle, entries or not, and only those taken into fifo_wr count. The
+  // admission keeps these places clear of unread entries.
+  logic [RW-1:0] wr_row;
 
   assign wr_row = RW'(fifo_wr[PW-2:0] >> 3);
 
   // a bank below the write position takes the next row
   always_comb
     for (int k = 0; k < 8; k++) begin
-      bank_row[k]   = RW'(wr_row + RW'(k < int'(wr_low)));
-      bank_write[k] = int'(3'(3'(k) - wr_low)) < WIDTH;
+      put_row[k]   = RW'(wr_row + RW'(k < int'(wr_low)));
+      put_write[k] = 4'(3'(3'(k) - wr_low)) < places;
     end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      bank_data[k]  = '0;
-      bank_flags[k] = '0;
+      put_data[k]  = '0;
+      put_flags[k] = '0;
       for (int j = 0; j < WIDTH; j++) begin
         if (entry[j] && entry_bank[j][k]) begin
-          bank_data[k]  = bank_data[k] | dec_data[j];
-          bank_flags[k] = bank_flags[k] | entry_flags[j];
+          put_data[k]  = put_data[k] | dec_data[j];
+          put_flags[k] = put_flags[k] | entry_flags[j];
         end
       end
       if (close_alone && wr_low == 3'(k))
-        bank_flags[k] = {runt, 1'b1, 1'b1, 4'd0};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (bank_write[k] && bank_row[k] == RW'(r)) begin
-          fifo_data[r*8+k]  <= bank_data[k];
-          fifo_flags[r*8+k] <= bank_flags[k];
-        end
-      end
+        put_flags[k] = {runt, 1'b1, 1'b1, 4'd0};
     end
   end
 

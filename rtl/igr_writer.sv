@@ -9,6 +9,7 @@ module igr_writer
   input  logic [3:0]                  word_valid,
   input  logic [3:0][511:0]           word_data,
   input  logic [3:0]                  word_sop,
+  input  logic [3:0][2:0]             word_rot,
   input  logic [3:0]                  word_eop,
   input  logic [3:0]                  word_err,
   input  logic [3:0][5:0]             word_mty,
@@ -26,6 +27,7 @@ module igr_writer
   output logic [3:0]                  desc_close,
   output logic [3:0]                  desc_err,
   output logic [3:0][5:0]             desc_mty,
+  output logic [3:0][2:0]             desc_rot,
   output logic [3:0][7:0]             desc_addr,
   output logic [3:0]                  ev_pkt,
   output logic [3:0]                  ev_drop,
@@ -142,6 +144,7 @@ module igr_writer
         desc_close[u] <= 1'b0;
         desc_err[u]   <= 1'b0;
         desc_mty[u]   <= '0;
+        desc_rot[u]   <= '0;
         desc_addr[u]  <= '0;
         ev_pkt[u]     <= 1'b0;
         ev_drop[u]    <= 1'b0;
@@ -158,6 +161,7 @@ module igr_writer
         desc_close[u] <= close;
         desc_err[u]   <= cut || word_err[u];
         desc_mty[u]   <= word_mty[u];
+        desc_rot[u]   <= word_rot[u];
         desc_addr[u]  <= 8'(wptr);
         ev_pkt[u]     <= write[u] && word_eop[u] && !word_err[u];
         ev_cut[u]     <= (write[u] && word_eop[u] && word_err[u]) || cut;
@@ -205,20 +209,19 @@ module igr_writer
     end
   end
 
-  // bytes past the end of the last word are written as zero
-  logic [3:0][511:0] word_clear;
-
-  always_comb
-    for (int u = 0; u < 4; u++)
-      for (int i = 0; i < 64; i++)
-        word_clear[u][i*8 +: 8] = (word_eop[u] && i >= 64 - int'(word_mty[u])) ? 8'h00 : word_data[u][i*8 +: 8];
+  // Write data is held inverted, because the library's flip-flops have inverted outputs only
+  // and the banks take the true value. Bytes past the end of a last word are left as they
+  // are, and the stream clears them.
+  logic [3:0][511:0] bank_wd_n;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       bank_addr[b] <= write[owner[b]] && write_bank[owner[b]] == 2'(b) ? write_row[owner[b]] : read_row[owner[b]];
-      bank_wd[b]   <= word_clear[owner[b]];
+      bank_wd_n[b] <= ~word_data[owner[b]];
     end
   end
+
+  assign bank_wd = ~bank_wd_n;
 
   assign idle = &unit_idle;
 
