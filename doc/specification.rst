@@ -433,6 +433,13 @@ Throughput
 
 A 400G port lands one word per cycle. Packets of 64 bytes at 400G arrive once per 1.68 cycles and are carried at full rate in every mode with ready high, at ``DESC_DEPTH`` = 2 and at its set value. Packets of 65 to 79 bytes need up to 1.18 words per cycle and 129-byte packets 1.007, so these may run below line rate, with whole packets dropped and counted.
 
+Sizes
+-----
+
+The partition synthesizes to 7,810 cells (commit 552665a, with registers kept by name), against the plan's estimate of 18,000, so its planned size is corrected to about 8,000 cells. It is 9,609 cells once placed and routed, with its clock trees, scan flops and repair buffers, in a partition of 43 x 64 um sized for 58% utilization. Nothing was padded or cut to reach either figure.
+
+The top's own logic synthesizes to 122,473 cells at ``DESC_DEPTH`` = 4, against an estimate of 32,000 and a ceiling of 64,000. Each half's back end is about 31,000 cells and its front about 12,000, and the counters and their synchronizers into hclk take about 18,000. The descriptor depth moves the count by less than the run-to-run spread of synthesis (31,482, 31,169 and 32,822 cells a half at depths 2, 4 and 8), so ``DESC_DEPTH`` stays at the planned 4, which also gives the most margin for bursts of short packets. The top's size is an open item of the sign-off.
+
 Implementation units
 --------------------
 
