@@ -6,7 +6,7 @@ CI = build/ci
 CI_THREADS = 4
 
 # levels whose function run also draws mutants, once their testbench passes (igr_lane, impost_igr)
-CI_MUTANTS ?=
+CI_MUTANTS ?= igr_lane
 ci_function_checks = lock,design,bench$(if $(filter $(1),$(CI_MUTANTS)),$(comma)mutants)
 
 CI_STEPS = ci-model ci-function-igr_lane ci-function-impost_igr ci-depth2 ci-place-igr_lane \
