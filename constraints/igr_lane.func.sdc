@@ -73,7 +73,7 @@ set_max_delay 800.0 -ignore_clock_latency -from [get_ports {lane_rst_n core_rst_
 set_false_path -hold -from [get_ports {lane_rst_n core_rst_n}]
 
 # crossings, lane to core
-set to_core [get_pins {u_elastic.u_write_sync.stage1*/D u_elastic.read_word*/D u_stat_sync.stage1*/D u_cfg_send.u_sync.stage1*/D}]
+set to_core [get_pins {u_elastic.u_write_sync.stage1*/D u_elastic.read_word*/D u_elastic.read_flags*/D u_stat_sync.stage1*/D u_cfg_send.u_sync.stage1*/D}]
 # elastic write pointer (Gray), the buffer words that it qualifies, lock status and the
 # handshake's ack and pull, each into a first synchronizer stage but the words
 set_max_delay 800.0 -ignore_clock_latency -from [get_clocks lane_clk] -to $to_core

@@ -33,7 +33,8 @@ module igr_lane_elastic
   logic [3:0]   write_gray_core;
   logic         empty;
   logic         read_valid;
-  logic [136:0] read_word;
+  logic [131:0] read_word;
+  logic [4:0]   read_flags;
 
   // Either raw reset clears a synchronizer on both sides at once, and each
   // side leaves it after four of its own edges. Four stages outlast the
@@ -124,9 +125,19 @@ module igr_lane_elastic
 
   // an entry is stable from before its pointer step reaches this side
   always_ff @(posedge core_clk) begin
-    read_word <= entries[read_count];
+    read_word <= entries[read_count][WORD_VALID-1:0];
   end
 
-  assign lane_word = {read_word[136:WORD_VALID], read_valid, read_word[WORD_VALID-1:0]};
+  // the flags read low with valid, so that no flag of an entry never written
+  // reaches the top; the blocks carry no meaning then
+  always_ff @(posedge core_clk) begin
+    if (core_hold || empty) begin
+      read_flags <= '0;
+    end else begin
+      read_flags <= entries[read_count][136:WORD_VALID];
+    end
+  end
+
+  assign lane_word = {read_flags, read_valid, read_word};
 
 endmodule
