@@ -1,4 +1,4 @@
-igr_lane sign-off, runs 4 to 7
+igr_lane sign-off, runs 4 to 8
 ==============================
 
 Runs 4 to 7 follow the three open items of run 3 on the partition's layout, each rebuilt by ``make final-igr_lane`` from the commit before it. Run 7 passes every check.
@@ -61,3 +61,10 @@ Figures
      - 342 ps, 167 ps
 
 The setup slack is lower than run 3's because the configuration inputs are now timed. The mean clock arrival is sign-off's figure with the 5% late derate, not the insertion that the project's clock report measures from the top's pins.
+
+Run 8 (commit cfa78db) follows the four-state run, which found the flags of lane_word unknown until the first word. The flags now have a register of their own, cleared while the buffer is empty. Its verdict::
+
+    SIGNOFF PASS igr_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+    goals, faults, record
+
+with setup +45.2 ps at the slow corner, hold +10.9 ps at the fast corner, 7,883 synthesized cells and 1,775.9 um2 of cells. These figures are the recorded ones.

@@ -14,3 +14,7 @@ igr_lane_signoff_2,igr_lane,signoff,0.0964,0.0,0.0124,0,0,1682.0,9616,11fe2d1 wi
 igr_lane_signoff_3,igr_lane,signoff,0.0964,0.0,0.0124,0,0,1682.0,9616,11fe2d1 with the working-tree layout flow and testbench
 impost_igr_place_3,impost_igr,3_place,-0.519,-4.341,-1.849,0,not_routed,24134.3,167896,90b888b with the working-tree top flow
 igr_lane_signoff_7,igr_lane,signoff,0.0563,0.0,0.0070,0,0,1770.4,10592,552665a
+impost_igr_place_4,impost_igr,3_place,0.023,0.0,0.028,not_routed,not_routed,27256.3,173496,317d64c with the working-tree top flow and the partition views of 07:37
+impost_igr_cts_1,impost_igr,4_cts,0.0205,0.0,0.0118,not_routed,not_routed,28726.9,187759,317d64c with the working-tree top flow (tree 3)
+impost_igr_grt_1,impost_igr,5_1_grt,0.0198,0.0,0.0100,0,not_routed,29496.3,197449,317d64c with the working-tree top flow (second route)
+igr_lane_signoff_8,igr_lane,signoff,0.0452,0.0,0.0109,0,0,1775.9,7883,cfa78db
