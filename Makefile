@@ -180,3 +180,4 @@ check-igr_lane: $(LANE_STAMPS)/final_report.done
 	  --settings $(LANE_FLOW)/floorplan.toml --config $(LANE_CONFIG) $(addprefix --lef ,$(ASAP7_LEFS))
 
 -include ci.mk
+-include signoff.mk

@@ -1,0 +1,41 @@
+# make signoff: both levels from the committed files to GDS, the sign-off command on each level,
+# and the project's own checks of what it does not measure
+
+.PHONY: signoff signoff-igr_lane signoff-impost_igr signoff-checks
+
+SIGNOFF_THREADS ?= 4
+CHECK_LANE = build/igr_lane/final/igr_lane
+CHECK_TOP = build/impost_igr/final/impost_igr
+CHECK_OUT = build/checks
+
+signoff: signoff-igr_lane signoff-impost_igr signoff-checks
+
+# the partition first, since the top reads its views and its verdict
+signoff-igr_lane: final-igr_lane
+	signoff run signoff/igr_lane.toml -j $(SIGNOFF_THREADS)
+
+signoff-impost_igr: signoff-igr_lane impost_igr_final
+	signoff run signoff/impost_igr.toml -j $(SIGNOFF_THREADS)
+
+# every check runs, and the target fails if any of them failed
+signoff-checks: final-igr_lane impost_igr_final
+	@mkdir -p $(CHECK_OUT)
+	@status=0; \
+	$(PYTHON) scripts/gray_bus_report.py --lane-netlist $(CHECK_LANE).v --lane-spef $(CHECK_LANE).spef \
+	  --top-netlist $(CHECK_TOP).v --top-spef $(CHECK_TOP).spef || status=1; \
+	$(PYTHON) scripts/clock_report.py --lane-netlist $(CHECK_LANE).v --lane-spef $(CHECK_LANE).spef \
+	  --top-netlist $(CHECK_TOP).v --top-spef $(CHECK_TOP).spef || status=1; \
+	for corner in slow fast; do for mode in func shift; do \
+	  CORNER=$$corner MODE=$$mode LANE_NETLIST=$(CHECK_LANE).v LANE_SPEF=$(CHECK_LANE).spef \
+	    TOP_NETLIST=$(CHECK_TOP).v TOP_SPEF=$(CHECK_TOP).spef \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat_$$corner.$$mode.log 2>&1 || status=1; \
+	  tail -3 $(CHECK_OUT)/flat_$$corner.$$mode.log; \
+	done; done; \
+	$(PYTHON) scripts/slvt_share.py $(CHECK_LANE).v || status=1; \
+	$(PYTHON) scripts/slvt_share.py $(CHECK_TOP).v || status=1; \
+	sh tests/fourstate/run.sh || status=1; \
+	sh tests/scan/run.sh $(CHECK_LANE).v igr_lane || status=1; \
+	sh tests/scan/run.sh $(CHECK_TOP).v impost_igr $(CHECK_LANE).v || status=1; \
+	sh tests/latency/run.sh || status=1; \
+	sh tests/depth2/run.sh || status=1; \
+	exit $$status
