@@ -115,6 +115,37 @@ module igr_tb_ahb_master (
     busy = 1'b0;
   endtask
 
+  // back-to-back reads, each address phase under the data phase before it
+  task automatic read_list(input logic [11:0] addr [$], output logic [31:0] rdata [$]);
+    rdata.delete();
+    if (addr.size() == 0) return;
+    acquire();
+    @(posedge hclk);
+    #0.5;
+    hsel   <= 1'b1;
+    haddr  <= addr[0];
+    htrans <= 2'b10;
+    hwrite <= 1'b0;
+    @(posedge hclk);
+    while (!hready) @(posedge hclk);
+    for (int k = 0; k < addr.size(); k++) begin
+      #0.5;
+      if (k + 1 < addr.size()) begin
+        haddr <= addr[k + 1];
+      end else begin
+        hsel   <= 1'b0;
+        htrans <= 2'b00;
+      end
+      hwdata <= 32'hDEAD_BEEF;
+      @(posedge hclk);
+      while (!hready) @(posedge hclk);
+      rdata.push_back(hrdata);
+      transfers++;
+      if (trace) $display("%0t ns bus read  %03x %08x", $realtime, addr[k], hrdata);
+    end
+    busy = 1'b0;
+  endtask
+
   // a transfer whose address phase is the first cycle after hresetn rises
   task automatic first_after_reset(input logic is_write, input logic [11:0] addr,
                                    input logic [31:0] wdata, output logic [31:0] rdata);

@@ -464,10 +464,127 @@ module igr_tb_env (
     play(arrive);
   endtask
 
+  // port counters read in the tail idles
+  logic [31:0] tail_count [8][4];
+  logic [7:0]  tail_aligned;
+  int          tail_exact [8];
+  int          tail_with_err [8];
+
+  // time until the first lane plays its last line
+  function automatic real time_left();
+    real least;
+    least = 1.0e9;
+    for (int i = 0; i < 8; i++) begin
+      int index;
+      int length;
+      bit playing;
+      bit done;
+      real start;
+      real t;
+      `IGR_TB_LANE_GET(i, index, index)
+      `IGR_TB_LANE_GET(i, length, length)
+      `IGR_TB_LANE_GET(i, playing, playing)
+      `IGR_TB_LANE_GET(i, done, done)
+      `IGR_TB_LANE_GET(i, start, play_at)
+      if (done) t = 0.0;
+      else if (playing) t = real'(length - index) * lane_period[i];
+      else if (start >= 0.0) t = start - $realtime + real'(length) * lane_period[i];
+      else t = 1.0e9;
+      if (t < least) least = t;
+    end
+    return least;
+  endfunction
+
+  function automatic bit any_lane_done();
+    for (int i = 0; i < 8; i++) begin
+      bit d;
+      `IGR_TB_LANE_GET(i, d, done)
+      if (d) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // two hclk cycles a read, and the counter synchronizers
+  function automatic real reading_ns(int reads);
+    return 8.0 * real'(reads) + 24.0;
+  endfunction
+
+  task automatic read_tail(int mode);
+    logic [11:0] addr [$];
+    logic [31:0] value [$];
+    real start;
+    real drained_at;
+
+    // alignment and deskew faults first, early enough to leave the packet counters time before the lanes stop
+    addr.push_back(REG_PORT_STATUS);
+    for (int p = 0; p < ports_of(mode); p++) addr.push_back(unit_counter(unit_of(mode, p), DESKEW_ERR));
+    while (!u_sb.drained(ports_of(mode)) && time_left() > reading_ns(addr.size()) + reading_ns(3 * ports_of(mode)))
+      cycles(4);
+    start = $realtime;
+    u_ahb.read_list(addr, value);
+    if (any_lane_done())
+      fail($sformatf("%s: DESKEW_ERR read from %.1f to %.1f ns, after a lane stopped", case_name, start, $realtime));
+    tail_aligned = value[0][7:0];
+    for (int g = 0; g < 8; g++)
+      for (int k = 0; k < 4; k++) tail_count[g][k] = 'x;
+    for (int p = 0; p < ports_of(mode); p++) tail_count[unit_of(mode, p)][DESKEW_ERR] = value[1 + p];
+    note($sformatf("%s: DESKEW_ERR read from %.1f to %.1f ns, %.1f ns before the first lane stops", case_name,
+                   start, $realtime, time_left()));
+
+    // packet counters once the last packets are out. A packet is counted before its last beat leaves, so
+    // 8 ns covers the counter synchronizers.
+    while (!u_sb.drained(ports_of(mode)) && !any_lane_done()) cycles(4);
+    drained_at = u_sb.drained(ports_of(mode)) ? $realtime : -1.0;
+    #8.0;
+    addr.delete();
+    for (int p = 0; p < ports_of(mode); p++)
+      for (int k = PKT; k <= CUT; k++) addr.push_back(unit_counter(unit_of(mode, p), k));
+    for (int p = 0; p < 8; p++) begin
+      tail_exact[p] = u_sb.exact[p];
+      tail_with_err[p] = u_sb.with_err[p];
+    end
+    start = $realtime;
+    u_ahb.read_list(addr, value);
+    for (int p = 0; p < ports_of(mode); p++)
+      for (int k = PKT; k <= CUT; k++) tail_count[unit_of(mode, p)][k] = value[3 * p + k];
+    note($sformatf("%s: traffic drained by %.1f ns, PKT, DROP and CUT read from %.1f to %.1f ns, %.1f ns before the first lane stops",
+                   case_name, drained_at, start, $realtime, time_left()));
+  endtask
+
+  // once every lane has stopped, one lane fault on each port and no packet left open
+  task automatic check_lane_stop(int mode);
+    logic [11:0] addr [$];
+    logic [31:0] value [$];
+    addr.push_back(REG_PORT_STATUS);
+    for (int p = 0; p < ports_of(mode); p++)
+      for (int k = 0; k < 4; k++) addr.push_back(unit_counter(unit_of(mode, p), k));
+    u_ahb.read_list(addr, value);
+    for (int p = 0; p < ports_of(mode); p++) begin
+      int g;
+      logic [31:0] count [4];
+      g = unit_of(mode, p);
+      for (int k = 0; k < 4; k++) count[k] = value[1 + 4 * p + k];
+      if (!tail_aligned[g]) fail($sformatf("unit %0d not aligned before the lanes stopped", g));
+      if (value[0][g]) fail($sformatf("unit %0d still aligned after the lanes stopped", g));
+      if (count[DESKEW_ERR] - tail_count[g][DESKEW_ERR] != 1)
+        fail($sformatf("unit %0d DESKEW_ERR rose by %0d when the lanes stopped, expected 1", g,
+                       count[DESKEW_ERR] - tail_count[g][DESKEW_ERR]));
+      // a packet still open at the stop must reach the stream with err and count as cut
+      if (count[PKT] - tail_count[g][PKT] != 32'(u_sb.exact[p] - tail_exact[p]) ||
+          count[DROP] != tail_count[g][DROP] ||
+          count[CUT] - tail_count[g][CUT] != 32'(u_sb.with_err[p] - tail_with_err[p]))
+        fail($sformatf("unit %0d PKT %0d DROP %0d CUT %0d after the lanes stopped, %0d exact and %0d with err delivered since",
+                       g, count[PKT] - tail_count[g][PKT], count[DROP] - tail_count[g][DROP],
+                       count[CUT] - tail_count[g][CUT], u_sb.exact[p] - tail_exact[p], u_sb.with_err[p] - tail_with_err[p]));
+    end
+  endtask
+
   task automatic end_case(real drain_ns, bit tail_may_be_lost);
+    read_tail(case_mode);
     wait_lanes_done();
     #(drain_ns);
     u_sb.finish(tail_may_be_lost);
+    check_lane_stop(case_mode);
   endtask
 
   task automatic check_lanes_clean(logic [7:0] lanes);
@@ -480,7 +597,7 @@ module igr_tb_env (
       end
   endtask
 
-  // port-unit counters against what the scoreboard saw since the case was loaded
+  // port-unit counters of the tail reading against what the scoreboard saw since the case was loaded
   localparam int CHECK_PKT = 1, CHECK_DROP = 2, CHECK_CUT = 4;
 
   task automatic check_units(int mode, logic [31:0] base [8][4], int deskew [8], int checks);
@@ -488,7 +605,7 @@ module igr_tb_env (
     for (int p = 0; p < ports_of(mode); p++) begin
       int g;
       g = unit_of(mode, p);
-      read_unit_counters(g, value);
+      value = tail_count[g];
       if ((checks & CHECK_PKT) != 0 && value[PKT] - base[g][PKT] != 32'(u_sb.exact[p]))
         fail($sformatf("unit %0d PKT %0d, %0d exact packets delivered", g, value[PKT] - base[g][PKT], u_sb.exact[p]));
       // a loss before the first delivery may fall before the port aligned, where nothing counts
@@ -615,7 +732,7 @@ module igr_tb_env (
       check_units(case_mode, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
       for (int p = 0; p < ports_of(case_mode); p++) begin
         logic [31:0] value [4];
-        read_unit_counters(unit_of(case_mode, p), value);
+        value = tail_count[unit_of(case_mode, p)];
         if (value[DROP] != base[unit_of(case_mode, p)][DROP])
           fail($sformatf("%s unit %0d dropped %0d packets", names[c], unit_of(case_mode, p),
                          value[DROP] - base[unit_of(case_mode, p)][DROP]));
@@ -739,7 +856,7 @@ module igr_tb_env (
       logic [31:0] value [4];
       int g;
       g = unit_of(1, p);
-      read_unit_counters(g, value);
+      value = tail_count[g];
       if (value[PKT] != 32'(u_sb.exact[p] - delivered_at_reset[p]))
         fail($sformatf("unit %0d PKT %0d after the core reset, %0d packets delivered since", g, value[PKT], u_sb.exact[p] - delivered_at_reset[p]));
       if (value[DESKEW_ERR] != 0) fail($sformatf("unit %0d DESKEW_ERR %0d", g, value[DESKEW_ERR]));
@@ -814,7 +931,7 @@ module igr_tb_env (
     check_lanes_clean(8'hFF);
     for (int p = 0; p < 4; p++) begin
       logic [31:0] count [4];
-      read_unit_counters(unit_of(1, p), count);
+      count = tail_count[unit_of(1, p)];
       if (count[DESKEW_ERR] != 0) fail($sformatf("unit %0d DESKEW_ERR %0d", unit_of(1, p), count[DESKEW_ERR]));
     end
   endtask
@@ -1127,7 +1244,7 @@ module igr_tb_env (
     expect_lane(2, 0, 0, 0, 1);
     check_lanes_clean(8'b1111_1011);
     check_units(1, base, deskew, CHECK_PKT);
-    read_unit_counters(2, value);
+    value = tail_count[2];
     if (value[DESKEW_ERR] - base[2][DESKEW_ERR] == 0) fail("err_map_4x200: no deskew fault on unit 2");
 
     lanes_restart();
@@ -1137,7 +1254,7 @@ module igr_tb_env (
     expect_lane(5, 64, 0, 1, 1);
     check_lanes_clean(8'b1101_1111);
     check_units(2, base, deskew, CHECK_PKT);
-    read_unit_counters(5, value);
+    value = tail_count[5];
     if (value[DESKEW_ERR] - base[5][DESKEW_ERR] != 1)
       fail($sformatf("err_loss_8x100: unit 5 DESKEW_ERR rose by %0d, expected 1", value[DESKEW_ERR] - base[5][DESKEW_ERR]));
   endtask

@@ -321,6 +321,16 @@ module igr_tb_scoreboard #(
     end
   endfunction
 
+  // no packet open and nothing required still to come on the first ports
+  function automatic bit drained(int ports);
+    for (int p = 0; p < ports; p++) begin
+      if (observed_len[p] != 0) return 1'b0;
+      for (int k = next_packet[p]; k < packet_count[p]; k++)
+        if (!packet_opt[p][k]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // end of a case: the rest must be optional unless the tail may be lost
   function automatic void finish(bit tail_may_be_lost);
     for (int p = 0; p < 8; p++) begin
