@@ -371,12 +371,14 @@ Tracking and the block FIFO
 
 Each port unit follows packet starts and ends. A packet starts at a start block and its data blocks, including a terminate block with data bytes, go into the unit's block FIFO. A data or terminate block outside a packet is ignored. A start, idle or error block inside a packet, a ``dec_fault`` or a datapath disable closes the packet with error, and a start block then opens a new one. A closed packet of 64 bytes or more is delivered with ``eop`` and ``err`` and counted as cut. A packet shorter than 64 bytes, whether it ends normally or is closed, is dropped whole and counted as a drop.
 
-A packet is dropped whole, and counted, when at its start block the words already waiting for the realigner would hold its first block longer than the latency allows. A word counts as waiting once the block after it, or the packet's end, is in the FIFO, and a packet is admitted while that backlog, taken as at least one, plus the words finished earlier in the same row is at most three. The four units of a half share one FIFO store of four rows of eight blocks, which the mode deals out: all four rows to unit 0 in 2x400G, two rows each to units 0 and 2 in 4x200G and one row to each unit in 8x100G. An admitted packet always finds room, because the two-cycle bound leaves at most 24, 12 and 6 blocks waiting in those modes. A word keeps the rotation of its packet's first block through the FIFO and the banks, and the stream turns it back as it leaves. The check that a descriptor is free is made only at the writer. When several packets are dropped in one row, up to three drops are carried to later cycles for the counter.
+An end without data, that is a terminate block without data bytes or a close, takes no entry when the packet's last data block is in the same row, and marks that block as the packet's last instead.
+
+A packet is dropped whole, and counted, when at its start block the words already waiting for the realigner would hold its first block longer than the latency allows. A word counts as waiting once its eighth block, or its packet's end, is in the FIFO. An end that arrives in a later row than the packet's last full word counts as a waiting word of its own, because the realigner spends a cycle on it. A packet is admitted while that backlog, taken as at least one, plus the words finished earlier in the same row is at most three. This leaves room for the two words that its own end can finish in one row, so no word waits more than two cycles. The four units of a half share one FIFO store of four rows of eight blocks, which the mode deals out: all four rows to unit 0 in 2x400G, two rows each to units 0 and 2 in 4x200G and one row to each unit in 8x100G. An admitted packet always finds room, because the two-cycle bound leaves at most 24, 12 and 6 blocks waiting in those modes. A word keeps the rotation of its packet's first block through the FIFO and the banks, and the stream turns it back as it leaves. The check that a descriptor is free is made only at the writer. When several packets are dropped in one row, up to three drops are carried to later cycles for the counter.
 
 Realign
 ~~~~~~~
 
-The realigner takes up to eight blocks a cycle from the FIFO into a 64-byte word, so that each packet starts at byte 0 of a word, and emits at most one word a cycle. The word-fill offset (0 to 7 blocks) is updated in one cycle, because the next word's alignment depends on it. A word is emitted once it holds eight blocks and the next block of the packet is known, or once its packet has ended. It carries ``sop`` for a packet's first word, ``eop`` for its last and ``mty``, the number of empty bytes at the top of the last word.
+The realigner takes up to eight blocks a cycle from the FIFO into a 64-byte word, so that each packet starts at byte 0 of a word, and emits at most one word a cycle. The word-fill offset (0 to 7 blocks) is updated in one cycle, because the next word's alignment depends on it. A word is emitted as soon as it holds eight blocks, or once its packet has ended. It carries ``sop`` for a packet's first word, ``eop`` for its last and ``mty``, the number of empty bytes at the top of the last word. When a packet's end follows its last full word in a later row, the realigner passes on a bare end instead, which completes the descriptor without writing a word.
 
 Writer and banks
 ~~~~~~~~~~~~~~~~
@@ -388,7 +390,7 @@ The writer keeps a count of free words for each port and never overwrites an unr
 Descriptor queues
 ~~~~~~~~~~~~~~~~~
 
-Each port unit has ``DESC_DEPTH`` descriptors, each with the address of its packet's newest written word, the last word's ``mty``, an error bit and a complete bit. A packet's start follows the end of the packet before it, so no start address or length is kept, and a cut-through packet's length needs no bound. A descriptor is opened when the packet's first word reaches the writer and completed with its last word. It is freed in the cycle in which the stream issues the read of the packet's last word, and in that cycle it can be opened again. A one-word packet's descriptor is thus free two cycles after it is opened.
+Each port unit has ``DESC_DEPTH`` descriptors, each with the address of its packet's newest written word, the last word's ``mty``, an error bit and a complete bit. A packet's start follows the end of the packet before it, so no start address or length is kept, and a cut-through packet's length needs no bound. A descriptor is opened when the packet's first word reaches the writer and completed with its last word, or with the bare end that follows it. It is freed in the cycle in which the stream issues the read of the packet's last word, and in that cycle it can be opened again. A one-word packet's descriptor is thus free two cycles after it is opened.
 
 Output streams
 ~~~~~~~~~~~~~~

@@ -78,10 +78,19 @@ module igr_desc_queue #(
   assign head_last     = last[head];
 
 `ifndef SYNTHESIS
-  a_open_free_entry: assert property (@(posedge clk) disable iff (rst) open |-> !valid[tail] && write);
-  a_grow_open_entry: assert property (@(posedge clk) disable iff (rst)
+  // checks hold only once a reset has acted, since the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  a_open_free_entry: assert property (@(posedge clk) disable iff (rst || !reset_seen) open |-> !valid[tail] && write);
+  a_grow_open_entry: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (write || close) && !open |-> valid[tail] && !complete[tail]);
-  a_free_complete: assert property (@(posedge clk) disable iff (rst) free |-> head_valid && head_complete);
+  a_free_complete: assert property (@(posedge clk) disable iff (rst || !reset_seen) free |-> head_valid && head_complete);
 `endif
 
 endmodule

@@ -36,6 +36,7 @@ module igr_land
   logic [3:0]            word_sop;
   logic [3:0][2:0]       word_rot;
   logic [3:0]            word_eop;
+  logic [3:0]            word_bare;
   logic [3:0]            word_err;
   logic [3:0][5:0]       word_mty;
   logic [3:0]            track_drop;
@@ -145,6 +146,7 @@ module igr_land
       .word_sop   (word_sop[u]),
       .word_rot   (word_rot[u]),
       .word_eop   (word_eop[u]),
+      .word_bare  (word_bare[u]),
       .word_err   (word_err[u]),
       .word_mty   (word_mty[u]),
       .done       (done),
@@ -204,6 +206,7 @@ module igr_land
     .word_sop   (word_sop),
     .word_rot   (word_rot),
     .word_eop   (word_eop),
+    .word_bare  (word_bare),
     .word_err   (word_err),
     .word_mty   (word_mty),
     .track_drop (track_drop),
@@ -313,8 +316,17 @@ module igr_land
   end
 
 `ifndef SYNTHESIS
+  // checks hold only once a reset has acted, since the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // the registered mode decode relies on a mode that changes only over an empty datapath
-  a_mode_quiet: assert property (@(posedge clk) disable iff (rst)
+  a_mode_quiet: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     mode != $past(mode) |-> $past(!(|track_open) && &realign_idle));
 `endif
 

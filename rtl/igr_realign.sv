@@ -14,6 +14,7 @@ module igr_realign #(
   output logic                          word_sop,
   output logic [2:0]                    word_rot,
   output logic                          word_eop,
+  output logic                          word_bare,
   output logic                          word_err,
   output logic [5:0]                    word_mty,
   output logic                          done,
@@ -32,16 +33,16 @@ module igr_realign #(
 
   logic [PW-1:0]      rd;
   logic [7:0][RW-1:0] rd_rows;
-  logic [8:0][RW-1:0] flag_rows;
+  logic [7:0][RW-1:0] flag_rows;
   logic [2:0]    fill;
   logic [2:0]    rot;
   logic          first;
 
-  // read window of nine entries
+  // read window of eight entries
   logic [7:0][63:0]    bank_data;
-  logic [8:0][6:0]     win_flags;
+  logic [7:0][6:0]     win_flags;
   logic [PW-1:0]       count;
-  logic [8:0]          valid;
+  logic [7:0]          valid;
 
   assign count  = fifo_wr - rd;
 
@@ -56,14 +57,13 @@ module igr_realign #(
     end
     for (int p = 0; p < 8; p++)
       win_flags[p] = bank_flags[3'(rd[2:0] + 3'(p))];
-    win_flags[8] = fifo_flags[row_at(flag_rows[8])][rd[2:0]];
-    for (int p = 0; p < 9; p++)
+    for (int p = 0; p < 8; p++)
       valid[p] = count > PW'(p);
   end
 
   // one step of word assembly
-  logic [8:0]    last;
-  logic [8:0]    has_data;
+  logic [7:0]    last;
+  logic [7:0]    has_data;
   logic [3:0]    room;
   logic [7:0]    in_word;
   logic [7:0]    end_here;
@@ -73,8 +73,8 @@ module igr_realign #(
   logic [7:0]    taken;
   logic [7:0][3:0] bytes_at;
   logic          end_found;
-  logic          end_full;
   logic          full;
+  logic          bare;
   logic          close;
   logic          eop;
   logic          drop;
@@ -85,7 +85,7 @@ module igr_realign #(
   logic [3:0]    word_bytes;
 
   always_comb begin
-    for (int p = 0; p < 9; p++) begin
+    for (int p = 0; p < 8; p++) begin
       last[p]     = valid[p] && win_flags[p][4];
       has_data[p] = win_flags[p][3];
     end
@@ -104,19 +104,16 @@ module igr_realign #(
     end
     end_at    = end_here & ~end_before;
     end_found = |end_here;
-    end_full = !end_found && last[room] && !has_data[room];
-    full     = !end_found && !end_full && valid[room];
+    full      = !end_found && PW'(room) <= count;
 
-    // entries whose data goes into the word, the newest held back for its successor
-    // unless it ends the packet
+    // entries whose data goes into the word
     for (int p = 0; p < 8; p++)
-      taken[p] = valid[p] && in_word[p] && !end_before[p]
-              && (last[p] ? has_data[p] : !(4'(p) + 4'd1 == room && !valid[room]));
+      taken[p] = valid[p] && in_word[p] && !end_before[p] && (has_data[p] || !last[p]);
 
-    drop = end_full && win_flags[room][6];
-    err  = end_full && win_flags[room][5];
-    end_slot  = end_full ? 3'd7 : 3'd0;
-    end_bytes = end_full ? 4'd8 : 4'd0;
+    drop      = 1'b0;
+    err       = 1'b0;
+    end_slot  = '0;
+    end_bytes = '0;
     for (int p = 0; p < 8; p++) begin
       drop = drop || (end_at[p] && win_flags[p][6]);
       err  = err || (end_at[p] && win_flags[p][5]);
@@ -124,29 +121,26 @@ module igr_realign #(
       end_bytes = end_bytes | (end_at[p] ? bytes_at[p] : '0);
     end
 
-    eop   = end_found || end_full;
+    eop   = end_found;
     close = eop || full;
+    // an end without data after a full word closes the packet without a word
+    bare  = fill == '0 && last[0] && !has_data[0];
   end
 
   // next read position and the row each bank reads there, from sums that do not wait
   // for the decision
   logic [PW-1:0]      rd_next;
-  logic [8:0][RW-1:0] rows_next;
+  logic [7:0][RW-1:0] rows_next;
 
-  // row of each bank at a position, and the row of the ninth entry
-  function automatic logic [8:0][RW-1:0] rows_at(input logic [PW-2:0] position);
+  // row of each bank at a position
+  function automatic logic [7:0][RW-1:0] rows_at(input logic [PW-2:0] position);
     for (int k = 0; k < 8; k++)
       rows_at[k] = RW'(RW'(position >> 3) + RW'(k < int'(position[2:0])));
-    rows_at[8] = RW'(RW'(position >> 3) + RW'(1));
   endfunction
 
   always_comb begin
-    logic [PW-1:0] at_end;
     logic [PW-1:0] at_room;
-    logic [PW-1:0] at_wr;
     at_room   = rd + PW'(room);
-    at_end    = at_room + PW'(1);
-    at_wr     = fifo_wr - PW'(4'(count) == room);
     rd_next   = '0;
     rows_next = '0;
     for (int p = 0; p < 8; p++) begin
@@ -155,17 +149,13 @@ module igr_realign #(
         rows_next = rows_next | rows_at((PW-1)'(rd + PW'(p + 1)));
       end
     end
-    if (end_full) begin
-      rd_next   = rd_next | at_end;
-      rows_next = rows_next | rows_at(at_end[PW-2:0]);
-    end
     if (full) begin
       rd_next   = rd_next | at_room;
       rows_next = rows_next | rows_at(at_room[PW-2:0]);
     end
     if (!close) begin
-      rd_next   = rd_next | at_wr;
-      rows_next = rows_next | rows_at(at_wr[PW-2:0]);
+      rd_next   = rd_next | fifo_wr;
+      rows_next = rows_next | rows_at(fifo_wr[PW-2:0]);
     end
   end
 
@@ -190,12 +180,13 @@ module igr_realign #(
   always_ff @(posedge clk) begin
     if (rst) begin
       rd         <= '0;
-      rd_rows    <= rows_at('0)[7:0];
+      rd_rows    <= rows_at('0);
       flag_rows  <= rows_at('0);
       fill       <= '0;
       rot        <= '0;
       first      <= 1'b1;
       word_valid <= 1'b0;
+      word_bare  <= 1'b0;
       word_sop   <= 1'b0;
       word_rot   <= '0;
       word_eop   <= 1'b0;
@@ -205,9 +196,10 @@ module igr_realign #(
       done       <= 1'b0;
     end else begin
       rd         <= rd_next;
-      rd_rows    <= rows_next[7:0];
+      rd_rows    <= rows_next;
       flag_rows  <= rows_next;
-      word_valid <= (eop && !drop) || full;
+      word_valid <= (eop && !drop && !bare) || full;
+      word_bare  <= bare && !drop;
       word_sop   <= first;
       word_rot   <= rot;
       word_eop   <= eop;
@@ -220,7 +212,7 @@ module igr_realign #(
         rot   <= rd_next[2:0];
         first <= eop;
       end else begin
-        fill  <= 3'(fill + 3'(count) - 3'(4'(count) == room));
+        fill  <= 3'(fill + 3'(count));
       end
     end
   end
@@ -228,14 +220,22 @@ module igr_realign #(
   // empty bytes of the last word, formed behind the register for the writer
   assign word_mty = 6'(7'd64 - 7'({word_slot, 3'b000}) - 7'(word_bytes));
 
-  assign idle = count == '0 && fill == '0 && !word_valid;
+  assign idle = count == '0 && fill == '0 && !word_valid && !word_bare;
 
 `ifndef SYNTHESIS
+  // checks hold only once a reset has acted, since the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // cycle in which each entry became readable
   int unsigned   now;
   int unsigned   stamp [DEPTH];
   logic [PW-1:0] wr_seen;
-  logic          kept;
   logic          wait_ok;
   logic [DEPTH-1:0] fresh;
   logic [PW-1:0]    popped;
@@ -246,11 +246,9 @@ module igr_realign #(
     if (rst) begin
       now     <= 0;
       wr_seen <= '0;
-      kept    <= 1'b0;
     end else begin
       now     <= now + 1;
       wr_seen <= fifo_wr;
-      kept    <= !close && popped != count && count != '0;
       for (int i = 0; i < DEPTH; i++)
         if (fresh[i])
           stamp[i] <= now;
@@ -261,25 +259,23 @@ module igr_realign #(
     for (int i = 0; i < DEPTH; i++)
       fresh[i] = PW'((PW-1)'(i - int'(wr_seen))) < PW'(fifo_wr - wr_seen);
 
-  // A block leaves within two cycles of becoming readable, except the one held back
-  // for its successor. The block that completes a word is never held back.
+  // Every block leaves within two cycles of becoming readable, which with the nine fixed
+  // stages gives the latency of eleven.
   always_comb begin
     wait_ok = 1'b1;
-    for (int p = 0; p < 9; p++) begin
+    for (int p = 0; p < 8; p++) begin
       int unsigned age;
       logic [PW-2:0] index;
       index = (PW-1)'(rd + PW'(p));
       age   = fresh[index] ? 0 : now - stamp[index];
-      if (PW'(p) < popped && age > 2 && !(p == 0 && kept))
-        wait_ok = 1'b0;
-      if (full && 4'(p) == room && age > 2)
+      if (PW'(p) < popped && age > 2)
         wait_ok = 1'b0;
     end
   end
 
-  a_fifo_wait: assert property (@(posedge clk) disable iff (rst) wait_ok);
+  a_fifo_wait: assert property (@(posedge clk) disable iff (rst || !reset_seen) wait_ok);
   // the next row may be written in full past the last entry
-  a_fifo_room: assert property (@(posedge clk) disable iff (rst)
+  a_fifo_room: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     count - popped + PW'(places) <= PW'({row_mask, 3'b111}) + PW'(1));
 `endif
 

@@ -227,8 +227,17 @@ module igr_stream
   assign idle = !issued_valid && !fetched_valid && queued == '0;
 
 `ifndef SYNTHESIS
-  a_one_read: assert property (@(posedge clk) disable iff (rst) $onehot0(read_grant));
-  a_queue_room: assert property (@(posedge clk) disable iff (rst) !(fetched_valid && stored == 2'(RING) && !out_ready));
+  // checks hold only once a reset has acted, since the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  a_one_read: assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0(read_grant));
+  a_queue_room: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(fetched_valid && stored == 2'(RING) && !out_ready));
 `endif
 
 endmodule

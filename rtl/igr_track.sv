@@ -31,7 +31,6 @@ module igr_track
 
   logic [2:0] wr_low;
   logic [2:0] fill;
-  logic       seen;
   logic       big;
   logic [3:0] work;
 
@@ -60,7 +59,10 @@ module igr_track
   logic [WIDTH-1:0] carry_end;
   logic [WIDTH-1:0] carry_last_data;
   logic             carry_ends;
+  logic             carry_bytes;
+  logic             carry_error;
   logic             close;
+  logic             bare;
 
   always_comb begin
     logic run;
@@ -79,8 +81,11 @@ module igr_track
         if (carry_data[i])
           carry_last_data[j] = 1'b0;
     end
-    carry_ends = |carry_end;
-    close      = open && !carry_ends && (dec_fault || !enable);
+    carry_ends  = |carry_end;
+    carry_bytes = |(carry_end & term_bytes);
+    carry_error = |(carry_end & ~is_term);
+    close       = open && !carry_ends && (dec_fault || !enable);
+    bare        = (carry_ends && !carry_bytes) || close;
   end
 
   // last start of the row, and whether its packet runs past the row
@@ -119,8 +124,9 @@ module igr_track
   logic [CW-1:0] carry_count;
   logic [CW-1:0] new_count;
   logic [3:0]    total;
+  logic [3:0]    filled;
   logic          runt;
-  logic          crossing;
+  logic          word_item;
   logic          end_item;
   logic [1:0]    ahead;
 
@@ -131,23 +137,24 @@ module igr_track
       carry_count = carry_count + CW'(carry_data[j]);
       new_count   = new_count + CW'(new_data[j]);
     end
-    total    = 4'(fill) + 4'(carry_count);
-    runt     = !big && !total[3];
-    // a word counts once the block after it, or the packet end, is in the FIFO
-    crossing = (seen && fill == 3'd0 && carry_count != '0) || total > 4'd8
-            || (|(carry_end & term_bytes) && (seen || carry_count != '0) && total[2:0] == 3'd0);
-    end_item = carry_ends || close;
-    ahead    = 2'(crossing) + 2'(end_item);
+    total  = 4'(fill) + 4'(carry_count);
+    filled = total + 4'(carry_bytes);
+    runt   = !big && !total[3];
+    // A word counts in the row of its eighth block. A packet end counts apart unless its
+    // block is the eighth of a word written in the same row.
+    word_item = filled[3];
+    end_item  = (carry_ends || close) && (filled[2:0] != 3'd0 || (carry_count == '0 && !carry_bytes));
+    ahead     = 2'(word_item) + 2'(end_item);
   end
 
   // admission against the words the realigner finishes ahead of a new packet
   logic [3:0] work_now;
   logic [3:0] work_next;
   logic       admit;
+  logic [3:0] busy;
   logic [3:0] room_for;
 
   always_comb begin
-    logic [3:0] busy;
     busy     = (work_now == '0) ? 4'd1 : work_now;
     room_for = (busy > 4'(WAIT_LIMIT + 1)) ? '0 : 4'(WAIT_LIMIT + 1) - busy;
   end
@@ -158,20 +165,24 @@ module igr_track
     work_next = work_now + 4'(ahead);
   end
 
-  // entries of the row, in order
+  // Entries of the row, in order. An end without data that follows data in the same row
+  // marks the last data block instead of taking an entry of its own.
   logic [WIDTH-1:0]         entry;
   logic [WIDTH-1:0][6:0]    entry_flags;
   logic [WIDTH-1:0][7:0]    entry_bank;
   logic [7:0]               bank;
   logic                     close_alone;
+  logic                     end_alone;
 
   always_comb begin
+    end_alone   = carry_count == '0;
+    close_alone = close && end_alone;
     for (int j = 0; j < WIDTH; j++) begin
       logic last;
       logic err;
-      last = carry_end[j] || (close && carry_last_data[j]);
-      err  = (carry_end[j] && !is_term[j]) || (close && carry_last_data[j]);
-      entry[j] = carry_data[j] || carry_end[j] || new_data[j];
+      last = bare && carry_last_data[j];
+      err  = last && (close || carry_error);
+      entry[j] = carry_data[j] || (carry_end[j] && (term_bytes[j] || end_alone)) || new_data[j];
       if (is_data[j])
         entry_flags[j] = {last && runt, err, last, 4'b1000};
       else if (is_term[j])
@@ -186,7 +197,6 @@ module igr_track
       if (entry[j])
         bank = {bank[6:0], bank[7]};
     end
-    close_alone = close && carry_count == '0;
   end
 
   // Placement over the eight banks of the storage. The next places of the active width are
@@ -223,14 +233,13 @@ module igr_track
   logic [PW-1:0] wr_both;
 
   // both write positions are formed before the admission settles
-  assign wr_carry = fifo_wr + PW'(carry_count) + PW'(|carry_end) + PW'(close_alone);
+  assign wr_carry = fifo_wr + PW'(carry_count) + PW'(carry_bytes || (carry_ends && end_alone)) + PW'(close_alone);
   assign wr_both  = wr_carry + PW'(new_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       open    <= 1'b0;
       fill    <= '0;
-      seen    <= 1'b0;
       big     <= 1'b0;
       work    <= '0;
       fifo_wr <= '0;
@@ -242,21 +251,29 @@ module igr_track
       if (admit) begin
         open <= 1'b1;
         fill <= 3'(new_count);
-        seen <= new_count != '0;
         big  <= 1'b0;
       end else if (carry_ends || close) begin
         open <= 1'b0;
       end else begin
         fill <= total[2:0];
-        seen <= seen || carry_count != '0;
         big  <= big || total[3];
       end
     end
   end
 
 `ifndef SYNTHESIS
-  a_work_no_underflow: assert property (@(posedge clk) disable iff (rst) work >= 4'(done));
-  a_work_bounded: assert property (@(posedge clk) disable iff (rst) work_next <= 4'd12);
+  // checks hold only once a reset has acted, since the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  a_work_no_underflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) work >= 4'(done));
+  // no word waits more than two cycles for the realigner
+  a_work_bounded: assert property (@(posedge clk) disable iff (rst || !reset_seen) busy + 4'(ahead) <= 4'(WAIT_LIMIT + 2));
 `endif
 
 endmodule

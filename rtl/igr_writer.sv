@@ -11,6 +11,7 @@ module igr_writer
   input  logic [3:0]                  word_sop,
   input  logic [3:0][2:0]             word_rot,
   input  logic [3:0]                  word_eop,
+  input  logic [3:0]                  word_bare,
   input  logic [3:0]                  word_err,
   input  logic [3:0][5:0]             word_mty,
   input  logic [3:0]                  track_drop,
@@ -43,6 +44,17 @@ module igr_writer
   logic [3:0][1:0] read_bank;
   logic [3:0][5:0] read_row;
   logic [3:0]      unit_idle;
+
+`ifndef SYNTHESIS
+  // checks hold only once a reset has acted, since the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+`endif
 
   for (genvar u = 0; u < 4; u++) begin : g_unit
     // unit 0 spans up to four banks, unit 2 up to two, units 1 and 3 one
@@ -115,18 +127,21 @@ module igr_writer
     logic desc_ok;
     logic first_ok;
     logic open;
+    logic ending;
     logic cut;
     logic close;
     logic drop;
     logic [2:0] drops;
 
+    // a bare end completes the open descriptor and writes nothing
     always_comb begin
       desc_ok  = desc_used != DW'(DESC_DEPTH) || desc_free[u];
       first_ok = !full && desc_ok;
       open     = word_valid[u] && word_sop[u] && first_ok;
       write[u] = open || (word_valid[u] && !word_sop[u] && writing && !full);
       cut      = word_valid[u] && !word_sop[u] && writing && full;
-      close    = (write[u] && word_eop[u]) || cut;
+      ending   = (write[u] && word_eop[u]) || (word_bare[u] && writing);
+      close    = ending || cut;
       drop     = word_valid[u] && word_sop[u] && !first_ok;
       drops    = 3'(owed) + 3'(track_drop[u]) + 3'(drop);
     end
@@ -154,7 +169,7 @@ module igr_writer
         used          <= write[u] ? used_up : used_down;
         desc_used     <= desc_used + DW'(open) - DW'(desc_free[u]);
         read_done     <= read_grant[u];
-        if (word_valid[u])
+        if (word_valid[u] || word_bare[u])
           writing <= word_eop[u] ? 1'b0 : write[u];
         desc_write[u] <= write[u];
         desc_open[u]  <= open;
@@ -163,8 +178,8 @@ module igr_writer
         desc_mty[u]   <= word_mty[u];
         desc_rot[u]   <= word_rot[u];
         desc_addr[u]  <= 8'(wptr);
-        ev_pkt[u]     <= write[u] && word_eop[u] && !word_err[u];
-        ev_cut[u]     <= (write[u] && word_eop[u] && word_err[u]) || cut;
+        ev_pkt[u]     <= ending && !word_err[u];
+        ev_cut[u]     <= (ending && word_err[u]) || cut;
         // drops of tracking and writer may meet, the second one goes out a cycle later
         ev_drop[u]    <= drops != 3'd0;
         owed          <= (drops > 3'd4) ? 2'd3 : 2'(drops - 3'(drops != 3'd0));
@@ -174,9 +189,9 @@ module igr_writer
     assign unit_idle[u] = used == '0 && desc_used == '0 && owed == '0 && !writing;
 
 `ifndef SYNTHESIS
-    a_space: assert property (@(posedge clk) disable iff (rst) write[u] |-> !full);
-    a_desc_count: assert property (@(posedge clk) disable iff (rst) desc_used <= DW'(DESC_DEPTH));
-    a_used_bounded: assert property (@(posedge clk) disable iff (rst) used <= (AW+1)'(1 << AW));
+    a_space: assert property (@(posedge clk) disable iff (rst || !reset_seen) write[u] |-> !full);
+    a_desc_count: assert property (@(posedge clk) disable iff (rst || !reset_seen) desc_used <= DW'(DESC_DEPTH));
+    a_used_bounded: assert property (@(posedge clk) disable iff (rst || !reset_seen) used <= (AW+1)'(1 << AW));
 `endif
   end
 
@@ -247,8 +262,8 @@ module igr_writer
     end
   end
 
-  a_bank_space: assert property (@(posedge clk) disable iff (rst) bank_ok);
-  a_read_not_written: assert property (@(posedge clk) disable iff (rst)
+  a_bank_space: assert property (@(posedge clk) disable iff (rst || !reset_seen) bank_ok);
+  a_read_not_written: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (read_grant & collide) == '0);
 `endif
 
