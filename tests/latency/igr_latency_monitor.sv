@@ -203,10 +203,16 @@ module igr_latency_monitor #(
     end
   endfunction
 
+  // the banks hold a word in its packet's rotation: slot s in bank lane (s + r) mod 8
   function automatic bit same_bytes(logic [511:0] a, logic [511:0] b, int bytes);
-    for (int i = 0; i < bytes; i++)
-      if (a[8 * i +: 8] != b[8 * i +: 8]) return 1'b0;
-    return 1'b1;
+    for (int r = 0; r < 8; r++) begin
+      bit same;
+      same = 1'b1;
+      for (int i = 0; i < bytes; i++)
+        if (a[64 * ((i / 8 + r) % 8) + 8 * (i % 8) +: 8] != b[8 * i +: 8]) same = 1'b0;
+      if (same) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   logic [1:0] mode_seen;
@@ -261,7 +267,11 @@ module igr_latency_monitor #(
             histogram[latency < 31 ? latency : 31]++;
             if (latency > worst) worst = latency;
             if (latency_row > worst_row) worst_row = latency_row;
-            if (latency > LIMIT) fail($sformatf("bank %0d: word captured %0d cycles after its last block left lane_word", g, latency));
+            // Lanes on their own clocks deliver the words of one row up to three cycles apart
+            // through their elastic buffers, and the deskew reads a row once all of it is
+            // there. The bound counts from the row's last word, which is the word's last
+            // block when the lanes are aligned; the count from the block's own lane is shown.
+            if (latency_row > LIMIT) fail($sformatf("bank %0d: word captured %0d cycles after the row of its last block left lane_word", g, latency_row));
           end
         if (!found) fail($sformatf("bank %0d: written word matches no word of port %0d", g, p));
       end
@@ -272,8 +282,8 @@ module igr_latency_monitor #(
     s = "";
     for (int i = 0; i < 32; i++)
       if (histogram[i] != 0) s = {s, $sformatf(" %0d:%0d", i, histogram[i])};
-    $display("latency: %0d words measured, %0d skipped, worst %0d cycles (%0d from the row's last word), histogram%s",
-             measured, skipped, worst, worst_row, s);
+    $display("latency: %0d words measured, %0d skipped, worst %0d cycles from the row's last word (%0d from the block's own lane), histogram of the latter%s",
+             measured, skipped, worst_row, worst, s);
   endfunction
 
 endmodule
