@@ -77,7 +77,6 @@ module igr_desc_queue #(
   assign head_rot      = first_rot[head];
   assign head_last     = last[head];
 
-`ifndef SYNTHESIS
   // checks hold only once a reset has acted, since the state before it is arbitrary
   logic reset_seen;
 
@@ -91,6 +90,5 @@ module igr_desc_queue #(
   a_grow_open_entry: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (write || close) && !open |-> valid[tail] && !complete[tail]);
   a_free_complete: assert property (@(posedge clk) disable iff (rst || !reset_seen) free |-> head_valid && head_complete);
-`endif
 
 endmodule

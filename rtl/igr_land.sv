@@ -315,7 +315,6 @@ module igr_land
       empty <= !(|track_open) && &realign_idle && writer_idle && stream_idle;
   end
 
-`ifndef SYNTHESIS
   // checks hold only once a reset has acted, since the state before it is arbitrary
   logic reset_seen;
 
@@ -328,7 +327,6 @@ module igr_land
   // the registered mode decode relies on a mode that changes only over an empty datapath
   a_mode_quiet: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     mode != $past(mode) |-> $past(!(|track_open) && &realign_idle));
-`endif
 
   if (DESC_DEPTH < 2 || DESC_DEPTH > 8) begin : g_depth_check
     $error("DESC_DEPTH must be 2 to 8");

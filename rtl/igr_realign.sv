@@ -222,7 +222,6 @@ module igr_realign #(
 
   assign idle = count == '0 && fill == '0 && !word_valid && !word_bare;
 
-`ifndef SYNTHESIS
   // checks hold only once a reset has acted, since the state before it is arbitrary
   logic reset_seen;
 
@@ -277,6 +276,5 @@ module igr_realign #(
   // the next row may be written in full past the last entry
   a_fifo_room: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     count - popped + PW'(places) <= PW'({row_mask, 3'b111}) + PW'(1));
-`endif
 
 endmodule

@@ -226,7 +226,6 @@ module igr_stream
 
   assign idle = !issued_valid && !fetched_valid && queued == '0;
 
-`ifndef SYNTHESIS
   // checks hold only once a reset has acted, since the state before it is arbitrary
   logic reset_seen;
 
@@ -238,6 +237,5 @@ module igr_stream
 
   a_one_read: assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0(read_grant));
   a_queue_room: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(fetched_valid && stored == 2'(RING) && !out_ready));
-`endif
 
 endmodule

@@ -261,7 +261,6 @@ module igr_track
     end
   end
 
-`ifndef SYNTHESIS
   // checks hold only once a reset has acted, since the state before it is arbitrary
   logic reset_seen;
 
@@ -274,6 +273,5 @@ module igr_track
   a_work_no_underflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) work >= 4'(done));
   // no word waits more than two cycles for the realigner
   a_work_bounded: assert property (@(posedge clk) disable iff (rst || !reset_seen) busy + 4'(ahead) <= 4'(WAIT_LIMIT + 2));
-`endif
 
 endmodule

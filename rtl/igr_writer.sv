@@ -45,7 +45,6 @@ module igr_writer
   logic [3:0][5:0] read_row;
   logic [3:0]      unit_idle;
 
-`ifndef SYNTHESIS
   // checks hold only once a reset has acted, since the state before it is arbitrary
   logic reset_seen;
 
@@ -54,7 +53,6 @@ module igr_writer
   always @(posedge clk)
     if (rst)
       reset_seen <= 1'b1;
-`endif
 
   for (genvar u = 0; u < 4; u++) begin : g_unit
     // unit 0 spans up to four banks, unit 2 up to two, units 1 and 3 one
@@ -188,11 +186,9 @@ module igr_writer
 
     assign unit_idle[u] = used == '0 && desc_used == '0 && owed == '0 && !writing;
 
-`ifndef SYNTHESIS
     a_space: assert property (@(posedge clk) disable iff (rst || !reset_seen) write[u] |-> !full);
     a_desc_count: assert property (@(posedge clk) disable iff (rst || !reset_seen) desc_used <= DW'(DESC_DEPTH));
     a_used_bounded: assert property (@(posedge clk) disable iff (rst || !reset_seen) used <= (AW+1)'(1 << AW));
-`endif
   end
 
   // bank ports, writes first
@@ -240,7 +236,6 @@ module igr_writer
 
   assign idle = &unit_idle;
 
-`ifndef SYNTHESIS
   // no unread word is overwritten, and every read finds a written word
   logic [3:0][63:0] unread;
   logic             bank_ok;
@@ -265,6 +260,5 @@ module igr_writer
   a_bank_space: assert property (@(posedge clk) disable iff (rst || !reset_seen) bank_ok);
   a_read_not_written: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (read_grant & collide) == '0);
-`endif
 
 endmodule
