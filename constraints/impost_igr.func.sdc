@@ -41,8 +41,6 @@ set ahb [at_mean_arrival hclk]
 # so it is timed as a plain input of this mode
 set_input_delay {*}$core -max 450.0 [get_ports scan_clk]
 set_input_delay {*}$core -min 0.0 [get_ports scan_clk]
-# its only paths end in clock gating checks at the muxes that test_mode holds on the other input
-set_false_path -from [get_ports scan_clk]
 
 # lane interfaces
 foreach lane {0 1 2 3 4 5 6 7} {

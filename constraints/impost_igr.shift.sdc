@@ -28,23 +28,25 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
-# every port but scan_clk and the test pins, against scan_clk
+# every port but scan_clk, the test pins and the resets, against scan_clk
 # the functional clocks only reach their clock muxes, which test_mode holds on scan_clk,
 # so they are timed as plain inputs of this mode
 set shift_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {$name ni {scan_clk test_mode scan_en}} {
+  if {$name ni {scan_clk test_mode scan_en core_rst_n hresetn} && ![string match lane*_rst_n $name]} {
     lappend shift_inputs $port
   }
 }
 set_input_delay {*}$scan -max 2000.0 $shift_inputs
 set_input_delay {*}$scan -min 0.0 $shift_inputs
-# the functional clocks' only paths end in clock gating checks at the muxes that test_mode holds
-# on scan_clk
-set_false_path -from [get_ports {lane*_clk core_clk hclk}]
 set_output_delay {*}$scan -max 2000.0 [all_outputs]
 set_output_delay {*}$scan -min 0.0 [all_outputs]
 
-# the partitions' reset pins have no check in their views, so these paths end at them
-set_max_delay 2000.0 -to [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
+# resets
+# core_rst_n and hresetn are asynchronous and reach only the top's reset synchronizers and the partitions
+set_max_delay 800.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
+# the partitions synchronize lane<i>_rst_n and core_rst_n inside, so their reset pins end these paths
+set_max_delay 800.0 -ignore_clock_latency -to [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
+# no hold check on the asynchronous resets, whose release the synchronizers time
+set_false_path -hold -from [get_ports {lane*_rst_n core_rst_n hresetn}]
