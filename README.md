@@ -4,51 +4,61 @@ IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes 
 
 ![The top after placement](doc/impost_igr_placed.png)
 
-**Status: not signed off.** The partition's layout passes every sign-off check except its constraint exceptions, and the top is placed but not yet routed. The open items are listed below.
+**Status: not signed off.** The partition passes sign-off (run igr_lane_signoff_8, commit cfa78db). The top is routed, on the RTL of commit 317d64c, and its first sign-off run lists the misses in `signoff/pending`; the RTL has moved on since (back end reduced in area, latency and start-up faults fixed), and the top's layout has not yet been rebuilt from it.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, whose records are in `runs/`.
+Each figure names the run that made it; the records are in `runs/`, and `runs/runs.csv` holds one line a run.
 
 | target | limit | result | run |
 |---|---|---|---|
-| partition cells | 36,000 ceiling | 7,810 after synthesis, 9,609 placed | igr_lane_signoff_5 |
-| top cells (own logic) | 64,000 ceiling, 96,000 allowed | 151,629 after synthesis: **missed** | impost_igr_place_3 |
-| partition setup, slow corner | 0 ps | +71 ps | igr_lane_signoff_5 |
-| partition hold, fast corner | 0 ps | +6.6 ps | igr_lane_signoff_5 |
-| lane_clk insertion / skew in a partition | 350 / 80 ps | 193 / 5 ps | igr_lane_route_3 |
-| partition static IR drop | 1% | 0.39% | igr_lane_signoff_3 |
-| partition DRC, router violations | none beyond a stock block's | 0 | igr_lane_signoff_3 |
-| top setup at placement, core_clk | 0 ps | -519 ps: **missed** | impost_igr_place_3 |
+| partition sign-off | SIGNOFF PASS | PASS, 26 checks | igr_lane_signoff_8 (cfa78db) |
+| partition cells | 36,000 ceiling | 7,883 synthesized, 10,616 placed with taps and fill | igr_lane_signoff_8 |
+| partition setup (slow) / hold (fast) | 0 ps | +45.2 / +10.9 ps | igr_lane_signoff_8 |
+| partition mutants caught | 85%, 70% in control | 96.7%, 100% | igr_lane_signoff_8 |
+| partition coverage, lines and branches | 90% | 100%, 100% | igr_lane_signoff_8 |
+| partition static IR drop | 1% | 0.54% | igr_lane_signoff_8 |
+| lane_clk insertion / skew in a partition | 350 / 80 ps | 182 / 5 ps | project clock report on the partition's final layout |
+| Gray buses in the partition: delay / spread | 800 / 150 ps | 395 / 36 ps | project Gray-bus report on the partition's final layout |
+| top cells, own logic | 64,000 ceiling, 96,000 allowed | 122,473 synthesized: **missed** | synthesis of a8a3f65's RTL |
+| top sign-off | SIGNOFF PASS | not passed, see `signoff/pending` | impost_igr_signoff_1 (layout of 317d64c) |
+| core_clk flat insertion / skew | 600 / 100 ps | 531 / 68 ps, after the tree, before routing | project clock report on the top's clock-tree database |
+| Gray buses, all 88, both corners | 800 / 150 ps | 191 / 50 ps, before routing | project Gray-bus report on the top's clock-tree database |
 | datapath band's horizontal cut | 70% of tracks | 67% | impost_igr_place_3 |
 | M7 tracks kept free | one third | 33.4% | impost_igr_place_3 |
 | outline | about 690 x 172 um | 690 x 218 um: **grown** | impost_igr_place_3 |
-| line rate, 64-byte packets at 400G | 99.5% | 100% in every mode, also at DESC_DEPTH = 2 | depth-2 test |
+| line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run |
+| line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100%, no drop | depth-2 test on the RTL of 579d344 |
+| latency, aligned lanes | 11 cycles | 11 (from the row's last word) | latency test of a343533, odd_sizes |
+| top testbench | every run passes | 12 of 12 | testbench of a28e5c5 on the RTL of 579d344 |
 
 ## Open items
 
-- The top's own logic is 2.4 times its ceiling of cells, mostly in the back end of each half (block FIFOs and realigners sized for eight blocks in every port unit). The outline grew to 218 um in height to hold it.
-- The top testbench fails most runs on deskew faults at start-up, and words of the odd-size case take up to 13 cycles against the latency bound of 11.
-- The top is not yet through the clock tree, routing or sign-off, and the own checks of the flat clock trees, Gray buses and flat timing have run on the partition only.
+- The top's own logic is about 1.9 times the ceiling that sign-off allows, and the outline grew to 218 um in height to hold it. About 62,000 cells are the two halves' back ends, 24,000 their fronts and 18,000 the counters and their synchronizers.
+- The top's layout and first sign-off run are on the RTL of 317d64c; its testbench, gate-level and power checks failed there on the start-up deskew fault that later commits fix. The misses of that run are listed in `signoff/pending` with their causes, among them hold in shift mode, scan_clk's slew across the block, the partitions' views that carry both modes' clock pins, and IR drop beside the register files.
+- The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 192 of 6,585 words of the odd-size case take 12 or 13 cycles, behind a lane that led its row by two or three cycles.
+- Flat timing across the hierarchy was run only before routing: fast-corner hold in functional mode missed by 6.9 ps and shift-mode hold by 589 ps.
+- Mutants and coverage of the top were not yet judged on its current RTL, and CI draws mutants at the partition only.
+- RTL freeze is not declared.
 
 ## Building and testing
 
-The project needs the machine's `signoff` command, OpenROAD-flow-scripts, Verilator, Python 3 with pytest, and the tools listed with their versions in [tools/README.rst](tools/README.rst), which holds every command line of synthesis, place and route, simulation and equivalence.
+The project needs the machine's `signoff` command, OpenROAD-flow-scripts, OpenSTA, Verilator, Python 3 with pytest, and the four tools listed with their versions in [tools/README.rst](tools/README.rst), which holds every command line of synthesis, place and route, simulation and equivalence.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off of sources and testbenches, the depth-2 throughput test, the partition through placement with its checks and equivalence, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: model tests, sign-off of sources and testbenches, mutants at the partition, the depth-2 throughput test, the partition through placement with its checks and equivalence, early sign-off of both levels and the floorplan check |
 | `make` | builds both levels from the committed files |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make final-igr_lane` | the partition to GDS and its views for the top |
-| `make impost_igr` | the top through placement |
-| `signoff run signoff/igr_lane.toml` | sign-off of the partition |
-| `formal/check.sh` | the formal models of the configuration handshake and the elastic-buffer reset (outside CI) |
+| `make impost_igr` | the top to GDS |
+| `formal/check.sh` | the formal models of the configuration handshake and the elastic-buffer reset (outside CI; needs the rumur package) |
 
 `build/` holds every result and is never committed.
 
 ## Documents
 
-- [Specification](doc/specification.rst), with the formats, modes, clocks, datapath stages and formal models
+- [Specification](doc/specification.rst), with the formats, modes, clocks, datapath stages, sizes and formal models
 - [Interface](doc/interface.rst): ports, registers and the outcome wherever requests meet
 - [Floorplan](doc/floorplan.rst), with clocking and power
 - [Integration notes](doc/integration.rst)
