@@ -1,7 +1,7 @@
 Top-level floorplan
 ===================
 
-The top, ``impost_igr``, is a block of 690 um by 218.16 um on ASAP7. Its width is set by the row of sixteen ``fakeram7_64x256`` macros along the north edge. The eight ``igr_lane`` partitions stand along the south edge in lane order, each with its three ``fakeregfile_32x46`` macros directly north of it, and the top's datapath fills the band between the register files and the SRAM row. Data flows from the lane pins on the south edge northwards through the partitions, the register files and the band into the banks, and leaves by the stream pins on the north edge.
+The top, ``impost_igr``, is a block of 690 um by 218.43 um on ASAP7. Its width is set by the row of sixteen ``fakeram7_64x256`` macros along the north edge. The eight ``igr_lane`` partitions stand along the south edge in lane order, each with its three ``fakeregfile_32x46`` macros directly north of it, and the top's datapath fills the band between the register files and the SRAM row. Data flows from the lane pins on the south edge northwards through the partitions, the register files and the band into the banks, and leaves by the stream pins on the north edge.
 
 Every position below is derived by ``flow/impost_igr/floorplan.py`` from the partition's abstract, the memories' LEF views and the synthesized netlist's cell area, and is placed by query in the floorplan hooks. Instances are found by master and hierarchical name, never from a list.
 
@@ -23,13 +23,13 @@ Outline
      - 690.0 um
      - 8 bank pairs of 84 um (two macros of 33.25 um, a 17 um channel and a 0.5 um gap) and two end margins of 9 um
    * - height
-     - 218.16 um
-     - strip, partition, Gray rows, register file row, datapath band, SRAM row and output band, rounded up to 808 rows of 0.27 um
+     - 218.43 um
+     - strip, partition, Gray rows, register file row, datapath band, SRAM row and output band, rounded up to 809 rows of 0.27 um
    * - aspect
      - 3.16
-     - the datapath band grew from 20 um to 76.13 um (see the datapath band)
+     - the datapath band grew from 20 um to 76.08 um (see the datapath band)
    * - standard-cell rows
-     - 93,369 um2
+     - 93,267 um2
      - die less the partitions, memories and their halos
 
 The outline holds the synthesized standard-cell area with 20% growth (port, repair, hold and clock buffers and scan flops) at no more than 55% of the rows. The SRAM row alone sets the width, so a larger netlist makes the block taller, never wider.
@@ -37,7 +37,7 @@ The outline holds the synthesized standard-cell area with 20% growth (port, repa
 Partitions
 ----------
 
-The partitions are placed in R0 from west to east in lane order, ``u_lane0`` first, on a pitch of the partition width plus at most 12 um, rounded down to the 48 nm M5 track so that the partition's pins land on the top's tracks. With the current abstract of 43.038 um by 63.99 um, the pitch is 55.008 um, the channels are 11.97 um wide and the eight partitions span 428.1 um, centred, which leaves 130.9 um at each end for the register and test logic.
+The partitions are placed in R0 from west to east in lane order, ``u_lane0`` first, on a pitch of the partition width plus at most 12 um, rounded down to the 48 nm M5 track so that the partition's pins land on the top's tracks. With the current abstract of 43.038 um by 64.26 um, the pitch is 55.008 um, the channels are 11.97 um wide and the eight partitions span 428.1 um, centred, which leaves 130.9 um at each end for the register and test logic.
 
 The partitions sit 2.304 um above the south edge. The strip below holds eight rows (2.16 um), rounded up to a multiple of 0.192 um so that the partitions' M4 and M6 shapes stay on the top's tracks. Each lane's input buffers are fenced into the strip under its own partition, and nothing else is placed there.
 
@@ -76,7 +76,7 @@ At 45% utilization, since the 523 pins on one 46.8 um edge take half the channel
 Datapath band
 -------------
 
-The band runs from the top of the register file row (89.04 um) to the SRAM row (165.168 um). The reorder, descramble, decode, tracking, realign and writer logic of half 0 belongs over lanes 0 to 3 and that of half 1 over lanes 4 to 7. No region holds it there, since the placer closes a region to all other cells, so the placer finds that order from the connections. The ends below the band are kept for the register and test logic by placement blockages of 30% maximum density, which are removed after global placement.
+The band runs from the top of the register file row (89.328 um) to the SRAM row (165.408 um). The reorder, descramble, decode, tracking, realign and writer logic of half 0 belongs over lanes 0 to 3 and that of half 1 over lanes 4 to 7. No region holds it there, since the placer closes a region to all other cells, so the placer finds that order from the connections. The ends below the band are kept for the register and test logic by placement blockages of 30% maximum density, which are removed after global placement.
 
 The band's horizontal cut is the number of wires on M2, M4 and M6 that cross a vertical line within the band, found from the router's guides at global route by ``flow/impost_igr/band_cut.py``, over the number of tracks of those layers in the band. The limit is 70%. The column figure counts every horizontal wire across the line over the whole height, against every horizontal track that the top has there (M6 alone over a memory, none over a partition).
 
@@ -253,11 +253,39 @@ The static drop at the top is limited to 2% of the supply on each rail (12.6 mV 
 Clocking
 --------
 
-``core_clk`` enters at the middle of the north edge and passes the test mux ``u_core_clk_mux`` next to the pin. One tree from the mux reaches the top's registers, the clock pins of the 16 SRAM and 24 register file macros, and the ``core_clk`` pins of the eight partitions, whose own insertion delay is taken from their Liberty views. The insertion delay must be at most 600 ps and the skew at most 100 ps, measured flat through the partitions. The routed partition carries 339 ps of insertion behind its ``core_clk`` pin, so the top's tree has about 260 ps to reach the partitions' pins, and the top's registers are balanced to the partitions' registers.
+``core_clk`` enters at the middle of the north edge and passes a port buffer and the test mux ``u_core_clk_mux``, which the tree step places beside the pin. One tree from the mux reaches the top's registers and the ``core_clk`` pins of the eight partitions. The builder balances each partition's pin against the core tree that its Liberty view states (167 ps to 181 ps at the slow corner), so that the partitions' registers come out level with the top's. The insertion delay must be at most 600 ps and the skew at most 100 ps, measured flat through the partitions.
 
-The macros are clocked ahead of the registers that drive them, so that the 50 ps hold of every macro input is covered by the clock lead rather than by buffers. Their clock pins are taken off the net before the tree is built and joined to the register tree afterwards, ahead of the leaves. ``hclk`` enters on the west edge with the AHB-Lite pins and has a tree of its own over the register logic at the west end and the Gray synchronizers above the partitions.
+The memories are clocked one stage ahead of the registers that drive them, so that the 50 ps hold of every memory input is covered by the clock lead rather than by buffers. Their clock pins are taken off the net before the tree is built. Afterwards each memory gets a BUFx12f of its own, fed from the tree net above the leaf buffer nearest to its clock pin. Leaf buffers are those that drive standard-cell registers, so a buffer that feeds a partition's pin, which leads the registers by the partition's own tree, is never taken. A memory clock pin loads 25 fF, which on a shared tree net slowed every leaf behind it by up to 130 ps.
 
-The tree is not built yet. Every placement so far was timed with ideal clocks, at which the partitions' timing models count their internal insertion against every path into them.
+``hclk`` enters on the west edge with the AHB-Lite pins and has a tree of its own over the register logic at the west end and the Gray synchronizers above the partitions. Each ``lane<i>_clk`` reaches its partition's ``lane_clk`` pin through one port buffer, which is held in the strip under the partition beside the pin. The test mux of ``hclk`` is placed beside its pin too, and ``test_mode`` gets a port buffer after the tree.
+
+The tree is built of LVT buffers from BUFx12 up, in clusters of at most 32 sinks and 30 um, with clock wires estimated on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - insertion
+     - skew
+     - limits
+   * - ``core_clk``, slow
+     - 513.1 ps
+     - 82.2 ps
+     - 600 ps, 100 ps
+   * - ``core_clk``, fast
+     - 329.6 ps
+     - 52.1 ps
+     - 600 ps, 100 ps
+   * - ``lane<i>_clk``, slow
+     - 193.9 ps
+     - 5.0 ps
+     - 350 ps, 80 ps
+   * - ``lane<i>_clk``, fast
+     - 116.3 ps
+     - 6.5 ps
+     - 350 ps, 80 ps
+
+The figures are the latest rising arrival from the port and the spread of the arrivals over every register and memory clock pin, the partitions' flops included, from the project's flat clock report on the final netlists and parasitics of both levels in routing run 1. At the slow corner the earliest ``core_clk`` pin is a memory at 430.9 ps.
 
 Placement steering
 ------------------
@@ -302,17 +330,31 @@ The top's stages are make targets of ``flow/impost_igr/impost_igr.mk``, which th
      - the static drop on the placed grid
    * - ``impost_igr_picture``
      - the picture of the placed top in this document
+   * - ``impost_igr_cts``
+     - scan-aware clock tree and timing repair at both corners (``4_cts.odb``)
+   * - ``impost_igr_grt``
+     - global route with repair (``5_1_grt.odb``)
+   * - ``impost_igr_route``
+     - detailed route and fill cells (``5_route.odb``)
+   * - ``impost_igr_eco``
+     - repair of the extracted, routed database with incremental routing (``6_1_fill.odb``)
+   * - ``impost_igr_final``
+     - final DEF, netlist, SPEF and the GDS with the partitions merged, in ``build/impost_igr/final``
+   * - ``impost_igr_routed_picture``
+     - the picture of the routed top
    * - ``impost_igr``
      - all of the above
+
+The partition's views and GDS are taken from ``build/igr_lane`` unless ``IGR_TOP_LANE_VIEWS`` and ``IGR_TOP_LANE_GDS`` name a copy.
 
 The targets that the floorplan check holds the layout to (outline, partitions, macros, pin sides, routing layers, the M7 share and the band's cut) are in ``flow/impost_igr/targets.json``.
 
 Open items
 ----------
 
-* The outline is 218.16 um high at an aspect of 3.16, against the 4:1 of the first sizing, because the netlist is 4.7 times the top's estimate of 32,000 cells.
-* The placed top has 167,896 standard cells, against the specification's ceiling of 64,000.
+* The outline is 218.43 um high at an aspect of 3.16, against the 4:1 of the first sizing, because the netlist is 4.7 times the top's estimate of 32,000 cells.
+* The placed top has 173,496 standard cells (placement run 4), against the specification's ceiling of 64,000.
 * The static drop at the partitions' nodes is 3.8% on VSS under an assumed 15 mW a partition.
-* The lane scan inputs stand on the east edge, up to 460 um from their partitions, and fail their functional-mode budget at ideal clocks.
-* Scan flops are not yet swapped in at the top, and its chains are not stitched.
-* The clock tree, routing and the static drop with the partitions' own power are not yet run.
+* The band's cut at global route was 74% in global route run 1, against the 70% that the band was sized for, after the tree, the scan chains and about 19,000 hold buffers were added. Detailed routing ended with no violation.
+* Most of the hold buffers that the tree step and global route add (about 21,500 in routing run 1) stand at the partitions' lane inputs, whose port delays count from the ideal edge of a lane clock that has no register at the top.
+* The static drop with the partitions' own power is not yet run.

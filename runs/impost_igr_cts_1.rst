@@ -106,6 +106,10 @@ have no register at the top, so their port delays count from the ideal clock edg
 view checks hold behind its own lane tree. Each of those pins needs about 100 ps of delay at the fast
 corner, which the constraints, not the layout, decide.
 
+The tree in the final layout was built again with the same settings after two faults that routing run 1
+records: the pins moved off the M5 straps, and the search for a memory's leaf buffer skips the partitions'
+pins. Its flat figures are in the floorplan document.
+
 Unchecked
 ---------
 

@@ -2,6 +2,11 @@ include = "signoff/impost_igr.limits.toml"
 design = "designs/impost_igr.json"
 patience = 3
 
+# the partition's views and layout; -D points them at a copy that a top run was built from
+[vars]
+lane_views = "build/igr_lane/abstract"
+lane_gds = "build/igr_lane/final/igr_lane.gds"
+
 [files]
 synth = "build/synth/impost_igr/impost_igr.v"
 def = "build/impost_igr/final/impost_igr.def"
@@ -17,9 +22,9 @@ sdc = ["constraints/impost_igr.shift.sdc"]
 
 [[macro]]
 name = "igr_lane"
-lef = "build/igr_lane/abstract/igr_lane.lef"
-gds = "build/igr_lane/final/igr_lane.gds"
-lib = { slow = "build/igr_lane/abstract/igr_lane_slow.lib", typical = "build/igr_lane/abstract/igr_lane_typical.lib", fast = "build/igr_lane/abstract/igr_lane_fast.lib" }
+lef = "$lane_views/igr_lane.lef"
+gds = "$lane_gds"
+lib = { slow = "$lane_views/igr_lane_slow.lib", typical = "$lane_views/igr_lane_typical.lib", fast = "$lane_views/igr_lane_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -41,6 +46,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# the partitions release their resets through their own synchronizers, which their sign-off judges
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane*_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+reason = "reset pins of the partitions, each synchronized inside the partition in its own domains"
 
 [[crossing]]
 scheme = "reset"
@@ -66,3 +78,31 @@ reason = "four-phase configuration handshake between hclk and core_clk"
 scheme = "qualified"
 from = ["u_regs.u_send.data*"]
 reason = "configuration word, held stable while the request is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_align0.u_deskew.aligned", "u_align1.u_deskew.aligned", "u_core_cfg.active_enable", "u_core_cfg.active_mode"]
+reason = "alignment and active mode status of the datapath into hclk through u_regs.u_sync_status"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "the partitions' scan inputs reach only scan flop SI pins, which scan_en = 0 leaves unused in functional mode"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_clk"]
+reason = "scan_clk reaches the core_clk and hclk trees only through each clock mux's consensus term, which test_mode = 0 makes redundant"
+
+# AHB-Lite inputs that the register slave does not decode
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hburst", "hprot", "hmastlock", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave takes word transfers alike: byte address, size, burst, protection, lock and sequential type are not decoded, and the registers are 16 bits wide"
+
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "the slave never answers with an error, so the response is always OKAY"
+

@@ -10,8 +10,9 @@ IGR_TOP_RESULTS := $(IGR_TOP_WORK)/results/asap7/impost_igr/base
 IGR_TOP_SYNTH ?= build/synth/impost_igr
 IGR_TOP_NETLIST ?= $(IGR_TOP_SYNTH)/impost_igr.v
 IGR_TOP_LANE_DONE ?= build/igr_lane/stamps/abstract.done
-IGR_TOP_SDC ?= $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc
+IGR_TOP_SDC ?= $(IGR_TOP_FLOW)/impost_igr.flow.sdc
 IGR_TOP_LANE_VIEWS ?= $(IGR_TOP_ROOT)/build/igr_lane/abstract
+IGR_TOP_LANE_GDS ?= $(IGR_TOP_ROOT)/build/igr_lane/final/igr_lane.gds
 IGR_TOP_ASAP7 = $(FLOW_HOME)/platforms/asap7
 
 # least height of the datapath band in um, set where its cut at global route falls under 70 %
@@ -27,7 +28,7 @@ IGR_TOP_LANE_LIB = $(IGR_TOP_LANE_VIEWS)/igr_lane_slow.lib
 
 IGR_TOP_FLOW_ARGS = WORK_HOME=$(IGR_TOP_WORK) IMPOST_IGR_BUILD=$(IGR_TOP_BUILD) \
   SYNTH_NETLIST_FILES=$(abspath $(IGR_TOP_NETLIST)) SDC_FILE=$(abspath $(IGR_TOP_SDC)) \
-  LANE_LEF=$(IGR_TOP_LANE_LEF) LANE_LIB=$(IGR_TOP_LANE_LIB)
+  LANE_VIEWS=$(IGR_TOP_LANE_VIEWS) LANE_LEF=$(IGR_TOP_LANE_LEF) LANE_LIB=$(IGR_TOP_LANE_LIB) LANE_GDS=$(IGR_TOP_LANE_GDS)
 
 IGR_TOP_SCRIPT_ENV = IGR_TOP_RESULTS=$(IGR_TOP_RESULTS) IGR_TOP_BUILD=$(IGR_TOP_BUILD) \
   FASTROUTE_TCL=$(IGR_TOP_FLOW)/fastroute.tcl PLATFORM_DIR=$(IGR_TOP_ASAP7)
@@ -40,7 +41,8 @@ define igr_top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: impost_igr_synth impost_igr_floorplan impost_igr_place impost_igr_cut impost_igr_ir impost_igr_picture impost_igr
+.PHONY: impost_igr_synth impost_igr_floorplan impost_igr_place impost_igr_cut impost_igr_ir impost_igr_picture \
+  impost_igr_cts impost_igr_grt impost_igr_route impost_igr_eco impost_igr_final impost_igr_routed_picture impost_igr
 FORCE:
 
 $(IGR_TOP_STAMPS)/floorplan_inputs: $(IGR_TOP_NETLIST) $(IGR_TOP_LANE_DONE) FORCE
@@ -48,11 +50,12 @@ $(IGR_TOP_STAMPS)/floorplan_inputs: $(IGR_TOP_NETLIST) $(IGR_TOP_LANE_DONE) FORC
 	  $(IGR_TOP_ASAP7)/lef/fakeram7_64x256.lef $(IGR_TOP_ASAP7)/lef/fakeregfile_32x46.lef,band $(IGR_TOP_BAND))
 
 $(IGR_TOP_STAMPS)/floorplan_setup: $(IGR_TOP_NETLIST) $(IGR_TOP_LANE_DONE) FORCE
-	$(call igr_top_stamp,$(IGR_TOP_NETLIST) $(IGR_TOP_SDC) $(IGR_TOP_LANE_LEF) $(IGR_TOP_LANE_LIB) \
-	  $(addprefix $(IGR_TOP_FLOW)/,config.mk pins.tcl macros.tcl pdn.tcl fastroute.tcl))
+	$(call igr_top_stamp,$(IGR_TOP_NETLIST) $(IGR_TOP_SDC) $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
+	  $(IGR_TOP_LANE_LEF) $(IGR_TOP_LANE_LIB) $(IGR_TOP_LANE_VIEWS)/igr_lane_fast.lib $(IGR_TOP_ROOT)/flow/scan_swap.tcl \
+	  $(addprefix $(IGR_TOP_FLOW)/,config.mk pins.tcl straps.tcl macros.tcl pdn.tcl fastroute.tcl parasitics.tcl post_floorplan.tcl))
 
 $(IGR_TOP_STAMPS)/place_setup: FORCE
-	$(call igr_top_stamp,$(addprefix $(IGR_TOP_FLOW)/,config.mk place.tcl place_end.tcl))
+	$(call igr_top_stamp,$(IGR_TOP_ROOT)/flow/scan_stitch.tcl $(addprefix $(IGR_TOP_FLOW)/,config.mk place.tcl place_end.tcl))
 
 $(IGR_TOP_STAMPS)/report_setup: FORCE
 	$(call igr_top_stamp,$(addprefix $(IGR_TOP_FLOW)/,report_place.tcl band_cut.tcl band_cut.py ir.tcl picture.tcl))
@@ -106,4 +109,75 @@ impost_igr_place: $(IGR_TOP_BUILD)/place.done
 impost_igr_cut: $(IGR_TOP_BUILD)/reports/place.done
 impost_igr_ir: $(IGR_TOP_BUILD)/reports/ir.done
 impost_igr_picture: $(IGR_TOP_PICTURE)
-impost_igr: impost_igr_cut impost_igr_ir impost_igr_picture
+IGR_TOP_ROUTED_PICTURE ?= $(IGR_TOP_ROOT)/doc/impost_igr_routed.png
+
+$(IGR_TOP_ROUTED_PICTURE): $(IGR_TOP_BUILD)/final.done $(IGR_TOP_STAMPS)/report_setup
+	QT_QPA_PLATFORM=offscreen IGR_TOP_DEF=$(IGR_TOP_FINAL)/impost_igr.def IGR_TOP_PICTURE=$@ \
+	  IGR_TOP_LEFS="$(strip $(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF))" \
+	  openroad -exit $(IGR_TOP_FLOW)/picture.tcl > $(IGR_TOP_BUILD)/routed_picture.log 2>&1
+
+impost_igr_cts: $(IGR_TOP_BUILD)/cts.done
+impost_igr_grt: $(IGR_TOP_BUILD)/grt.done
+impost_igr_route: $(IGR_TOP_BUILD)/route.done
+impost_igr_eco: $(IGR_TOP_BUILD)/eco.done
+impost_igr_final: $(IGR_TOP_BUILD)/final.done
+impost_igr_routed_picture: $(IGR_TOP_ROUTED_PICTURE)
+impost_igr: impost_igr_cut impost_igr_ir impost_igr_picture impost_igr_final impost_igr_routed_picture
+
+# clock tree, routing and finishing, each from the last stage's database
+$(IGR_TOP_STAMPS)/cts_setup: FORCE
+	$(call igr_top_stamp,$(IGR_TOP_SDC) $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
+	  $(addprefix $(IGR_TOP_FLOW)/,config.mk post_place.mk parasitics.tcl pre_cts.tcl post_cts.tcl stage_report.tcl))
+
+$(IGR_TOP_STAMPS)/grt_setup: FORCE
+	$(call igr_top_stamp,$(addprefix $(IGR_TOP_FLOW)/,config.mk post_place.mk fastroute.tcl post_global_route.tcl stage_report.tcl))
+
+$(IGR_TOP_STAMPS)/route_setup: FORCE
+	$(call igr_top_stamp,$(IGR_TOP_FLOW)/config.mk $(IGR_TOP_FLOW)/post_place.mk)
+
+$(IGR_TOP_STAMPS)/final_setup: FORCE
+	$(call igr_top_stamp,$(IGR_TOP_FLOW)/config.mk $(IGR_TOP_FLOW)/post_place.mk $(IGR_TOP_LANE_GDS))
+
+$(IGR_TOP_BUILD)/cts.done: $(IGR_TOP_BUILD)/place.done $(IGR_TOP_STAMPS)/cts_setup
+	$(call flow_step,$(IGR_TOP_FLOW)/config.mk,$(IGR_TOP_FLOW_ARGS) do-4_1_cts do-4_cts)
+	touch $@
+
+$(IGR_TOP_BUILD)/grt.done: $(IGR_TOP_BUILD)/cts.done $(IGR_TOP_STAMPS)/grt_setup
+	$(call flow_step,$(IGR_TOP_FLOW)/config.mk,$(IGR_TOP_FLOW_ARGS) do-5_1_grt)
+	touch $@
+
+$(IGR_TOP_BUILD)/route.done: $(IGR_TOP_BUILD)/grt.done $(IGR_TOP_STAMPS)/route_setup
+	$(call flow_step,$(IGR_TOP_FLOW)/config.mk,$(IGR_TOP_FLOW_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+# repair on the extracted, routed database with incremental routing, in two rounds, the second on the
+# first one's extraction; extraction and repair take a session each, since extraction drops the
+# router's patches
+IGR_TOP_ECO = $(IGR_TOP_BUILD)/eco
+IGR_TOP_ECO_ENV = $(IGR_TOP_SCRIPT_ENV) IMPOST_IGR_ROOT=$(IGR_TOP_ROOT) IMPOST_IGR_FLOW=$(IGR_TOP_FLOW) \
+  IMPOST_IGR_FLOW_SDC=$(abspath $(IGR_TOP_SDC)) ECO=$(IGR_TOP_ECO) RCX_RULES=$(IGR_TOP_ASAP7)/rcx_patterns.rules \
+  DONT_USE="$(FLOW_DONT_USE)" LEFS="$(strip $(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF))" \
+  SLOW_LIBS="$(strip $(ASAP7_SLOW_LIBS) $(TOP_MACRO_LIBS) $(IGR_TOP_LANE_LIB))" \
+  FAST_LIBS="$(strip $(ASAP7_FAST_LIBS) $(TOP_MACRO_LIBS) $(IGR_TOP_LANE_VIEWS)/igr_lane_fast.lib)"
+
+$(IGR_TOP_STAMPS)/eco_setup: FORCE
+	$(call igr_top_stamp,$(IGR_TOP_SDC) $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
+	  $(addprefix $(IGR_TOP_FLOW)/,eco.tcl eco_extract.tcl stage_report.tcl parasitics.tcl fastroute.tcl))
+
+$(IGR_TOP_BUILD)/eco.done: $(IGR_TOP_BUILD)/route.done $(IGR_TOP_STAMPS)/eco_setup
+	mkdir -p $(IGR_TOP_ECO)
+	$(IGR_TOP_ECO_ENV) IN=5_route $(call layout_script,$(IGR_TOP_FLOW)/eco_extract.tcl,$(IGR_TOP_ECO)/extract_5_route.log)
+	$(IGR_TOP_ECO_ENV) IN=5_route OUT=5_4_eco $(call layout_script,$(IGR_TOP_FLOW)/eco.tcl,$(IGR_TOP_ECO)/eco_5_route.log)
+	$(IGR_TOP_ECO_ENV) IN=5_4_eco OUT=6_1_fill $(call layout_script,$(IGR_TOP_FLOW)/eco.tcl,$(IGR_TOP_ECO)/eco_5_4_eco.log)
+	touch $@
+
+IGR_TOP_FINAL = $(IGR_TOP_BUILD)/final
+
+$(IGR_TOP_BUILD)/final.done: $(IGR_TOP_BUILD)/eco.done $(IGR_TOP_STAMPS)/final_setup
+	$(call flow_step,$(IGR_TOP_FLOW)/config.mk,$(IGR_TOP_FLOW_ARGS) do-6_final.sdc do-6_report do-gds)
+	mkdir -p $(IGR_TOP_FINAL)
+	cp $(IGR_TOP_RESULTS)/6_final.def $(IGR_TOP_FINAL)/impost_igr.def
+	cp $(IGR_TOP_RESULTS)/6_final.gds $(IGR_TOP_FINAL)/impost_igr.gds
+	cp $(IGR_TOP_RESULTS)/6_final.v $(IGR_TOP_FINAL)/impost_igr.v
+	cp $(IGR_TOP_RESULTS)/6_final.spef $(IGR_TOP_FINAL)/impost_igr.spef
+	touch $@

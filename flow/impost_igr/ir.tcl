@@ -1,8 +1,9 @@
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
-read_db $::env(IGR_TOP_RESULTS)/3_place.odb
-read_sdc $::env(IGR_TOP_RESULTS)/3_place.sdc
+set stage [expr { [info exists ::env(IGR_TOP_STAGE)] ? $::env(IGR_TOP_STAGE) : "3_place" }]
+read_db $::env(IGR_TOP_RESULTS)/$stage.odb
+read_sdc $::env(IGR_TOP_RESULTS)/$stage.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

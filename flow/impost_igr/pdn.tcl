@@ -1,4 +1,5 @@
 source $::env(IMPOST_IGR_FLOORPLAN)
+source [file join [file dirname [info script]] straps.tcl]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -9,7 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width $::m5_strap_width -spacing $::m5_strap_spacing \
+  -pitch $::m5_strap_pitch -offset $::m5_strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # two M9 pairs in each gap between reserved M7 stripes, at their period, so the M6 to M9 stacks stay out

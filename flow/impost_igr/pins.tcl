@@ -1,4 +1,5 @@
 source $::env(IMPOST_IGR_FLOORPLAN)
+source [file join [file dirname [info script]] straps.tcl]
 
 # pin tracks: M4 and M5 at 48 nm pitch, 12 nm offset
 set pin_pitch 0.048
@@ -87,16 +88,29 @@ foreach group $::fp_pins {
     set position [expr { $position + $step }]
   }
 
-  # one port a track, nearest free track upwards
+  # one port a track, nearest free track upwards; on M5 the tracks over the supply straps and
+  # within 0.1 um of them are taken, since the straps run to the die edge and a pin there breaks
+  # the end-of-line spacing
   set used [dict create]
+  if { $layer eq "M5" } {
+    set pair [expr { 2 * $::m5_strap_width + $::m5_strap_spacing }]
+    set keepout 0.1
+    for { set strap $::m5_strap_offset } { $strap < $to + $::m5_strap_pitch } { set strap [expr { $strap + $::m5_strap_pitch }] } {
+      set first [expr { int(ceil(($strap - $keepout - $pin_offset) / $pin_pitch)) }]
+      set last [expr { int(floor(($strap + $pair + $keepout - $pin_offset) / $pin_pitch)) }]
+      for { set track $first } { $track <= $last } { incr track } {
+        dict set used $track 1
+      }
+    }
+  }
   foreach entry [lsort -real -index 1 $wanted] {
     lassign $entry port x
-    set t [expr { round(($x - $pin_offset) / $pin_pitch) * $pin_pitch + $pin_offset }]
-    while { [dict exists $used $t] } {
-      set t [expr { $t + $pin_pitch }]
+    set track [expr { round(($x - $pin_offset) / $pin_pitch) }]
+    while { [dict exists $used $track] } {
+      incr track
     }
-    dict set used $t 1
-    put_pin $port $edge $layer $t
+    dict set used $track 1
+    put_pin $port $edge $layer [expr { $track * $pin_pitch + $pin_offset }]
     dict set placed $port 1
   }
   utl::info FLW 712 "$count ports of [dict get $group ports] on the $edge edge, $layer"

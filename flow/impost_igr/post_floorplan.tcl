@@ -1,0 +1,1 @@
+source $::env(IMPOST_IGR_ROOT)/flow/scan_swap.tcl
