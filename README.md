@@ -2,7 +2,7 @@
 
 IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes arrive on their own recovered clocks (830.08 MHz), each as a 132-bit word of 64b/66b blocks. A hardened lane partition, `igr_lane`, placed eight times, gets block lock and marker lock on its lane, checks BIP-8, counts errors and moves the aligned blocks into the 1.0 GHz core clock. The top, `impost_igr`, deskews the lanes of each port on 24 register-file macros, reorders, descrambles and decodes them for the breakout mode (2x400G, 4x200G or 8x100G), realigns each packet to start a 64-byte word and lands it cut-through in eight banks of 16 SRAM macros, from which two 512-bit valid/ready streams carry the packets out. A 32-bit AHB-Lite port sets the mode and reads the counters.
 
-![The top after placement](doc/impost_igr_placed.png)
+![The top after routing (routing run 1, RTL of 317d64c)](doc/impost_igr_routed.png)
 
 **Status: not signed off.** The partition passes sign-off (run igr_lane_signoff_8, commit cfa78db). The top is routed, on the RTL of commit 317d64c, and its first sign-off run lists the misses in `signoff/pending`; the RTL has moved on since (back end reduced in area, latency and start-up faults fixed), and the top's layout has not yet been rebuilt from it.
 
@@ -21,8 +21,12 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | lane_clk insertion / skew in a partition | 350 / 80 ps | 182 / 5 ps | project clock report on the partition's final layout |
 | Gray buses in the partition: delay / spread | 800 / 150 ps | 395 / 36 ps | project Gray-bus report on the partition's final layout |
 | top cells, own logic | 64,000 ceiling, 96,000 allowed | 122,473 synthesized: **missed** | synthesis of a8a3f65's RTL |
-| top sign-off | SIGNOFF PASS | not passed, see `signoff/pending` | impost_igr_signoff_1 (layout of 317d64c) |
-| core_clk flat insertion / skew | 600 / 100 ps | 531 / 68 ps, after the tree, before routing | project clock report on the top's clock-tree database |
+| top sign-off | SIGNOFF PASS | stopped in DRC, misses in `signoff/pending` | impost_igr_signoff_1 (layout of 317d64c) |
+| top setup (slow) / hold (fast), functional | 0 ps | +59.6 / +13.5 ps | impost_igr_signoff_1 |
+| top hold, shift mode | 0 ps | -1.53 ns: **missed** | impost_igr_signoff_1 |
+| top router violations | 0 | 0 | impost_igr_route_1 |
+| core_clk flat insertion / skew | 600 / 100 ps | 513 / 82 ps (slow) | project clock report on the routed top |
+| lane clocks flat insertion / skew | 350 / 80 ps | 194 / 5 ps (slow) | project clock report on the routed top |
 | Gray buses, all 88, both corners | 800 / 150 ps | 191 / 50 ps, before routing | project Gray-bus report on the top's clock-tree database |
 | datapath band's horizontal cut | 70% of tracks | 67% | impost_igr_place_3 |
 | M7 tracks kept free | one third | 33.4% | impost_igr_place_3 |
