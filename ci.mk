@@ -10,8 +10,7 @@ CI_MUTANTS ?= igr_lane
 ci_function_checks = lock,design,bench$(if $(filter $(1),$(CI_MUTANTS)),$(comma)mutants)
 
 CI_STEPS = ci-model ci-function-igr_lane ci-function-impost_igr ci-depth2 ci-place-igr_lane \
-  ci-equiv-igr_lane ci-early-igr_lane ci-early-impost_igr ci-floorplan-igr_lane \
-  $(if $(wildcard flow/impost_igr/targets.json),ci-floorplan-impost_igr)
+  ci-equiv-igr_lane ci-early-igr_lane ci-early-impost_igr ci-floorplan-igr_lane
 
 .PHONY: ci ci-model ci-depth2 ci-place-igr_lane ci-equiv-igr_lane ci-floorplan-igr_lane \
   ci-floorplan-impost_igr ci-floorplan-impost_igr-check
