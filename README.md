@@ -20,6 +20,9 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | partition static IR drop | 1% | 0.54% | igr_lane_signoff_8 |
 | lane_clk insertion / skew in a partition | 350 / 80 ps | 182 / 5 ps | project clock report on the partition's final layout |
 | Gray buses in the partition: delay / spread | 800 / 150 ps | 395 / 36 ps | project Gray-bus report on the partition's final layout |
+| descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 (the count moves less than synthesis's spread) | specification, Sizes |
+| partition placed WNS, lane_clk / core_clk (slow) | about -5% of the period | +34 / +110 ps | igr_lane_place_4 |
+| top placed WNS, core_clk / lane clocks / hclk (slow) | about -5% of the period | +23 / at least +161 / +343 ps | impost_igr_place_4 (RTL of 317d64c) |
 | top cells, own logic | 64,000 ceiling, 96,000 allowed | 122,473 synthesized: **missed** | synthesis of a8a3f65's RTL |
 | top sign-off | SIGNOFF PASS | stopped in DRC, misses in `signoff/pending` | impost_igr_signoff_1 (layout of 317d64c) |
 | top setup (slow) / hold (fast), functional | 0 ps | +59.6 / +13.5 ps | impost_igr_signoff_1 |
@@ -43,6 +46,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 - The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 192 of 6,585 words of the odd-size case take 12 or 13 cycles, behind a lane that led its row by two or three cycles.
 - Flat timing across the hierarchy was run only before routing: fast-corner hold in functional mode missed by 6.9 ps and shift-mode hold by 589 ps.
 - Mutants and coverage of the top were not yet judged on its current RTL, and CI draws mutants at the partition only.
+- The top's floorplan targets are written down (`flow/impost_igr/targets.json`) but not checked in CI, because the floorplan check reads only the partition's settings.
 - RTL freeze is not declared.
 
 ## Building and testing
