@@ -18,8 +18,8 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | partition mutants caught | 85%, 70% in control | 96.7%, 100% | igr_lane_signoff_8 |
 | partition coverage, lines and branches | 90% | 100%, 100% | igr_lane_signoff_8 |
 | partition static IR drop | 1% | 0.54% | igr_lane_signoff_8 |
-| lane_clk insertion / skew in a partition | 350 / 80 ps | 182 / 5 ps | project clock report on the partition's final layout |
-| Gray buses in the partition: delay / spread | 800 / 150 ps | 395 / 36 ps | project Gray-bus report on the partition's final layout |
+| lane_clk insertion / skew in a partition | 350 / 80 ps | 182 / 5 ps | project clock report on the partition's final layout of 07:21 (before cfa78db) |
+| Gray buses in the partition: delay / spread | 800 / 150 ps | 395 / 36 ps | project Gray-bus report on the partition's final layout of 07:21 (before cfa78db) |
 | descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 (the count moves less than synthesis's spread) | specification, Sizes |
 | partition placed WNS, lane_clk / core_clk (slow) | about -5% of the period | +34 / +110 ps | igr_lane_place_4 |
 | top placed WNS, core_clk / lane clocks / hclk (slow) | about -5% of the period | +23 / at least +161 / +343 ps | impost_igr_place_4 (RTL of 317d64c) |
