@@ -13,6 +13,9 @@ set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
 set_case_analysis 0 [get_ports test_mode]
 # scan enable low in functional mode
 set_case_analysis 0 [get_ports scan_en]
+# scan_clk is held low in functional mode; as an input with a delay, its path through the lane
+# clock mux's consensus term would reach every lane register's clock pin as data
+set_case_analysis 0 [get_ports scan_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -43,11 +46,6 @@ set_output_delay {*}$core -min 0.0 [get_ports {lane_word[*]}]
 # leaves the top 430 ps of its 800 ps crossing bound to the hclk synchronizers
 set_output_delay {*}$core -max 700.0 [get_ports {stat_block_lock stat_am_lock}]
 set_output_delay {*}$core -min 0.0 [get_ports {stat_block_lock stat_am_lock}]
-
-# scan_clk only reaches the lane clock mux, which test_mode holds on lane_clk, so it is
-# timed as a plain input of this mode
-set_input_delay {*}$lane -max 550.0 [get_ports scan_clk]
-set_input_delay {*}$lane -min 0.0 [get_ports scan_clk]
 
 # counter outputs, lane domain
 # Gray launch flops sit at their pins, and the rest of the top's 800 ps bound is its wire

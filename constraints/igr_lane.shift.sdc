@@ -11,6 +11,8 @@ set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # scan enable high, every scan flop takes its SI input
 set_case_analysis 1 [get_ports scan_en]
+# lane_clk is held low in shift mode
+set_case_analysis 0 [get_ports lane_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -32,8 +34,3 @@ set_input_delay {*}$scan -max 2200.0 $shift_inputs
 set_input_delay {*}$scan -min 0.0 $shift_inputs
 set_output_delay {*}$scan -max 2200.0 [all_outputs]
 set_output_delay {*}$scan -min 0.0 [all_outputs]
-
-# lane_clk only reaches the lane clock mux, which test_mode holds on scan_clk, so it is
-# timed as a plain input of this mode
-set_input_delay {*}$scan -max 2200.0 [get_ports lane_clk]
-set_input_delay {*}$scan -min 0.0 [get_ports lane_clk]

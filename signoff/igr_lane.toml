@@ -56,12 +56,6 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.70]
 
-# only reaches the lane clock mux, held on lane_clk in this mode
-[[timing.port]]
-name = ["scan_clk"]
-modes = ["func"]
-input_ns = [0.0, 0.55]
-
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -110,13 +104,6 @@ reason = "configuration word, held stable while the request is high"
 scheme = "synchroniser"
 from = ["u_am_lock.am_lock*", "u_block_lock.block_lock*"]
 reason = "lock status into core_clk"
-
-# the consensus term of the lane clock mux, (scan_clk | lane_clk), keeps a structural path from
-# scan_clk to the lane tree in functional mode, where test_mode = 0 makes it redundant
-[[crossing]]
-scheme = "other"
-from = ["scan_clk"]
-reason = "scan_clk reaches the lane clock only through the mux's consensus term, which test_mode = 0 makes redundant"
 
 [[allow]]
 what = "unread_input"

@@ -29,6 +29,7 @@ uplevel #0 [join $lines "\n"]
 # one view for both modes: the test pins are left free and scan_clk gets its own arcs
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_clk]
 create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS)/6_final.spef

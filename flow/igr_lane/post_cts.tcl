@@ -1,14 +1,17 @@
 source $::env(PROJECT_ROOT)/flow/igr_lane/stage_report.tcl
 
-# the tree starts at the lane clock mux, so the lane_clk port still lacks the buffer that every port needs
+# The tree starts at the lane clock mux, so its two clock ports still lack the buffer that every port
+# needs; scan_clk is held low in functional mode, so the repairs did not buffer it either.
 set block [ord::get_db_block]
-set lane_net [[$block findBTerm lane_clk] getNet]
-insert_buffer -net lane_clk -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name lane_clk_buf -net_name lane_clk_buffered
-set buffer [[lindex [$lane_net getITerms] 0] getInst]
-set mux_pin [lsearch -inline -not [[[$buffer findITerm Y] getNet] getITerms] [$buffer findITerm Y]]
-lassign [[$mux_pin getInst] getLocation] x y
-$buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
-$buffer setPlacementStatus PLACED
+foreach port {lane_clk scan_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  insert_buffer -net $port -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name ${port}_buf -net_name ${port}_buffered
+  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  set mux_pin [lsearch -inline -not [[[$buffer findITerm Y] getNet] getITerms] [$buffer findITerm Y]]
+  lassign [[$mux_pin getInst] getLocation] x y
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+}
 detailed_placement
 
 # port delays count from the mean arrival of the built tree

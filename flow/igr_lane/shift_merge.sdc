@@ -4,6 +4,7 @@
 # see the shift paths: test_mode is left free, the lane clock mux passes scan_clk too, and scan_clk
 # also arrives on core_clk, as the top's core clock mux gives it in shift mode
 unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_clk]
 create_clock -name scan_clk -period 10000.0 -add [get_ports {scan_clk core_clk}]
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
