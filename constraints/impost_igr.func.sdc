@@ -19,6 +19,8 @@ set_clock_uncertainty -hold 8.0 [get_clocks hclk]
 set_case_analysis 0 [get_ports test_mode]
 # scan enable low in functional mode
 set_case_analysis 0 [get_ports scan_en]
+# scan_clk is held low in functional mode, as the partitions' views expect of their scan_clk pins
+set_case_analysis 0 [get_ports scan_clk]
 
 # on-chip variation, 10% on the memories, which have a typical view alone
 set_timing_derate -early 0.95 -cell_delay
@@ -36,11 +38,6 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ahb [at_mean_arrival hclk]
-
-# scan_clk only reaches the clock muxes, which test_mode holds on the functional clocks,
-# so it is timed as a plain input of this mode
-set_input_delay {*}$core -max 450.0 [get_ports scan_clk]
-set_input_delay {*}$core -min 0.0 [get_ports scan_clk]
 
 # lane interfaces
 foreach lane {0 1 2 3 4 5 6 7} {
@@ -92,8 +89,9 @@ set_output_delay {*}$ahb -max 2000.0 [get_ports {scan_out[38] scan_out[39]}]
 set_output_delay {*}$ahb -min 0.0 [get_ports {scan_out[38] scan_out[39]}]
 # scan_en is held low in this mode, so no scan flop takes its scan input and the scan
 # outputs carry no functional data; the chains are timed in shift mode
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+set functional_clocks [get_clocks {lane*_clk core_clk hclk}]
+set_false_path -from [get_ports scan_in*] -to $functional_clocks
+set_false_path -from $functional_clocks -to [get_ports scan_out*]
 
 # resets
 # core_rst_n and hresetn are asynchronous and reach only the top's reset synchronizers and the partitions

@@ -11,6 +11,8 @@ set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # scan enable high, every scan flop takes its SI input
 set_case_analysis 1 [get_ports scan_en]
+# the functional clocks are held low in shift mode, as the partitions' views expect of their lane_clk pins
+set_case_analysis 0 [get_ports {lane*_clk core_clk hclk}]
 
 # on-chip variation, 10% on the memories, which have a typical view alone
 set_timing_derate -early 0.95 -cell_delay
@@ -28,13 +30,12 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
-# every port but scan_clk, the test pins and the resets, against scan_clk
-# the functional clocks only reach their clock muxes, which test_mode holds on scan_clk,
-# so they are timed as plain inputs of this mode
+# every port but the clocks, the test pins and the resets, against scan_clk
 set shift_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {$name ni {scan_clk test_mode scan_en core_rst_n hresetn} && ![string match lane*_rst_n $name]} {
+  if {$name ni {scan_clk test_mode scan_en core_rst_n hresetn core_clk hclk} && ![string match lane*_rst_n $name]
+      && ![string match lane*_clk $name]} {
     lappend shift_inputs $port
   }
 }
@@ -50,3 +51,12 @@ set_max_delay 800.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 set_max_delay 800.0 -ignore_clock_latency -to [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
 # no hold check on the asynchronous resets, whose release the synchronizers time
 set_false_path -hold -from [get_ports {lane*_rst_n core_rst_n hresetn}]
+
+# crossings
+# The functional crossings' first synchronizer stages and the configuration word are scan flops,
+# and scan_en holds their scan mux on the scan input in this mode, so their D inputs capture
+# nothing. Their trees take scan_clk from different muxes, so these D inputs get no hold check.
+set crossing_ends [get_pins {u_count_read.g_lane*.u_sync_*.stage1*/D u_count_read.g_unit*.u_sync_*.stage1*/D
+  u_regs.u_sync_status.stage1*/D u_regs.u_send.u_sync.stage1*/D u_core_cfg.u_recv.u_sync.stage1*/D
+  u_core_cfg.u_recv.cfg*/D}]
+set_false_path -hold -to $crossing_ends

@@ -221,6 +221,8 @@ Clocks and resets
 
 All clocks are asynchronous to each other. In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every register runs on ``scan_clk`` through a clock mux at the root of its tree.
 
+The functional clocks are held low in shift mode, and ``scan_clk`` is held low in functional mode. In shift mode ``scan_clk`` reaches the core and hclk muxes and each partition's lane mux through branches that are delayed in layout until the registers of every tree are clocked together. The crossings' first synchronizer stages and the core's configuration word are scan flops. Because ``scan_en`` holds their scan mux on the scan input in shift mode, their functional D inputs capture nothing in that mode, and the shift constraints give those D inputs no hold check.
+
 Each domain has one reset, asserted asynchronously and released by a two-flop synchronizer in the domain. All other registers reset synchronously.
 
 .. list-table::

@@ -34,12 +34,6 @@ model = ["models/fakeregfile_32x46.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
-# scan ports in shift mode; functional mode holds no other value
-[[timing.port]]
-name = ["scan_clk"]
-modes = ["func"]
-input_ns = [0.0, 0.45]
-
 # scan is stitched in layout; the RTL ties scan_out low
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -90,10 +84,6 @@ from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 reason = "the partitions' scan inputs reach only scan flop SI pins, which scan_en = 0 leaves unused in functional mode"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_clk"]
-reason = "scan_clk reaches the core_clk and hclk trees only through each clock mux's consensus term, which test_mode = 0 makes redundant"
 
 # AHB-Lite inputs that the register slave does not decode
 [[allow]]
@@ -105,4 +95,3 @@ reason = "the slave takes word transfers alike: byte address, size, burst, prote
 what = "constant_output"
 names = ["hresp"]
 reason = "the slave never answers with an error, so the response is always OKAY"
-

@@ -107,6 +107,29 @@ dict for {key pins} $pins_of {
 }
 utl::info FLW 762 "$joined memories clocked one stage ahead of the leaves"
 
+# scan_clk was a plain input until now, so the repairs buffered it as data: those repeaters go, and
+# the shift-mode branches below replace them
+set scan_repeaters {}
+set nets [list [[$block findBTerm scan_clk] getNet]]
+while { [llength $nets] } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [is_repeater $inst] } {
+      if { ![string match BUF* [[$inst getMaster] getName]] } {
+        utl::error FLW 774 "scan_clk passes an inverter, [$inst getName], before its loads"
+      }
+      lappend scan_repeaters [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if { [llength $scan_repeaters] } {
+  remove_buffers {*}[lmap name $scan_repeaters { get_cells $name }]
+}
+utl::info FLW 775 "[llength $scan_repeaters] repeaters taken off scan_clk"
+
 # a buffer at each clock and test port, beside its pin; the builder starts the trees at the
 # muxes, and test_mode has case analysis, which the port buffering passes over
 set margin_x [expr { 20 * [$row getWidth] }]
@@ -144,6 +167,163 @@ detailed_placement
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
+source $::env(IMPOST_IGR_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Shift mode: scan_clk runs from its east pin to the core mux at the north centre, the hclk mux on the
+# west edge and the partitions' own lane muxes. Each of these loads gets a buffer of its own beside it.
+set units [$block getDbUnitsPerMicron]
+set scan_port_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set scan_net [[$scan_port_buffer findITerm Y] getNet]
+set loads_of [dict create]
+foreach iterm [$scan_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    dict lappend loads_of [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }
+}
+set scan_branches [dict create]
+set branch_buffers [dict create]
+set partitions {}
+dict for {inst_name pins} $loads_of {
+  set inst [$block findInst $inst_name]
+  lassign [centre [[$inst findITerm [lindex $pins 0]] getBBox]] x y
+  if { [[$inst getMaster] isBlock] } {
+    # north of the partition, whose pins are on its north edge
+    set y [expr { [[$inst getBBox] yMax] + 2 * [$row getHeight] }]
+    lappend partitions $inst_name
+  } else {
+    # the muxes take their functional clock from the port buffers placed above
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" } { continue }
+      if { [string match core_clk* [$net getName]] } { set core_mux $inst_name }
+      if { [string match hclk* [$net getName]] } { set hclk_mux $inst_name }
+    }
+  }
+  set name [regsub -all {[^A-Za-z0-9]} $inst_name {}]
+  insert_buffer -load_pins [lmap pin $pins { get_pins $inst_name/$pin }] -buffer_cell BUFx12f_ASAP7_75t_L \
+    -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+    -buffer_name scan_clk_$name -net_name scan_clk_$name
+  set branch_net [[$inst findITerm [lindex $pins 0]] getNet]
+  dict set scan_branches $inst_name [$branch_net getName]
+  dict set branch_buffers $inst_name [[$branch_net getFirstOutput] getInst]
+}
+if { [llength $partitions] != 8 || ![info exists core_mux] || ![info exists hclk_mux] } {
+  utl::error FLW 773 "scan_clk loads are not the two clock muxes and eight partitions: [dict keys $loads_of]"
+}
+set partitions [lsort $partitions]
+
+# The branch buffers hang on a trunk of repeaters that runs west from the port along the north edges
+# of the partitions, one every 80 um, each tap driving the branches near it and the tap west of it.
+# The core mux's branch, 150 um north of the trunk, gets a repeater half way. The trees are built
+# already, so the trunk is placed here and not by a repair that would also buffer them.
+set partition_top 0
+foreach partition $partitions {
+  set partition_top [expr { max($partition_top, [[[$block findInst $partition] getBBox] yMax]) }]
+}
+set trunk_y [expr { double($partition_top) / $units + 3.0 }]
+
+set core_buffer [dict get $branch_buffers $core_mux]
+lassign [$core_buffer getLocation] core_x core_y
+insert_buffer -load_pins [get_pins [$core_buffer getName]/A] -buffer_cell BUFx12f_ASAP7_75t_L \
+  -location [list [expr { double($core_x) / $units }] [expr { ($trunk_y + double($core_y) / $units) / 2 }]] \
+  -buffer_name scan_clk_rise -net_name scan_clk_rise
+set riser [[[$core_buffer findITerm A] getNet] getFirstOutput]
+
+set tap_loads {}
+dict for {inst_name buffer} $branch_buffers {
+  if { $inst_name eq $core_mux } {
+    set buffer [$riser getInst]
+  }
+  lassign [$buffer getLocation] x y
+  lappend tap_loads [list [expr { double($x) / $units }] "[$buffer getName]/A"]
+}
+set previous {}
+set tap_x 40.0
+set core_right [expr { double([[$block getCoreArea] xMax]) / $units }]
+while { $tap_x < $core_right } {
+  set pins $previous
+  foreach entry $tap_loads {
+    lassign $entry x pin
+    if { ($x >= $tap_x - 40.0 || $tap_x == 40.0) && $x < $tap_x + 40.0 } {
+      lappend pins $pin
+    }
+  }
+  if { [llength $pins] } {
+    set name [format scan_clk_trunk%03d [expr { int($tap_x) }]]
+    insert_buffer -load_pins [lmap pin $pins { get_pins $pin }] -load_pins_on_diff_nets \
+      -buffer_cell BUFx12f_ASAP7_75t_L -location [list $tap_x $trunk_y] -buffer_name $name -net_name $name
+    set load_inst [$block findInst [lindex [split [lindex $pins 0] /] 0]]
+    set tap [[[[$load_inst findITerm A] getNet] getFirstOutput] getInst]
+    set previous [list "[$tap getName]/A"]
+  }
+  set tap_x [expr { $tap_x + 80.0 }]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Every tree then gets scan_clk at the time that the core tree's registers do: the hclk branch is
+# delayed to the core registers' mean arrival, and each partition's branch to the arrival at the
+# partition's core_clk pin, since the partition balances its two trees for equal pin arrivals.
+proc scan_arrival { pin } {
+  with_output_to_variable text { report_arrival -scene slow -digits 1 $pin }
+  if { [regexp {\(scan_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late] } {
+    return $late
+  }
+  utl::error FLW 771 "no scan_clk arrival at [get_full_name $pin]: $text"
+}
+
+proc mean_scan_arrival { clock step } {
+  set pins [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered]
+  set total 0.0
+  set count 0
+  for { set i 0 } { $i < [llength $pins] } { incr i $step } {
+    set total [expr { $total + [scan_arrival [lindex $pins $i]] }]
+    incr count
+  }
+  return [expr { $total / $count }]
+}
+
+proc delay_branch { net count } {
+  for { set i 0 } { $i < $count } { incr i } {
+    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_clk_delay -net_name scan_clk_delayed
+  }
+}
+
+# a delay buffer adds about 35 ps, so each round closes most of a gap without passing it
+set step_ps 45.0
+set tolerance_ps 20.0
+for { set round 0 } { $round < 16 } { incr round } {
+  set core_time [mean_scan_arrival core_clk 97]
+  set hclk_time [mean_scan_arrival hclk 23]
+  set moves 0
+  if { $hclk_time - $core_time > $tolerance_ps } {
+    delay_branch [dict get $scan_branches $core_mux] [expr { max(1, int(($hclk_time - $core_time) / $step_ps)) }]
+    incr moves
+  } elseif { $core_time - $hclk_time > $tolerance_ps } {
+    delay_branch [dict get $scan_branches $hclk_mux] [expr { max(1, int(($core_time - $hclk_time) / $step_ps)) }]
+    incr moves
+  }
+  set leads {}
+  foreach partition $partitions {
+    set lead [expr { [scan_arrival [get_pins $partition/core_clk]] - [scan_arrival [get_pins $partition/scan_clk]] }]
+    lappend leads [format %.0f $lead]
+    if { $lead > $tolerance_ps } {
+      delay_branch [dict get $scan_branches $partition] [expr { max(1, int($lead / $step_ps)) }]
+      incr moves
+    }
+  }
+  utl::info FLW 772 [format "scan_clk round %d: core registers %.1f ps, hclk registers %.1f ps, partition leads %s" \
+    $round $core_time $hclk_time $leads]
+  if { !$moves } {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+
+# the port budgets count from the mean arrivals of the finished trees
 source $::env(IMPOST_IGR_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
