@@ -18,7 +18,8 @@ signoff-impost_igr: signoff-igr_lane impost_igr_final
 	signoff run signoff/impost_igr.toml -j $(SIGNOFF_THREADS)
 
 # every check runs, and the target fails if any of them failed
-signoff-checks: final-igr_lane impost_igr_final
+# the top's floorplan check also reads the band's cut, which impost_igr_cut takes from a global route
+signoff-checks: final-igr_lane impost_igr_final impost_igr_cut
 	@mkdir -p $(CHECK_OUT)
 	@status=0; \
 	$(PYTHON) scripts/gray_bus_report.py --lane-netlist $(CHECK_LANE).v --lane-spef $(CHECK_LANE).spef \
@@ -33,6 +34,9 @@ signoff-checks: final-igr_lane impost_igr_final
 	done; done; \
 	$(PYTHON) scripts/slvt_share.py $(CHECK_LANE).v || status=1; \
 	$(PYTHON) scripts/slvt_share.py $(CHECK_TOP).v || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --targets flow/impost_igr/targets.json --def $(CHECK_TOP).def \
+	  --partition-def $(CHECK_LANE).def --band-cut $(IGR_TOP_BUILD)/reports/band_cut.json \
+	  $(addprefix --lef ,$(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF)) || status=1; \
 	sh tests/fourstate/run.sh || status=1; \
 	sh tests/scan/run.sh $(CHECK_LANE).v igr_lane || status=1; \
 	sh tests/scan/run.sh $(CHECK_TOP).v impost_igr $(CHECK_LANE).v || status=1; \

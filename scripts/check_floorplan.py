@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
-"""Check a placed DEF against the floorplan settings: utilization, keep-outs, pin sides,
-macro orientation, scan chains and routing layers. Exits 1 on any miss, 2 if it can't judge."""
+"""Check a DEF against its level's floorplan targets. The placed partition is held to floorplan.toml and the
+flow's settings (utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers) and exits 1
+on any miss, 2 if it can't judge. The top (--targets) is held to targets.json and exits 1 on any miss, on any
+input it can't read and on any key it doesn't know."""
 
 import argparse
+import bisect
 import collections
+import fnmatch
+import json
 import pathlib
 import re
 import sys
@@ -173,7 +178,7 @@ class Checker:
         margin_x = x0 - die[0]
         return (x0, y0, die[2] - margin_x, max(ys) + round(height * self.units))
 
-    def utilization(self):
+    def placed_share(self):
         x0, y0, x1, y1 = self.core()
         area = 0.0
         for component in self.design["components"].values():
@@ -181,8 +186,11 @@ class Checker:
             if master["class"] == "CORE" and not FILL.match(component["master"]):
                 area += master["size"][0] * master["size"][1]
         core = (x1 - x0) * (y1 - y0) / self.units ** 2
+        return area / core, core
+
+    def utilization(self):
+        share, core = self.placed_share()
         low, high = self.settings["placed_utilization"]
-        share = area / core
         print(f"utilization {share:.3f} of {core:.1f} um2 (target {low} to {high})")
         if not low <= share <= high:
             self.miss("utilization", f"{share:.3f} is outside {low} to {high}")
@@ -409,13 +417,988 @@ class Checker:
         print(f"routing layers: {', '.join(sorted(used))} (top {top}, flow {configured})")
 
 
+# top level, against flow/impost_igr/targets.json
+
+ORIENTATION_NAMES = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
+                     "FN": "MY", "FE": "MYR90", "FS": "MX", "FW": "MXR90"}
+ORIENTATION_MATRICES = {"R0": (1, 0, 0, 1), "R90": (0, -1, 1, 0), "R180": (-1, 0, 0, -1), "R270": (0, 1, -1, 0),
+                        "MY": (-1, 0, 0, 1), "MYR90": (0, -1, -1, 0), "MX": (1, 0, 0, -1), "MXR90": (0, 1, 1, 0)}
+EDGES = ("N", "S", "E", "W")
+LANES_PER_HALF = 4
+RESERVED_LAYER = "M7"
+PITCH_TOLERANCE_UM = 0.002
+
+
+class Unreadable(Exception):
+    pass
+
+
+def transform(box, orientation, origin=(0, 0)):
+    a, b, c, d = ORIENTATION_MATRICES[orientation]
+    x0, y0, x1, y1 = box
+    xs = [a * x + b * y for x, y in ((x0, y0), (x1, y1))]
+    ys = [c * x + d * y for x, y in ((x0, y0), (x1, y1))]
+    return (min(xs) + origin[0], min(ys) + origin[1], max(xs) + origin[0], max(ys) + origin[1])
+
+
+def lef_box(words):
+    numbers = [float(word) for word in words[1:] if re.fullmatch(r"-?[\d.]+", word)]
+    if words[1:2] == ["MASK"]:
+        numbers = numbers[1:]
+    xs, ys = numbers[0::2], numbers[1::2]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def read_macro_lefs(paths):
+    """Macros with their pins' shapes and obstruction layers, the shapes of every fixed via by layer,
+    and the default width of every routing layer, all in um."""
+    macros, vias, widths = {}, {}, {}
+    for path in paths:
+        macro = pin = via = routing_layer = None
+        in_obs = in_properties = False
+        layer = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if via is not None:
+                if words[0] == "LAYER":
+                    layer = words[1]
+                    vias[via].setdefault(layer, [])
+                elif words[0] == "RECT":
+                    vias[via][layer].append(lef_box(words))
+                elif words[0] == "END" and words[1:2] == [via]:
+                    via = None
+                continue
+            if routing_layer is not None:
+                if words[0] == "WIDTH":
+                    widths.setdefault(routing_layer, float(words[1]))
+                elif words[0] == "END" and words[1:2] == [routing_layer]:
+                    routing_layer = None
+                continue
+            if in_properties:
+                in_properties = words[:2] != ["END", "PROPERTYDEFINITIONS"]
+                continue
+            if macro is None:
+                if words[0] == "PROPERTYDEFINITIONS":
+                    in_properties = True
+                elif words[0] == "MACRO":
+                    macro = macros.setdefault(words[1], {"class": "", "size": None, "pins": {}, "obs": set()})
+                    name = words[1]
+                elif words[0] == "VIA" and len(words) > 1:
+                    via = words[1]
+                    vias[via] = {}
+                elif words[0] == "LAYER" and len(words) == 2:
+                    routing_layer = words[1]
+                continue
+            if words[0] == "END" and words[1:2] == [name] and pin is None:
+                macro = None
+            elif in_obs:
+                if words[0] == "LAYER":
+                    macro["obs"].add(words[1])
+                elif words[0] == "END":
+                    in_obs = False
+            elif pin is not None:
+                if words[0] == "END" and words[1:2] == [pin["name"]]:
+                    pin = None
+                elif words[0] in ("DIRECTION", "USE"):
+                    pin[words[0].lower()] = words[1]
+                elif words[0] == "LAYER":
+                    layer = words[1]
+                elif words[0] in ("RECT", "POLYGON"):
+                    pin["shapes"].append((layer, lef_box(words)))
+            elif words[0] == "CLASS":
+                macro["class"] = words[1]
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = {"name": words[1], "use": "SIGNAL", "direction": "INPUT", "shapes": []}
+                macro["pins"][words[1]] = pin
+            elif words[0] == "OBS":
+                in_obs = True
+    return macros, {"vias": vias, "widths": widths}
+
+
+def def_point(words, index):
+    """The point opening at words[index] ('('), with '*' left as None."""
+    if words[index] != "(":
+        raise Unreadable(f"expected a point, found {' '.join(words[index:index + 4])}")
+    return [None if word == "*" else int(word) for word in words[index + 1:index + 3]]
+
+
+def read_top_def(path, lef, watched=RESERVED_LAYER):
+    """Header, components, pins and blockages of a DEF, the metal layers of its wiring, and every wire and via
+    shape drawn on the watched layer."""
+    design = {"name": None, "units": None, "die": None, "sites": set(), "components": {}, "pins": {},
+              "blockages": [], "signal_layers": set(), "supply_layers": set(), "sections": set(), "watched": []}
+    vias = {}
+    widths = {}
+    section = None
+    tokens = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "DESIGN":
+                    design["name"] = words[1]
+                elif words[0] == "UNITS":
+                    design["units"] = units = int(words[3])
+                    vias = {name: {layer: [tuple(round(value * units) for value in box) for box in boxes]
+                                   for layer, boxes in shapes.items()} for name, shapes in lef["vias"].items()}
+                    widths = {layer: round(width * units) for layer, width in lef["widths"].items()}
+                elif words[0] == "DIEAREA":
+                    numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                    if len(numbers) != 4:
+                        raise Unreadable(f"DIEAREA is not a rectangle: {line.strip()}")
+                    design["die"] = numbers
+                elif words[0] == "ROW":
+                    design["sites"].add(words[2])
+                elif words[0] in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS", "NONDEFAULTRULES"):
+                    section = words[0]
+                    design["sections"].add(section)
+                continue
+            if words[0] == "END" and words[1:2] == [section]:
+                section = None
+                continue
+            if section in ("NETS", "SPECIALNETS"):
+                read_wiring(design, section, words, vias, widths, watched)
+                continue
+            if section == "NONDEFAULTRULES":
+                for index, word in enumerate(words[:-3]):
+                    if word == "LAYER" and words[index + 2] == "WIDTH":
+                        layer, width = words[index + 1], int(words[index + 3])
+                        widths[layer] = max(widths.get(layer, 0), width)
+                continue
+            tokens.extend(words)
+            if words[-1] != ";":
+                continue
+            if tokens[0] != "-":
+                raise Unreadable(f"cannot read {section} statement {' '.join(tokens[:6])}")
+            if section == "VIAS":
+                vias[tokens[1].replace("\\", "")] = via_shapes(tokens)
+            elif section == "COMPONENTS":
+                read_component(design, tokens)
+            elif section == "PINS":
+                read_pin(design, tokens)
+            elif section == "BLOCKAGES":
+                read_blockage(design, tokens)
+            tokens = []
+    if section is not None:
+        raise Unreadable(f"{path} ends inside {section}")
+    for key in ("name", "units", "die"):
+        if design[key] is None:
+            raise Unreadable(f"{path} has no {key.upper() if key != 'name' else 'DESIGN'} line")
+    for kind in ("signal_layers", "supply_layers"):
+        design[kind] = {layer for layer in design[kind] if LAYER_NUMBER.match(layer)}
+    return design
+
+
+def via_shapes(tokens):
+    """Metal and cut shapes of a DEF via by layer, from its rectangles or from its via rule's parameters."""
+    shapes = collections.defaultdict(list)
+    if "VIARULE" in tokens:
+        values = {}
+        for key, count in (("CUTSIZE", 2), ("LAYERS", 3), ("CUTSPACING", 2), ("ENCLOSURE", 4), ("ROWCOL", 2),
+                           ("ORIGIN", 2), ("OFFSET", 4)):
+            if key in tokens:
+                at = tokens.index(key)
+                values[key] = tokens[at + 1:at + 1 + count]
+        bottom, cut, top = values["LAYERS"]
+        cut_x, cut_y = map(int, values["CUTSIZE"])
+        space_x, space_y = map(int, values["CUTSPACING"])
+        rows, columns = map(int, values.get("ROWCOL", ["1", "1"]))
+        enclosure = list(map(int, values["ENCLOSURE"]))
+        origin = list(map(int, values.get("ORIGIN", ["0", "0"])))
+        offset = list(map(int, values.get("OFFSET", ["0", "0", "0", "0"])))
+        half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+        half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+        for layer, grow_x, grow_y, shift_x, shift_y in ((bottom, enclosure[0], enclosure[1], offset[0], offset[1]),
+                                                       (top, enclosure[2], enclosure[3], offset[2], offset[3])):
+            x, y = origin[0] + shift_x, origin[1] + shift_y
+            shapes[layer].append((x - half_x - grow_x, y - half_y - grow_y, x + half_x + grow_x, y + half_y + grow_y))
+        shapes[cut].append((origin[0] - half_x, origin[1] - half_y, origin[0] + half_x, origin[1] + half_y))
+        return dict(shapes)
+    for index, word in enumerate(tokens):
+        if word == "RECT":
+            (x0, y0), (x1, y1) = def_point(tokens, index + 2), def_point(tokens, index + 6)
+            shapes[tokens[index + 1]].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        elif word == "POLYGON":
+            raise Unreadable(f"via {tokens[1]} is a polygon, which this script does not read")
+    return dict(shapes)
+
+
+def read_wiring(design, section, words, vias, widths, watched):
+    """One line of NETS or SPECIALNETS: the layers that its path is drawn on, and its shapes on the watched layer."""
+    layers = design["signal_layers" if section == "NETS" else "supply_layers"]
+    if words[0] == "+" and words[1] in ("RECT", "POLYGON", "VIA"):
+        if words[1] != "RECT":
+            raise Unreadable(f"{section} holds a {words[1]} shape, which this script does not read")
+        layers.add(words[2])
+        if words[2] == watched:
+            (x0, y0), (x1, y1) = def_point(words, 3), def_point(words, 7)
+            design["watched"].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        return
+    start = next((index for index, word in enumerate(words) if word in ("ROUTED", "NEW", "FIXED", "COVER")), None)
+    if start is None:
+        if words[0] == "(" and re.fullmatch(r"-?\d+|\*", words[1]) and re.fullmatch(r"-?\d+|\*", words[2]):
+            raise Unreadable(f"a path of {section} runs on over a line break, which this script does not read")
+        return
+    layer = words[start + 1]
+    layers.add(layer)
+    index = start + 2
+    width = widths.get(layer)
+    if section == "SPECIALNETS" and re.fullmatch(r"\d+", words[index]):
+        width = int(words[index])
+        index += 1
+    if width is None:
+        raise Unreadable(f"no width for {layer}")
+    last = None
+    while index < len(words):
+        word = words[index]
+        if word == "(":
+            end = words.index(")", index)
+            x, y = (last[axis] if value == "*" else int(value) for axis, value in enumerate(words[index + 1:index + 3]))
+            if last is not None and layer == watched and words[index - 1] != "VIRTUAL":
+                half = width / 2
+                design["watched"].append((min(last[0], x) - half, min(last[1], y) - half,
+                                          max(last[0], x) + half, max(last[1], y) + half))
+            last = (x, y)
+            index = end + 1
+        elif word == "+":
+            index += 3 if words[index + 1] in ("SHAPE", "MASK", "STYLE") else 2
+        elif word in ("MASK", "STYLE", "TAPERRULE"):
+            index += 2
+        elif word in ("TAPER", "VIRTUAL", ";"):
+            index += 1
+        elif word == "RECT":
+            dx0, dy0, dx1, dy1 = (int(value) for value in words[index + 2:index + 6])
+            if layer == watched and last is not None:
+                design["watched"].append((last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1))
+            index += 7
+        else:
+            name = word.replace("\\", "")
+            if name not in vias:
+                raise Unreadable(f"{section} uses via {name}, which neither the DEF nor a LEF defines")
+            if last is None:
+                raise Unreadable(f"{section} places via {name} before any point")
+            orientation = "R0"
+            if index + 1 < len(words) and words[index + 1] in ORIENTATION_NAMES:
+                orientation = ORIENTATION_NAMES[words[index + 1]]
+                index += 1
+            metals = [key for key in vias[name] if LAYER_NUMBER.match(key)]
+            layers.update(metals)
+            for box in vias[name].get(watched, []):
+                design["watched"].append(transform(box, orientation, last))
+            if layer in metals and len(metals) == 2:
+                layer = metals[1 - metals.index(layer)]
+                if section == "NETS":
+                    width = widths.get(layer, width)
+            index += 1
+
+
+def read_component(design, tokens):
+    name, master = tokens[1].replace("\\", ""), tokens[2]
+    place = None
+    for index, word in enumerate(tokens):
+        if word in ("PLACED", "FIXED", "COVER"):
+            x, y = def_point(tokens, index + 1)
+            orientation = ORIENTATION_NAMES.get(tokens[index + 5])
+            if orientation is None:
+                raise Unreadable(f"component {name} has orientation {tokens[index + 5]}")
+            place = (x, y, orientation)
+    design["components"][name] = {"master": master, "place": place}
+
+
+def read_pin(design, tokens):
+    name = tokens[1].replace("\\", "")
+    ports = [{"shapes": [], "place": None}]
+    pin = {"shapes": [], "use": "SIGNAL", "special": "SPECIAL" in tokens}
+    index = 2
+    while index < len(tokens):
+        word = tokens[index]
+        if word == "PORT":
+            if ports[-1]["shapes"] or ports[-1]["place"]:
+                ports.append({"shapes": [], "place": None})
+        elif word == "USE":
+            pin["use"] = tokens[index + 1]
+        elif word == "LAYER":
+            layer = tokens[index + 1]
+            index += 2
+            while tokens[index] != "(":
+                index += 2
+            (x0, y0), (x1, y1) = def_point(tokens, index), def_point(tokens, index + 4)
+            ports[-1]["shapes"].append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+            index += 7
+        elif word in ("POLYGON", "VIA"):
+            raise Unreadable(f"pin {name} has a {word} shape, which this script does not read")
+        elif word in ("PLACED", "FIXED", "COVER"):
+            x, y = def_point(tokens, index + 1)
+            if tokens[index + 5] not in ORIENTATION_NAMES:
+                raise Unreadable(f"pin {name} has orientation {tokens[index + 5]}")
+            ports[-1]["place"] = (x, y, ORIENTATION_NAMES[tokens[index + 5]])
+            index += 5
+        index += 1
+    for port in ports:
+        if port["shapes"] and port["place"] is None:
+            raise Unreadable(f"pin {name} has shapes but no placement")
+        for layer, box in port["shapes"]:
+            x, y, orientation = port["place"]
+            pin["shapes"].append((layer, transform(box, orientation, (x, y))))
+    design["pins"][name] = pin
+
+
+def read_blockage(design, tokens):
+    layer = tokens[2] if tokens[1] == "LAYER" else None
+    kind = "routing" if layer else tokens[1]
+    if "POLYGON" in tokens:
+        raise Unreadable(f"a {kind} blockage is a polygon, which this script does not read")
+    for index, word in enumerate(tokens):
+        if word == "RECT":
+            (x0, y0), (x1, y1) = def_point(tokens, index + 1), def_point(tokens, index + 5)
+            design["blockages"].append((kind, layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+
+
+class Targets:
+    """targets.json, with a record of the keys read so that any other key is reported."""
+
+    def __init__(self, data):
+        self.data = data
+        self.read = set()
+
+    def get(self, *path):
+        node = self.data
+        for key in path:
+            if not isinstance(node, dict) or key not in node:
+                raise Unreadable(f"targets.json has no {'.'.join(path)}")
+            node = node[key]
+        self.read.add(path)
+        return node
+
+    def number(self, *path):
+        value = self.get(*path)
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            raise Unreadable(f"{'.'.join(path)} is not a number")
+        return value
+
+    def text(self, *path, allowed=None):
+        value = self.get(*path)
+        if not isinstance(value, str) or (allowed and value not in allowed):
+            choices = sorted(allowed) if allowed else "the strings"
+            raise Unreadable(f"{'.'.join(path)} = {value!r} is not one of {choices}")
+        return value
+
+    def limits(self, *path):
+        value = self.get(*path)
+        if not isinstance(value, dict) or not value or set(value) - {"min", "max"}:
+            raise Unreadable(f"{'.'.join(path)} is not a range of min and max")
+        low = self.number(*path, "min") if "min" in value else None
+        high = self.number(*path, "max") if "max" in value else None
+        return low, high
+
+    def skip(self, path):
+        self.read.add(path)
+
+    def unread(self, node=None, path=()):
+        node = self.data if node is None else node
+        left = []
+        for key, value in node.items():
+            here = path + (key,)
+            if here in self.read:
+                continue
+            if isinstance(value, dict) and any(read[:len(here)] == here for read in self.read):
+                left += self.unread(value, here)
+            else:
+                left.append(".".join(here))
+        return left
+
+
+def within(value, low, high):
+    return (low is None or value >= low) and (high is None or value <= high)
+
+
+def range_text(low, high, unit=""):
+    if low is not None and high is not None:
+        return f"{low:g} to {high:g}{unit}"
+    return f"min {low:g}{unit}" if low is not None else f"max {high:g}{unit}"
+
+
+def top_layer(layers):
+    numbered = [layer_number(layer) for layer in layers if layer_number(layer) is not None]
+    return f"M{max(numbered)}" if numbered else None
+
+
+def supply_figure(supply):
+    return "; ".join(f"{name} on {', '.join(sorted(layers, key=lambda layer: layer_number(layer) or 0))}"
+                     for name, layers in sorted(supply.items()))
+
+
+def edge_of(box, die):
+    """Die edge that a pin shape touches, None if none."""
+    x0, y0, x1, y1 = box
+    for edge, touches in (("S", y0 <= die[1]), ("N", y1 >= die[3]), ("W", x0 <= die[0]), ("E", x1 >= die[2])):
+        if touches:
+            return edge
+    return None
+
+
+def nearest_edge(box, die):
+    x0, y0, x1, y1 = box
+    distance = {"S": y0 - die[1], "N": die[3] - y1, "W": x0 - die[0], "E": die[2] - x1}
+    edge = min(distance, key=distance.get)
+    return edge, distance[edge]
+
+
+class TopChecker:
+    def __init__(self, targets, design, macros, units):
+        self.targets = targets
+        self.design = design
+        self.macros = macros
+        self.units = units
+        self.failed = False
+        self.unchecked = []
+        die = design["die"]
+        self.die = die
+        self.centre_x = (die[0] + die[2]) / 2
+        self.instances = {}
+        self.partition_boxes = None
+
+    def um(self, value):
+        return value / self.units
+
+    def report(self, name, figure, target, ok):
+        print(f"{name:<42} {figure:<52} {target:<20} {'ok' if ok else 'FAIL'}")
+        self.failed |= not ok
+
+    def error(self, name, text):
+        print(f"{name:<42} ERROR {text}")
+        self.failed = True
+
+    def not_checked(self, name, reason):
+        print(f"{name:<42} not checked: {reason}")
+        self.unchecked.append(name)
+
+    def run(self, name, check):
+        try:
+            check()
+        except (Unreadable, Unjudged, OSError, KeyError, ValueError, IndexError, TypeError,
+                json.JSONDecodeError) as error:
+            self.error(name, error)
+            self.targets.skip(tuple(name.split(".")))
+
+    def lef(self, master):
+        if master not in self.macros or self.macros[master]["size"] is None:
+            raise Unreadable(f"no LEF with the size of {master}")
+        return self.macros[master]
+
+    def placed(self, master):
+        """Instances of a master with their boxes in DEF units, by name."""
+        if master in self.instances:
+            return self.instances[master]
+        width, height = self.lef(master)["size"]
+        found = {}
+        for name, component in self.design["components"].items():
+            if component["master"] != master:
+                continue
+            if component["place"] is None:
+                raise Unreadable(f"{name} is not placed")
+            x, y, orientation = component["place"]
+            frame = transform((0, 0, round(width * self.units), round(height * self.units)), orientation)
+            box = (x, y, x + frame[2] - frame[0], y + frame[3] - frame[1])
+            found[name] = {"box": box, "orientation": orientation}
+        self.instances[master] = found
+        return found
+
+    def macro_boxes(self):
+        boxes = {}
+        for name, component in self.design["components"].items():
+            master = self.macros.get(component["master"])
+            if master and master["class"] == "BLOCK" and component["place"]:
+                boxes[name] = self.placed(component["master"])[name]["box"]
+        return boxes
+
+    # design and kit
+    def identity(self):
+        name = self.targets.text("design")
+        self.report("design", self.design["name"], name, self.design["name"] == name)
+        kit = self.targets.text("kit")
+        sites = sorted(self.design["sites"])
+        if not sites:
+            raise Unreadable("the DEF has no ROW lines, so its site and kit cannot be read")
+        self.report("kit", f"rows on {', '.join(sites)}", kit,
+                    all(site.lower().startswith(kit.lower()) for site in sites))
+
+    # outline
+    def outline(self):
+        x0, y0, x1, y1 = self.die
+        width, height = self.um(x1 - x0), self.um(y1 - y0)
+        sizes = (("width_um", width, " um"), ("height_um", height, " um"), ("aspect", width / height, ""))
+        for key, value, unit in sizes:
+            low, high = self.targets.limits("outline", key)
+            self.report(f"outline.{key}", f"{value:.3f}{unit}", range_text(low, high, unit), within(value, low, high))
+
+    # partitions
+    def partitions(self, partition_def, partition_lefs, technology):
+        master = self.targets.text("partitions", "master")
+        pattern = self.targets.text("partitions", "instances")
+        found = self.placed(master)
+        named = [name for name in found if fnmatch.fnmatchcase(name, pattern)]
+        self.report("partitions.instances", f"{len(named)} of {len(found)} {master} named {pattern}", pattern,
+                    len(named) == len(found))
+        count = self.targets.number("partitions", "count")
+        self.report("partitions.count", f"{len(found)}", f"{count}", len(found) == count)
+        if not found:
+            raise Unreadable(f"the DEF places no {master}")
+
+        edge = self.targets.text("partitions", "edge", allowed=EDGES)
+        self.edge_row("partitions.edge", found, edge)
+
+        order = self.targets.text("partitions", "order", allowed={"west_to_east_by_index"})
+        index = {}
+        for name in found:
+            match = re.search(r"(\d+)$", name)
+            if not match:
+                raise Unreadable(f"partition {name} has no index")
+            index[name] = int(match.group(1))
+        self.partition_boxes = {index[name]: found[name]["box"] for name in found}
+        by_index = sorted(found, key=index.get)
+        by_x = sorted(found, key=lambda name: found[name]["box"][0])
+        self.report("partitions.order", " ".join(by_x), order.replace("_", " "), by_index == by_x)
+
+        orientation = self.targets.text("partitions", "orientation", allowed=set(ORIENTATION_MATRICES))
+        self.orientations("partitions.orientation", found, lambda name: orientation)
+
+        low, high = self.targets.limits("partitions", "channel_um")
+        gaps = [(self.um(found[east]["box"][0] - found[west]["box"][2]), west, east)
+                for west, east in zip(by_x, by_x[1:])]
+        widest = max(gaps)
+        narrowest = min(gaps)
+        self.report("partitions.channel_um",
+                    f"{narrowest[0]:.3f} to {widest[0]:.3f} um, widest {widest[1]}-{widest[2]}",
+                    range_text(low, high, " um"), within(widest[0], low, high) and within(narrowest[0], low, high)
+                    and narrowest[0] >= 0)
+
+        low, high = self.targets.limits("partitions", "placed_utilization")
+        if partition_def is None:
+            self.not_checked("partitions.placed_utilization", "no partition DEF given (--partition-def)")
+        else:
+            lane = read_def(partition_def)
+            share, core = Checker(lane, partition_lefs, {}, None).placed_share()
+            self.report("partitions.placed_utilization", f"{share:.3f} of {core:.1f} um2", range_text(low, high),
+                        within(share, low, high))
+
+        layer = self.targets.text("partitions", "top_layer")
+        abstract = self.lef(master)
+        drawn = set(abstract["obs"]) | {shape[0] for pin in abstract["pins"].values() for shape in pin["shapes"]}
+        figure = f"abstract up to {top_layer(drawn)}"
+        highest = [top_layer(drawn)]
+        if partition_def is not None:
+            routed = read_top_def(partition_def, technology)
+            wiring = routed["signal_layers"] | routed["supply_layers"]
+            if not wiring:
+                raise Unreadable(f"{partition_def} holds no routing")
+            figure += f", routed up to {top_layer(wiring)}"
+            highest.append(top_layer(wiring))
+        self.report("partitions.top_layer", figure, f"max {layer}",
+                    all(top and layer_number(top) <= layer_number(layer) for top in highest))
+
+        layer = self.targets.text("partitions", "supply_pin_layer")
+        supply = {pin["name"]: {shape[0] for shape in pin["shapes"]}
+                  for pin in abstract["pins"].values() if pin["use"] in ("POWER", "GROUND")}
+        if not supply:
+            raise Unreadable(f"the {master} abstract has no supply pins")
+        self.report("partitions.supply_pin_layer", supply_figure(supply), layer,
+                    all(layers == {layer} for layers in supply.values()))
+
+    def edge_row(self, name, found, edge):
+        """Instances in one row along a die edge, nothing of the other macros between it and that edge."""
+        distances = set()
+        wrong = []
+        for instance, placed in found.items():
+            nearest, distance = nearest_edge(placed["box"], self.die)
+            distances.add(distance)
+            if nearest != edge:
+                wrong.append(instance)
+        others = [box for instance, box in self.macro_boxes().items() if instance not in found]
+        own = [placed["box"] for placed in found.values()]
+        if edge in ("N", "S"):
+            outer = (lambda box: box[3]) if edge == "N" else (lambda box: -box[1])
+            inner = (lambda box: box[1]) if edge == "N" else (lambda box: -box[3])
+        else:
+            outer = (lambda box: box[2]) if edge == "E" else (lambda box: -box[0])
+            inner = (lambda box: box[0]) if edge == "E" else (lambda box: -box[2])
+        row_inner = min(inner(box) for box in own)
+        beyond = [box for box in others if outer(box) > row_inner]
+        figure = (f"{len(found) - len(wrong)} of {len(found)} nearest {edge}, "
+                  f"{self.um(min(distances)):.3f} to {self.um(max(distances)):.3f} um from it")
+        if beyond:
+            figure += f", {len(beyond)} other macros reach into the row"
+        self.report(name, figure, f"row along {edge}", not wrong and len(distances) == 1 and not beyond)
+
+    def orientations(self, name, found, wanted):
+        wrong = [instance for instance, placed in found.items() if placed["orientation"] != wanted(instance)]
+        seen = sorted({placed["orientation"] for placed in found.values()})
+        figure = f"{len(found) - len(wrong)} of {len(found)} as targeted ({', '.join(seen)})"
+        if wrong:
+            figure += f", {wrong[0]} is {found[wrong[0]]['orientation']}"
+        self.report(name, figure, " ".join(sorted({wanted(instance) for instance in found})), not wrong)
+
+    # SRAM row
+    def srams(self):
+        master = "fakeram7_64x256"
+        path = ("macros", master)
+        found = self.placed(master)
+        count = self.targets.number(*path, "count")
+        self.report(f"macros.{master}.count", f"{len(found)}", f"{count}", len(found) == count)
+
+        edge = self.targets.text(*path, "row", allowed=EDGES)
+        self.edge_row(f"macros.{master}.row", found, edge)
+
+        pairs = self.targets.text(*path, "pairs")
+        match = re.fullmatch(r"bank b holds macros 2b \((\w+)\) and 2b\+1 \((\w+)\), west to east", pairs)
+        if not match:
+            raise Unreadable(f"cannot read macros.{master}.pairs: {pairs!r}")
+        leaves = match.groups()
+        slot = {}
+        for name in found:
+            parsed = re.fullmatch(r"u_land(\d+)\.g_bank\[(\d+)\]\..*\.(\w+)", name)
+            if not parsed or parsed.group(3) not in leaves:
+                raise Unreadable(f"{name} has no bank or no leaf {' or '.join(leaves)}")
+            slot[name] = (LANES_PER_HALF * int(parsed.group(1)) + int(parsed.group(2)), leaves.index(parsed.group(3)))
+        by_x = sorted(found, key=lambda name: found[name]["box"][0])
+        expected = [(bank, leaf) for bank in range(len(found) // 2) for leaf in (0, 1)]
+        order = [slot[name] for name in by_x]
+        first_wrong = next((position for position, pair in enumerate(order) if position >= len(expected)
+                            or pair != expected[position]), None)
+        figure = (f"banks 0 to {len(found) // 2 - 1} in order" if first_wrong is None
+                  else f"position {first_wrong} holds {by_x[first_wrong]}")
+        self.report(f"macros.{master}.pairs", figure, "2b, 2b+1 west to east", first_wrong is None)
+
+        orientation = self.targets.get(*path, "orientation")
+        if not isinstance(orientation, dict) or set(orientation) != set(leaves) \
+                or not set(orientation.values()) <= set(ORIENTATION_MATRICES):
+            raise Unreadable(f"macros.{master}.orientation should give one orientation to each of {', '.join(leaves)}")
+        self.orientations(f"macros.{master}.orientation", found, lambda name: orientation[name.rsplit(".", 1)[1]])
+
+        banks = collections.defaultdict(dict)
+        for name in found:
+            banks[slot[name][0]][slot[name][1]] = name
+        if any(len(pair) != 2 for pair in banks.values()):
+            raise Unreadable("a bank lacks one of its two macros")
+
+        facing = self.targets.text(*path, "pin_edge", allowed={"faces the bank channel"})
+        wrong = []
+        for bank, pair in sorted(banks.items()):
+            for leaf, side in ((0, "E"), (1, "W")):
+                name = pair[leaf]
+                if self.pin_side(master, found[name]) != side:
+                    wrong.append(name)
+        figure = f"{len(found) - len(wrong)} of {len(found)} facing their channel"
+        if wrong:
+            figure += f", {wrong[0]} faces {self.pin_side(master, found[wrong[0]])}"
+        self.report(f"macros.{master}.pin_edge", figure, facing, not wrong)
+
+        low, high = self.targets.limits(*path, "channel_um")
+        channels = [self.um(found[pair[1]]["box"][0] - found[pair[0]]["box"][2]) for _, pair in sorted(banks.items())]
+        self.report(f"macros.{master}.channel_um", f"{min(channels):.3f} to {max(channels):.3f} um",
+                    range_text(low, high, " um"), all(within(width, low, high) for width in channels))
+
+    def pin_side(self, master, placed):
+        """Die-relative side of a placed macro that most of its signal pins sit on."""
+        width, height = self.lef(master)["size"]
+        count = collections.Counter()
+        for pin in self.lef(master)["pins"].values():
+            if pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+                continue
+            xs = [(box[0] + box[2]) / 2 for _, box in pin["shapes"]]
+            ys = [(box[1] + box[3]) / 2 for _, box in pin["shapes"]]
+            x, y = sum(xs) / len(xs), sum(ys) / len(ys)
+            box = transform((x, y, x, y), placed["orientation"])
+            frame = transform((0, 0, width, height), placed["orientation"])
+            x, y = box[0] - frame[0], box[1] - frame[1]
+            span_x, span_y = frame[2] - frame[0], frame[3] - frame[1]
+            distance = {"W": x, "E": span_x - x, "S": y, "N": span_y - y}
+            count[min(distance, key=distance.get)] += 1
+        if not count:
+            raise Unreadable(f"the {master} LEF has no signal pin shapes")
+        return count.most_common(1)[0][0]
+
+    # register files
+    def regfiles(self):
+        master = "fakeregfile_32x46"
+        path = ("macros", master)
+        found = self.placed(master)
+        count = self.targets.number(*path, "count")
+        self.report(f"macros.{master}.count", f"{len(found)}", f"{count}", len(found) == count)
+
+        lane = {}
+        for name in found:
+            parsed = re.fullmatch(r"u_align(\d+)\..*u_regfile(\d+)\.u_rf\d+", name)
+            if not parsed:
+                raise Unreadable(f"{name} has no lane")
+            lane[name] = LANES_PER_HALF * int(parsed.group(1)) + int(parsed.group(2))
+        per_partition = self.targets.number(*path, "per_partition")
+        partitions = self.partition_boxes
+        if partitions is None:
+            raise Unreadable("the partitions could not be read, so the register files have nothing to stand on")
+        counts = collections.Counter(lane.values())
+        per_lane = [counts.get(index, 0) for index in sorted(partitions)]
+        self.report(f"macros.{master}.per_partition", f"{min(per_lane)} to {max(per_lane)}", f"{per_partition}",
+                    set(per_lane) == {per_partition} and set(counts) <= set(partitions))
+
+        self.targets.text(*path, "row", allowed={"directly north of the partition of their lane"})
+        others = self.macro_boxes()
+        wrong = []
+        gaps = []
+        for name in found:
+            box = found[name]["box"]
+            partition = partitions.get(lane[name])
+            if partition is None:
+                wrong.append(name)
+                continue
+            overlap = min(box[2], partition[2]) - max(box[0], partition[0])
+            between = [other for instance, other in others.items()
+                       if instance != name and other != partition and min(other[2], box[2]) > max(other[0], box[0])
+                       and other[1] < box[1] and other[3] > partition[3]]
+            gaps.append(self.um(box[1] - partition[3]))
+            if overlap <= 0 or box[1] < partition[3] or between:
+                wrong.append(name)
+        figure = f"{len(found) - len(wrong)} of {len(found)} over their partition"
+        if gaps:
+            figure += f", {min(gaps):.3f} to {max(gaps):.3f} um above it"
+        if wrong:
+            figure += f", not {wrong[0]}"
+        self.report(f"macros.{master}.row", figure, "north of own partition", not wrong)
+
+        orientation = self.targets.text(*path, "orientation", allowed=set(ORIENTATION_MATRICES))
+        self.orientations(f"macros.{master}.orientation", found, lambda name: orientation)
+
+    # pins
+    def pins(self):
+        signal = {name: pin for name, pin in self.design["pins"].items() if not pin["special"]}
+        if not signal:
+            raise Unreadable("the DEF has no signal pins")
+        edge_of_pin = {}
+        for name, pin in signal.items():
+            if not pin["shapes"]:
+                raise Unreadable(f"pin {name} has no placed shape")
+            edges = {edge_of(box, self.die) for _, box in pin["shapes"]}
+            edge_of_pin[name] = edges.pop() if len(edges) == 1 else None
+
+        claimed = collections.defaultdict(list)
+        for edge in EDGES:
+            patterns = self.targets.get("pins", edge)
+            if not isinstance(patterns, list) or not all(isinstance(pattern, str) for pattern in patterns):
+                raise Unreadable(f"pins.{edge} is not a list of patterns")
+            members = []
+            for pattern in patterns:
+                matched = [name for name in signal if fnmatch.fnmatchcase(name, pattern)]
+                if not matched:
+                    self.report(f"pins.{edge}", f"no pin matches {pattern}", edge, False)
+                members += matched
+            for name in members:
+                claimed[name].append(edge)
+            away = sorted(name for name in set(members) if edge_of_pin[name] != edge)
+            figure = f"{len(set(members)) - len(away)} of {len(set(members))} on {edge}"
+            if away:
+                figure += f", {away[0]} on {edge_of_pin[away[0]] or 'no edge'}"
+            self.report(f"pins.{edge}", figure, f"{edge} ({', '.join(patterns)})", not away)
+        stray = sorted(name for name in signal if len(claimed.get(name, [])) != 1)
+        figure = f"{len(signal) - len(stray)} of {len(signal)} in exactly one edge's patterns"
+        if stray:
+            figure += f", not {stray[0]}"
+        self.report("pins (patterns)", figure, "every signal pin", not stray)
+
+        def centre_x(name):
+            xs = [(box[0] + box[2]) / 2 for _, box in signal[name]["shapes"]]
+            return sum(xs) / len(xs)
+
+        under = self.targets.get("pins", "lane_pins_under_partition")
+        if not isinstance(under, bool):
+            raise Unreadable("pins.lane_pins_under_partition is not true or false")
+        partitions = self.partition_boxes
+        if partitions is None:
+            raise Unreadable("the partitions could not be read, so the lane pins cannot be placed against them")
+        outside = []
+        lane_pins = 0
+        for name in signal:
+            match = re.match(r"lane(\d+)_", name)
+            if not match:
+                continue
+            lane_pins += 1
+            box = partitions.get(int(match.group(1)))
+            if box is None or not box[0] <= centre_x(name) <= box[2]:
+                outside.append(name)
+        figure = f"{lane_pins - len(outside)} of {lane_pins} under their partition"
+        if outside:
+            figure += f", not {outside[0]}"
+        self.report("pins.lane_pins_under_partition", figure, str(under).lower(),
+                    lane_pins > 0 and (not outside or not under))
+
+        for half in (0, 1):
+            side = self.targets.text("pins", f"out{half}_half", allowed={"W", "E"})
+            names = [name for name in signal if name.startswith(f"out{half}_")]
+            if not names:
+                raise Unreadable(f"the DEF has no out{half}_ pins")
+            xs = [centre_x(name) for name in names]
+            inside = [x < self.centre_x if side == "W" else x > self.centre_x for x in xs]
+            figure = f"{len(names)} pins at x {self.um(min(xs)):.3f} to {self.um(max(xs)):.3f} um"
+            self.report(f"pins.out{half}_half", figure, f"{side} of x {self.um(self.centre_x):.3f} um", all(inside))
+
+        low, high = self.targets.limits("pins", "core_clk_from_centre_um")
+        if "core_clk" not in signal:
+            raise Unreadable("the DEF has no core_clk pin")
+        offset = abs(self.um(centre_x("core_clk") - self.centre_x))
+        on_north = edge_of_pin["core_clk"] == "N"
+        self.report("pins.core_clk_from_centre_um", f"{offset:.3f} um{'' if on_north else ', not on N'}",
+                    range_text(low, high, " um"), within(offset, low, high) and on_north)
+
+    # layers
+    def routing(self):
+        signal_pins = [pin for pin in self.design["pins"].values() if not pin["special"]]
+        pin_layers = {layer for pin in signal_pins for layer, _ in pin["shapes"]}
+        wiring = self.design["signal_layers"]
+        if "NETS" not in self.design["sections"]:
+            raise Unreadable("the DEF has no NETS section")
+        wired = f"wires up to {top_layer(wiring)}" if wiring else "no signal wiring in this DEF"
+
+        limit = self.targets.text("routing", "signal_top_layer")
+        highest = top_layer(pin_layers | wiring)
+        self.report("routing.signal_top_layer", f"pins up to {top_layer(pin_layers)}, {wired}", f"max {limit}",
+                    highest is not None and layer_number(highest) <= layer_number(limit))
+
+        supply_only = self.targets.get("routing", "supply_only_layers")
+        if not isinstance(supply_only, list) or not all(isinstance(layer, str) for layer in supply_only):
+            raise Unreadable("routing.supply_only_layers is not a list of layers")
+        used = sorted((pin_layers | wiring) & set(supply_only))
+        self.report("routing.supply_only_layers", f"signal pins or wires on {', '.join(used)}" if used
+                    else f"no signal pin or wire on them, {wired}", ", ".join(supply_only), not used)
+        if not wiring:
+            self.not_checked("routing (signal wires)", "the DEF is not routed, so only the pins were read")
+
+        layer = self.targets.text("routing", "supply_pin_layer")
+        supply = {name: {shape[0] for shape in pin["shapes"]}
+                  for name, pin in self.design["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+        if not supply:
+            raise Unreadable("the DEF has no supply pins")
+        self.report("routing.supply_pin_layer", supply_figure(supply), layer,
+                    all(layers == {layer} for layers in supply.values()))
+
+    # M7 reservation
+    def reservation(self):
+        path = ("m7_reservation",)
+        direction = self.targets.text(*path, "direction", allowed={"vertical"})
+        low, high = self.targets.limits(*path, "share")
+        count = self.targets.number(*path, "stripes")
+        even = self.targets.get(*path, "evenly_spaced")
+        if not isinstance(even, bool):
+            raise Unreadable("m7_reservation.evenly_spaced is not true or false")
+        rects = [box for kind, layer, box in self.design["blockages"] if kind == "routing" and layer == RESERVED_LAYER]
+        if not rects:
+            missing = "" if "BLOCKAGES" in self.design["sections"] else " and no BLOCKAGES section"
+            raise Unreadable("the M7 reservation could not be read: "
+                             f"the DEF holds no routing blockage on {RESERVED_LAYER}{missing}")
+        x0, y0, x1, y1 = self.die
+
+        full = [box for box in rects if box[1] <= y0 and box[3] >= y1 and box[3] - box[1] > box[2] - box[0]]
+        self.report("m7_reservation.direction", f"{len(full)} of {len(rects)} blockages vertical over the full height",
+                    direction, len(full) == len(rects))
+
+        stripes = []
+        for box in sorted(rects):
+            if stripes and box[0] <= stripes[-1][1]:
+                stripes[-1][1] = max(stripes[-1][1], box[2])
+            else:
+                stripes.append([box[0], box[2]])
+        covered = sum(min(right, x1) - max(left, x0) for left, right in stripes if right > x0 and left < x1)
+        share = covered / (x1 - x0)
+        self.report("m7_reservation.share", f"{share:.4f} of the width ({self.um(covered):.3f} um)",
+                    range_text(low, high), within(share, low, high))
+        self.report("m7_reservation.stripes", f"{len(stripes)}", f"{count}", len(stripes) == count)
+
+        starts = [left for left, _ in stripes]
+        inside = []
+        for box in self.design["watched"]:
+            at = bisect.bisect_left(starts, box[2]) - 1
+            if at >= 0 and stripes[at][1] > box[0]:
+                inside.append(box)
+        figure = f"{len(inside)} of {len(self.design['watched'])} M7 wire and via shapes inside a stripe"
+        if inside:
+            figure += f", first at x {self.um(inside[0][0]):.3f} y {self.um(inside[0][1]):.3f} um"
+        self.report("m7_reservation (M7 drawn in stripes)", figure, "none", not inside)
+
+        if len(stripes) < 2:
+            raise Unreadable("fewer than two M7 stripes, so their spacing cannot be judged")
+        pitches = [self.um(right[0] - left[0]) for left, right in zip(stripes, stripes[1:])]
+        widths = [self.um(right - left) for left, right in stripes]
+        spread = max(max(pitches) - min(pitches), max(widths) - min(widths))
+        figure = f"pitch {min(pitches):.3f} to {max(pitches):.3f} um, width {min(widths):.3f} to {max(widths):.3f} um"
+        target = f"{str(even).lower()} (within {PITCH_TOLERANCE_UM * 1000:g} nm)"
+        self.report("m7_reservation.evenly_spaced", figure, target, (spread <= PITCH_TOLERANCE_UM) == even)
+
+    # datapath band, from the global-route report
+    def band(self, band_cut):
+        low, high = self.targets.limits("datapath_band", "horizontal_cut_share")
+        name = "datapath_band.horizontal_cut_share"
+        if band_cut is None:
+            self.not_checked(name, "a global-route figure that the DEF does not hold; give --band-cut")
+            return
+        report = json.loads(pathlib.Path(band_cut).read_text())
+        worst = report["worst"]
+        share = worst["share"]
+        if isinstance(share, bool) or not isinstance(share, (int, float)):
+            raise Unreadable(f"{band_cut} has no numeric worst share")
+        self.report(name, f"{share:.3f} at x {worst['x_um']} um ({worst['wires']} wires, {worst['tracks']} tracks)",
+                    range_text(low, high), within(share, low, high))
+
+
+def check_top(args):
+    try:
+        targets = Targets(json.loads(pathlib.Path(args.targets).read_text()))
+        macros, technology = read_macro_lefs(args.lef)
+        design = read_top_def(args.def_file, technology)
+        partition_lefs = read_lefs(args.lef) if args.partition_def else None
+        checker = TopChecker(targets, design, macros, design["units"])
+        checker.run("design", checker.identity)
+        checker.run("outline", checker.outline)
+        checker.run("partitions", lambda: checker.partitions(args.partition_def, partition_lefs, technology))
+        checker.run("macros.fakeram7_64x256", checker.srams)
+        checker.run("macros.fakeregfile_32x46", checker.regfiles)
+        checker.run("pins", checker.pins)
+        checker.run("routing", checker.routing)
+        checker.run("m7_reservation", checker.reservation)
+        checker.run("datapath_band", lambda: checker.band(args.band_cut))
+        for key in targets.unread():
+            checker.error(key, "unknown key in the targets")
+    except (Unreadable, Unjudged, OSError, KeyError, ValueError, IndexError, json.JSONDecodeError) as error:
+        print(f"CHECK ERROR: {error}")
+        return 1
+    if checker.failed:
+        print("CHECK FAIL")
+        return 1
+    print("CHECK PASS" + (f" (not checked: {', '.join(checker.unchecked)})" if checker.unchecked else ""))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--settings", help="partition: floorplan.toml")
+    parser.add_argument("--config", help="partition: the flow's config.mk")
+    parser.add_argument("--targets", help="top: targets.json, in place of --settings and --config")
+    parser.add_argument("--partition-def", help="top: the partition's routed DEF, for its utilization and layers")
+    parser.add_argument("--band-cut", help="top: band_cut.json of the global route")
     parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
+    if args.targets:
+        if args.settings or args.config:
+            parser.error("--targets takes neither --settings nor --config")
+        return check_top(args)
+    if not args.settings or not args.config:
+        parser.error("the partition needs --settings and --config")
+    if args.partition_def or args.band_cut:
+        parser.error("--partition-def and --band-cut belong to the top's check")
     try:
         settings = tomllib.loads(pathlib.Path(args.settings).read_text())
         design = read_def(args.def_file)
