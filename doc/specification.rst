@@ -1,5 +1,5 @@
 IMPOST-IGR specification
-========================
+=================
 
 IMPOST-IGR is the ingress of one 800G Ethernet lane group. Eight lanes arrive from their SerDes and FEC slices on their own recovered clocks. Each lane is locked and moved into the core clock by a hardened lane partition, ``igr_lane``. The top, ``impost_igr``, deskews the lanes of each port, reorders, descrambles and decodes them, realigns each packet to start a 64-byte word and writes it into on-chip banks. Two 512-bit valid/ready streams, one for each half of the group, carry the packets out cut-through. The block is built on ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
@@ -223,6 +223,8 @@ All clocks are asynchronous to each other. In shift mode (``test_mode`` = 1, ``s
 
 The functional clocks are held low in shift mode, and ``scan_clk`` is held low in functional mode. In shift mode ``scan_clk`` reaches the core and hclk muxes and each partition's lane mux through branches that are delayed in layout until the registers of every tree are clocked together. The crossings' first synchronizer stages and the core's configuration word are scan flops. Because ``scan_en`` holds their scan mux on the scan input in shift mode, their functional D inputs capture nothing in that mode, and the shift constraints give those D inputs no hold check.
 
+The wide core registers that hold their value load through the library's integrated clock gates instead of a hold multiplexer: each block FIFO row and bank, each word slot of a realigner, and each stream's queue entries and output register. A gate's test enable is tied low in the netlist and connected to ``scan_en`` when the flops are swapped for scan, so every gate passes the clock in shift mode.
+
 Each domain has one reset, asserted asynchronously and released by a two-flop synchronizer in the domain. All other registers reset synchronously.
 
 .. list-table::
@@ -444,7 +446,9 @@ Sizes
 
 The partition synthesizes to 7,810 cells (commit 552665a, with registers kept by name), against the plan's estimate of 18,000, so its planned size is corrected to about 8,000 cells. It is 9,609 cells once placed and routed, with its clock trees, scan flops and repair buffers, in a partition of 43 x 64 um sized for 58% utilization. Nothing was padded or cut to reach either figure.
 
-The top's own logic synthesizes to 122,473 cells at ``DESC_DEPTH`` = 4, against an estimate of 32,000 and a ceiling of 64,000. Each half's back end is about 31,000 cells and its front about 12,000, and the counters and their synchronizers into hclk take about 18,000. The descriptor depth moves the count by less than the run-to-run spread of synthesis (31,482, 31,169 and 32,822 cells a half at depths 2, 4 and 8), so ``DESC_DEPTH`` stays at the planned 4, which also gives the most margin for bursts of short packets. The top's size is an open item of the sign-off.
+The top's own logic first synthesized to 122,473 cells at ``DESC_DEPTH`` = 4, against an estimate of 32,000 and a ceiling of 64,000. The descriptor depth moves the count by less than the run-to-run spread of synthesis (31,482, 31,169 and 32,822 cells a half at depths 2, 4 and 8), so ``DESC_DEPTH`` stays at the planned 4, which also gives the most margin for bursts of short packets.
+
+Five changes then brought the top to 91,832 cells (28,963 registers), under the 96,000 that sign-off allows, with no function removed. The port counters count in Gray code alone (9,855 to 5,773 cells). The decode of each half keeps 8 register sets instead of 16, since units 1 to 3 use places of unit 0 that their modes leave free. The counter synchronizers hold their second stage inverted, which drops an inverter a bit. The wide registers that hold their value load through clock gates instead of hold multiplexers (about 19,000 cells), and the tracking passes block data inverted to the FIFO, which holds it inverted. The count is still 2.9 times the estimate. The synchronizer flops of the 72 counter buses (4,608), the two block FIFOs (4,544 flops) and the two streams' queues and output registers (4,096 flops) alone come to 13,248 cells.
 
 Implementation units
 --------------------
@@ -515,6 +519,15 @@ Implementation units
    * - ``igr_gray_counter``
      - both
      - 32-bit counter with a Gray output register
+   * - ``igr_port_gray_counter``
+     - top
+     - 32-bit counter held in Gray code alone, with a parity bit
+   * - ``igr_count_sync``
+     - top
+     - counter synchronizer whose second stage holds the complement
+   * - ``igr_clock_gate``
+     - top
+     - the library's integrated clock gate, with a latch model for simulation
    * - ``igr_sync``, ``igr_reset_sync``, ``igr_clock_mux``
      - both
      - synchronizer, reset synchronizer and clock mux wrappers

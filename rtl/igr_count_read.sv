@@ -33,31 +33,31 @@ module igr_count_read (
 
   // lane counters, one synchronizer per bus
   for (genvar i = 0; i < 8; i++) begin : g_lane
-    igr_sync #(.WIDTH(32)) u_sync_hdr0 (
+    igr_count_sync #(.WIDTH(32)) u_sync_hdr0 (
       .clk (clk),
       .d   (hdr0_gray[i]),
       .q   (hdr0_sync[i])
     );
 
-    igr_sync #(.WIDTH(32)) u_sync_hdr1 (
+    igr_count_sync #(.WIDTH(32)) u_sync_hdr1 (
       .clk (clk),
       .d   (hdr1_gray[i]),
       .q   (hdr1_sync[i])
     );
 
-    igr_sync #(.WIDTH(32)) u_sync_bip (
+    igr_count_sync #(.WIDTH(32)) u_sync_bip (
       .clk (clk),
       .d   (bip_gray[i]),
       .q   (bip_sync[i])
     );
 
-    igr_sync #(.WIDTH(32)) u_sync_block_loss (
+    igr_count_sync #(.WIDTH(32)) u_sync_block_loss (
       .clk (clk),
       .d   (block_loss_gray[i]),
       .q   (block_loss_sync[i])
     );
 
-    igr_sync #(.WIDTH(32)) u_sync_am_loss (
+    igr_count_sync #(.WIDTH(32)) u_sync_am_loss (
       .clk (clk),
       .d   (am_loss_gray[i]),
       .q   (am_loss_sync[i])
@@ -66,25 +66,25 @@ module igr_count_read (
 
   // port-unit counters
   for (genvar g = 0; g < 8; g++) begin : g_unit
-    igr_sync #(.WIDTH(32)) u_sync_pkt (
+    igr_count_sync #(.WIDTH(32)) u_sync_pkt (
       .clk (clk),
       .d   (unit_gray[g][0]),
       .q   (unit_sync[g][0])
     );
 
-    igr_sync #(.WIDTH(32)) u_sync_drop (
+    igr_count_sync #(.WIDTH(32)) u_sync_drop (
       .clk (clk),
       .d   (unit_gray[g][1]),
       .q   (unit_sync[g][1])
     );
 
-    igr_sync #(.WIDTH(32)) u_sync_cut (
+    igr_count_sync #(.WIDTH(32)) u_sync_cut (
       .clk (clk),
       .d   (unit_gray[g][2]),
       .q   (unit_sync[g][2])
     );
 
-    igr_sync #(.WIDTH(32)) u_sync_deskew_err (
+    igr_count_sync #(.WIDTH(32)) u_sync_deskew_err (
       .clk (clk),
       .d   (unit_gray[g][3]),
       .q   (unit_sync[g][3])

@@ -75,7 +75,38 @@ module igr_decode
     end
   end
 
-  // places to stream order, one register set per block a unit can take
+  // Blocks to stream order in eight register sets. Unit 0 owns them, and every block of the
+  // other units shares one with a unit 0 block that its modes leave unused: units 1 and 3
+  // (8x100G only) with blocks 2, 3, 6 and 7, unit 2 with blocks 4 to 7. The units tell their
+  // blocks apart by dec_valid, and the tracking reads nothing else of a block without it.
+  localparam int FIRST_SET [4] = '{0, 2, 4, 6};
+
+  logic             wide;
+  logic             middle;
+  logic             narrow;
+  logic [7:0][2:0]  kind_q;
+  logic [7:0][2:0]  nbytes_q;
+  logic [7:0][63:0] data_q;
+
+  assign wide   = mode == MODE_2X400G;
+  assign middle = mode == MODE_4X200G;
+  assign narrow = mode == MODE_8X100G;
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 8; d++) begin
+      kind_q[d]   <= ({3{wide}} & kind[d % 4][d / 4])
+                   | ({3{middle}} & kind[(d < 4 ? 0 : 2) + d % 2][(d / 2) % 2])
+                   | ({3{narrow}} & kind[d / 2][d % 2]);
+      nbytes_q[d] <= ({3{wide}} & nbytes[d % 4][d / 4])
+                   | ({3{middle}} & nbytes[(d < 4 ? 0 : 2) + d % 2][(d / 2) % 2])
+                   | ({3{narrow}} & nbytes[d / 2][d % 2]);
+      data_q[d]   <= ({64{wide}} & data[d % 4][d / 4])
+                   | ({64{middle}} & data[(d < 4 ? 0 : 2) + d % 2][(d / 2) % 2])
+                   | ({64{narrow}} & data[d / 2][d % 2]);
+    end
+  end
+
+  // valid per block a unit can take
   for (genvar u = 0; u < 4; u++) begin : g_unit
     for (genvar k = 0; k < 8; k++) begin : g_block
       localparam bit USE_400 = u == 0;
@@ -92,9 +123,6 @@ module igr_decode
         logic        take_200;
         logic        take_100;
         logic        valid_q;
-        logic [2:0]  kind_q;
-        logic [2:0]  nbytes_q;
-        logic [63:0] data_q;
 
         assign take_400 = USE_400 && mode == MODE_2X400G;
         assign take_200 = USE_200 && mode == MODE_4X200G;
@@ -110,22 +138,20 @@ module igr_decode
           end
         end
 
-        always_ff @(posedge clk) begin
-          kind_q   <= ({3{take_400}} & kind[PLACE_400][BLOCK_400])
-                    | ({3{take_200}} & kind[PLACE_200][BLOCK_200])
-                    | ({3{take_100}} & kind[u][BLOCK_100]);
-          nbytes_q <= ({3{take_400}} & nbytes[PLACE_400][BLOCK_400])
-                    | ({3{take_200}} & nbytes[PLACE_200][BLOCK_200])
-                    | ({3{take_100}} & nbytes[u][BLOCK_100]);
-          data_q   <= ({64{take_400}} & data[PLACE_400][BLOCK_400])
-                    | ({64{take_200}} & data[PLACE_200][BLOCK_200])
-                    | ({64{take_100}} & data[u][BLOCK_100]);
-        end
-
         assign dec_valid[u][k]  = valid_q;
-        assign dec_kind[u][k]   = kind_q;
-        assign dec_nbytes[u][k] = nbytes_q;
-        assign dec_data[u][k]   = data_q;
+        assign dec_kind[u][k]   = kind_q[FIRST_SET[u] + k];
+        assign dec_nbytes[u][k] = nbytes_q[FIRST_SET[u] + k];
+        assign dec_data[u][k]   = data_q[FIRST_SET[u] + k];
+
+        // a valid block carries the decode of its own place
+        a_shared_set: assert property (@(posedge clk) disable iff (rst)
+          valid_q |-> {dec_kind[u][k], dec_nbytes[u][k], dec_data[u][k]}
+            == $past(({70{take_400}} & {kind[PLACE_400][BLOCK_400], nbytes[PLACE_400][BLOCK_400],
+                                         data[PLACE_400][BLOCK_400]})
+                   | ({70{take_200}} & {kind[PLACE_200][BLOCK_200], nbytes[PLACE_200][BLOCK_200],
+                                         data[PLACE_200][BLOCK_200]})
+                   | ({70{take_100}} & {kind[u][BLOCK_100], nbytes[u][BLOCK_100],
+                                         data[u][BLOCK_100]})));
       end else begin : g_unused
         assign dec_valid[u][k]  = 1'b0;
         assign dec_kind[u][k]   = '0;

@@ -49,7 +49,7 @@ module igr_land
   logic [3:0][7:0][63:0] fifo_data_n;
   logic [3:0][7:0][63:0] fifo_data;
   logic [3:0][7:0][6:0]  fifo_flags;
-  logic [3:0][7:0][63:0] put_data;
+  logic [3:0][7:0][63:0] put_data_n;
   logic [3:0][7:0][6:0]  put_flags;
   logic [3:0][7:0]       put_write;
   logic [3:0][7:0][1:0]  put_row;
@@ -122,7 +122,7 @@ module igr_land
       .dec_fault  (dec_fault[u]),
       .done       (done),
       .places     (places[u]),
-      .put_data   (put_data[u]),
+      .put_data_n (put_data_n[u]),
       .put_flags  (put_flags[u]),
       .put_write  (put_write[u]),
       .put_row    (row),
@@ -164,13 +164,20 @@ module igr_land
     row_owner[3] = mode_wide ? 2'd0 : mode_narrow ? 2'd3 : 2'd2;
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
-      for (int k = 0; k < 8; k++) begin
-        if (put_write[row_owner[r]][k] && put_row[row_owner[r]][k] == 2'(r)) begin
-          fifo_data_n[r][k] <= ~put_data[row_owner[r]][k];
-          fifo_flags[r][k]  <= put_flags[row_owner[r]][k];
-        end
+  // one clock gate per row and bank, in place of the hold multiplexers
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    for (genvar k = 0; k < 8; k++) begin : g_bank
+      logic entry_clk;
+
+      igr_clock_gate u_gate (
+        .clk    (clk),
+        .enable (put_write[row_owner[r]][k] && put_row[row_owner[r]][k] == 2'(r)),
+        .gclk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        fifo_data_n[r][k] <= put_data_n[row_owner[r]][k];
+        fifo_flags[r][k]  <= put_flags[row_owner[r]][k];
       end
     end
   end

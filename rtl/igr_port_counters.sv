@@ -10,28 +10,28 @@ module igr_port_counters (
 
   // one counter per event and port unit, in register order
   for (genvar g = 0; g < 8; g++) begin : g_unit
-    igr_gray_counter #(.WIDTH(32)) u_pkt (
+    igr_port_gray_counter #(.WIDTH(32)) u_pkt (
       .clk  (clk),
       .rst  (rst),
       .inc  (ev_pkt[g]),
       .gray (gray[g][0])
     );
 
-    igr_gray_counter #(.WIDTH(32)) u_drop (
+    igr_port_gray_counter #(.WIDTH(32)) u_drop (
       .clk  (clk),
       .rst  (rst),
       .inc  (ev_drop[g]),
       .gray (gray[g][1])
     );
 
-    igr_gray_counter #(.WIDTH(32)) u_cut (
+    igr_port_gray_counter #(.WIDTH(32)) u_cut (
       .clk  (clk),
       .rst  (rst),
       .inc  (ev_cut[g]),
       .gray (gray[g][2])
     );
 
-    igr_gray_counter #(.WIDTH(32)) u_deskew_err (
+    igr_port_gray_counter #(.WIDTH(32)) u_deskew_err (
       .clk  (clk),
       .rst  (rst),
       .inc  (ev_deskew_err[g]),

@@ -172,10 +172,19 @@ module igr_realign #(
       bank_write[k] = slot_write[3'(3'(k) - rot)];
   end
 
-  always_ff @(posedge clk)
-    for (int k = 0; k < 8; k++)
-      if (bank_write[k])
-        word_data[k] <= bank_data[k];
+  // word slots on gated clocks
+  for (genvar k = 0; k < 8; k++) begin : g_slot
+    logic slot_clk;
+
+    igr_clock_gate u_gate (
+      .clk    (clk),
+      .enable (bank_write[k]),
+      .gclk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk)
+      word_data[k] <= bank_data[k];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -204,15 +204,33 @@ module igr_stream
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetched_valid) begin
-      ring_data[tail] <= fetched_data;
-      ring_beat[tail] <= fetched;
+  // each ring entry and the output register load on a gated clock, with no hold multiplexer
+  for (genvar e = 0; e < RING; e++) begin : g_ring
+    logic ring_clk;
+
+    igr_clock_gate u_gate (
+      .clk    (clk),
+      .enable (fetched_valid && tail == 2'(e)),
+      .gclk   (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      ring_data[e] <= fetched_data;
+      ring_beat[e] <= fetched;
     end
-    if (load) begin
-      out_data_n <= ~(bypass ? fetched_data : ring_data[head]);
-      out_beat   <= bypass ? fetched : ring_beat[head];
-    end
+  end
+
+  logic out_clk;
+
+  igr_clock_gate u_out_gate (
+    .clk    (clk),
+    .enable (load),
+    .gclk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_n <= ~(bypass ? fetched_data : ring_data[head]);
+    out_beat   <= bypass ? fetched : ring_beat[head];
   end
 
   assign out_data = ~out_data_n;

@@ -16,7 +16,7 @@ module igr_track
   input  logic                         dec_fault,
   input  logic                         done,
   input  logic [3:0]                   places,
-  output logic [7:0][63:0]             put_data,
+  output logic [7:0][63:0]             put_data_n,
   output logic [7:0][6:0]              put_flags,
   output logic [7:0]                   put_write,
   output logic [7:0][RW-1:0]           put_row,
@@ -213,13 +213,15 @@ module igr_track
       put_write[k] = 4'(3'(3'(k) - wr_low)) < places;
     end
 
+  // The data goes out inverted, as the FIFO holds it, so that the select takes the decode
+  // flops' outputs as they are. A place without an entry gets all ones, which no read counts.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      put_data[k]  = '0;
-      put_flags[k] = '0;
+      put_data_n[k] = '0;
+      put_flags[k]  = '0;
       for (int j = 0; j < WIDTH; j++) begin
         if (entry[j] && entry_bank[j][k]) begin
-          put_data[k]  = put_data[k] | dec_data[j];
+          put_data_n[k] = put_data_n[k] | ~dec_data[j];
           put_flags[k] = put_flags[k] | entry_flags[j];
         end
       end
