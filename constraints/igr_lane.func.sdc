@@ -34,7 +34,11 @@ set core [at_mean_arrival core_clk]
 # lane interface, south edge
 # the top's 480 ps outside, then its port buffer and a short wire to the south edge
 set_input_delay {*}$lane -max 550.0 [get_ports {lane_data[*] lane_valid}]
-set_input_delay {*}$lane -min 0.0 [get_ports {lane_data[*] lane_valid}]
+# The top has no lane register of its own and times these pins from the ideal edge of its lane
+# clock, so hold is met here from that edge as well, at the fast corner where it binds: the minimum
+# counts back from the mean arrival to the edge. The delay cells then sit inside the partition and
+# not in the top's narrow strip under it.
+set_input_delay {*}$lane -min [expr {-[mean_clock_arrival lane_clk fast]}] [get_ports {lane_data[*] lane_valid}]
 
 # core interface, north edge
 # clock-to-output of the top's configuration copy and up to 450 um of buffered wire

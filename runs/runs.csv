@@ -21,3 +21,4 @@ igr_lane_signoff_8,igr_lane,signoff,0.0452,0.0,0.0109,0,0,1775.9,7883,cfa78db
 impost_igr_route_1,impost_igr,6_final,0.0426,0.0,0.0093,0,0,30337.2,207830,317d64c with the working-tree top flow and the partition views of 07:37
 impost_igr_signoff_1,impost_igr,signoff,0.0596,0.0,-1.5332,0,not_finished,30337.2,207830,317d64c layout judged against the RTL of 52f5ccf; run stopped before its verdict
 igr_lane_signoff_9,igr_lane,signoff,0.0946,0.0,0.0128,0,0,1700.4,9700,working tree after f1b9e64 with the idle test clocks
+igr_lane_signoff_10,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,working tree after df70995 with lane input hold from the ideal edge
