@@ -8,6 +8,9 @@
     "rtl/igr_gray_counter.sv",
     "rtl/igr_cfg_send.sv",
     "rtl/igr_cfg_recv.sv",
+    "rtl/igr_clock_gate.sv",
+    "rtl/igr_count_sync.sv",
+    "rtl/igr_port_gray_counter.sv",
     "rtl/igr_lane_*.sv",
     "rtl/igr_lane.sv",
     "rtl/igr_regfile_32x138.sv",
