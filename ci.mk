@@ -78,5 +78,5 @@ ci-floorplan-impost_igr: synth-impost_igr abstract-igr_lane
 	$(MAKE) --no-print-directory ci-floorplan-impost_igr-check
 
 ci-floorplan-impost_igr-check:
-	$(PYTHON) scripts/check_floorplan.py --def $(IGR_TOP_RESULTS)/3_place.odb.def --settings flow/impost_igr/targets.json \
-	  --config flow/impost_igr/config.mk $(addprefix --lef ,$(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF))
+	$(PYTHON) scripts/check_floorplan.py --targets flow/impost_igr/targets.json --def $(IGR_TOP_RESULTS)/3_place.odb.def \
+	  $(addprefix --lef ,$(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF))

@@ -50,6 +50,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(IMPOST_IGR_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(IMPOST_IGR_FLOW)/post_pdn.tcl
 export POST_FLOORPLAN_TCL = $(IMPOST_IGR_FLOW)/post_floorplan.tcl
 
 # routing: signals on M2 to M7, M8 and M9 for the grid
@@ -58,7 +59,7 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(IMPOST_IGR_FLOW)/fastroute.tcl
 
 # placement: port buffers and the lane strip fences come from the hook
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.40
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(IMPOST_IGR_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(IMPOST_IGR_FLOW)/place_end.tcl

@@ -52,7 +52,7 @@ $(IGR_TOP_STAMPS)/floorplan_inputs: $(IGR_TOP_NETLIST) $(IGR_TOP_LANE_DONE) FORC
 $(IGR_TOP_STAMPS)/floorplan_setup: $(IGR_TOP_NETLIST) $(IGR_TOP_LANE_DONE) FORCE
 	$(call igr_top_stamp,$(IGR_TOP_NETLIST) $(IGR_TOP_SDC) $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
 	  $(IGR_TOP_LANE_LEF) $(IGR_TOP_LANE_LIB) $(IGR_TOP_LANE_VIEWS)/igr_lane_fast.lib $(IGR_TOP_ROOT)/flow/scan_swap.tcl \
-	  $(addprefix $(IGR_TOP_FLOW)/,config.mk pins.tcl straps.tcl macros.tcl pdn.tcl fastroute.tcl parasitics.tcl post_floorplan.tcl))
+	  $(addprefix $(IGR_TOP_FLOW)/,config.mk pins.tcl straps.tcl macros.tcl pdn.tcl post_pdn.tcl fastroute.tcl parasitics.tcl post_floorplan.tcl))
 
 $(IGR_TOP_STAMPS)/place_setup: FORCE
 	$(call igr_top_stamp,$(IGR_TOP_ROOT)/flow/scan_stitch.tcl $(addprefix $(IGR_TOP_FLOW)/,config.mk place.tcl place_end.tcl))
@@ -88,8 +88,8 @@ $(IGR_TOP_BUILD)/reports/place.done: $(IGR_TOP_BUILD)/place.done $(IGR_TOP_STAMP
 	  --out $(@D)/band_cut.json
 	touch $@
 
-# static drop on the placed grid; a partition counts at this estimate until its own power run gives one
-IGR_TOP_LANE_POWER_W ?= 0.015
+# static drop on the placed grid; a partition counts at its own sign-off run's power (6.23 mW, run 10)
+IGR_TOP_LANE_POWER_W ?= 0.0062
 
 $(IGR_TOP_BUILD)/reports/ir.done: $(IGR_TOP_BUILD)/place.done $(IGR_TOP_STAMPS)/report_setup
 	mkdir -p $(@D)
@@ -136,7 +136,7 @@ $(IGR_TOP_STAMPS)/route_setup: FORCE
 	$(call igr_top_stamp,$(IGR_TOP_FLOW)/config.mk $(IGR_TOP_FLOW)/post_place.mk)
 
 $(IGR_TOP_STAMPS)/final_setup: FORCE
-	$(call igr_top_stamp,$(IGR_TOP_FLOW)/config.mk $(IGR_TOP_FLOW)/post_place.mk $(IGR_TOP_LANE_GDS))
+	$(call igr_top_stamp,$(IGR_TOP_FLOW)/config.mk $(IGR_TOP_FLOW)/post_place.mk $(IGR_TOP_FLOW)/final_def.tcl $(IGR_TOP_LANE_GDS))
 
 $(IGR_TOP_BUILD)/cts.done: $(IGR_TOP_BUILD)/place.done $(IGR_TOP_STAMPS)/cts_setup
 	$(call flow_step,$(IGR_TOP_FLOW)/config.mk,$(IGR_TOP_FLOW_ARGS) do-4_1_cts do-4_cts)
@@ -176,7 +176,8 @@ IGR_TOP_FINAL = $(IGR_TOP_BUILD)/final
 $(IGR_TOP_BUILD)/final.done: $(IGR_TOP_BUILD)/eco.done $(IGR_TOP_STAMPS)/final_setup
 	$(call flow_step,$(IGR_TOP_FLOW)/config.mk,$(IGR_TOP_FLOW_ARGS) do-6_final.sdc do-6_report do-gds)
 	mkdir -p $(IGR_TOP_FINAL)
-	cp $(IGR_TOP_RESULTS)/6_final.def $(IGR_TOP_FINAL)/impost_igr.def
+	IGR_TOP_RESULTS=$(IGR_TOP_RESULTS) IGR_TOP_FINAL=$(IGR_TOP_FINAL) \
+	  $(call layout_script,$(IGR_TOP_FLOW)/final_def.tcl,$(IGR_TOP_FINAL)/final_def.log)
 	cp $(IGR_TOP_RESULTS)/6_final.gds $(IGR_TOP_FINAL)/impost_igr.gds
 	cp $(IGR_TOP_RESULTS)/6_final.v $(IGR_TOP_FINAL)/impost_igr.v
 	cp $(IGR_TOP_RESULTS)/6_final.spef $(IGR_TOP_FINAL)/impost_igr.spef

@@ -107,26 +107,51 @@ dict for {key pins} $pins_of {
 }
 utl::info FLW 762 "$joined memories clocked one stage ahead of the leaves"
 
-# scan_clk was a plain input until now, so the repairs buffered it as data: those repeaters go, and
-# the shift-mode branches below replace them
+# scan_clk was held low until now, yet the repairs may have buffered its long net for slew: those
+# repeaters go, their loads join the port's net again, and the shift-mode branches below replace them
+set port_net [[$block findBTerm scan_clk] getNet]
 set scan_repeaters {}
-set nets [list [[$block findBTerm scan_clk] getNet]]
+set scan_leaves {}
+set nets [list [list $port_net 0]]
 while { [llength $nets] } {
-  set net [lindex $nets 0]
+  lassign [lindex $nets 0] net inverted
   set nets [lrange $nets 1 end]
   foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [is_repeater $inst] } {
-      if { ![string match BUF* [[$inst getMaster] getName]] } {
-        utl::error FLW 774 "scan_clk passes an inverter, [$inst getName], before its loads"
+    if { [is_repeater $inst] } {
+      lappend scan_repeaters $inst
+      set flip [string match *INV* [[$inst getMaster] getName]]
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend nets [list [$output getNet] [expr { $inverted ^ $flip }]]
+        }
       }
-      lappend scan_repeaters [$inst getName]
-      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      if { $inverted } {
+        utl::error FLW 774 "scan_clk reaches [$inst getName] inverted"
+      }
+      lappend scan_leaves $iterm
     }
   }
 }
-if { [llength $scan_repeaters] } {
-  remove_buffers {*}[lmap name $scan_repeaters { get_cells $name }]
+foreach iterm $scan_leaves {
+  if { [$iterm getNet] ne $port_net } {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+}
+foreach inst $scan_repeaters {
+  set outputs [lmap iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
+    $iterm getNet
+  }]
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    odb::dbNet_destroy $net
+  }
 }
 utl::info FLW 775 "[llength $scan_repeaters] repeaters taken off scan_clk"
 
