@@ -4,7 +4,6 @@ module igr_clock_gate (
   output logic gclk
 );
 
-`ifdef SYNTHESIS
   // SE is tied low here, and layout connects it to scan_en when the flops are swapped
   ICGx1_ASAP7_75t_R u_cell (
     .CLK  (clk),
@@ -12,15 +11,5 @@ module igr_clock_gate (
     .SE   (1'b0),
     .GCLK (gclk)
   );
-`else
-  // latch open while the clock is low, as in the cell
-  logic open;
-
-  always_latch
-    if (!clk)
-      open = enable;
-
-  assign gclk = clk && open;
-`endif
 
 endmodule

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/tests/depth2}
 mkdir -p "$build"
 
-sources="$root/rtl/igr_pkg.sv $(ls $root/rtl/*.sv | grep -v '/igr_pkg.sv$') $root/models/fakeram7_64x256.sv $root/models/fakeregfile_32x46.sv $(ls $root/tb/igr_tb_*.sv)"
+sources="$root/rtl/igr_pkg.sv $(ls $root/rtl/*.sv | grep -v '/igr_pkg.sv$') $root/models/fakeram7_64x256.sv $root/models/fakeregfile_32x46.sv $root/models/ICGx1_ASAP7_75t_R.sv $(ls $root/tb/igr_tb_*.sv)"
 
 status=0
 for top in igr_depth2_tb impost_igr_tb; do

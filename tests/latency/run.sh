@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/tests/latency}
 mkdir -p "$build"
 
-sources="$root/rtl/igr_pkg.sv $(ls $root/rtl/*.sv | grep -v '/igr_pkg.sv$') $root/models/fakeram7_64x256.sv $root/models/fakeregfile_32x46.sv $(ls $root/tb/igr_tb_*.sv)"
+sources="$root/rtl/igr_pkg.sv $(ls $root/rtl/*.sv | grep -v '/igr_pkg.sv$') $root/models/fakeram7_64x256.sv $root/models/fakeregfile_32x46.sv $root/models/ICGx1_ASAP7_75t_R.sv $(ls $root/tb/igr_tb_*.sv)"
 
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split 20000 --output-split-cfuncs 1000 --top igr_latency_tb \
   -Mdir "$build/sim" -o sim $sources $root/tests/latency/igr_latency_monitor.sv \
