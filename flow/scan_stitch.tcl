@@ -76,6 +76,21 @@ proc source_flop {net} {
   return NULL
 }
 
+# whether a net is driven, through buffers and inverters, by a pin of a hardened block
+proc from_block {net} {
+  while {[set driver [driver_of $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    if {![is_repeater $inst]} {
+      return 0
+    }
+    set net [[lindex [signal_inputs $inst] 0] getNet]
+  }
+  return 0
+}
+
 # the scan flops fed by a net, through buffers and inverters
 proc follower_flops {net} {
   set found {}
@@ -119,9 +134,12 @@ set second {}
 dict for {name root} $domain {
   set inst [$block findInst $name]
   set source [source_flop [[$inst findITerm D] getNet]]
-  if {$source eq "NULL"} continue
-  set source_root [clock_root [[$source findITerm CLK] getNet]]
-  if {$source_root eq $root} continue
+  if {$source ne "NULL"} {
+    if {[clock_root [[$source findITerm CLK] getNet]] eq $root} continue
+  } elseif {![from_block [[$inst findITerm D] getNet]] || ![regexp {\.stage1(\\?\[|\$)} $name]} {
+    # a partition's output has no flop here, so its synchronizers are known by their first stage's name
+    continue
+  }
   set next [follower_flops [[$inst findITerm QN] getNet]]
   if {[llength $next] != 1 || [dict get $domain [[lindex $next 0] getName]] ne $root} {
     utl::error FLW 912 "scan_stitch: first stage $name has no single second stage"

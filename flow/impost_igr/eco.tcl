@@ -32,6 +32,7 @@ puts [format "%s: setup %.1f ps, hold %.1f ps, %d electrical violations" $in $se
 
 if { $setup >= 0 && $hold >= 0 && $electrical == 0 } {
   file copy -force $::env(IGR_TOP_RESULTS)/$in.odb $::env(IGR_TOP_RESULTS)/$out.odb
+  file copy -force $::env(ECO)/$in.spef $::env(ECO)/$out.spef
   write_sdc $::env(IGR_TOP_RESULTS)/$out.sdc
   exit
 }

@@ -16,7 +16,7 @@ IGR_TOP_LANE_GDS ?= $(IGR_TOP_ROOT)/build/igr_lane/final/igr_lane.gds
 IGR_TOP_ASAP7 = $(FLOW_HOME)/platforms/asap7
 
 # least height of the datapath band in um, set where its cut at global route falls under 70 %
-IGR_TOP_BAND ?= 76
+IGR_TOP_BAND ?= 90
 
 # the memories' views for the top's synthesis; the partition stays a black box there
 TOP_MACRO_LIBS ?= $(IGR_TOP_ASAP7)/lib/NLDM/fakeram7_64x256.lib $(IGR_TOP_ASAP7)/lib/NLDM/fakeregfile_32x46.lib

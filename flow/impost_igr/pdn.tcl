@@ -14,17 +14,15 @@ add_pdn_stripe -grid top -layer M5 -width $::m5_strap_width -spacing $::m5_strap
   -pitch $::m5_strap_pitch -offset $::m5_strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# two M9 pairs in each gap between reserved M7 stripes, at their period, so the M6 to M9 stacks stay out
+# Two M9 pairs in each gap between reserved M7 stripes, at their period, so that the M6 to M9 stacks stay
+# out of the stripes. The four straps are spread evenly over the gap: a wide strap needs more than the
+# 0.83 um that an uneven spread left, and the grid dropped one strap of every gap there.
 set strap 1.6
-set pair_spacing 2.0
-set pair [expr { 2 * $strap + $pair_spacing }]
 set first_free [lindex $::fp_m7_stripes 0 1]
 set next_reserved [lindex $::fp_m7_stripes 1 0]
-set gap [expr { ($next_reserved - $first_free - 2 * $pair) / 3.0 }]
-foreach n {0 1} {
-  set offset [expr { $first_free + $gap + $n * ($pair + $gap) }]
-  add_pdn_stripe -grid top -layer M9 -width $strap -spacing $pair_spacing -pitch $::fp_m7_period -offset $offset
-}
+set space [expr { ($next_reserved - $first_free - 4 * $strap) / 5.0 }]
+add_pdn_stripe -grid top -layer M9 -width $strap -spacing $space -pitch $::fp_m7_period \
+  -offset [expr { $first_free + $space + $strap / 2 }] -nets {VSS VDD VSS VDD}
 add_pdn_stripe -grid top -layer M8 -width $strap -spacing 4.0 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}

@@ -358,6 +358,32 @@ report_worst_slack -min
 
 repair_design_helper
 repair_timing_helper
+
+# Every input port drives a buffer of its own, which sign-off asks of each port. The repairs may have
+# taken one out, so any port without one gets it back, beside its pin, and all are kept from here on.
+set margin_x [expr { 20 * [$row getWidth] }]
+set margin_y [expr { 4 * [$row getHeight] }]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { [$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+  if { [llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]] } {
+    set name [regsub -all {[^A-Za-z0-9]} [$port getName] {_}]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_$name -net_name port_$name
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr { max([[$block getCoreArea] xMin] + $margin_x, min([[$block getCoreArea] xMax] - $margin_x, ([$box xMin] + [$box xMax]) / 2)) }]
+    set y [expr { max([[$block getCoreArea] yMin] + $margin_y, min([[$block getCoreArea] yMax] - $margin_y, ([$box yMin] + [$box yMax]) / 2)) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
+  [[lindex [$net getITerms] 0] getInst] setDoNotTouch 1
+}
+utl::info FLW 776 "$port_buffers input ports buffered again"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
