@@ -50,8 +50,8 @@ reason = "reset pins of the partitions, each synchronized inside the partition i
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "hresetn", "lane*_rst_n"]
-reason = "asynchronous resets, released through a synchronizer in each domain"
+from = ["core_rst_n", "hresetn"]
+reason = "asynchronous resets, released through the top's synchronizer in each domain"
 
 [[crossing]]
 scheme = "synchroniser"
