@@ -279,6 +279,7 @@ CASES = [
     ("small64_8x100", 2, case_small, "64-byte packets at line rate on every port"),
     ("odd_8x100", 2, case_odd, "runs of 65 to 79 and 129 bytes, isolated 72-byte packets, runs of multiples of 8"),
     ("odd_2x400", 0, case_odd, "runs of 65 to 79 and 129 bytes, isolated 72-byte packets, runs of multiples of 8"),
+    ("odd_4x200", 1, case_odd, "runs of 65 to 79 and 129 bytes, isolated 72-byte packets, runs of multiples of 8"),
     ("long_8x100", 2, case_long, "1,518 and 9,216-byte packets with a few shorter ones"),
     ("long_2x400", 0, case_long, "1,518 and 9,216-byte packets with a few shorter ones"),
     ("err_hdr_2x400", 0, case_err_hdr, "invalid sync headers on one lane, BIP errors on another"),

@@ -763,55 +763,94 @@ module igr_tb_env (
       else reg_write(REG_CTRL, 32'(case_mode << 4) | 32'h1);
   endtask
 
-  // 5: a lane reset in mid-traffic, after one and after two configuration writes
+  // 5: a reset of every lane alone in mid-traffic, after odd and even numbers of configuration writes
   task automatic run_reset_lane();
     logic [31:0] base [8][4];
-    logic [31:0] value [4];
     logic [31:0] status;
     int deskew [8];
-    int lanes [2] = '{3, 6};
-    int at [2];
+    int order [9] = '{3, 1, 6, 4, 0, 7, 2, 5, 1};
+    int headers [8] = '{3, 4, 5, 6, 7, 8, 9, 10};
+    int bip [8];
+    logic [11:0] addr [$];
+    logic [31:0] reads [$];
     int faults_before;
+    real first_at;
     watchdog_ns = 60000.0;
     reset_all();
     read_case("mix_8x100");
     configure(3000.0);
     load_lanes(identity);
-    need_markers(3, 12);
-    at[0] = markers_of(3) / 3;
-    at[1] = 2 * markers_of(3) / 3;
-    // two BIP errors before the first reset, so that the restart from zero shows
-    g_lane[3].u_driver.corrupt_bip(at[0] - 2, 1);
-    g_lane[3].u_driver.corrupt_bip(at[0] - 1, 6);
+    need_markers(3, 20);
+    // invalid headers on every lane and two BIP errors on lane 3 before the resets, so that the
+    // restart from zero shows. Lane 1 is reset twice, the second time with its counters at zero.
+    for (int i = 0; i < 8; i++) spoil_headers(i, 2, headers[i], 14, bip[i]);
+    g_lane[3].u_driver.corrupt_bip(2, 1);
+    g_lane[3].u_driver.corrupt_bip(3, 6);
+    bip[3] = 2;
     play(aligned);
-    for (int r = 0; r < 2; r++) begin
+    wait_until(marker_time(3, 2) - 20.0);
+    u_sb.open_window(8'hFF, marker_time(3, 3) + 500.0);
+    first_at = marker_time(3, 3) + 60.0;
+    for (int r = 0; r < 9; r++) begin
       int lane;
-      lane = lanes[r];
-      wait_until(marker_time(lane, at[r]) + 40.0);
-      read_lane_counters(3, value);
-      if (value[BIP_ERR] != (r == 0 ? 2 : 0)) fail($sformatf("lane 3 BIP_ERR %0d before reset %0d", value[BIP_ERR], r));
-      deskew_count(lane, faults_before);
-      rewrite_config(r + 1);
-      u_sb.open_window(8'(1 << lane), $realtime + 600.0);
-      lane_rst_n[lane] = 1'b0;
-      #17.3;
-      lane_rst_n[lane] = 1'b1;
+      lane = order[r];
+      if (r == 8) begin
+        headers[lane] = 0;
+        bip[lane] = 0;
+      end
+      wait_until(first_at + 200.0 * real'(r));
+      addr.delete();
+      for (int k = 0; k < 4; k++) addr.push_back(lane_counter(lane, k));
+      addr.push_back(unit_counter(lane, DESKEW_ERR));
+      u_ahb.read_list(addr, reads);
+      if (reads[HDR_ERR] != 32'(headers[lane]) || reads[BIP_ERR] != 32'(bip[lane]) || reads[BLOCK_LOSS] != 0 || reads[AM_LOSS] != 0)
+        fail($sformatf("lane %0d before its reset: HDR_ERR %0d BIP_ERR %0d BLOCK_LOSS %0d AM_LOSS %0d, expected %0d %0d 0 0",
+                       lane, reads[HDR_ERR], reads[BIP_ERR], reads[BLOCK_LOSS], reads[AM_LOSS], headers[lane], bip[lane]));
+      faults_before = int'(reads[4]);
+      rewrite_config(r % 2 + 1);
+      u_sb.open_window(8'(1 << lane), $realtime + 700.0);
+      if (r % 2 == 0 && r < 8) begin
+        lane_rst_n[lane] = 1'b0;
+        #17.3;
+        lane_rst_n[lane] = 1'b1;
+      end else begin
+        // A 0.1 ns pulse just after a lane edge that ends just before a core edge. The lane side
+        // zeroes its pointer a whole lane period later, so the core side must not leave reset
+        // before that zero has crossed. A pointer that happens to stand at zero hides a replay,
+        // so lane 1 takes this pulse twice, at different fills.
+        forever begin
+          real to_core;
+          @(posedge lane_clk[lane]);
+          to_core = core_period * ($ceil($realtime / core_period - 0.5) + 0.5) - $realtime;
+          if (to_core > 0.12 && to_core < 0.19) break;
+        end
+        #0.01;
+        lane_rst_n[lane] = 1'b0;
+        #0.1;
+        lane_rst_n[lane] = 1'b1;
+      end
       reg_read(REG_LANE_STATUS, status);
-      #100.0;
-      reg_read(REG_LANE_STATUS, status);
-      if (status[8 + lane]) fail($sformatf("lane %0d AM lock still set after its reset", lane));
-      read_lane_counters(lane, value);
+      #80.0;
+      addr.delete();
+      addr.push_back(REG_LANE_STATUS);
+      for (int k = 0; k < 4; k++) addr.push_back(lane_counter(lane, k));
+      addr.push_back(unit_counter(lane, DESKEW_ERR));
+      if (r % 4 == 0) begin
+        addr.push_back(REG_CTRL);
+        addr.push_back(REG_AM_SPACING);
+      end
+      u_ahb.read_list(addr, reads);
+      if (reads[0][8 + lane]) fail($sformatf("lane %0d AM lock still set after its reset", lane));
       for (int k = 0; k < 4; k++)
-        if (value[k] != 0) fail($sformatf("lane %0d counter %0d is %0d after its reset", lane, k, value[k]));
-      expect_reg(REG_CTRL, 32'h33, 32'(case_mode << 4) | 32'h1, "CTRL");
-      expect_reg(REG_AM_SPACING, 32'hFFFF, case_spacing, "AM_SPACING");
-      expect_deskew(lane, faults_before, 1, $sformatf("the reset of lane %0d", lane));
+        if (reads[1 + k] != 0) fail($sformatf("lane %0d counter %0d is %0d after its reset", lane, k, reads[1 + k]));
+      if (int'(reads[5]) - faults_before != 1)
+        fail($sformatf("unit %0d: %0d deskew faults on the reset of lane %0d, expected 1", lane, int'(reads[5]) - faults_before, lane));
+      if (r % 4 == 0 && (reads[6][5:0] != 6'(case_mode << 4 | 1) || reads[7][15:0] != case_spacing[15:0]))
+        fail($sformatf("CTRL %08x AM_SPACING %08x after the reset of lane %0d", reads[6], reads[7], lane));
     end
     end_case(400.0, 1'b0);
     zero_base(base);
-    no_deskew(deskew);
-    deskew[3] = -1;
-    deskew[6] = -1;
+    for (int g = 0; g < 8; g++) deskew[g] = -1;
     check_units(2, base, deskew, CHECK_PKT);
     check_lanes_clean(8'hFF);
     expect_reg(REG_LANE_STATUS, 32'hFFFF, 32'hFFFF, "LANE_STATUS");
@@ -1029,6 +1068,49 @@ module igr_tb_env (
     else note($sformatf("port %0d: open packet ended with err %0d cycles after %s", p, n, what));
   endtask
 
+  // Invalid headers on one lane, every spacing blocks from a marker, block0 and block1 in turn for an
+  // even spacing. Each one flips BIP bit 3 or 4 of the next marker, and bip_count returns the markers
+  // whose parity ends up changed.
+  task automatic spoil_headers(int lane, int marker, int count, int spacing, output int bip_count);
+    logic [1:0] flips [int];
+    int pos;
+    int found;
+    bip_count = 0;
+    `IGR_TB_LANE_GET(lane, pos, marker_pos[marker])
+    `IGR_TB_LANE_GET(lane, found, marker_pos.size())
+    for (int j = 1; j <= count; j++) begin
+      int at;
+      int next;
+      logic b0;
+      logic b1;
+      at = pos + 66 * spacing * j + (j % 2 == 0 ? 66 : 0);
+      next = marker + 1;
+      forever begin
+        int m;
+        if (next >= found) break;
+        `IGR_TB_LANE_GET(lane, m, marker_pos[next])
+        if (m > at) break;
+        next++;
+      end
+      `IGR_TB_LANE_GET(lane, b0, stream_bit(at))
+      `IGR_TB_LANE_GET(lane, b1, stream_bit(at + 1))
+      if (!flips.exists(next)) flips[next] = 2'b00;
+      flips[next] ^= {b1, b0};
+      `IGR_TB_LANE(lane, corrupt_header(at))
+    end
+    foreach (flips[m])
+      if (flips[m] != 2'b00) bip_count++;
+  endtask
+
+  // four markers in a row carry another lane's number, so the lane loses AM lock
+  task automatic spoil_markers(int lane, int first);
+    int number;
+    `IGR_TB_LANE_GET(lane, number, marker_num[first])
+    for (int m = first; m < first + 4; m++) begin
+      `IGR_TB_LANE(lane, renumber_marker(m, (number + 1) % 4))
+    end
+  endtask
+
   // 9: header errors, BIP errors, a duplicated marker number and stopped lanes
   task automatic run_errors();
     logic [31:0] base [8][4];
@@ -1191,7 +1273,7 @@ module igr_tb_env (
     end
   endtask
 
-  // 11: odd packet sizes, aligned, 2x400G then 8x100G
+  // 11: odd packet sizes, aligned, in every mode
   task automatic run_odd_sizes();
     logic [31:0] base [8][4];
     int deskew [8];
@@ -1207,6 +1289,11 @@ module igr_tb_env (
     start_case("odd_8x100", identity, aligned);
     end_case(400.0, 1'b0);
     check_units(2, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
+    lanes_restart();
+    read_all_units(base);
+    start_case("odd_4x200", identity, aligned);
+    end_case(400.0, 1'b0);
+    check_units(1, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
   endtask
 
   // counters of one lane against the expected four
@@ -1229,11 +1316,24 @@ module igr_tb_env (
     reset_all();
     for (int g = 0; g < 8; g++) deskew[g] = -1;
 
-    start_case("err_hdr_2x400", identity, aligned);
+    // lanes 3 and 7 also lose AM lock, on markers 11 to 14, and relock two markers later
+    read_case("err_hdr_2x400");
+    configure(3000.0);
+    load_lanes(identity);
+    need_markers(3, 18);
+    spoil_markers(3, 11);
+    spoil_markers(7, 11);
+    play(aligned);
+    wait_until(marker_time(3, 11) - 20.0);
+    u_sb.open_window(8'h03, marker_time(3, 16) + 500.0);
+    wait_until(marker_time(3, 14) + 100.0);
+    expect_reg(REG_LANE_STATUS, 32'h8888, 32'h0088, "LANE_STATUS after four bad markers on lanes 3 and 7");
     end_case(400.0, 1'b0);
     expect_lane(1, 126, 6, 0, 0);
     expect_lane(6, 0, 8, 0, 0);
-    check_lanes_clean(8'b1011_1101);
+    expect_lane(3, 0, 0, 0, 1);
+    expect_lane(7, 0, 0, 0, 1);
+    check_lanes_clean(8'b0011_0101);
     zero_base(base);
     check_units(0, base, deskew, CHECK_PKT);
 
