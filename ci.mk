@@ -5,9 +5,9 @@ include tools/equiv.mk
 CI = build/ci
 CI_THREADS = 4
 
-# levels whose function run also draws mutants, once their testbench passes (igr_lane, impost_igr)
-CI_MUTANTS ?= igr_lane
-ci_function_checks = lock,design,bench$(if $(filter $(1),$(CI_MUTANTS)),$(comma)mutants)
+# levels whose function run also draws mutants, once their testbench passes; coverage from RTL freeze on
+CI_MUTANTS ?= igr_lane impost_igr
+ci_function_checks = lock,design,bench,coverage$(if $(filter $(1),$(CI_MUTANTS)),$(comma)mutants)
 
 CI_STEPS = ci-model ci-function-igr_lane ci-function-impost_igr ci-depth2 ci-place-igr_lane \
   ci-equiv-igr_lane ci-early-igr_lane ci-early-impost_igr ci-floorplan-igr_lane

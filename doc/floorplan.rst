@@ -1,7 +1,7 @@
 Top-level floorplan
 ===================
 
-The top, ``impost_igr``, is a block of 690 um by 218.43 um on ASAP7. Its width is set by the row of sixteen ``fakeram7_64x256`` macros along the north edge. The eight ``igr_lane`` partitions stand along the south edge in lane order, each with its three ``fakeregfile_32x46`` macros directly north of it, and the top's datapath fills the band between the register files and the SRAM row. Data flows from the lane pins on the south edge northwards through the partitions, the register files and the band into the banks, and leaves by the stream pins on the north edge.
+The top, ``impost_igr``, is a block of 690 um by 232.47 um on ASAP7. Its width is set by the row of sixteen ``fakeram7_64x256`` macros along the north edge. The eight ``igr_lane`` partitions stand along the south edge in lane order, each with its three ``fakeregfile_32x46`` macros directly north of it, and the top's datapath fills the band between the register files and the SRAM row. Data flows from the lane pins on the south edge northwards through the partitions, the register files and the band into the banks, and leaves by the stream pins on the north edge.
 
 Every position below is derived by ``flow/impost_igr/floorplan.py`` from the partition's abstract, the memories' LEF views and the synthesized netlist's cell area, and is placed by query in the floorplan hooks. Instances are found by master and hierarchical name, never from a list.
 
@@ -23,13 +23,13 @@ Outline
      - 690.0 um
      - 8 bank pairs of 84 um (two macros of 33.25 um, a 17 um channel and a 0.5 um gap) and two end margins of 9 um
    * - height
-     - 218.43 um
-     - strip, partition, Gray rows, register file row, datapath band, SRAM row and output band, rounded up to 809 rows of 0.27 um
+     - 232.47 um
+     - strip, partition, Gray rows, register file row, datapath band, SRAM row and output band, rounded up to 861 rows of 0.27 um
    * - aspect
-     - 3.16
-     - the datapath band grew from 20 um to 76.08 um (see the datapath band)
+     - 2.97
+     - the datapath band grew from 20 um to 90.14 um (see the datapath band)
    * - standard-cell rows
-     - 93,267 um2
+     - 103,084 um2
      - die less the partitions, memories and their halos
 
 The outline holds the synthesized standard-cell area with 20% growth (port, repair, hold and clock buffers and scan flops) at no more than 55% of the rows. The SRAM row alone sets the width, so a larger netlist makes the block taller, never wider.
@@ -76,7 +76,7 @@ At 45% utilization, since the 523 pins on one 46.8 um edge take half the channel
 Datapath band
 -------------
 
-The band runs from the top of the register file row (89.328 um) to the SRAM row (165.408 um). The reorder, descramble, decode, tracking, realign and writer logic of half 0 belongs over lanes 0 to 3 and that of half 1 over lanes 4 to 7. No region holds it there, since the placer closes a region to all other cells, so the placer finds that order from the connections. The ends below the band are kept for the register and test logic by placement blockages of 30% maximum density, which are removed after global placement.
+The band runs from the top of the register file row (89.328 um) to the SRAM row (179.472 um). The reorder, descramble, decode, tracking, realign and writer logic of half 0 belongs over lanes 0 to 3 and that of half 1 over lanes 4 to 7. No region holds it there, since the placer closes a region to all other cells, so the placer finds that order from the connections. The ends below the band are kept for the register and test logic by placement blockages of 30% maximum density, which are removed after global placement.
 
 The band's horizontal cut is the number of wires on M2, M4 and M6 that cross a vertical line within the band, found from the router's guides at global route by ``flow/impost_igr/band_cut.py``, over the number of tracks of those layers in the band. The limit is 70%. The column figure counts every horizontal wire across the line over the whole height, against every horizontal track that the top has there (M6 alone over a memory, none over a partition).
 
@@ -123,8 +123,23 @@ The band's horizontal cut is the number of wires on M2, M4 and M6 that cross a v
      - 67%
      - 63%
      - 67%
+   * - impost_igr_route_2 (RTL of df70995)
+     - 76.1 um
+     - 82%
+     - 76%
+     - 86%
+   * - impost_igr_route_3
+     - 90.1 um
+     - 71%
+     - 66%
+     - 74%
+   * - impost_igr_route_4
+     - 94.2 um
+     - 71%
+     - 64%
+     - 76%
 
-The runs differ in their constraints and netlists (see the run records). In runs 1 and 2 about 4,650 wires crossed a column over lanes 0 and 1 at any band height, so the share fell only as tracks were added. The band is set to 76 um, the least at which its worst cut fell under 70%.
+The runs differ in their constraints and netlists (see the run records). In runs 1 and 2 about 4,650 wires crossed a column over lanes 0 and 1 at any band height, so the share fell only as tracks were added. The band was first set to 76 um, the least at which its worst cut fell under 70%. The reduced RTL of commit df70995 (clock-gated FIFO rows, realigner slots and stream queues) took the cut to 82% at 76 um. At 90 um and at 94 um it stood at 71%, since the halves' logic spreads over the height that the band gives it and the wires across the cut grew with the tracks. The band is set to 90 um, and the cut's 71% against the specification's 70% is an open item. Every run routed with no violation.
 
 Output band
 -----------
@@ -234,9 +249,9 @@ The grid is written by ``flow/impost_igr/pdn.tcl``. The supply enters the block 
      - 1.6 um, 4.0 um
      - 21.6 um, 4.0 um
    * - M9
-     - two vertical pairs a period, the block's supply pins
-     - 1.6 um, 2.0 um
-     - 22.976 um, 17.296 um and 24.128 um
+     - four vertical straps a period (VSS, VDD, VSS, VDD), the block's supply pins
+     - 1.6 um, 1.779 um
+     - 22.976 um, 18.243 um
    * - M5 over the SRAMs
      - vertical pairs on the macros' M4 pins
      - 0.12 um, 0.072 um
@@ -246,7 +261,7 @@ The grid is written by ``flow/impost_igr/pdn.tcl``. The supply enters the block 
      - 0.12 um, 0.072 um
      - 1.08 um, 0.3 um from the macro
 
-The M9 pairs repeat at the period of the M7 reservation, two to each 15.3 um gap between reserved stripes with equal space around them, so the stacks from M6 to M9 never land in a reserved stripe. The stacks join the M9 straps to the top's M6 straps and to each partition's M6 supply pins through M7 and M8. The memories have M5 straps of their own over their M4 supply pins, tied to the top's M6 straps, because the top's 5.4 um pitch leaves a 6.08 um register file one strap a net. Their grids have no halo, so the top's straps still reach the rows between the macros. Every via array above M6 uses a cut pitch of 114 nm, because pdngen's default arrays there break the kit's cut spacing.
+The M9 straps repeat at the period of the M7 reservation, four to each 15.3 um gap between reserved stripes with equal space between them, so the stacks from M6 to M9 never land in a reserved stripe. They are laid by one call with the nets named in order. With two calls of a pair each, the grid had dropped the second pair's first strap in every gap, which left VSS with 36 straps against VDD's 63, and sign-off run 2 read a drop of 4.27% on VSS. The stacks join the M9 straps to the top's M6 straps and to each partition's M6 supply pins through M7 and M8. The memories have M5 straps of their own over their M4 supply pins, tied to the top's M6 straps, because the top's 5.4 um pitch leaves a 6.08 um register file one strap a net. Their grids have no halo, so the top's straps still reach the rows between the macros. Every via array above M6 uses a cut pitch of 114 nm, because pdngen's default arrays there break the kit's cut spacing.
 
 The static drop at the top is limited to 2% of the supply on each rail (12.6 mV at 0.63 V), and 1% inside each partition comes on top of it. After placement in run impost_igr_place_3, with each SRAM at 6 mW, each register file at 1.5 mW and the cells at the analysis's default activity, the worst drop was 3.8 mV on VDD and 7.2 mV on VSS at a cell and 4.5 mV and 9.4 mV at a register file. With each partition at an assumed 15 mW the drop at the partitions' nodes was 12.3 mV and 24.0 mV. The analysis attaches a partition's power at one node near its centre, so that figure is one of the model rather than of the grid, and it is open until the partition's own power is known.
 
@@ -256,6 +271,8 @@ Clocking
 ``core_clk`` enters at the middle of the north edge and passes a port buffer and the test mux ``u_core_clk_mux``, which the tree step places beside the pin. One tree from the mux reaches the top's registers and the ``core_clk`` pins of the eight partitions. The builder balances each partition's pin against the core tree that its Liberty view states (167 ps to 181 ps at the slow corner), so that the partitions' registers come out level with the top's. The insertion delay must be at most 600 ps and the skew at most 100 ps, measured flat through the partitions.
 
 The memories are clocked one stage ahead of the registers that drive them, so that the 50 ps hold of every memory input is covered by the clock lead rather than by buffers. Their clock pins are taken off the net before the tree is built. Afterwards each memory gets a BUFx12f of its own, fed from the tree net above the leaf buffer nearest to its clock pin. Leaf buffers are those that drive standard-cell registers, so a buffer that feeds a partition's pin, which leads the registers by the partition's own tree, is never taken. A memory clock pin loads 25 fF, which on a shared tree net slowed every leaf behind it by up to 130 ps.
+
+In shift mode every tree takes ``scan_clk``, which enters on the east edge. After the tree step, each of its ten loads (the core and hclk muxes and the partitions' ``scan_clk`` pins) gets a BUFx12f of its own, and the ten buffers hang on a trunk of repeaters that runs west along the partitions' north edges, one every 80 um, with a repeater half way up to the core mux. The hclk branch is then delayed until the hclk registers' mean arrival of ``scan_clk`` meets the core registers', and each partition's branch until its ``scan_clk`` pin meets its ``core_clk`` pin, since the partition balances its two trees for equal pin arrivals. Each round adds BUFx4 delay buffers for most of the gap, and the tree step stops within 20 ps. The shift mode joins the layout's constraints once the tree is built, so the repairs after it see both modes.
 
 ``hclk`` enters on the west edge with the AHB-Lite pins and has a tree of its own over the register logic at the west end and the Gray synchronizers above the partitions. Each ``lane<i>_clk`` reaches its partition's ``lane_clk`` pin through one port buffer, which is held in the strip under the partition beside the pin. The test mux of ``hclk`` is placed beside its pin too, and ``test_mode`` gets a port buffer after the tree.
 
@@ -352,9 +369,7 @@ The targets that the floorplan check holds the layout to (outline, partitions, m
 Open items
 ----------
 
-* The outline is 218.43 um high at an aspect of 3.16, against the 4:1 of the first sizing, because the netlist is 4.7 times the top's estimate of 32,000 cells.
-* The placed top has 173,496 standard cells (placement run 4), against the specification's ceiling of 64,000.
-* The static drop at the partitions' nodes is 3.8% on VSS under an assumed 15 mW a partition.
-* The band's cut at global route was 74% in global route run 1, against the 70% that the band was sized for, after the tree, the scan chains and about 19,000 hold buffers were added. Detailed routing ended with no violation.
-* Most of the hold buffers that the tree step and global route add (about 21,500 in routing run 1) stand at the partitions' lane inputs, whose port delays count from the ideal edge of a lane clock that has no register at the top.
-* The static drop with the partitions' own power is not yet run.
+* The outline is 232.47 um high at an aspect of 2.97, against the 4:1 of the first sizing, because the top's netlist is 2.9 times its estimate of 32,000 cells and the datapath band needs 90 um.
+* The band's worst cut is 71% to 73% of its tracks at placement, against the specification's 70%, at band heights of 90 um and 94 um alike (routing runs 3 and 4 and the final run). Every run routed with no violation.
+* The tree step adds about 20,000 hold buffers at the top (20,728 in routing run 3), against about 12,500 for the RTL of 317d64c, since the reduced RTL's 136 clock gates came in. Where the new ones stand was not analysed.
+* The static drop with the four M9 straps a gap is estimated at 1.2% by the flow; sign-off's figure on it is in the README.

@@ -22,3 +22,6 @@ impost_igr_route_1,impost_igr,6_final,0.0426,0.0,0.0093,0,0,30337.2,207830,317d6
 impost_igr_signoff_1,impost_igr,signoff,0.0596,0.0,-1.5332,0,not_finished,30337.2,207830,317d64c layout judged against the RTL of 52f5ccf; run stopped before its verdict
 igr_lane_signoff_9,igr_lane,signoff,0.0946,0.0,0.0128,0,0,1700.4,9700,working tree after f1b9e64 with the idle test clocks
 igr_lane_signoff_10,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,working tree after df70995 with lane input hold from the ideal edge
+impost_igr_route_2,impost_igr,6_final,0.0237,0.0,0.0081,0,0,22907.5,152912,df70995 with the working-tree top flow (band 76 um)
+impost_igr_route_3,impost_igr,6_final,0.0245,0.0,0.0075,0,0,22969.4,153997,df70995 with the working-tree top flow (band 90 um)
+impost_igr_route_4,impost_igr,6_final,-0.0564,not_read,0.0033,0,0,23627.4,162969,df70995 with the working-tree top flow (band 94 um)

@@ -2,9 +2,11 @@
 
 IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes arrive on their own recovered clocks (830.08 MHz), each as a 132-bit word of 64b/66b blocks. A hardened lane partition, `igr_lane`, placed eight times, gets block lock and marker lock on its lane, checks BIP-8, counts errors and moves the aligned blocks into the 1.0 GHz core clock. The top, `impost_igr`, deskews the lanes of each port on 24 register-file macros, reorders, descrambles and decodes them for the breakout mode (2x400G, 4x200G or 8x100G), realigns each packet to start a 64-byte word and lands it cut-through in eight banks of 16 SRAM macros, from which two 512-bit valid/ready streams carry the packets out. A 32-bit AHB-Lite port sets the mode and reads the counters.
 
-![The top after routing (routing run 1, RTL of 317d64c)](doc/impost_igr_routed.png)
+![The top after routing (routing run 5, RTL of 69731ac)](doc/impost_igr_routed.png)
 
-**Status: not signed off.** The partition passes sign-off (run igr_lane_signoff_8, commit cfa78db). The top is routed, on the RTL of commit 317d64c, and its first sign-off run lists the misses in `signoff/pending`; the RTL has moved on since (back end reduced in area, latency and start-up faults fixed), and the top's layout has not yet been rebuilt from it.
+**Status: not signed off.** The partition passes sign-off (run igr_lane_signoff_10, and run 11 on the same layout at commit 9f6383c). The top is routed from the RTL of commit 69731ac, which is frozen (routing run 5), and its sign-off run 3 (commit a009a8c, every check but the DRC deck) gives the figures below; the checks still open are listed in `signoff/pending` and under Open items.
+
+**RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
@@ -12,42 +14,44 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 
 | target | limit | result | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 26 checks | igr_lane_signoff_8 (cfa78db) |
-| partition cells | 36,000 ceiling | 7,883 synthesized, 10,616 placed with taps and fill | igr_lane_signoff_8 |
-| partition setup (slow) / hold (fast) | 0 ps | +45.2 / +10.9 ps | igr_lane_signoff_8 |
-| partition mutants caught | 85%, 70% in control | 96.7%, 100% | igr_lane_signoff_8 |
-| partition coverage, lines and branches | 90% | 100%, 100% | igr_lane_signoff_8 |
-| partition static IR drop | 1% | 0.54% | igr_lane_signoff_8 |
-| lane_clk insertion / skew in a partition | 350 / 80 ps | 182 / 5 ps | project clock report on the partition's final layout of 07:21 (before cfa78db) |
-| Gray buses in the partition: delay / spread | 800 / 150 ps | 395 / 36 ps | project Gray-bus report on the partition's final layout of 07:21 (before cfa78db) |
-| descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 (the count moves less than synthesis's spread) | specification, Sizes |
-| partition placed WNS, lane_clk / core_clk (slow) | about -5% of the period | +34 / +110 ps | igr_lane_place_4 |
-| top placed WNS, core_clk / lane clocks / hclk (slow) | about -5% of the period | +23 / at least +161 / +343 ps | impost_igr_place_4 (RTL of 317d64c) |
-| top cells, own logic | 64,000 ceiling, 96,000 allowed | 122,473 synthesized: **missed** | synthesis of a8a3f65's RTL |
-| top sign-off | SIGNOFF PASS | stopped in DRC, misses in `signoff/pending` | impost_igr_signoff_1 (layout of 317d64c) |
-| top setup (slow) / hold (fast), functional | 0 ps | +59.6 / +13.5 ps | impost_igr_signoff_1 |
-| top hold, shift mode | 0 ps | -1.53 ns: **missed** | impost_igr_signoff_1 |
-| top router violations | 0 | 0 | impost_igr_route_1 |
-| core_clk flat insertion / skew | 600 / 100 ps | 513 / 82 ps (slow) | project clock report on the routed top |
-| lane clocks flat insertion / skew | 350 / 80 ps | 194 / 5 ps (slow) | project clock report on the routed top |
-| Gray buses, all 88, both corners | 800 / 150 ps | 191 / 50 ps, before routing | project Gray-bus report on the top's clock-tree database |
-| datapath band's horizontal cut | 70% of tracks | 67% | impost_igr_place_3 |
-| M7 tracks kept free | one third | 33.4% | impost_igr_place_3 |
-| outline | about 690 x 172 um | 690 x 218 um: **grown** | impost_igr_place_3 |
-| line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run |
-| line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100%, no drop | depth-2 test on the RTL of 579d344 |
-| latency, aligned lanes | 11 cycles | 11 (from the row's last word) | latency test of a343533, odd_sizes |
-| top testbench | every run passes | 12 of 12 | testbench of a28e5c5 on the RTL of 579d344 |
+| partition sign-off | SIGNOFF PASS | PASS, 27 checks | igr_lane_signoff_11 (9f6383c; layout of run 10) |
+| partition cells | 36,000 ceiling | 7,890 synthesized, 10,606 placed with taps and fill | igr_lane_signoff_10 |
+| partition setup (slow) / hold (fast) | 0 ps | +96.3 / +10.5 ps | igr_lane_signoff_10 |
+| partition mutants caught | 85%, 70% in control | 96.7%, 100% | igr_lane_signoff_10 |
+| partition coverage, lines and branches | 90% | 100%, 100% | igr_lane_signoff_10 |
+| partition static IR drop | 1% | 0.49% | igr_lane_signoff_10 |
+| partition placed utilization | 58% sizing, 55% to 68% placed | 68.0% | igr_lane_signoff_10 |
+| top cells, own logic | 64,000 ceiling, 96,000 allowed | 91,832 synthesized | synthesis of 69731ac (sign-off run 3, size) |
+| descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 | specification, Sizes |
+| top sign-off | SIGNOFF PASS | not signed off; see below | impost_igr_signoff_3 (a009a8c) |
+| top router violations | 0 | 0 | impost_igr_route_5 |
+| top setup (slow) / hold (fast), flow extraction | 0 ps | +24.3 / +1.3 ps | impost_igr_route_5 |
+| top mutants caught | 85%, 70% in control | 86.7% (26 of 30), 90% | impost_igr_signoff_4 (1b797f6, function checks only) |
+| top coverage, lines and branches | 90% | 99.0%, 97.3% | impost_igr_signoff_4 |
+| core_clk flat insertion / skew | 600 / 100 ps | 544.2 / 74.3 ps (slow), 354.7 / 61.5 ps (fast) | project clock report, routing run 5 |
+| lane clocks flat insertion / skew | 350 / 80 ps | 198.5 / 5.2 ps (slow) | project clock report, routing run 5 |
+| Gray buses, 88, both corners: delay / spread | 800 / 150 ps | 298 / 173 ps: **2 buses missed** (unit6.deskew_err, unit7.cut, slow) | project Gray-bus report, routing run 5 |
+| flat timing, functional, slow / fast | 0 ps | setup +38.0 ps (core_clk), hold +8.2 ps (fast) | project flat timing, routing run 5 |
+| flat timing, shift mode | 0 ps | hold -95.3 ps slow, -63.6 ps fast: **missed** | project flat timing, routing run 5 |
+| SLVT share | 35% of cells | 0.1% top | project SLVT count, routing run 5 |
+| outline | about 4:1, fixed at RTL freeze | 690 x 232.47 um (2.97:1) | floorplan of routing run 5 |
+| datapath band's horizontal cut | about 70% of tracks | 73.3%: **missed** (71% at 90 and 94 um band) | project floorplan check, routing run 5 |
+| M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, routing run 5 |
+| line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run (run 3) |
+| line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100%, no drop | depth-2 test on the RTL of df70995 |
+| latency, aligned lanes | 11 cycles | 11 (from the row's last word) | latency test on 1b797f6, odd_sizes |
+| top testbench | every run passes, 40 s in all | 12 of 12, 13.3 s | impost_igr_signoff_4 |
 
 ## Open items
 
-- The top's own logic is about 1.9 times the ceiling that sign-off allows, and the outline grew to 218 um in height to hold it. About 62,000 cells are the two halves' back ends, 24,000 their fronts and 18,000 the counters and their synchronizers.
-- The top's layout and first sign-off run are on the RTL of 317d64c; its testbench, gate-level and power checks failed there on the start-up deskew fault that later commits fix. The misses of that run are listed in `signoff/pending` with their causes, among them hold in shift mode, scan_clk's slew across the block, the partitions' views that carry both modes' clock pins, and IR drop beside the register files.
-- The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 192 of 6,585 words of the odd-size case take 12 or 13 cycles, behind a lane that led its row by two or three cycles.
-- Flat timing across the hierarchy was run only before routing: fast-corner hold in functional mode missed by 6.9 ps and shift-mode hold by 589 ps.
-- Mutants and coverage of the top were not yet judged on its current RTL, and CI draws mutants at the partition only.
-- The top's floorplan targets are written down (`flow/impost_igr/targets.json`) but not checked in CI, because the floorplan check reads only the partition's settings.
-- RTL freeze is not declared.
+- The top's sign-off has not given a verdict on the current layout with every check. Run 3 left out the DRC deck, whose 304 windows take longer than a session on this machine. Run 1, on the RTL of 317d64c, found markers of `V7.M8.AUX.2` and `V6.S.1-2-3` in the supply stacks from M6 to M9, and the deck on a 20 um clip of routing run 2 found `V7.M8.AUX.2` at the stacks under an M9 strap again. That rule asks every V7 cut to be exactly as wide as its M8 shape across the shape's direction. The partition, whose grid ends on M6, passes the deck; the top's stacks must be drawn again for that rule, and the deck run to its end.
+- Flat timing in shift mode misses hold by 95 ps (slow) and 64 ps (fast) at the partitions' configuration synchronizers: in the routed top, scan_clk reaches the partitions' lane-side registers about 280 ps after their core-side registers, while the tree step had balanced the partitions' two clock pins within 20 ps on its estimate. The synchronizers' first stages are scan flops whose D input captures nothing in shift mode, as at the top, but the partition's constraints do not say so, and the balance is not repeated on the routed parasitics.
+- Two of the 88 Gray buses (the port counters unit6.deskew_err and unit7.cut) spread over 173 ps and 171 ps at the slow corner, against 150 ps. The top's port counters and their synchronizers are not grouped by placement as the lane counters are.
+- The datapath band's worst cut is 71% to 73% of its tracks against about 70%, at band heights of 90 um and 94 um alike (routing runs 3 to 5); every run routed with no violation.
+- The top's IR drop with four M9 straps a gap is estimated at 1.2% by the flow; sign-off run 2 read 2.49% on VDD and 4.27% on VSS before the straps were fixed.
+- The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 244 of 9,603 words of the odd-size case take 12 or 13 cycles, behind a lane that led its row by two or three cycles.
+- Four of the top's 30 drawn mutants survive: deskew's marker hold (reached only with a marker spacing below the specification's minimum), the FIFO places of unit 2 in half 1 (a 200G port never fills that FIFO past 10 blocks), a partition's handshake quiet time (needs a lane reset in a window of a few ns) and a counter bit that needs 2^26 counts.
+- `make ci` takes longer than the 20-minute aim: the depth-2 throughput test alone took 22 minutes, and the top's mutants about 15.
 
 ## Building and testing
 
@@ -55,7 +59,7 @@ The project needs the machine's `signoff` command, OpenROAD-flow-scripts, OpenST
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off of sources and testbenches, mutants at the partition, the depth-2 throughput test, the partition through placement with its checks and equivalence, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: model tests, sign-off of sources and testbenches with coverage and mutants at both levels, the depth-2 throughput test, the partition through placement with its checks and equivalence, early sign-off of both levels and the floorplan check |
 | `make` | builds both levels from the committed files |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make final-igr_lane` | the partition to GDS and its views for the top |
