@@ -25,3 +25,9 @@ igr_lane_signoff_10,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,working 
 impost_igr_route_2,impost_igr,6_final,0.0237,0.0,0.0081,0,0,22907.5,152912,df70995 with the working-tree top flow (band 76 um)
 impost_igr_route_3,impost_igr,6_final,0.0245,0.0,0.0075,0,0,22969.4,153997,df70995 with the working-tree top flow (band 90 um)
 impost_igr_route_4,impost_igr,6_final,-0.0564,not_read,0.0033,0,0,23627.4,162969,df70995 with the working-tree top flow (band 94 um)
+impost_igr_signoff_2,impost_igr,signoff,not_read,not_read,not_read,0,not_run,22907.5,152912,layout of routing run 2 (df70995); stopped in the timing audit
+impost_igr_route_5,impost_igr,6_final,0.0243,0.0,0.0013,0,0,22998.2,153929,69731ac RTL with the flow of 9f6383c (band 90 um)
+impost_igr_route_6,impost_igr,6_final,-0.0814,-0.2861,0.0136,0,0,22834.4,152367,69731ac RTL with output port buffers restored at the tree step (not kept)
+impost_igr_signoff_3,impost_igr,signoff,0.0379,0.0,0.0056,0,not_run,22998.2,153929,layout of routing run 5 (69731ac) read at a009a8c; DRC deck left out
+impost_igr_signoff_4,impost_igr,signoff,not_read,not_read,not_read,not_read,not_run,not_read,not_read,function checks of 1b797f6
+igr_lane_signoff_11,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,9f6383c (layout of run 10)

@@ -23,7 +23,11 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | partition placed utilization | 58% sizing, 55% to 68% placed | 68.0% | igr_lane_signoff_10 |
 | top cells, own logic | 64,000 ceiling, 96,000 allowed | 91,832 synthesized | synthesis of 69731ac (sign-off run 3, size) |
 | descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 | specification, Sizes |
-| top sign-off | SIGNOFF PASS | not signed off; see below | impost_igr_signoff_3 (a009a8c) |
+| top sign-off | SIGNOFF PASS | not signed off: 17 checks passed by the time of writing, misses below and in `signoff/pending` | impost_igr_signoff_3 (a009a8c, DRC deck left out) |
+| top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +37.9 / +5.6 ps, shift +277.4 / +5.6 ps | impost_igr_signoff_3 |
+| top static IR drop | 2% (1% in a partition on top) | 2.52% VDD, 3.17% VSS: **missed** | impost_igr_signoff_3 |
+| top gate-level runs, power, equivalence, crossings | pass | pass (power by the workload, partitions at their own 6.23 mW) | impost_igr_signoff_3 |
+| top placed WNS, core_clk / lane clocks / hclk (slow, before the tree) | about -5% of the period | -80 ps (7 endpoints) / +155 ps / +392 ps | placement of impost_igr_route_5 |
 | top router violations | 0 | 0 | impost_igr_route_5 |
 | top setup (slow) / hold (fast), flow extraction | 0 ps | +24.3 / +1.3 ps | impost_igr_route_5 |
 | top mutants caught | 85%, 70% in control | 86.7% (26 of 30), 90% | impost_igr_signoff_4 (1b797f6, function checks only) |
@@ -48,7 +52,8 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 - Flat timing in shift mode misses hold by 95 ps (slow) and 64 ps (fast) at the partitions' configuration synchronizers: in the routed top, scan_clk reaches the partitions' lane-side registers about 280 ps after their core-side registers, while the tree step had balanced the partitions' two clock pins within 20 ps on its estimate. The synchronizers' first stages are scan flops whose D input captures nothing in shift mode, as at the top, but the partition's constraints do not say so, and the balance is not repeated on the routed parasitics.
 - Two of the 88 Gray buses (the port counters unit6.deskew_err and unit7.cut) spread over 173 ps and 171 ps at the slow corner, against 150 ps. The top's port counters and their synchronizers are not grouped by placement as the lane counters are.
 - The datapath band's worst cut is 71% to 73% of its tracks against about 70%, at band heights of 90 um and 94 um alike (routing runs 3 to 5); every run routed with no violation.
-- The top's IR drop with four M9 straps a gap is estimated at 1.2% by the flow; sign-off run 2 read 2.49% on VDD and 4.27% on VSS before the straps were fixed.
+- The top's static drop is 2.52% on VDD and 3.17% on VSS (sign-off run 3), against 2%, at the register files just above the partitions. Fixing the M9 straps took VSS down from 4.27% (run 2); the flow's own estimate, 1.2%, does not see this region's drop, so the grid over the register file row needs its own analysis.
+- Four output ports (`out0_data[241]`, `[244]`, `[372]` and `out0_valid`) met logic with no buffer in sign-off run 3, because the repairs had removed their port buffers. Restoring and holding a buffer at every output port in the tree step (244 ports, routing run 6) routed with no violation, but global route's hold repair then put delay cells on twelve lane-0 inputs and setup missed by 81 ps there, so that change was not kept.
 - The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 244 of 9,603 words of the odd-size case take 12 or 13 cycles, behind a lane that led its row by two or three cycles.
 - Four of the top's 30 drawn mutants survive: deskew's marker hold (reached only with a marker spacing below the specification's minimum), the FIFO places of unit 2 in half 1 (a 200G port never fills that FIFO past 10 blocks), a partition's handshake quiet time (needs a lane reset in a window of a few ns) and a counter bit that needs 2^26 counts.
 - `make ci` takes longer than the 20-minute aim: the depth-2 throughput test alone took 22 minutes, and the top's mutants about 15.
