@@ -21,6 +21,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | partition coverage, lines and branches | 90% | 100%, 100% | igr_lane_signoff_10 |
 | partition static IR drop | 1% | 0.49% | igr_lane_signoff_10 |
 | partition placed utilization | 58% sizing, 55% to 68% placed | 68.0% | igr_lane_signoff_10 |
+| partition placed WNS, lane_clk / core_clk (slow) | about -5% of the period | +72.0 / +107.9 ps | CI placement of 1001e22 |
 | top cells, own logic | 64,000 ceiling, 96,000 allowed | 91,832 synthesized | synthesis of 69731ac (sign-off run 3, size) |
 | descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 | specification, Sizes |
 | top sign-off | SIGNOFF PASS | not signed off: 17 checks passed by the time of writing, misses below and in `signoff/pending` | impost_igr_signoff_3 (a009a8c, DRC deck left out) |
@@ -42,7 +43,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | datapath band's horizontal cut | about 70% of tracks | 73.3%: **missed** (71% at 90 and 94 um band) | project floorplan check, routing run 5 |
 | M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, routing run 5 |
 | line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run (run 3) |
-| line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100%, no drop | depth-2 test on the RTL of df70995 |
+| line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100%, no drop | depth-2 test in the CI run of 1001e22 |
 | latency, aligned lanes | 11 cycles | 11 (from the row's last word) | latency test on 1b797f6, odd_sizes |
 | top testbench | every run passes, 40 s in all | 12 of 12, 13.3 s | impost_igr_signoff_4 |
 
@@ -56,7 +57,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 - Four output ports (`out0_data[241]`, `[244]`, `[372]` and `out0_valid`) met logic with no buffer in sign-off run 3, because the repairs had removed their port buffers. Restoring and holding a buffer at every output port in the tree step (244 ports, routing run 6) routed with no violation, but global route's hold repair then put delay cells on twelve lane-0 inputs and setup missed by 81 ps there, so that change was not kept.
 - The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 244 of 9,603 words of the odd-size case take 12 or 13 cycles, behind a lane that led its row by two or three cycles.
 - Four of the top's 30 drawn mutants survive: deskew's marker hold (reached only with a marker spacing below the specification's minimum), the FIFO places of unit 2 in half 1 (a 200G port never fills that FIFO past 10 blocks), a partition's handshake quiet time (needs a lane reset in a window of a few ns) and a counter bit that needs 2^26 counts.
-- `make ci` takes longer than the 20-minute aim: the depth-2 throughput test alone took 22 minutes, and the top's mutants about 15.
+- `make ci` passed in a fresh clone of 1001e22 with an empty home in 45 minutes, over the 20-minute aim: the depth-2 throughput test took 26 minutes and the top's function checks with mutants 13.
 
 ## Building and testing
 
