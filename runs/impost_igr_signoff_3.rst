@@ -32,8 +32,17 @@ but the DRC deck (``--only``, ``-j 8``), after the partition's whole run at its 
 The drop fell from 4.27% to 3.17% on VSS with the four M9 straps a gap, and both rails now miss by about
 the same at the register files above the partitions, where the flow's estimate (1.2%) shows no peak.
 
+The timing audit (clocks, sdc, constrained, exceptions) then passed after 2 h 21 min, and routing, lvs and
+levels passed too. Verdict::
+
+    SIGNOFF FAIL impost_igr (not signed off): 25 passed; failed: electrical; open: mutants, ir, record;
+    not applicable: frozen, antenna, rebuilt, faults; not run: drc
+    figures: synth_cells=91784 cell_area_um2=23047 wire_length_um=3.0263e+06 power_mw=429.18
+    setup_slack_ns=0.037909 hold_slack_ns=0.005597 exceptions=21 excepted_endpoints=7259
+
+The electrical miss has a pending row since, and the mutant row was removed after run 4.
+
 Unchecked
 ---------
 
-When this record was written, run 3 was still in its timing audit (clocks, sdc, constrained, exceptions) and
-had not yet run routing, lvs, levels or record; the DRC deck was not run.
+The DRC deck was not run.

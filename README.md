@@ -4,7 +4,7 @@ IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes 
 
 ![The top after routing (routing run 5, RTL of 69731ac)](doc/impost_igr_routed.png)
 
-**Status: not signed off.** The partition passes sign-off (run igr_lane_signoff_10, and run 11 on the same layout at commit 9f6383c). The top is routed from the RTL of commit 69731ac, which is frozen (routing run 5), and its sign-off run 3 (commit a009a8c, every check but the DRC deck) gives the figures below; the checks still open are listed in `signoff/pending` and under Open items.
+**Status: not signed off.** The partition passes sign-off (run igr_lane_signoff_10, and run 11 on the same layout at commit 9f6383c). The top is routed from the RTL of commit 69731ac, which is frozen (routing run 5), and its sign-off run 3 (commit a009a8c, every check but the DRC deck) gives the figures below and ends SIGNOFF FAIL; the checks still open are listed in `signoff/pending` and under Open items.
 
 **RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -24,10 +24,10 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | partition placed WNS, lane_clk / core_clk (slow) | about -5% of the period | +72.0 / +107.9 ps | CI placement of 1001e22 |
 | top cells, own logic | 64,000 ceiling, 96,000 allowed | 91,832 synthesized | synthesis of 69731ac (sign-off run 3, size) |
 | descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 | specification, Sizes |
-| top sign-off | SIGNOFF PASS | not signed off: 17 checks passed by the time of writing, misses below and in `signoff/pending` | impost_igr_signoff_3 (a009a8c, DRC deck left out) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; electrical failed (now a pending row), ir and record open, mutants open on the older bench (passed in run 4); DRC deck not run | impost_igr_signoff_3 (a009a8c, DRC deck left out) |
 | top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +37.9 / +5.6 ps, shift +277.4 / +5.6 ps | impost_igr_signoff_3 |
 | top static IR drop | 2% (1% in a partition on top) | 2.52% VDD, 3.17% VSS: **missed** | impost_igr_signoff_3 |
-| top gate-level runs, power, equivalence, crossings | pass | pass (power by the workload, partitions at their own 6.23 mW) | impost_igr_signoff_3 |
+| top gate-level runs, power, equivalence, crossings, routing, LVS trace, clocks, constraints, levels | pass | pass; power 429.2 mW by the workload, partitions at their own 6.23 mW | impost_igr_signoff_3 |
 | top placed WNS, core_clk / lane clocks / hclk (slow, before the tree) | about -5% of the period | -80 ps (7 endpoints) / +155 ps / +392 ps | placement of impost_igr_route_5 |
 | top router violations | 0 | 0 | impost_igr_route_5 |
 | top setup (slow) / hold (fast), flow extraction | 0 ps | +24.3 / +1.3 ps | impost_igr_route_5 |
@@ -49,7 +49,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 
 ## Open items
 
-- The top's sign-off has not given a verdict on the current layout with every check. Run 3 left out the DRC deck, whose 304 windows take longer than a session on this machine. Run 1, on the RTL of 317d64c, found markers of `V7.M8.AUX.2` and `V6.S.1-2-3` in the supply stacks from M6 to M9, and the deck on a 20 um clip of routing run 2 found `V7.M8.AUX.2` at the stacks under an M9 strap again. That rule asks every V7 cut to be exactly as wide as its M8 shape across the shape's direction. The partition, whose grid ends on M6, passes the deck; the top's stacks must be drawn again for that rule, and the deck run to its end.
+- The top's sign-off has not given a verdict on the current layout with every check. Run 3 left out the DRC deck, whose 304 windows take longer than a session on this machine; its other checks took 2 h 45 min, most of it in the timing audit. Run 1, on the RTL of 317d64c, found markers of `V7.M8.AUX.2` and `V6.S.1-2-3` in the supply stacks from M6 to M9, and the deck on a 20 um clip of routing run 2 found `V7.M8.AUX.2` at the stacks under an M9 strap again. That rule asks every V7 cut to be exactly as wide as its M8 shape across the shape's direction. The partition, whose grid ends on M6, passes the deck; the top's stacks must be drawn again for that rule, and the deck run to its end.
 - Flat timing in shift mode misses hold by 95 ps (slow) and 64 ps (fast) at the partitions' configuration synchronizers: in the routed top, scan_clk reaches the partitions' lane-side registers about 280 ps after their core-side registers, while the tree step had balanced the partitions' two clock pins within 20 ps on its estimate. The synchronizers' first stages are scan flops whose D input captures nothing in shift mode, as at the top, but the partition's constraints do not say so, and the balance is not repeated on the routed parasitics.
 - Two of the 88 Gray buses (the port counters unit6.deskew_err and unit7.cut) spread over 173 ps and 171 ps at the slow corner, against 150 ps. The top's port counters and their synchronizers are not grouped by placement as the lane counters are.
 - The datapath band's worst cut is 71% to 73% of its tracks against about 70%, at band heights of 90 um and 94 um alike (routing runs 3 to 5); every run routed with no violation.
