@@ -263,12 +263,12 @@ The grid is written by ``flow/impost_igr/pdn.tcl``. The supply enters the block 
 
 The M9 straps repeat at the period of the M7 reservation, four to each 15.3 um gap between reserved stripes with equal space between them, so the stacks from M6 to M9 never land in a reserved stripe. They are laid by one call with the nets named in order. With two calls of a pair each, the grid had dropped the second pair's first strap in every gap, which left VSS with 36 straps against VDD's 63, and sign-off run 2 read a drop of 4.27% on VSS. The stacks join the M9 straps to the top's M6 straps and to each partition's M6 supply pins through M7 and M8. The memories have M5 straps of their own over their M4 supply pins, tied to the top's M6 straps, because the top's 5.4 um pitch leaves a 6.08 um register file one strap a net. Their grids have no halo, so the top's straps still reach the rows between the macros. Every via array above M6 uses a cut pitch of 114 nm, because pdngen's default arrays there break the kit's cut spacing.
 
-The static drop at the top is limited to 2% of the supply on each rail (12.6 mV at 0.63 V), and 1% inside each partition comes on top of it. After placement in run impost_igr_place_3, with each SRAM at 6 mW, each register file at 1.5 mW and the cells at the analysis's default activity, the worst drop was 3.8 mV on VDD and 7.2 mV on VSS at a cell and 4.5 mV and 9.4 mV at a register file. With each partition at an assumed 15 mW the drop at the partitions' nodes was 12.3 mV and 24.0 mV. The analysis attaches a partition's power at one node near its centre, so that figure is one of the model rather than of the grid, and it is open until the partition's own power is known.
+The static drop at the top is limited to 2% of the supply on each rail (12.6 mV at 0.63 V), and 1% inside each partition comes on top of it. After placement in run impost_igr_place_3, with each SRAM at 6 mW, each register file at 1.5 mW and the cells at the analysis's default activity, the worst drop was 3.8 mV on VDD and 7.2 mV on VSS at a cell and 4.5 mV and 9.4 mV at a register file. With each partition at an assumed 15 mW the drop at the partitions' nodes was 12.3 mV and 24.0 mV; the analysis attaches a partition's power at one node near its centre. Sign-off run 3, on routing run 5 with the workload's power and each partition at its own 6.23 mW, read 2.52% on VDD (17.6 mV) and 3.17% on VSS (22.2 mV), both at register files just above the partitions, against 2%.
 
 Clocking
 --------
 
-``core_clk`` enters at the middle of the north edge and passes a port buffer and the test mux ``u_core_clk_mux``, which the tree step places beside the pin. One tree from the mux reaches the top's registers and the ``core_clk`` pins of the eight partitions. The builder balances each partition's pin against the core tree that its Liberty view states (167 ps to 181 ps at the slow corner), so that the partitions' registers come out level with the top's. The insertion delay must be at most 600 ps and the skew at most 100 ps, measured flat through the partitions.
+``core_clk`` enters at the middle of the north edge and passes a port buffer and the test mux ``u_core_clk_mux``, which the tree step places beside the pin. One tree from the mux reaches the top's registers and the ``core_clk`` pins of the eight partitions. The builder balances each partition's pin against the core tree that its Liberty view states (175 ps to 184 ps at the slow corner in the partition's run 10), so that the partitions' registers come out level with the top's. The insertion delay must be at most 600 ps and the skew at most 100 ps, measured flat through the partitions.
 
 The memories are clocked one stage ahead of the registers that drive them, so that the 50 ps hold of every memory input is covered by the clock lead rather than by buffers. Their clock pins are taken off the net before the tree is built. Afterwards each memory gets a BUFx12f of its own, fed from the tree net above the leaf buffer nearest to its clock pin. Leaf buffers are those that drive standard-cell registers, so a buffer that feeds a partition's pin, which leads the registers by the partition's own tree, is never taken. A memory clock pin loads 25 fF, which on a shared tree net slowed every leaf behind it by up to 130 ps.
 
@@ -364,7 +364,7 @@ The top's stages are make targets of ``flow/impost_igr/impost_igr.mk``, which th
 
 The partition's views and GDS are taken from ``build/igr_lane`` unless ``IGR_TOP_LANE_VIEWS`` and ``IGR_TOP_LANE_GDS`` name a copy.
 
-The targets that the floorplan check holds the layout to (outline, partitions, macros, pin sides, routing layers, the M7 share and the band's cut) are in ``flow/impost_igr/targets.json``.
+The targets that the floorplan check holds the layout to (outline, partitions, macros, pin sides, routing layers, the M7 share and the band's cut) are in ``flow/impost_igr/targets.json``. Its outline targets are the outline frozen with the RTL (232 um to 233 um high, aspect 2.9 to 3.0), set after the band was measured, so the check holds a layout to that outline and not to the 4:1 of the requirements, which the block misses.
 
 Open items
 ----------

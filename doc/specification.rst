@@ -324,7 +324,7 @@ Each stage below is one core_clk cycle. From the edge at which a word's last blo
 
 The latency is at most 11 cycles. The two cycles beyond the nine are the most that a block may wait in the block FIFO, and the tracking stage drops a packet at its start when the words already waiting would make it wait longer.
 
-Lanes that arrive aligned at the block's pins still leave their partitions up to three core cycles apart, because each crosses through its own elastic buffer from its own clock, and the deskew reads a row only once every word of it is there. The bound is therefore counted from the edge at which the last word of the row that holds the word's last block leaves its partition, which is the edge of the word's last block itself when the rows leave together. Counted from the word's last block on its own lane, the odd-size case (odd_sizes run of the latency test) has 192 of 6,585 words at 12 and 13 cycles, all behind a lane that led its row by two or three cycles.
+Lanes that arrive aligned at the block's pins still leave their partitions up to three core cycles apart, because each crosses through its own elastic buffer from its own clock, and the deskew reads a row only once every word of it is there. The bound is therefore counted from the edge at which the last word of the row that holds the word's last block leaves its partition, which is the edge of the word's last block itself when the rows leave together. Counted from the word's last block on its own lane, the odd-size case (odd_sizes run of the latency test on commit 1b797f6) has 244 of 9,603 words at 12 and 13 cycles, all behind a lane that led its row by two or three cycles.
 
 Deskew
 ~~~~~~
@@ -444,7 +444,7 @@ A 400G port lands one word per cycle. Packets of 64 bytes at 400G arrive once pe
 Sizes
 -----
 
-The partition synthesizes to 7,810 cells (commit 552665a, with registers kept by name), against the plan's estimate of 18,000, so its planned size is corrected to about 8,000 cells. It is 9,609 cells once placed and routed, with its clock trees, scan flops and repair buffers, in a partition of 43 x 64 um sized for 58% utilization. Nothing was padded or cut to reach either figure.
+The partition synthesizes to 7,810 cells (commit 552665a, with registers kept by name), against the plan's estimate of 18,000, so its planned size is corrected to about 8,000 cells. It is 10,606 cells once placed and routed (sign-off run igr_lane_signoff_10), with its clock trees, scan flops, repair buffers and the delay cells that hold its lane inputs from the top's ideal clock edge, in a partition of 43 x 64 um sized for 58% utilization. Nothing was padded or cut to reach either figure.
 
 The top's own logic first synthesized to 122,473 cells at ``DESC_DEPTH`` = 4, against an estimate of 32,000 and a ceiling of 64,000. The descriptor depth moves the count by less than the run-to-run spread of synthesis (31,482, 31,169 and 32,822 cells a half at depths 2, 4 and 8), so ``DESC_DEPTH`` stays at the planned 4, which also gives the most margin for bursts of short packets.
 

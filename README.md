@@ -39,7 +39,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | flat timing, functional, slow / fast | 0 ps | setup +38.0 ps (core_clk), hold +8.2 ps (fast) | project flat timing, routing run 5 |
 | flat timing, shift mode | 0 ps | hold -95.3 ps slow, -63.6 ps fast: **missed** | project flat timing, routing run 5 |
 | SLVT share | 35% of cells | 0.1% top | project SLVT count, routing run 5 |
-| outline | about 4:1, fixed at RTL freeze | 690 x 232.47 um (2.97:1) | floorplan of routing run 5 |
+| outline | about 4:1, fixed at RTL freeze | 690 x 232.47 um (2.97:1): **taller than 4:1** | floorplan of routing run 5 |
 | datapath band's horizontal cut | about 70% of tracks | 73.3%: **missed** (71% at 90 and 94 um band) | project floorplan check, routing run 5 |
 | M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, routing run 5 |
 | line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run (run 3) |
