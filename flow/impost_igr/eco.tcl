@@ -30,7 +30,36 @@ with_output_to_variable limits { report_check_types -max_slew -max_capacitance -
 set electrical [regexp -all {VIOLATED} $limits]
 puts [format "%s: setup %.1f ps, hold %.1f ps, %d electrical violations" $in $setup $hold $electrical]
 
-if { $setup >= 0 && $hold >= 0 && $electrical == 0 } {
+# Output ports whose driver is neither a buffer nor an inverter: timing repair removed the port buffers of
+# four of them in routing run 5, and sign-off's electrical check wants one between logic and each port.
+# Restoring every output buffer at the tree step cost setup through global route's hold repair (routing
+# run 6), so only the missing ones come back here, next to their ports.
+proc igr_unbuffered_outputs {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+      if { $cell eq "" } {
+        lappend found [$bterm getName]
+      } elseif { ![get_property $cell is_buffer] && ![get_property $cell is_inverter]
+                 && ![string match TIE* [$master getName]] } {
+        lappend found [$bterm getName]
+      }
+    }
+  }
+  return $found
+}
+set unbuffered [igr_unbuffered_outputs]
+puts "$in: [llength $unbuffered] output ports without a buffer: $unbuffered"
+
+if { $setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $unbuffered] } {
   file copy -force $::env(IGR_TOP_RESULTS)/$in.odb $::env(IGR_TOP_RESULTS)/$out.odb
   file copy -force $::env(ECO)/$in.spef $::env(ECO)/$out.spef
   write_sdc $::env(IGR_TOP_RESULTS)/$out.sdc
@@ -43,6 +72,24 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 
 global_route -start_incremental
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach name $unbuffered {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  # a point 3 um inside the core from the pin, on the side that the pin lies on
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [lmap v [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr { $v / double($dbu) } }] \
+    core_x0 core_y0 core_x1 core_y1
+  set x [expr { min(max($x, $core_x0 + 3), $core_x1 - 3) }]
+  set y [expr { min(max($y, $core_y0 + 3), $core_y1 - 3) }]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports $name] -location [list $x $y] \
+    -buffer_name port_buffer]
+  set_dont_touch $buffer
+  utl::info FLW 785 "$name: port buffer [get_full_name $buffer] at $x $y"
+}
 repair_design
 # a round that meets timing only mends slew, since each hold repair pads narrow ends anew
 if { $setup < 0 || $hold < 0 } {

@@ -52,7 +52,7 @@ $(IGR_TOP_STAMPS)/floorplan_inputs: $(IGR_TOP_NETLIST) $(IGR_TOP_LANE_DONE) FORC
 $(IGR_TOP_STAMPS)/floorplan_setup: $(IGR_TOP_NETLIST) $(IGR_TOP_LANE_DONE) FORCE
 	$(call igr_top_stamp,$(IGR_TOP_NETLIST) $(IGR_TOP_SDC) $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
 	  $(IGR_TOP_LANE_LEF) $(IGR_TOP_LANE_LIB) $(IGR_TOP_LANE_VIEWS)/igr_lane_fast.lib $(IGR_TOP_ROOT)/flow/scan_swap.tcl \
-	  $(addprefix $(IGR_TOP_FLOW)/,config.mk pins.tcl straps.tcl macros.tcl pdn.tcl post_pdn.tcl fastroute.tcl parasitics.tcl post_floorplan.tcl))
+	  $(addprefix $(IGR_TOP_FLOW)/,config.mk pins.tcl straps.tcl macros.tcl pdn.tcl post_pdn.tcl row_straps.tcl fastroute.tcl parasitics.tcl post_floorplan.tcl))
 
 $(IGR_TOP_STAMPS)/place_setup: FORCE
 	$(call igr_top_stamp,$(IGR_TOP_ROOT)/flow/scan_stitch.tcl $(addprefix $(IGR_TOP_FLOW)/,config.mk place.tcl place_end.tcl))
@@ -126,11 +126,11 @@ impost_igr: impost_igr_cut impost_igr_ir impost_igr_picture impost_igr_final imp
 
 # clock tree, routing and finishing, each from the last stage's database
 $(IGR_TOP_STAMPS)/cts_setup: FORCE
-	$(call igr_top_stamp,$(IGR_TOP_SDC) $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
+	$(call igr_top_stamp,$(IGR_TOP_SDC) $(IGR_TOP_FLOW)/shift_merge.sdc $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
 	  $(addprefix $(IGR_TOP_FLOW)/,config.mk post_place.mk parasitics.tcl pre_cts.tcl post_cts.tcl stage_report.tcl))
 
 $(IGR_TOP_STAMPS)/grt_setup: FORCE
-	$(call igr_top_stamp,$(addprefix $(IGR_TOP_FLOW)/,config.mk post_place.mk fastroute.tcl post_global_route.tcl stage_report.tcl))
+	$(call igr_top_stamp,$(addprefix $(IGR_TOP_FLOW)/,config.mk post_place.mk fastroute.tcl post_global_route.tcl stage_report.tcl shift_merge.sdc))
 
 $(IGR_TOP_STAMPS)/route_setup: FORCE
 	$(call igr_top_stamp,$(IGR_TOP_FLOW)/config.mk $(IGR_TOP_FLOW)/post_place.mk)
@@ -161,7 +161,7 @@ IGR_TOP_ECO_ENV = $(IGR_TOP_SCRIPT_ENV) IMPOST_IGR_ROOT=$(IGR_TOP_ROOT) IMPOST_I
   FAST_LIBS="$(strip $(ASAP7_FAST_LIBS) $(TOP_MACRO_LIBS) $(IGR_TOP_LANE_VIEWS)/igr_lane_fast.lib)"
 
 $(IGR_TOP_STAMPS)/eco_setup: FORCE
-	$(call igr_top_stamp,$(IGR_TOP_SDC) $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
+	$(call igr_top_stamp,$(IGR_TOP_SDC) $(IGR_TOP_FLOW)/shift_merge.sdc $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
 	  $(addprefix $(IGR_TOP_FLOW)/,eco.tcl eco_extract.tcl stage_report.tcl parasitics.tcl fastroute.tcl))
 
 $(IGR_TOP_BUILD)/eco.done: $(IGR_TOP_BUILD)/route.done $(IGR_TOP_STAMPS)/eco_setup

@@ -11,8 +11,12 @@ estimate_parasitics -placement
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# memories at the specification's power, partitions at their estimate until their own run gives one
-set macro_power [dict create fakeram7_64x256 6.0e-3 fakeregfile_32x46 1.5e-3 igr_lane $::env(IGR_TOP_LANE_POWER_W)]
+# Memories at the power that sign-off's workload gave them in run 3 (8.9 mW a 64x256, 7.1 mW a 32x46),
+# above the requirements' 6 and 1.5 mW for IR, since sign-off judges the drop at its own figures;
+# partitions at their own sign-off run's power. The supply is the SS corner's 0.7 V that sign-off uses.
+set macro_power [dict create fakeram7_64x256 8.9e-3 fakeregfile_32x46 7.1e-3 igr_lane $::env(IGR_TOP_LANE_POWER_W)]
+set_pdnsim_net_voltage -net VDD -voltage 0.7
+set_pdnsim_net_voltage -net VSS -voltage 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if { [dict exists $macro_power $master] } {

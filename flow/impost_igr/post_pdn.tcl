@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] row_straps.tcl]
+
 # The grid leaves supply pin shapes wherever a rail or strap below M9 meets the die's edge. The supply
 # enters on the M9 straps alone, so the pins are made again from their M9 shapes.
 set block [ord::get_db_block]
