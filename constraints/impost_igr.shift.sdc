@@ -60,3 +60,10 @@ set crossing_ends [get_pins {u_count_read.g_lane*.u_sync_*.stage1*/D u_count_rea
   u_regs.u_sync_status.stage1*/D u_regs.u_send.u_sync.stage1*/D u_core_cfg.u_recv.u_sync.stage1*/D
   u_core_cfg.u_recv.cfg*/D}]
 set_false_path -hold -to $crossing_ends
+
+# lane inputs
+# lane<i>_data and lane<i>_valid reach only the partitions' lane-side input registers, which are scan
+# flops (scripts/shift_input_ends.tcl lists every endpoint of these pins in the partition's netlist and
+# fails on any that is not the D pin of a scan flop). scan_en holds their scan mux on the scan input in
+# this mode, so these inputs are captured nowhere and get no hold check.
+set_false_path -hold -from [get_ports {lane*_data[*] lane*_valid}]

@@ -72,6 +72,12 @@ if {[info exists flat_load_only]} {
 set mode [setting MODE]
 set ::clock_tree_built 1
 read_sdc [file normalize [setting SDC constraints/$design.$mode.sdc]]
+# constraints that hold only where the partitions are seen inside, if the mode has any
+set flat_sdc constraints/$design.$mode.flat.sdc
+if {[file exists $flat_sdc]} {
+  puts "flat: also $flat_sdc"
+  read_sdc [file normalize $flat_sdc]
+}
 set_propagated_clock [all_clocks]
 
 # crossings are bounded by their own checks, so each clock is judged only against itself
@@ -102,6 +108,7 @@ proc slack_sum {clock delay} {
 }
 
 set failed 0
+set misses {}
 foreach clock $clocks {
   set line [format "flat %-6s %-5s %-12s" $corner $mode [get_name $clock]]
   foreach {check delay} {setup max hold min} {
@@ -114,9 +121,18 @@ foreach clock $clocks {
     append line [format "  %s wns %8.1f tns %10.1f ends %6d" $check $worst $total $count]
     if {$worst < 0} {
       set failed 1
+      lappend misses $clock $delay
     }
   }
   puts $line
+}
+# the worst endpoints of each miss
+foreach {clock delay} $misses {
+  foreach end [find_timing_paths -path_group [get_name $clock] -path_delay $delay -group_path_count 5 \
+                 -endpoint_path_count 1 -slack_max 0] {
+    puts [format "  miss %s %s %8.1f %s" [get_name $clock] $delay [sta::time_sta_ui [$end slack]] \
+      [get_full_name [$end pin]]]
+  }
 }
 
 if {$failed} {

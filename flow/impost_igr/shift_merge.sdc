@@ -30,3 +30,7 @@ set crossing_ends [get_pins {u_count_read.g_lane*.u_sync_*.stage1*/D u_count_rea
   u_regs.u_sync_status.stage1*/D u_regs.u_send.u_sync.stage1*/D u_core_cfg.u_recv.u_sync.stage1*/D
   u_core_cfg.u_recv.cfg*/D}]
 set_false_path -hold -from [get_clocks scan_clk] -to $crossing_ends
+
+# the lane inputs reach only scan flops in the partitions, captured by nothing in shift mode, as in the
+# shift constraints; their functional hold checks stay
+set_false_path -hold -from [get_ports {lane*_data[*] lane*_valid}] -to [get_clocks scan_clk]
