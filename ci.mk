@@ -9,23 +9,32 @@ CI_THREADS = 4
 CI_MUTANTS ?= igr_lane impost_igr
 ci_function_checks = lock,design,bench,coverage$(if $(filter $(1),$(CI_MUTANTS)),$(comma)mutants)
 
-CI_STEPS = ci-model ci-function-igr_lane ci-function-impost_igr ci-depth2 ci-place-igr_lane \
-  ci-equiv-igr_lane ci-early-igr_lane ci-early-impost_igr ci-floorplan-igr_lane
+# independent groups run side by side; the steps of a group run in order, each a make call of its own,
+# so that it sees the files of the steps before it
+CI_GROUPS = "ci-model ci-function-igr_lane ci-place-igr_lane ci-equiv-igr_lane ci-early-igr_lane ci-floorplan-igr_lane" \
+  "ci-function-impost_igr" "ci-depth2" "ci-early-impost_igr"
 
 .PHONY: ci ci-model ci-depth2 ci-place-igr_lane ci-equiv-igr_lane ci-floorplan-igr_lane \
   ci-floorplan-impost_igr ci-floorplan-impost_igr-check
 
-# each step is a make call of its own, so that it sees the files of the steps before it
 ci:
 	@mkdir -p $(CI)
-	@rm -f $(CI)/times.txt
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  echo "CI step $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "CI FAIL at $$step after $$(( $$(date +%s) - start )) s"; exit 1; }; \
-	  echo "$$step $$(( $$(date +%s) - start )) s" | tee -a $(CI)/times.txt; \
-	done
-	@echo "CI PASS"
+	@rm -f $(CI)/times.txt $(CI)/group*.log
+	@n=0; pids=""; for group in $(CI_GROUPS); do \
+	  n=$$((n + 1)); \
+	  ( for step in $$group; do \
+	      start=$$(date +%s); \
+	      echo "CI step $$step"; \
+	      $(MAKE) --no-print-directory $$step || { echo "CI FAIL at $$step after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	      echo "$$step $$(( $$(date +%s) - start )) s" | tee -a $(CI)/times.txt; \
+	    done ) > $(CI)/group$$n.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in $(CI)/group*.log; do echo "== $$log"; cat $$log; done; \
+	cat $(CI)/times.txt; \
+	if [ $$status -ne 0 ]; then echo "CI FAIL"; exit 1; fi; \
+	echo "CI PASS"
 
 # reference model
 ci-model:

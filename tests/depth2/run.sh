@@ -9,11 +9,23 @@ mkdir -p "$build"
 sources="$root/rtl/igr_pkg.sv $(ls $root/rtl/*.sv | grep -v '/igr_pkg.sv$') $root/models/fakeram7_64x256.sv $root/models/fakeregfile_32x46.sv $root/models/ICGx1_ASAP7_75t_R.sv $(ls $root/tb/igr_tb_*.sv)"
 
 status=0
+# the two benches build and run side by side, each with its own folder and log
 for top in igr_depth2_tb impost_igr_tb; do
   if [ $top = igr_depth2_tb ]; then bench=$root/tests/depth2/igr_depth2_tb.sv; else bench=$root/tb/impost_igr_tb.sv; fi
-  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split 20000 --output-split-cfuncs 1000 --top $top \
-    -Mdir "$build/$top" -o sim $sources $bench > "$build/$top.build.log" 2>&1
-  (cd "$root" && "$build/$top/sim" +test=line_rate_all +period_ns=1.0) > "$build/$top.log" 2>&1 || true
+  rm -f "$build/$top.log"
+  (
+    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split 20000 --output-split-cfuncs 1000 --top $top \
+      -Mdir "$build/$top" -o sim $sources $bench > "$build/$top.build.log" 2>&1 || exit 0
+    cd "$root" && "$build/$top/sim" +test=line_rate_all +period_ns=1.0 > "$build/$top.log" 2>&1 || true
+  ) &
+done
+wait
+for top in igr_depth2_tb impost_igr_tb; do
+  if [ ! -f "$build/$top.log" ]; then
+    echo "$top: FAIL (no simulation log; see $build/$top.build.log)"
+    status=1
+    continue
+  fi
   grep -E '^FIGURE|ERROR' "$build/$top.log" | sed "s/^/$top: /"
   if [ "$(grep -v '^- ' "$build/$top.log" | tail -1)" != "BENCH PASS" ]; then
     echo "$top: FAIL"
