@@ -4,6 +4,8 @@
 .PHONY: signoff signoff-igr_lane signoff-impost_igr signoff-checks
 
 SIGNOFF_THREADS ?= 4
+# more flags for each sign-off run, such as --record to write the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CHECK_LANE = build/igr_lane/final/igr_lane
 CHECK_TOP = build/impost_igr/final/impost_igr
 CHECK_OUT = build/checks
@@ -12,10 +14,10 @@ signoff: signoff-igr_lane signoff-impost_igr signoff-checks
 
 # the partition first, since the top reads its views and its verdict
 signoff-igr_lane: final-igr_lane
-	signoff run signoff/igr_lane.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/igr_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-impost_igr: signoff-igr_lane impost_igr_final
-	signoff run signoff/impost_igr.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/impost_igr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # every check runs, and the target fails if any of them failed
 # the top's floorplan check also reads the band's cut, which impost_igr_cut takes from a global route
