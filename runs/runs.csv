@@ -31,3 +31,5 @@ impost_igr_route_6,impost_igr,6_final,-0.0814,-0.2861,0.0136,0,0,22834.4,152367,
 impost_igr_signoff_3,impost_igr,signoff,0.0379,0.0,0.0056,0,not_run,22998.2,153929,layout of routing run 5 (69731ac) read at a009a8c; DRC deck left out
 impost_igr_signoff_4,impost_igr,signoff,not_read,not_read,not_read,not_read,not_run,not_read,not_read,function checks of 1b797f6
 igr_lane_signoff_11,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,9f6383c (layout of run 10)
+impost_igr_signoff_5,impost_igr,signoff,not_read,not_read,not_read,not_read,10125,not_read,not_read,layout of routing run 5 (69731ac) at fb42257; DRC deck alone
+impost_igr_route_7,impost_igr,6_final,0.0088,0.0,0.0063,0,0,23004.0,155562,69731ac RTL with the flow and constraints of 9d04cad (band 90 um)
