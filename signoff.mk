@@ -37,6 +37,9 @@ signoff-checks: final-igr_lane impost_igr_final impost_igr_cut
 	LANE_NETLIST=$(CHECK_LANE).v FLOW_HOME=$(FLOW_HOME) sta -no_init -exit scripts/shift_input_ends.tcl \
 	  > $(CHECK_OUT)/shift_input_ends.log 2>&1 || status=1; \
 	tail -1 $(CHECK_OUT)/shift_input_ends.log; \
+	TOP_NETLIST=$(CHECK_TOP).v LANE_LIB=$(IGR_TOP_LANE_LIB) FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -exit scripts/shift_crossing_ends.tcl > $(CHECK_OUT)/shift_crossing_ends.log 2>&1 || status=1; \
+	tail -1 $(CHECK_OUT)/shift_crossing_ends.log; \
 	$(PYTHON) scripts/slvt_share.py $(CHECK_LANE).v || status=1; \
 	$(PYTHON) scripts/slvt_share.py $(CHECK_TOP).v || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --targets flow/impost_igr/targets.json --def $(CHECK_TOP).def \

@@ -221,7 +221,7 @@ Clocks and resets
 
 All clocks are asynchronous to each other. In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every register runs on ``scan_clk`` through a clock mux at the root of its tree.
 
-The functional clocks are held low in shift mode, and ``scan_clk`` is held low in functional mode. In shift mode ``scan_clk`` reaches the core and hclk muxes and each partition's lane mux through branches that are delayed in layout until the registers of every tree are clocked together. The crossings' first synchronizer stages and the core's configuration word are scan flops. Because ``scan_en`` holds their scan mux on the scan input in shift mode, their functional D inputs capture nothing in that mode, and the shift constraints give those D inputs no hold check. The lane inputs (``lane<i>_data``, ``lane<i>_valid``) reach only the partitions' lane-side input registers, all of them scan flops (133 a partition, listed by ``scripts/shift_input_ends.tcl`` from the partition's netlist), so the shift constraints give those inputs no hold check either. Flat timing of the top with its partitions excepts the D inputs of the partitions' scan flops in shift mode on the same ground.
+The functional clocks are held low in shift mode, and ``scan_clk`` is held low in functional mode. In shift mode ``scan_clk`` reaches the core and hclk muxes and each partition's lane mux through branches that are delayed in layout until the registers of every tree are clocked together. The crossings' first synchronizer stages and the core's configuration word are scan flops (``scripts/shift_crossing_ends.tcl`` checks each of the 2,361 pins that the exception names in the top's netlist). Because ``scan_en`` holds their scan mux on the scan input in shift mode, their functional D inputs capture nothing in that mode, and the shift constraints give those D inputs no hold check. The lane inputs (``lane<i>_data``, ``lane<i>_valid``) reach only the partitions' lane-side input registers, all of them scan flops (133 a partition, listed by ``scripts/shift_input_ends.tcl`` from the partition's netlist), so the shift constraints give those inputs no hold check either. Flat timing of the top with its partitions excepts the D inputs of the partitions' scan flops in shift mode on the same ground.
 
 The wide core registers that hold their value load through the library's integrated clock gates instead of a hold multiplexer: each block FIFO row and bank, each word slot of a realigner, and each stream's queue entries and output register. A gate's test enable is tied low in the netlist and connected to ``scan_en`` when the flops are swapped for scan, so every gate passes the clock in shift mode.
 
