@@ -33,3 +33,7 @@ impost_igr_signoff_4,impost_igr,signoff,not_read,not_read,not_read,not_read,not_
 igr_lane_signoff_11,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,9f6383c (layout of run 10)
 impost_igr_signoff_5,impost_igr,signoff,not_read,not_read,not_read,not_read,10125,not_read,not_read,layout of routing run 5 (69731ac) at fb42257; DRC deck alone
 impost_igr_route_7,impost_igr,6_final,0.0088,0.0,0.0063,0,0,23004.0,155562,69731ac RTL with the flow and constraints of 9d04cad (band 90 um)
+igr_lane_signoff_12,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,make signoff in a clean clone of ef93754 (layout rebuilt there)
+impost_igr_signoff_6,impost_igr,signoff,not_read,not_read,not_read,0,not_read,not_read,not_read,make signoff in a clean clone of ef93754 on routing run 7; stopped after 76 minutes
+igr_lane_signoff_13,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,make signoff in the same clone at e3186cf (nothing rebuilt)
+impost_igr_signoff_7,impost_igr,signoff,0.0265,0.0,0.0047,0,0,23004.5,155514,make signoff in the same clone at e3186cf on routing run 7 (nothing rebuilt); constrained failed
