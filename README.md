@@ -4,7 +4,7 @@ IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes 
 
 ![The top after routing (routing run 7, RTL of 69731ac)](doc/impost_igr_routed.png)
 
-**Status: not signed off.** `make signoff` ran in a clean clone: at commit ef93754 it built both levels from the committed files, and at commit e3186cf (which changed only the pending list, so nothing was rebuilt) it gave the partition SIGNOFF PASS (run igr_lane_signoff_13) and the top SIGNOFF FAIL (run impost_igr_signoff_7, routing run 7, RTL of 69731ac): 28 checks passed, the DRC deck, LVS trace, IR drop, electrical and timing among them, and `constrained` failed on a shift-mode exception of this round (see Open items). The call stopped there, so its project checks did not run; they ran on the same layout in the working build, and the datapath band's cut misses its target. The figures below are from commit e3186cf's runs unless a row names another.
+**Status: not signed off.** `make signoff` ran in a clean clone: at commit ef93754 it built both levels from the committed files, and at commit e3186cf (which changed only the pending list, so nothing was rebuilt) it gave the partition SIGNOFF PASS (run igr_lane_signoff_13) and the top SIGNOFF FAIL (run impost_igr_signoff_7, routing run 7, RTL of 69731ac): 28 checks passed, the DRC deck, LVS trace, IR drop, electrical and timing among them, and `constrained` failed on a shift-mode exception of this round (see Open items). The call stopped there; its project checks then ran in the same clone, and the datapath band's cut misses its target. The figures below are from commit e3186cf's runs unless a row names another.
 
 **RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -55,7 +55,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 ## Open items
 
 - The top's sign-off (run 7) fails one check, `constrained`: the shift constraints cut the hold check from the lane inputs (`lane<i>_data`, `lane<i>_valid`), which are still timed against scan_clk for setup, and the check refuses such ports (1,064 of them). That exception came in this round because global route's hold repair had padded lane 0's inputs against scan_clk and cost 141 ps of functional setup (first pass of routing run 7). The inputs reach only scan flops, so in shift mode they can be bounded as asynchronous inputs (a set_max_delay and no input delay), or keep their hold check with the layout meeting it; neither was run. It stands as a pending row, and no whole run has read that row yet.
-- The project's own checks in that `make signoff` call did not run, since the call stopped at the top's sign-off. They ran on the same layout in the working build (identical DEF, netlist and SPEF by checksum), with the results in the table; `make -k signoff-checks` in the clean clone was started after it.
+- The project's own checks did not run in that `make signoff` call, which stopped at the top's sign-off. `make -k signoff-checks` in the same clone then ran them on that build (identical to the working build's DEF, netlist and SPEF by checksum): Gray buses, clock report, flat timing in both modes at both corners, the lane-input scan check, SLVT share, four-state runs and scan flushes passed, and the floorplan check failed on the band's cut alone. The latency and depth-2 tests were still running in it when these notes were written; the depth-2 test passed in the CI run of b5ba09c. The configuration-word check (`scripts/shift_crossing_ends.tcl`, after e3186cf) ran in the working build.
 - The top's placed WNS before the tree is -80.6 ps on core_clk (9 endpoints, placement of routing run 7), beyond about 5% of the period; the tree step's repair meets it (+8.8 ps after routing). The worst path runs from a decoder's block kind (`u_align0.u_decode.kind_q`) through 25 levels, most of them full adders, to a tracking unit's FIFO write position (`u_land0.g_unit[0].u_track.fifo_wr`). Shortening it is an RTL change after the freeze, with this report as its reason; it was not made.
 - The datapath band's worst cut is 71% to 73% of its tracks against about 70%, at band heights of 90 um and 94 um alike (routing runs 3 to 5 and 7); every run routed with no violation.
 - The outline is 2.97:1, taller than the requirements' 4:1 (see the floorplan document, Open items).
