@@ -48,14 +48,14 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | four-state run after reset | no unknown control output | none, both levels | project four-state run, routing run 7 |
 | line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run (run 7) |
 | line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100%, no drop | depth-2 test in the CI run of b5ba09c |
-| latency, aligned lanes | 11 cycles | 11 (from the row's last word) | latency test on 1b797f6, odd_sizes |
+| latency, aligned lanes | 11 cycles | 11 (from the row's last word; 13 from a word's own lane), 9,603 words | latency test in the clean clone's checks at e3186cf, odd_sizes |
 | top testbench | every run passes, 40 s in all | 12 of 12, 15.3 s | impost_igr_signoff_7 |
 | CI | about 20 minutes | 15 min 6 s, PASS (fresh clone, empty home) | CI run of b5ba09c |
 
 ## Open items
 
 - The top's sign-off (run 7) fails one check, `constrained`: the shift constraints cut the hold check from the lane inputs (`lane<i>_data`, `lane<i>_valid`), which are still timed against scan_clk for setup, and the check refuses such ports (1,064 of them). That exception came in this round because global route's hold repair had padded lane 0's inputs against scan_clk and cost 141 ps of functional setup (first pass of routing run 7). The inputs reach only scan flops, so in shift mode they can be bounded as asynchronous inputs (a set_max_delay and no input delay), or keep their hold check with the layout meeting it; neither was run. It stands as a pending row, and no whole run has read that row yet.
-- The project's own checks did not run in that `make signoff` call, which stopped at the top's sign-off. `make -k signoff-checks` in the same clone then ran them on that build (identical to the working build's DEF, netlist and SPEF by checksum): Gray buses, clock report, flat timing in both modes at both corners, the lane-input scan check, SLVT share, four-state runs and scan flushes passed, and the floorplan check failed on the band's cut alone. The latency and depth-2 tests were still running in it when these notes were written; the depth-2 test passed in the CI run of b5ba09c. The configuration-word check (`scripts/shift_crossing_ends.tcl`, after e3186cf) ran in the working build.
+- The project's own checks did not run in that `make signoff` call, which stopped at the top's sign-off. `make -k signoff-checks` in the same clone then ran them on that build (identical to the working build's DEF, netlist and SPEF by checksum): Gray buses, clock report, flat timing in both modes at both corners, the lane-input scan check, SLVT share, four-state runs and scan flushes passed, and the floorplan check failed on the band's cut alone. The latency test passed there too; the depth-2 test was still running when these notes were written, and passed in the CI run of b5ba09c. The configuration-word check (`scripts/shift_crossing_ends.tcl`, after e3186cf) ran in the working build.
 - The top's placed WNS before the tree is -80.6 ps on core_clk (9 endpoints, placement of routing run 7), beyond about 5% of the period; the tree step's repair meets it (+8.8 ps after routing). The worst path runs from a decoder's block kind (`u_align0.u_decode.kind_q`) through 25 levels, most of them full adders, to a tracking unit's FIFO write position (`u_land0.g_unit[0].u_track.fifo_wr`). Shortening it is an RTL change after the freeze, with this report as its reason; it was not made.
 - The datapath band's worst cut is 71% to 73% of its tracks against about 70%, at band heights of 90 um and 94 um alike (routing runs 3 to 5 and 7); every run routed with no violation.
 - The outline is 2.97:1, taller than the requirements' 4:1 (see the floorplan document, Open items).
