@@ -1,22 +1,6 @@
 # sta -no_init -exit scripts/flat_timing.tcl, with the inputs in the environment
 
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    error "$name is not set"
-  }
-  return $default
-}
-
-proc existing {name} {
-  set path [setting $name]
-  if {![file readable $path]} {
-    error "$name: cannot read $path"
-  }
-  return $path
-}
+source [file join [file dirname [file normalize [info script]]] sta_common.tcl]
 
 # libraries of the corner
 set corner [setting CORNER]
@@ -25,14 +9,7 @@ if {$corner ni {slow fast}} {
 }
 set process [dict get {slow SS fast FF} $corner]
 set nldm [setting FLOW_HOME]/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {R L SL} {
-  lappend libraries $nldm/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib \
-    $nldm/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz \
-    $nldm/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz \
-    $nldm/asap7sc7p5t_OA_${vt}VT_${process}_nldm_211120.lib.gz \
-    $nldm/asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz
-}
+set libraries [standard_cell_libraries $process]
 # the memories have a single view, used at both corners
 lappend libraries $nldm/fakeram7_64x256.lib $nldm/fakeregfile_32x46.lib
 foreach library [concat $libraries [setting EXTRA_LIBS none]] {

@@ -4,22 +4,13 @@
 # configuration word no hold check, on the ground that each is a scan flop, which loads its scan input
 # in shift mode. This check finds every register that those patterns name in the top's netlist and fails
 # unless each pin is the D pin of a scan flop (SCAN_CELLS, default SDFH*), or if a pattern finds nothing.
+# The patterns are read from the shift constraints (SHIFT_SDC), so that the check follows them.
 
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    error "$name is not set"
-  }
-  return $default
-}
+source [file join [file dirname [file normalize [info script]]] sta_common.tcl]
 
 set nldm [setting FLOW_HOME]/platforms/asap7/lib/NLDM
-foreach vt {R L SL} {
-  foreach library [glob $nldm/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*] {
-    read_liberty $library
-  }
+foreach library [standard_cell_libraries SS] {
+  read_liberty $library
 }
 read_liberty $nldm/fakeram7_64x256.lib
 read_liberty $nldm/fakeregfile_32x46.lib
@@ -27,10 +18,15 @@ read_liberty [setting LANE_LIB]
 read_verilog [setting TOP_NETLIST]
 link_design [setting TOP_MODULE impost_igr]
 
-# the patterns of the crossings' exception in constraints/impost_igr.shift.sdc
-set patterns {u_count_read.g_lane*.u_sync_*.stage1*/D u_count_read.g_unit*.u_sync_*.stage1*/D
-  u_regs.u_sync_status.stage1*/D u_regs.u_send.u_sync.stage1*/D u_core_cfg.u_recv.u_sync.stage1*/D
-  u_core_cfg.u_recv.cfg*/D}
+# the patterns of the crossings' exception, as the shift constraints write them
+set sdc [setting SHIFT_SDC constraints/impost_igr.shift.sdc]
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+if {![regexp {set crossing_ends \[get_pins \{([^\}]*)\}\]} $text -> patterns]} {
+  puts "shift crossing ends: FAIL (no 'set crossing_ends \[get_pins {...}\]' in $sdc)"
+  exit 1
+}
 set scan_cells [setting SCAN_CELLS SDFH*]
 set wrong 0
 set total 0

@@ -4,21 +4,11 @@
 # scan flop (SCAN_CELLS, default SDFH*): the shift constraints of the top give these inputs no hold check
 # on that ground. Prints each kind of endpoint with its count, and fails on any other kind.
 
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    error "$name is not set"
-  }
-  return $default
-}
+source [file join [file dirname [file normalize [info script]]] sta_common.tcl]
 
 set nldm [setting FLOW_HOME]/platforms/asap7/lib/NLDM
-foreach vt {R L SL} {
-  foreach library [glob $nldm/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*] {
-    read_liberty $library
-  }
+foreach library [standard_cell_libraries SS] {
+  read_liberty $library
 }
 set netlist [setting LANE_NETLIST]
 if {![file readable $netlist]} {
