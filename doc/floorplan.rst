@@ -265,9 +265,9 @@ The grid is written by ``flow/impost_igr/pdn.tcl``. The supply enters the block 
      - 0.12 um, 0.072 um
      - 1.08 um, 0.3 um from the macro
 
-The M9 straps repeat at the period of the M7 reservation, four to each 15.3 um gap between reserved stripes with equal space between them, so that neither they nor the M7 straps under them enter a reserved stripe. They are laid by one call with the nets named in order. With two calls of a pair each, the grid had dropped the second pair's first strap in every gap, which left VSS with 36 straps against VDD's 63, and sign-off run 2 read a drop of 4.27% on VSS. The top's M6 straps and each partition's M6 supply pins join the M7 straps through square V6 cuts at a 78 nm pitch, the M7 straps join the M8 straps, and those join the M9 straps at a 114 nm pitch. Up to routing run 5 the M6 straps were joined straight to M9 through stacked vias: their M7 pads were 1.5 um wide, against the deck's 640 nm (M7.W.2), their V6 bars stood 34 nm apart, against 45 nm (V6.S.1-2-3), and pdngen left out every stack within about 1 um of a wide M8 strap, half of those of VSS. The DRC deck on routing run 5 (sign-off run 5) found 839 and 9,286 markers of those two rules and none of any other rule beyond a stock block's. The memories have M5 straps of their own over their M4 supply pins, tied to the top's M6 straps, because the top's 5.4 um pitch leaves a 6.08 um register file one strap a net. Their grids have no halo, so the top's straps still reach the rows between the macros. The register files draw about 7 mW each in sign-off's workload, and the top's M6 straps carried that sideways to the nearest stack; ``flow/impost_igr/row_straps.tcl`` copies each core M6 strap of the row half a pitch lower, over the row and 12 um beyond, with its vias to M5 and M7.
+The M9 straps repeat at the period of the M7 reservation, four to each 15.3 um gap between reserved stripes with equal space between them, so that neither they nor the M7 straps under them enter a reserved stripe. They are laid by one call with the nets named in order. With two calls of a pair each, the grid had dropped the second pair's first strap in every gap, which left VSS with 36 straps against VDD's 63, and sign-off run 2 read a drop of 4.27% on VSS. The top's M6 straps and each partition's M6 supply pins join the M7 straps through square V6 cuts at a 78 nm pitch, the M7 straps join the M8 straps, and those join the M9 straps at a 114 nm pitch. Up to routing run 5 the M6 straps were joined straight to M9 through stacked vias: their M7 pads were 1.5 um wide, against the deck's 640 nm (M7.W.2), their V6 bars stood 34 nm apart, against 45 nm (V6.S.1-2-3), and pdngen left out every stack within about 1 um of a wide M8 strap: a count of the via stacks on routing run 5's placed database, made once by hand and not a flow stage, found 1,272 of VSS against 2,362 of VDD. The DRC deck on routing run 5 (sign-off run 5) found 839 and 9,286 markers of those two rules and none of any other rule beyond a stock block's. The memories have M5 straps of their own over their M4 supply pins, tied to the top's M6 straps, because the top's 5.4 um pitch leaves a 6.08 um register file one strap a net. Their grids have no halo, so the top's straps still reach the rows between the macros. The register files draw about 7 mW each in sign-off's workload, and the top's M6 straps carried that sideways to the nearest stack; ``flow/impost_igr/row_straps.tcl`` copies each core M6 strap of the row half a pitch lower, over the row and 12 um beyond, with its vias to M5 and M7.
 
-The static drop at the top is limited to 2% of the supply on each rail (12.6 mV at 0.63 V), and 1% inside each partition comes on top of it. After placement in run impost_igr_place_3, with each SRAM at 6 mW, each register file at 1.5 mW and the cells at the analysis's default activity, the worst drop was 3.8 mV on VDD and 7.2 mV on VSS at a cell and 4.5 mV and 9.4 mV at a register file. With each partition at an assumed 15 mW the drop at the partitions' nodes was 12.3 mV and 24.0 mV; the analysis attaches a partition's power at one node near its centre. Sign-off run 3, on routing run 5 with the workload's power and each partition at its own 6.23 mW, read 2.52% on VDD (17.6 mV) and 3.17% on VSS (22.2 mV), both at register files just above the partitions, against 2%. The flow's estimate on the placed grid, with each memory at the power that sign-off's workload gave it (8.9 mW a SRAM, 7.1 mW a register file) and 0.7 V, read 18.0 mV on VDD and 28.4 mV on VSS on the grid of routing run 5, both at register files, and 11.7 mV (1.66%) and 11.3 mV (1.61%) on the grid of routing run 7, still at register files. The requirements' figures for IR (6 mW and 1.5 mW) are below what sign-off's workload gives the memories.
+The static drop at the top is limited to 2% of the supply on each rail (12.6 mV at 0.63 V), and 1% inside each partition comes on top of it. After placement in run impost_igr_place_3, with each SRAM at 6 mW, each register file at 1.5 mW and the cells at the analysis's default activity, the worst drop was 3.8 mV on VDD and 7.2 mV on VSS at a cell and 4.5 mV and 9.4 mV at a register file. With each partition at an assumed 15 mW the drop at the partitions' nodes was 12.3 mV and 24.0 mV; the analysis attaches a partition's power at one node near its centre. Sign-off run 3, on routing run 5 with the workload's power and each partition at its own 6.23 mW, read 2.52% on VDD (17.6 mV) and 3.17% on VSS (22.2 mV), both at register files just above the partitions, against 2%. The flow's estimate on the placed grid, with each memory at the power that sign-off's workload gave it (8.9 mW a SRAM, 7.1 mW a register file) and 0.7 V, read 11.7 mV (1.66%) on VDD and 11.3 mV (1.61%) on VSS on the grid of routing run 7 (its ``impost_igr_ir`` stage), still at register files. The same estimate, run once by hand on routing run 5's placed database with its grid built again, had read 18.0 mV and 28.4 mV there; that run is not a flow stage and is not kept. The requirements' figures for IR (6 mW and 1.5 mW) are below what sign-off's workload gives the memories.
 
 Clocking
 --------

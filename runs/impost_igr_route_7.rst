@@ -12,8 +12,9 @@ Changes since routing run 5
   straps and the partitions' M6 pins by square V6 cuts at a 78 nm pitch, M8 straps every 10.8 um instead
   of 21.6 um, and no more stacked vias from M6 to M9. Sign-off run 5 (the DRC deck alone, on routing
   run 5) found the old stacks' M7 pads too wide (M7.W.2, 839 markers) and their V6 bars too close
-  (V6.S.1-2-3, 9,286), and nothing else beyond a stock block's rules. pdngen had also left out half of
-  the VSS stacks, those within about 1 um of a wide M8 strap.
+  (V6.S.1-2-3, 9,286), and nothing else beyond a stock block's rules. pdngen had also left out half
+  of the VSS stacks, those within about 1 um of a wide M8 strap (1,272 VSS against 2,362 VDD stacks, counted
+  once by hand on routing run 5's placed database).
 - ``flow/impost_igr/row_straps.tcl`` copies each core M6 strap over the register file row half a pitch
   lower, with its vias, since the register files draw about 7 mW each in sign-off's workload.
 - The ECO stage puts a BUFx4 next to each output port whose driver is neither a buffer nor an inverter

@@ -22,7 +22,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | partition static IR drop | 1% | 0.49% | igr_lane_signoff_13 |
 | partition placed utilization | 58% sizing, 55% to 68% placed | 68.0% | igr_lane_signoff_13 |
 | partition placed WNS, lane_clk / core_clk (slow) | about -5% of the period | +72.0 / +107.9 ps | CI placement of 1001e22 |
-| top cells, own logic | 64,000 ceiling, 96,000 allowed | 91,832 synthesized | impost_igr_signoff_7 (size) |
+| top cells, own logic | 64,000 ceiling, 96,000 allowed | 91,533 counted by sign-off's size check (buffers and ties aside) of 91,784 synthesized | impost_igr_signoff_7 (size) |
 | descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 | specification, Sizes |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: constrained (port_hold, 1,064 lane input ports, now a pending row); DRC deck, LVS trace, IR, electrical and timing pass | impost_igr_signoff_7 (make signoff at e3186cf) |
 | top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +26.5 / +4.7 ps, shift +224.4 / +4.7 ps | impost_igr_signoff_7 |
