@@ -120,39 +120,103 @@ module igr_track
         many_starts = 1'b1;
   end
 
-  // data count of the carried packet
+  // Data blocks ahead of and behind each place, counted straight from the block classes. The
+  // counts below then take the one that the first and the last end of the row pick, in parallel
+  // with finding those ends, in place of counting the masked blocks after them.
+  logic [WIDTH:0][CW-1:0]   data_before;
+  logic [WIDTH-1:0][CW-1:0] data_after;
+
+  always_comb
+    for (int p = 0; p <= WIDTH; p++) begin
+      data_before[p] = '0;
+      for (int j = 0; j < p; j++)
+        data_before[p] = data_before[p] + CW'(is_data[j]);
+    end
+
+  always_comb
+    for (int p = 0; p < WIDTH; p++) begin
+      data_after[p] = '0;
+      for (int j = p + 1; j < WIDTH; j++)
+        data_after[p] = data_after[p] + CW'(is_data[j]);
+    end
+
+  // first and last end of the row, one-hot
+  logic [WIDTH-1:0] first_end;
+  logic [WIDTH-1:0] last_end;
+  logic             no_end;
+
+  always_comb begin
+    for (int j = 0; j < WIDTH; j++) begin
+      first_end[j] = is_end[j] && before_end[j];
+      last_end[j]  = is_end[j] && !end_after[j];
+    end
+    no_end = !(|is_end);
+  end
+
+  // Each outcome of the carried packet, worked out for every place of its end and for a row
+  // without one: the fill with its end's bytes, the FIFO entries it takes and the items it hands
+  // the realigner. A word counts in the row of its eighth block. A packet end counts apart unless
+  // its block is the eighth of a word written in the same row.
+  logic              halt;
+  logic [WIDTH:0]    pick;
+  logic [WIDTH:0][3:0]    pick_filled;
+  logic [WIDTH:0][CW:0]   pick_entries;
+  logic [WIDTH:0][1:0]    pick_ahead;
+
+  assign halt = dec_fault || !enable;
+
+  always_comb begin
+    for (int p = 0; p < WIDTH; p++) begin
+      logic alone;
+      alone = data_before[p] == '0;
+      pick[p]         = open && first_end[p];
+      pick_filled[p]  = 4'(fill) + 4'(data_before[p]) + 4'(term_bytes[p]);
+      pick_entries[p] = (CW+1)'(data_before[p]) + (CW+1)'(term_bytes[p] || alone);
+      pick_ahead[p]   = 2'(pick_filled[p][3])
+                      + 2'(pick_filled[p][2:0] != 3'd0 || (alone && !term_bytes[p]));
+    end
+    pick[WIDTH]         = open && no_end;
+    pick_filled[WIDTH]  = 4'(fill) + 4'(data_before[WIDTH]);
+    pick_entries[WIDTH] = (CW+1)'(data_before[WIDTH]) + (CW+1)'(halt && data_before[WIDTH] == '0);
+    pick_ahead[WIDTH]   = 2'(pick_filled[WIDTH][3])
+                        + 2'(halt && (pick_filled[WIDTH][2:0] != 3'd0 || data_before[WIDTH] == '0));
+  end
+
+  // data count of the carried packet and of the packet that the row opens
   logic [CW-1:0] carry_count;
   logic [CW-1:0] new_count;
+  logic [CW:0]   carry_entries;
   logic [3:0]    total;
-  logic [3:0]    filled;
   logic          runt;
-  logic          word_item;
-  logic          end_item;
   logic [1:0]    ahead;
 
   always_comb begin
-    carry_count = '0;
-    new_count   = '0;
-    for (int j = 0; j < WIDTH; j++) begin
-      carry_count = carry_count + CW'(carry_data[j]);
-      new_count   = new_count + CW'(new_data[j]);
-    end
-    total  = 4'(fill) + 4'(carry_count);
-    filled = total + 4'(carry_bytes);
-    runt   = !big && !total[3];
-    // A word counts in the row of its eighth block. A packet end counts apart unless its
-    // block is the eighth of a word written in the same row.
-    word_item = filled[3];
-    end_item  = (carry_ends || close) && (filled[2:0] != 3'd0 || (carry_count == '0 && !carry_bytes));
-    ahead     = 2'(word_item) + 2'(end_item);
+    carry_count   = '0;
+    carry_entries = '0;
+    ahead         = '0;
+    for (int p = 0; p <= WIDTH; p++)
+      if (pick[p]) begin
+        carry_count   = carry_count | data_before[p];
+        carry_entries = carry_entries | pick_entries[p];
+        ahead         = ahead | pick_ahead[p];
+      end
+    new_count = '0;
+    for (int p = 0; p < WIDTH; p++)
+      if (last_end[p] && is_start[p])
+        new_count = new_count | data_after[p];
+    total = 4'(fill) + 4'(carry_count);
+    runt  = !big && !total[3];
   end
 
-  // admission against the words the realigner finishes ahead of a new packet
-  logic [3:0] work_now;
-  logic [3:0] work_next;
-  logic       admit;
-  logic [3:0] busy;
-  logic [3:0] room_for;
+  // admission against the words the realigner finishes ahead of a new packet, decided for each
+  // outcome before the pick
+  logic [3:0]     work_now;
+  logic [3:0]     work_next;
+  logic           admit;
+  logic [3:0]     busy;
+  logic [3:0]     room_for;
+  logic [WIDTH:0] pick_fits;
+  logic           fits;
 
   always_comb begin
     busy     = (work_now == '0) ? 4'd1 : work_now;
@@ -160,8 +224,12 @@ module igr_track
   end
 
   always_comb begin
-    work_now  = work - 4'(done);
-    admit     = cont && enable && !dec_fault && (4'(ahead) <= room_for);
+    work_now = work - 4'(done);
+    for (int p = 0; p <= WIDTH; p++)
+      pick_fits[p] = 4'(pick_ahead[p]) <= room_for;
+    // a row that carries no packet hands nothing ahead
+    fits      = !open || |(pick & pick_fits);
+    admit     = cont && enable && !dec_fault && fits;
     work_next = work_now + 4'(ahead);
   end
 
@@ -235,8 +303,8 @@ module igr_track
   logic [PW-1:0] wr_both;
 
   // both write positions are formed before the admission settles
-  assign wr_carry = fifo_wr + PW'(carry_count) + PW'(carry_bytes || (carry_ends && end_alone)) + PW'(close_alone);
-  assign wr_both  = wr_carry + PW'(new_count);
+  assign wr_carry = fifo_wr + PW'(carry_entries);
+  assign wr_both  = fifo_wr + PW'(carry_entries) + PW'(new_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
