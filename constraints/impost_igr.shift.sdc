@@ -30,12 +30,12 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
-# every port but the clocks, the test pins and the resets, against scan_clk
+# every port but the clocks, the test pins, the resets and the lane inputs, against scan_clk
 set shift_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {$name ni {scan_clk test_mode scan_en core_rst_n hresetn core_clk hclk} && ![string match lane*_rst_n $name]
-      && ![string match lane*_clk $name]} {
+      && ![string match lane*_clk $name] && ![string match lane*_data* $name] && ![string match lane*_valid $name]} {
     lappend shift_inputs $port
   }
 }
@@ -65,5 +65,7 @@ set_false_path -hold -to $crossing_ends
 # lane<i>_data and lane<i>_valid reach only the partitions' lane-side input registers, which are scan
 # flops (scripts/shift_input_ends.tcl lists every endpoint of these pins in the partition's netlist and
 # fails on any that is not the D pin of a scan flop). scan_en holds their scan mux on the scan input in
-# this mode, so these inputs are captured nowhere and get no hold check.
+# this mode, so these inputs are captured nowhere. They are bounded here as asynchronous inputs, with
+# no input delay and no hold check, as the resets are.
+set_max_delay 800.0 -ignore_clock_latency -from [get_ports {lane*_data[*] lane*_valid}]
 set_false_path -hold -from [get_ports {lane*_data[*] lane*_valid}]

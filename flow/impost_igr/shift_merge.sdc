@@ -10,13 +10,15 @@ set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 # the functional clocks and scan_clk never run together
 set_clock_groups -physically_exclusive -group [get_clocks {lane*_clk core_clk hclk}] -group [get_clocks scan_clk]
 
-# ports against scan_clk, as in the shift constraints; the resets keep their functional bounds
+# ports against scan_clk, as in the shift constraints; the resets and the lane inputs keep their
+# functional bounds, since the lane inputs reach only scan flops in the partitions and are captured
+# by nothing in shift mode
 set scan [at_mean_arrival scan_clk]
 set shift_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {$name ni {scan_clk test_mode scan_en core_rst_n hresetn core_clk hclk} && ![string match lane*_rst_n $name]
-      && ![string match lane*_clk $name]} {
+      && ![string match lane*_clk $name] && ![string match lane*_data* $name] && ![string match lane*_valid $name]} {
     lappend shift_inputs $port
   }
 }
@@ -31,6 +33,3 @@ set crossing_ends [get_pins {u_count_read.g_lane*.u_sync_*.stage1*/D u_count_rea
   u_core_cfg.u_recv.cfg*/D}]
 set_false_path -hold -from [get_clocks scan_clk] -to $crossing_ends
 
-# the lane inputs reach only scan flops in the partitions, captured by nothing in shift mode, as in the
-# shift constraints; their functional hold checks stay
-set_false_path -hold -from [get_ports {lane*_data[*] lane*_valid}] -to [get_clocks scan_clk]
