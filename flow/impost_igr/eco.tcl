@@ -73,6 +73,47 @@ remove_fillers
 
 global_route -start_incremental
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+# A net that misses its slew or load limit on a wire more than twice its pins' span plus 20 um took a
+# detour round the register file row, which resizing can't mend (routing run 8: 412 ps on a 46 um
+# net wired over 300 um). Its wire is taken off so that the incremental routes give it a new path.
+proc igr_detoured_nets { limits dbu } {
+  set found {}
+  foreach line [split $limits "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if { $net eq "NULL" || [lsearch -exact $found $net] >= 0 || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if { $ok } {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if { [llength $xs] < 2 } {
+      continue
+    }
+    set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+    set length [expr { [[$net getWire] getLength] / double($dbu) }]
+    if { $length > 2 * $span + 20 } {
+      utl::info FLW 786 [format "%s: wire of %.1f um for a span of %.1f um taken off" [$net getName] $length $span]
+      lappend found $net
+    }
+  }
+  return $found
+}
+set detoured [igr_detoured_nets $limits $dbu]
 foreach name $unbuffered {
   set bterm [[ord::get_db_block] findBTerm $name]
   set pin [lindex [$bterm getBPins] 0]
@@ -89,6 +130,9 @@ foreach name $unbuffered {
     -buffer_name port_buffer]
   set_dont_touch $buffer
   utl::info FLW 785 "$name: port buffer [get_full_name $buffer] at $x $y"
+}
+foreach net $detoured {
+  odb::dbWire_destroy [$net getWire]
 }
 repair_design
 # a round that meets timing only mends slew, since each hold repair pads narrow ends anew
