@@ -40,6 +40,12 @@ signoff-checks: final-igr_lane impost_igr_final impost_igr_cut
 	TOP_NETLIST=$(CHECK_TOP).v LANE_LIB=$(IGR_TOP_LANE_LIB) FLOW_HOME=$(FLOW_HOME) \
 	  sta -no_init -exit scripts/shift_crossing_ends.tcl > $(CHECK_OUT)/shift_crossing_ends.log 2>&1 || status=1; \
 	tail -1 $(CHECK_OUT)/shift_crossing_ends.log; \
+	NETLIST=$(CHECK_LANE).v MODULE=igr_lane FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -exit scripts/scan_enable_ties.tcl > $(CHECK_OUT)/scan_enable_ties_lane.log 2>&1 || status=1; \
+	tail -1 $(CHECK_OUT)/scan_enable_ties_lane.log; \
+	NETLIST=$(CHECK_TOP).v MODULE=impost_igr LANE_LIB=$(IGR_TOP_LANE_LIB) FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -exit scripts/scan_enable_ties.tcl > $(CHECK_OUT)/scan_enable_ties_top.log 2>&1 || status=1; \
+	tail -1 $(CHECK_OUT)/scan_enable_ties_top.log; \
 	$(PYTHON) scripts/slvt_share.py $(CHECK_LANE).v || status=1; \
 	$(PYTHON) scripts/slvt_share.py $(CHECK_TOP).v || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --targets flow/impost_igr/targets.json --def $(CHECK_TOP).def \
