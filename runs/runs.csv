@@ -37,3 +37,5 @@ igr_lane_signoff_12,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,make sig
 impost_igr_signoff_6,impost_igr,signoff,not_read,not_read,not_read,0,not_read,not_read,not_read,make signoff in a clean clone of ef93754 on routing run 7; stopped after 76 minutes
 igr_lane_signoff_13,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,make signoff in the same clone at e3186cf (nothing rebuilt)
 impost_igr_signoff_7,impost_igr,signoff,0.0265,0.0,0.0047,0,0,23004.5,155514,make signoff in the same clone at e3186cf on routing run 7 (nothing rebuilt); constrained failed
+impost_igr_place_5,impost_igr,3_place,-0.033,-0.059,0.032,not_routed,not_routed,not_read,not_read,placement of routing run 8 (RTL c914878; ideal clocks before the tree)
+impost_igr_route_8,impost_igr,6_final,0.0162,0.0,0.0111,0,0,23703.6,160500,c914878 RTL with the flow of d6985ff and the shift constraints of a196298 (band 90 um)
