@@ -1,7 +1,7 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all FORCE synth-igr_lane synth-impost_igr place-igr_lane route-igr_lane final-igr_lane abstract-igr_lane \
-  check-igr_lane picture-igr_lane
+  check-igr_lane picture-igr_lane picture-igr_lane-placed
 
 include tools/tools.mk
 -include flow/impost_igr/impost_igr.mk
@@ -162,6 +162,14 @@ picture-igr_lane: $(LANE_STAMPS)/final.done
 	mkdir -p $(LANE_WORK)/picture
 	QT_QPA_PLATFORM=offscreen LEFS="$(strip $(ASAP7_LEFS))" DEF=$(LANE_FINAL)/igr_lane.def OUT=doc/igr_lane_routed.png \
 	  openroad -exit $(LANE_FLOW)/picture.tcl > $(LANE_WORK)/picture/picture.log 2>&1 || { tail -20 $(LANE_WORK)/picture/picture.log; exit 1; }
+
+# picture of the placed partition, from a DEF of its placement
+picture-igr_lane-placed: $(LANE_STAMPS)/detail_place.done
+	mkdir -p $(LANE_WORK)/picture
+	$(LANE_SCRIPT_ENV) CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_OUT=$(LANE_WORK)/picture/placed \
+	  $(call layout_script,flow/checks/write_placed.tcl,$(LANE_WORK)/picture/write_placed.log)
+	QT_QPA_PLATFORM=offscreen LEFS="$(strip $(ASAP7_LEFS))" DEF=$(LANE_WORK)/picture/placed/igr_lane.def OUT=doc/igr_lane_placed.png \
+	  openroad -exit $(LANE_FLOW)/picture.tcl > $(LANE_WORK)/picture/placed_picture.log 2>&1 || { tail -20 $(LANE_WORK)/picture/placed_picture.log; exit 1; }
 
 # views for the top, from the routed partition, each corner's in a session of its own
 LANE_ABSTRACT = $(LANE_WORK)/abstract

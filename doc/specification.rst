@@ -450,6 +450,8 @@ The top's own logic first synthesized to 122,473 cells at ``DESC_DEPTH`` = 4, ag
 
 Five changes then brought the top to 91,832 cells (28,963 registers), under the 96,000 that sign-off allows, with no function removed. The port counters count in Gray code alone (9,855 to 5,773 cells). The decode of each half keeps 8 register sets instead of 16, since units 1 to 3 use places of unit 0 that their modes leave free. The counter synchronizers hold their second stage inverted, which drops an inverter a bit. The wide registers that hold their value load through clock gates instead of hold multiplexers (about 19,000 cells), and the tracking passes block data inverted to the FIFO, which holds it inverted. The count is still 2.9 times the estimate. The synchronizer flops of the 72 counter buses (4,608), the two block FIFOs (4,544 flops) and the two streams' queues and output registers (4,096 flops) alone come to 13,248 cells.
 
+After the RTL freeze, the tracking unit's admission and write position were restructured for timing, with no change of function (proved equal to the frozen unit by ``tests/track_equiv/run.sh``). The unit now works out the carried packet's outcome for every place of its end and picks one, which took the top to 93,249 cells (routing run 8).
+
 Implementation units
 --------------------
 
