@@ -59,7 +59,39 @@ proc igr_unbuffered_outputs {} {
 set unbuffered [igr_unbuffered_outputs]
 puts "$in: [llength $unbuffered] output ports without a buffer: $unbuffered"
 
-if { $setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $unbuffered] } {
+# Memories are clocked a stage ahead of the registers (post_cts.tcl). Where that stage sits high in
+# the tree, the lead can pass the 100 ps skew bound of core_clk (routing run 8: 106 ps flat, at the two
+# memories of u_land1.g_bank[0]). The clock buffer of such a memory is made weaker, one size at a time,
+# until its pins are within 90 ps of the latest register (late derate included, about 86 ps flat).
+# test_mode is held low while measuring, so that the arrivals are core_clk's and not scan_clk's.
+set memory_lead 90.0
+proc igr_memory_clock_lag { buffer latest } {
+  set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  set earliest ""
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $earliest eq "" || $arrival < $earliest } {
+      set earliest $arrival
+    }
+  }
+  return [expr { $latest - $earliest }]
+}
+set_case_analysis 0 [get_ports test_mode]
+set latest_register 0.0
+foreach pin [all_registers -clock_pins -rise_clock [get_clocks core_clk] -edge_triggered] {
+  set latest_register [expr { max($latest_register, [get_property $pin arrival_max_rise]) }]
+}
+set early_memories {}
+foreach buffer [get_cells -quiet clkmem_*] {
+  set lead [igr_memory_clock_lag $buffer $latest_register]
+  if { $lead > $memory_lead } {
+    lappend early_memories $buffer
+    utl::info FLW 787 [format "%s: memory clock %.1f ps ahead of the latest register" [get_full_name $buffer] $lead]
+  }
+}
+unset_case_analysis [get_ports test_mode]
+
+if { $setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $unbuffered] && ![llength $early_memories] } {
   file copy -force $::env(IGR_TOP_RESULTS)/$in.odb $::env(IGR_TOP_RESULTS)/$out.odb
   file copy -force $::env(ECO)/$in.spef $::env(ECO)/$out.spef
   write_sdc $::env(IGR_TOP_RESULTS)/$out.sdc
@@ -134,6 +166,24 @@ foreach name $unbuffered {
 foreach net $detoured {
   odb::dbWire_destroy [$net getWire]
 }
+set_case_analysis 0 [get_ports test_mode]
+foreach buffer $early_memories {
+  foreach master {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+    replace_cell $buffer $master
+    set lead [igr_memory_clock_lag $buffer $latest_register]
+    if { $lead <= $memory_lead } {
+      break
+    }
+  }
+  utl::info FLW 788 [format "%s: now %s, %.1f ps ahead" [get_full_name $buffer] $master $lead]
+  foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+unset_case_analysis [get_ports test_mode]
 repair_design
 # a round that meets timing only mends slew, since each hold repair pads narrow ends anew
 if { $setup < 0 || $hold < 0 } {
