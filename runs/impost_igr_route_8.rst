@@ -1,7 +1,7 @@
 impost_igr routing, run 8
 =========================
 
-The top's layout for sign-off run 9: RTL of c914878, shift constraints of a196298, flow of d6985ff,
+The top's layout for sign-off run 9: RTL of c914878, shift constraints of a196298, flow of f4715fc,
 band of 90 um, outline of 690 x 232.47 um, with the partition's views of its sign-off run 10.
 ``make impost_igr`` built it in ``build/impost_igr`` (4 threads), and ``make signoff`` builds it again
 from a clean checkout.
@@ -22,7 +22,9 @@ Changes since routing run 7
   inputs (set_max_delay -ignore_clock_latency 800, no hold check), for sign-off run 7's
   ``constrained/port_hold``. The layout's merged constraints leave them off scan_clk as well.
 - ECO stage: a net that misses its slew or load limit on a wire longer than twice its pins' span plus
-  20 um gets its wire taken off before the round's repair, and is routed again.
+  20 um gets its wire taken off before the round's repair, and is routed again (d6985ff).
+- ECO stage: a memory whose clock leads the latest core_clk register by more than 90 ps (late derate
+  included) gets a weaker clock buffer, one size at a time (f4715fc).
 
 The first pass of the ECO stage left three slew violations, the worst ``load_slew80191/A`` at 492 ps
 (limit 320 ps). Its net spans 46 um, between a gap in the register file row and the channel under it,
@@ -30,6 +32,13 @@ and the router had wired it over about 300 um round the register files. Resizing
 (RSZ-9430 in the second round), so the ECO stage now takes such wires off. On the rebuild from the ECO
 stage it took off three (184, 161 and 146 um for spans of 67, 49 and 56 um), the first round ended with
 two violations of 1 ps and the second with none.
+
+The project's clock report then read core_clk's flat skew at 106.1 ps (slow) against 100 ps. The
+memories are clocked a stage ahead of their registers, and the two memories of ``u_land1.g_bank[0]``
+arrived at 452 ps against the latest register's 558.5 ps. The ECO stage now measures each memory
+clock buffer's lead and steps its master down: four were changed (``clkmem_23`` and ``clkmem_31`` to
+BUFx6f, ``clkmem_32`` and ``clkmem_33`` to BUFx3; leads of 90.3 to 111.6 ps became 70.2 to 88.6 ps),
+and the flat skew read 84.1 ps. The results below are those of the final database.
 
 Results
 -------
@@ -51,7 +60,10 @@ Results
      - +154 / +406 ps
    * - setup / hold after routing and ECO, flow extraction
      - +8.8 / +6.3 ps
-     - +16.2 ps (core_clk, slow) / +11.1 ps (scan_clk, fast)
+     - +16.2 ps (core_clk, slow) / +11.2 ps (hclk and scan_clk, fast)
+   * - core_clk flat insertion / skew, slow (project clock report)
+     - 523.2 / 82.6 ps
+     - 558.4 / 84.1 ps (106.1 ps before the memory clock step)
    * - router violations, electrical violations
      - 0, 0
      - 0, 0
@@ -67,7 +79,7 @@ Results
 
 The worst placed paths are now the output stream's fetch into ``u_land0.u_stream.out_data_n``
 (-32.8 ps) and the tracking unit of half 1 (-15.6 ps). The stage report of the final database counts
-160,500 cells (taps, fill and decaps aside) and 23,704 um2 of cell area, by a count that differs from
+160,493 cells (taps, fill and decaps aside) and 23,703 um2 of cell area, by a count that differs from
 run 7's record, so the two are not compared. Global route's last congestion report lists 8,235 edges
 over their derated capacity, by 11,828 tracks in all.
 

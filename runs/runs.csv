@@ -38,4 +38,9 @@ impost_igr_signoff_6,impost_igr,signoff,not_read,not_read,not_read,0,not_read,no
 igr_lane_signoff_13,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,make signoff in the same clone at e3186cf (nothing rebuilt)
 impost_igr_signoff_7,impost_igr,signoff,0.0265,0.0,0.0047,0,0,23004.5,155514,make signoff in the same clone at e3186cf on routing run 7 (nothing rebuilt); constrained failed
 impost_igr_place_5,impost_igr,3_place,-0.033,-0.059,0.032,not_routed,not_routed,not_read,not_read,placement of routing run 8 (RTL c914878; ideal clocks before the tree)
-impost_igr_route_8,impost_igr,6_final,0.0162,0.0,0.0111,0,0,23703.6,160500,c914878 RTL with the flow of d6985ff and the shift constraints of a196298 (band 90 um)
+impost_igr_route_8,impost_igr,6_final,0.0162,0.0,0.0112,0,0,23702.8,160493,c914878 RTL with the flow of f4715fc and the shift constraints of a196298 (band 90 um)
+igr_lane_signoff_14,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,make signoff in the clean clone at 3bec7cf (the call was stopped during the top's build)
+igr_lane_signoff_15,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,make signoff in the clean clone at d6985ff
+impost_igr_signoff_8,impost_igr,signoff,not_read,not_read,not_read,0,not_read,not_read,not_read,make signoff at d6985ff on routing run 8; stopped after about 6 minutes for the clock skew fix
+igr_lane_signoff_16,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,make signoff in the clean clone at f4715fc
+impost_igr_signoff_9,impost_igr,signoff,0.0271,0.0,0.0083,0,0,23751.3,161602,make signoff at f4715fc on routing run 8 with the memory clock ECO; mutants failed (25 of 30)

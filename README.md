@@ -2,11 +2,11 @@
 
 IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes arrive on their own recovered clocks (830.08 MHz), each as a 132-bit word of 64b/66b blocks. A hardened lane partition, `igr_lane`, placed eight times, gets block lock and marker lock on its lane, checks BIP-8, counts errors and moves the aligned blocks into the 1.0 GHz core clock. The top, `impost_igr`, deskews the lanes of each port on 24 register-file macros, reorders, descrambles and decodes them for the breakout mode (2x400G, 4x200G or 8x100G), realigns each packet to start a 64-byte word and lands it cut-through in eight banks of 16 SRAM macros, from which two 512-bit valid/ready streams carry the packets out. A 32-bit AHB-Lite port sets the mode and reads the counters.
 
-![The top after routing (routing run 7, RTL of 69731ac)](doc/impost_igr_routed.png)
+![The top after routing (routing run 8, RTL of c914878, flow of f4715fc)](doc/impost_igr_routed.png)
 
-**Status: not signed off.** `make signoff` ran in a clean clone: at commit ef93754 it built both levels from the committed files, and at commit e3186cf (which changed only the pending list, so nothing was rebuilt) it gave the partition SIGNOFF PASS (run igr_lane_signoff_13) and the top SIGNOFF FAIL (run impost_igr_signoff_7, routing run 7, RTL of 69731ac): 28 checks passed, the DRC deck, LVS trace, IR drop, electrical and timing among them, and `constrained` failed on a shift-mode exception of this round (see Open items). The call stopped there; its project checks then ran in the same clone, and the datapath band's cut misses its target. The figures below are from commit e3186cf's runs unless a row names another.
+**Status: not signed off.** `make signoff` ran in a clean clone: at commit d6985ff it rebuilt the top from the committed files (that call was stopped for a clock skew fix), and at commit f4715fc it redid the top's ECO stage and gave the partition SIGNOFF PASS (run igr_lane_signoff_16) and the top SIGNOFF FAIL (run impost_igr_signoff_9, routing run 8, RTL of c914878): 28 checks passed, the DRC deck, LVS trace, IR drop, electrical, timing and constraints among them, and `mutants` failed, catching 25 of 30 where 26 are needed (see Open items; the miss is now a pending row, so a later run reads OPEN until it is mended). The call stopped there, and the project's checks ran with `make -k signoff-checks` in the working build at commit f4715fc, whose final DEF, netlist and SPEF are identical by checksum to the clone's. They passed except the floorplan check, on the datapath band's cut. The figures below are from those runs unless a row names another.
 
-**RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test.
+**RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test. One has been made: the tracking unit's admission and write position were restructured at commit c914878, for the placed WNS of routing run 7 (-80.6 ps on core_clk), with no change of function (`tests/track_equiv/run.sh` proves the unit equal to the frozen one at all three widths).
 
 ## Targets and results
 
@@ -14,56 +14,57 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 
 | target | limit | result | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 26 checks | igr_lane_signoff_13 (make signoff at e3186cf) |
-| partition cells | 36,000 ceiling | 7,890 synthesized, 10,606 placed with taps and fill | igr_lane_signoff_13 |
-| partition setup (slow) / hold (fast) | 0 ps | +96.3 / +10.5 ps | igr_lane_signoff_13 |
-| partition mutants caught | 85%, 70% in control | 96.7%, 100% | igr_lane_signoff_13 |
-| partition coverage, lines and branches | 90% | 100%, 100% | igr_lane_signoff_13 |
-| partition static IR drop | 1% | 0.49% | igr_lane_signoff_13 |
-| partition placed utilization | 58% sizing, 55% to 68% placed | 68.0% | igr_lane_signoff_13 |
+| partition sign-off | SIGNOFF PASS | PASS, 26 checks | igr_lane_signoff_16 (make signoff at f4715fc) |
+| partition cells | 36,000 ceiling | 7,890 synthesized, 10,606 placed with taps and fill | igr_lane_signoff_16 |
+| partition setup (slow) / hold (fast) | 0 ps | +96.3 / +10.5 ps | igr_lane_signoff_16 |
+| partition mutants caught | 85%, 70% in control | 96.7%, 100% | igr_lane_signoff_16 |
+| partition coverage, lines and branches | 90% | 100%, 100% | igr_lane_signoff_16 |
+| partition static IR drop | 1% | 0.49% | igr_lane_signoff_16 |
+| partition placed utilization | 58% sizing, 55% to 68% placed | 68.0% | igr_lane_signoff_16 |
 | partition placed WNS, lane_clk / core_clk (slow) | about -5% of the period | +72.0 / +107.9 ps | CI placement of 1001e22 |
-| top cells, own logic | 64,000 ceiling, 96,000 allowed | 91,533 counted by sign-off's size check (buffers and ties aside) of 91,784 synthesized | impost_igr_signoff_7 (size) |
+| top cells, own logic | 64,000 ceiling, 96,000 allowed | 92,963 counted by sign-off's size check (buffers and ties aside) of 93,201 synthesized | impost_igr_signoff_9 (size) |
 | descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 | specification, Sizes |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: constrained (port_hold, 1,064 lane input ports, now a pending row); DRC deck, LVS trace, IR, electrical and timing pass | impost_igr_signoff_7 (make signoff at e3186cf) |
-| top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +26.5 / +4.7 ps, shift +224.4 / +4.7 ps | impost_igr_signoff_7 |
-| top static IR drop | 2% (1% in a partition on top) | 1.82% VDD (12.8 mV), 1.84% VSS (12.9 mV), at register files | impost_igr_signoff_7 |
-| top DRC deck, rules beyond a stock block's | none | none on 332 of 1,656 windows (303,610 markers in rules that stock blocks break too) | impost_igr_signoff_7 |
-| top power by the workload | reported | 429.0 mW (macros 362.3 mW, partitions at their own 6.23 mW) | impost_igr_signoff_7 |
-| top placed WNS, core_clk / lane clocks / hclk (slow, before the tree) | about -5% of the period | -80.6 ps (9 endpoints): **missed** / +155 ps / +391 ps | placement of impost_igr_route_7 |
-| top router violations | 0 | 0 | impost_igr_route_7 |
-| top setup (slow) / hold (fast), flow extraction | 0 ps | +8.8 / +6.3 ps | impost_igr_route_7 |
-| top mutants caught | 85%, 70% in control | 86.7% (26 of 30), 90% (18 of 20) | impost_igr_signoff_7 |
-| top coverage, lines and branches | 90% | 99.0%, 97.3% | impost_igr_signoff_7 |
-| core_clk flat insertion / skew | 600 / 100 ps | 523.2 / 82.6 ps (slow), 320.9 / 44.9 ps (fast) | project clock report, routing run 7 |
-| lane clocks flat insertion / skew | 350 / 80 ps | 198.5 / 5.2 ps (slow), 121.1 / 5.1 ps (fast) | project clock report, routing run 7 |
-| Gray buses, 88, both corners: delay / spread | 800 / 150 ps | 204.7 / 67.3 ps (slow), all 88 met | project Gray-bus report, routing run 7 |
-| flat timing, functional, slow / fast | 0 ps | core_clk setup +24.2 ps (slow), hold +8.3 ps (fast); every clock met | project flat timing, routing run 7 |
-| flat timing, shift mode, slow / fast | 0 ps | hold +35.6 / +11.7 ps, setup met | project flat timing, routing run 7 |
-| shift-mode hold exceptions land on scan flops only | every pin | lane inputs: 133 of 133 endpoints a partition; top crossings and configuration word: 2,361 of 2,361 pins | project checks, routing run 7 |
-| SLVT share | 35% of cells | 8.7% top, 0.1% partition | project SLVT count, routing run 7 |
-| outline | about 4:1, fixed at RTL freeze | 690 x 232.47 um (2.97:1): **taller than 4:1** | floorplan of routing run 7 |
-| datapath band's horizontal cut | about 70% of tracks | 73.4%: **missed** (71% to 73% at 90 and 94 um band) | project floorplan check, routing run 7 |
-| M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, routing run 7 |
-| scan chains flushed, routed netlists | every bit | 4 chains (partition), 40 chains (top), no wrong bit | project scan flush, routing run 7 |
-| four-state run after reset | no unknown control output | none, both levels | project four-state run, routing run 7 |
-| line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run (run 7) |
-| line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100%, no drop | depth-2 test in the CI run of b5ba09c |
-| latency, aligned lanes | 11 cycles | 11 (from the row's last word; 13 from a word's own lane), 9,603 words | latency test in the clean clone's checks at e3186cf, odd_sizes |
-| top testbench | every run passes, 40 s in all | 12 of 12, 15.3 s | impost_igr_signoff_7 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: mutants (25 of 30 caught, 26 needed; now a pending row); DRC deck, LVS trace, IR, electrical, timing and constraints pass | impost_igr_signoff_9 (make signoff at f4715fc) |
+| top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +27.1 / +8.3 ps, shift +220.1 / +8.3 ps | impost_igr_signoff_9 |
+| top static IR drop | 2% (1% in a partition on top) | 1.82% VDD (12.8 mV), 1.84% VSS (12.9 mV), at register files | impost_igr_signoff_9 |
+| top DRC deck, rules beyond a stock block's | none | none on 332 of 1,656 windows (310,579 markers in rules that stock blocks break too) | impost_igr_signoff_9 |
+| top power by the workload | reported | 430.3 mW (macros 362.5 mW, partitions at their own 6.23 mW) | impost_igr_signoff_9 |
+| top placed WNS, core_clk / lane clocks / hclk (slow, before the tree) | about -5% of the period | -32.8 ps (3 endpoints) / +154 ps / +406 ps | placement of routing run 8 (impost_igr_place_5) |
+| top router violations | 0 | 0 | impost_igr_route_8 |
+| top setup (slow) / hold (fast), flow extraction | 0 ps | +16.2 / +11.2 ps | impost_igr_route_8 |
+| top mutants caught | 85%, 70% in control | 83.3% (25 of 30): **missed**, 90% (18 of 20) | impost_igr_signoff_9 |
+| top coverage, lines and branches | 90% | 99.1%, 97.3% | impost_igr_signoff_9 |
+| core_clk flat insertion / skew | 600 / 100 ps | 558.4 / 84.1 ps (slow), 361.1 / 73.7 ps (fast) | project clock report, routing run 8 |
+| lane clocks flat insertion / skew | 350 / 80 ps | 198.5 / 5.2 ps (slow), 121.1 / 5.1 ps (fast) | project clock report, routing run 8 |
+| Gray buses, 88, both corners: delay / spread | 800 / 150 ps | 246.0 / 120.4 ps (slow, unit 1's cut counter), all 88 met | project Gray-bus report, routing run 8 |
+| flat timing, functional, slow / fast | 0 ps | core_clk setup +30.0 ps (slow), hold +12.8 ps (fast); lane hold +11.7 ps (fast); every clock met | project flat timing, routing run 8 |
+| flat timing, shift mode, slow / fast | 0 ps | hold +35.6 / +11.2 ps, setup met | project flat timing, routing run 8 |
+| shift-mode hold exceptions land on scan flops only | every pin | lane inputs: 133 of 133 endpoints a partition; top crossings and configuration word: 2,361 of 2,361 pins | project checks, routing run 8 |
+| scan enable of every scan flop follows scan_en | every flop | 2,565 of 2,565 (partition), 28,959 of 28,959 (top) | project check, routing run 8 |
+| SLVT share | 35% of cells | 8.5% top, 0.1% partition | project SLVT count, routing run 8 |
+| outline | about 4:1, fixed at RTL freeze | 690 x 232.47 um (2.97:1): **taller than 4:1** | floorplan of routing run 8 |
+| datapath band's horizontal cut | about 70% of tracks | 80.5% at x = 210.1 um: **missed** (run 7: 73.4%) | project floorplan check, routing run 8 |
+| M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, routing run 8 |
+| scan chains flushed, routed netlists | every bit | 4 chains (partition), 40 chains (top), no wrong bit | project scan flush, routing run 8 |
+| four-state run after reset | no unknown control output | none, both levels | project four-state run, routing run 8 |
+| line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run (run 9) |
+| line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100%, no drop | depth-2 test in the project checks of routing run 8 |
+| latency, aligned lanes | 11 cycles | 11 (from the row's last word; 13 from a word's own lane), 9,603 words | latency test in the project checks of routing run 8, odd_sizes |
+| top testbench | every run passes, 40 s in all | 12 of 12, 10.5 s | impost_igr_signoff_9 |
 | CI | about 20 minutes | 15 min 6 s, PASS (fresh clone, empty home) | CI run of b5ba09c |
 
 ## Open items
 
-- The top's sign-off (run 7) fails one check, `constrained`: the shift constraints cut the hold check from the lane inputs (`lane<i>_data`, `lane<i>_valid`), which are still timed against scan_clk for setup, and the check refuses such ports (1,064 of them). That exception came in this round because global route's hold repair had padded lane 0's inputs against scan_clk and cost 141 ps of functional setup (first pass of routing run 7). The inputs reach only scan flops, so in shift mode they can be bounded as asynchronous inputs (a set_max_delay and no input delay), or keep their hold check with the layout meeting it; neither was run. It stands as a pending row, and no whole run has read that row yet.
-- The project's own checks did not run in that `make signoff` call, which stopped at the top's sign-off. `make -k signoff-checks` in the same clone then ran them on that build (identical to the working build's DEF, netlist and SPEF by checksum): Gray buses, clock report, flat timing in both modes at both corners, the lane-input scan check, SLVT share, four-state runs and scan flushes passed, and the floorplan check failed on the band's cut alone. The latency test passed there too; the depth-2 test was still running when these notes were written, and passed in the CI run of b5ba09c. The configuration-word check (`scripts/shift_crossing_ends.tcl`, after e3186cf) ran in the working build.
-- The top's placed WNS before the tree is -80.6 ps on core_clk (9 endpoints, placement of routing run 7), beyond about 5% of the period; the tree step's repair meets it (+8.8 ps after routing). The worst path runs from a decoder's block kind (`u_align0.u_decode.kind_q`) through 25 levels, most of them full adders, to a tracking unit's FIFO write position (`u_land0.g_unit[0].u_track.fifo_wr`). Shortening it is an RTL change after the freeze, with this report as its reason; it was not made.
-- The datapath band's worst cut is 71% to 73% of its tracks against about 70%, at band heights of 90 um and 94 um alike (routing runs 3 to 5 and 7); every run routed with no violation.
+- The top's mutant draw catches 25 of 30 (sign-off run 9), one short of the 26 that sign-off asks for, so the top's sign-off fails on it. It now stands as a pending row, so later runs, the CI's function check of the top among them, read it as open. Run 7 caught 26 on the frozen RTL. The new survivor is in the restructured tracking unit (`rtl/igr_track.sv`, the item count at the fourth place of unit 2, `u_land0.g_unit[2]`): its `alone` term counts a packet end with no data ahead of it in the row, and at that place it would need the first three blocks of a row invalid. The reorder marks block 0 of a row invalid only in a marker row and block 1 never, and unit 2 reads places 2 and 3 of one port, so that row cannot occur; sign-off's equivalence proof did not settle it within its time. The same term at places 1 and 2 is reached by a terminate after a marker in 8x100G and 4x200G. No test can catch the survivor, and the design and the draw stay as they are.
+- The other four survivors are those of run 7: deskew's marker hold (reached only with a marker spacing below the specification's minimum), a constant of unit 2's FIFO places in half 1, the quiet time of a partition's configuration sender (`u_lane1.u_cfg_send.quiet`) and a counter bit that needs 2^26 counts. For the quiet time, a directed sweep of 322 lane-reset timings against the handshake in RTL simulation ended with the new word every time, on the mutant too: the sender sends a word again when its input changed in the cycle of a start, which hides the mutant. The hazard that the quiet time guards against is a capture while the word changes, which RTL simulation does not show; the formal model of the handshake (see the specification, Formal models) covers it. The partition's one survivor is AM lock's overflow guard.
+- The datapath band's worst cut is 80.5% of its tracks against about 70% (routing run 8; 73.4% in run 7 and 71% to 73% in runs 3 to 5). The router still finished with no violation. The rise came with the tracking unit's restructure and was not analysed further. The ECO stage of routing run 8 had to route three nets again that the router had taken round the register file row, in the channel above the partitions.
 - The outline is 2.97:1, taller than the requirements' 4:1 (see the floorplan document, Open items).
-- The top's static drop (1.82% on VDD, 1.84% on VSS, sign-off run 7) lies within 2%, at the register files, with little margin. The flow's own estimate on the placed grid (1.66%, 1.61%) reads lower than sign-off.
-- The tree step adds 17,228 hold buffers and global route 13,817 more (routing run 7). Where they stand was not analysed.
-- The layout flow's outcome is sensitive: a grid change alone (routing run 7's first pass) moved the scan_clk trunk's routed arrival at partition 0, global route's hold repair then padded lane 0's inputs, and functional setup missed by 141 ps. The shift-mode hold check on the lane inputs, shown vacuous by a project check, is gone, but the same kind of padding can come back on any path whose shift-mode hold the routed tree upsets.
+- The top's static drop lies within 2%, at the register files, with little margin (see the table). The flow's own estimate on the placed grid (1.66%, 1.61%) reads lower than sign-off.
+- The tree step adds 20,110 hold buffers and global route 10,205 more (routing run 8). Where they stand was not analysed.
+- The layout flow's outcome is sensitive. In routing run 8 the tracking unit's change moved the memories' clocks, and the core_clk skew read 106.1 ps flat until the ECO stage slowed four memory clock buffers (84.1 ps after). In routing run 7 a grid change moved the scan_clk trunk and global route's hold repair cost 141 ps of functional setup. Each was found by a project check after routing.
+- The Gray buses' worst spread rose to 120.4 ps (unit 1's cut counter, slow) against 150 ps, from 67.3 ps in routing run 7.
 - The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 244 of 9,603 words of the odd-size case take 12 or 13 cycles, behind a lane that led its row by two or three cycles.
-- Four of the top's 30 drawn mutants survive: deskew's marker hold (reached only with a marker spacing below the specification's minimum), the FIFO places of unit 2 in half 1 (a 200G port never fills that FIFO past 10 blocks), a partition's handshake quiet time (needs a lane reset in a window of a few ns) and a counter bit that needs 2^26 counts. The partition's one survivor is AM lock's overflow guard.
+- `tests/track_equiv/run.sh` compares the tracking unit with the frozen commit's copy, so it needs the repository's history; it is not in CI.
 
 ## Building and testing
 
