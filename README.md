@@ -55,13 +55,13 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 
 ## Open items
 
-- The top's mutant draw catches 25 of 30 (sign-off run 9), one short of the 26 that sign-off asks for, so the top's sign-off fails on it. It now stands as a pending row, so later runs, the CI's function check of the top among them, read it as open. Run 7 caught 26 on the frozen RTL. The new survivor is in the restructured tracking unit (`rtl/igr_track.sv`, the item count at the fourth place of unit 2, `u_land0.g_unit[2]`): its `alone` term counts a packet end with no data ahead of it in the row, and at that place it would need the first three blocks of a row invalid. The reorder marks block 0 of a row invalid only in a marker row and block 1 never, and unit 2 reads places 2 and 3 of one port, so that row cannot occur; sign-off's equivalence proof did not settle it within its time. The same term at places 1 and 2 is reached by a terminate after a marker in 8x100G and 4x200G. No test can catch the survivor, and the design and the draw stay as they are.
+- The top's mutant draw catches 25 of 30 (sign-off run 9), one short of the 26 that sign-off asks for, so the top's sign-off fails on it. It now stands as a pending row, so later runs, the CI's function check of the top among them, read it as open. Run 7 caught 26 on the frozen RTL. The new survivor is in the restructured tracking unit (`rtl/igr_track.sv`, the item count at the fourth place of unit 2, `u_land0.g_unit[2]`): its `alone` term counts a packet end with no data ahead of it in the row, and at that place it would need the first three blocks of a row invalid. The reorder marks block 0 of a row invalid only in a marker row and block 1 never, and unit 2 reads places 2 and 3 of one port, so that row cannot occur; sign-off's equivalence proof did not settle it within its time. No test can catch that survivor, and the design and the draw stay as they are. The same term at places 1 and 2 is reachable by reasoning (a terminate right after the markers of a marker row, in 8x100G and 4x200G), but no bench run reaches it: with the term removed at places 1 to 3 of unit 2 in both halves, every run passed. That is a gap in the bench, not drawn this time.
 - The other four survivors are those of run 7: deskew's marker hold (reached only with a marker spacing below the specification's minimum), a constant of unit 2's FIFO places in half 1 (with that unit's places set to 6 in 8x100G in both halves, every bench run and the 64-byte line-rate run of every mode still passed, so its FIFO never held more than two unread entries there), the quiet time of a partition's configuration sender (`u_lane1.u_cfg_send.quiet`) and a counter bit that needs 2^26 counts. For the quiet time, a directed sweep of 322 lane-reset timings against the handshake in RTL simulation ended with the new word every time, on the mutant too: the sender sends a word again when its input changed in the cycle of a start, which hides the mutant. The hazard that the quiet time guards against is a capture while the word changes, which RTL simulation does not show; the formal model of the handshake (see the specification, Formal models) covers it. The partition's one survivor is AM lock's overflow guard.
 - The datapath band's worst cut is 80.5% of its tracks against about 70% (routing run 8; 73.4% in run 7 and 71% to 73% in runs 3 to 5). The router still finished with no violation. The rise came with the tracking unit's restructure and was not analysed further. The ECO stage of routing run 8 had to route three nets again that the router had taken round the register file row, in the channel above the partitions.
 - The outline is 2.97:1, taller than the requirements' 4:1 (see the floorplan document, Open items).
 - The top's static drop lies within 2%, at the register files, with little margin (see the table). The flow's own estimate on the placed grid (1.66%, 1.61%) reads lower than sign-off.
 - The tree step adds 20,110 hold buffers and global route 10,205 more (routing run 8). Where they stand was not analysed.
-- The layout flow's outcome is sensitive. In routing run 8 the tracking unit's change moved the memories' clocks, and the core_clk skew read 106.1 ps flat until the ECO stage slowed four memory clock buffers (84.1 ps after). In routing run 7 a grid change moved the scan_clk trunk and global route's hold repair cost 141 ps of functional setup. Each was found by a project check after routing.
+- The layout flow's outcome is sensitive. In routing run 8 some memory clocks came out further ahead of the registers, and the core_clk skew read 106.1 ps flat until the ECO stage slowed four memory clock buffers (84.1 ps after). In routing run 7 a grid change moved the scan_clk trunk and global route's hold repair cost 141 ps of functional setup. Each was found by a project check after routing.
 - The Gray buses' worst spread rose to 120.4 ps (unit 1's cut counter, slow) against 150 ps, from 67.3 ps in routing run 7.
 - The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 244 of 9,603 words of the odd-size case take 12 or 13 cycles, behind a lane that led its row by two or three cycles.
 - `tests/track_equiv/run.sh` compares the tracking unit with the frozen commit's copy, so it needs the repository's history; it is not in CI.
