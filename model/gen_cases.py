@@ -130,6 +130,23 @@ def special_72(case, port, row):
     return row + 4
 
 
+def special_marker_end(case, port, row):
+    # 64-byte packet whose terminate, with no data, is the first block after the markers of a marker row
+    g = case.lanes
+    stream = g.streams[port]
+    while not g.row_marker[row]:
+        row += 1
+    term = g.row_start[row]
+    start = term - 9
+    stream.idle_to(max(stream.pos, start - 4 * g.width))
+    assert stream.pos <= start
+    packet = stream.send(payload(case.rng, 64), at=start, tag="m64")
+    assert packet.term == term
+    stream.idle_to(g.row_start[row + 4])
+    stream.due = stream.pos
+    return row + 4
+
+
 def case_odd(case):
     g = case.lanes
     run_rows = 48 if case.mode == 0 else 96
@@ -146,6 +163,11 @@ def case_odd(case):
             if p % 2 == (row // 8) % 2:
                 after = max(after, special_72(case, p, row + 2))
         row = after + drain_rows
+        marker_row = next((r for r in range(row + 2, end) if g.row_marker[r]), end)
+        if marker_row + 4 + drain_rows + run_rows + 32 < end:
+            for p in range(g.ports):
+                after = max(after, special_marker_end(case, p, marker_row))
+            row = after + drain_rows
         for p in range(g.ports):
             fill(case, p, lambda: case.rng.choice(EIGHTS), row + run_rows, start_row=row, tag="eight")
         row += run_rows + drain_rows
