@@ -49,13 +49,13 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | four-state run after reset | no unknown control output | none, both levels | project four-state run, routing run 8 |
 | line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run (run 9) |
 | line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100%, no drop | depth-2 test in the project checks of routing run 8 |
-| latency, aligned lanes | 11 cycles | 11 (from the row's last word; 13 from a word's own lane), 6,319 words of the new odd-size cases | latency test on the cases of the working tree after 0354247 |
+| latency, aligned lanes | 11 cycles | 11 (from the row's last word; 13 from a word's own lane), 6,319 words of the new odd-size cases | latency test on the cases of 8a5bf8a |
 | top testbench | every run passes, 40 s in all | 12 of 12, 10.5 s | impost_igr_signoff_9 |
 | CI | about 20 minutes | 12 min 51 s, PASS (fresh clone, empty home); the top's mutants read OPEN on their pending row | CI run of ea90a7c |
 
 ## Open items
 
-- The top's mutant draw catches 25 of 30 (sign-off run 9), one short of the 26 that sign-off asks for, so the top's sign-off fails on it. It now stands as a pending row, so later runs, the CI's function check of the top among them, read it as open. Run 7 caught 26 on the frozen RTL. The new survivor is in the restructured tracking unit (`rtl/igr_track.sv`, the item count at the fourth place of unit 2, `u_land0.g_unit[2]`): its `alone` term counts a packet end with no data ahead of it in the row, and at that place it would need the first three blocks of a row invalid. The reorder marks block 0 of a row invalid only in a marker row and block 1 never, and unit 2 reads places 2 and 3 of one port, so that row cannot occur; sign-off's equivalence proof did not settle it within its time. No test can catch that survivor, and the design and the draw stay as they are. The same term at places 1 and 2 is reached by a terminate right after the markers of a marker row, which no bench run had sent (with the term removed at places 1 to 3 of unit 2 in both halves, every run passed). The odd-size cases now send such a packet on every port after commit 0354247, and `odd_sizes` then fails on that removal; a bench, coverage and mutant run (`--only`) on the new cases passed the bench in 9.9 s, kept coverage at 99.1% and 97.3%, and drew the same 30 mutants with the same five survivors. The whole sign-off has not been run on the new cases.
+- The top's mutant draw catches 25 of 30 (sign-off run 9), one short of the 26 that sign-off asks for, so the top's sign-off fails on it. It now stands as a pending row, so later runs, the CI's function check of the top among them, read it as open. Run 7 caught 26 on the frozen RTL. The new survivor is in the restructured tracking unit (`rtl/igr_track.sv`, the item count at the fourth place of unit 2, `u_land0.g_unit[2]`): its `alone` term counts a packet end with no data ahead of it in the row, and at that place it would need the first three blocks of a row invalid. The reorder marks block 0 of a row invalid only in a marker row and block 1 never, and unit 2 reads places 2 and 3 of one port, so that row cannot occur; sign-off's equivalence proof did not settle it within its time. No test can catch that survivor, and the design and the draw stay as they are. The same term at places 1 and 2 is reached by a terminate right after the markers of a marker row, which no bench run had sent (with the term removed at places 1 to 3 of unit 2 in both halves, every run passed). The odd-size cases send such a packet on every port since commit 8a5bf8a, and `odd_sizes` then fails on that removal; a bench, coverage and mutant run (`--only`) on the new cases passed the bench in 9.9 s, kept coverage at 99.1% and 97.3%, and drew the same 30 mutants with the same five survivors. The whole sign-off has not been run on the new cases.
 - The other four survivors are those of run 7: deskew's marker hold (reached only with a marker spacing below the specification's minimum), a constant of unit 2's FIFO places in half 1 (with that unit's places set to 6 in 8x100G in both halves, every bench run and the 64-byte line-rate run of every mode still passed, so its FIFO never held more than two unread entries there), the quiet time of a partition's configuration sender (`u_lane1.u_cfg_send.quiet`) and a counter bit that needs 2^26 counts. For the quiet time, a directed sweep of 322 lane-reset timings against the handshake in RTL simulation ended with the new word every time, on the mutant too: the sender sends a word again when its input changed in the cycle of a start, which hides the mutant. The hazard that the quiet time guards against is a capture while the word changes, which RTL simulation does not show; the formal model of the handshake (see the specification, Formal models) covers it. The partition's one survivor is AM lock's overflow guard.
 - The datapath band's worst cut is 80.5% of its tracks against about 70% (routing run 8; 73.4% in run 7 and 71% to 73% in runs 3 to 5). The router still finished with no violation. The rise came with the tracking unit's restructure and was not analysed further. The ECO stage of routing run 8 had to route three nets again that the router had taken round the register file row, in the channel above the partitions.
 - The outline is 2.97:1, taller than the requirements' 4:1 (see the floorplan document, Open items).
