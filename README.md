@@ -51,7 +51,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100%, no drop | depth-2 test in the project checks of routing run 8 |
 | latency, aligned lanes | 11 cycles | 11 (from the row's last word; 13 from a word's own lane), 6,319 words of the new odd-size cases | latency test on the cases of 8a5bf8a |
 | top testbench | every run passes, 40 s in all | 12 of 12, 10.5 s | impost_igr_signoff_9 |
-| CI | about 20 minutes | 12 min 51 s, PASS (fresh clone, empty home); the top's mutants read OPEN on their pending row | CI run of ea90a7c |
+| CI | about 20 minutes | 12 min 32 s, PASS (fresh clone, empty home); the top's mutants read OPEN on their pending row | CI run of 90be96b |
 
 ## Open items
 
