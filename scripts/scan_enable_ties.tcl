@@ -10,15 +10,7 @@
 
 source [file join [file dirname [file normalize [info script]]] sta_common.tcl]
 
-set nldm [setting FLOW_HOME]/platforms/asap7/lib/NLDM
-foreach library [standard_cell_libraries SS] {
-  read_liberty $library
-}
-read_liberty $nldm/fakeram7_64x256.lib
-read_liberty $nldm/fakeregfile_32x46.lib
-if {[info exists ::env(LANE_LIB)] && $::env(LANE_LIB) ne ""} {
-  read_liberty [existing LANE_LIB]
-}
+read_slow_libraries [expr {[info exists ::env(LANE_LIB)] ? $::env(LANE_LIB) : ""}]
 read_verilog [existing NETLIST]
 link_design [setting MODULE]
 

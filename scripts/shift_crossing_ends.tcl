@@ -8,13 +8,7 @@
 
 source [file join [file dirname [file normalize [info script]]] sta_common.tcl]
 
-set nldm [setting FLOW_HOME]/platforms/asap7/lib/NLDM
-foreach library [standard_cell_libraries SS] {
-  read_liberty $library
-}
-read_liberty $nldm/fakeram7_64x256.lib
-read_liberty $nldm/fakeregfile_32x46.lib
-read_liberty [setting LANE_LIB]
+read_slow_libraries [setting LANE_LIB]
 read_verilog [setting TOP_NETLIST]
 link_design [setting TOP_MODULE impost_igr]
 

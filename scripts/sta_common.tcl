@@ -39,3 +39,24 @@ proc standard_cell_libraries {process} {
   }
   return $libraries
 }
+
+# the kit's standard cells at the slow corner and the memories' views, for reading a netlist of either
+# level; the top also needs the partition's view
+proc read_slow_libraries {{lane_lib ""}} {
+  foreach library [standard_cell_libraries SS] {
+    read_liberty $library
+  }
+  set nldm [setting FLOW_HOME]/platforms/asap7/lib/NLDM
+  foreach memory {fakeram7_64x256 fakeregfile_32x46} {
+    if {![file readable $nldm/$memory.lib]} {
+      error "cannot read $nldm/$memory.lib"
+    }
+    read_liberty $nldm/$memory.lib
+  }
+  if {$lane_lib ne ""} {
+    if {![file readable $lane_lib]} {
+      error "cannot read $lane_lib"
+    }
+    read_liberty $lane_lib
+  }
+}
