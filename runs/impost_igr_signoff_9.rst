@@ -65,3 +65,27 @@ Survivors of the drawn 30:
 
 The pending list now holds ``impost_igr:mutants:all`` with this reason, so that a run reads the
 verdict OPEN while the survivors stand.
+
+After the run
+-------------
+
+The odd-size cases were regenerated at commit 8a5bf8a with a packet on every port whose bare terminate
+is the first block after a marker row's markers. ``signoff run signoff/impost_igr.toml --only
+bench,coverage,mutants -j 6`` on the working tree with those cases (RTL as in run 9) gave, as a partial
+run and not a sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 25 of 25, twelve runs in 9.9 s
+   * - coverage
+     - lines 99.1%, branches 97.3%
+   * - mutants
+     - the same 30 drawn, 25 caught, the same five survivors; OPEN on the pending row
+
+The latency test (``tests/latency/run.sh``) on the same cases measured 6,319 words of ``odd_sizes``,
+worst 11 cycles from the row's last word and 13 from a word's own lane (118 words at 12 or 13). The
+remaining checks of run 9 were not repeated on the new cases.

@@ -22,7 +22,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | partition static IR drop | 1% | 0.49% | igr_lane_signoff_16 |
 | partition placed utilization | 58% sizing, 55% to 68% placed | 68.0% | igr_lane_signoff_16 |
 | partition placed WNS, lane_clk / core_clk (slow) | about -5% of the period | +72.0 / +107.9 ps | CI placement of 1001e22 |
-| top cells, own logic | 64,000 ceiling, 96,000 allowed | 92,963 counted by sign-off's size check (buffers and ties aside) of 93,201 synthesized | impost_igr_signoff_9 (size) |
+| top cells, own logic | 64,000 ceiling, 96,000 allowed | 92,963 counted by sign-off's size check (buffers and ties aside) of 93,201 in the synthesized netlist by sign-off's count (synthesis itself reports 93,249) | impost_igr_signoff_9 (size); synthesis of routing run 8 |
 | descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 | specification, Sizes |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: mutants (25 of 30 caught, 26 needed; now a pending row); DRC deck, LVS trace, IR, electrical, timing and constraints pass | impost_igr_signoff_9 (make signoff at f4715fc) |
 | top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +27.1 / +8.3 ps, shift +220.1 / +8.3 ps | impost_igr_signoff_9 |
@@ -55,7 +55,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 
 ## Open items
 
-- The top's mutant draw catches 25 of 30 (sign-off run 9), one short of the 26 that sign-off asks for, so the top's sign-off fails on it. It now stands as a pending row, so later runs, the CI's function check of the top among them, read it as open. Run 7 caught 26 on the frozen RTL. The new survivor is in the restructured tracking unit (`rtl/igr_track.sv`, the item count at the fourth place of unit 2, `u_land0.g_unit[2]`): its `alone` term counts a packet end with no data ahead of it in the row, and at that place it would need the first three blocks of a row invalid. The reorder marks block 0 of a row invalid only in a marker row and block 1 never, and unit 2 reads places 2 and 3 of one port, so that row cannot occur; sign-off's equivalence proof did not settle it within its time. No test can catch that survivor, and the design and the draw stay as they are. The same term at places 1 and 2 is reached by a terminate right after the markers of a marker row, which no bench run had sent (with the term removed at places 1 to 3 of unit 2 in both halves, every run passed). The odd-size cases send such a packet on every port since commit 8a5bf8a, and `odd_sizes` then fails on that removal; a bench, coverage and mutant run (`--only`) on the new cases passed the bench in 9.9 s, kept coverage at 99.1% and 97.3%, and drew the same 30 mutants with the same five survivors. The whole sign-off has not been run on the new cases.
+- The top's mutant draw catches 25 of 30 (sign-off run 9), one short of the 26 that sign-off asks for, so the top's sign-off fails on it. It now stands as a pending row, so later runs, the CI's function check of the top among them, read it as open. Run 7 caught 26 on the frozen RTL. The new survivor is in the restructured tracking unit (`rtl/igr_track.sv`, the item count at the fourth place of unit 2, `u_land0.g_unit[2]`): its `alone` term counts a packet end with no data ahead of it in the row, and at that place it would need the first three blocks of a row invalid. The reorder marks block 0 of a row invalid only in a marker row and block 1 never, and unit 2 reads places 2 and 3 of one port, so that row cannot occur; sign-off's equivalence proof did not settle it within its time. No test can catch that survivor, and the design and the draw stay as they are. The same term at places 1 and 2 is reached by a terminate right after the markers of a marker row, which no bench run had sent (with the term removed at places 1 to 3 of unit 2 in both halves, every run passed). The odd-size cases send such a packet on every port since commit 8a5bf8a, and `odd_sizes` then fails on that removal; a bench, coverage and mutant run (`--only`, not a sign-off; see the record of sign-off run 9, After the run) on the new cases passed the bench in 9.9 s, kept coverage at 99.1% and 97.3%, and drew the same 30 mutants with the same five survivors. The whole sign-off has not been run on the new cases.
 - The other four survivors are those of run 7: deskew's marker hold (reached only with a marker spacing below the specification's minimum), a constant of unit 2's FIFO places in half 1 (with that unit's places set to 6 in 8x100G in both halves, every bench run and the 64-byte line-rate run of every mode still passed, so its FIFO never held more than two unread entries there), the quiet time of a partition's configuration sender (`u_lane1.u_cfg_send.quiet`) and a counter bit that needs 2^26 counts. For the quiet time, a directed sweep of 322 lane-reset timings against the handshake in RTL simulation ended with the new word every time, on the mutant too: the sender sends a word again when its input changed in the cycle of a start, which hides the mutant. The hazard that the quiet time guards against is a capture while the word changes, which RTL simulation does not show; the formal model of the handshake (see the specification, Formal models) covers it. The partition's one survivor is AM lock's overflow guard.
 - The datapath band's worst cut is 80.5% of its tracks against about 70% (routing run 8; 73.4% in run 7 and 71% to 73% in runs 3 to 5). The router still finished with no violation. The rise came with the tracking unit's restructure and was not analysed further. The ECO stage of routing run 8 had to route three nets again that the router had taken round the register file row, in the channel above the partitions.
 - The outline is 2.97:1, taller than the requirements' 4:1 (see the floorplan document, Open items).
