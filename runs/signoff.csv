@@ -1,17 +1,17 @@
 name,figure,value
-igr_lane,cell_area_um2,1790.76
-igr_lane,core_area_um2,2657.73
-igr_lane,die_area_um2,2772.56
+igr_lane,cell_area_um2,1786.53
+igr_lane,core_area_um2,3089.97
+igr_lane,die_area_um2,3213.67
 igr_lane,excepted_endpoints,372
 igr_lane,exceptions,12
-igr_lane,hold_slack_ns,0.010539
+igr_lane,hold_slack_ns,0.011288
 igr_lane,max_delays_ns,0.8
 igr_lane,period_ns,1
-igr_lane,power_mw,6.23408
-igr_lane,setup_slack_ns,0.096342
+igr_lane,power_mw,6.15659
+igr_lane,setup_slack_ns,0.107179
 igr_lane,synth_cells,7890
 igr_lane,timed_endpoints,10948
-igr_lane,wire_length_um,51626.1
+igr_lane,wire_length_um,50999.3
 impost_igr,bench_cycles,5055
 impost_igr,bench_line_rate_pct,100
 impost_igr,cell_area_um2,23751.3

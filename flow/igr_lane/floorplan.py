@@ -72,7 +72,7 @@ def main():
         twin = SCAN_TWIN.match(cell)
         area += sizes[f"SDFHx{twin.group(1)}_ASAP7_75t_{twin.group(2)}"] if twin else sizes[cell]
 
-    core_area = area / settings["utilization"]
+    core_area = area * settings["placement_growth"] / settings["utilization"]
     core_width = snap(math.sqrt(core_area / settings["aspect"]), SITE_WIDTH)
     core_height = snap(core_area / core_width, ROW_HEIGHT)
     margin = settings["margin_um"]
@@ -95,7 +95,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     (out / "die.mk").write_text(
         f"# written by flow/igr_lane/floorplan.py from {args.netlist}\n"
-        f"# cell area {area:.1f} um2 with scan flops, utilization {settings['utilization']}\n"
+        f"# cell area {area:.1f} um2 with scan flops, growth {settings['placement_growth']}, "
+        f"placed utilization {settings['utilization']}\n"
         f"export DIE_AREA  = 0 0 {die_width} {die_height}\n"
         f"export CORE_AREA = {margin} {margin} {round(margin + core_width, 4)} {round(margin + core_height, 4)}\n")
 
