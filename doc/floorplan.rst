@@ -347,6 +347,8 @@ The top's stages are make targets of ``flow/impost_igr/impost_igr.mk``, which th
      - global and detailed placement at the slow corner (``3_place.odb`` and its DEF)
    * - ``impost_igr_cut``
      - slack by clock, cell counts and the band's cut at global route
+   * - ``impost_igr_cut_triage``
+     - the nets across the band's worst cut and the cut between lanes 0 and 1, grouped by the units they join (``cut_triage.json`` and ``.txt`` beside the cut report)
    * - ``impost_igr_ir``
      - the static drop on the placed grid
    * - ``impost_igr_picture``
