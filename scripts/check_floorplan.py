@@ -933,8 +933,14 @@ class TopChecker:
     def outline(self):
         x0, y0, x1, y1 = self.die
         width, height = self.um(x1 - x0), self.um(y1 - y0)
-        sizes = (("width_um", width, " um"), ("height_um", height, " um"), ("aspect", width / height, ""))
-        for key, value, unit in sizes:
+        sizes = {"width_um": (width, " um"), "height_um": (height, " um"), "aspect": (width / height, ""),
+                 "area_um2": (width * height, " um2")}
+        keys = self.targets.get("outline")
+        unknown = sorted(set(keys) - set(sizes))
+        if unknown or not keys:
+            raise Unreadable(f"outline targets {unknown or 'missing'}: known are {sorted(sizes)}")
+        for key in sorted(keys):
+            value, unit = sizes[key]
             low, high = self.targets.limits("outline", key)
             self.report(f"outline.{key}", f"{value:.3f}{unit}", range_text(low, high, unit), within(value, low, high))
 
