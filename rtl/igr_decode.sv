@@ -106,6 +106,15 @@ module igr_decode
     end
   end
 
+  // checks hold only once a reset has acted, since the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // valid per block a unit can take
   for (genvar u = 0; u < 4; u++) begin : g_unit
     for (genvar k = 0; k < 8; k++) begin : g_block
@@ -144,7 +153,7 @@ module igr_decode
         assign dec_data[u][k]   = data_q[FIRST_SET[u] + k];
 
         // a valid block carries the decode of its own place
-        a_shared_set: assert property (@(posedge clk) disable iff (rst)
+        a_shared_set: assert property (@(posedge clk) disable iff (rst || !reset_seen)
           valid_q |-> {dec_kind[u][k], dec_nbytes[u][k], dec_data[u][k]}
             == $past(({70{take_400}} & {kind[PLACE_400][BLOCK_400], nbytes[PLACE_400][BLOCK_400],
                                          data[PLACE_400][BLOCK_400]})
@@ -171,7 +180,7 @@ module igr_decode
 
   // a fault never shares a cycle with its unit's blocks
   for (genvar u = 0; u < 4; u++) begin : g_fault_check
-    assert property (@(posedge clk) disable iff (rst) dec_fault[u] |-> dec_valid[u] == 8'd0);
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) dec_fault[u] |-> dec_valid[u] == 8'd0);
   end
 
 endmodule

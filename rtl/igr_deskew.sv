@@ -308,25 +308,34 @@ module igr_deskew
     row_valid = read_valid & ~row_bad;
   end
 
+  // checks hold only once a reset has acted, since the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // invariants
   for (genvar l = 0; l < 4; l++) begin : g_lane_check
     // reads only find written words
-    assert property (@(posedge clk) disable iff (rst) read_enable[l] |-> occupancy[l] != 6'd0);
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) read_enable[l] |-> occupancy[l] != 6'd0);
 
     // an aligned lane never holds more than its buffer
-    assert property (@(posedge clk) disable iff (rst) aligned[lane_unit[l]] |-> occupancy[l] <= 6'd32);
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) aligned[lane_unit[l]] |-> occupancy[l] <= 6'd32);
 
     // the partition flags only blocks of the marker table
-    assume property (@(posedge clk) disable iff (rst)
+    assume property (@(posedge clk) disable iff (rst || !reset_seen)
       lane_word[l][WORD_VALID] && lane_word[l][WORD_MARKER]
       |-> lane_word[l][WORD_BLOCK0+2 +: 8] == MARKER_M[marker_number(lane_word[l][WORD_BLOCK0+2 +: 8])][7:0]);
   end
 
   for (genvar u = 0; u < 4; u++) begin : g_unit_check
-    assert property (@(posedge clk) disable iff (rst) read_valid[u] |-> aligned[u]);
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) read_valid[u] |-> aligned[u]);
   end
 
   // the mode only changes while the datapath is closed
-  assume property (@(posedge clk) disable iff (rst) enable && $past(enable) |-> mode == $past(mode));
+  assume property (@(posedge clk) disable iff (rst || !reset_seen) enable && $past(enable) |-> mode == $past(mode));
 
 endmodule

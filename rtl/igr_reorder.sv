@@ -73,9 +73,18 @@ module igr_reorder
     end
   end
 
+  // checks hold only once a reset has acted, since the state before it is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // the lane map of a read row is a permutation of its port
   for (genvar p = 0; p < 4; p++) begin : g_map_check
-    assert property (@(posedge clk) disable iff (rst) row_valid[unit[p]] |-> $onehot(select[p]));
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) row_valid[unit[p]] |-> $onehot(select[p]));
   end
 
 endmodule
