@@ -9,6 +9,8 @@ SIGNOFF_FLAGS ?=
 CHECK_LANE = build/igr_lane/final/igr_lane
 CHECK_TOP = build/impost_igr/final/impost_igr
 CHECK_OUT = build/checks
+# seeds of the four-state runs and the scan flush (two or more, and every one must pass)
+CHECK_SEEDS ?= 1 2
 
 signoff: signoff-igr_lane signoff-impost_igr signoff-checks
 
@@ -51,9 +53,9 @@ signoff-checks: final-igr_lane impost_igr_final impost_igr_cut
 	$(PYTHON) scripts/check_floorplan.py --targets flow/impost_igr/targets.json --def $(CHECK_TOP).def \
 	  --partition-def $(CHECK_LANE).def --band-cut $(IGR_TOP_BUILD)/reports/band_cut.json \
 	  $(addprefix --lef ,$(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF)) || status=1; \
-	sh tests/fourstate/run.sh || status=1; \
-	sh tests/scan/run.sh $(CHECK_LANE).v igr_lane || status=1; \
-	sh tests/scan/run.sh $(CHECK_TOP).v impost_igr $(CHECK_LANE).v || status=1; \
+	FOURSTATE_SEEDS="$(CHECK_SEEDS)" sh tests/fourstate/run.sh || status=1; \
+	SCAN_SEEDS="$(CHECK_SEEDS)" sh tests/scan/run.sh $(CHECK_LANE).v igr_lane || status=1; \
+	SCAN_SEEDS="$(CHECK_SEEDS)" sh tests/scan/run.sh $(CHECK_TOP).v impost_igr $(CHECK_LANE).v || status=1; \
 	sh tests/latency/run.sh || status=1; \
 	sh tests/depth2/run.sh || status=1; \
 	exit $$status

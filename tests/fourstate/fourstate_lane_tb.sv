@@ -43,7 +43,16 @@ module fourstate_lane_tb;
     .scan_out            (scan_out)
   );
 
-  always #(1.2045 / 2.0) lane_clk = ~lane_clk;
+  // the lane clock starts at a phase drawn from the seed
+  real lane_phase;
+  real release_delay;
+
+  initial begin
+    lane_phase = 0.001 * $urandom_range(0, 1204);
+    #(lane_phase);
+    forever #(1.2045 / 2.0) lane_clk = ~lane_clk;
+  end
+
   always #0.5 core_clk = ~core_clk;
   always #5.0 scan_clk = ~scan_clk;
 
@@ -121,13 +130,15 @@ module fourstate_lane_tb;
   end
 
   initial begin
-    #50.0;
+    release_delay = 0.001 * $urandom_range(0, 999);
+    #(50.0 + release_delay);
     lane_rst_n = 1'b1;
     core_rst_n = 1'b1;
     released   = 1'b1;
     #100.0;
     playing = 1'b1;
     #(1.21 * length + 200.0);
+    $display("fourstate igr_lane: lane clock phase %0.3f ns, reset released at %0.3f ns", lane_phase, 50.0 + release_delay);
     $display("fourstate igr_lane: %0d checks, %0d unknown (%0d with valid high, last at %0t), %0d words, AM lock %s",
              checks, unknown, unknown_valid, last_unknown, words, locked ? "reached" : "never reached");
     if (!locked) begin

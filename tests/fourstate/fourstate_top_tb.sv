@@ -58,6 +58,8 @@ module fourstate_top_tb;
   always #5.0 scan_clk = ~scan_clk;
 
   // test case
+  real   lane_phase [8];
+  real   release_delay;
   string case_dir;
   int    length;
   bit    playing;
@@ -78,9 +80,10 @@ module fourstate_top_tb;
     logic [135:0] lines [DEPTH];
     int index = 0;
 
-    // lanes start a little apart
+    // each lane clock starts at a phase drawn from the seed
     initial begin
-      #(0.13 * i);
+      lane_phase[i] = 0.001 * $urandom_range(0, 1204);
+      #(lane_phase[i]);
       forever #(1.2045 / 2.0) lane_clk[i] = ~lane_clk[i];
     end
 
@@ -185,7 +188,8 @@ module fourstate_top_tb;
     logic [31:0] port_status;
     logic [31:0] ignored;
     writes = '{default: 'x};
-    #100.0;
+    release_delay = 0.001 * $urandom_range(0, 3999);
+    #(100.0 + release_delay);
     lane_rst_n = '1;
     core_rst_n = 1'b1;
     hresetn    = 1'b1;
@@ -201,6 +205,7 @@ module fourstate_top_tb;
     #(1.21 * length + 1000.0);
     transfer(1'b0, 12'h014, '0, lane_status);
     transfer(1'b0, 12'h018, '0, port_status);
+    $display("fourstate impost_igr: lane clock phases %p ns, reset released at %0.3f ns", lane_phase, 100.0 + release_delay);
     $display("fourstate impost_igr: LANE_STATUS %h, PORT_STATUS %h", lane_status, port_status);
     $display("fourstate impost_igr: %0d checks, %0d unknown (%0d with valid high, last at %0t), %0d beats out",
              checks, unknown, unknown_valid, last_unknown, beats);

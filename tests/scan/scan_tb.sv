@@ -4,6 +4,7 @@ module scan_tb;
   timeprecision 1ps;
 
   `include "scan_chains.svh"
+  `include "scan_seed.svh"
 
   localparam int EXTRA = 64;
 
@@ -27,7 +28,11 @@ module scan_tb;
     automatic int longest = 0;
     foreach (LENGTH[c]) begin
       longest = LENGTH[c] > longest ? LENGTH[c] : longest;
-      state[c] = 32'h9E3779B9 ^ (c * 32'h01000193);
+      state[c] = 32'h9E3779B9 ^ (c * 32'h01000193) ^ ((SEED - 1) * 32'h2545F491);
+      // an all-zero start would shift zeros alone
+      if (state[c] == '0) begin
+        state[c] = 32'h1;
+      end
     end
     total = longest + EXTRA;
   end
@@ -70,7 +75,7 @@ module scan_tb;
     if (failed) begin
       $error("%0d of %0d chains failed the flush", failed, CHAINS);
     end else begin
-      $display("SCAN PASS %0d chains", CHAINS);
+      $display("SCAN PASS %0d chains, seed %0d", CHAINS, SEED);
     end
     $finish;
   endtask

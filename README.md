@@ -45,8 +45,8 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | outline | about 4:1, fixed at RTL freeze | 690 x 232.47 um (2.97:1): **taller than 4:1** | floorplan of routing run 8 |
 | datapath band's horizontal cut | about 70% of tracks | 80.5% at x = 210.1 um: **missed** (run 7: 73.4%) | project floorplan check, routing run 8 |
 | M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, routing run 8 |
-| scan chains flushed, routed netlists | every bit | 4 chains (partition), 40 chains (top), no wrong bit | project scan flush, routing run 8 |
-| four-state run after reset | no unknown control output | none, both levels | project four-state run, routing run 8 |
+| scan chains flushed, routed netlists, two seeds or more | every bit, every seed | 4 chains (partition), 40 chains (top), no wrong bit with seed 1 or 2 | project scan flush of routing run 8's netlists, seeds 1 and 2 |
+| four-state run after reset, two seeds or more | no unknown control output, every seed | none, both levels, seeds 1 and 2 | project four-state run, seeds 1 and 2 |
 | line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run (run 9) |
 | line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100%, no drop | depth-2 test in the project checks of routing run 8 |
 | latency, aligned lanes | 11 cycles | 11 (from the row's last word; 13 from a word's own lane), 6,319 words of the new odd-size cases | latency test on the cases of 8a5bf8a |
