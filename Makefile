@@ -189,3 +189,4 @@ check-igr_lane: $(LANE_STAMPS)/final_report.done
 
 -include ci.mk
 -include signoff.mk
+-include handoff.mk

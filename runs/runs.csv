@@ -46,3 +46,4 @@ igr_lane_signoff_16,igr_lane,signoff,0.0963,0.0,0.0105,0,0,1790.8,10606,make sig
 impost_igr_signoff_9,impost_igr,signoff,0.0271,0.0,0.0083,0,0,23751.3,161602,make signoff at f4715fc on routing run 8 with the memory clock ECO; mutants failed (25 of 30)
 impost_igr_cut_triage_1,impost_igr,cut_triage,not_read,not_read,not_read,not_read,not_read,not_read,not_read,band cut of routing run 8 (placement guides written again from its 3_place.odb) by cut_triage.py in the working tree of a304373
 igr_lane_signoff_17,igr_lane,signoff,0.1072,0.0,0.0113,0,0,1786.5,10643,working tree of a304373 with the partition sized for 58% placed utilization
+impost_igr_handoff_1,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,hand-off views of routing run 8 and igr_lane_signoff_16 at a304373 (working tree)

@@ -116,13 +116,20 @@ def measure(args, environment, buses, corner, problems, flawed):
         lines = run_sta(args, "gray_bus.tcl", corner, dict(environment, GRAY_BUSES=str(table)), "gray_bus")
 
     bits = {name: {} for name, *_ in buses}
+    ends = {name: {} for name, *_ in buses}
     launch_patterns = {name: re.compile(launch) for name, _, _, launch in buses}
     done = False
     for line in lines:
-        if line.startswith("gray_error "):
+        if line == f"gray_bus: done {corner}":
+            done = True
+        elif line.startswith("gray_error "):
+            fields = line.split()
+            if len(fields) < 3:
+                sys.exit(f"error: cannot parse '{line}'")
             problems.append(f"{corner}: {line[len('gray_error '):]}")
-            flawed.add(line.split()[1])
-        elif line.startswith("gray "):
+            flawed.add(fields[1])
+        elif line.startswith("gray"):
+            # every line with the report's prefix must be one of its known forms
             match = BIT_LINE.match(line)
             if not match:
                 sys.exit(f"error: cannot parse '{line}'")
@@ -138,8 +145,7 @@ def measure(args, environment, buses, corner, problems, flawed):
                 problems.append(f"{corner}: {name}[{bit}] is launched by {launch}")
                 flawed.add(name)
             bits[name][int(bit)] = (delay, launch_latency + delay - capture_latency)
-        elif line == f"gray_bus: done {corner}":
-            done = True
+            ends[name][int(bit)] = (launch, capture)
     if not done:
         sys.exit(f"error: the {corner} session did not finish its report")
 
@@ -153,14 +159,23 @@ def measure(args, environment, buses, corner, problems, flawed):
         delays = [delay for delay, _ in found.values()]
         skews = [skew for _, skew in found.values()]
         summary[name] = (max(delays), max(skews) - min(skews))
-    return summary
+    return summary, ends
 
 
 def main():
     parser = argparse.ArgumentParser(description="Gray bus delay and spread into the first synchronizer flops")
     level_arguments(parser)
     parser.add_argument("--table", help="buses to measure instead of the design's: name bits capture launch")
+    parser.add_argument("--rst", help="writes the table as a reStructuredText document; needs both corners")
+    parser.add_argument("--build", help="name of the build, for the document's header")
+    parser.add_argument("--commit", help="commit of the checkout, for the document's header")
     args = parser.parse_args()
+    if args.rst:
+        missing = [corner for corner in CORNERS if corner not in args.corners]
+        if missing:
+            sys.exit(f"error: the document needs every corner, {' and '.join(missing)} missing")
+        if not args.build or not args.commit:
+            sys.exit("error: --rst needs --build and --commit")
     environment = level_environment(args)
 
     if args.table:
@@ -177,7 +192,8 @@ def main():
 
     problems = []
     flawed = set()
-    results = {corner: measure(args, environment, buses, corner, problems, flawed) for corner in args.corners}
+    measured = {corner: measure(args, environment, buses, corner, problems, flawed) for corner in args.corners}
+    results = {corner: summary for corner, (summary, _) in measured.items()}
 
     header = f"{'bus':36} {'bits':>4}"
     for corner in args.corners:
@@ -203,7 +219,70 @@ def main():
     print(f"limits: delay {MAX_DELAY_PS:.0f} ps, spread {MAX_SPREAD_PS:.0f} ps, "
           f"{len(buses)} buses, corners {' '.join(args.corners)}")
     print("gray buses: FAIL" if failed else "gray buses: PASS")
+    if args.rst:
+        write_document(args, buses, measured, flawed, problems, failed)
     return 1 if failed else 0
+
+
+# u_x.gray[0] to u_x.gray[31] as u_x.gray[31:0], without the cell suffix that synthesis appends
+def flop_range(names):
+    names = {re.sub(r"\$_\w+_$", "", name) for name in names}
+    patterns = {re.sub(r"\[(\d+)\]$", "[*]", name) for name in names}
+    indices = [re.search(r"\[(\d+)\]$", name) for name in names]
+    if len(patterns) == 1 and all(indices):
+        numbers = sorted(int(index.group(1)) for index in indices)
+        if numbers == list(range(numbers[0], numbers[-1] + 1)):
+            return patterns.pop().replace("[*]", f"[{numbers[-1]}:{numbers[0]}]")
+    return ", ".join(sorted(names))
+
+
+def write_document(args, buses, measured, flawed, problems, failed):
+    title = "Gray buses of the routed top"
+    lines = [title, "=" * len(title), "",
+             f"Build: {args.build}. Commit of the checkout: {args.commit}. Written by ``scripts/gray_bus_report.py`` "
+             f"from the final netlists and parasitics of both levels, flat with every partition, at the slow "
+             f"and the fast corner.", "",
+             f"Each bus is measured from its launch flops' clock pins to the D pins of its first synchronizer "
+             f"flops. The delay is the worst of its bits, against {MAX_DELAY_PS:.0f} ps, and the spread is the "
+             f"difference between its bits' arrivals at D less their capture clocks, against "
+             f"{MAX_SPREAD_PS:.0f} ps. A bus also fails where a bit passes logic other than buffers and "
+             f"inverters or is launched by a flop other than its own.", ""]
+    header = ["bus", "bits", "launch", "first synchronizer flop"]
+    for corner in CORNERS:
+        header += [f"{corner} delay (ps)", f"{corner} spread (ps)"]
+    header.append("result")
+    table = [".. list-table::", "   :header-rows: 1", ""]
+    table += [f"   * - {header[0]}"] + [f"     - {cell}" for cell in header[1:]]
+    met = 0
+    for name, width, *_ in buses:
+        launches = set()
+        captures = set()
+        for corner in CORNERS:
+            for launch, capture in measured[corner][1][name].values():
+                launches.add(launch)
+                captures.add(capture)
+        good = name not in flawed
+        cells = [f"``{name}``", str(width), f"``{flop_range(launches)}``" if launches else "none found",
+                 f"``{flop_range(captures)}``" if captures else "none found"]
+        for corner in CORNERS:
+            figures = measured[corner][0][name]
+            if figures is None:
+                cells += ["-", "-"]
+                good = False
+                continue
+            delay, spread = figures
+            cells += [f"{delay:.1f}", f"{spread:.1f}"]
+            good &= delay <= MAX_DELAY_PS and spread <= MAX_SPREAD_PS
+        met += good
+        cells.append("met" if good else "**missed**")
+        table += [f"   * - {cells[0]}"] + [f"     - {cell}" for cell in cells[1:]]
+    lines += [f"{met} of {len(buses)} buses meet both limits at both corners." if met < len(buses) else
+              f"All {len(buses)} buses meet both limits at both corners.", ""]
+    lines += table + [""]
+    if problems:
+        lines += ["Problems", "--------", ""] + [f"* {problem}" for problem in problems] + [""]
+    lines.append(f"Result: {'FAIL' if failed else 'PASS'}.")
+    Path(args.rst).write_text("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

@@ -51,6 +51,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100%, no drop | depth-2 test in the project checks of routing run 8 |
 | latency, aligned lanes | 11 cycles | 11 (from the row's last word; 13 from a word's own lane), 6,319 words of the new odd-size cases | latency test on the cases of 8a5bf8a |
 | top testbench | every run passes, 40 s in all | 12 of 12, 10.5 s | impost_igr_signoff_9 |
+| top timing view against flat timing, every port, both corners | within a few ps (5 ps) | **missed**: up to 12.8 ps tighter where the view's early clock sets the check (slow; 8.4 ps fast), one scan output 4.1 ps looser (fast) | impost_igr_handoff_1 |
 | CI | about 20 minutes | 12 min 32 s, PASS (fresh clone, empty home); the top's mutants read OPEN on their pending row | CI run of 90be96b |
 
 ## Open items
@@ -64,6 +65,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 - The layout flow's outcome is sensitive. In routing run 8 some memory clocks came out further ahead of the registers, and the core_clk skew read 106.1 ps flat until the ECO stage slowed four memory clock buffers (84.1 ps after). In routing run 7 a grid change moved the scan_clk trunk and global route's hold repair cost 141 ps of functional setup. Each was found by a project check after routing.
 - The Gray buses' worst spread rose to 120.4 ps (unit 1's cut counter, slow) against 150 ps, from 67.3 ps in routing run 7.
 - The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 118 of 6,319 words of the odd-size case take 12 or 13 cycles (244 of 9,603 before the cases changed), behind a lane that led its row by two or three cycles.
+- The top's timing view takes the early clock about 11 ps (slow) and 7 ps (fast) earlier than flat timing does, so setup at its inputs and hold at its outputs read up to 12.8 ps tighter than the block, and its clock-to-output arcs are nominal, for the chip to derate. One scan output reads 4.1 ps looser at the fast corner. The cause inside the view was not traced (run impost_igr_handoff_1).
 - `tests/track_equiv/run.sh` compares the tracking unit with the frozen commit's copy, so it needs the repository's history; it is not in CI.
 
 ## Building and testing
@@ -77,6 +79,9 @@ The project needs the machine's `signoff` command, OpenROAD-flow-scripts, OpenST
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make final-igr_lane` | the partition to GDS and its views for the top |
 | `make impost_igr` | the top to GDS |
+| `make handoff` | the hand-off views of both levels (database, DEF, GDS, LEF, Liberty at three corners, netlist, SPEF, constraints), checked, with the Gray-bus report and a manifest, in `build/handoff` |
+| `make handoff-compare` | the top's timing views against flat timing of the routed top, port by port at both corners (see the run record impost_igr_handoff_1) |
+| `make gray-bus-report` | the Gray-bus report of the routed top with its partitions at both corners, as `build/handoff/gray_bus_report.rst` |
 | `tests/track_equiv/run.sh` | proves the tracking unit equal to the frozen commit's copy at its three widths (needs the repository's history) |
 | `formal/check.sh` | the formal models of the configuration handshake and the elastic-buffer reset (outside CI; needs the rumur package) |
 
@@ -88,5 +93,6 @@ The project needs the machine's `signoff` command, OpenROAD-flow-scripts, OpenST
 - [Interface](doc/interface.rst): ports, registers and the outcome wherever requests meet
 - [Floorplan](doc/floorplan.rst), with clocking and power
 - [Integration notes](doc/integration.rst)
+- [Release notes](doc/release_notes.rst), a draft for release 1.0
 - [Design review](doc/design_review.rst)
 - [Project checks](scripts/README.rst) and [test cases](tests/cases/README.rst)
