@@ -91,21 +91,43 @@ module igr_count_read (
     );
   end
 
+  // Each lane's counters are picked by field next to that lane, and the lanes are joined in a chain
+  // along the partition row, lane 0 first. Both chains are kept, so that layout can put each link by
+  // its lane and one word per lane crosses the row instead of five.
+  logic [7:0][31:0]      lane_first;
+  logic [7:0][31:0]      lane_second;
+  (* keep *) logic [7:0][31:0] chain_first;
+  (* keep *) logic [7:0][31:0] chain_second;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      case (field)
+        2'd0: lane_first[i] = hdr0_sync[i];
+        2'd1: lane_first[i] = bip_sync[i];
+        2'd2: lane_first[i] = block_loss_sync[i];
+        default: lane_first[i] = am_loss_sync[i];
+      endcase
+      lane_second[i] = (field == 2'd0) ? hdr1_sync[i] : '0;
+    end
+  end
+
+  always_comb begin
+    chain_first[0]  = (number == 3'd0) ? lane_first[0] : '0;
+    chain_second[0] = (number == 3'd0) ? lane_second[0] : '0;
+    for (int i = 1; i < 8; i++) begin
+      chain_first[i]  = chain_first[i-1] | ((number == 3'(i)) ? lane_first[i] : '0);
+      chain_second[i] = chain_second[i-1] | ((number == 3'(i)) ? lane_second[i] : '0);
+    end
+  end
+
   // select in Gray, convert only the selected words
   always_comb begin
-    second_gray = '0;
     if (unit_select) begin
-      first_gray = unit_sync[number][field];
+      first_gray  = unit_sync[number][field];
+      second_gray = '0;
     end else begin
-      case (field)
-        2'd0: begin
-          first_gray  = hdr0_sync[number];
-          second_gray = hdr1_sync[number];
-        end
-        2'd1: first_gray = bip_sync[number];
-        2'd2: first_gray = block_loss_sync[number];
-        default: first_gray = am_loss_sync[number];
-      endcase
+      first_gray  = chain_first[7];
+      second_gray = chain_second[7];
     end
   end
 

@@ -140,18 +140,26 @@ module igr_stream
     fetched_bank <= bank_read;
   end
 
-  // Bank select, then the turn of the word by its packet's rotation, with a select per
-  // byte that also clears the bytes past the end of the packet.
+  // The bank select is split along the SRAM row, banks 0 and 1 from the west and banks 2 and 3 from
+  // the east. Both partial words are kept, so that layout can put each in a bank channel and only one
+  // word crosses between banks.
+  (* keep *) logic [511:0] read_west;
+  (* keep *) logic [511:0] read_east;
+
+  always_comb begin
+    read_west = (fetched_bank[0] ? bank_rdata[0] : '0) | (fetched_bank[1] ? bank_rdata[1] : '0);
+    read_east = (fetched_bank[3] ? bank_rdata[3] : '0) | (fetched_bank[2] ? bank_rdata[2] : '0);
+  end
+
+  // bank select, then the turn of the word by its packet's rotation, with a select per
+  // byte that also clears the bytes past the end of the packet
   logic [7:0][63:0] read_data;
   logic [63:0]      keep;
   logic [7:0][63:0] take;
   logic [511:0]     fetched_data;
 
   always_comb begin
-    read_data = '0;
-    for (int b = 0; b < 4; b++)
-      if (fetched_bank[b])
-        read_data = read_data | bank_rdata[b];
+    read_data = read_west | read_east;
     for (int i = 0; i < 64; i++)
       keep[i] = !(fetched.eop && !fetched.err && 7'(i) >= 7'd64 - 7'(fetched.mty));
     for (int i = 0; i < 64; i++)
