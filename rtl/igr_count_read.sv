@@ -92,8 +92,9 @@ module igr_count_read (
   end
 
   // Each lane's counters are picked by field next to that lane, and the lanes are joined in a chain
-  // along the partition row, lane 0 first. Both chains are kept, so that layout can put each link by
-  // its lane and one word per lane crosses the row instead of five.
+  // along the partition row from lane 7 to lane 0, which ends by the register logic at the west end.
+  // Both chains are kept, so that layout can put each link by its lane and one word per lane crosses
+  // the row instead of five.
   logic [7:0][31:0]      lane_first;
   logic [7:0][31:0]      lane_second;
   (* keep *) logic [7:0][31:0] chain_first;
@@ -112,11 +113,11 @@ module igr_count_read (
   end
 
   always_comb begin
-    chain_first[0]  = (number == 3'd0) ? lane_first[0] : '0;
-    chain_second[0] = (number == 3'd0) ? lane_second[0] : '0;
-    for (int i = 1; i < 8; i++) begin
-      chain_first[i]  = chain_first[i-1] | ((number == 3'(i)) ? lane_first[i] : '0);
-      chain_second[i] = chain_second[i-1] | ((number == 3'(i)) ? lane_second[i] : '0);
+    chain_first[7]  = (number == 3'd7) ? lane_first[7] : '0;
+    chain_second[7] = (number == 3'd7) ? lane_second[7] : '0;
+    for (int i = 6; i >= 0; i--) begin
+      chain_first[i]  = chain_first[i+1] | ((number == 3'(i)) ? lane_first[i] : '0);
+      chain_second[i] = chain_second[i+1] | ((number == 3'(i)) ? lane_second[i] : '0);
     end
   end
 
@@ -126,8 +127,8 @@ module igr_count_read (
       first_gray  = unit_sync[number][field];
       second_gray = '0;
     end else begin
-      first_gray  = chain_first[7];
-      second_gray = chain_second[7];
+      first_gray  = chain_first[0];
+      second_gray = chain_second[0];
     end
   end
 
