@@ -397,7 +397,7 @@ The fields are given below. Bits not listed read 0. The reset value is the value
      - ``AM_SPACING``
      - RW
      - 0x4000
-     - marker spacing ``S`` in blocks, even values only (bit 0 reads 0 and is ignored on write)
+     - marker spacing ``S`` in blocks, even values only (bit 0 reads 0 and is ignored on write). A value below the minimum that the specification gives under Deskew is accepted, but a port can then align one marker interval off without a fault.
    * - ``STATUS``
      - 0
      - ``UPDATE_BUSY``

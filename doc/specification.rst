@@ -331,7 +331,7 @@ Deskew
 
 Each lane has 32 words of 138 bits in three ``fakeregfile_32x46`` macros. Every valid lane word with ``lock`` set is written at the lane's write pointer, and the address of the lane's last marker word is kept. A lane holds lock from a word with ``lock`` set until a word without it, or until it has delivered no valid word for 64 core cycles.
 
-A port deskews as follows. A lane's marker counts for the search while the lane holds lock, and a lane that loses lock drops its marker. Once every lane of the port has a marker that counts, each lane's read pointer is set to its last marker word, and the port is aligned. An aligned port reads one word from each of its lanes in every cycle in which all of them hold one. The deskew read never stalls a lane. The markers of one search must lie within the skew that the buffer can absorb, so the search restarts, and every lane drops its marker, once the first lane has written 28 words after its marker without the markers of all lanes. A marker written in the cycle of the restart opens the new search.
+A port deskews as follows. A lane's marker counts for the search while the lane holds lock, and a lane that loses lock drops its marker. A lane that writes another marker before the port holds a marker of every lane counts the newer one. Once every lane of the port has a marker that counts, the port aligns in the next cycle, with each lane's read pointer at its last marker word. A marker written in that cycle is not taken, so the port aligns on the markers that completed the search, and the newer marker is read later in its own row. An aligned port reads one word from each of its lanes in every cycle in which all of them hold one. The deskew read never stalls a lane. The markers of one search must lie within the skew that the buffer can absorb, so the search restarts, and every lane drops its marker, once the first lane has written 28 words after its marker without the markers of all lanes. A marker written in the cycle of this restart opens the new search. A marker written in the cycle in which an aligned port faults, or in which a search ends on a lane-map error, does not.
 
 The last word ahead of each lane's marker is kept for the descrambler's seed, whether or not it carries ``lock``, because a lane that locks on this marker has written no word before it.
 
@@ -345,7 +345,21 @@ An aligned port restarts its search, and reports a deskew fault, on any of the f
 
 A deskew fault closes the port's open packet with error and adds one to the port's ``DESKEW_ERR`` counter. Lane faults are judged only while the port is aligned, and skew and lane-map errors only while it searches. A search that reaches the skew limit while every lane of the port holds lock reports skew beyond the buffer as a deskew fault, so a port whose lanes are locked but too far apart counts one in every marker period. While a lane of the port does not hold lock, the search restarts at the limit without an event and waits for that lane, because a lane that has not yet locked, or has stopped, is not skew. The marker number is taken from ``M0`` alone, because the partition has already matched all six bytes. On a fault, the faulty row and the read started after it are dropped, and ``dec_fault`` follows the port's last decoded block.
 
-The marker spacing must exceed twice the sum of the buffer's skew limit and the lane skew (about 2 x (27 + 27) words). Below that, a lane can pass on to its next marker during the search, and the port would align one marker period off.
+The marker spacing must exceed twice the sum of the buffer's skew limit and the lane skew (about 2 x (27 + 27) words). The partition flags a marker only at its lane's slot, ``S`` blocks after the one before, so while a lane keeps AM lock its markers reach the deskew exactly ``S/2`` words apart. A marker block that arrives on the wire ahead of its slot is not flagged and passes on as a block of the stream, and its empty slot counts as a bad marker (see AM lock and BIP-8). A marker row whose flags then differ is a deskew fault as listed above.
+
+Markers closer than the minimum therefore reach the deskew only from an ``AM_SPACING`` below it, which the block accepts and does not detect. The outcome of a search then depends on when the leading lane of the port writes its next marker, counted in core cycles from the marker of the trailing lane. None of the outcomes reports a deskew fault, counts anything or restarts the search.
+
+.. list-table::
+   :header-rows: 1
+
+   * - leading lane's next marker
+     - outcome
+   * - written before the trailing lane's marker, or in the same cycle
+     - The leading lane counts the newer marker and the port aligns one marker interval off. Its marker rows still agree, so it stays aligned, and its packets come out wrong or not at all until the search restarts for another reason.
+   * - written in the cycle after the trailing lane's marker, in which the port aligns
+     - The marker is not taken. The port aligns on the markers of one row and loses no block.
+   * - written later
+     - The port has already aligned on the markers of one row and loses no block.
 
 Reorder, descramble, decode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

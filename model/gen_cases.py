@@ -27,18 +27,22 @@ REG_AM_SPACING = 0x00C
 
 
 class Case:
-    def __init__(self, name, mode, seed, describe, rows=ROWS):
+    def __init__(self, name, mode, seed, describe, rows=ROWS, spacing=SPACING, max_skew_words=16,
+                 first_marker_row=FIRST_MARKER_ROW):
         self.name = name
         self.mode = mode
         self.seed = seed
         self.describe = describe
         self.rows = rows
+        self.spacing = spacing
+        self.first_marker_row = first_marker_row
+        self.max_skew_words = max_skew_words
         self.windows = {}
         self.after_receive = None
 
     def group(self, attempt):
-        self.lanes = LaneGroup(self.mode, self.rows, self.seed * 1000 + attempt, spacing=SPACING,
-                               first_marker_row=FIRST_MARKER_ROW)
+        self.lanes = LaneGroup(self.mode, self.rows, self.seed * 1000 + attempt, spacing=self.spacing,
+                               first_marker_row=self.first_marker_row, max_skew_words=self.max_skew_words)
         self.rng = random.Random(self.seed * 1000 + attempt + 7)
         return self.lanes
 
@@ -171,6 +175,13 @@ def case_odd(case):
         for p in range(g.ports):
             fill(case, p, lambda: case.rng.choice(EIGHTS), row + run_rows, start_row=row, tag="eight")
         row += run_rows + drain_rows
+
+
+def case_close(case):
+    g = case.lanes
+    lead = case.first_marker_row + case.spacing + 8
+    for p in range(g.ports):
+        fill(case, p, lambda: mix_length(case.rng), case.traffic_end_row(), start_row=lead)
 
 
 def case_long(case):
@@ -307,26 +318,29 @@ CASES = [
     ("err_hdr_2x400", 0, case_err_hdr, "invalid sync headers on one lane, BIP errors on another"),
     ("err_map_4x200", 1, case_err_map, "duplicated marker number on one port, then correct numbers"),
     ("err_loss_8x100", 2, case_err_loss, "loss of block lock on one lane, relock and realignment"),
+    # the bench skews each port's lanes by one marker interval less a core cycle
+    ("close_4x200", 1, case_close, "random lengths 64 to 600 and some 1,518 at a marker spacing of 32 blocks",
+     {"spacing": 32, "max_skew_words": 2, "first_marker_row": 768, "rows": 1700}),
 ]
 
 
 def check_lock(case, lines, rx):
     # block lock well before the first marker and AM lock on the second
     g = case.lanes
-    half = SPACING // 2
+    half = case.spacing // 2
     for lane in range(8):
         valid_cycles = [c for c, (v, _) in enumerate(lines[lane]) if v]
         result = rx.lanes[lane]
         if not result.block_lock_cycles or not result.am_lock_words:
             return "lane %d never locked" % lane
-        early = g.lane_bit(lane, 2 * (FIRST_MARKER_ROW - 96)) // 132
+        early = g.lane_bit(lane, 2 * (case.first_marker_row - 96)) // 132
         if result.block_lock_cycles[0] > valid_cycles[early]:
             return "lane %d block lock late" % lane
-        second = (g.lane_bit(lane, 2 * (FIRST_MARKER_ROW + half) + 2) - 1) // 132
+        second = (g.lane_bit(lane, 2 * (case.first_marker_row + half) + 2) - 1) // 132
         word = result.words[result.am_lock_words[0]]
         if word.cycle != valid_cycles[second]:
             return "lane %d AM lock not on the second marker" % lane
-        if word.block0 != g.lane_blocks[lane][2 * (FIRST_MARKER_ROW + half)]:
+        if word.block0 != g.lane_blocks[lane][2 * (case.first_marker_row + half)]:
             return "lane %d AM lock word differs" % lane
     return None
 
@@ -413,7 +427,7 @@ def write_case(case, lines, rx, entries, folder):
     with open(os.path.join(folder, "length.hex"), "w") as f:
         f.write("%08x\n" % len(lines[0]))
     with open(os.path.join(folder, "regs.hex"), "w") as f:
-        f.write("%04x%08x\n" % (REG_AM_SPACING, SPACING))
+        f.write("%04x%08x\n" % (REG_AM_SPACING, case.spacing))
         f.write("%04x%08x\n" % (REG_CTRL, 1 | (case.mode << 4)))
     with open(os.path.join(folder, "expect.hex"), "w") as f:
         for _, port, data, err, optional in entries:
@@ -434,15 +448,15 @@ def markers_inside(case):
     return count
 
 
-def generate(name, mode, build, describe, out, verbose=True):
+def generate(name, mode, build, describe, out, verbose=True, **options):
     seed = zlib.crc32(name.encode()) & 0xFFFF
-    case = Case(name, mode, seed, describe)
+    case = Case(name, mode, seed, describe, **options)
     case.notes = ""
     for attempt in range(20):
         case.group(attempt)
         build(case)
         lines = case.lanes.build()
-        rx = receive(lines, mode, SPACING)
+        rx = receive(lines, mode, case.spacing)
         problem = check_lock(case, lines, rx)
         if problem is None and any(p.fragile for p in rx.ports):
             problem = "a start block may follow an alignment"
@@ -479,8 +493,8 @@ def main():
                                                       "..", "tests", "cases"))
     args = parser.parse_args()
     chosen = [c for c in CASES if not args.cases or c[0] in args.cases]
-    for name, mode, build, describe in chosen:
-        generate(name, mode, build, describe, args.out)
+    for name, mode, build, describe, *options in chosen:
+        generate(name, mode, build, describe, args.out, **(options[0] if options else {}))
 
 
 if __name__ == "__main__":

@@ -266,3 +266,14 @@ def test_generation_reproducible(tmp_path):
     assert compare.left_only == [] and compare.right_only == []
     assert compare.diff_files == []
     assert len(compare.same_files) == 19
+
+
+def test_case_options(tmp_path):
+    name, mode, build, describe, options = next(c for c in gen_cases.CASES if c[0] == "close_4x200")
+    case = gen_cases.generate(name, mode, build, describe, str(tmp_path), verbose=False, **options)
+    regs = (tmp_path / name / "regs.hex").read_text().split()
+    assert regs[0] == "%04x%08x" % (gen_cases.REG_AM_SPACING, 32)
+    assert case.lanes.spacing == 32 and max(case.lanes.garbage) < 3 * 132
+    marker_rows = case.lanes.marker_rows()
+    assert marker_rows[0] == 768 and marker_rows[1] == 784
+    assert case.stats["deskew_err"] == [0, 0, 0, 0] and case.stats["optional"] == 0

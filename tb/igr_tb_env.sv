@@ -1357,6 +1357,38 @@ module igr_tb_env (
     value = tail_count[5];
     if (value[DESKEW_ERR] - base[5][DESKEW_ERR] != 1)
       fail($sformatf("err_loss_8x100: unit 5 DESKEW_ERR rose by %0d, expected 1", value[DESKEW_ERR] - base[5][DESKEW_ERR]));
+
+    lanes_restart();
+    run_close_markers();
+  endtask
+
+  // One lane of each port trails the other by one marker interval less a core cycle, so the leading
+  // lane writes its next marker in the cycle in which the port aligns. That marker must not be taken.
+  // The window of lags that does this is one core cycle wide and moves with the phase of the lane
+  // clocks to core_clk, which repeats every 2,409 ns. Each play therefore starts at a fixed offset
+  // from a multiple of that period, and each lag sits mid-way in the window that a sweep found there.
+  // The second play swaps the roles of the lanes. No window was found for port 0 in the first play,
+  // so lane 0 leads there without the test.
+  real close_lag [2][8] = '{'{0.0, 18.3, 19.7, 0.0, 18.6, 0.0, 0.0, 19.1},
+                            '{18.1, 0.0, 0.0, 19.7, 0.0, 19.9, 17.7, 0.0}};
+  real close_phase [2] = '{1.1, 0.0};
+
+  task automatic run_close_markers();
+    logic [31:0] base [8][4];
+    int deskew [8];
+    no_deskew(deskew);
+    for (int k = 0; k < 2; k++) begin
+      if (k > 0) lanes_restart();
+      read_all_units(base);
+      read_case("close_4x200");
+      configure(3000.0);
+      load_lanes(identity);
+      wait_until($ceil($realtime / 2409.0) * 2409.0 + close_phase[k]);
+      play(close_lag[k]);
+      end_case(400.0, 1'b0);
+      check_lanes_clean(8'hFF);
+      check_units(1, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
+    end
   endtask
 
   int  swap_2x400 [8] = '{2, 0, 3, 1, 5, 7, 4, 6};
