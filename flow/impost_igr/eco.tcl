@@ -59,20 +59,40 @@ proc igr_unbuffered_outputs {} {
 set unbuffered [igr_unbuffered_outputs]
 puts "$in: [llength $unbuffered] output ports without a buffer: $unbuffered"
 
-# Memories are clocked a stage ahead of the registers (post_cts.tcl). Where that stage sits high in
-# the tree, the lead can pass the 100 ps skew bound of core_clk (routing run 8: 106 ps flat, at the two
-# memories of u_land1.g_bank[0]). The clock buffer of such a memory is made weaker, one size at a time,
-# until its pins are within 90 ps of the latest register (late derate included, about 86 ps flat).
+# Each memory has a clock buffer of its own from the tree step (post_cts.tcl), and an SRAM moved up the
+# tree there stays within 85 ps of the latest core_clk register. Routing can still move a memory past the
+# 100 ps skew bound of core_clk (routing run 8: 106 ps flat, at the two memories of u_land1.g_bank[0]).
+# The clock buffer of such a memory is made weaker, one size at a time, until its pins are within 90 ps
+# of the latest register (late derate included, about 86 ps flat), and the stage stops with an error if
+# BUFx2 still leads by more. The register files' write clocks (clkwrite_lane*) are left out, because
+# they hang on their partition's clock net and lead by the partition's own tree on purpose.
 # test_mode is held low while measuring, so that the arrivals are core_clk's and not scan_clk's.
 set memory_lead 90.0
 proc igr_memory_clock_lag { buffer latest } {
-  set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  set name [get_full_name $buffer]
+  set output [get_pins -quiet -of_objects $buffer -filter "direction == output"]
+  if { [llength $output] != 1 } {
+    utl::error FLW 789 "$name: no single output pin"
+  }
+  set net [get_nets -quiet -of_objects $output]
+  if { $net eq "" } {
+    utl::error FLW 789 "$name: output pin has no net"
+  }
   set earliest ""
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if { ![string match fake* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      utl::error FLW 789 "$name: drives [get_full_name $pin], which is no memory clock pin"
+    }
     set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] } {
+      utl::error FLW 789 "$name: no arrival at [get_full_name $pin]"
+    }
     if { $earliest eq "" || $arrival < $earliest } {
       set earliest $arrival
     }
+  }
+  if { $earliest eq "" } {
+    utl::error FLW 789 "$name: drives no memory clock pin"
   }
   return [expr { $latest - $earliest }]
 }
@@ -82,7 +102,11 @@ foreach pin [all_registers -clock_pins -rise_clock [get_clocks core_clk] -edge_t
   set latest_register [expr { max($latest_register, [get_property $pin arrival_max_rise]) }]
 }
 set early_memories {}
-foreach buffer [get_cells -quiet clkmem_*] {
+set memory_buffers [get_cells -quiet clkmem_*]
+if { ![llength $memory_buffers] } {
+  utl::error FLW 789 "no memory clock buffer (clkmem_*) found"
+}
+foreach buffer $memory_buffers {
   set lead [igr_memory_clock_lag $buffer $latest_register]
   if { $lead > $memory_lead } {
     lappend early_memories $buffer
@@ -112,15 +136,24 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 proc igr_detoured_nets { limits dbu } {
   set found {}
   foreach line [split $limits "\n"] {
-    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+    if { [string first VIOLATED $line] < 0 } {
       continue
+    }
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name] } {
+      utl::error FLW 784 "cannot read the limit report line '$line'"
     }
     set pin [get_pins -quiet $name]
     if { $pin eq "" } {
-      continue
+      set pin [get_ports -quiet $name]
+    }
+    if { $pin eq "" } {
+      utl::error FLW 784 "no pin or port $name, named by the limit report"
     }
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if { $net eq "NULL" || [lsearch -exact $found $net] >= 0 || [$net getWire] eq "NULL" } {
+    if { $net eq "NULL" } {
+      utl::error FLW 784 "no net on $name, named by the limit report"
+    }
+    if { [lsearch -exact $found $net] >= 0 || [$net getWire] eq "NULL" } {
       continue
     }
     set xs {}
@@ -169,11 +202,17 @@ foreach net $detoured {
 set_case_analysis 0 [get_ports test_mode]
 foreach buffer $early_memories {
   foreach master {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
-    replace_cell $buffer $master
+    if { [catch { replace_cell $buffer $master } message] } {
+      utl::error FLW 788 "[get_full_name $buffer]: cannot change to $master: $message"
+    }
     set lead [igr_memory_clock_lag $buffer $latest_register]
     if { $lead <= $memory_lead } {
       break
     }
+  }
+  # the tree step sets each memory's lead, so one still over the bound here is a tree step fault
+  if { $lead > $memory_lead } {
+    utl::error FLW 788 [format "%s: still %.1f ps ahead of the latest register as %s" [get_full_name $buffer] $lead $master]
   }
   utl::info FLW 788 [format "%s: now %s, %.1f ps ahead" [get_full_name $buffer] $master $lead]
   foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {

@@ -53,17 +53,93 @@ proc centre { box } {
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
 
-# each memory is clocked by a buffer of its own on the net above the nearest leaf repeater, so
-# that it runs one stage ahead of the registers that drive it and its 50 ps of input hold is met by
-# the clock lead; the 25 fF clock pins would slow a shared net and the leaves behind it
+# Each memory is clocked by a buffer of its own, so that its 25 fF clock pins do not slow a shared
+# net and the leaves behind it. A register file's write port takes its clock from the net that feeds
+# its lane's partition, because its write data comes from the partition's output registers, which are
+# clocked a whole partition tree later. The SRAMs and the register files' read ports start on the net
+# above their nearest leaf repeater, and the SRAMs then climb their branch as set out further down.
+set lanes_per_aligner 0
+foreach entry $::memory_clock_pins {
+  if { [regexp {u_regfile(\d+)\.} [lindex $entry 0] -> index] } {
+    set lanes_per_aligner [expr { max($lanes_per_aligner, $index + 1) }]
+  }
+}
+
+proc lane_of_regfile { name per_aligner } {
+  if { ![regexp {u_align(\d+)\..*u_regfile(\d+)\.} $name -> aligner index] } {
+    utl::error FLW 765 "cannot tell the lane of register file $name from its name"
+  }
+  return [expr { $aligner * $per_aligner + $index }]
+}
+
+# the block output behind a net, through repeaters
+proc block_driver { net } {
+  while { $net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" } {
+    set inst [$driver getInst]
+    if { [[$inst getMaster] isBlock] } {
+      return [$inst getName]
+    }
+    if { ![is_repeater $inst] } {
+      return ""
+    }
+    set net [input_net $inst]
+  }
+  return ""
+}
+
 set leaves_of [dict create]
 set pins_of [dict create]
+set writes_of [dict create]
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin net_name
-  dict lappend pins_of [list $inst_name $net_name] $pin
+  if { $pin eq "wclk" } {
+    dict lappend writes_of [lane_of_regfile $inst_name $lanes_per_aligner] $inst_name
+  } else {
+    dict lappend pins_of [list $inst_name $net_name] $pin
+  }
 }
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# register file writes, one buffer a lane on the partition's clock net
+dict for {lane names} $writes_of {
+  set partition [$block findInst u_lane$lane]
+  if { $partition eq "NULL" || ![[$partition getMaster] isBlock] } {
+    utl::error FLW 766 "no partition u_lane$lane for register files $names"
+  }
+  set feed [[$partition findITerm core_clk] getNet]
+  if { $feed eq "NULL" } {
+    utl::error FLW 766 "u_lane$lane/core_clk has no net"
+  }
+  set x 0
+  set y 0
+  foreach name $names {
+    set memory [$block findInst $name]
+    set source [block_driver [[$memory findITerm {wdata_in[0]}] getNet]]
+    if { $source ne "u_lane$lane" } {
+      utl::error FLW 767 "$name is written from '$source', not from u_lane$lane"
+    }
+    lassign [centre [[$memory findITerm wclk] getBBox]] pin_x pin_y
+    set x [expr { $x + $pin_x }]
+    set y [expr { $y + $pin_y }]
+  }
+  set name clkwrite_lane$lane
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach name $names {
+    [[$block findInst $name] findITerm wclk] connect $net
+  }
+  lassign [centre [[$partition findITerm core_clk] getBBox]] pin_x pin_y
+  set count [llength $names]
+  $buffer setLocation [expr { round(($x / $count + $pin_x) / 2) }] [expr { round(($y / $count + $pin_y) / 2) }]
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 768 "[dict size $writes_of] lanes' register files write on their partition's clock net"
+
 set joined 0
+set memory_feeds {}
 dict for {key pins} $pins_of {
   lassign $key inst_name net_name
   if { ![dict exists $leaves_of $net_name] } {
@@ -103,9 +179,145 @@ dict for {key pins} $pins_of {
   }
   $buffer setLocation [expr { round($x) }] [expr { round($y) }]
   $buffer setPlacementStatus PLACED
+  if { [[$memory getMaster] getName] eq "fakeram7_64x256" } {
+    lappend memory_feeds [list $buffer $memory $pins $best]
+  }
   incr joined
 }
-utl::info FLW 762 "$joined memories clocked one stage ahead of the leaves"
+utl::info FLW 762 "$joined memory clock buffers on the net above their nearest leaf"
+
+# SRAM feeds: each SRAM climbs its own branch, one repeater at a time, until the hold checks at its
+# inputs clear the repair margin by 5 ps. It stops at the last net whose arrival keeps it within 85 ps
+# of the latest core_clk register (flat skew limit 100 ps), and at a feed driven more than 60 um away:
+# a farther feed leaves either a long stub on the tree or a long and slow memory net.
+proc pin_arrival { pin } {
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $arrival] } {
+    utl::error FLW 763 "no clock arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+proc memory_arrival { memory pins } {
+  return [pin_arrival [get_pins [$memory getName]/[lindex $pins 0]]]
+}
+
+# worst hold slack into a memory's inputs, and from its outputs
+proc hold_slacks { memory pins } {
+  set inputs [lmap iterm [$memory getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in $pins } { continue }
+    get_pins [$memory getName]/[[$iterm getMTerm] getName]
+  }]
+  set path [find_timing_paths -to $inputs -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if { $path eq "" } {
+    utl::error FLW 769 "no hold check at the inputs of [$memory getName]"
+  }
+  set slacks [list [get_property $path slack]]
+  set path [find_timing_paths -from [get_cells [$memory getName]] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if { $path eq "" } {
+    utl::error FLW 769 "no hold check behind [$memory getName]"
+  }
+  lappend slacks [get_property $path slack]
+}
+
+proc move_feed { buffer net location } {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}$location
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latest 0.0
+foreach pin [all_registers -clock_pins -rise_clock [get_clocks core_clk] -edge_triggered] {
+  set latest [expr { max($latest, [pin_arrival $pin]) }]
+}
+set skew_lead_ps 85.0
+set hold_goal_ps [expr { $::env(HOLD_SLACK_MARGIN) + 5.0 }]
+set floor [expr { $latest - $skew_lead_ps }]
+set reach [expr { 60 * [$block getDbUnitsPerMicron] }]
+
+set feed_plan {}
+foreach entry $memory_feeds {
+  lassign $entry buffer memory pins leaf
+  lassign [centre [[$memory findITerm [lindex $pins 0]] getBBox]] x y
+
+  # where the net above the nearest leaf is high in the tree, the SRAM would lead the latest register
+  # by more than the skew allows: its feed moves down to the leaf's input, then to the leaf's output
+  set location [list [expr { round($x) }] [expr { round($y) }]]
+  estimate_parasitics -placement
+  if { [memory_arrival $memory $pins] < $floor } {
+    set lower [list [input_net $leaf]]
+    foreach output [$leaf getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        lappend lower [$output getNet]
+      }
+    }
+    foreach net $lower {
+      move_feed $buffer $net $location
+      estimate_parasitics -placement
+      if { [memory_arrival $memory $pins] >= $floor } {
+        break
+      }
+    }
+    if { [memory_arrival $memory $pins] < $floor } {
+      utl::error FLW 770 "[$memory getName] leads the latest register by more than $skew_lead_ps ps on every feed of its leaf"
+    }
+  }
+
+  set tries {}
+  set net [[$buffer findITerm A] getNet]
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    lassign [centre [$inst getBBox]] driver_x driver_y
+    if { [llength $tries] && abs($driver_x - $x) + abs($driver_y - $y) > $reach } {
+      break
+    }
+    lappend tries [list $net [list [expr { round($x) }] [expr { round($y) }]]]
+    if { ![is_repeater $inst] } {
+      break
+    }
+    set net [input_net $inst]
+  }
+
+  # the read data launches earlier too, so the climb weighs the hold behind the memory as well
+  set best ""
+  set level 0
+  foreach try $tries {
+    move_feed $buffer {*}$try
+    estimate_parasitics -placement
+    if { [memory_arrival $memory $pins] < $floor } {
+      break
+    }
+    lassign [hold_slacks $memory $pins] into out_of
+    set score [expr { min($into, $out_of) }]
+    if { $best eq "" || $score > [lindex $best 1] } {
+      set best [list $try $score $level]
+    }
+    if { $into >= $hold_goal_ps } {
+      break
+    }
+    incr level
+  }
+  if { $best eq "" } {
+    set best [list [lindex $tries 0] "" 0]
+  }
+  move_feed $buffer {*}[lindex $best 0]
+  lappend feed_plan [list $buffer $memory $pins [lindex $best 2]]
+}
+estimate_parasitics -placement
+foreach entry $feed_plan {
+  lassign $entry buffer memory pins level
+  lassign [hold_slacks $memory $pins] into out_of
+  utl::info FLW 764 [format "%s: %s clocked at %.1f ps from %s, %d levels up, hold %.1f ps in and %.1f ps out, latest register %.1f ps" \
+    [$buffer getName] [$memory getName] [memory_arrival $memory $pins] [[[$buffer findITerm A] getNet] getName] $level \
+    $into $out_of $latest]
+}
 
 # scan_clk was held low until now, yet the repairs may have buffered its long net for slew: those
 # repeaters go, their loads join the port's net again, and the shift-mode branches below replace them
@@ -356,7 +568,15 @@ report_clock_latency -include_internal_latency -digits 1
 report_worst_slack -max
 report_worst_slack -min
 
+# scan order by clock arrival, on the finished trees
+source $::env(IMPOST_IGR_ROOT)/flow/impost_igr/scan_order.tcl
+estimate_parasitics -placement
+report_worst_slack -min
+
 repair_design_helper
+
+# the database that timing repair starts from, read by the hold report
+write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 repair_timing_helper
 
 # Every input port drives a buffer of its own, which sign-off asks of each port. The repairs may have
