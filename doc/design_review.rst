@@ -108,3 +108,53 @@ Second round
      - medium
      - Tracking drops a packet at its start block when the words already waiting would hold its first block more than two cycles in the FIFO. The two spare cycles of the budget are spent on that wait and not on timing fixes.
      - The latency project test on ``odd_sizes`` and the block-FIFO wait assertion in the RTL.
+
+Outline and band after the cut triage
+-------------------------------------
+
+The outline of about 4:1, the bank select split along the SRAM row and the counter chain along the partition row were reviewed against the requirements, on an outline of 750 x 202.5 um, by working cases through them. The rows below give the findings and what became of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - 750 x 202.5 um meets the aspect goal (3.70) only at its floor and misses the area goal by 8.5% (151,875 um2), and its band still needs 87.9% of its tracks. Within both goals the height is at most 194.5 um, so the band is at most about 48 um, against a demand of 2,800 to 3,200 wires at its worst cut.
+     - high
+     - None in the outline: no outline of about 4:1 routed (runs impost_igr_outline_1 to 6), and the block keeps the frozen 690 x 232.47 um. Both outline goals are open items with their figures.
+     - The goals of the whole sign-off run and the project's floorplan check.
+   * - F2
+     - Over a macro the top has only M6 for horizontal wires, about 467 tracks after supply straps and the router's derate, so one 512-bit read word between banks needs 110% of them, and more with the westbound stream outputs.
+     - high
+     - None in the RTL. On the frozen outline the bank select is placed as reviewed, and the detailed route of routing run 10 ended with no violation.
+     - Routing run 10 and the router check of the whole sign-off.
+   * - F3
+     - At 750 um one SRAM's clock was taken from a net high in the tree and arrived 315 ps before the latest register, beyond the reach of the ECO stage's one-size steps.
+     - medium
+     - The tree step moves such an SRAM's feed down to its leaf's input or output until it leads by at most 85 ps, and fails if none does. The ECO stage's memory step fails on a lead still over 90 ps at BUFx2 (it did, on routing run 10's first tree, at 206 ps).
+     - The project's flat clock report (core_clk skew) and the ECO stage's guard.
+   * - F4
+     - Thirty M7 stripes over 750 um stretch the supply strap pitch from 22.98 to 24.96 um, about 9% more sideways drop against 1.84% of the 2% top share.
+     - medium
+     - The floorplan sets one stripe for about every 23 um of width (30 at 690 um, 33 at 750 um).
+     - Sign-off's IR check.
+   * - F5
+     - The integration notes and the floorplan document gave the old outline, pin spans and stripe positions.
+     - medium
+     - Both are rewritten from the final layout.
+     - The floorplan check (pins, stripes), and the figures' run names.
+   * - F6
+     - The placer keeps a region to its own cells, so the bank select regions close the channels of banks 1, 2, 5 and 6 to those banks' registers and hold buffers.
+     - low
+     - A 4 um column in the channel's middle made global route fail at 750 um (run impost_igr_outline_6), so the region stays the channel. Hold buffers at memory inputs fell to a few hundred with the memory clock lead (run impost_igr_hold_2).
+     - Routing run 10 and its hold report.
+   * - F7
+     - The counter chain ran from lane 0 to lane 7 and its result went back across the row to the register logic at the west end.
+     - low
+     - The chain runs from lane 7 to lane 0.
+     - ``tests/rtl_equiv/run.sh`` proves the counter read equal to the frozen one.

@@ -13,6 +13,8 @@ Every position below is derived by ``flow/impost_igr/floorplan.py`` from the par
 Outline
 -------
 
+The requirements fix a rectangle about four times as wide as it is tall, and the specification's goals are an aspect of 3.7 to 4.3 and at most 140,000 um2. From south to north the block stacks the strip for the lane input buffers, the partitions, the rows for the Gray synchronizers, the register file row, the datapath band, the SRAM row and the output band. Everything but the band has a fixed height, 146.6 um in all, so the outline sets the band. The outline is the one frozen with the RTL, which misses both goals.
+
 .. list-table::
    :header-rows: 1
 
@@ -24,20 +26,59 @@ Outline
      - 8 bank pairs of 84 um (two macros of 33.25 um, a 17 um channel and a 0.5 um gap) and two end margins of 9 um
    * - height
      - 232.47 um
-     - strip, partition, Gray rows, register file row, datapath band, SRAM row and output band, rounded up to 861 rows of 0.27 um
-   * - aspect
-     - 2.97
-     - the datapath band grew from 20 um to 90.14 um (see the datapath band)
+     - frozen with the RTL
+   * - aspect, area
+     - 2.97, 160,404 um2
+     - against 3.7 to 4.3 and 140,000 um2
+   * - fixed heights
+     - 93.65 um and 53.02 um
+     - strip 2.30 um, partition 69.12 um, Gray rows 5.42 um and register files 16.80 um below the band; SRAM row 46.80 um and output band 6.21 um above it
+   * - datapath band
+     - 85.82 um
+     - what remains, 4,135 horizontal tracks on M2, M4 and M6 after the router's derate
    * - standard-cell rows
-     - 103,084 um2
-     - die less the partitions, memories and their halos
+     - 99,371 um2
+     - die less the partitions, memories and their halos; the synthesized cells fill 16%
 
-The outline holds the synthesized standard-cell area with 20% growth (port, repair, hold and clock buffers and scan flops) at no more than 55% of the rows. The SRAM row alone sets the width, so a larger netlist makes the block taller, never wider.
+Within both goals the height is at most 194.5 um (at 719.7 x 194.5 um), which leaves a band of at most about 48 um with the output band, or 54 um without it. The band's demand was measured at global route for every outline tried, after the cut triage and with the two changes described under the datapath band (runs impost_igr_outline_1 to 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - aspect, area
+     - band
+     - worst band cut at placement
+     - result
+   * - 721.98 x 192.51 um
+     - 3.75, 138,990 um2
+     - 46.1 um
+     - 97.4%
+     - global route 23% over what detailed routing fills, peak 389% in the strip under lane 0
+   * - 720 x 194.4 um, no output band
+     - 3.70, 139,968 um2
+     - 54.0 um
+     - 95.7%
+     - global route 21% over, placed core_clk -329 ps
+   * - 750 x 202.5 um
+     - 3.70, 151,875 um2
+     - 56.1 um
+     - 87.4% to 90.3%
+     - detailed routing did not converge (18,626 violations after four passes; 47,865 after two in a second run), global route core_clk -108 ps
+   * - 690 x 232.47 um (frozen)
+     - 2.97, 160,404 um2
+     - 85.8 um
+     - 70.4%
+     - routed (routing run 10)
+
+The demand at the worst cut of the 4:1 outlines, 2,800 to 3,200 wires, is set by each half's 512-bit words (four realigned words, four bank write words and the bank read chain) and the lane buses, whichever side of the cut the writer settles on, and 46 to 56 um of band give 2,880 to 3,500 tracks. The block keeps the frozen outline, and the area and aspect goals are open items.
 
 Partitions
 ----------
 
-The partitions are placed in R0 from west to east in lane order, ``u_lane0`` first, on a pitch of the partition width plus at most 12 um, rounded down to the 48 nm M5 track so that the partition's pins land on the top's tracks. With the current abstract of 43.038 um by 64.26 um, the pitch is 55.008 um, the channels are 11.97 um wide and the eight partitions span 428.1 um, centred, which leaves 130.9 um at each end for the register and test logic.
+Each partition is sized for the specification's 58% placed utilization (cells and taps over the core, before fill) at 1.5:1. Its floorplan script takes the scan netlist's cell area (1,537 um2), allows for the taps, clock trees and repair and hold buffers that layout adds (a growth of 1.165, measured on igr_lane_signoff_16), and divides by 0.58, which gives a core of 45.414 x 68.04 um and a die of 46.494 x 69.12 um. The partition was placed at 57.8% (igr_lane_signoff_17).
+
+The partitions are placed in R0 from west to east in lane order, ``u_lane0`` first, on a pitch of the partition width plus at most 12 um, rounded down to the 48 nm M5 track so that the partition's pins land on the top's tracks. The pitch is 58.464 um, the channels are 11.97 um wide and the eight partitions span 455.7 um, centred, which leaves 117.1 um at each end for the register and test logic.
 
 The partitions sit 2.304 um above the south edge. The strip below holds eight rows (2.16 um), rounded up to a multiple of 0.192 um so that the partitions' M4 and M6 shapes stay on the top's tracks. Each lane's input buffers are fenced into the strip under its own partition, and nothing else is placed there.
 
@@ -46,9 +87,9 @@ A partition routes on M1 to M6 and has its supply pins on M6. The top crosses it
 Register files
 --------------
 
-Each lane's three register files are placed in R0 directly north of its partition, with their pins on the west edge. The three macros of 6.08 um and three pin channels of 8.266 um share the partition's width, so every register file has its own channel to the west for the deskew logic and the hold buffers at its inputs.
+Each lane's three register files are placed in R0 directly north of its partition, with their pins on the west edge. The three macros of 6.08 um and three pin channels of 9.418 um share the partition's width, so every register file has its own channel to the west for the deskew logic and the hold buffers at its inputs.
 
-Between a partition and its register files lie 22 rows (5.94 um) that hold the first synchronizer flops of the partition's five Gray counter buses, 160 flops in an exclusive region the width of the partition. The rows are sized for 25% utilization plus the two row halos and a row for taps, because the placer refused a region sized for 50% (183% by its own count). The flops are found by connectivity, as the sequential loads of the partition's ``cnt_*`` output pins.
+Between a partition and its register files lie 20 rows (5.42 um) that hold the first synchronizer flops of the partition's five Gray counter buses, 160 flops in an exclusive region the width of the partition. The rows are sized for 25% utilization plus the two row halos and a row for taps, because the placer refused a region sized for 50% (183% by its own count). The flops are found by connectivity, as the sequential loads of the partition's ``cnt_*`` output pins.
 
 SRAM row and bank channels
 --------------------------
@@ -76,75 +117,65 @@ At 45% utilization, since the 523 pins on one 46.8 um edge take half the channel
 Datapath band
 -------------
 
-The band runs from the top of the register file row (89.328 um) to the SRAM row (179.472 um). The reorder, descramble, decode, tracking, realign and writer logic of half 0 belongs over lanes 0 to 3 and that of half 1 over lanes 4 to 7. No region holds it there, since the placer closes a region to all other cells, so the placer finds that order from the connections. The ends below the band are kept for the register and test logic by placement blockages of 30% maximum density, which are removed after global placement.
+The band runs from the top of the register file row (93.648 um) to the SRAM row (179.472 um). The reorder, descramble, decode, tracking, realign and writer logic of half 0 belongs over lanes 0 to 3 and that of half 1 over lanes 4 to 7. No region holds it there, so the placer finds that order from the connections. The ends below the band are kept for the register and test logic by placement blockages of 30% maximum density, which are removed after global placement.
 
-The band's horizontal cut is the number of wires on M2, M4 and M6 that cross a vertical line within the band, found from the router's guides at global route by ``flow/impost_igr/band_cut.py``, over the number of tracks of those layers in the band. The limit is 70%. The column figure counts every horizontal wire across the line over the whole height, against every horizontal track that the top has there (M6 alone over a memory, none over a partition).
+The band's horizontal cut is the number of wires on M2, M4 and M6 that cross a vertical line within the band, found from the router's guides at global route by ``flow/impost_igr/band_cut.py``, over the number of tracks of those layers in the band. The limit is 70%. The column figure counts every horizontal wire across the line over the whole height, against every horizontal track that the top has there (M6 alone over a memory, none over a partition). ``flow/impost_igr/cut_triage.py`` groups the nets across a cut by the units that they join.
+
+The plan counted about 1,580 wires across the band over lanes 0 and 1 (reorder 552, writer 1,024). Routing run 8 had 4,525 at its worst cut, and the triage (run impost_igr_cut_triage_1) found the rest in the banks' read words running down into the band (894), the decoders' outputs into the tracking units (620), the counter buses into hclk (326), scan (287) and the descramblers' seeds (174). Two changes cut that demand at its source.
+
+* Each stream forms its bank select in two kept partial words, banks 0 and 1 and banks 2 and 3, whose cells are held in the channels of banks 1 and 2. A bank's read word reaches its neighbour over the SRAM row, and one word a side reaches the half's centre (run impost_igr_outline_3).
+* The counter read picks a lane's counter by field next to that lane and chains the lanes along the partition row. Each lane's synchronizer second stages and chain link are held in the band's lowest 4 um over the lane (run impost_igr_outline_4).
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - outline
      - band
      - worst band cut
-     - cut between lanes 0 and 1
      - worst column
-   * - impost_igr_place_1, band 20 um
-     - 20.2 um
-     - 125%
-     - 92%
-     - 158%
-   * - impost_igr_place_1, band 36 um
-     - 36.1 um
-     - 101%
-     - 86%
-     - 111%
-   * - impost_igr_place_1, band 48 um
-     - 48.0 um
-     - 90%
-     - 74%
-     - 94%
-   * - impost_igr_place_1, band 60 um
-     - 60.2 um
-     - 80%
-     - 67%
-     - 83%
-   * - impost_igr_place_2, band 60 um
-     - 60.2 um
-     - 79%
-     - 68%
-     - 81%
-   * - impost_igr_place_2, band 76 um
-     - 76.1 um
-     - 68%
-     - 61%
-     - 74%
-   * - impost_igr_place_3
-     - 76.1 um
-     - 67%
-     - 63%
-     - 67%
-   * - impost_igr_route_2 (RTL of df70995)
-     - 76.1 um
-     - 82%
-     - 76%
-     - 86%
-   * - impost_igr_route_3
-     - 90.1 um
-     - 71%
-     - 66%
-     - 74%
-   * - impost_igr_route_4
-     - 94.2 um
-     - 71%
-     - 64%
-     - 76%
+   * - impost_igr_place_3 to impost_igr_route_8
+     - 690 x 232.47 um
+     - 76.1 to 94.2 um
+     - 67% to 80.5%
+     - 67% to 86.3%
+   * - impost_igr_outline_1 (as frozen, on the new partition)
+     - 690 x 232.47 um
+     - 85.8 um
+     - 81.5%
+     - 82.3%
+   * - impost_igr_outline_1 (4:1)
+     - 721.98 x 192.51 um
+     - 46.1 um
+     - 112.4%
+     - 117.4%
+   * - impost_igr_outline_4 (both changes)
+     - 721.98 x 192.51 um
+     - 46.1 um
+     - 97.4%
+     - 98.2%
+   * - impost_igr_outline_4 (both changes)
+     - 690 x 232.47 um
+     - 85.8 um
+     - 69.4%
+     - 71.8%
+   * - impost_igr_outline_5 (both changes)
+     - 750 x 202.68 um
+     - 56.3 um
+     - 87.9%
+     - 84.7%
+   * - routing run 10 (both changes, hold repairs at their cause)
+     - 690 x 232.47 um
+     - 85.8 um
+     - 70.4%
+     - 71.4%
 
-The runs differ in their constraints and netlists (see the run records). In runs 1 and 2 about 4,650 wires crossed a column over lanes 0 and 1 at any band height, so the share fell only as tracks were added. The band was first set to 76 um, the least at which its worst cut fell under 70%. The reduced RTL of commit df70995 (clock-gated FIFO rows, realigner slots and stream queues) took the cut to 82% at 76 um. At 90 um and at 94 um it stood at 71%, since the halves' logic spreads over the height that the band gives it and the wires across the cut grew with the tracks. The band is set to 90 um, and the cut's 71% against the specification's 70% is an open item. Every run routed with no violation.
+At the frozen outline the two changes bring the worst cut from 81.5% to 70.4% of the tracks (routing run 10, x = 145.1 um, 3,770 wires), led by the reorder's words into the descramblers and decoders (739) and the bank write words (632). The band's 70.4% against the specification's 70% is an open item.
 
 Output band
 -----------
 
-The stream registers, the output queues and the output port buffers of both halves lie in 6.21 um (23 rows) along the north edge, above the SRAM row. Their 3,150 registers, the bank read select and the port buffers come to 1,413 um2, sized at 50% utilization over the width plus a 2 um halo. Their wires to the banks run on M5 and M6 over the macros, which block M1 to M4 only.
+The stream registers, the output queues and the output port buffers of both halves may use 6.21 um (23 rows) along the north edge, above the SRAM row. Their 3,150 registers, the bank read select and the port buffers come to 1,413 um2, sized at 50% utilization over the width plus a 2 um halo. Their wires to the banks run on M5 and M6 over the macros, which block M1 to M4 only.
 
 Pins
 ----
@@ -183,11 +214,11 @@ Pins
    * - ``h*`` (AHB-Lite)
      - west
      - M4
-     - 6.3 um to 89.0 um
+     - 6.3 um to 93.6 um
    * - ``scan_*``, ``test_mode``
      - east
      - M4
-     - 6.3 um to 89.0 um
+     - 6.3 um to 93.6 um
 
 Pins are 24 nm wide and 192 nm deep, one to a track on the 48 nm M4 and M5 grids. Every port must match a group, and the floorplan stops on one that does not.
 
@@ -196,7 +227,7 @@ Routing layers
 
 Signals route on M2 to M7, clocks on M4 to M7, and M8 and M9 carry the supply alone. The global router derates M2 to M7 by 0.25.
 
-A third of the M7 tracks is kept free over the whole block for routes of the integration. The reservation is 30 vertical routing blockages, each 120 tracks (7.68 um) wide, every 359 tracks (22.976 um), centred on the block's 10,782 M7 tracks. This holds 3,600 tracks, 33.4% of them. Stripe ``n`` (``n`` = 0 to 29) runs over the full height from x = 7.984 + 22.976 n um to x = 15.664 + 22.976 n um.
+A third of the M7 tracks is kept free over the whole block for routes of the integration. The reservation is 30 vertical routing blockages, one for about every 23 um of width, each 120 tracks (7.68 um) wide, every 359 tracks (22.976 um), centred on the block's 10,782 M7 tracks. This holds 3,600 tracks, 33.4% of them. Stripe ``n`` (``n`` = 0 to 29) runs over the full height from x = 7.984 + 22.976 n um to x = 15.664 + 22.976 n um.
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +305,11 @@ Clocking
 
 ``core_clk`` enters at the middle of the north edge and passes a port buffer and the test mux ``u_core_clk_mux``, which the tree step places beside the pin. One tree from the mux reaches the top's registers and the ``core_clk`` pins of the eight partitions. The builder balances each partition's pin against the core tree that its Liberty view states (175 ps to 184 ps at the slow corner in the partition's run 10), so that the partitions' registers come out level with the top's. The insertion delay must be at most 600 ps and the skew at most 100 ps, measured flat through the partitions.
 
-The memories are clocked one stage ahead of the registers that drive them, so that the 50 ps hold of every memory input is covered by the clock lead rather than by buffers. Their clock pins are taken off the net before the tree is built. Afterwards each memory gets a BUFx12f of its own, fed from the tree net above the leaf buffer nearest to its clock pin. Leaf buffers are those that drive standard-cell registers, so a buffer that feeds a partition's pin, which leads the registers by the partition's own tree, is never taken. A memory clock pin loads 25 fF, which on a shared tree net slowed every leaf behind it by up to 130 ps.
+Every memory clock pin is taken off its net before the tree is built and gets a BUFx12f of its own afterwards, because a memory clock pin loads 25 fF, which on a shared tree net slowed every leaf behind it by up to 130 ps. The write port of each register file (``wclk``) hangs on the net that feeds its lane's ``core_clk`` pin, through one buffer for the lane's three register files. Its write data comes from the partition's output registers, so the write clock leads them by the partition's own insertion delay and the 50 ps input hold is covered without buffers. The lane is taken from the instance name (``u_align<a>.u_deskew.u_regfile<r>``), and the tree step stops if the write data does not come from that partition. The read port (``rclk``) and the SRAMs start on the tree net above the leaf buffer nearest to their clock pin. Leaf buffers are those that drive standard-cell registers, so a buffer that feeds a partition's pin is never taken. Each SRAM's buffer then climbs its branch of the tree, one repeater at a time, until the hold slack into the SRAM clears the repair margin by 5 ps. The climb stops at the last net that keeps the SRAM no more than 85 ps ahead of the latest ``core_clk`` register, and at a net driven more than 60 um from the clock pin, and it weighs the hold from the SRAM's read data as well.
 
 In shift mode every tree takes ``scan_clk``, which enters on the east edge. After the tree step, each of its ten loads (the core and hclk muxes and the partitions' ``scan_clk`` pins) gets a BUFx12f of its own, and the ten buffers hang on a trunk of repeaters that runs west along the partitions' north edges, one every 80 um, with a repeater half way up to the core mux. The hclk branch is then delayed until the hclk registers' mean arrival of ``scan_clk`` meets the core registers', and each partition's branch until its ``scan_clk`` pin meets its ``core_clk`` pin, since the partition balances its two trees for equal pin arrivals. Each round adds BUFx4 delay buffers for most of the gap, and the tree step stops within 20 ps. The shift mode joins the layout's constraints once the tree is built, so the repairs after it see both modes.
+
+The top's chains are stitched by location after global placement and ordered again once the trees are finished, before timing repair. Each chain keeps its flops, its ports and its domain. Its flops are grouped by leaf clock net, each group is taken nearest first, and the groups run from the latest clock arrival to the earliest, so that a hop between groups gains the difference in arrival instead of losing it. Groups whose arrivals are within 5 ps of the latest one left are taken nearest first. A synchronizer's first stage stays directly ahead of its second, so no chain ends on a first stage.
 
 ``hclk`` enters on the west edge with the AHB-Lite pins and has a tree of its own over the register logic at the west end and the Gray synchronizers above the partitions. Each ``lane<i>_clk`` reaches its partition's ``lane_clk`` pin through one port buffer, which is held in the strip under the partition beside the pin. The test mux of ``hclk`` is placed beside its pin too, and ``test_mode`` gets a port buffer after the tree.
 
@@ -323,11 +356,17 @@ Placement steering
    * - ``gray_lane<i>``, the rows between partition ``i`` and its register files
      - the first synchronizer flops of its Gray buses
      - exclusive fence
+   * - ``read_west_<h>``, ``read_east_<h>``, the channels of banks 4h + 1 and 4h + 2
+     - the cells that drive each half's two partial bank select words
+     - inclusive region
+   * - ``count_lane<i>``, the band's lowest 4 um over partition ``i``
+     - the second synchronizer stages of its counter buses and its link of the counter chain
+     - inclusive region
    * - both ends below the band
      - all
      - 30% maximum density, during global placement only
 
-The placer keeps every region to its own cells, whatever the region's type, so no region is larger than its cells need. The port buffers are inserted before the fences are made and are held with ``dont_touch`` through the flow's buffer removal, which is lifted after global placement.
+The placer keeps every region to its own cells, whatever the region's type, so no region is larger than its cells need, and no two regions overlap (overlapping regions stopped detailed placement in run impost_igr_outline_2). The port buffers are inserted before the fences are made and are held with ``dont_touch`` through the flow's buffer removal, which is lifted after global placement.
 
 Building
 --------
@@ -355,6 +394,8 @@ The top's stages are make targets of ``flow/impost_igr/impost_igr.mk``, which th
      - the picture of the placed top in this document
    * - ``impost_igr_cts``
      - scan-aware clock tree and timing repair at both corners (``4_cts.odb``)
+   * - ``impost_igr_hold_report``
+     - the tree step's hold checks before repair and its hold buffers, by endpoint group (``reports/hold``)
    * - ``impost_igr_grt``
      - global route with repair (``5_1_grt.odb``)
    * - ``impost_igr_route``
@@ -370,12 +411,10 @@ The top's stages are make targets of ``flow/impost_igr/impost_igr.mk``, which th
 
 The partition's views and GDS are taken from ``build/igr_lane`` unless ``IGR_TOP_LANE_VIEWS`` and ``IGR_TOP_LANE_GDS`` name a copy.
 
-The targets that the floorplan check holds the layout to (outline, partitions, macros, pin sides, routing layers, the M7 share and the band's cut) are in ``flow/impost_igr/targets.json``. Its outline targets are the outline frozen with the RTL (232 um to 233 um high, aspect 2.9 to 3.0), set after the band was measured, so the check holds a layout to that outline and not to the 4:1 of the requirements, which the block misses.
+The targets that the floorplan check holds the layout to (outline, partitions, macros, pin sides, routing layers, the M7 share and the band's cut) are in ``flow/impost_igr/targets.json``. The outline is held to the specification's aspect of 3.7 to 4.3 and area of at most 140,000 um2, and the partition to 56% to 60% placed utilization.
 
 Open items
 ----------
 
-* The outline is 232.47 um high at an aspect of 2.97, against the 4:1 of the first sizing, because the top's netlist is 2.9 times its estimate of 32,000 cells and the datapath band needs 90 um.
-* The band's worst cut is 71% to 73% of its tracks at placement, against the specification's 70%, at band heights of 90 um and 94 um alike (routing runs 3 and 4 and the final run). Every run routed with no violation.
-* The tree step adds about 20,000 hold buffers at the top (20,728 in routing run 3), against about 12,500 for the RTL of 317d64c, since the reduced RTL's 136 clock gates came in. Where the new ones stand was not analysed.
-* The static drop on the grid of routing run 7 is estimated at 1.66% by the flow; sign-off's figure on it is in the README.
+* The outline is 690 x 232.47 um (2.97, 160,404 um2) against the goals of 3.7 to 4.3 and 140,000 um2. No outline of about 4:1 tried routed (runs impost_igr_outline_1 to 6).
+* The band's worst cut is 70.4% of its tracks at placement (routing run 10) against the specification's 70%.

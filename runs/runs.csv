@@ -47,3 +47,12 @@ impost_igr_signoff_9,impost_igr,signoff,0.0271,0.0,0.0083,0,0,23751.3,161602,mak
 impost_igr_cut_triage_1,impost_igr,cut_triage,not_read,not_read,not_read,not_read,not_read,not_read,not_read,band cut of routing run 8 (placement guides written again from its 3_place.odb) by cut_triage.py in the working tree of a304373
 igr_lane_signoff_17,igr_lane,signoff,0.1072,0.0,0.0113,0,0,1786.5,10643,working tree of a304373 with the partition sized for 58% placed utilization
 impost_igr_handoff_1,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,hand-off views of routing run 8 and igr_lane_signoff_16 at a304373 (working tree)
+impost_igr_outline_1a,impost_igr,3_place,-0.060,-0.335,0.030,cut 112.4%,not_routed,not_read,168678,4:1 outline (721.98 x 192.51) at 85a7810 working tree (die 138 990 um2)
+impost_igr_outline_1b,impost_igr,3_place,-0.060,-0.424,0.032,cut 81.5%,not_routed,not_read,167126,frozen outline (690 x 232.47) on the 58% partition at 85a7810 working tree (die 160 404 um2)
+impost_igr_outline_2,impost_igr,3_place,-0.224,-18.548,not_read,cut 120.4%,not_routed,not_read,not_read,4:1 with write and stream registers held in channels and output band (die 138 990 um2)
+impost_igr_outline_3a,impost_igr,3_place,-0.054,-0.319,0.027,cut 108.0%,not_routed,not_read,170278,4:1 with the bank read select split along the SRAM row (die 138 990 um2)
+impost_igr_outline_3b,impost_igr,3_place,-0.029,-0.090,0.028,cut 77.1%,not_routed,not_read,167024,frozen outline with the bank read select split (die 160 404 um2)
+impost_igr_outline_4a,impost_igr,3_place,-0.041,-0.506,0.030,cut 97.4%,not_routed,not_read,170809,4:1 with the read select split and the counter chain (die 138 990 um2)
+impost_igr_outline_4b,impost_igr,3_place,-0.023,-0.052,0.034,cut 69.4%,not_routed,not_read,167833,frozen outline with the read select split and the counter chain (die 160 404 um2)
+impost_igr_outline_5a,impost_igr,3_place,-0.037,-0.291,0.032,cut 87.9%,not_routed,not_read,169608,750 x 202.68 with both changes (die 152 010 um2)
+impost_igr_outline_5b,impost_igr,3_place,-0.329,-5.966,0.033,cut 95.7%,not_routed,not_read,170072,720 x 194.4 without an output band with both changes (die 139 968 um2)

@@ -43,7 +43,13 @@ GRAY_UTILIZATION = 0.25     # the placer refused a region sized at 0.5 (GPL-0301
 MACRO_HALO = 2.0
 OUTPUT_QUEUE_WORDS = 2
 M7_RESERVED_SHARE = 1.0 / 3.0
-M7_STRIPES = 30
+M7_STRIPE_PERIOD = 23.0    # the supply straps lie between the stripes, so their pitch holds the grid's drop
+
+# outline frozen with the RTL; the outlines of about 4:1 tried after the cut triage did not route
+# (see the floorplan's derivation), so this one stands against both goals
+OUTLINE = (690.0, 232.47)
+OUTLINE_ASPECT = (3.7, 4.3)
+OUTLINE_AREA = 140000.0
 
 
 def snap(value, pitch, offset=0.0):
@@ -97,6 +103,8 @@ def main():
     parser.add_argument("--ram-lef", required=True)
     parser.add_argument("--regfile-lef", required=True)
     parser.add_argument("--band", type=float, default=20.0, help="least datapath band height in um")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="another outline in um, as for the attempts at about 4:1")
     parser.add_argument("--cell-usage", help="synthesis report of cells by type, with their area")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -122,12 +130,14 @@ def main():
     if not 15.0 <= bank_channel <= 20.0:
         raise SystemExit(f"bank channel {bank_channel} um outside 15 to 20 um")
 
-    # width from the SRAM row; the end margins carry the west and east pins' wires past the row
+    # width past the SRAM row; the end margins carry the west and east pins' wires past the row
     # place_macro snaps each copy to the track grid, so neighbouring pairs keep a small gap back to back
     back_gap = 0.5
     pair_width = 2 * ram_w + bank_channel + back_gap
-    end_margin = 9.0
-    die_w = BANKS * pair_width + 2 * end_margin
+    die_w, die_h = args.outline if args.outline else OUTLINE
+    end_margin = (die_w - BANKS * pair_width) / 2
+    if end_margin < 9.0:
+        raise SystemExit(f"end margin {end_margin:.2f} um too narrow for the SRAM row")
 
     # partitions centred along the south edge
     lane_pitch = math.floor((lane_w + PARTITION_CHANNEL) / M5_PITCH) * M5_PITCH
@@ -152,7 +162,7 @@ def main():
                       + HALVES * stream_bits * BUF_AREA)
     out_band = snap_up(out_band_cells / OUT_BAND_UTILIZATION / die_w + MACRO_HALO, ROW_HEIGHT)
 
-    # datapath band: the cut is judged at global route and the band grows while its use is over 70 %
+    # datapath band: tracks across it, judged against its cut at global route
     horizontal = {"M2": 1 / 0.036, "M4": 1 / 0.048, "M6": 1 / 0.064}
     tracks_per_um = sum(horizontal.values()) * ROUTING_DERATE
     ram_row_tracks = ram_h * horizontal["M6"] * ROUTING_DERATE
@@ -163,16 +173,22 @@ def main():
                + LANES * REGFILES_PER_LANE * (rf_w + 2 * MACRO_HALO) * (rf_h + 2 * ROW_HALO)
                + BANKS * RAMS_PER_BANK * (ram_w + 2 * MACRO_HALO) * (ram_h + 2 * ROW_HALO))
 
-    # the band also grows until the netlist, with room for repair, fits at the planned utilization
+    # the band is what the outline leaves between the register file row and the SRAM row; it never grows
+    # the outline, so a cut over 70 % is met by cutting the wires at their source
     def rows_area(band_height):
         return die_w * snap_up(rf_top + band_height + ram_h + out_band, ROW_HEIGHT) - blocked
 
-    needed_rows = cell_area * (1 + PLACEMENT_GROWTH) / UTILIZATION
-    while rows_area(band) < needed_rows:
-        band += ROW_HEIGHT
-    die_h = snap_up(rf_top + band + ram_h + out_band, ROW_HEIGHT)
     ram_y = snap(die_h - out_band - ram_h, M4_PITCH)
     band = ram_y - rf_top
+    if band < args.band:
+        raise SystemExit(f"band {band:.2f} um under its least height {args.band} um")
+    if die_w * die_h > OUTLINE_AREA:
+        print(f"outline {die_w * die_h:.0f} um2 over the {OUTLINE_AREA:.0f} um2 goal")
+    if not OUTLINE_ASPECT[0] <= die_w / die_h <= OUTLINE_ASPECT[1]:
+        print(f"outline aspect {die_w / die_h:.2f} outside the goal of {OUTLINE_ASPECT[0]} to {OUTLINE_ASPECT[1]}")
+    needed_rows = cell_area * (1 + PLACEMENT_GROWTH) / UTILIZATION
+    if rows_area(band) < needed_rows:
+        raise SystemExit(f"rows of {rows_area(band):.0f} um2 under the {needed_rows:.0f} um2 the cells need")
     utilization = cell_area / rows_area(band)
     band_tracks = band * tracks_per_um
     cut_supply = band_tracks + ram_row_tracks + rf_row_tracks
@@ -219,18 +235,19 @@ def main():
     pins.append({"ports": "scan_* test_mode", "edge": "E", "layer": "M4", "from": lane_y + 4.0, "to": rf_top})
 
     # M7 reservation: evenly spaced vertical stripes over the whole block, a whole number of tracks apart
+    m7_stripes = round(die_w / M7_STRIPE_PERIOD)
     m7_tracks = int((die_w - M7_OFFSET) / M7_PITCH) + 1
     reserved = math.ceil(m7_tracks * M7_RESERVED_SHARE)
-    per_stripe = math.ceil(reserved / M7_STRIPES)
-    period = m7_tracks // M7_STRIPES
-    margin = (m7_tracks - period * M7_STRIPES) // 2
+    per_stripe = math.ceil(reserved / m7_stripes)
+    period = m7_tracks // m7_stripes
+    margin = (m7_tracks - period * m7_stripes) // 2
     stripes = []
-    for n in range(M7_STRIPES):
+    for n in range(m7_stripes):
         first = margin + n * period + (period - per_stripe) // 2
         x_lo = M7_OFFSET + first * M7_PITCH - M7_PITCH / 2
         x_hi = x_lo + per_stripe * M7_PITCH
         stripes.append([round(x_lo, 3), round(x_hi, 3)])
-    m7_share = M7_STRIPES * per_stripe / m7_tracks
+    m7_share = m7_stripes * per_stripe / m7_tracks
 
     summary = {
         "die": [0.0, 0.0, round(die_w, 3), round(die_h, 3)],
@@ -249,7 +266,7 @@ def main():
         "cells": {"synthesized_area": cell_area, "rows_area": round(rows_area(band)),
                   "utilization": round(utilization, 3), "planned_utilization": UTILIZATION,
                   "growth": PLACEMENT_GROWTH},
-        "m7": {"tracks": m7_tracks, "stripes": M7_STRIPES, "tracks_per_stripe": per_stripe,
+        "m7": {"tracks": m7_tracks, "stripes": m7_stripes, "tracks_per_stripe": per_stripe,
                "period_um": round(period * M7_PITCH, 3), "share": round(m7_share, 4), "positions": stripes},
         "partitions": partitions, "regfiles": regfiles, "rams": rams, "bank_channels": channels, "pins": pins,
     }
@@ -279,7 +296,10 @@ def main():
     tcl += ["}", "set ::fp_m7_stripes {"]
     tcl += [f"  {{{lo} {hi}}}" for lo, hi in stripes]
     tcl += ["}", f"set ::fp_m7_period {period * M7_PITCH:.3f}", f"set ::fp_band {{{rf_top:.3f} {ram_y:.3f}}}", f"set ::fp_strip {{0 {lane_y:.3f}}}",
-            f"set ::fp_regfile_y {rf_y:.3f}"]
+            f"set ::fp_regfile_y {rf_y:.3f}", f"set ::fp_ram_row {{{ram_y:.3f} {ram_y + ram_h:.3f}}}",
+            "set ::fp_bank_channels {"]
+    tcl += [f"  {bank} {{{lo} {hi}}}" for bank, (lo, hi) in enumerate(channels)]
+    tcl += ["}"]
     (out / "floorplan.tcl").write_text("\n".join(tcl) + "\n")
 
     print(f"die {die_w:.3f} x {die_h:.3f} um, aspect {die_w / die_h:.2f}, "
@@ -288,7 +308,7 @@ def main():
           f"end logic {end_logic:.1f} um")
     print(f"band {rf_top:.2f} to {ram_y:.2f} um ({band:.2f} um), {band_tracks:.0f} horizontal tracks "
           f"({cut_supply:.0f} with the register file and SRAM rows)")
-    print(f"M7 reserved {M7_STRIPES} x {per_stripe} of {m7_tracks} tracks ({m7_share:.1%})")
+    print(f"M7 reserved {m7_stripes} x {per_stripe} of {m7_tracks} tracks ({m7_share:.1%})")
 
 
 if __name__ == "__main__":

@@ -15,8 +15,10 @@ IGR_TOP_LANE_VIEWS ?= $(IGR_TOP_ROOT)/build/igr_lane/abstract
 IGR_TOP_LANE_GDS ?= $(IGR_TOP_ROOT)/build/igr_lane/final/igr_lane.gds
 IGR_TOP_ASAP7 = $(FLOW_HOME)/platforms/asap7
 
-# least height of the datapath band in um, set where its cut at global route falls under 70 %
-IGR_TOP_BAND ?= 90
+# least height of the datapath band in um; the outline sets the band, and a smaller one fails the floorplan
+IGR_TOP_BAND ?= 30
+# another outline, WIDTH HEIGHT in um, in place of the floorplan's own (as for the attempts at about 4:1)
+IGR_TOP_OUTLINE ?=
 
 # the memories' views for the top's synthesis; the partition stays a black box there
 TOP_MACRO_LIBS ?= $(IGR_TOP_ASAP7)/lib/NLDM/fakeram7_64x256.lib $(IGR_TOP_ASAP7)/lib/NLDM/fakeregfile_32x46.lib
@@ -41,13 +43,13 @@ define igr_top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: impost_igr_synth impost_igr_floorplan impost_igr_place impost_igr_cut impost_igr_ir impost_igr_picture \
+.PHONY: impost_igr_synth impost_igr_floorplan impost_igr_place impost_igr_cut impost_igr_cut_triage impost_igr_ir impost_igr_picture \
   impost_igr_cts impost_igr_grt impost_igr_route impost_igr_eco impost_igr_final impost_igr_routed_picture impost_igr
 FORCE:
 
 $(IGR_TOP_STAMPS)/floorplan_inputs: $(IGR_TOP_NETLIST) $(IGR_TOP_LANE_DONE) FORCE
 	$(call igr_top_stamp,$(IGR_TOP_FLOW)/floorplan.py $(IGR_TOP_LANE_LEF) $(IGR_TOP_SYNTH)/cells.txt \
-	  $(IGR_TOP_ASAP7)/lef/fakeram7_64x256.lef $(IGR_TOP_ASAP7)/lef/fakeregfile_32x46.lef,band $(IGR_TOP_BAND))
+	  $(IGR_TOP_ASAP7)/lef/fakeram7_64x256.lef $(IGR_TOP_ASAP7)/lef/fakeregfile_32x46.lef,band $(IGR_TOP_BAND) outline $(IGR_TOP_OUTLINE))
 
 $(IGR_TOP_STAMPS)/floorplan_setup: $(IGR_TOP_NETLIST) $(IGR_TOP_LANE_DONE) FORCE
 	$(call igr_top_stamp,$(IGR_TOP_NETLIST) $(IGR_TOP_SDC) $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
@@ -61,7 +63,7 @@ $(IGR_TOP_STAMPS)/report_setup: FORCE
 	$(call igr_top_stamp,$(addprefix $(IGR_TOP_FLOW)/,report_place.tcl band_cut.tcl band_cut.py ir.tcl picture.tcl))
 
 $(IGR_TOP_BUILD)/floorplan/floorplan.tcl: $(IGR_TOP_STAMPS)/floorplan_inputs
-	python3 $(IGR_TOP_FLOW)/floorplan.py --band $(IGR_TOP_BAND) --lane-lef $(IGR_TOP_LANE_LEF) --cell-usage $(IGR_TOP_SYNTH)/cells.txt \
+	python3 $(IGR_TOP_FLOW)/floorplan.py --band $(IGR_TOP_BAND) $(if $(IGR_TOP_OUTLINE),--outline $(IGR_TOP_OUTLINE)) --lane-lef $(IGR_TOP_LANE_LEF) --cell-usage $(IGR_TOP_SYNTH)/cells.txt \
 	  --ram-lef $(IGR_TOP_ASAP7)/lef/fakeram7_64x256.lef \
 	  --regfile-lef $(IGR_TOP_ASAP7)/lef/fakeregfile_32x46.lef --out $(@D)
 
@@ -88,6 +90,12 @@ $(IGR_TOP_BUILD)/reports/place.done: $(IGR_TOP_BUILD)/place.done $(IGR_TOP_STAMP
 	  --out $(@D)/band_cut.json
 	touch $@
 
+# nets across the band's two reported cuts, grouped by the units they join
+$(IGR_TOP_BUILD)/reports/cut_triage.json: $(IGR_TOP_BUILD)/reports/place.done $(IGR_TOP_FLOW)/cut_triage.py
+	python3 $(IGR_TOP_FLOW)/cut_triage.py --guides $(@D)/route.guide --floorplan $(IGR_TOP_BUILD)/floorplan/floorplan.json \
+	  --band-cut $(@D)/band_cut.json --def $(IGR_TOP_RESULTS)/3_place.odb.def \
+	  $(addprefix --lef ,$(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF)) --full-height --out $@ > $(@D)/cut_triage.log
+
 # static drop on the placed grid; a partition counts at its own sign-off run's power (6.23 mW, run 10)
 IGR_TOP_LANE_POWER_W ?= 0.0062
 
@@ -107,6 +115,7 @@ impost_igr_synth: $(IGR_TOP_NETLIST)
 impost_igr_floorplan: $(IGR_TOP_BUILD)/floorplan.done
 impost_igr_place: $(IGR_TOP_BUILD)/place.done
 impost_igr_cut: $(IGR_TOP_BUILD)/reports/place.done
+impost_igr_cut_triage: $(IGR_TOP_BUILD)/reports/cut_triage.json
 impost_igr_ir: $(IGR_TOP_BUILD)/reports/ir.done
 impost_igr_picture: $(IGR_TOP_PICTURE)
 IGR_TOP_ROUTED_PICTURE ?= $(IGR_TOP_ROOT)/doc/impost_igr_routed.png
@@ -127,7 +136,7 @@ impost_igr: impost_igr_cut impost_igr_ir impost_igr_picture impost_igr_final imp
 # clock tree, routing and finishing, each from the last stage's database
 $(IGR_TOP_STAMPS)/cts_setup: FORCE
 	$(call igr_top_stamp,$(IGR_TOP_SDC) $(IGR_TOP_FLOW)/shift_merge.sdc $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
-	  $(addprefix $(IGR_TOP_FLOW)/,config.mk post_place.mk parasitics.tcl pre_cts.tcl post_cts.tcl stage_report.tcl))
+	  $(addprefix $(IGR_TOP_FLOW)/,config.mk post_place.mk parasitics.tcl pre_cts.tcl post_cts.tcl scan_order.tcl stage_report.tcl))
 
 $(IGR_TOP_STAMPS)/grt_setup: FORCE
 	$(call igr_top_stamp,$(addprefix $(IGR_TOP_FLOW)/,config.mk post_place.mk fastroute.tcl post_global_route.tcl stage_report.tcl shift_merge.sdc))
@@ -170,6 +179,22 @@ $(IGR_TOP_BUILD)/eco.done: $(IGR_TOP_BUILD)/route.done $(IGR_TOP_STAMPS)/eco_set
 	$(IGR_TOP_ECO_ENV) IN=5_route OUT=5_4_eco $(call layout_script,$(IGR_TOP_FLOW)/eco.tcl,$(IGR_TOP_ECO)/eco_5_route.log)
 	$(IGR_TOP_ECO_ENV) IN=5_4_eco OUT=6_1_fill $(call layout_script,$(IGR_TOP_FLOW)/eco.tcl,$(IGR_TOP_ECO)/eco_5_4_eco.log)
 	touch $@
+
+# hold repair of the tree step by endpoint group: the checks under the repair margin (HOLD_SLACK_MARGIN in
+# config.mk) on the database that repair starts from, then the hold buffers of the finished step traced
+# to their endpoints
+IGR_TOP_HOLD = $(IGR_TOP_BUILD)/reports/hold
+IGR_TOP_HOLD_MARGIN = 10
+igr_top_hold = $(IGR_TOP_ECO_ENV) HOLD_REPORTS=$(IGR_TOP_HOLD) HOLD_MARGIN=$(IGR_TOP_HOLD_MARGIN) HOLD_PHASE=$(1) \
+  HOLD_DB=$(IGR_TOP_RESULTS)/$(2).odb $(call layout_script,$(IGR_TOP_FLOW)/hold_report.tcl,$(IGR_TOP_HOLD)/$(1).log)
+
+$(IGR_TOP_HOLD)/hold_summary.txt: $(IGR_TOP_BUILD)/cts.done $(IGR_TOP_FLOW)/hold_report.tcl
+	mkdir -p $(@D)
+	$(call igr_top_hold,violations,4_1_pre_repair)
+	$(call igr_top_hold,buffers,4_1_cts)
+
+.PHONY: impost_igr_hold_report
+impost_igr_hold_report: $(IGR_TOP_HOLD)/hold_summary.txt
 
 IGR_TOP_FINAL = $(IGR_TOP_BUILD)/final
 

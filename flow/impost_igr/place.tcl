@@ -70,3 +70,67 @@ set last_lane [expr { [lindex [dict get $::fp_partitions 7] 0] + $lane_width }]
 set end_density 30
 create_blockage -region [list $die_x0 $die_y0 $first_lane $::fp_regfile_y] -max_density $end_density
 create_blockage -region [list $last_lane $die_y0 $die_x1 $::fp_regfile_y] -max_density $end_density
+
+# each half's bank select in two parts, banks 0 and 1 in the channel of bank 1 and banks 2 and 3 in
+# the channel of bank 2, so that a bank's read word reaches its neighbour over the SRAM row
+# (a 4 um column in the channel's middle, which left the rest to the bank's own cells, made the global
+# route over the SRAM row fail)
+lassign $::fp_ram_row ram_bottom ram_top
+foreach {half side slot} {0 west 1 0 east 2 1 west 1 1 east 2} {
+  set bank [expr { 4 * $half + $slot }]
+  lassign [dict get $::fp_bank_channels $bank] channel_x0 channel_x1
+  set group [make_group read_${side}_$half INCLUSIVE [list $channel_x0 $ram_bottom $channel_x1 $ram_top]]
+  set count 0
+  foreach net [$block getNets] {
+    if { ![regexp "^u_land$half\\.u_stream\\.read_$side\\\\\\\[" [$net getName]] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      utl::error FLW 727 "[$net getName] has no driver"
+    }
+    $group addInst [$driver getInst]
+    incr count
+  }
+  if { $count != 512 } {
+    utl::error FLW 727 "$count of 512 bank select cells found for the $side part of half $half"
+  }
+  utl::info FLW 728 "512 bank select cells of half $half held in the channel of bank $bank"
+}
+
+# each lane's counter synchronizers, its pick by field and its link of the counter chain in the band's
+# lowest rows over the lane, so that one word per lane runs along the row
+lassign $::fp_band band_bottom band_top
+set count_depth 4.0
+dict for {lane slot} $::fp_partitions {
+  lassign $slot x y
+  set count_group($lane) [make_group count_lane$lane INCLUSIVE \
+    [list $x $band_bottom [expr { $x + $lane_width }] [expr { $band_bottom + $count_depth }]]]
+  set count_held($lane) 0
+}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_count_read\.g_lane\\\[([0-7])\\\]\.} [$inst getName] -> lane] && [$inst getGroup] eq "NULL" } {
+    $count_group($lane) addInst $inst
+    incr count_held($lane)
+  }
+}
+foreach net [$block getNets] {
+  if { ![regexp {^u_count_read\.chain_(first|second)\\\[([0-9]+)\\\]} [$net getName] -> word bit] } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    utl::error FLW 729 "[$net getName] has no driver"
+  }
+  set inst [$driver getInst]
+  if { [$inst getGroup] eq "NULL" } {
+    $count_group([expr { $bit / 32 }]) addInst $inst
+    incr count_held([expr { $bit / 32 }])
+  }
+}
+dict for {lane slot} $::fp_partitions {
+  if { $count_held($lane) < 160 } {
+    utl::error FLW 729 "only $count_held($lane) counter cells found for lane $lane"
+  }
+  utl::info FLW 730 "$count_held($lane) counter cells of lane $lane held over it"
+}
