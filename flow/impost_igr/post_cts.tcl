@@ -180,7 +180,7 @@ dict for {key pins} $pins_of {
   $buffer setLocation [expr { round($x) }] [expr { round($y) }]
   $buffer setPlacementStatus PLACED
   if { [[$memory getMaster] getName] eq "fakeram7_64x256" } {
-    lappend memory_feeds [list $buffer $memory $pins $best]
+    lappend memory_feeds [list $buffer $memory $pins [dict get $leaves_of $net_name]]
   }
   incr joined
 }
@@ -240,29 +240,43 @@ set reach [expr { 60 * [$block getDbUnitsPerMicron] }]
 
 set feed_plan {}
 foreach entry $memory_feeds {
-  lassign $entry buffer memory pins leaf
+  lassign $entry buffer memory pins leaves
   lassign [centre [[$memory findITerm [lindex $pins 0]] getBBox]] x y
 
   # where the net above the nearest leaf is high in the tree, the SRAM would lead the latest register
-  # by more than the skew allows: its feed moves down to the leaf's input, then to the leaf's output
+  # by more than the skew allows: its feed moves to the input, then the output, of the nearest leaves in
+  # turn, until one arrives late enough
   set location [list [expr { round($x) }] [expr { round($y) }]]
   estimate_parasitics -placement
   if { [memory_arrival $memory $pins] < $floor } {
-    set lower [list [input_net $leaf]]
-    foreach output [$leaf getITerms] {
-      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-        lappend lower [$output getNet]
-      }
+    set by_distance {}
+    foreach leaf $leaves {
+      lassign [centre [$leaf getBBox]] leaf_x leaf_y
+      lappend by_distance [list [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }] $leaf]
     }
-    foreach net $lower {
-      move_feed $buffer $net $location
-      estimate_parasitics -placement
-      if { [memory_arrival $memory $pins] >= $floor } {
+    set moved 0
+    foreach item [lrange [lsort -integer -index 0 $by_distance] 0 7] {
+      set leaf [lindex $item 1]
+      set lower [list [input_net $leaf]]
+      foreach output [$leaf getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend lower [$output getNet]
+        }
+      }
+      foreach net $lower {
+        move_feed $buffer $net $location
+        estimate_parasitics -placement
+        if { [memory_arrival $memory $pins] >= $floor } {
+          set moved 1
+          break
+        }
+      }
+      if { $moved } {
         break
       }
     }
-    if { [memory_arrival $memory $pins] < $floor } {
-      utl::error FLW 770 "[$memory getName] leads the latest register by more than $skew_lead_ps ps on every feed of its leaf"
+    if { !$moved } {
+      utl::error FLW 770 "[$memory getName] leads the latest register by more than $skew_lead_ps ps on the feeds of its eight nearest leaves"
     }
   }
 
