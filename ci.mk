@@ -79,7 +79,7 @@ ci-early-impost_igr: synth-impost_igr
 # floorplan and scan targets of the placed design and the flow's settings
 ci-floorplan-igr_lane:
 	$(PYTHON) scripts/check_floorplan.py --def $(CI_LANE_PLACED)/igr_lane.def --settings $(LANE_FLOW)/floorplan.toml \
-	  --config $(LANE_CONFIG) $(addprefix --lef ,$(ASAP7_LEFS))
+	  --config $(LANE_CONFIG) --stage placement $(addprefix --lef ,$(ASAP7_LEFS))
 
 # the top is placed against the routed partition's abstract, which a new make call then finds
 ci-floorplan-impost_igr: synth-impost_igr abstract-igr_lane

@@ -190,7 +190,7 @@ class Checker:
 
     def utilization(self):
         share, core = self.placed_share()
-        low, high = self.settings["placed_utilization"]
+        low, high = self.settings[self.settings_key]
         print(f"utilization {share:.3f} of {core:.1f} um2 (target {low} to {high})")
         if not low <= share <= high:
             self.miss("utilization", f"{share:.3f} is outside {low} to {high}")
@@ -1396,6 +1396,8 @@ def main():
     parser.add_argument("--partition-def", help="top: the partition's routed DEF, for its utilization and layers")
     parser.add_argument("--band-cut", help="top: band_cut.json of the global route")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--stage", choices=["final", "placement"], default="final",
+                        help="partition: the layout's stage, which sets its utilization range")
     args = parser.parse_args()
     if args.targets:
         if args.settings or args.config:
@@ -1409,6 +1411,7 @@ def main():
         settings = tomllib.loads(pathlib.Path(args.settings).read_text())
         design = read_def(args.def_file)
         checker = Checker(design, read_lefs(args.lef), settings, args.config)
+        checker.settings_key = "placed_utilization" if args.stage == "final" else "placement_utilization"
         for check in (checker.utilization, checker.keep_outs, checker.pin_sides, checker.macros,
                       checker.chains, checker.routing_layers):
             check()
