@@ -8,7 +8,7 @@ Every position below is derived by ``flow/impost_igr/floorplan.py`` from the par
 .. figure:: impost_igr_placed.png
    :width: 100%
 
-   The top after detailed placement in run impost_igr_place_3. The SRAM pairs are along the north edge and the partitions (blue) along the south edge with their register files above them. Standard cells are grey, and the reserved M7 stripes dark red.
+   The top after detailed placement in routing run 10. The SRAM pairs are along the north edge and the partitions (blue) along the south edge with their register files above them. Standard cells are grey, and the reserved M7 stripes dark red.
 
 Outline
 -------

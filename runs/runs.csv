@@ -56,3 +56,7 @@ impost_igr_outline_4a,impost_igr,3_place,-0.041,-0.506,0.030,cut 97.4%,not_route
 impost_igr_outline_4b,impost_igr,3_place,-0.023,-0.052,0.034,cut 69.4%,not_routed,not_read,167833,frozen outline with the read select split and the counter chain (die 160 404 um2)
 impost_igr_outline_5a,impost_igr,3_place,-0.037,-0.291,0.032,cut 87.9%,not_routed,not_read,169608,750 x 202.68 with both changes (die 152 010 um2)
 impost_igr_outline_5b,impost_igr,3_place,-0.329,-5.966,0.033,cut 95.7%,not_routed,not_read,170072,720 x 194.4 without an output band with both changes (die 139 968 um2)
+impost_igr_hold_3,impost_igr,4_cts,not_read,not_read,not_read,not_read,not_read,not_read,not_read,hold report of routing run 10 (tree step 4,691 hold buffers; global route 6,381)
+impost_igr_outline_6a,impost_igr,5_2_route,-0.1049,not_read,not_read,16% over at global route,18626 after 5 passes (stopped),not_read,not_read,routing run 9: 750 x 202.5 with the flow of 7d6178e's working tree
+impost_igr_outline_6b,impost_igr,5_2_route,-0.1083,-6.079,not_read,15% over at global route,14548 in the 4th pass (stopped),not_read,not_read,routing run 9b: 750 x 202.5 with the hold repairs at their cause
+impost_igr_route_10,impost_igr,6_final,0.0357,0.0,0.0078,0,0,not_read,not_read,flow of 9a70876 in its own build (frozen outline); final DEF netlist and SPEF equal the clean clone's
