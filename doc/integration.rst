@@ -3,7 +3,7 @@ Integration notes
 
 IMPOST-IGR is one of the identical lane groups of the switch die. It is delivered as a hardened block, ``impost_igr``, which holds eight lane partitions (``igr_lane``, placed as ``u_lane0`` to ``u_lane7``), 16 ``fakeram7_64x256`` and 24 ``fakeregfile_32x46`` macros. This section gives what the chip needs to place, connect, clock, power, time and test the block. The derivation of the floorplan's numbers is given in the top-level floorplan document.
 
-Unless a table names another run, the figures below are those of the top's routing run 8 (impost_igr_route_8, flow of commit f4715fc), its sign-off run impost_igr_signoff_9 and the partition's sign-off run igr_lane_signoff_16, which is the partition placed in routing run 8. The project's flat reports name routing run 8 when they were run on its final netlists and parasitics.
+Unless a table or sentence names another run, the figures below are those of the top's final layout, routing run 10 (impost_igr_route_10, flow of commit 9a70876), and of the partition's sign-off run igr_lane_signoff_17, which is the partition placed in routing run 10. The project's flat reports name routing run 10 when they were run on its final netlists and parasitics. The static drop, the power and the sign-off result are still those of sign-off run impost_igr_signoff_9 and of igr_lane_signoff_16, which were taken on routing run 8, and each names its run.
 
 Views
 -----
@@ -60,19 +60,19 @@ The block is a rectangle of 690 um by 232.47 um (the abstract's ``SIZE``). Signa
      - 1,052
    * - west
      - M4
-     - ``hclk``, ``hresetn`` and the AHB-Lite port
+     - ``hclk``, ``hresetn`` and the AHB-Lite port, between 6.3 um and 93.6 um from the south edge
      - 96
    * - east
      - M4
-     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[39:0]`` and ``scan_out[39:0]``
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[39:0]`` and ``scan_out[39:0]``, between 6.3 um and 93.6 um from the south edge
      - 83
 
-The abstract gives every pin's position. Each lane pin is on the track nearest the partition pin that it feeds.
+The abstract gives every pin's position. Each lane pin is on the track nearest the partition pin that it feeds. The pin counts and spans are those of the DEF of routing run 10.
 
 Routing resources
 -----------------
 
-The block routes its signals on M2 to M7 and keeps M8 and M9 for supply. A third of the M7 tracks stays free for the chip's central-buffer buses. The reservation is 30 vertical stripes over the full height, each 7.68 um (120 tracks) wide and repeating every 22.976 um. Stripe ``n`` (0 to 29) runs from x = 7.984 + 22.976 n um to x = 15.664 + 22.976 n um, measured from the west edge. The stripes hold 3,600 of the block's 10,782 M7 tracks (33.4%), and no shape of the block is drawn in them (project floorplan check, routing run 8).
+The block routes its signals on M2 to M7 and keeps M8 and M9 for supply. A third of the M7 tracks stays free for the chip's central-buffer buses. The reservation is 30 vertical stripes over the full height, each 7.68 um (120 tracks) wide and repeating every 22.976 um. Stripe ``n`` (0 to 29) runs from x = 7.984 + 22.976 n um to x = 15.664 + 22.976 n um, measured from the west edge. The stripes hold 3,600 of the block's 10,781 M7 tracks (33.4%), and no M7 wire or via of the block lies in them. The outline, the stripes and the M9 straps below are read from the DEF of routing run 10 and are the same as in routing run 8.
 
 In the abstract, M1 to M6, M8 and M9 are obstructed over the whole block. M7 is obstructed only in the 31 spaces between the stripes, so the stripes are the block's only free routing. The check of ``make handoff`` finds the stripes from the routing blockages of the routed database and fails if an M7 obstruction enters one or leaves M7 open outside them.
 
@@ -133,7 +133,7 @@ Clocks
 
 Every clock is asynchronous to every other. The cap on the core insertion keeps the block balanced with its neighbouring lane groups, and the chip balances its ``core_clk`` tree against the insertion below.
 
-The project's flat clock report reads the final netlists and parasitics of both levels together, with a ``BUFx4_ASAP7_75t_R`` on each clock port, and gives the latest rising arrival at a register or memory clock pin and the spread of those arrivals (routing run 8).
+The project's flat clock report reads the final netlists and parasitics of both levels together, with a ``BUFx4_ASAP7_75t_R`` on each clock port, and gives the latest rising arrival at a register or memory clock pin and the spread of those arrivals (routing run 10).
 
 .. list-table::
    :header-rows: 1
@@ -146,35 +146,35 @@ The project's flat clock report reads the final netlists and parasitics of both 
    * - ``core_clk``
      - slow
      - 25,925
-     - 558.4 ps
-     - 84.1 ps
+     - 525.0 ps
+     - 73.0 ps
    * - ``core_clk``
      - fast
      - 25,925
-     - 361.1 ps
-     - 73.7 ps
+     - 337.9 ps
+     - 60.7 ps
    * - ``lane<i>_clk``, each lane
      - slow
      - 2,373
-     - 198.3 to 198.5 ps
-     - 5.2 ps
+     - 200.3 to 200.7 ps
+     - 5.4 ps
    * - ``lane<i>_clk``, each lane
      - fast
      - 2,373
-     - 121.0 to 121.1 ps
-     - 5.1 ps
+     - 120.4 to 120.5 ps
+     - 5.5 ps
    * - ``hclk``
      - slow
      - 4,774
-     - 551.3 ps
-     - 109.3 ps
+     - 431.4 ps
+     - 34.5 ps
    * - ``hclk``
      - fast
      - 4,774
-     - 383.0 ps
-     - 85.5 ps
+     - 281.3 ps
+     - 24.5 ps
 
-The timing view carries the insertion on each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which give the earliest and the latest arrival at the block's register and macro clock pins as a function of the slew at the pin. The setup, hold and clock-to-output arcs of the ports already hold the tree, so a tool that reads the view times the ports correctly without them, and uses them to balance the chip's tree. The values below are at a slew of 0 ps and at the table's largest slew, 320 ps (views of run impost_igr_handoff_1). The flat report does not cover ``scan_clk``, whose insertion is given by the view alone.
+The timing view carries the insertion on each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which give the earliest and the latest arrival at the block's register and macro clock pins as a function of the slew at the pin. The setup, hold and clock-to-output arcs of the ports already hold the tree, so a tool that reads the view times the ports correctly without them, and uses them to balance the chip's tree. The values below are the rising arrivals at a slew of 0 ps and at the table's largest slew, 320 ps (hand-off views of routing run 10). The flat report does not cover ``scan_clk``, whose insertion is given by the view alone.
 
 .. list-table::
    :header-rows: 1
@@ -185,36 +185,36 @@ The timing view carries the insertion on each clock pin as ``min_clock_tree_path
      - max_clock_tree_path
    * - ``core_clk``
      - slow
-     - 436.5 to 466.2 ps
-     - 554.2 to 585.0 ps
+     - 411.8 to 441.5 ps
+     - 520.5 to 551.2 ps
    * - ``core_clk``
      - typical
-     - 330.4 to 350.3 ps
-     - 429.6 to 450.0 ps
+     - 317.4 to 337.2 ps
+     - 402.8 to 423.2 ps
    * - ``core_clk``
      - fast
-     - 265.3 to 278.1 ps
-     - 359.7 to 373.3 ps
+     - 254.9 to 267.7 ps
+     - 336.5 to 350.0 ps
    * - ``lane<i>_clk``
      - slow
-     - 159.0 to 191.3 ps
-     - 194.0 to 226.4 ps
+     - 160.3 to 192.7 ps
+     - 197.7 to 229.9 ps
    * - ``lane<i>_clk``
      - fast
-     - 97.1 to 111.5 ps
-     - 119.7 to 134.1 ps
+     - 96.0 to 110.4 ps
+     - 120.3 to 134.6 ps
    * - ``hclk``
      - slow
-     - 404.7 to 434.5 ps
-     - 547.0 to 577.7 ps
+     - 359.9 to 389.7 ps
+     - 427.1 to 457.8 ps
    * - ``hclk``
      - fast
-     - 275.1 to 287.9 ps
-     - 381.5 to 395.1 ps
+     - 235.2 to 248.0 ps
+     - 279.9 to 293.4 ps
    * - ``scan_clk``
      - slow
-     - 808.1 to 841.3 ps
-     - 1,139.4 to 1,172.7 ps
+     - 763.5 to 796.8 ps
+     - 921.7 to 955.0 ps
 
 In shift mode every tree, the partitions' included, takes ``scan_clk`` through the clock mux at its root, and the branches of ``scan_clk`` are delayed in layout so that every tree's registers are clocked together. ``test_mode`` must not change while any clock runs.
 
@@ -265,7 +265,7 @@ In the functional mode the scan inputs are false paths to the functional clocks,
 Clock-domain crossings
 ----------------------
 
-Every crossing between clocks is bounded to 800 ps from its launch register's clock pin, with no hold check. The Gray buses also spread by at most 150 ps between their bits at both corners. There are 88 of them: each partition's elastic-buffer write and read pointers (4 bits each, between ``lane<i>_clk`` and ``core_clk``), the partitions' five error counters (32 bits each, ``lane<i>_clk`` into ``hclk``) and the four counters of each of the eight port units (32 bits each, ``core_clk`` into ``hclk``). ``make gray-bus-report`` writes each bus with its launch and first synchronizer flops, its worst delay and its spread at both corners. In routing run 8 the worst spread was 120.4 ps (unit 1's cut counter, slow) and every bus met both limits (project Gray-bus report, routing run 8).
+Every crossing between clocks is bounded to 800 ps from its launch register's clock pin, with no hold check. The Gray buses also spread by at most 150 ps between their bits at both corners. There are 88 of them: each partition's elastic-buffer write and read pointers (4 bits each, between ``lane<i>_clk`` and ``core_clk``), the partitions' five error counters (32 bits each, ``lane<i>_clk`` into ``hclk``) and the four counters of each of the eight port units (32 bits each, ``core_clk`` into ``hclk``). ``make gray-bus-report`` writes each bus with its launch and first synchronizer flops, its worst delay and its spread at both corners. In routing run 10 the worst delay was 197.6 ps (lane 0's BIP counter and unit 6's cut counter, slow), the worst spread was 79.7 ps (unit 3's packet counter, slow), and all 88 buses met both limits at both corners (project Gray-bus report, routing run 10).
 
 Hold views and memory models
 ----------------------------
@@ -287,18 +287,18 @@ The block has 40 scan chains, stitched in layout, with ``scan_in[39:0]`` and ``s
      - flops a chain
    * - ``4i``, ``4i+1`` of partition ``i``
      - lane clock tree of the partition
-     - 1,163 and 1,200
+     - 1,243 and 1,120
    * - ``4i+2``, ``4i+3`` of partition ``i``
      - core clock tree of the partition
-     - 62 and 140
+     - 101 and 101
    * - 32 to 37
      - the top's ``core_clk`` registers
-     - 3,767, 4,408, 3,867, 4,241, 4,016 and 3,888
+     - 4,115, 3,886, 4,060, 4,129, 3,804 and 4,193
    * - 38, 39
      - the top's ``hclk`` registers
-     - 2,139 and 2,633
+     - 2,199 and 2,573
 
-The lengths are from the project's chain trace of routing run 8's netlists (49,479 scan flops). The longest chain, 4,408 flops, sets the shift time: 44.1 us at 100 MHz. ASAP7's scan flop has an inverted output only, so a chain may invert its data, and the trace gives the polarity of each. The project's scan flush shifted a random stream through every chain of the routed netlists of routing run 8 with no wrong bit.
+The lengths are from the project's chain trace of the final netlists of routing run 10 and igr_lane_signoff_17 (49,479 scan flops). The longest chain, chain 37 with 4,193 flops, sets the shift time of 41.9 us at 100 MHz. ASAP7's scan flop has an inverted output only, so a chain may invert its data, and the trace gives the polarity of each. The project's scan flush shifted a random stream through every chain of the routed netlists of routing run 8 with no wrong bit. It has not been run on the netlists of routing run 10.
 
 Resets and configuration
 ------------------------
@@ -331,11 +331,11 @@ Known limitations
 -----------------
 
 * The top is not signed off. Sign-off run impost_igr_signoff_9 caught 25 of 30 mutants against the 26 needed, and every other check passed.
-* The outline is 2.97:1, against the requirements' 4:1 (floorplan of routing run 8).
+* The outline of 690 x 232.47 um (160,404 um2, aspect 2.97) misses the specification's goals of at most 140,000 um2 and an aspect of 3.7 to 4.3. Outlines of about 4:1 were placed and taken into routing, and none of them routed (runs impost_igr_outline_1 to 6).
 * The static drop at the top is 1.843% on VSS against 2% (impost_igr_signoff_9), so the top leaves 0.157% of its share.
-* The Gray buses' worst spread is 120.4 ps against 150 ps (routing run 8), up from 67.3 ps in routing run 7.
+* The top needs about 11,000 hold buffers, 4,691 from the tree step and 6,381 from global route (routing run 10, hold report impost_igr_hold_3), down from 30,315 in routing run 8. 2,709 of the tree step's buffers end at endpoints that met the 10 ps hold margin before repair, and the global-route buffers have not been traced to their endpoints.
 * The latency bound of 11 cycles is met from the last word of a row to leave its partition. Counted from a word's last block on its own lane, 118 of 6,319 words of the odd-size case take 12 or 13 cycles (latency test on commit 8a5bf8a).
-* The datapath band's worst cut is 80.5% of its tracks against about 70% (routing run 8). The router finished with no violation.
-* The top's timing view is tighter than flat timing of the routed block where its early clock sets the check, by up to 12.8 ps at the slow corner and 8.4 ps at the fast corner (setup at the inputs, hold at the outputs), against a tolerance of 5 ps. One scan output reads 4.1 ps looser at the fast corner (run impost_igr_handoff_1). The view also times the scan ports against the functional clocks, because it leaves out exceptions given with ``-through`` or ``-to``.
+* The datapath band's worst cut is 70.4% of its tracks at placement against the specification's 70% (routing run 10). The router finished with no violation.
+* The top's timing view, derated by 5% as the chip will derate it, differs from flat timing of the routed block by more than the tolerance of 5 ps on 49 of the 86 rows of port groups (hand-off views of routing run 10). Every row outside is tighter than the block. 46 of them are checks that the view's early clock sets (setup at the inputs and resets, hold at the outputs), by up to 15.4 ps at the slow corner and 11.5 ps at the fast corner. The other three (``hready`` hold and ``scan_out`` setup at the slow corner, ``haddr`` hold at the fast corner) are tighter by up to 8.4 ps. One scan output (``scan_out[9]``, setup) reads 1.2 ps looser at the fast corner. The view also times the scan ports against the functional clocks, because it leaves out exceptions given with ``-through`` or ``-to``.
 * The slow and fast SPEF files hold the same extraction, since the kit's extraction rules have one process model.
 * The memories have a typical view alone, derated by 10% at every corner.
