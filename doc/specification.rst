@@ -324,7 +324,7 @@ Each stage below is one core_clk cycle. From the edge at which a word's last blo
 
 The latency is at most 11 cycles. The two cycles beyond the nine are the most that a block may wait in the block FIFO, and the tracking stage drops a packet at its start when the words already waiting would make it wait longer.
 
-Lanes that arrive aligned at the block's pins still leave their partitions up to three core cycles apart, because each crosses through its own elastic buffer from its own clock, and the deskew reads a row only once every word of it is there. The bound is therefore counted from the edge at which the last word of the row that holds the word's last block leaves its partition, which is the edge of the word's last block itself when the rows leave together. Counted from the word's last block on its own lane, the odd-size case (odd_sizes run of the latency test on commit 1b797f6) has 244 of 9,603 words at 12 and 13 cycles, all behind a lane that led its row by two or three cycles.
+Lanes that arrive aligned at the block's pins still leave their partitions up to three core cycles apart, because each crosses through its own elastic buffer from its own clock, and the deskew reads a row only once every word of it is there. The bound is therefore counted from the edge at which the last word of the row that holds the word's last block leaves its partition, which is the edge of the word's last block itself when the rows leave together. Counted from the word's last block on its own lane, the odd-size case (odd_sizes run of the latency test on commit 9a70876) has 118 of 6,319 words at 12 and 13 cycles, all behind a lane that led its row by two or three cycles.
 
 Deskew
 ~~~~~~

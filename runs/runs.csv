@@ -60,3 +60,4 @@ impost_igr_hold_3,impost_igr,4_cts,not_read,not_read,not_read,not_read,not_read,
 impost_igr_outline_6a,impost_igr,5_2_route,-0.1049,not_read,not_read,16% over at global route,18626 after 5 passes (stopped),not_read,not_read,routing run 9: 750 x 202.5 with the flow of 7d6178e's working tree
 impost_igr_outline_6b,impost_igr,5_2_route,-0.1083,-6.079,not_read,15% over at global route,14548 in the 4th pass (stopped),not_read,not_read,routing run 9b: 750 x 202.5 with the hold repairs at their cause
 impost_igr_route_10,impost_igr,6_final,0.0357,0.0,0.0078,0,0,not_read,not_read,flow of 9a70876 in its own build (frozen outline); final DEF netlist and SPEF equal the clean clone's
+impost_igr_handoff_2,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,hand-off views of routing run 10 in the clean clone at 9a70876; view against flat 49 of 86 rows outside 5 ps
