@@ -323,23 +323,23 @@ The tree is built of LVT buffers from BUFx12 up, in clusters of at most 32 sinks
      - skew
      - limits
    * - ``core_clk``, slow
-     - 513.1 ps
-     - 82.2 ps
+     - 525.0 ps
+     - 73.0 ps
      - 600 ps, 100 ps
    * - ``core_clk``, fast
-     - 329.6 ps
-     - 52.1 ps
+     - 337.9 ps
+     - 60.7 ps
      - 600 ps, 100 ps
    * - ``lane<i>_clk``, slow
-     - 193.9 ps
-     - 5.0 ps
+     - 200.3 to 200.7 ps
+     - 5.4 ps
      - 350 ps, 80 ps
    * - ``lane<i>_clk``, fast
-     - 116.3 ps
-     - 6.5 ps
+     - 120.4 to 120.5 ps
+     - 5.5 ps
      - 350 ps, 80 ps
 
-The figures are the latest rising arrival from the port and the spread of the arrivals over every register and memory clock pin, the partitions' flops included, from the project's flat clock report on the final netlists and parasitics of both levels in routing run 1. At the slow corner the earliest ``core_clk`` pin is a memory at 430.9 ps.
+The figures are the latest rising arrival from the port and the spread of the arrivals over every register clock pin, the partitions' flops included, from the project's flat clock report on the final netlists and parasitics of both levels in routing run 10.
 
 Placement steering
 ------------------

@@ -3,7 +3,7 @@ Integration notes
 
 IMPOST-IGR is one of the identical lane groups of the switch die. It is delivered as a hardened block, ``impost_igr``, which holds eight lane partitions (``igr_lane``, placed as ``u_lane0`` to ``u_lane7``), 16 ``fakeram7_64x256`` and 24 ``fakeregfile_32x46`` macros. This section gives what the chip needs to place, connect, clock, power, time and test the block. The derivation of the floorplan's numbers is given in the top-level floorplan document.
 
-Unless a table or sentence names another run, the figures below are those of the top's final layout, routing run 10 (impost_igr_route_10, flow of commit 9a70876), and of the partition's sign-off run igr_lane_signoff_17, which is the partition placed in routing run 10. The project's flat reports name routing run 10 when they were run on its final netlists and parasitics. The static drop, the power and the sign-off result are still those of sign-off run impost_igr_signoff_9 and of igr_lane_signoff_16, which were taken on routing run 8, and each names its run.
+Unless a table or sentence names another run, the figures below are those of the top's final layout, routing run 10 (impost_igr_route_10, flow of commit 9a70876), and of the partition's sign-off run igr_lane_signoff_17, which is the partition placed in routing run 10. The project's flat reports name routing run 10 when they were run on its final netlists and parasitics. The static drop, the power and the sign-off result are those of the release's sign-off runs, impost_igr_signoff_10 and igr_lane_signoff_18, on the same layouts.
 
 Views
 -----
@@ -81,7 +81,7 @@ Power
 
 The supply enters on the M9 straps, which are the block's ``VDD`` and ``VSS`` pins: 59 straps of each net, 1.6 um wide and the full height of the block, four to each period of 22.976 um (VSS, VDD, VSS, VDD) in the space between two reserved M7 stripes. The chip's bumps or its upper grid connect to these straps. Below them run M7 straps of the same period, outside the stripes, and M8 straps every 10.8 um.
 
-The static drop limit of 3% per rail is shared out as 2% at the top and 1% inside each partition, because the two drops add at a partition. Sign-off feeds each level on all of its own supply pins, so the figures below do not include the chip's drop up to the M9 straps. At a partition the two drops add to at most 2.33%, which leaves 0.67% of the 3%.
+The static drop limit of 3% per rail is shared out as 2% at the top and 1% inside each partition, because the two drops add at a partition. Sign-off feeds each level on all of its own supply pins, so the figures below do not include the chip's drop up to the M9 straps. At a partition the two drops add to at most 2.23%, which leaves 0.77% of the 3%.
 
 .. list-table::
    :header-rows: 1
@@ -93,21 +93,21 @@ The static drop limit of 3% per rail is shared out as 2% at the top and 1% insid
      - run
    * - top, VDD
      - 2%
-     - 1.825% (12.8 mV, at a register file of ``u_align0``)
-     - 0.175%
-     - impost_igr_signoff_9
+     - 1.78% (12.4 mV)
+     - 0.22%
+     - impost_igr_signoff_10
    * - top, VSS
      - 2%
-     - 1.843% (12.9 mV, at a register file of ``u_align0``)
-     - 0.157%
-     - impost_igr_signoff_9
+     - 1.84% (12.9 mV)
+     - 0.16%
+     - impost_igr_signoff_10
    * - partition
      - 1%
-     - 0.49%
-     - 0.51%
-     - igr_lane_signoff_16
+     - 0.39%
+     - 0.61%
+     - igr_lane_signoff_18
 
-Sign-off draws the power from its workload: 430.3 mW for the block, of which 362.5 mW in the memories and 6.23 mW in each partition (impost_igr_signoff_9). The memories draw about 8.9 mW (SRAM) and 7.1 mW (register file) each there, above the 6 mW and 1.5 mW of the requirements, and the grid is sized for the workload's figures.
+Sign-off draws the power from its workload: 426.3 mW for the block, of which 361.0 mW in the memories and 6.16 mW in each partition (impost_igr_signoff_10). The memories draw more there than the 6 mW and 1.5 mW of the requirements, and the grid is sized for the workload's figures.
 
 Clocks
 ------
@@ -330,9 +330,9 @@ The AHB-Lite bus must drive ``hready`` high at least once while ``hresetn`` is l
 Known limitations
 -----------------
 
-* The top is not signed off. Sign-off run impost_igr_signoff_9 caught 25 of 30 mutants against the 26 needed, and every other check passed.
+* The top is not signed off. Sign-off run impost_igr_signoff_10 passed every check but the outline goals (area and aspect), which are open items.
 * The outline of 690 x 232.47 um (160,404 um2, aspect 2.97) misses the specification's goals of at most 140,000 um2 and an aspect of 3.7 to 4.3. Outlines of about 4:1 were placed and taken into routing, and none of them routed (runs impost_igr_outline_1 to 6).
-* The static drop at the top is 1.843% on VSS against 2% (impost_igr_signoff_9), so the top leaves 0.157% of its share.
+* The static drop at the top is 1.84% on VSS against 2% (impost_igr_signoff_10), so the top leaves 0.16% of its share.
 * The top needs about 11,000 hold buffers, 4,691 from the tree step and 6,381 from global route (routing run 10, hold report impost_igr_hold_3), down from 30,315 in routing run 8. 2,709 of the tree step's buffers end at endpoints that met the 10 ps hold margin before repair, and the global-route buffers have not been traced to their endpoints.
 * The latency bound of 11 cycles is met from the last word of a row to leave its partition. Counted from a word's last block on its own lane, 118 of 6,319 words of the odd-size case take 12 or 13 cycles (latency test on commit 8a5bf8a).
 * The datapath band's worst cut is 70.4% of its tracks at placement against the specification's 70% (routing run 10). The router finished with no violation.

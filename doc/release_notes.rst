@@ -1,7 +1,7 @@
-Release notes, IMPOST-IGR 1.0 (draft)
-=====================================
+Release notes, IMPOST-IGR 1.0
+=============================
 
-IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Release 1.0 delivers the block ``impost_igr`` with its eight ``igr_lane`` partitions as hardened layout, together with the views, constraints and reports that chip integration needs. This draft describes the release as it will be cut. The figures of the release are those of the README's table of targets and results, which names the run behind each of them. This draft repeats none of them.
+IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Release 1.0 delivers the block ``impost_igr`` with its eight ``igr_lane`` partitions as hardened layout, together with the views, constraints and reports that chip integration needs. The release is tagged ``v1.0``. Its layout is that of routing run 10, built and judged by ``make signoff`` in a clean clone of commit 9a70876; the release commit adds to that commit only documents, run records and the placement-stage utilization range of CI's floorplan check, none of which the build reads. The figures of the release are those of the README's table of targets and results, which names the run behind each of them.
 
 Contents
 --------
@@ -58,9 +58,9 @@ The release is built from a clean checkout of its commit on a machine with the t
 Sign-off status
 ---------------
 
-The README's status paragraph and table give the present sign-off verdict of each level and its figures, each with its run.
+``make signoff`` in a clean clone of commit 9a70876 gave the partition SIGNOFF PASS (igr_lane_signoff_18), and the partition's release run (``signoff run signoff/igr_lane.toml --release``) passed. The top gave SIGNOFF FAIL (impost_igr_signoff_10): every check passed except ``goals``, which failed on the outline's area and aspect. Both are open items. The aspect's pending row did not name the goal's item, so that miss read as unlisted in the run; the release commit corrects the row. The top's release run was not made, since a whole top run takes about two and a half hours and its bars admit no open item. The block is not signed off.
 
 Open items
 ----------
 
-The open items of the release are listed in the README under Open items, and those of the floorplan in the top-level floorplan document under Open items. The integration notes list the limitations that concern the chip under Known limitations. The agreement of the top's timing view with flat timing is recorded in the run record impost_igr_handoff_1.
+The open items of the release are listed in the README under Open items, and those of the floorplan in the top-level floorplan document under Open items. The integration notes list the limitations that concern the chip under Known limitations. The agreement of the top's timing view with flat timing is recorded in the run record impost_igr_handoff_2.

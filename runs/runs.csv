@@ -61,3 +61,6 @@ impost_igr_outline_6a,impost_igr,5_2_route,-0.1049,not_read,not_read,16% over at
 impost_igr_outline_6b,impost_igr,5_2_route,-0.1083,-6.079,not_read,15% over at global route,14548 in the 4th pass (stopped),not_read,not_read,routing run 9b: 750 x 202.5 with the hold repairs at their cause
 impost_igr_route_10,impost_igr,6_final,0.0357,0.0,0.0078,0,0,not_read,not_read,flow of 9a70876 in its own build (frozen outline); final DEF netlist and SPEF equal the clean clone's
 impost_igr_handoff_2,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,hand-off views of routing run 10 in the clean clone at 9a70876; view against flat 49 of 86 rows outside 5 ps
+igr_lane_signoff_18,igr_lane,signoff,0.1072,0.0,0.0113,0,0,1786.5,10643,make signoff in a clean clone at 9a70876; SIGNOFF PASS (and the release run PASS)
+impost_igr_signoff_10,impost_igr,signoff,0.0494,0.0,0.0114,0,0,21478.9,135077,make signoff in a clean clone at 9a70876 on routing run 10; SIGNOFF FAIL on goals only (outline area and aspect; the aspect's pending row was keyed without its item)
+impost_igr_signoff_10b,impost_igr,signoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,--only bench placement goals levels on the same build with the corrected pending row; PARTIAL with both outline goals open
