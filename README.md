@@ -55,7 +55,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | latency, aligned lanes | 11 cycles | 11 from the row's last word (9 in the workload); from a word's own lane 13, 118 of 6,319 odd-size words over 11 | latency test at 9a70876 |
 | M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, routing run 10 |
 | top timing view against flat timing, every port, both corners | within a few ps (5 ps) | **missed**: 49 of 86 port groups outside 5 ps, up to 15.4 ps tighter (slow), 1.2 ps looser at most | impost_igr_handoff_2 |
-| CI | about 20 minutes | 15 min 22 s, PASS (fresh clone, empty home) | CI run of 09449ec |
+| CI | about 20 minutes | 17 min 8 s, PASS (fresh clone of the tag, empty home); 15 min 22 s on 09449ec | CI runs of v1.0 and 09449ec |
 
 ## Open items
 
