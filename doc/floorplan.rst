@@ -64,7 +64,7 @@ Within both goals the height is at most 194.5 um (at 719.7 x 194.5 um), which le
      - 3.70, 151,875 um2
      - 56.1 um
      - 87.4% to 90.3%
-     - detailed routing did not converge (18,626 violations after four passes; 47,865 after two in a second run), global route core_clk -108 ps
+     - detailed routing did not converge (18,626 violations after five optimization passes, against 1,197 in routing run 8; 17,368 after three in a second run, stopped in the fourth), global route core_clk -108 ps
    * - 690 x 232.47 um (frozen)
      - 2.97, 160,404 um2
      - 85.8 um

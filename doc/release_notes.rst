@@ -1,7 +1,7 @@
 Release notes, IMPOST-IGR 1.0
 =============================
 
-IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Release 1.0 delivers the block ``impost_igr`` with its eight ``igr_lane`` partitions as hardened layout, together with the views, constraints and reports that chip integration needs. The release is tagged ``v1.0``. Its layout is that of routing run 10, built and judged by ``make signoff`` in a clean clone of commit 9a70876; the release commit adds to that commit only documents, run records and the placement-stage utilization range of CI's floorplan check, none of which the build reads. The figures of the release are those of the README's table of targets and results, which names the run behind each of them.
+IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Release 1.0 delivers the block ``impost_igr`` with its eight ``igr_lane`` partitions as hardened layout, together with the views, constraints and reports that chip integration needs. The release is tagged ``v1.0``. Its layout is that of routing run 10, built and judged by ``make signoff`` in a clean clone of commit 9a70876; the release commit adds to that commit only documents, run records, a corrected pending row and the placement-stage utilization range of CI's floorplan check (a settings key that the floorplan script does not use, and a check option whose default is unchanged), so it builds the same layout. The figures of the release are those of the README's table of targets and results, which names the run behind each of them.
 
 Contents
 --------

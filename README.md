@@ -4,7 +4,7 @@ IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes 
 
 ![The top after routing (routing run 10, flow of 9a70876)](doc/impost_igr_routed.png)
 
-**Status: not signed off.** `make signoff` ran in a clean clone at commit 9a70876. Release 1.0 (tag `v1.0`) is a later commit that adds to it only documents, run records, the corrected pending row named below and the placement-stage range of CI's floorplan check, none of which the build reads. It rebuilt both levels from the committed files to GDS. The partition gave SIGNOFF PASS (run igr_lane_signoff_18), and its release run passed too. The top gave SIGNOFF FAIL (run impost_igr_signoff_10, routing run 10): 27 checks passed, among them the DRC deck, LVS trace, IR drop, electrical, timing, constraints, mutants (27 of 30) and coverage, and only `goals` failed, on the outline's area and aspect. Both are open items with pending rows, but the aspect's row named the goal without its item (`die_aspect/min`), so that miss read as unlisted; the row is corrected, and a partial run on the same build reads it as open (see the record of sign-off run 10). The machine's disk filled for several minutes during the call, from work beside it, so the top's run was started again by hand with the same command on the same build, and the project's checks ran after it with `make -k signoff-checks`. They passed except the floorplan check, on the outline and the datapath band's cut (70.4%), which are pending rows. The figures below are from these runs unless a row names another.
+**Status: not signed off.** `make signoff` ran in a clean clone at commit 9a70876. Release 1.0 (tag `v1.0`) is a later commit that adds to it only documents, run records, the corrected pending row named below and the placement-stage range of CI's floorplan check (a new key in the partition's floorplan settings, which the floorplan script does not use, and a `--stage` option of the check, whose default is unchanged), so it builds the same layout. It rebuilt both levels from the committed files to GDS. The partition gave SIGNOFF PASS (run igr_lane_signoff_18), and its release run passed too. The top gave SIGNOFF FAIL (run impost_igr_signoff_10, routing run 10): 27 checks passed, among them the DRC deck, LVS trace, IR drop, electrical, timing, constraints, mutants (27 of 30) and coverage, and only `goals` failed, on the outline's area and aspect. Both are open items with pending rows, but the aspect's row named the goal without its item (`die_aspect/min`), so that miss read as unlisted; the row is corrected, and a partial run on the same build reads it as open (see the record of sign-off run 10). The machine's disk filled for several minutes during the call, from work beside it, so the top's run was started again by hand with the same command on the same build, and the project's checks ran after it with `make -k signoff-checks`. They passed except the floorplan check, on the outline and the datapath band's cut (70.4%), which are pending rows. The figures below are from these runs unless a row names another.
 
 **RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test, and each is shown equal to the frozen function. The tracking unit's admission and write position were restructured at commit c914878 for placed timing (`tests/track_equiv/run.sh`). The bank select of each stream was split along the SRAM row and the counter read chained along the partition row at commits 529b303 and 3f8dd7e, for the datapath band's cut (`tests/rtl_equiv/run.sh`).
 
