@@ -396,6 +396,8 @@ The top's stages are make targets of ``flow/impost_igr/impost_igr.mk``, which th
      - scan-aware clock tree and timing repair at both corners (``4_cts.odb``)
    * - ``impost_igr_hold_report``
      - the tree step's hold checks before repair and its hold buffers, by endpoint group (``reports/hold``)
+   * - ``impost_igr_grt_hold_report``
+     - the same for global route, reproduced on ``4_cts.odb``, with the change of each check from the placement estimate (``reports/hold``)
    * - ``impost_igr_grt``
      - global route with repair (``5_1_grt.odb``)
    * - ``impost_igr_route``

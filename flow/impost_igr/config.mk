@@ -71,5 +71,9 @@ export SKIP_REPORT_METRICS = 1
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
+# The router's repair options, read by the tree step, global route and the ECO step, mend hold only where
+# a check is under its margin. The ECO step's repair on the routed parasitics gives the last margin.
+export REPAIR_OPTIONS_TCL = $(IMPOST_IGR_ROOT)/tools/repair_options.tcl
+
 # clock tree, routing and finishing
 include $(IMPOST_IGR_FLOW)/post_place.mk

@@ -115,7 +115,10 @@ foreach buffer $memory_buffers {
 }
 unset_case_analysis [get_ports test_mode]
 
-if { $setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $unbuffered] && ![llength $early_memories] } {
+# Hold is mended here on the router's parasitics, where the tree steps mend only checks under their own
+# margin. The clock nets still move by about 10 ps in detailed routing and in these rounds.
+set hold_margin 10
+if { $setup >= 0 && $hold >= $hold_margin && $electrical == 0 && ![llength $unbuffered] && ![llength $early_memories] } {
   file copy -force $::env(IGR_TOP_RESULTS)/$in.odb $::env(IGR_TOP_RESULTS)/$out.odb
   file copy -force $::env(ECO)/$in.spef $::env(ECO)/$out.spef
   write_sdc $::env(IGR_TOP_RESULTS)/$out.sdc
@@ -224,9 +227,9 @@ foreach buffer $early_memories {
 }
 unset_case_analysis [get_ports test_mode]
 repair_design
-# a round that meets timing only mends slew, since each hold repair pads narrow ends anew
-if { $setup < 0 || $hold < 0 } {
-  repair_timing -setup_margin 0 -hold_margin 4
+if { $setup < 0 || $hold < $hold_margin } {
+  source $::env(REPAIR_OPTIONS_TCL)
+  repair_timing -setup_margin 0 -hold_margin $hold_margin
   # the hold buffers come after the slew repair, and some drive long nets into the partitions' pins
   repair_design
 }

@@ -136,10 +136,12 @@ impost_igr: impost_igr_cut impost_igr_ir impost_igr_picture impost_igr_final imp
 # clock tree, routing and finishing, each from the last stage's database
 $(IGR_TOP_STAMPS)/cts_setup: FORCE
 	$(call igr_top_stamp,$(IGR_TOP_SDC) $(IGR_TOP_FLOW)/shift_merge.sdc $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
+	  $(IGR_TOP_ROOT)/tools/repair_options.tcl \
 	  $(addprefix $(IGR_TOP_FLOW)/,config.mk post_place.mk parasitics.tcl pre_cts.tcl post_cts.tcl scan_order.tcl stage_report.tcl))
 
 $(IGR_TOP_STAMPS)/grt_setup: FORCE
-	$(call igr_top_stamp,$(addprefix $(IGR_TOP_FLOW)/,config.mk post_place.mk fastroute.tcl post_global_route.tcl stage_report.tcl shift_merge.sdc))
+	$(call igr_top_stamp,$(IGR_TOP_ROOT)/tools/repair_options.tcl \
+	  $(addprefix $(IGR_TOP_FLOW)/,config.mk post_place.mk fastroute.tcl post_global_route.tcl stage_report.tcl shift_merge.sdc))
 
 $(IGR_TOP_STAMPS)/route_setup: FORCE
 	$(call igr_top_stamp,$(IGR_TOP_FLOW)/config.mk $(IGR_TOP_FLOW)/post_place.mk)
@@ -164,6 +166,7 @@ $(IGR_TOP_BUILD)/route.done: $(IGR_TOP_BUILD)/grt.done $(IGR_TOP_STAMPS)/route_s
 # router's patches
 IGR_TOP_ECO = $(IGR_TOP_BUILD)/eco
 IGR_TOP_ECO_ENV = $(IGR_TOP_SCRIPT_ENV) IMPOST_IGR_ROOT=$(IGR_TOP_ROOT) IMPOST_IGR_FLOW=$(IGR_TOP_FLOW) \
+  REPAIR_OPTIONS_TCL=$(IGR_TOP_ROOT)/tools/repair_options.tcl \
   IMPOST_IGR_FLOW_SDC=$(abspath $(IGR_TOP_SDC)) ECO=$(IGR_TOP_ECO) RCX_RULES=$(IGR_TOP_ASAP7)/rcx_patterns.rules \
   DONT_USE="$(FLOW_DONT_USE)" LEFS="$(strip $(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF))" \
   SLOW_LIBS="$(strip $(ASAP7_SLOW_LIBS) $(TOP_MACRO_LIBS) $(IGR_TOP_LANE_LIB))" \
@@ -171,6 +174,7 @@ IGR_TOP_ECO_ENV = $(IGR_TOP_SCRIPT_ENV) IMPOST_IGR_ROOT=$(IGR_TOP_ROOT) IMPOST_I
 
 $(IGR_TOP_STAMPS)/eco_setup: FORCE
 	$(call igr_top_stamp,$(IGR_TOP_SDC) $(IGR_TOP_FLOW)/shift_merge.sdc $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
+	  $(IGR_TOP_ROOT)/tools/repair_options.tcl \
 	  $(addprefix $(IGR_TOP_FLOW)/,eco.tcl eco_extract.tcl stage_report.tcl parasitics.tcl fastroute.tcl))
 
 $(IGR_TOP_BUILD)/eco.done: $(IGR_TOP_BUILD)/route.done $(IGR_TOP_STAMPS)/eco_setup
@@ -180,21 +184,43 @@ $(IGR_TOP_BUILD)/eco.done: $(IGR_TOP_BUILD)/route.done $(IGR_TOP_STAMPS)/eco_set
 	$(IGR_TOP_ECO_ENV) IN=5_4_eco OUT=6_1_fill $(call layout_script,$(IGR_TOP_FLOW)/eco.tcl,$(IGR_TOP_ECO)/eco_5_4_eco.log)
 	touch $@
 
-# hold repair of the tree step by endpoint group: the checks under the repair margin (HOLD_SLACK_MARGIN in
-# config.mk) on the database that repair starts from, then the hold buffers of the finished step traced
-# to their endpoints
+# Hold repair by endpoint group, at the tree step and at global route: the checks under the repair margin
+# on the database that repair starts from, then the hold buffers of the finished step traced to their
+# endpoints. Global route is reproduced on the tree step's database in a scratch session, which must
+# insert as many hold buffers as the flow's log gives. The scratch sessions read the libraries in the
+# stock flow's order, so that their repairs choose cells as the flow does.
 IGR_TOP_HOLD = $(IGR_TOP_BUILD)/reports/hold
-IGR_TOP_HOLD_MARGIN = 10
-igr_top_hold = $(IGR_TOP_ECO_ENV) HOLD_REPORTS=$(IGR_TOP_HOLD) HOLD_MARGIN=$(IGR_TOP_HOLD_MARGIN) HOLD_PHASE=$(1) \
-  HOLD_DB=$(IGR_TOP_RESULTS)/$(2).odb $(call layout_script,$(IGR_TOP_FLOW)/hold_report.tcl,$(IGR_TOP_HOLD)/$(1).log)
+igr_top_margin = $(shell sed -n 's/^export $(1)_SLACK_MARGIN *= *//p' $(IGR_TOP_FLOW)/config.mk)
+igr_top_flow_libs = $(foreach vt,R L SL,$(addprefix $(IGR_TOP_ASAP7)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(if $(filter FF,$(1)),SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib, \
+  SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)))
+igr_top_hold = $(IGR_TOP_ECO_ENV) HOLD_REPORTS=$(IGR_TOP_HOLD) HOLD_STAGE=$(1) HOLD_PHASE=$(2) \
+  HOLD_MARGIN=$(call igr_top_margin,HOLD) SETUP_MARGIN=$(call igr_top_margin,SETUP) \
+  SLOW_LIBS="$(strip $(call igr_top_flow_libs,SS) $(TOP_MACRO_LIBS) $(IGR_TOP_LANE_LIB))" \
+  FAST_LIBS="$(strip $(call igr_top_flow_libs,FF) $(TOP_MACRO_LIBS) $(IGR_TOP_LANE_VIEWS)/igr_lane_fast.lib)" \
+  HOLD_DB=$(IGR_TOP_RESULTS)/$(3).odb HOLD_SDC=$(IGR_TOP_RESULTS)/$(3).sdc \
+  HOLD_FLOW_LOG=$(IGR_TOP_WORK)/logs/asap7/impost_igr/base/5_1_grt.log \
+  $(call layout_script,$(IGR_TOP_FLOW)/hold_report.tcl,$(IGR_TOP_HOLD)/$(1)_$(2).log)
 
-$(IGR_TOP_HOLD)/hold_summary.txt: $(IGR_TOP_BUILD)/cts.done $(IGR_TOP_FLOW)/hold_report.tcl
+$(IGR_TOP_HOLD)/cts_summary.txt: $(IGR_TOP_BUILD)/cts.done $(IGR_TOP_FLOW)/hold_report.tcl \
+  $(IGR_TOP_RESULTS)/4_1_pre_repair.odb $(IGR_TOP_RESULTS)/4_1_cts.odb
 	mkdir -p $(@D)
-	$(call igr_top_hold,violations,4_1_pre_repair)
-	$(call igr_top_hold,buffers,4_1_cts)
+	$(call igr_top_hold,cts,violations,4_1_pre_repair)
+	$(call igr_top_hold,cts,buffers,4_1_cts)
+	$(call igr_top_hold,cts,order,4_1_pre_repair)
 
-.PHONY: impost_igr_hold_report
-impost_igr_hold_report: $(IGR_TOP_HOLD)/hold_summary.txt
+$(IGR_TOP_HOLD)/grt_summary.txt: $(IGR_TOP_BUILD)/grt.done $(IGR_TOP_FLOW)/hold_report.tcl \
+  $(IGR_TOP_RESULTS)/4_cts.odb $(IGR_TOP_RESULTS)/4_cts.sdc $(IGR_TOP_RESULTS)/5_1_grt.odb
+	mkdir -p $(@D)
+	$(call igr_top_hold,grt,violations,4_cts)
+	$(call igr_top_hold,grt,shift,4_cts)
+	$(call igr_top_hold,grt,buffers,5_1_grt)
+	$(call igr_top_hold,grt,order,4_cts)
+
+.PHONY: impost_igr_hold_report impost_igr_grt_hold_report
+impost_igr_hold_report: $(IGR_TOP_HOLD)/cts_summary.txt
+impost_igr_grt_hold_report: $(IGR_TOP_HOLD)/grt_summary.txt
 
 IGR_TOP_FINAL = $(IGR_TOP_BUILD)/final
 

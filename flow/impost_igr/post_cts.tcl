@@ -591,6 +591,7 @@ repair_design_helper
 
 # the database that timing repair starts from, read by the hold report
 write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+source $::env(REPAIR_OPTIONS_TCL)
 repair_timing_helper
 
 # Every input port drives a buffer of its own, which sign-off asks of each port. The repairs may have

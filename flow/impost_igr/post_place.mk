@@ -9,4 +9,5 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
   -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # global route, judged by its report before detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(REPAIR_OPTIONS_TCL)
 export POST_GLOBAL_ROUTE_TCL = $(IMPOST_IGR_FLOW)/post_global_route.tcl
