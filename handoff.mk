@@ -1,6 +1,6 @@
 # hand-off views of both levels
 
-.PHONY: handoff handoff-views handoff-compare gray-bus-report
+.PHONY: handoff handoff-views handoff-compare handoff-levels gray-bus-report
 
 HANDOFF = build/handoff
 HANDOFF_LANE = $(HANDOFF)/igr_lane
@@ -15,22 +15,36 @@ HANDOFF_TOP_RESULTS = $(call handoff_relative,$(IGR_TOP_RESULTS))
 HANDOFF_TOP_DONE = $(IGR_TOP_BUILD)/final.done
 HANDOFF_LANE_VIEWS = $(call handoff_relative,$(IGR_TOP_LANE_VIEWS))
 
-# top views, a session per corner
+# Each level's hand-off view takes its functional clocks' arcs from the view written with the functional
+# case analysis and the arcs of scan_clk from the view written with the test pins free.
+HANDOFF_VIEWS = $(HANDOFF_WORK)/views
+handoff_merge = $(PYTHON) scripts/merge_views.py --func $(1)_func_$(3).lib --free $(1)_$(3).lib \
+  --library-name $(2)_$(3) --out $(HANDOFF_VIEWS)/$(2)_$(3).lib > $(HANDOFF_VIEWS)/merge_$(2)_$(3).log \
+  || { cat $(HANDOFF_VIEWS)/merge_$(2)_$(3).log; exit 1; }
+
+$(HANDOFF_WORK)/igr_lane.done: $(LANE_STAMPS)/abstract.done scripts/merge_views.py
+	mkdir -p $(HANDOFF_VIEWS)
+	$(foreach corner,slow typical fast,$(call handoff_merge,$(LANE_ABSTRACT)/igr_lane,igr_lane,$(corner)) &&) true
+	touch $@
+
+# top views, a session per corner, on the partition's hand-off views
 HANDOFF_TOP_VIEWS = $(HANDOFF_WORK)/impost_igr
 HANDOFF_TOP_LEFS = $(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF)
 handoff_top_view = mkdir -p $(HANDOFF_TOP_VIEWS) && IGR_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) IMPOST_IGR_ROOT=$(CURDIR) \
   OUT=$(HANDOFF_TOP_VIEWS) CORNER_NAME=$(1) LEFS="$(strip $(HANDOFF_TOP_LEFS))" \
-  LIBS="$(strip $(2) $(TOP_MACRO_LIBS) $(HANDOFF_LANE_VIEWS)/igr_lane_$(1).lib)" \
+  LIBS="$(strip $(2) $(TOP_MACRO_LIBS) $(HANDOFF_VIEWS)/igr_lane_$(1).lib)" \
   $(call layout_script,flow/impost_igr/abstract.tcl,$(HANDOFF_TOP_VIEWS)/abstract_$(1).log)
 
-$(HANDOFF_WORK)/impost_igr.sha: $(HANDOFF_TOP_DONE) $(LANE_STAMPS)/abstract.done FORCE
+$(HANDOFF_WORK)/impost_igr.sha: $(HANDOFF_TOP_DONE) $(HANDOFF_WORK)/igr_lane.done FORCE
 	$(call stamp,$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef flow/impost_igr/abstract.tcl \
-	  constraints/impost_igr.func.sdc tools/tools.mk $(foreach corner,slow typical fast,$(HANDOFF_LANE_VIEWS)/igr_lane_$(corner).lib))
+	  constraints/impost_igr.func.sdc tools/tools.mk scripts/merge_views.py \
+	  $(foreach corner,slow typical fast,$(HANDOFF_VIEWS)/igr_lane_$(corner).lib))
 
 $(HANDOFF_WORK)/impost_igr.done: $(HANDOFF_WORK)/impost_igr.sha
 	$(call handoff_top_view,slow,$(ASAP7_SLOW_LIBS))
 	$(call handoff_top_view,typical,$(ASAP7_TYPICAL_LIBS))
 	$(call handoff_top_view,fast,$(ASAP7_FAST_LIBS))
+	$(foreach corner,slow typical fast,$(call handoff_merge,$(HANDOFF_TOP_VIEWS)/impost_igr,impost_igr,$(corner)) &&) true
 	touch $@
 
 # every file of the hand-off under its level's name
@@ -50,7 +64,7 @@ $(HANDOFF_WORK)/copy.done: $(HANDOFF_WORK)/impost_igr.done $(LANE_STAMPS)/final.
 	$(call handoff_copy,$(LANE_FINAL)/igr_lane.gds,$(HANDOFF_LANE),igr_lane.gds)
 	$(call handoff_copy,$(LANE_FINAL)/igr_lane.v,$(HANDOFF_LANE),igr_lane.v)
 	$(call handoff_copy,$(LANE_ABSTRACT)/igr_lane.lef,$(HANDOFF_LANE),igr_lane.lef)
-	$(foreach corner,slow typical fast,$(call handoff_copy,$(LANE_ABSTRACT)/igr_lane_$(corner).lib,$(HANDOFF_LANE),igr_lane_$(corner).lib) &&) true
+	$(foreach corner,slow typical fast,$(call handoff_copy,$(HANDOFF_VIEWS)/igr_lane_$(corner).lib,$(HANDOFF_LANE),igr_lane_$(corner).lib) &&) true
 	$(foreach corner,slow fast,$(call handoff_copy,$(LANE_FINAL)/igr_lane.spef,$(HANDOFF_LANE),igr_lane_$(corner).spef) &&) true
 	$(foreach mode,func shift,$(call handoff_copy,constraints/igr_lane.$(mode).sdc,$(HANDOFF_LANE),igr_lane.$(mode).sdc) &&) true
 	$(call handoff_copy,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP),impost_igr.odb)
@@ -58,7 +72,7 @@ $(HANDOFF_WORK)/copy.done: $(HANDOFF_WORK)/impost_igr.done $(LANE_STAMPS)/final.
 	$(call handoff_copy,$(IGR_TOP_FINAL)/impost_igr.gds,$(HANDOFF_TOP),impost_igr.gds)
 	$(call handoff_copy,$(IGR_TOP_FINAL)/impost_igr.v,$(HANDOFF_TOP),impost_igr.v)
 	$(call handoff_copy,$(HANDOFF_TOP_VIEWS)/impost_igr.lef,$(HANDOFF_TOP),impost_igr.lef)
-	$(foreach corner,slow typical fast,$(call handoff_copy,$(HANDOFF_TOP_VIEWS)/impost_igr_$(corner).lib,$(HANDOFF_TOP),impost_igr_$(corner).lib) &&) true
+	$(foreach corner,slow typical fast,$(call handoff_copy,$(HANDOFF_VIEWS)/impost_igr_$(corner).lib,$(HANDOFF_TOP),impost_igr_$(corner).lib) &&) true
 	$(foreach corner,slow fast,$(call handoff_copy,$(IGR_TOP_FINAL)/impost_igr.spef,$(HANDOFF_TOP),impost_igr_$(corner).spef) &&) true
 	$(foreach mode,func shift,$(call handoff_copy,constraints/impost_igr.$(mode).sdc,$(HANDOFF_TOP),impost_igr.$(mode).sdc) &&) true
 	touch $@
@@ -104,11 +118,29 @@ $(HANDOFF_COMPARE)/report.txt: $(HANDOFF_WORK)/impost_igr.done $(LANE_STAMPS)/fi
 	mkdir -p $(@D)
 	$(PYTHON) scripts/model_compare.py --lane-netlist $(LANE_FINAL)/igr_lane.v --lane-spef $(LANE_FINAL)/igr_lane.spef \
 	  --top-netlist $(IGR_TOP_FINAL)/impost_igr.v --top-spef $(IGR_TOP_FINAL)/impost_igr.spef \
-	  --model-lib '$(HANDOFF_TOP_VIEWS)/impost_igr_{corner}.lib' --log-dir $(@D) --rst $(@D)/table.rst > $@.new \
+	  --model-lib '$(HANDOFF_VIEWS)/impost_igr_{corner}.lib' --log-dir $(@D) --rst $(@D)/table.rst > $@.new \
 	  || { tail -5 $@.new; mv $@.new $@.failed; exit 1; }
 	mv $@.new $@
 
 handoff-compare: $(HANDOFF_COMPARE)/report.txt
+
+# the same comparison by level: the partition's view against the partition, the top's netlist with the
+# partitions' views against flat timing, and the top's view against that netlist
+HANDOFF_LEVELS = $(HANDOFF_WORK)/levels
+HANDOFF_LEVEL_INPUTS = --lane-netlist $(LANE_FINAL)/igr_lane.v --lane-spef $(LANE_FINAL)/igr_lane.spef \
+  --top-netlist $(IGR_TOP_FINAL)/impost_igr.v --top-spef $(IGR_TOP_FINAL)/impost_igr.spef
+handoff_level = mkdir -p $(HANDOFF_LEVELS)/$(1) && $(PYTHON) scripts/model_compare.py $(HANDOFF_LEVEL_INPUTS) $(2) \
+  --log-dir $(HANDOFF_LEVELS)/$(1) --rst $(HANDOFF_LEVELS)/$(1)/table.rst > $(HANDOFF_LEVELS)/$(1)/report.txt \
+  || status=1; tail -2 $(HANDOFF_LEVELS)/$(1)/report.txt
+
+handoff-levels: $(HANDOFF_WORK)/impost_igr.done $(LANE_STAMPS)/final.done scripts/model_compare.py \
+    scripts/model_compare.tcl scripts/flat_timing.tcl scripts/sta_common.tcl
+	status=0; \
+	$(call handoff_level,lane,--level lane --model-lib '$(HANDOFF_VIEWS)/igr_lane_{corner}.lib'); \
+	$(call handoff_level,hier,--subject hier --lane-lib '$(HANDOFF_VIEWS)/igr_lane_{corner}.lib'); \
+	$(call handoff_level,top,--reference hier --lane-lib '$(HANDOFF_VIEWS)/igr_lane_{corner}.lib' \
+	  --model-lib '$(HANDOFF_VIEWS)/impost_igr_{corner}.lib'); \
+	exit $$status
 
 # the manifest names every file with its sum, the stamps of the stages that made it and the checkout
 HANDOFF_TOP_STAMPS = $(addprefix $(call handoff_relative,$(IGR_TOP_STAMPS))/,floorplan_inputs floorplan_setup \

@@ -29,7 +29,8 @@ def wrapper(netlist, module, name):
 
 
 def measure(args, environment, kind, corner, name):
-    lines = run_sta(args, "model_compare.tcl", corner, dict(environment, KIND=kind), f"compare_{name}")
+    environment = dict(environment, KIND=kind, LEVEL=args.level, REPORT_PORTS=" ".join(args.report))
+    lines = run_sta(args, "model_compare.tcl", corner, environment, f"compare_{name}")
     slacks = {}
     done = False
     for line in lines:
@@ -53,37 +54,74 @@ def group_of(port):
     return re.sub(r"^out\d", "out<h>", name)
 
 
+def corner_file(pattern, corner, what):
+    path = Path(pattern.format(corner=corner))
+    if not path.is_file():
+        sys.exit(f"error: missing {what} {path}")
+    return str(path.resolve())
+
+
 def main():
-    parser = argparse.ArgumentParser(description="the top's Liberty view against flat timing, port by port")
+    parser = argparse.ArgumentParser(description="a level's Liberty view, or the top's netlist with the partitions' "
+                                                 "views, against flat timing or that netlist, port by port")
     level_arguments(parser)
-    parser.add_argument("--model-lib", required=True, help="view of a corner, with {corner}")
+    parser.add_argument("--level", choices=("top", "lane"), default="top",
+                        help="lane times the partition alone from --lane-netlist and --lane-spef")
+    parser.add_argument("--subject", choices=("view", "hier"), default="view",
+                        help="hier is the top's netlist and SPEF with the partitions' views (--lane-lib)")
+    parser.add_argument("--reference", choices=("flat", "hier"), default="flat")
+    parser.add_argument("--model-lib", help="view of a corner, with {corner}")
+    parser.add_argument("--lane-lib", help="the partitions' view of a corner, with {corner}, for hier")
+    parser.add_argument("--report", nargs="+", default=[], metavar="PORT:CHECK",
+                        help="prints the worst path of these ports in each session's log, such as hsel:setup")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
     parser.add_argument("--rst", help="writes the table as reStructuredText")
     args = parser.parse_args()
-    if not args.top_netlist:
+    if args.subject == args.reference:
+        sys.exit("error: the subject and the reference are the same")
+    if args.level == "top" and not args.top_netlist:
         sys.exit("error: --top-netlist and --top-spef are needed")
+    if args.level == "lane" and "hier" in (args.subject, args.reference):
+        sys.exit("error: hier is a form of the top")
+    if args.subject == "view" and not args.model_lib:
+        sys.exit("error: --model-lib is needed")
+    if "hier" in (args.subject, args.reference) and not args.lane_lib:
+        sys.exit("error: --lane-lib is needed")
+    for item in args.report:
+        if not re.fullmatch(r"[\w\[\]$]+:(setup|hold)", item):
+            sys.exit(f"error: --report takes PORT:setup or PORT:hold, not {item}")
     environment = level_environment(args)
+    if args.level == "lane":
+        environment.update(TOP_NETLIST="", TOP_SPEF="")
+    module = args.top_module if args.level == "top" else args.lane_module
+    netlist = args.top_netlist if args.level == "top" else args.lane_netlist
+    subject_name = "view" if args.subject == "view" else "hier"
 
     problems = []
     rows = []
     with tempfile.TemporaryDirectory() as folder:
         wrapper_path = Path(folder, "model_top.v")
-        wrapper_path.write_text(wrapper(args.top_netlist, args.top_module, "model_top"))
+        wrapper_path.write_text(wrapper(netlist, module, "model_top"))
         environment.update(WRAPPER=str(wrapper_path), WRAPPER_MODULE="model_top")
         for corner in args.corners:
-            model_lib = Path(args.model_lib.format(corner=corner))
-            if not model_lib.is_file():
-                sys.exit(f"error: missing view {model_lib}")
-            flat = measure(args, environment, "flat", corner, "flat")
-            model = measure(args, dict(environment, MODEL_LIB=str(model_lib.resolve())), "model", corner, "view")
-            derated = measure(args, dict(environment, MODEL_LIB=str(model_lib.resolve()), DERATE="1"), "model",
-                              corner, "view_derated")
+            if "hier" in (args.subject, args.reference):
+                environment["LANE_LIB"] = corner_file(args.lane_lib, corner, "partition view")
+            flat = measure(args, environment, args.reference, corner, args.reference)
+            if args.subject == "view":
+                model_environment = dict(environment, MODEL_LIB=corner_file(args.model_lib, corner, "view"))
+                model = measure(args, model_environment, "model", corner, "view")
+                derated = measure(args, dict(model_environment, DERATE="1"), "model", corner, "view_derated")
+            else:
+                # the top's netlist is derated as a whole, so it has a single form
+                model = measure(args, environment, "hier", corner, "hier")
+                derated = model
             if not flat or not model:
-                problems.append(f"{corner}: no port paths ({len(flat)} flat, {len(model)} in the view)")
+                problems.append(f"{corner}: no port paths ({len(flat)} in {args.reference}, "
+                                f"{len(model)} in {subject_name})")
             for port, check in sorted(set(flat) - set(model)):
-                problems.append(f"{corner}: {port} {check} is timed flat only")
+                problems.append(f"{corner}: {port} {check} is timed in {args.reference} only")
             for port, check in sorted(set(model) - set(flat)):
-                problems.append(f"{corner}: {port} {check} is timed in the view only")
+                problems.append(f"{corner}: {port} {check} is timed in {subject_name} only")
             if set(derated) != set(model):
                 problems.append(f"{corner}: the derated view times other ports than the view")
             groups = defaultdict(list)
@@ -100,16 +138,18 @@ def main():
 
     # the chip derates the view's arcs, so the derated view is the one held to the tolerance
     misses = [row for row in rows if max(abs(row[8]), abs(row[9])) > args.tolerance]
-    print(f"{'corner':7} {'ports':20} {'check':5} {'count':>5} {'flat':>8} {'view':>8} "
-          f"{'view less flat':>15} {'derated less flat':>18}  furthest port")
+    reference = args.reference
+    print(f"{'corner':7} {'ports':20} {'check':5} {'count':>5} {reference:>8} {subject_name:>8} "
+          f"{subject_name + ' less ' + reference:>15} {'derated less ' + reference:>18}  furthest port")
     for row in rows:
         corner, group, check, count, flat_worst, model_worst, low, high, derated_low, derated_high, port = row
         print(f"{corner:7} {group:20} {check:5} {count:5d} {flat_worst:8.1f} {model_worst:8.1f} "
               f"{low:7.1f} {high:7.1f} {derated_low:9.1f} {derated_high:8.1f}  {port}")
     if args.rst:
         table = [".. list-table::", "   :header-rows: 1", ""]
-        header = ("corner", "ports", "check", "count", "flat worst slack (ps)", "view worst slack (ps)",
-                  "view less flat (ps)", "derated view less flat (ps)")
+        header = ("corner", "ports", "check", "count", f"{reference} worst slack (ps)",
+                  f"{subject_name} worst slack (ps)", f"{subject_name} less {reference} (ps)",
+                  f"derated {subject_name} less {reference} (ps)")
         table += [f"   * - {header[0]}"] + [f"     - {cell}" for cell in header[1:]]
         for corner, group, check, count, flat_worst, model_worst, low, high, derated_low, derated_high, _ in rows:
             cells = (corner, f"``{group}``", check, str(count), f"{flat_worst:.1f}", f"{model_worst:.1f}",
@@ -120,7 +160,7 @@ def main():
         print(f"problem: {problem}")
     print(f"tolerance {args.tolerance:.1f} ps: {len(misses)} of {len(rows)} rows outside")
     failed = bool(problems or misses or not rows)
-    print("view against flat: FAIL" if failed else "view against flat: PASS")
+    print(f"{subject_name} against {reference}: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 
 

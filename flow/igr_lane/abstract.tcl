@@ -38,3 +38,12 @@ read_spef $::env(RESULTS)/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name igr_lane_$corner $::env(OUT)/igr_lane_$corner.lib.new
 publish igr_lane_$corner.lib
+
+# functional arcs, for the hand-off view
+# The lane clock mux has arcs for each state of its side pins. With test_mode and scan_clk free, the early
+# clock takes the fastest of them, one that the functional mode never selects, so both are held as the
+# functional constraints hold them. scan_en selects no clock and stays free.
+delete_clock [get_clocks scan_clk]
+set_case_analysis 0 [get_ports {test_mode scan_clk}]
+write_timing_model -library_name igr_lane_func_$corner $::env(OUT)/igr_lane_func_$corner.lib.new
+publish igr_lane_func_$corner.lib

@@ -87,3 +87,12 @@ read_spef $::env(IGR_TOP_RESULTS)/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name impost_igr_$corner $out/impost_igr_$corner.lib.new
 file rename -force $out/impost_igr_$corner.lib.new $out/impost_igr_$corner.lib
+
+# functional arcs, for the hand-off view
+# The core, hclk and lane clock muxes have arcs for each state of their side pins. With test_mode and
+# scan_clk free, the early clock takes the fastest of them, one that the functional mode never selects,
+# so both are held as the functional constraints hold them. scan_en selects no clock and stays free.
+delete_clock [get_clocks scan_clk]
+set_case_analysis 0 [get_ports {test_mode scan_clk}]
+write_timing_model -library_name impost_igr_func_$corner $out/impost_igr_func_$corner.lib.new
+file rename -force $out/impost_igr_func_$corner.lib.new $out/impost_igr_func_$corner.lib
