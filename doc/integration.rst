@@ -3,7 +3,7 @@ Integration notes
 
 IMPOST-IGR is one of the identical lane groups of the switch die. It is delivered as a hardened block, ``impost_igr``, which holds eight lane partitions (``igr_lane``, placed as ``u_lane0`` to ``u_lane7``), 16 ``fakeram7_64x256`` and 24 ``fakeregfile_32x46`` macros. This section gives what the chip needs to place, connect, clock, power, time and test the block. The derivation of the floorplan's numbers is given in the top-level floorplan document.
 
-Unless a table or sentence names another run, the figures below are those of the top's final layout, routing run 10 (impost_igr_route_10, flow of commit 9a70876), and of the partition's sign-off run igr_lane_signoff_17, which is the partition placed in routing run 10. The project's flat reports name routing run 10 when they were run on its final netlists and parasitics. The static drop, the power and the sign-off result are those of the release's sign-off runs, impost_igr_signoff_10 and igr_lane_signoff_18, on the same layouts.
+Unless a table or sentence names another run, the figures below are those of the top's final layout, routing run 11 (impost_igr_route_11, flow of commit f9d7ac3), and of the partition's sign-off run igr_lane_signoff_17, which is the partition placed in routing run 11. Routing run 11 keeps the floorplan, placement and clock tree of routing run 10 and changes only its hold repair. The project's flat reports name routing run 11 when they were run on its final netlists and parasitics. The static drop, the power and the sign-off result are those of the release's sign-off runs, impost_igr_signoff_11 and igr_lane_signoff_19, on the same layouts.
 
 Views
 -----
@@ -34,7 +34,7 @@ Views
    * - ``gray_bus_report.rst``
      - delay and spread of every Gray bus, flat at both corners (see Clock-domain crossings)
 
-Each timing view is written in a layout-tool session that loads only its own corner, from the functional constraints without ``set_driving_cell``. A session with several corners loaded gives the fast view the slow clock-to-output, which hides hold misses at the level above, and a driving cell on the clock ports is counted into every arc. The view's setup and hold checks hold the block's derates, but its clock-to-output arcs are nominal, so the chip's timing must derate the view's arcs as it derates its own cells (5% early and late in the block's constraints). One view serves both modes. The test pins are left free and ``scan_clk`` has arcs of its own, so the chip applies ``test_mode``, ``scan_en`` and the held clocks of each mode by case analysis, as the constraints do.
+Each timing view is written in a layout-tool session that loads only its own corner, from the functional constraints without ``set_driving_cell``. A session with several corners loaded gives the fast view the slow clock-to-output, which hides hold misses at the level above, and a driving cell on the clock ports is counted into every arc. The view's setup and hold checks hold the block's derates, but its clock-to-output arcs are nominal, so the chip's timing must derate the view's arcs as it derates its own cells (5% early and late in the block's constraints). One view serves both modes. Every clock of both levels enters through a clock mux whose Liberty arcs depend on the state of its side pins, so the arcs of the functional clocks are written in a session with ``test_mode`` and ``scan_clk`` held at 0, as the functional constraints hold them, and the arcs of ``scan_clk`` in a session with the test pins free. ``scripts/merge_views.py`` joins the two into the hand-off view of each level and corner. The chip applies ``test_mode``, ``scan_en`` and the held clocks of each mode by case analysis, as the constraints do.
 
 The kit's extraction rules hold a single process model, so the slow and fast SPEF files are the same extraction of the routed layout. The constraints source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` places each port budget at the mean arrival of the clock at the block's registers (see Port timing). A chip flow without that helper must put the arrival in by hand.
 
@@ -133,7 +133,7 @@ Clocks
 
 Every clock is asynchronous to every other. The cap on the core insertion keeps the block balanced with its neighbouring lane groups, and the chip balances its ``core_clk`` tree against the insertion below.
 
-The project's flat clock report reads the final netlists and parasitics of both levels together, with a ``BUFx4_ASAP7_75t_R`` on each clock port, and gives the latest rising arrival at a register or memory clock pin and the spread of those arrivals (routing run 10).
+The project's flat clock report reads the final netlists and parasitics of both levels together, with a ``BUFx4_ASAP7_75t_R`` on each clock port, and gives the latest rising arrival at a register or memory clock pin and the spread of those arrivals (routing run 11).
 
 .. list-table::
    :header-rows: 1
@@ -146,13 +146,13 @@ The project's flat clock report reads the final netlists and parasitics of both 
    * - ``core_clk``
      - slow
      - 25,925
-     - 525.0 ps
-     - 73.0 ps
+     - 525.8 ps
+     - 71.9 ps
    * - ``core_clk``
      - fast
      - 25,925
-     - 337.9 ps
-     - 60.7 ps
+     - 338.0 ps
+     - 59.8 ps
    * - ``lane<i>_clk``, each lane
      - slow
      - 2,373
@@ -166,15 +166,15 @@ The project's flat clock report reads the final netlists and parasitics of both 
    * - ``hclk``
      - slow
      - 4,774
-     - 431.4 ps
-     - 34.5 ps
+     - 433.2 ps
+     - 35.0 ps
    * - ``hclk``
      - fast
      - 4,774
-     - 281.3 ps
-     - 24.5 ps
+     - 281.9 ps
+     - 24.1 ps
 
-The timing view carries the insertion on each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which give the earliest and the latest arrival at the block's register and macro clock pins as a function of the slew at the pin. The setup, hold and clock-to-output arcs of the ports already hold the tree, so a tool that reads the view times the ports correctly without them, and uses them to balance the chip's tree. The values below are the rising arrivals at a slew of 0 ps and at the table's largest slew, 320 ps (hand-off views of routing run 10). The flat report does not cover ``scan_clk``, whose insertion is given by the view alone.
+The timing view carries the insertion on each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which give the earliest and the latest arrival at the block's register and macro clock pins as a function of the slew at the pin. The setup, hold and clock-to-output arcs of the ports already hold the tree, so a tool that reads the view times the ports correctly without them, and uses them to balance the chip's tree. The values below are the rising arrivals at a slew of 0 ps and at the table's largest slew, 320 ps (hand-off views of routing run 11). The flat report does not cover ``scan_clk``, whose insertion is given by the view alone.
 
 .. list-table::
    :header-rows: 1
@@ -185,36 +185,36 @@ The timing view carries the insertion on each clock pin as ``min_clock_tree_path
      - max_clock_tree_path
    * - ``core_clk``
      - slow
-     - 411.8 to 441.5 ps
-     - 520.5 to 551.2 ps
+     - 425.9 to 456.0 ps
+     - 521.1 to 551.7 ps
    * - ``core_clk``
      - typical
-     - 317.4 to 337.2 ps
-     - 402.8 to 423.2 ps
+     - 328.4 to 348.6 ps
+     - 402.9 to 423.3 ps
    * - ``core_clk``
      - fast
-     - 254.9 to 267.7 ps
-     - 336.5 to 350.0 ps
+     - 263.5 to 276.6 ps
+     - 336.4 to 349.9 ps
    * - ``lane<i>_clk``
      - slow
-     - 160.3 to 192.7 ps
-     - 197.7 to 229.9 ps
+     - 173.8 to 206.0 ps
+     - 195.4 to 227.7 ps
    * - ``lane<i>_clk``
      - fast
-     - 96.0 to 110.4 ps
-     - 120.3 to 134.6 ps
+     - 104.3 to 118.6 ps
+     - 118.8 to 133.1 ps
    * - ``hclk``
      - slow
-     - 359.9 to 389.7 ps
-     - 427.1 to 457.8 ps
+     - 372.8 to 403.0 ps
+     - 428.6 to 459.2 ps
    * - ``hclk``
      - fast
-     - 235.2 to 248.0 ps
-     - 279.9 to 293.4 ps
+     - 243.8 to 256.9 ps
+     - 280.4 to 293.9 ps
    * - ``scan_clk``
      - slow
-     - 763.5 to 796.8 ps
-     - 921.7 to 955.0 ps
+     - 723.6 to 756.9 ps
+     - 911.1 to 944.4 ps
 
 In shift mode every tree, the partitions' included, takes ``scan_clk`` through the clock mux at its root, and the branches of ``scan_clk`` are delayed in layout so that every tree's registers are clocked together. ``test_mode`` must not change while any clock runs.
 
@@ -265,7 +265,7 @@ In the functional mode the scan inputs are false paths to the functional clocks,
 Clock-domain crossings
 ----------------------
 
-Every crossing between clocks is bounded to 800 ps from its launch register's clock pin, with no hold check. The Gray buses also spread by at most 150 ps between their bits at both corners. There are 88 of them: each partition's elastic-buffer write and read pointers (4 bits each, between ``lane<i>_clk`` and ``core_clk``), the partitions' five error counters (32 bits each, ``lane<i>_clk`` into ``hclk``) and the four counters of each of the eight port units (32 bits each, ``core_clk`` into ``hclk``). ``make gray-bus-report`` writes each bus with its launch and first synchronizer flops, its worst delay and its spread at both corners. In routing run 10 the worst delay was 197.6 ps (lane 0's BIP counter and unit 6's cut counter, slow), the worst spread was 79.7 ps (unit 3's packet counter, slow), and all 88 buses met both limits at both corners (project Gray-bus report, routing run 10).
+Every crossing between clocks is bounded to 800 ps from its launch register's clock pin, with no hold check. The Gray buses also spread by at most 150 ps between their bits at both corners. There are 88 of them: each partition's elastic-buffer write and read pointers (4 bits each, between ``lane<i>_clk`` and ``core_clk``), the partitions' five error counters (32 bits each, ``lane<i>_clk`` into ``hclk``) and the four counters of each of the eight port units (32 bits each, ``core_clk`` into ``hclk``). ``make gray-bus-report`` writes each bus with its launch and first synchronizer flops, its worst delay and its spread at both corners. In routing run 11 the worst delay was 180.9 ps (lane 1's BIP counter, slow), the worst spread was 77.7 ps (unit 3's packet counter, slow), and all 88 buses met both limits at both corners (project Gray-bus report, routing run 11).
 
 Hold views and memory models
 ----------------------------

@@ -171,7 +171,8 @@ What stays open
 - The checks that the partition's late lane clock sets stay about 3 ps tight after the fix (``lane_data``
   hold -3.1 ps, the Gray counters' setup -3.4 ps, slow corner). That remainder was not traced.
 - The arcs of ``scan_clk`` are still those of the free session, so the shift mode's early clock through
-  the muxes is as optimistic as the functional one was, and was not compared (``model_compare`` times
+  the muxes is as early as the functional one was (which made the functional checks tighter than the
+  block, by up to 15.4 ps), and was not compared (``model_compare`` times
   the functional mode only). A shift-mode view session, with the shift constraints' case analysis, would
   close it.
 - Clock reconvergence pessimism plays no part at the ports, since a port's launch or capture is the ideal
