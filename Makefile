@@ -174,10 +174,11 @@ picture-igr_lane-placed: $(LANE_STAMPS)/detail_place.done
 # views for the top, from the routed partition, each corner's in a session of its own
 LANE_ABSTRACT = $(LANE_WORK)/abstract
 lane_view = mkdir -p $(LANE_ABSTRACT) && $(LANE_SCRIPT_ENV) OUT=$(LANE_ABSTRACT) CORNER_NAME=$(1) LIBS="$(strip $(2))" \
+  VIEW_TIMING_TCL=$(CURDIR)/tools/view_timing.tcl \
   $(call layout_script,$(LANE_FLOW)/abstract.tcl,$(LANE_ABSTRACT)/abstract_$(1).log)
 
 $(eval $(call lane_stage,abstract,$(LANE_STAMPS)/final.done,$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef, \
-  $(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/parasitics.tcl constraints/igr_lane.func.sdc tools/tools.mk, \
+  $(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/parasitics.tcl constraints/igr_lane.func.sdc tools/tools.mk tools/view_timing.tcl, \
   $(call lane_view,slow,$(ASAP7_SLOW_LIBS)) && $(call lane_view,typical,$(ASAP7_TYPICAL_LIBS)) \
   && $(call lane_view,fast,$(ASAP7_FAST_LIBS))))
 

@@ -39,7 +39,9 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name igr_lane_$corner $::env(OUT)/igr_lane_$corner.lib.new
 publish igr_lane_$corner.lib
 
-# functional arcs, for the hand-off view
+# functional arcs, for the hand-off view, each gate input timed on its own as flat timing times it
+source $::env(VIEW_TIMING_TCL)
+
 # The lane clock mux has arcs for each state of its side pins. With test_mode and scan_clk free, the early
 # clock takes the fastest of them, one that the functional mode never selects, so both are held as the
 # functional constraints hold them. scan_en selects no clock and stays free.

@@ -85,6 +85,10 @@ read_spef $::env(IGR_TOP_RESULTS)/6_final.spef
 
 # no source latency in the model; the clock pins carry the tree from the port
 set_clock_latency -source 0 [all_clocks]
+
+# each input of a gate timed on its own, as flat timing times it
+source $::env(VIEW_TIMING_TCL)
+
 write_timing_model -library_name impost_igr_$corner $out/impost_igr_$corner.lib.new
 file rename -force $out/impost_igr_$corner.lib.new $out/impost_igr_$corner.lib
 
