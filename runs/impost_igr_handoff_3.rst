@@ -179,3 +179,160 @@ What stays open
   edge. The figures here include none, and the views carry none.
 - The typical views were written but not compared, since flat timing has no typical corner.
 - ``make handoff`` with these views on the release layout is the record of hand-off run 4.
+
+Hold at the inputs: gates whose inputs switch together
+------------------------------------------------------
+
+The three rows left open above were traced on the hand-off views that the scripts of bd35101 wrote from
+routing run 11 (the top's ``6_final.odb`` and ``6_final.spef``, with the partition of the clean clone's
+sign-off build). The comparison, run as ``make handoff-compare`` runs it, gives ``hready`` hold -8.5 ps
+and ``scan_out`` setup -5.1 ps at the slow corner and ``haddr`` hold -8.2 ps at the fast corner
+(``haddr[10]``), 3 of 86 rows outside 5 ps. Each worst path was printed by
+``scripts/model_compare.py --report`` in the timer of the project's checks, and in a layout-tool session
+set up as ``abstract.tcl`` sets up the functional view (``test_mode`` and ``scan_clk`` held at 0), given
+the comparison's port constraints (ideal edge, no uncertainty, no exceptions on the scan outputs), both
+with ``-fields {slew cap input_pins}`` and the clock path expanded.
+
+Cause
+~~~~~
+
+The layout tool times the inputs of a gate that carry one signal as switching together, and changes the
+gate's delay and output slew to suit. Flat timing takes each input's Liberty arc alone, as does OpenSTA,
+on which sign-off's timing is based. On hold the view gives its session's slack to 0.01 ps. Every clock
+mux has its functional clock on both ``B2`` and ``C2`` of the ``OA222x2``, so the late clock at the mux
+output is 2.9 ps (slow) and 1.8 ps (fast) later in the view's session than in flat timing. That accounts
+for the 1.8 to 3.7 ps by which the other hold checks at the top's inputs read tight. The rest of the two
+hold rows comes from one gate on each data path.
+
+- ``hready`` (slow) passes ``_119312_`` (``AO32x1``) on ``A1`` while ``A2`` and ``A3`` share a net. The
+  layout tool takes 5.3 ps off the early ``A1`` arc, at the same input slew (42.4 ps) and load (0.80 fF).
+- ``haddr[10]`` (fast) drives both ``A2`` and ``A3`` of ``_119192_`` (``AO32x1``). Switching together,
+  the falling edge takes 11.49 ps through the gate against 16.86 ps for the rising edge that flat timing
+  finds worst. The falling edge then ends at the register with a hold time of +0.73 ps against -8.99 ps.
+- ``scan_out[26]`` (slow) is launched through the core clock's mux, which makes the path 3.1 ps later
+  in the session. The partition's view and its boundary add 1.0 ps, and the derated view lies 1.1 ps
+  below its session (0.4 ps after the fix).
+
+The hold path of ``hready`` at the slow corner, flat timing first, then the view's session, then the same
+session with each input timed alone::
+
+   0.80   20.99   40.75  162.85 ^ _119312_/Y (AO32x1_ASAP7_75t_R)
+   2.32   24.65   35.69   49.25 ^ _115578_/Y (OA222x2_ASAP7_75t_SL)
+          31.51    3.48  434.46 ^ u_regs.dphase_word[7]$_DFFE_PP_/CLK (SDFHx3_ASAP7_75t_L)
+                         -90.56   slack (VIOLATED)
+
+   0.80   19.85   35.49  157.57 ^ _119312_/Y (AO32x1_ASAP7_75t_R)
+   2.32   23.60   38.58   52.15 ^ _115578_/Y (OA222x2_ASAP7_75t_SL)
+          31.46    3.48  437.28 ^ u_regs.dphase_word[7]$_DFFE_PP_/CLK (SDFHx3_ASAP7_75t_L)
+                         -99.09   slack (VIOLATED)
+
+   0.80   21.02   40.74  162.82 ^ _119312_/Y (AO32x1_ASAP7_75t_R)
+   2.32   22.92   35.69   49.25 ^ _115578_/Y (OA222x2_ASAP7_75t_SL)
+          31.46    3.48  434.23 ^ u_regs.dphase_word[7]$_DFFE_PP_/CLK (SDFHx3_ASAP7_75t_L)
+                         -90.35   slack (VIOLATED)
+
+The other stages agree. The input ports have a slew of 0 ps in both timers, since neither
+has a driving cell or an input transition. The two read byte-identical SPEF files, and every wire delay
+agrees to 0.01 ps. Gates with one input agree to 0.02 ps at equal input slew. With each input timed
+alone the mux still puts a different slew on its output (22.92 ps in the layout tool against 24.65 ps
+flat, late side, slow corner), which moves the first tree buffer by 0.36 ps and leaves the 0.2 ps that
+the last column shows. The hold time of the same edge agrees to 0.01 ps (-6.66 and -6.67 ps at
+``dphase_word[7]``). Both carry 0.95 and 1.05 on cells and wires, both load the outputs with 4 fF, and
+clock reconvergence pessimism is 0 ps on every side. Run 1's finding is therefore confirmed on this
+layout, with its cause. The two timers differ by 1.8 to 8.5 ps on hold at the top's own inputs (the
+AHB-Lite inputs and ``out<h>_ready``), all of it but 0.5 ps at gates whose inputs switch together.
+
+Fix
+~~~
+
+The top's view session now times each input on its own before it writes either view. The setting is
+the layout tool's own, so it is kept in ``tools/view_timing.tcl``, and ``abstract.tcl`` sources it
+through ``VIEW_TIMING_TCL``, which ``handoff.mk`` sets and stamps (commits afca670 and a727a3a). The slow and fast views were rewritten
+from the same database, a session per corner at 4 threads, merged by ``scripts/merge_views.py`` and
+compared as ``handoff.mk`` compares them. The abstract and ``m7_stripes.txt`` are byte for byte those of
+the delivered build.
+
+Slack in ps, the view derated as the comparison derates it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port and check
+     - flat timing
+     - session, as before
+     - session, inputs alone
+     - view before
+     - view after
+   * - ``hready`` hold, slow
+     - -90.56
+     - -99.09
+     - -90.35
+     - -99.09
+     - -90.35
+   * - ``hsel`` hold, slow
+     - -64.09
+     - -67.31
+     - -63.89
+     - -67.31
+     - -63.89
+   * - ``haddr[10]`` hold, fast
+     - -85.00
+     - -93.17
+     - -85.03
+     - -93.17
+     - -85.03
+   * - ``scan_out[26]`` setup, slow
+     - 99.87
+     - 95.84
+     - 98.92
+     - 94.72
+     - 98.49
+
+The top's view against flat timing, over every port group (view less flat, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - slow
+     - fast
+     - rows outside 5 ps
+   * - before (bd35101)
+     - -8.5 to +0.9
+     - -8.2 to +1.6
+     - 3 of 86
+   * - after
+     - -4.1 to +1.4
+     - -2.7 to +3.5
+     - 0 of 86
+
+At the slow corner ``hready`` hold moves from -8.5 to +0.2 ps and ``scan_out`` setup from -5.1 to -4.1 ps
+(now ``scan_out[9]``). At the fast corner ``haddr`` hold moves from -8.2 to 0.0 ps. Hold at the AHB-Lite
+inputs and at ``out<h>_ready`` now agrees within 0.5 ps at both corners.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Setup at the AHB-Lite inputs and at ``out<h>_ready`` now reads 0.6 to 1.2 ps (slow) and 0.2 to 0.6 ps
+  (fast) looser than flat timing, on the unsafe side, where it read -0.4 to +0.6 ps and -0.7 to +0.3 ps
+  before. The two timers give the mux the same early delay (28.71 ps for ``hsel`` at the slow corner) but
+  carry a different slew onto its output (16.23 ps flat, 19.79 ps in the layout tool), and the first tree
+  buffer is 0.95 ps slower for it. The joint switching had offset this before. It was not traced further.
+- ``scan_out`` setup at the fast corner reads up to 3.5 ps looser than flat timing (``scan_out[18]``),
+  against 1.6 ps before. The top's netlist with the partitions' views gives +4.3 ps for the same port
+  against flat timing, so the difference lies at the partition's boundary, and the mux term had hidden
+  part of it. At ``scan_out[26]`` (slow) the partition's view and the top's wire from its pin arrive 2.5
+  ps later than flat timing's path through the partition. Neither was traced further.
+- The partition's views carried the joint switching at its lane mux in this section's figures, the
+  likely source of ``lane<i>_data`` hold at -2.5 ps and ``lane<i>_rst_n`` recovery at -2.7 ps (slow) in
+  the top's view. A probe rewrote the partition's views in a separate build folder with each input timed
+  alone. Against the routed partition (``--level lane``) the range went from -3.4 to +0.4 ps to -0.3 to
+  +1.1 ps (slow) and from -2.1 to +0.1 ps to -0.2 to +0.4 ps (fast). The partition's session now applies
+  the setting after it has written the combined views that the top's layout flow reads, which stay byte
+  for byte the same, so its hand-off view is timed this way too. Hand-off run 4 measures both levels'
+  new views together.
+- The arcs of ``scan_clk`` in the top's view are now timed with each input alone too, and are still not
+  compared.
+- The typical views were not rewritten. The view checks and ``make handoff`` were not rerun on the new
+  views, and sign-off was not run. That sign-off agrees with flat timing here rests on its timer being
+  OpenSTA-based, since OpenSTA has no joint switching.
