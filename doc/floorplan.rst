@@ -315,6 +315,8 @@ The top's chains are stitched by location after global placement and ordered aga
 
 The tree is built of LVT buffers from BUFx12 up, in clusters of at most 32 sinks and 30 um, with clock wires estimated on M5.
 
+Hold is repaired only where a check is under the 10 ps margin: at the tree step on the placement estimate, at global route on its parasitics and, once the block is routed, in the ECO step on the extracted parasitics. The last repair gives the margin at sign-off, because the clock arrivals still move after global route (routing run 11: 2,225, 1,722 and 50 hold buffers, flat hold +10.2 ps at the fast corner).
+
 .. list-table::
    :header-rows: 1
 
@@ -323,12 +325,12 @@ The tree is built of LVT buffers from BUFx12 up, in clusters of at most 32 sinks
      - skew
      - limits
    * - ``core_clk``, slow
-     - 525.0 ps
-     - 73.0 ps
+     - 525.8 ps
+     - 71.9 ps
      - 600 ps, 100 ps
    * - ``core_clk``, fast
-     - 337.9 ps
-     - 60.7 ps
+     - 338.0 ps
+     - 59.8 ps
      - 600 ps, 100 ps
    * - ``lane<i>_clk``, slow
      - 200.3 to 200.7 ps
@@ -339,7 +341,7 @@ The tree is built of LVT buffers from BUFx12 up, in clusters of at most 32 sinks
      - 5.5 ps
      - 350 ps, 80 ps
 
-The figures are the latest rising arrival from the port and the spread of the arrivals over every register clock pin, the partitions' flops included, from the project's flat clock report on the final netlists and parasitics of both levels in routing run 10.
+The figures are the latest rising arrival from the port and the spread of the arrivals over every register clock pin, the partitions' flops included, from the project's flat clock report on the final netlists and parasitics of both levels in routing run 11.
 
 Placement steering
 ------------------
