@@ -34,7 +34,7 @@ Views
    * - ``gray_bus_report.rst``
      - delay and spread of every Gray bus, flat at both corners (see Clock-domain crossings)
 
-Each timing view is written in a layout-tool session that loads only its own corner, from the functional constraints without ``set_driving_cell``. A session with several corners loaded gives the fast view the slow clock-to-output, which hides hold misses at the level above, and a driving cell on the clock ports is counted into every arc. The view's setup and hold checks hold the block's derates, but its clock-to-output arcs are nominal, so the chip's timing must derate the view's arcs as it derates its own cells (5% early and late in the block's constraints). One view serves both modes. Every clock of both levels enters through a clock mux whose Liberty arcs depend on the state of its side pins, so the arcs of the functional clocks are written in a session with ``test_mode`` and ``scan_clk`` held at 0, as the functional constraints hold them, and the arcs of ``scan_clk`` in a session with the test pins free. ``scripts/merge_views.py`` joins the two into the hand-off view of each level and corner. The chip applies ``test_mode``, ``scan_en`` and the held clocks of each mode by case analysis, as the constraints do.
+Each timing view is written in a layout-tool session that loads only its own corner, from the functional constraints without ``set_driving_cell``. A session with several corners loaded gives the fast view the slow clock-to-output, which hides hold misses at the level above, and a driving cell on the clock ports is counted into every arc. The view's setup and hold checks hold the block's derates, but its clock-to-output arcs are nominal, so the chip's timing must derate the view's arcs as it derates its own cells (5% early and late in the block's constraints). One view serves both modes. Every clock of both levels enters through a clock mux whose Liberty arcs depend on the state of its side pins, so the arcs of the functional clocks are written in a session with ``test_mode`` and ``scan_clk`` held at 0, as the functional constraints hold them, and the arcs of ``scan_clk`` in a session with the test pins free. ``scripts/merge_views.py`` joins the two into the hand-off view of each level and corner. Each gate input is timed on its own, as flat timing and sign-off time it. Against flat timing of the routed block, the top's view lies within -2.4 to +3.5 ps on every port group at both corners (hand-off run 4). The chip applies ``test_mode``, ``scan_en`` and the held clocks of each mode by case analysis, as the constraints do.
 
 The kit's extraction rules hold a single process model, so the slow and fast SPEF files are the same extraction of the routed layout. The constraints source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` places each port budget at the mean arrival of the clock at the block's registers (see Port timing). A chip flow without that helper must put the arrival in by hand.
 
@@ -95,19 +95,19 @@ The static drop limit of 3% per rail is shared out as 2% at the top and 1% insid
      - 2%
      - 1.78% (12.4 mV)
      - 0.22%
-     - impost_igr_signoff_10
+     - impost_igr_signoff_11
    * - top, VSS
      - 2%
      - 1.84% (12.9 mV)
      - 0.16%
-     - impost_igr_signoff_10
+     - impost_igr_signoff_11
    * - partition
      - 1%
      - 0.39%
      - 0.61%
-     - igr_lane_signoff_18
+     - igr_lane_signoff_19
 
-Sign-off draws the power from its workload: 426.3 mW for the block, of which 361.0 mW in the memories and 6.16 mW in each partition (impost_igr_signoff_10). The memories draw more there than the 6 mW and 1.5 mW of the requirements, and the grid is sized for the workload's figures.
+Sign-off draws the power from its workload: 425.9 mW for the block, of which 361.0 mW in the memories and 6.16 mW in each partition (impost_igr_signoff_11). The memories draw more there than the 6 mW and 1.5 mW of the requirements, and the grid is sized for the workload's figures.
 
 Clocks
 ------
@@ -298,7 +298,7 @@ The block has 40 scan chains, stitched in layout, with ``scan_in[39:0]`` and ``s
      - the top's ``hclk`` registers
      - 2,199 and 2,573
 
-The lengths are from the project's chain trace of the final netlists of routing run 10 and igr_lane_signoff_17 (49,479 scan flops). The longest chain, chain 37 with 4,193 flops, sets the shift time of 41.9 us at 100 MHz. ASAP7's scan flop has an inverted output only, so a chain may invert its data, and the trace gives the polarity of each. The project's scan flush shifted a random stream through every chain of the routed netlists of routing run 8 with no wrong bit. It has not been run on the netlists of routing run 10.
+The lengths are from the project's chain trace of the final netlists of routing run 10 and igr_lane_signoff_17 (49,479 scan flops). The longest chain, chain 37 with 4,193 flops, sets the shift time of 41.9 us at 100 MHz. ASAP7's scan flop has an inverted output only, so a chain may invert its data, and the trace gives the polarity of each. The lengths were read again on routing run 11, whose chains are those of routing run 10. The project's scan flush shifted a random stream through every chain of the routed netlists of routing run 11 with no wrong bit, at seeds 1 and 2 (project checks of impost_igr_signoff_11).
 
 Resets and configuration
 ------------------------
@@ -330,12 +330,12 @@ The AHB-Lite bus must drive ``hready`` high at least once while ``hresetn`` is l
 Known limitations
 -----------------
 
-* The top is not signed off. Sign-off run impost_igr_signoff_10 passed every check but the outline goals (area and aspect), which are open items.
+* The top is not signed off. Sign-off run impost_igr_signoff_11 reads SIGNOFF OPEN: every check passed but the outline goals (area and aspect), which are open items.
 * The outline of 690 x 232.47 um (160,404 um2, aspect 2.97) misses the specification's goals of at most 140,000 um2 and an aspect of 3.7 to 4.3. Outlines of about 4:1 were placed and taken into routing, and none of them routed (runs impost_igr_outline_1 to 6).
-* The static drop at the top is 1.84% on VSS against 2% (impost_igr_signoff_10), so the top leaves 0.16% of its share.
-* The top needs about 11,000 hold buffers, 4,691 from the tree step and 6,381 from global route (routing run 10, hold report impost_igr_hold_3), down from 30,315 in routing run 8. 2,709 of the tree step's buffers end at endpoints that met the 10 ps hold margin before repair, and the global-route buffers have not been traced to their endpoints.
+* The static drop at the top is 1.84% on VSS against 2% (impost_igr_signoff_11), so the top leaves 0.16% of its share.
+* The top's hold margin at the fast corner is small. The ECO step repairs hold to 10 ps on the routed parasitics, and the project's flat timing reads +10.2 ps (routing run 11), but sign-off reads +4.9 ps at a memory input (``u_land1.g_bank[2].u_bank.u_ram0/wd_in[71]``, impost_igr_signoff_11). The hold buffers number 3,997 (2,225 at the tree step, 1,722 at global route and 50 in the ECO step).
 * The latency bound of 11 cycles is met from the last word of a row to leave its partition. Counted from a word's last block on its own lane, 118 of 6,319 words of the odd-size case take 12 or 13 cycles (latency test on commit 8a5bf8a).
 * The datapath band's worst cut is 70.4% of its tracks at placement against the specification's 70% (routing run 10). The router finished with no violation.
-* The top's timing view, derated by 5% as the chip will derate it, differs from flat timing of the routed block by more than the tolerance of 5 ps on 49 of the 86 rows of port groups (hand-off views of routing run 10). Every row outside is tighter than the block. 46 of them are checks that the view's early clock sets (setup at the inputs and resets, hold at the outputs), by up to 15.4 ps at the slow corner and 11.5 ps at the fast corner. The other three (``hready`` hold and ``scan_out`` setup at the slow corner, ``haddr`` hold at the fast corner) are tighter by up to 8.4 ps. One scan output (``scan_out[9]``, setup) reads 1.2 ps looser at the fast corner. The view also times the scan ports against the functional clocks, because it leaves out exceptions given with ``-through`` or ``-to``.
+* The top's timing view, derated by 5% as the chip will derate it, lies within 5 ps of flat timing of the routed block on all 86 port groups (hand-off run 4). ``scan_out`` setup at the fast corner reads up to 3.5 ps looser than flat timing, which is the unsafe side, from the partitions' boundary. The arcs of ``scan_clk`` come from a session with the test pins free and were not compared. The view also times the scan ports against the functional clocks, because it leaves out exceptions given with ``-through`` or ``-to``.
 * The slow and fast SPEF files hold the same extraction, since the kit's extraction rules have one process model.
 * The memories have a typical view alone, derated by 10% at every corner.

@@ -1,7 +1,14 @@
-Release notes, IMPOST-IGR 1.0
+Release notes, IMPOST-IGR 1.1
 =============================
 
-IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Release 1.0 delivers the block ``impost_igr`` with its eight ``igr_lane`` partitions as hardened layout, together with the views, constraints and reports that chip integration needs. The release is tagged ``v1.0``. Its layout is that of routing run 10, built and judged by ``make signoff`` in a clean clone of commit 9a70876; the release commit adds to that commit only documents, run records, a corrected pending row and the placement-stage utilization range of CI's floorplan check (a settings key that the floorplan script does not use, and a check option whose default is unchanged), so it builds the same layout. The figures of the release are those of the README's table of targets and results, which names the run behind each of them.
+IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Release 1.1 delivers the block ``impost_igr`` with its eight ``igr_lane`` partitions as hardened layout, together with the views, constraints and reports that chip integration needs. The release is tagged ``v1.1``. Its layout is that of routing run 11, built and judged by ``make signoff`` in a clean clone of commit b8d9199. The release commit adds to that commit documents, run records and the timing fix of the hand-off views (each gate input timed on its own, hand-off run 3), which changes only the views written for chip integration: the partition's views that the top's layout is built on stay byte for byte the same, so the release builds the same layout. The figures of the release are those of the README's table of targets and results, which names the run behind each of them.
+
+Changes from 1.0
+----------------
+
+* The top's hold repair mends only the checks under its margin at the tree step and global route, and the ECO step repairs hold to a 10 ps margin on the routed parasitics. Hold buffers fell from 11,072 to 3,997 (routing run 11, hold report 4), with flat hold at +10.2 ps at the fast corner. RTL, floorplan, placement and clock tree are those of 1.0.
+* The timing views of both levels are written with every clock mux held in its functional state for the functional clocks' arcs, and with each gate input timed on its own. The top's view against flat timing went from 49 port groups outside 5 ps to 0 of 86 (hand-off runs 3 and 4).
+* The Gray-bus report, the integration notes and the README's table come from routing run 11 and its sign-off runs.
 
 Contents
 --------
@@ -58,9 +65,9 @@ The release is built from a clean checkout of its commit on a machine with the t
 Sign-off status
 ---------------
 
-``make signoff`` in a clean clone of commit 9a70876 gave the partition SIGNOFF PASS (igr_lane_signoff_18), and the partition's release run (``signoff run signoff/igr_lane.toml --release``) passed. The top gave SIGNOFF FAIL (impost_igr_signoff_10): every check passed except ``goals``, which failed on the outline's area and aspect. Both are open items. The aspect's pending row did not name the goal's item, so that miss read as unlisted in the run; the release commit corrects the row. The top's release run was not made, since a whole top run takes about two and a half hours and its bars admit no open item. The block is not signed off.
+``make signoff`` in a clean clone of commit b8d9199 gave the partition SIGNOFF PASS (igr_lane_signoff_19), and the partition's release run (``signoff run signoff/igr_lane.toml --release``, in a clean clone of 50dbfb6) passed. The top gave SIGNOFF OPEN (impost_igr_signoff_11): every check passed except ``goals``, which is open on the outline's area and aspect, both listed as pending. The top's release run was not made, since a whole top run takes over two hours and its bars admit no open item. The block is not signed off.
 
 Open items
 ----------
 
-The open items of the release are listed in the README under Open items, and those of the floorplan in the top-level floorplan document under Open items. The integration notes list the limitations that concern the chip under Known limitations. The agreement of the top's timing view with flat timing is recorded in the run record impost_igr_handoff_2.
+The open items of the release are listed in the README under Open items, and those of the floorplan in the top-level floorplan document under Open items. The integration notes list the limitations that concern the chip under Known limitations. The agreement of the timing views with flat timing is recorded in the run records impost_igr_handoff_3 and impost_igr_handoff_4.

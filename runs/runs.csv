@@ -64,3 +64,9 @@ impost_igr_handoff_2,impost_igr,handoff,not_read,not_read,not_read,not_read,not_
 igr_lane_signoff_18,igr_lane,signoff,0.1072,0.0,0.0113,0,0,1786.5,10643,make signoff in a clean clone at 9a70876; SIGNOFF PASS (and the release run PASS)
 impost_igr_signoff_10,impost_igr,signoff,0.0494,0.0,0.0114,0,0,21478.9,135077,make signoff in a clean clone at 9a70876 on routing run 10; SIGNOFF FAIL on goals only (outline area and aspect; the aspect's pending row was keyed without its item)
 impost_igr_signoff_10b,impost_igr,signoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,--only bench placement goals levels on the same build with the corrected pending row; PARTIAL with both outline goals open
+impost_igr_hold_4,impost_igr,5_1_grt,0.0206,0.0,0.0101,5915 tracks after repair,not_routed,20831.5,126199,hold report of routing run 10 (global route's 6381 hold buffers traced) and the repair without padding from routing run 10's placement (2225 + 1722 hold buffers)
+impost_igr_route_11,impost_igr,6_final,0.0356,0.0,0.0102,0,0,20859.5,126487,flow of f9d7ac3 from routing run 10's placement; 3997 hold buffers; final DEF netlist and SPEF equal the clean clone's at b8d9199
+impost_igr_handoff_3,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,hand-off views traced by level on routing runs 10 and 11; clock muxes held and each gate input alone; view against flat 49 -> 0 of 86 rows outside 5 ps
+igr_lane_signoff_19,igr_lane,signoff,0.1072,0.0,0.0113,0,0,1786.5,10643,make signoff in a clean clone at b8d9199; SIGNOFF PASS (release run at 50dbfb6 PASS)
+impost_igr_signoff_11,impost_igr,signoff,0.0478,0.0,0.0049,0,0,20908.0,127596,make signoff in a clean clone at b8d9199 on routing run 11; SIGNOFF OPEN (goals: outline area and aspect pending)
+impost_igr_handoff_4,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,hand-off views of routing run 11 in a clean clone at 50dbfb6; views and manifest PASS; view against flat 0 of 86 rows outside 5 ps
