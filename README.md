@@ -55,7 +55,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | latency, aligned lanes | 11 cycles | 11 from the row's last word; from a word's own lane 13, 118 of 6,319 odd-size words over 11 | latency test in the project's checks of impost_igr_signoff_11 |
 | M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, routing run 10 (same outline and stripes) |
 | top timing view against flat timing, every port, both corners | within a few ps (5 ps) | 0 of 86 port groups outside 5 ps, -2.4 to +3.5 ps (49 of 86 in release 1.0); each level's view also within 5 ps of its own reference | impost_igr_handoff_4 (runs 3 and 4 trace and fix the clock muxes' and joint inputs' arcs) |
-| CI | about 20 minutes | 13 min 1 s, PASS (fresh clone of 50dbfb6, empty home; later commits change documents and records only) | CI run of 50dbfb6 |
+| CI | about 20 minutes | 15 min 31 s, PASS (fresh clone of the tag v1.1, empty home); 13 min 1 s on 50dbfb6 | CI runs of v1.1 and 50dbfb6 |
 
 ## Open items
 
