@@ -315,7 +315,7 @@ The top's chains are stitched by location after global placement and ordered aga
 
 The tree is built of LVT buffers from BUFx12 up, in clusters of at most 32 sinks and 30 um, with clock wires estimated on M5.
 
-Hold is repaired only where a check is under the 10 ps margin: at the tree step on the placement estimate, at global route on its parasitics and, once the block is routed, in the ECO step on the extracted parasitics. The last repair gives the margin at sign-off, because the clock arrivals still move after global route (routing run 11: 2,225, 1,722 and 50 hold buffers, flat hold +10.2 ps at the fast corner).
+Hold is repaired only where a check is under the 10 ps margin: at the tree step on the placement estimate, at global route on its parasitics and, once the block is routed, in the ECO step on the extracted parasitics. The last repair gives the margin at sign-off, because hold still moves by about 10 ps in detailed routing and the ECO step's reroute, for a cause not yet traced (routing run 11: 2,225, 1,722 and 50 hold buffers, flat hold +10.2 ps at the fast corner).
 
 .. list-table::
    :header-rows: 1

@@ -174,7 +174,7 @@ The project's flat clock report reads the final netlists and parasitics of both 
      - 281.9 ps
      - 24.1 ps
 
-The timing view carries the insertion on each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which give the earliest and the latest arrival at the block's register and macro clock pins as a function of the slew at the pin. The setup, hold and clock-to-output arcs of the ports already hold the tree, so a tool that reads the view times the ports correctly without them, and uses them to balance the chip's tree. The values below are the rising arrivals at a slew of 0 ps and at the table's largest slew, 320 ps (hand-off views of routing run 11). The flat report does not cover ``scan_clk``, whose insertion is given by the view alone.
+The timing view carries the insertion on each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which give the earliest and the latest arrival at the block's register and macro clock pins as a function of the slew at the pin. The setup, hold and clock-to-output arcs of the ports already hold the tree, so a tool that reads the view times the ports correctly without them, and uses them to balance the chip's tree. The values below are the rising arrivals at a slew of 0 ps and at the table's largest slew, 320 ps (hand-off views of routing run 11, hand-off run 4). The flat report does not cover ``scan_clk``, whose insertion is given by the view alone.
 
 .. list-table::
    :header-rows: 1
@@ -185,35 +185,35 @@ The timing view carries the insertion on each clock pin as ``min_clock_tree_path
      - max_clock_tree_path
    * - ``core_clk``
      - slow
-     - 425.9 to 456.0 ps
-     - 521.1 to 551.7 ps
+     - 426.5 to 456.6 ps
+     - 518.1 to 547.8 ps
    * - ``core_clk``
      - typical
-     - 328.4 to 348.6 ps
-     - 402.9 to 423.3 ps
+     - 328.8 to 348.9 ps
+     - 400.8 to 420.5 ps
    * - ``core_clk``
      - fast
-     - 263.5 to 276.6 ps
-     - 336.4 to 349.9 ps
+     - 263.8 to 276.9 ps
+     - 334.6 to 347.5 ps
    * - ``lane<i>_clk``
      - slow
-     - 173.8 to 206.0 ps
-     - 195.4 to 227.7 ps
+     - 174.5 to 206.8 ps
+     - 192.5 to 224.7 ps
    * - ``lane<i>_clk``
      - fast
-     - 104.3 to 118.6 ps
-     - 118.8 to 133.1 ps
+     - 104.5 to 118.9 ps
+     - 117.0 to 131.2 ps
    * - ``hclk``
      - slow
-     - 372.8 to 403.0 ps
-     - 428.6 to 459.2 ps
+     - 373.5 to 403.6 ps
+     - 425.7 to 455.4 ps
    * - ``hclk``
      - fast
-     - 243.8 to 256.9 ps
-     - 280.4 to 293.9 ps
+     - 244.1 to 257.2 ps
+     - 278.6 to 291.5 ps
    * - ``scan_clk``
      - slow
-     - 723.6 to 756.9 ps
+     - 728.8 to 762.1 ps
      - 911.1 to 944.4 ps
 
 In shift mode every tree, the partitions' included, takes ``scan_clk`` through the clock mux at its root, and the branches of ``scan_clk`` are delayed in layout so that every tree's registers are clocked together. ``test_mode`` must not change while any clock runs.

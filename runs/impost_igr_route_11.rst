@@ -10,8 +10,8 @@ Cause
 
 The hold report of global route (run impost_igr_hold_4) found that the router's hold repair pads endpoints
 that already meet the margin. That padding took 5,706 of global route's 6,381 hold buffers and most of the
-tree step's, and it was also the only margin left for the hold that detailed routing takes from the
-clock nets. Without it and without a repair after routing, flat timing read +0.4 ps of core_clk hold at
+tree step's, and it was also the only margin left for the hold that detailed routing and the ECO
+step take. Without it and without a repair after routing, flat timing read +0.4 ps of core_clk hold at
 the fast corner.
 
 Changes
@@ -73,7 +73,9 @@ Result
      - 200.3 to 200.7 / 5.4 ps
 
 The flat timing and clock figures are the project's own reports on this run's final netlist and
-parasitics with the partition of igr_lane_signoff_18. Sign-off's figures are in the record of its run.
+parasitics with the partition of igr_lane_signoff_18. The ``hclk`` figures of the integration notes (433.2 / 35.0 ps
+slow, 281.9 / 24.1 ps fast) are the ``clock hclk`` lines of ``scripts/clock_report.tcl`` run alone on
+the same files, since ``clock_report.py`` prints only the clocks that have limits. Sign-off's figures are in the record of its run.
 
 What stays open
 ---------------

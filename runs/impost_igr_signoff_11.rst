@@ -79,7 +79,8 @@ The worst hold check is at a memory input at the fast corner, in both modes::
 The flow's ECO step repaired hold to 10 ps, and the project's flat timing read +10.2 ps at the fast
 corner on the same netlists and parasitics; sign-off reads 5.3 ps less at this memory input. In run 10
 the two differed by 0.7 ps. Where sign-off's memory check parts from the flow's was not traced. The
-register-to-register hold checks read +27.3 ps at the slow corner and +16.7 ps at the typical one.
+worst hold checks at the slow and typical corners read +27.3 ps and +16.7 ps, both on a scan hop
+between two registers.
 
 The top's run took 2 hours 8 minutes at 10 threads; the timing audit of both modes took most of it.
 

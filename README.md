@@ -61,7 +61,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 
 - The outline is 690 x 232.47 um (160,404 um2, aspect 2.97) against the specification's goals of at most 140,000 um2 and 3.7 to 4.3. After the cut triage, outlines of about 4:1 were placed with the bank select split along the SRAM row and the counter chain: within both goals the band is at most about 48 um (54 um without an output band), and its worst cut still needed 96% to 97% of its tracks, with global route spilling into the strip under the partitions; 750 x 202.5 um (aspect 3.70, 151,875 um2) placed with its band at 87% of its tracks but did not converge in detailed routing in two runs (runs impost_igr_outline_1 to 6). The demand at the cut, 2,800 to 3,200 wires, is set by each half's 512-bit words (four realigned words, four bank write words and the read chain) and the lane buses. Both goals stand as pending rows.
 - The datapath band's worst cut is 70.4% of its tracks at placement against about 70% (routing runs 10 and 11, one placement), led by the reorder's words into the descramblers and decoders (739 wires) and the bank write words (632). It is a pending row of the floorplan check. The router finished with no violation.
-- Hold now takes 3,997 buffers. The router's hold repair had padded endpoints that already met the margin, which took 5,706 of global route's 6,381 buffers in routing run 10 and was the only margin left for the hold that detailed routing takes. The repair now mends only checks under the margin, and the ECO step repairs to a 10 ps margin on the routed parasitics (runs impost_igr_hold_4 and impost_igr_route_11). The margin at the end is that 10 ps (flat hold +10.2 ps against +12.1 ps before). Detailed routing and the ECO step's reroute take about 10 ps of hold, and the clock moves by about 15 ps between the placement estimate and global route; neither cause was traced.
+- Hold now takes 3,997 buffers. The router's hold repair had padded endpoints that already met the margin, which took 5,706 of global route's 6,381 buffers in routing run 10 and was the only margin left for the hold that detailed routing takes. The repair now mends only checks under the margin, and the ECO step repairs to a 10 ps margin on the routed parasitics (runs impost_igr_hold_4 and impost_igr_route_11). The flow ends at that 10 ps (flat hold +10.2 ps against +12.1 ps before), and sign-off reads +4.9 ps at a memory input (below). Detailed routing and the ECO step's reroute take about 10 ps of hold, and on the checks near the margin the skew grows by about 15 ps between the placement estimate and global route; neither cause was traced.
 - The top's release run (`signoff run --release`) was not made: a whole top run takes over two hours and one runs at a time, and the release bars would fail on the open outline goals.
 - Three of the top's 30 drawn mutants survive (sign-off run 11): the tracking unit's end-item term at the fourth place of unit 2 (`rtl/igr_track.sv:176`), which needs three invalid blocks ahead of a packet end in one row that the reorder never gives; a constant of unit 2's FIFO places in half 1 (`rtl/igr_land.sv:73`), which only clobbers an entry three or more behind the write position, and no run's narrow FIFO held more than one unread entry after a pop (an argument backed by a probe, not a proof); and the quiet time of a partition's configuration sender (`u_lane1.u_cfg_send.quiet`), which a sweep of 322 lane-reset timings did not expose. A second configuration word pending at the sender while the receiver re-acknowledges a stale word was not tried. The counter bit that needed 2^26 counts left the draw with the counter chain; no counter can be preset, so such a bit stays out of a bench's reach. The partition's one survivor is AM lock's overflow guard.
 - The case for survivor 4, a marker spacing below the minimum (`close_4x200` in `model_errors`), depends on a lag window one core cycle wide, which a change of partition or crossing latency can move; the case would still pass and stop catching the mutant. Lane 0 of half 0 never leads in it. The design finding behind it stands: an `AM_SPACING` below the specification's minimum is accepted, and a port can then align one marker interval off with no fault (see the specification, Deskew).
