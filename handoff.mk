@@ -30,14 +30,17 @@ $(HANDOFF_WORK)/igr_lane.done: $(LANE_STAMPS)/abstract.done scripts/merge_views.
 # top views, a session per corner, on the partition's hand-off views
 HANDOFF_TOP_VIEWS = $(HANDOFF_WORK)/impost_igr
 HANDOFF_TOP_LEFS = $(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF)
-handoff_top_view = mkdir -p $(HANDOFF_TOP_VIEWS) && IGR_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) IMPOST_IGR_ROOT=$(CURDIR) \
+# the top's parasitics are the final SPEF, OpenROAD's extraction of the final DEF
+HANDOFF_TOP_SPEF = $(call handoff_relative,$(IGR_TOP_FINAL))/impost_igr.spef
+handoff_top_view = mkdir -p $(HANDOFF_TOP_VIEWS) && IGR_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) TOP_SPEF=$(HANDOFF_TOP_SPEF) \
+  IMPOST_IGR_ROOT=$(CURDIR) \
   VIEW_TIMING_TCL=$(CURDIR)/tools/view_timing.tcl OUT=$(HANDOFF_TOP_VIEWS) CORNER_NAME=$(1) \
   LEFS="$(strip $(HANDOFF_TOP_LEFS))" \
   LIBS="$(strip $(2) $(TOP_MACRO_LIBS) $(HANDOFF_VIEWS)/igr_lane_$(1).lib)" \
   $(call layout_script,flow/impost_igr/abstract.tcl,$(HANDOFF_TOP_VIEWS)/abstract_$(1).log)
 
 $(HANDOFF_WORK)/impost_igr.sha: $(HANDOFF_TOP_DONE) $(HANDOFF_WORK)/igr_lane.done FORCE
-	$(call stamp,$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef flow/impost_igr/abstract.tcl \
+	$(call stamp,$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_SPEF) flow/impost_igr/abstract.tcl \
 	  constraints/impost_igr.func.sdc tools/tools.mk tools/view_timing.tcl scripts/merge_views.py \
 	  $(foreach corner,slow typical fast,$(HANDOFF_VIEWS)/igr_lane_$(corner).lib))
 

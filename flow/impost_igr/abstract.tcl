@@ -5,7 +5,7 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(IGR_TOP_RESULTS)/6_final.odb
-read_spef $::env(IGR_TOP_RESULTS)/6_final.spef
+read_spef $::env(TOP_SPEF)
 
 set corner $::env(CORNER_NAME)
 set out $::env(OUT)
@@ -81,7 +81,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_clk]
 create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
-read_spef $::env(IGR_TOP_RESULTS)/6_final.spef
+read_spef $::env(TOP_SPEF)
 
 # no source latency in the model; the clock pins carry the tree from the port
 set_clock_latency -source 0 [all_clocks]

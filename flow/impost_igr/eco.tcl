@@ -1,34 +1,5 @@
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-set in $::env(IN)
+source $::env(IMPOST_IGR_FLOW)/eco_session.tcl
 set out $::env(OUT)
-read_db $::env(IGR_TOP_RESULTS)/$in.odb
-read_spef $::env(ECO)/$in.spef
-
-# the layout's constraints, port delays from the mean arrival of the routed tree
-set ::clock_tree_built 1
-read_sdc $::env(IMPOST_IGR_FLOW_SDC)
-set_propagated_clock [all_clocks]
-# read again, since the constraints' set_load came after the first
-read_spef $::env(ECO)/$in.spef
-
-source $::env(IMPOST_IGR_FLOW)/stage_report.tcl
-set ::env(REPORTS_DIR) $::env(ECO)
-top_stage_report $in
-
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-set electrical [regexp -all {VIOLATED} $limits]
-puts [format "%s: setup %.1f ps, hold %.1f ps, %d electrical violations" $in $setup $hold $electrical]
 
 # Output ports whose driver is neither a buffer nor an inverter: timing repair removed the port buffers of
 # four of them in routing run 5, and sign-off's electrical check wants one between logic and each port.
@@ -115,12 +86,13 @@ foreach buffer $memory_buffers {
 }
 unset_case_analysis [get_ports test_mode]
 
-# Hold is mended here on the router's parasitics, where the tree steps mend only checks under their own
-# margin. The clock nets still move by about 10 ps in detailed routing and in these rounds.
+# Hold is mended here to 10 ps on OpenROAD's extraction of the routed database, where the tree steps mend
+# only checks under their own margin. The layout tool's own extraction read the worst memory input 8 ps
+# better than OpenROAD's (extraction record 1: 4.4 against 3.3 fF of wire on one net of that path), and
+# sign-off's figure followed OpenROAD's, so these rounds no longer read the layout tool's.
 set hold_margin 10
 if { $setup >= 0 && $hold >= $hold_margin && $electrical == 0 && ![llength $unbuffered] && ![llength $early_memories] } {
   file copy -force $::env(IGR_TOP_RESULTS)/$in.odb $::env(IGR_TOP_RESULTS)/$out.odb
-  file copy -force $::env(ECO)/$in.spef $::env(ECO)/$out.spef
   write_sdc $::env(IGR_TOP_RESULTS)/$out.sdc
   exit
 }
@@ -248,11 +220,7 @@ filler_placement $fillers
 check_placement
 global_connect
 
-# the database before extraction, which would drop the router's patches
+# the step's recipe extracts the written database in a session of its own (eco_def.tcl, then
+# scripts/rcx_extract.tcl) and reports it there
 write_db $::env(IGR_TOP_RESULTS)/$out.odb
 write_sdc $::env(IGR_TOP_RESULTS)/$out.sdc
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO)/$out.spef
-read_spef $::env(ECO)/$out.spef
-top_stage_report $out

@@ -147,7 +147,8 @@ $(IGR_TOP_STAMPS)/route_setup: FORCE
 	$(call igr_top_stamp,$(IGR_TOP_FLOW)/config.mk $(IGR_TOP_FLOW)/post_place.mk)
 
 $(IGR_TOP_STAMPS)/final_setup: FORCE
-	$(call igr_top_stamp,$(IGR_TOP_FLOW)/config.mk $(IGR_TOP_FLOW)/post_place.mk $(IGR_TOP_FLOW)/final_def.tcl $(IGR_TOP_LANE_GDS))
+	$(call igr_top_stamp,$(IGR_TOP_FLOW)/config.mk $(IGR_TOP_FLOW)/post_place.mk $(IGR_TOP_FLOW)/final_def.tcl $(IGR_TOP_LANE_GDS) \
+	  $(IGR_TOP_ROOT)/scripts/rcx_extract.tcl)
 
 $(IGR_TOP_BUILD)/cts.done: $(IGR_TOP_BUILD)/place.done $(IGR_TOP_STAMPS)/cts_setup
 	$(call flow_step,$(IGR_TOP_FLOW)/config.mk,$(IGR_TOP_FLOW_ARGS) do-4_1_cts do-4_cts)
@@ -162,26 +163,40 @@ $(IGR_TOP_BUILD)/route.done: $(IGR_TOP_BUILD)/grt.done $(IGR_TOP_STAMPS)/route_s
 	touch $@
 
 # repair on the extracted, routed database with incremental routing, in two rounds, the second on the
-# first one's extraction; extraction and repair take a session each, since extraction drops the
-# router's patches
+# first one's extraction. Each database is written as DEF and extracted by OpenROAD's extractor in a
+# session of its own (scripts/rcx_extract.tcl), which also gives the final SPEF: the layout tool's own
+# extraction read hold at a memory input 8 ps better (extraction record 1).
 IGR_TOP_ECO = $(IGR_TOP_BUILD)/eco
 IGR_TOP_ECO_ENV = $(IGR_TOP_SCRIPT_ENV) IMPOST_IGR_ROOT=$(IGR_TOP_ROOT) IMPOST_IGR_FLOW=$(IGR_TOP_FLOW) \
   REPAIR_OPTIONS_TCL=$(IGR_TOP_ROOT)/tools/repair_options.tcl \
-  IMPOST_IGR_FLOW_SDC=$(abspath $(IGR_TOP_SDC)) ECO=$(IGR_TOP_ECO) RCX_RULES=$(IGR_TOP_ASAP7)/rcx_patterns.rules \
+  IMPOST_IGR_FLOW_SDC=$(abspath $(IGR_TOP_SDC)) ECO=$(IGR_TOP_ECO) \
   DONT_USE="$(FLOW_DONT_USE)" LEFS="$(strip $(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF))" \
   SLOW_LIBS="$(strip $(ASAP7_SLOW_LIBS) $(TOP_MACRO_LIBS) $(IGR_TOP_LANE_LIB))" \
   FAST_LIBS="$(strip $(ASAP7_FAST_LIBS) $(TOP_MACRO_LIBS) $(IGR_TOP_LANE_VIEWS)/igr_lane_fast.lib)"
 
+# OpenROAD's extraction of a DEF: $(call igr_top_rcx,DEF,SPEF,LOG)
+igr_top_rcx = LEFS="$(strip $(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF))" \
+  UNITS_LIB=$(IGR_TOP_ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+  SETRC=$(IGR_TOP_ASAP7)/setRC.tcl RCX_RULES=$(IGR_TOP_ASAP7)/rcx_patterns.rules DEF=$(1) SPEF=$(2) \
+  openroad -no_splash -no_init -exit $(IGR_TOP_ROOT)/scripts/rcx_extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+# a database of the ECO step as DEF, then its parasitics: $(call igr_top_eco_extract,NAME)
+igr_top_eco_extract = $(IGR_TOP_ECO_ENV) IN=$(1) $(call layout_script,$(IGR_TOP_FLOW)/eco_def.tcl,$(IGR_TOP_ECO)/def_$(1).log) \
+  && $(call igr_top_rcx,$(IGR_TOP_ECO)/$(1).def,$(IGR_TOP_ECO)/$(1).spef,$(IGR_TOP_ECO)/extract_$(1).log)
+
 $(IGR_TOP_STAMPS)/eco_setup: FORCE
 	$(call igr_top_stamp,$(IGR_TOP_SDC) $(IGR_TOP_FLOW)/shift_merge.sdc $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
-	  $(IGR_TOP_ROOT)/tools/repair_options.tcl \
-	  $(addprefix $(IGR_TOP_FLOW)/,eco.tcl eco_extract.tcl stage_report.tcl parasitics.tcl fastroute.tcl))
+	  $(IGR_TOP_ROOT)/tools/repair_options.tcl $(IGR_TOP_ROOT)/scripts/rcx_extract.tcl \
+	  $(addprefix $(IGR_TOP_FLOW)/,eco.tcl eco_session.tcl eco_def.tcl eco_report.tcl stage_report.tcl parasitics.tcl \
+	  fastroute.tcl))
 
 $(IGR_TOP_BUILD)/eco.done: $(IGR_TOP_BUILD)/route.done $(IGR_TOP_STAMPS)/eco_setup
 	mkdir -p $(IGR_TOP_ECO)
-	$(IGR_TOP_ECO_ENV) IN=5_route $(call layout_script,$(IGR_TOP_FLOW)/eco_extract.tcl,$(IGR_TOP_ECO)/extract_5_route.log)
+	$(call igr_top_eco_extract,5_route)
 	$(IGR_TOP_ECO_ENV) IN=5_route OUT=5_4_eco $(call layout_script,$(IGR_TOP_FLOW)/eco.tcl,$(IGR_TOP_ECO)/eco_5_route.log)
+	$(call igr_top_eco_extract,5_4_eco)
 	$(IGR_TOP_ECO_ENV) IN=5_4_eco OUT=6_1_fill $(call layout_script,$(IGR_TOP_FLOW)/eco.tcl,$(IGR_TOP_ECO)/eco_5_4_eco.log)
+	$(call igr_top_eco_extract,6_1_fill)
+	$(IGR_TOP_ECO_ENV) IN=6_1_fill $(call layout_script,$(IGR_TOP_FLOW)/eco_report.tcl,$(IGR_TOP_ECO)/report_6_1_fill.log)
 	touch $@
 
 # Hold repair by endpoint group, at the tree step and at global route: the checks under the repair margin
@@ -231,5 +246,5 @@ $(IGR_TOP_BUILD)/final.done: $(IGR_TOP_BUILD)/eco.done $(IGR_TOP_STAMPS)/final_s
 	  $(call layout_script,$(IGR_TOP_FLOW)/final_def.tcl,$(IGR_TOP_FINAL)/final_def.log)
 	cp $(IGR_TOP_RESULTS)/6_final.gds $(IGR_TOP_FINAL)/impost_igr.gds
 	cp $(IGR_TOP_RESULTS)/6_final.v $(IGR_TOP_FINAL)/impost_igr.v
-	cp $(IGR_TOP_RESULTS)/6_final.spef $(IGR_TOP_FINAL)/impost_igr.spef
+	$(call igr_top_rcx,$(IGR_TOP_FINAL)/impost_igr.def,$(IGR_TOP_FINAL)/impost_igr.spef,$(IGR_TOP_FINAL)/extract.log)
 	touch $@
