@@ -763,7 +763,8 @@ module igr_tb_env (
       else reg_write(REG_CTRL, 32'(case_mode << 4) | 32'h1);
   endtask
 
-  // 5: a reset of every lane alone in mid-traffic, after odd and even numbers of configuration writes
+  // 5: a reset of every lane alone in mid-traffic, after odd and even numbers of configuration writes,
+  // then every lane disabled in turn
   task automatic run_reset_lane();
     logic [31:0] base [8][4];
     logic [31:0] status;
@@ -854,6 +855,56 @@ module igr_tb_env (
     check_units(2, base, deskew, CHECK_PKT);
     check_lanes_clean(8'hFF);
     expect_reg(REG_LANE_STATUS, 32'hFFFF, 32'hFFFF, "LANE_STATUS");
+    check_lane_enables();
+  endtask
+
+  // fresh playback of the case's own lane files, with nothing for the scoreboard
+  task automatic replay_lanes();
+    for (int i = 0; i < 8; i++) begin
+      int found;
+      `IGR_TB_LANE(i, load($sformatf("%s/lane%0d.hex", case_dir, i), case_lines))
+      `IGR_TB_LANE_GET(i, found, find_markers())
+      if (found < 2) fail($sformatf("%s: lane %0d has %0d markers", case_name, i, found));
+    end
+    play(aligned);
+  endtask
+
+  task automatic wait_locked(logic [7:0] lanes, real timeout_ns);
+    logic [31:0] status;
+    real limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      reg_read(REG_LANE_STATUS, status);
+      if ((status[7:0] & lanes) == lanes && (status[15:8] & lanes) == lanes) break;
+      if ($realtime > limit) begin
+        fail($sformatf("LANE_STATUS %04x, lanes %02x not locked within %.0f ns", status[15:0], lanes, timeout_ns));
+        break;
+      end
+    end
+  endtask
+
+  // even lanes off, then odd lanes off, then all on again
+  task automatic check_lane_enables();
+    logic [7:0] enables [3] = '{8'hAA, 8'h55, 8'hFF};
+    logic [7:0] running;
+    logic [31:0] status;
+    reg_write(REG_CTRL, 32'(case_mode << 4));
+    wait_active(case_mode, 1'b0, 2000.0);
+    running = 8'hFF;
+    for (int k = 0; k < 3; k++) begin
+      // Playback restarts with a lane reset each time, because one case is too short for three relocks.
+      lanes_restart();
+      replay_lanes();
+      wait_locked(running, 3000.0);
+      reg_write(REG_LANE_EN, 32'(enables[k]));
+      wait_locked(enables[k], 3000.0);
+      #1000.0;
+      reg_read(REG_LANE_STATUS, status);
+      if (status[15:0] != {enables[k], enables[k]})
+        fail($sformatf("LANE_STATUS %04x with LANE_EN %02x, after LANE_EN %02x", status[15:0], enables[k], running));
+      else note($sformatf("LANE_STATUS %04x with LANE_EN %02x", status[15:0], enables[k]));
+      running = enables[k];
+    end
   endtask
 
   // 6: a core reset in mid-traffic, after one and after two configuration writes
