@@ -315,7 +315,7 @@ The top's chains are stitched by location after global placement and ordered aga
 
 The tree is built of LVT buffers from BUFx12 up, in clusters of at most 32 sinks and 30 um, with clock wires estimated on M5.
 
-Hold is repaired only where a check is under the 10 ps margin: at the tree step on the placement estimate, at global route on its parasitics and, once the block is routed, in the ECO step on the extracted parasitics. The last repair gives the margin at sign-off, because hold still moves by about 10 ps in detailed routing and the ECO step's reroute, for a cause not yet traced (routing run 11: 2,225, 1,722 and 50 hold buffers, flat hold +10.2 ps at the fast corner).
+Hold is repaired only where a check is under the 10 ps margin: at the tree step on the placement estimate, at global route on its parasitics and, once the block is routed, in the ECO step. The ECO step times each routed database on OpenROAD's extraction of its DEF, which equals the parasitics that sign-off extracts, because the layout tool's own extraction read the worst memory input 8 ps better (extraction record 1). The last repair gives the margin at sign-off, because hold still moves by about 10 ps between global route and the routed extraction, for a cause not yet traced (routing run 12: 2,225, 1,722 and 157 hold buffers, flat hold +9.3 ps at the fast corner).
 
 .. list-table::
    :header-rows: 1
@@ -325,23 +325,23 @@ Hold is repaired only where a check is under the 10 ps margin: at the tree step 
      - skew
      - limits
    * - ``core_clk``, slow
-     - 525.8 ps
-     - 71.9 ps
+     - 532.7 ps
+     - 73.8 ps
      - 600 ps, 100 ps
    * - ``core_clk``, fast
-     - 338.0 ps
-     - 59.8 ps
+     - 344.8 ps
+     - 62.5 ps
      - 600 ps, 100 ps
    * - ``lane<i>_clk``, slow
-     - 200.3 to 200.7 ps
+     - 200.2 to 200.5 ps
      - 5.4 ps
      - 350 ps, 80 ps
    * - ``lane<i>_clk``, fast
-     - 120.4 to 120.5 ps
+     - 120.3 to 120.5 ps
      - 5.5 ps
      - 350 ps, 80 ps
 
-The figures are the latest rising arrival from the port and the spread of the arrivals over every register clock pin, the partitions' flops included, from the project's flat clock report on the final netlists and parasitics of both levels in routing run 11.
+The figures are the latest rising arrival from the port and the spread of the arrivals over every register clock pin, the partitions' flops included, from the project's flat clock report on the final netlists and parasitics of both levels in routing run 12, whose top parasitics are OpenROAD's extraction (routing run 11 read 525.8 and 338.0 ps on the layout tool's).
 
 Placement steering
 ------------------
@@ -405,9 +405,9 @@ The top's stages are make targets of ``flow/impost_igr/impost_igr.mk``, which th
    * - ``impost_igr_route``
      - detailed route and fill cells (``5_route.odb``)
    * - ``impost_igr_eco``
-     - repair of the extracted, routed database with incremental routing (``6_1_fill.odb``)
+     - repair of the routed database with incremental routing, in two rounds, each on OpenROAD's extraction of the database before it (``6_1_fill.odb``)
    * - ``impost_igr_final``
-     - final DEF, netlist, SPEF and the GDS with the partitions merged, in ``build/impost_igr/final``
+     - final DEF, netlist and GDS with the partitions merged, and OpenROAD's extraction of the final DEF as SPEF, in ``build/impost_igr/final``
    * - ``impost_igr_routed_picture``
      - the picture of the routed top
    * - ``impost_igr``

@@ -147,6 +147,12 @@ Flat timing of routing run 12, on OpenROAD's final SPEF:
 Flat timing reads 0.8 ps less hold than the ECO step's own report (+10.1 ps), because flat timing uses
 the sign-off constraints and the step uses the layout's.
 
+The project's clock report of routing run 12 (``scripts/clock_report.py``, with ``--log-dir`` for the
+``clock hclk`` lines of its sessions) gives the latest arrival and the spread at the register clock pins:
+core_clk 532.7 / 73.8 ps slow and 344.8 / 62.5 ps fast (routing run 11 on the layout tool's extraction:
+525.8 / 71.9 and 338.0 / 59.8 ps), the lane clocks 200.2 to 200.5 / 5.4 ps slow and 120.3 to 120.5 /
+5.5 ps fast, and hclk 438.7 / 32.1 ps slow and 287.4 / 22.0 ps fast.
+
 Left open
 ---------
 
