@@ -74,6 +74,9 @@ $(LANE_PLAN)/die.mk: $(LANE_PLAN)/inputs.sha
 	$(PYTHON) $(LANE_FLOW)/floorplan.py --netlist $(SYNTH)/igr_lane/igr_lane.v \
 	  --settings $(LANE_FLOW)/floorplan.toml $(addprefix --lef ,$(ASAP7_CELL_LEFS)) --out $(@D)
 
+# the floorplan script writes these beside die.mk; the rule lets a parallel make wait for them
+$(LANE_PLAN)/pins.tcl $(LANE_PLAN)/groups.tcl $(LANE_PLAN)/scan.tcl: $(LANE_PLAN)/die.mk ;
+
 LANE_SDC = $(LANE_FLOW)/igr_lane.flow.sdc constraints/igr_lane.func.sdc
 
 $(eval $(call lane_stage,1_synth,$(SYNTH)/igr_lane/igr_lane.v $(LANE_PLAN)/die.mk,$(SYNTH)/igr_lane/igr_lane.v,$(LANE_SETTINGS) $(LANE_SDC), \
