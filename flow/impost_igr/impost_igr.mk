@@ -146,7 +146,8 @@ $(IGR_TOP_STAMPS)/grt_setup: FORCE
 $(IGR_TOP_STAMPS)/route_setup: FORCE
 	$(call igr_top_stamp,$(IGR_TOP_FLOW)/config.mk $(IGR_TOP_FLOW)/post_place.mk)
 
-$(IGR_TOP_STAMPS)/final_setup: FORCE
+# after the partition's views, since the stamp reads the partition's GDS (a parallel make would reach it first)
+$(IGR_TOP_STAMPS)/final_setup: $(IGR_TOP_LANE_DONE) FORCE
 	$(call igr_top_stamp,$(IGR_TOP_FLOW)/config.mk $(IGR_TOP_FLOW)/post_place.mk $(IGR_TOP_FLOW)/final_def.tcl $(IGR_TOP_LANE_GDS) \
 	  $(IGR_TOP_ROOT)/scripts/rcx_extract.tcl)
 
