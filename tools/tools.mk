@@ -30,9 +30,10 @@ synthesize = SYNTH_RTL="$(strip $(3))" SYNTH_SDC="$(4)" SYNTH_BLACKBOX="$(strip 
   || { tail -20 $(2)/synth.log; exit 1; }
 
 # the stock flow's steps, run by laypnr: $(call flow_step,CONFIG,TARGETS)
-# DONT_USE_CELLS goes on the command line, since the platform overwrites it
+# DONT_USE_CELLS goes on the command line, since the platform overwrites it; the steps run one at a time
+# (-j1) even under make -j, since the stock flow's do- targets name no order among themselves
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-flow_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+flow_step = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(2)
 
 # a script of OpenROAD commands in laypnr: $(call layout_script,SCRIPT,LOG), settings in the environment
