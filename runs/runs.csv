@@ -74,3 +74,4 @@ impost_igr_extraction_1,impost_igr,6_final,not_read,not_read,0.0049,not_read,not
 impost_igr_route_12,impost_igr,6_final,0.0318,0.0,0.0093,0,0,20867.5,126594,flow of b1ae8b7 on routing run 11's route; ECO step on OpenROAD's extraction with 157 hold buffers; flat timing on OpenROAD's final SPEF; final DEF and netlist equal the clone's at ac74f0e
 impost_igr_signoff_12,impost_igr,signoff,0.0478,0.0,0.0049,0,0,20908.0,127596,release run (signoff run --release) at v1.1 (7fbe963) on routing run 11; SIGNOFF FAIL on the two outline goals alone (open items fail under the release bars)
 impost_igr_handoff_5,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,hand-off views of routing run 12 in the clean clone at ac74f0e; views and manifest PASS; view against flat 0 of 86 rows outside 5 ps (-2.5 to +3.6)
+impost_igr_hold_5,impost_igr,5_route,not_read,not_read,0.0001,not_read,not_read,not_read,127356,hold of the clean clone of c4ad018 traced from placement and global route estimates to the routed extraction; global-route estimate of clock nets 26% over the extraction in R and C
