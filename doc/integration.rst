@@ -3,7 +3,7 @@ Integration notes
 
 IMPOST-IGR is one of the identical lane groups of the switch die. It is delivered as a hardened block, ``impost_igr``, which holds eight lane partitions (``igr_lane``, placed as ``u_lane0`` to ``u_lane7``), 16 ``fakeram7_64x256`` and 24 ``fakeregfile_32x46`` macros. This section gives what the chip needs to place, connect, clock, power, time and test the block. The derivation of the floorplan's numbers is given in the top-level floorplan document.
 
-Unless a table or sentence names another run, the figures below are those of the top's final layout, routing run 11 (impost_igr_route_11, flow of commit f9d7ac3), and of the partition's sign-off run igr_lane_signoff_17, which is the partition placed in routing run 11. Routing run 11 keeps the floorplan, placement and clock tree of routing run 10 and changes only its hold repair. The project's flat reports name routing run 11 when they were run on its final netlists and parasitics. The static drop, the power and the sign-off result are those of the release's sign-off runs, impost_igr_signoff_11 and igr_lane_signoff_19, on the same layouts.
+Unless a table or sentence names another run, the figures below are those of the top's final layout, routing run 12 (impost_igr_route_12, flow of commit b1ae8b7), and of the partition's sign-off run igr_lane_signoff_17, which is the partition placed in routing run 12. Routing run 12 keeps the floorplan, placement, clock tree and routing of routing runs 10 and 11 and changes only the ECO step, which now times the routed block on OpenROAD's extraction. The project's flat reports name routing run 12 when they were run on its final netlists and parasitics, and the views are those of hand-off run 5. The static drop, the power and the sign-off result are those of the sign-off runs of commit c4ad018, impost_igr_signoff_13 and igr_lane_signoff_20, whose clean build rebuilt the same layouts.
 
 Views
 -----
@@ -34,9 +34,9 @@ Views
    * - ``gray_bus_report.rst``
      - delay and spread of every Gray bus, flat at both corners (see Clock-domain crossings)
 
-Each timing view is written in a layout-tool session that loads only its own corner, from the functional constraints without ``set_driving_cell``. A session with several corners loaded gives the fast view the slow clock-to-output, which hides hold misses at the level above, and a driving cell on the clock ports is counted into every arc. The view's setup and hold checks hold the block's derates, but its clock-to-output arcs are nominal, so the chip's timing must derate the view's arcs as it derates its own cells (5% early and late in the block's constraints). One view serves both modes. Every clock of both levels enters through a clock mux whose Liberty arcs depend on the state of its side pins, so the arcs of the functional clocks are written in a session with ``test_mode`` and ``scan_clk`` held at 0, as the functional constraints hold them, and the arcs of ``scan_clk`` in a session with the test pins free. ``scripts/merge_views.py`` joins the two into the hand-off view of each level and corner. Each gate input is timed on its own, as flat timing and sign-off time it. Against flat timing of the routed block, the top's view lies within -2.4 to +3.5 ps on every port group at both corners (hand-off run 4). The chip applies ``test_mode``, ``scan_en`` and the held clocks of each mode by case analysis, as the constraints do.
+Each timing view is written in a layout-tool session that loads only its own corner, from the functional constraints without ``set_driving_cell``. A session with several corners loaded gives the fast view the slow clock-to-output, which hides hold misses at the level above, and a driving cell on the clock ports is counted into every arc. The view's setup and hold checks hold the block's derates, but its clock-to-output arcs are nominal, so the chip's timing must derate the view's arcs as it derates its own cells (5% early and late in the block's constraints). One view serves both modes. Every clock of both levels enters through a clock mux whose Liberty arcs depend on the state of its side pins, so the arcs of the functional clocks are written in a session with ``test_mode`` and ``scan_clk`` held at 0, as the functional constraints hold them, and the arcs of ``scan_clk`` in a session with the test pins free. ``scripts/merge_views.py`` joins the two into the hand-off view of each level and corner. Each gate input is timed on its own, as flat timing and sign-off time it. Against flat timing of the routed block, the top's view lies within -2.5 to +3.6 ps on every port group at both corners (hand-off run 5). The chip applies ``test_mode``, ``scan_en`` and the held clocks of each mode by case analysis, as the constraints do.
 
-The kit's extraction rules hold a single process model, so the slow and fast SPEF files are the same extraction of the routed layout. The constraints source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` places each port budget at the mean arrival of the clock at the block's registers (see Port timing). A chip flow without that helper must put the arrival in by hand.
+The kit's extraction rules hold a single process model, so the slow and fast SPEF files are the same extraction of the routed layout. The top's SPEF is OpenROAD's extraction of the final DEF, the extraction that sign-off reads; the partition's is the layout tool's own. The constraints source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` places each port budget at the mean arrival of the clock at the block's registers (see Port timing). A chip flow without that helper must put the arrival in by hand.
 
 Outline and pins
 ----------------
@@ -95,17 +95,17 @@ The static drop limit of 3% per rail is shared out as 2% at the top and 1% insid
      - 2%
      - 1.78% (12.4 mV)
      - 0.22%
-     - impost_igr_signoff_11
+     - impost_igr_signoff_13
    * - top, VSS
      - 2%
      - 1.84% (12.9 mV)
      - 0.16%
-     - impost_igr_signoff_11
+     - impost_igr_signoff_13
    * - partition
      - 1%
      - 0.39%
      - 0.61%
-     - igr_lane_signoff_19
+     - igr_lane_signoff_20
 
 Sign-off draws the power from its workload: 425.9 mW for the block, of which 361.0 mW in the memories and 6.16 mW in each partition (impost_igr_signoff_11). The memories draw more there than the 6 mW and 1.5 mW of the requirements, and the grid is sized for the workload's figures.
 
@@ -133,7 +133,7 @@ Clocks
 
 Every clock is asynchronous to every other. The cap on the core insertion keeps the block balanced with its neighbouring lane groups, and the chip balances its ``core_clk`` tree against the insertion below.
 
-The project's flat clock report reads the final netlists and parasitics of both levels together, with a ``BUFx4_ASAP7_75t_R`` on each clock port, and gives the latest rising arrival at a register or memory clock pin and the spread of those arrivals (routing run 11).
+The project's flat clock report reads the final netlists and parasitics of both levels together, with a ``BUFx4_ASAP7_75t_R`` on each clock port, and gives the latest rising arrival at a register or memory clock pin and the spread of those arrivals (routing run 12).
 
 .. list-table::
    :header-rows: 1
@@ -146,35 +146,35 @@ The project's flat clock report reads the final netlists and parasitics of both 
    * - ``core_clk``
      - slow
      - 25,925
-     - 525.8 ps
-     - 71.9 ps
+     - 532.7 ps
+     - 73.8 ps
    * - ``core_clk``
      - fast
      - 25,925
-     - 338.0 ps
-     - 59.8 ps
+     - 344.8 ps
+     - 62.5 ps
    * - ``lane<i>_clk``, each lane
      - slow
      - 2,373
-     - 200.3 to 200.7 ps
+     - 200.2 to 200.5 ps
      - 5.4 ps
    * - ``lane<i>_clk``, each lane
      - fast
      - 2,373
-     - 120.4 to 120.5 ps
+     - 120.3 to 120.5 ps
      - 5.5 ps
    * - ``hclk``
      - slow
      - 4,774
-     - 433.2 ps
-     - 35.0 ps
+     - 438.7 ps
+     - 32.1 ps
    * - ``hclk``
      - fast
      - 4,774
-     - 281.9 ps
-     - 24.1 ps
+     - 287.4 ps
+     - 22.0 ps
 
-The timing view carries the insertion on each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which give the earliest and the latest arrival at the block's register and macro clock pins as a function of the slew at the pin. The setup, hold and clock-to-output arcs of the ports already hold the tree, so a tool that reads the view times the ports correctly without them, and uses them to balance the chip's tree. The values below are the rising arrivals at a slew of 0 ps and at the table's largest slew, 320 ps (hand-off views of routing run 11, hand-off run 4). The flat report does not cover ``scan_clk``, whose insertion is given by the view alone.
+The timing view carries the insertion on each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which give the earliest and the latest arrival at the block's register and macro clock pins as a function of the slew at the pin. The setup, hold and clock-to-output arcs of the ports already hold the tree, so a tool that reads the view times the ports correctly without them, and uses them to balance the chip's tree. The values below are the rising arrivals at a slew of 0 ps and at the table's largest slew, 320 ps (hand-off views of routing run 12, hand-off run 5). The flat report does not cover ``scan_clk``, whose insertion is given by the view alone.
 
 .. list-table::
    :header-rows: 1
@@ -185,36 +185,36 @@ The timing view carries the insertion on each clock pin as ``min_clock_tree_path
      - max_clock_tree_path
    * - ``core_clk``
      - slow
-     - 426.5 to 456.6 ps
-     - 518.1 to 547.8 ps
+     - 432.4 to 462.5 ps
+     - 525.2 to 554.9 ps
    * - ``core_clk``
      - typical
-     - 328.8 to 348.9 ps
-     - 400.8 to 420.5 ps
+     - 333.2 to 353.4 ps
+     - 407.7 to 427.4 ps
    * - ``core_clk``
      - fast
-     - 263.8 to 276.9 ps
-     - 334.6 to 347.5 ps
+     - 268.1 to 281.1 ps
+     - 341.5 to 354.3 ps
    * - ``lane<i>_clk``
      - slow
-     - 174.5 to 206.8 ps
-     - 192.5 to 224.7 ps
+     - 174.4 to 206.8 ps
+     - 192.4 to 224.7 ps
    * - ``lane<i>_clk``
      - fast
      - 104.5 to 118.9 ps
-     - 117.0 to 131.2 ps
+     - 116.9 to 131.2 ps
    * - ``hclk``
      - slow
-     - 373.5 to 403.6 ps
-     - 425.7 to 455.4 ps
+     - 381.9 to 412.1 ps
+     - 431.2 to 460.9 ps
    * - ``hclk``
      - fast
-     - 244.1 to 257.2 ps
-     - 278.6 to 291.5 ps
+     - 251.8 to 264.9 ps
+     - 284.1 to 297.0 ps
    * - ``scan_clk``
      - slow
-     - 728.8 to 762.1 ps
-     - 911.1 to 944.4 ps
+     - 742.4 to 775.6 ps
+     - 912.7 to 945.9 ps
 
 In shift mode every tree, the partitions' included, takes ``scan_clk`` through the clock mux at its root, and the branches of ``scan_clk`` are delayed in layout so that every tree's registers are clocked together. ``test_mode`` must not change while any clock runs.
 
@@ -265,7 +265,7 @@ In the functional mode the scan inputs are false paths to the functional clocks,
 Clock-domain crossings
 ----------------------
 
-Every crossing between clocks is bounded to 800 ps from its launch register's clock pin, with no hold check. The Gray buses also spread by at most 150 ps between their bits at both corners. There are 88 of them: each partition's elastic-buffer write and read pointers (4 bits each, between ``lane<i>_clk`` and ``core_clk``), the partitions' five error counters (32 bits each, ``lane<i>_clk`` into ``hclk``) and the four counters of each of the eight port units (32 bits each, ``core_clk`` into ``hclk``). ``make gray-bus-report`` writes each bus with its launch and first synchronizer flops, its worst delay and its spread at both corners. In routing run 11 the worst delay was 180.9 ps (lane 1's BIP counter, slow), the worst spread was 77.7 ps (unit 3's packet counter, slow), and all 88 buses met both limits at both corners (project Gray-bus report, routing run 11).
+Every crossing between clocks is bounded to 800 ps from its launch register's clock pin, with no hold check. The Gray buses also spread by at most 150 ps between their bits at both corners. There are 88 of them: each partition's elastic-buffer write and read pointers (4 bits each, between ``lane<i>_clk`` and ``core_clk``), the partitions' five error counters (32 bits each, ``lane<i>_clk`` into ``hclk``) and the four counters of each of the eight port units (32 bits each, ``core_clk`` into ``hclk``). ``make gray-bus-report`` writes each bus with its launch and first synchronizer flops, its worst delay and its spread at both corners. In routing run 12 the worst delay was 178.2 ps (lane 1's BIP counter, slow), the worst spread was 74.6 ps (unit 3's packet counter, slow), and all 88 buses met both limits at both corners (project Gray-bus report, routing run 12).
 
 Hold views and memory models
 ----------------------------
@@ -330,12 +330,12 @@ The AHB-Lite bus must drive ``hready`` high at least once while ``hresetn`` is l
 Known limitations
 -----------------
 
-* The top is not signed off. Sign-off run impost_igr_signoff_11 reads SIGNOFF OPEN: every check passed but the outline goals (area and aspect), which are open items.
+* The top is not signed off. Sign-off run impost_igr_signoff_11 (routing run 11) reads SIGNOFF OPEN: every check passed but the outline goals (area and aspect), which are open items. Sign-off run impost_igr_signoff_13 of routing run 12 had passed every check it had finished and was in its timing audit at this commit.
 * The outline of 690 x 232.47 um (160,404 um2, aspect 2.97) misses the specification's goals of at most 140,000 um2 and an aspect of 3.7 to 4.3. Outlines of about 4:1 were placed and taken into routing, and none of them routed (runs impost_igr_outline_1 to 6).
-* The static drop at the top is 1.84% on VSS against 2% (impost_igr_signoff_11), so the top leaves 0.16% of its share.
-* The top's hold margin at the fast corner is small. The ECO step repairs hold to 10 ps on the routed parasitics, and the project's flat timing reads +10.2 ps (routing run 11), but sign-off reads +4.9 ps at a memory input (``u_land1.g_bank[2].u_bank.u_ram0/wd_in[71]``, impost_igr_signoff_11). The hold buffers number 3,997 (2,225 at the tree step, 1,722 at global route and 50 in the ECO step).
+* The static drop at the top is 1.84% on VSS against 2% (impost_igr_signoff_13), so the top leaves 0.16% of its share.
+* The top's hold margin at the fast corner is small. The ECO step repairs hold to 10 ps on OpenROAD's extraction of the routed block, and both the project's flat timing and sign-off read +9.3 ps at a memory input (``u_land0.g_bank[0].u_bank.u_ram0/wd_in[167]``, routing run 12 and impost_igr_signoff_13). The hold buffers number 4,104 (2,225 at the tree step, 1,722 at global route and 157 in the ECO step).
 * The latency bound of 11 cycles is met from the last word of a row to leave its partition. Counted from a word's last block on its own lane, 118 of 6,319 words of the odd-size case take 12 or 13 cycles (latency test on commit 8a5bf8a).
-* The datapath band's worst cut is 70.4% of its tracks at placement against the specification's 70% (routing run 10). The router finished with no violation.
-* The top's timing view, derated by 5% as the chip will derate it, lies within 5 ps of flat timing of the routed block on all 86 port groups (hand-off run 4). ``scan_out`` setup at the fast corner reads up to 3.5 ps looser than flat timing, which is the unsafe side, from the partitions' boundary. The arcs of ``scan_clk`` come from a session with the test pins free and were not compared. The view also times the scan ports against the functional clocks, because it leaves out exceptions given with ``-through`` or ``-to``.
+* The datapath band's worst cut is 70.4% of its tracks at placement against the specification's 70% (routing runs 10 to 12, one placement). The router finished with no violation.
+* The top's timing view, derated by 5% as the chip will derate it, lies within 5 ps of flat timing of the routed block on all 86 port groups (hand-off run 5). ``scan_out`` setup at the fast corner reads up to 3.6 ps looser than flat timing, which is the unsafe side, from the partitions' boundary. The arcs of ``scan_clk`` come from a session with the test pins free and were not compared. The view also times the scan ports against the functional clocks, because it leaves out exceptions given with ``-through`` or ``-to``.
 * The slow and fast SPEF files hold the same extraction, since the kit's extraction rules have one process model.
 * The memories have a typical view alone, derated by 10% at every corner.

@@ -65,9 +65,14 @@ The release is built from a clean checkout of its commit on a machine with the t
 Sign-off status
 ---------------
 
-``make signoff`` in a clean clone of commit b8d9199 gave the partition SIGNOFF PASS (igr_lane_signoff_19), and the partition's release run (``signoff run signoff/igr_lane.toml --release``, in a clean clone of 50dbfb6) passed. The top gave SIGNOFF OPEN (impost_igr_signoff_11): every check passed except ``goals``, which is open on the outline's area and aspect, both listed as pending. The top's release run was not made, since a whole top run takes over two hours and its bars admit no open item. The block is not signed off.
+``make signoff`` in a clean clone of commit b8d9199 gave the partition SIGNOFF PASS (igr_lane_signoff_19), and the partition's release run (``signoff run signoff/igr_lane.toml --release``, in a clean clone of 50dbfb6) passed. The top gave SIGNOFF OPEN (impost_igr_signoff_11): every check passed except ``goals``, which is open on the outline's area and aspect, both listed as pending. The top's release run (``signoff run signoff/impost_igr.toml --release``, sign-off run 12, in a clean clone of the tag ``v1.1``) failed on the outline's area and aspect alone, since its bars admit no open item; every other check passed, with the figures of sign-off run 11. The block is not signed off.
 
 Open items
 ----------
 
 The open items of the release are listed in the README under Open items, and those of the floorplan in the top-level floorplan document under Open items. The integration notes list the limitations that concern the chip under Known limitations. The agreement of the timing views with flat timing is recorded in the run records impost_igr_handoff_3 and impost_igr_handoff_4.
+
+After release 1.1
+-----------------
+
+Later commits are not released. The top's ECO step and its final SPEF moved to OpenROAD's extraction, the extraction that sign-off reads, because the layout tool's own extraction had read the worst memory input's hold 8 ps better than sign-off (extraction record 1). Routing run 12 is the layout of release 1.1 with that ECO step: 157 hold buffers in the ECO step against 50, and flat hold +9.3 ps on OpenROAD's extraction, where release 1.1 read +4.9 ps on it. The top's testbench gained a check that every lane loses and regains lock as its enable bit is cleared and set. Hand-off run 5 wrote the views of routing run 12, and ``make signoff`` at commit c4ad018, in a clean clone with an empty build folder, rebuilt routing run 12 and ran sign-off on it (sign-off runs igr_lane_signoff_20 and impost_igr_signoff_13). The surviving mutant of unit 2's place count is now proved equivalent (``formal/unit_depth/run.sh``).
