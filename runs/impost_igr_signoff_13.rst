@@ -108,3 +108,20 @@ Project checks
 The floorplan check's misses are the pending rows ``impost_igr:goals:die_area_um2``,
 ``impost_igr:goals:die_aspect/min`` and ``check_floorplan``, so ``signoff-checks`` and with it
 ``make signoff`` end with an error. Every figure above equals routing run 12's.
+
+Hand-off views
+--------------
+
+``make handoff handoff-compare`` then ran in the same clone on this build (hand-off run 6), beside the
+top's sign-off run::
+
+    views of igr_lane: PASS
+    views of impost_igr: PASS
+    manifest: PASS                       (c4ad018, 0 paths changed or new in the working tree)
+    tolerance 5.0 ps: 0 of 86 rows outside
+    view against flat: PASS
+
+The top's view lies within -2.2 to +1.6 ps of flat timing at the slow corner and -2.5 to +3.6 ps at the
+fast corner, as in hand-off run 5, and the Gray-bus report reads 178.2 ps and 74.6 ps, as in
+``runs/impost_igr_gray_bus_12.rst``. The comparisons by level (``make handoff-levels``) were not run on
+this build.
