@@ -14,7 +14,10 @@ for top in igr_depth2_tb impost_igr_tb; do
   if [ $top = igr_depth2_tb ]; then bench=$root/tests/depth2/igr_depth2_tb.sv; else bench=$root/tb/impost_igr_tb.sv; fi
   rm -f "$build/$top.log"
   (
-    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split 20000 --output-split-cfuncs 1000 --top $top \
+    # built without C++ optimization: the whole design took 28 minutes to compile at the default -Os
+    # and 2 at -O0, and its run 24 s against 4 s
+    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split 20000 --output-split-cfuncs 1000 \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top $top \
       -Mdir "$build/$top" -o sim $sources $bench > "$build/$top.build.log" 2>&1 || exit 0
     cd "$root" && "$build/$top/sim" +test=line_rate_all +period_ns=1.0 > "$build/$top.log" 2>&1 || true
   ) &

@@ -8,7 +8,10 @@ mkdir -p "$build"
 
 sources="$root/rtl/igr_pkg.sv $(ls $root/rtl/*.sv | grep -v '/igr_pkg.sv$') $root/models/fakeram7_64x256.sv $root/models/fakeregfile_32x46.sv $root/models/ICGx1_ASAP7_75t_R.sv $(ls $root/tb/igr_tb_*.sv)"
 
-verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split 20000 --output-split-cfuncs 1000 --top igr_latency_tb \
+# built without C++ optimization: the whole design took 28 minutes to compile at the default -Os
+# and 2 at -O0, and its run 24 s against 4 s
+verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split 20000 --output-split-cfuncs 1000 \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top igr_latency_tb \
   -Mdir "$build/sim" -o sim $sources $root/tests/latency/igr_latency_monitor.sv \
   $root/tests/latency/igr_latency_tb.sv > "$build/build.log" 2>&1
 
