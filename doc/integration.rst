@@ -107,7 +107,7 @@ The static drop limit of 3% per rail is shared out as 2% at the top and 1% insid
      - 0.61%
      - igr_lane_signoff_20
 
-Sign-off draws the power from its workload: 425.9 mW for the block, of which 361.0 mW in the memories and 6.16 mW in each partition (impost_igr_signoff_11). The memories draw more there than the 6 mW and 1.5 mW of the requirements, and the grid is sized for the workload's figures.
+Sign-off draws the power from its workload: 425.9 mW for the block, of which 361.0 mW in the memories and 6.16 mW in each partition (impost_igr_signoff_13). The memories draw more there than the 6 mW and 1.5 mW of the requirements, and the grid is sized for the workload's figures.
 
 Clocks
 ------
@@ -330,7 +330,7 @@ The AHB-Lite bus must drive ``hready`` high at least once while ``hresetn`` is l
 Known limitations
 -----------------
 
-* The top is not signed off. Sign-off run impost_igr_signoff_11 (routing run 11) reads SIGNOFF OPEN: every check passed but the outline goals (area and aspect), which are open items. Sign-off run impost_igr_signoff_13 of routing run 12 had passed every check it had finished and was in its timing audit at this commit.
+* The top is not signed off. Sign-off run impost_igr_signoff_13 (routing run 12) reads SIGNOFF OPEN: every check passed but the outline goals (area and aspect), which are open items.
 * The outline of 690 x 232.47 um (160,404 um2, aspect 2.97) misses the specification's goals of at most 140,000 um2 and an aspect of 3.7 to 4.3. Outlines of about 4:1 were placed and taken into routing, and none of them routed (runs impost_igr_outline_1 to 6).
 * The static drop at the top is 1.84% on VSS against 2% (impost_igr_signoff_13), so the top leaves 0.16% of its share.
 * The top's hold margin at the fast corner is small. The ECO step repairs hold to 10 ps on OpenROAD's extraction of the routed block, and both the project's flat timing and sign-off read +9.3 ps at a memory input (``u_land0.g_bank[0].u_bank.u_ram0/wd_in[167]``, routing run 12 and impost_igr_signoff_13). The hold buffers number 4,104 (2,225 at the tree step, 1,722 at global route and 157 in the ECO step).

@@ -75,4 +75,4 @@ The open items of the release are listed in the README under Open items, and tho
 After release 1.1
 -----------------
 
-Later commits are not released. The top's ECO step and its final SPEF moved to OpenROAD's extraction, the extraction that sign-off reads, because the layout tool's own extraction had read the worst memory input's hold 8 ps better than sign-off (extraction record 1). Routing run 12 is the layout of release 1.1 with that ECO step: 157 hold buffers in the ECO step against 50, and flat hold +9.3 ps on OpenROAD's extraction, where release 1.1 read +4.9 ps on it. The top's testbench gained a check that every lane loses and regains lock as its enable bit is cleared and set. Hand-off run 5 wrote the views of routing run 12, and ``make signoff`` at commit c4ad018, in a clean clone with an empty build folder, rebuilt routing run 12 and ran sign-off on it (sign-off runs igr_lane_signoff_20 and impost_igr_signoff_13). The surviving mutant of unit 2's place count is now proved equivalent (``formal/unit_depth/run.sh``).
+Later commits are not released. The top's ECO step and its final SPEF moved to OpenROAD's extraction, the extraction that sign-off reads, because the layout tool's own extraction had read the worst memory input's hold 8 ps better than sign-off (extraction record 1). Routing run 12 is the layout of release 1.1 with that ECO step: 157 hold buffers in the ECO step against 50, and flat hold +9.3 ps on OpenROAD's extraction, where release 1.1 read +4.9 ps on it. The top's testbench gained a check that every lane loses and regains lock as its enable bit is cleared and set. Hand-off run 5 wrote the views of routing run 12, and ``make signoff`` at commit c4ad018, in a clean clone with an empty build folder, rebuilt routing run 12 and ran sign-off on it: the partition gave SIGNOFF PASS (igr_lane_signoff_20) and the top SIGNOFF OPEN on the outline goals alone, with sign-off's fast hold at +9.3 ps (impost_igr_signoff_13). No release run was made on it. The surviving mutant of unit 2's place count is now proved equivalent (``formal/unit_depth/run.sh``).

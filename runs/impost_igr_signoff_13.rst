@@ -41,16 +41,54 @@ synthesized, 1,786.5 um2 of cells, static drop 0.39%.
 Top
 ---
 
-At this commit the top's run had passed 25 checks, none had failed, and its timing audit of both modes
-was still running (both audits had run for two hours)::
+::
 
-    PASS  bench        25 of 25 items passed, 256 s
-    PASS  coverage     3 of 3 items passed, 364 s
-    PASS  slack        42 of 42 items passed, 2858 s
-    PASS  ir           2 of 2 items passed, 4202 s
-    PASS  mutants      2 of 2 items passed, 4204 s
-    PASS  routing      6 of 6 items passed, 5824 s
-    PASS  drc          3 of 3 items passed, 5925 s
+    OPEN  goals        2 of 4 items passed, 0 s
+            fail die_area_um2: 1.604e+05 (at most 1.4e+05) [open: routing runs 10 to 12 (one outline): 690 x 232.47 um = 160,404 um2 ...]
+            fail die_aspect/min: 2.9681 (at least 3.7) [open: routing runs 10 to 12 (one outline): 690 / 232.47 = 2.97 ...]
+    SIGNOFF OPEN impost_igr (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every check but ``goals`` passed, and both of its misses are the outline's pending rows. The run took
+3 hours 41 minutes at 10 threads. Its last checks waited on the timing audit of both modes, whose
+sessions ran for about 2 hours 50 minutes, on a machine that also ran the project's checks, the
+hand-off views, two CI runs and other work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - impost_igr_signoff_11 (routing run 11)
+     - impost_igr_signoff_13 (routing run 12)
+   * - setup slow / hold fast, functional
+     - +47.8 / +4.9 ps
+     - +47.8 / +9.3 ps
+   * - setup slow / hold fast, shift
+     - +278.0 / +4.9 ps
+     - +278.0 / +9.3 ps
+   * - static drop, VDD / VSS
+     - 1.78% / 1.84%
+     - 1.78% / 1.84%
+   * - power by the workload (macros)
+     - 425.9 mW (361.0 mW)
+     - 425.9 mW (361.0 mW)
+   * - cells: synthesized, counted by size, placed
+     - 94,587, 94,278, 127,596
+     - 94,587, 94,278, 127,703
+   * - cell area, utilization
+     - 20,908 um2, 46.5%
+     - 20,916 um2, 46.5%
+   * - mutants caught, all / control
+     - 27 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+   * - coverage, lines / branches
+     - 99.1% / 97.4%
+     - 99.3% / 97.6%
+   * - testbench, 12 runs
+     - 12.9 s
+     - 23.3 s
+   * - DRC deck on 332 of 1,656 windows, markers in rules that stock blocks break too
+     - none, 269,251
+     - none, 269,253
 
 The worst checks of its timing reports, in ns:
 
@@ -83,9 +121,9 @@ The worst hold check is at a memory input, ``u_land0.u_writer.bank_wd_n[167]`` t
 ``u_land0.g_bank[0].u_bank.u_ram0/wd_in[167]``, at +9.3 ps, which equals the project's flat timing on the
 same netlists and parasitics. Sign-off run 11 read +4.9 ps on routing run 11, 5.3 ps below the flat
 timing of the layout tool's extraction, and the ECO step and final SPEF now use OpenROAD's extraction
-(extraction record 1). The static drop is 1.78% on VDD and 1.84% on VSS, and the DRC deck found nothing
-beyond the rules that stock blocks break too (269,253 markers). The mutants are those of runs 11 and
-12: 27 of 30 and 18 of 20 caught, with survivors 2, 5, 7, 95 and 99.
+(extraction record 1). The mutants are the draw of runs 11 and 12, with survivors 2, 5, 7, 95 and 99. The
+lane-reset run's check of the lane enables (a8622f7) is part of this bench, which read lines and branches at 99.3% and 97.6% (99.1% and 97.4% in run 11). The
+bench took 23.3 s beside the project's checks and other simulation runs.
 
 Project checks
 --------------

@@ -77,3 +77,4 @@ impost_igr_handoff_5,impost_igr,handoff,not_read,not_read,not_read,not_read,not_
 impost_igr_hold_5,impost_igr,5_route,not_read,not_read,0.0001,not_read,not_read,not_read,127356,hold of the clean clone of c4ad018 traced from placement and global route estimates to the routed extraction; global-route estimate of clock nets 26% over the extraction in R and C
 igr_lane_signoff_20,igr_lane,signoff,0.1072,0.0,0.0113,0,0,1786.5,10643,make -j2 signoff in a clean clone of c4ad018 with an empty build folder; SIGNOFF PASS
 impost_igr_handoff_6,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,make handoff handoff-compare in the clean clone of c4ad018 on sign-off run 13 build; views and manifest PASS; view against flat 0 of 86 rows outside 5 ps (-2.5 to +3.6)
+impost_igr_signoff_13,impost_igr,signoff,0.0478,0.0,0.0093,0,0,20916.0,127703,make -j2 signoff in a clean clone of c4ad018 with an empty build folder on routing run 12 rebuilt; SIGNOFF OPEN (goals: outline area and aspect pending)

@@ -4,7 +4,7 @@ IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes 
 
 ![The top after routing (routing run 12, flow of b1ae8b7)](doc/impost_igr_routed.png)
 
-**Status: not signed off.** `make -j2 signoff` ran at commit c4ad018 in a clean clone with an empty build folder and rebuilt both levels from the committed files to GDS. The rebuilt top is the layout of routing run 12: each step added the same hold buffers (2,225, 1,722 and 157), and the flow's, the project's and sign-off's figures equal those read on routing run 12. The partition gave SIGNOFF PASS (run igr_lane_signoff_20). The top's run (impost_igr_signoff_13) had passed 25 checks, timing at three corners in both modes, DRC, IR drop, power, mutants and coverage among them, and was still in its timing audit at this commit; its `goals` check is expected to stay open on the outline's area and aspect, which are pending rows. Sign-off now reads the top's fast hold at +9.3 ps, as the project's flat timing does, where release 1.1 read +4.9 ps. The project's checks passed except the floorplan check, on the outline and the datapath band's cut (70.4%), which are pending rows. Release 1.1 (tag `v1.1`, routing run 11) had its release runs made: the partition's passed, and the top's (sign-off run 12) failed on the two outline goals alone, since the release bars let nothing stand open. The figures below are from the runs of c4ad018 unless a row names another.
+**Status: not signed off.** `make -j2 signoff` ran at commit c4ad018 in a clean clone with an empty build folder and rebuilt both levels from the committed files to GDS. The rebuilt top is the layout of routing run 12: each step added the same hold buffers (2,225, 1,722 and 157), and the flow's and the project's figures equal those read on routing run 12. The partition gave SIGNOFF PASS (run igr_lane_signoff_20). The top gave SIGNOFF OPEN (run impost_igr_signoff_13): 27 checks passed, among them the DRC deck, LVS trace, IR drop, electrical, timing at three corners in both modes, constraints, mutants (27 of 30) and coverage, and `goals` is open on the outline's area and aspect, both listed in the pending file, so nothing failed that is not listed. Sign-off now reads the top's fast hold at +9.3 ps, as the project's flat timing does, where release 1.1 read +4.9 ps. The project's checks passed except the floorplan check, on the outline and the datapath band's cut (70.4%), which are pending rows. Release 1.1 (tag `v1.1`, routing run 11) had its release runs made: the partition's passed, and the top's (sign-off run 12) failed on the two outline goals alone, since the release bars let nothing stand open. The figures below are from the runs of c4ad018 unless a row names another.
 
 **RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test, and each is shown equal to the frozen function. The tracking unit's admission and write position were restructured at commit c914878 for placed timing (`tests/track_equiv/run.sh`). The bank select of each stream was split along the SRAM row and the counter read chained along the partition row at commits 529b303 and 3f8dd7e, for the datapath band's cut (`tests/rtl_equiv/run.sh`).
 
@@ -22,23 +22,23 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | partition mutants caught | 85%, 70% in control | 96.7%, 100% | igr_lane_signoff_20 |
 | partition coverage, lines and branches | 90% | 100%, 100% | igr_lane_signoff_20 |
 | partition static IR drop | 1% | 0.39% | igr_lane_signoff_20 |
-| top sign-off | SIGNOFF PASS | in its timing audit at this commit, 25 checks passed and none failed; SIGNOFF OPEN on the outline goals in sign-off run 11 (routing run 11) | impost_igr_signoff_13 (make signoff at c4ad018) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open: goals (the outline's area and aspect, both pending rows) | impost_igr_signoff_13 (make signoff at c4ad018) |
 | top release run | SIGNOFF PASS, nothing open | SIGNOFF FAIL on the two outline goals alone, 28 passed: the release bars fail an open item | impost_igr_signoff_12 (`signoff run --release` at the tag v1.1, routing run 11) |
-| top cells, own logic | 186,000 ceiling | 94,278 counted by sign-off's size check (buffers and ties aside) of 94,587 synthesized; 127,596 placed | impost_igr_signoff_11 |
+| top cells, own logic | 186,000 ceiling | 94,278 counted by sign-off's size check (buffers and ties aside) of 94,587 synthesized; 127,703 placed | impost_igr_signoff_13 |
 | descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 | specification, Sizes |
-| outline, area / aspect | at most 140,000 um2 / 3.7 to 4.3 | 690 x 232.47 um, 160,404 um2 / 2.97: **missed** (pending); the 4:1 outlines tried did not route | impost_igr_signoff_11 goals; runs impost_igr_outline_1 to 6 |
+| outline, area / aspect | at most 140,000 um2 / 3.7 to 4.3 | 690 x 232.47 um, 160,404 um2 / 2.97: **missed** (pending); the 4:1 outlines tried did not route | impost_igr_signoff_13 goals; runs impost_igr_outline_1 to 6 |
 | datapath band's horizontal cut at placement | about 70% of tracks | 70.4% at x = 145.1 um: **missed** by 0.4 points (81.5% before the bank select and counter chain) | project floorplan check, routing runs 10 to 12 (one placement) |
-| top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +47.8 / +9.3 ps, shift +278.0 / +9.3 ps; the worst hold is at a memory input (`u_land0.g_bank[0].u_bank.u_ram0/wd_in[167]`), equal to the project's flat timing (+4.9 ps in sign-off run 11) | impost_igr_signoff_13 timing reports |
+| top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +47.8 / +9.3 ps, shift +278.0 / +9.3 ps; the worst hold is at a memory input (`u_land0.g_bank[0].u_bank.u_ram0/wd_in[167]`), equal to the project's flat timing (+4.9 ps in sign-off run 11) | impost_igr_signoff_13 |
 | top static IR drop | 2% (1% in a partition on top) | 1.78% VDD, 1.84% VSS | impost_igr_signoff_13 |
 | top DRC deck, rules beyond a stock block's | none | none on 332 of 1,656 windows (269,253 markers in rules that stock blocks break too) | impost_igr_signoff_13 |
-| top LVS trace | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | impost_igr_signoff_11 |
-| top power by the workload | reported | 425.9 mW (macros 361.0 mW, partitions at their own 6.16 mW) | impost_igr_signoff_11 |
+| top LVS trace | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | impost_igr_signoff_13 |
+| top power by the workload | reported | 425.9 mW (macros 361.0 mW, partitions at their own 6.16 mW) | impost_igr_signoff_13 |
 | top placed WNS, core_clk (slow, before the tree) | about -5% of the period | +3.0 ps (0 endpoints) | routing runs 10 to 12 (one placement) |
 | top router violations | 0 | 0 | routing run 12, impost_igr_signoff_13 |
 | hold cells, tree step / global route / ECO step | a few thousand | 2,225 / 1,722 / 157, 4,104 in all (3,997 in routing run 11, 11,072 in routing run 10, 30,315 in routing run 8) | routing run 12, impost_igr_hold_4, extraction record 1 |
 | top mutants caught | 85%, 70% in control | 90% (27 of 30), 90% (18 of 20); survivor 5 proved equivalent, 95 equivalent by argument | impost_igr_signoff_13 |
-| top coverage, lines and branches | 90% | 99.1%, 97.4% | impost_igr_signoff_11 |
-| top testbench | every run passes, 40 s in all | 12 of 12, 12.9 s | impost_igr_signoff_11 |
+| top coverage, lines and branches | 90% | 99.3%, 97.6% | impost_igr_signoff_13 |
+| top testbench | every run passes, 40 s in all | 12 of 12, 23.3 s, beside the project's checks and other simulation runs (12.9 s in sign-off run 11) | impost_igr_signoff_13 |
 | line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run |
 | lanes 32 ns apart and 100 ppm off, every breakout mode, no block lost | every run passes | `skew_2x400` (ports 31.5, 30.9 ns apart), `skew_4x200` (31.5, 31.4, 21.3, 16.2 ns), `skew_8x100` (one lane a port, lanes offset by up to 31.5 ns): all pass, with lane clocks from -100 to +100 ppm; no block lost means every packet of the reference model arrives byte for byte and in order, no drop or cut is counted, and no lane error counter moves | sign-off bench of impost_igr_signoff_13 |
 | core_clk flat insertion / skew | 600 / 100 ps | 532.7 / 73.8 ps (slow), 344.8 / 62.5 ps (fast) | project clock report, routing run 12 (on OpenROAD's extraction) |
