@@ -281,6 +281,11 @@ each by 12 to 14 ps.
 Commands
 --------
 
+``make impost_igr_hold_trace`` runs the first three sessions below (route, grt and place, endpoints
+picked at the routed extraction) on the build and writes the first table of this record to
+``build/impost_igr/hold_trace/table.txt``. It was seen to give the same table on the clean clone's build
+in 2 minutes 42 seconds. The other sessions and trials were run by hand as listed.
+
 The sessions ran from a work folder outside the repository, with the library lists, ``PLATFORM_DIR``,
 ``IMPOST_IGR_ROOT``, ``IMPOST_IGR_FLOW``, ``IMPOST_IGR_FLOW_SDC``, ``IGR_TOP_RESULTS`` and ``ECO`` set as
 ``IGR_TOP_ECO_ENV`` sets them, and ``TRACE_COUNT=300`` and ``TRACE_CLOCKS="core_clk hclk scan_clk"``.

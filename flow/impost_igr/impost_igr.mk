@@ -238,6 +238,23 @@ $(IGR_TOP_HOLD)/grt_summary.txt: $(IGR_TOP_BUILD)/grt.done $(IGR_TOP_FLOW)/hold_
 impost_igr_hold_report: $(IGR_TOP_HOLD)/cts_summary.txt
 impost_igr_grt_hold_report: $(IGR_TOP_HOLD)/grt_summary.txt
 
+# the worst routed hold checks timed again on the placement and global-route estimates, split by term
+IGR_TOP_TRACE = $(IGR_TOP_BUILD)/hold_trace
+igr_top_trace = $(IGR_TOP_ECO_ENV) TRACE_DIR=$(IGR_TOP_TRACE) TRACE_PICK=route TRACE_STAGE=$(1) TRACE_COUNT=300 \
+  TRACE_CLOCKS="core_clk hclk scan_clk" TRACE_SPEF=$(if $(filter route,$(1)),,$(IGR_TOP_TRACE)/$(1)_estimate.spef) \
+  $(call layout_script,$(IGR_TOP_FLOW)/hold_trace.tcl,$(IGR_TOP_TRACE)/$(1).log)
+
+$(IGR_TOP_TRACE)/table.txt: $(IGR_TOP_BUILD)/eco.done $(IGR_TOP_FLOW)/hold_trace.tcl $(IGR_TOP_FLOW)/hold_trace.py
+	mkdir -p $(@D)
+	$(call igr_top_trace,route)
+	$(call igr_top_trace,grt)
+	$(call igr_top_trace,place)
+	python3 $(IGR_TOP_FLOW)/hold_trace.py table --dir $(@D) > $@.new
+	mv $@.new $@
+
+.PHONY: impost_igr_hold_trace
+impost_igr_hold_trace: $(IGR_TOP_TRACE)/table.txt
+
 IGR_TOP_FINAL = $(IGR_TOP_BUILD)/final
 
 $(IGR_TOP_BUILD)/final.done: $(IGR_TOP_BUILD)/eco.done $(IGR_TOP_STAMPS)/final_setup

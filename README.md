@@ -83,6 +83,7 @@ The project needs the machine's `signoff` command, OpenROAD-flow-scripts, OpenST
 | `make impost_igr_cut_triage` | the nets across the datapath band's worst cut at placement, grouped by the units they join |
 | `make impost_igr_hold_report` | the tree step's hold checks before repair and its hold buffers, by mode, corner, clocks and endpoint group, and the slack of the endpoints behind buffers that no check under the margin explains |
 | `make impost_igr_grt_hold_report` | the same for global route, reproduced on the tree step's database and checked against the flow's hold buffer count, with each check's change from the placement estimate |
+| `make impost_igr_hold_trace` | the worst routed hold checks timed again on the placement and global-route estimates, split into clock, cell and wire terms by endpoint group (hold report 5) |
 | `make handoff` | the hand-off views of both levels (database, DEF, GDS, LEF, Liberty at three corners, netlist, SPEF, constraints), checked, with the Gray-bus report and a manifest, in `build/handoff` |
 | `make handoff-compare` | the top's timing views against flat timing of the routed top, port by port at both corners |
 | `make handoff-levels` | the same comparison by level: the partition's view against the partition, the top's netlist with the partitions' views against flat timing, and the top's view against that netlist |
