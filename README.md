@@ -55,7 +55,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | latency, aligned lanes | 11 cycles | 11 from the row's last word; from a word's own lane 13, 118 of 6,319 odd-size words over 11 | latency test in the project's checks of impost_igr_signoff_13 |
 | M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, routing run 10 (same outline and stripes) |
 | top timing view against flat timing, every port, both corners | within a few ps (5 ps) | 0 of 86 port groups outside 5 ps, -2.5 to +3.6 ps (49 of 86 in release 1.0); each level's view also within 5 ps of its own reference | impost_igr_handoff_5 on routing run 12, and hand-off run 6 on the clean build of c4ad018 with the same ranges (runs 3 and 4 trace and fix the clock muxes' and joint inputs' arcs) |
-| CI | about 20 minutes | 31 min 28 s, PASS (fresh clone of 504a388, empty home, beside a whole sign-off run that held ten cores); 14 min 38 s unloaded on 05874b0 | CI runs of 504a388 and 05874b0 |
+| CI | about 20 minutes | 18 min 40 s, PASS (fresh clone of a17e894, empty home); 31 min 28 s on 504a388 and 4e7b025, before the depth-2 test's simulator build was compiled at -O0 | CI runs of a17e894, 4e7b025 and 504a388 |
 
 ## Open items
 
@@ -67,6 +67,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 - The case for survivor 4, a marker spacing below the minimum (`close_4x200` in `model_errors`), depends on a lag window one core cycle wide, which a change of partition or crossing latency can move; the case would still pass and stop catching the mutant. Lane 0 of half 0 never leads in it. The design finding behind it stands: an `AM_SPACING` below the specification's minimum is accepted, and a port can then align one marker interval off with no fault (see the specification, Deskew).
 - The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 118 of 6,319 words of the odd-size case take 12 or 13 cycles, behind a lane that led its row by two or three cycles (latency test at 9a70876).
 - The top's timing view reads `scan_out` setup at the fast corner up to 3.6 ps looser than flat timing, on the unsafe side, from the partitions' boundary (hand-off run 5). The arcs of `scan_clk` come from a session with the test pins free and are not compared, and the typical views are not compared.
+- The top's testbench has 12 runs, the most that sign-off accepts, so a further test must join an existing run or case.
 - `tests/track_equiv/run.sh` and `tests/rtl_equiv/run.sh` compare units with an earlier commit's copy, so they need the repository's history and are not in CI.
 
 ## Building and testing
