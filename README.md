@@ -4,7 +4,7 @@ IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes 
 
 ![The top after routing (routing run 12, flow of b1ae8b7)](doc/impost_igr_routed.png)
 
-**Status: not signed off.** `make -j2 signoff` ran at commit c4ad018 in a clean clone with an empty build folder and rebuilt both levels from the committed files to GDS. The rebuilt top is the layout of routing run 12: each step added the same hold buffers (2,225, 1,722 and 157), and the flow's and the project's figures equal those read on routing run 12. The partition gave SIGNOFF PASS (run igr_lane_signoff_20). The top gave SIGNOFF OPEN (run impost_igr_signoff_13): 27 checks passed, among them the DRC deck, LVS trace, IR drop, electrical, timing at three corners in both modes, constraints, mutants (27 of 30) and coverage, and `goals` is open on the outline's area and aspect, both listed in the pending file, so nothing failed that is not listed. Sign-off now reads the top's fast hold at +9.3 ps, as the project's flat timing does, where release 1.1 read +4.9 ps. The project's checks passed except the floorplan check, on the outline and the datapath band's cut (70.4%), which are pending rows. Release 1.1 (tag `v1.1`, routing run 11) had its release runs made: the partition's passed, and the top's (sign-off run 12) failed on the two outline goals alone, since the release bars let nothing stand open. The figures below are from the runs of c4ad018 unless a row names another.
+**Status: not signed off.** `make -j2 signoff` ran at commit c4ad018 in a clean clone with an empty build folder and rebuilt both levels from the committed files to GDS. The rebuilt top is the layout of routing run 12: each step added the same hold buffers (2,225, 1,722 and 157), and the flow's and the project's figures equal those read on routing run 12. The partition gave SIGNOFF PASS (run igr_lane_signoff_20). The top gave SIGNOFF OPEN (run impost_igr_signoff_13): 27 checks passed, among them the DRC deck, LVS trace, IR drop, electrical, timing at three corners in both modes, constraints, mutants (27 of 30) and coverage, and `goals` is open on the outline's area and aspect, both listed in the pending file, so nothing failed that is not listed. Sign-off now reads the top's fast hold at +9.3 ps, as the project's flat timing does, where release 1.1 read +4.9 ps. The project's checks passed except the floorplan check, on the outline and the datapath band's cut (70.4%), which are pending rows. Release 1.1 (tag `v1.1`, routing run 11) had its release runs made: the partition's passed, and the top's (sign-off run 12) failed on the two outline goals alone, since the release bars let nothing stand open. The figures below are from the runs of c4ad018 unless a row names another. The commits after it change no design, constraint or layout input: they add run records, documents, a formal proof and the hold-trace target, and build the depth-2 and latency tests' simulator without C++ optimization, which gave the same figures.
 
 **RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test, and each is shown equal to the frozen function. The tracking unit's admission and write position were restructured at commit c914878 for placed timing (`tests/track_equiv/run.sh`). The bank select of each stream was split along the SRAM row and the counter read chained along the partition row at commits 529b303 and 3f8dd7e, for the datapath band's cut (`tests/rtl_equiv/run.sh`).
 
