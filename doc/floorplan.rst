@@ -315,7 +315,7 @@ The top's chains are stitched by location after global placement and ordered aga
 
 The tree is built of LVT buffers from BUFx12 up, in clusters of at most 32 sinks and 30 um, with clock wires estimated on M5.
 
-Hold is repaired only where a check is under the 10 ps margin: at the tree step on the placement estimate, at global route on its parasitics and, once the block is routed, in the ECO step. The ECO step times each routed database on OpenROAD's extraction of its DEF, which equals the parasitics that sign-off extracts, because the layout tool's own extraction read the worst memory input 8 ps better (extraction record 1). The last repair gives the margin at sign-off, because hold still moves by about 10 ps between global route and the routed extraction, for a cause not yet traced (routing run 12: 2,225, 1,722 and 157 hold buffers, flat hold +9.3 ps at the fast corner).
+Hold is repaired only where a check is under the 10 ps margin: at the tree step on the placement estimate, at global route on its parasitics and, once the block is routed, in the ECO step. The ECO step times each routed database on OpenROAD's extraction of its DEF, which equals the parasitics that sign-off extracts, because the layout tool's own extraction read the worst memory input 8 ps better (extraction record 1). The last repair gives the margin at sign-off, because hold still moves by about 10 ps between global route and the routed extraction. Global route's estimate prices the clock networks 26% over the extraction in resistance and capacitance, since its wires are longer and lie lower, and prices the memory write-data nets heavier too, so those inputs pass its margin and fall under it once routed (hold report 5). Routing run 12 takes 2,225, 1,722 and 157 hold buffers, and flat timing and sign-off read +9.3 ps at the fast corner (sign-off run 13).
 
 .. list-table::
    :header-rows: 1
