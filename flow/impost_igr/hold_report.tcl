@@ -1,11 +1,4 @@
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
+source $::env(IMPOST_IGR_FLOW)/hold_common.tcl
 set stage $::env(HOLD_STAGE)
 set phase $::env(HOLD_PHASE)
 set out_dir $::env(HOLD_REPORTS)
@@ -15,27 +8,6 @@ set setup_margin $::env(SETUP_MARGIN)
 set groups {macro partition scan clock_gate port synchronizer register}
 if { $stage ni {cts grt} } {
   utl::error FLW 796 "HOLD_STAGE must be cts or grt, not $stage"
-}
-
-# endpoint group of a pin, by the cell behind it
-proc endpoint_group { inst_name pin_name master } {
-  if { $master eq "" } {
-    return port
-  }
-  if { [$master isBlock] } {
-    return [expr { [string match fake* [$master getName]] ? "macro" : "partition" }]
-  }
-  set cell [$master getName]
-  if { [string match ICG* $cell] } {
-    return [expr { $pin_name in {ENA SE} ? "clock_gate" : "register" }]
-  }
-  if { [string match SDF* $cell] && $pin_name eq "SI" } {
-    return scan
-  }
-  if { [regexp {\.stage1(\\?\[|\$|$)} $inst_name] && $pin_name eq "D" } {
-    return synchronizer
-  }
-  return register
 }
 
 proc pin_key { iterm } {

@@ -1,11 +1,4 @@
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
+source $::env(IMPOST_IGR_FLOW)/hold_common.tcl
 
 set stage $::env(TRACE_STAGE)
 set out_dir $::env(TRACE_DIR)
@@ -80,27 +73,13 @@ if { $overlay ne "" } {
 }
 
 # endpoint group, as in the hold repair report
-proc endpoint_group { pin } {
+proc pin_group { pin } {
   set iterm [sta::sta_to_db_pin $pin]
   if { $iterm eq "NULL" || $iterm eq "" } {
     return port
   }
   set inst [$iterm getInst]
-  set master [$inst getMaster]
-  set pin_name [[$iterm getMTerm] getName]
-  if { [$master isBlock] } {
-    return [expr { [string match fake* [$master getName]] ? "macro" : "partition" }]
-  }
-  if { [string match ICG* [$master getName]] } {
-    return [expr { $pin_name in {ENA SE} ? "clock_gate" : "register" }]
-  }
-  if { [string match SDF* [$master getName]] && $pin_name eq "SI" } {
-    return scan
-  }
-  if { [regexp {\.stage1(\\?\[|\$|$)} [$inst getName]] && $pin_name eq "D" } {
-    return synchronizer
-  }
-  return register
+  return [endpoint_group [$inst getName] [[$iterm getMTerm] getName] [$inst getMaster]]
 }
 
 # worst endpoints of the picking stage, by clock
@@ -111,7 +90,7 @@ if { $picking } {
     foreach path [find_timing_paths -corner fast -path_delay min -path_group $clock \
         -group_path_count $count -endpoint_path_count 1] {
       set end [get_property $path endpoint]
-      puts $file [join [list [get_full_name $end] [endpoint_group $end] $clock \
+      puts $file [join [list [get_full_name $end] [pin_group $end] $clock \
         [get_full_name [get_property $path startpoint]]] "\t"]
     }
   }

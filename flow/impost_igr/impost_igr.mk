@@ -219,14 +219,14 @@ igr_top_hold = $(IGR_TOP_ECO_ENV) HOLD_REPORTS=$(IGR_TOP_HOLD) HOLD_STAGE=$(1) H
   HOLD_FLOW_LOG=$(IGR_TOP_WORK)/logs/asap7/impost_igr/base/5_1_grt.log \
   $(call layout_script,$(IGR_TOP_FLOW)/hold_report.tcl,$(IGR_TOP_HOLD)/$(1)_$(2).log)
 
-$(IGR_TOP_HOLD)/cts_summary.txt: $(IGR_TOP_BUILD)/cts.done $(IGR_TOP_FLOW)/hold_report.tcl \
+$(IGR_TOP_HOLD)/cts_summary.txt: $(IGR_TOP_BUILD)/cts.done $(IGR_TOP_FLOW)/hold_report.tcl $(IGR_TOP_FLOW)/hold_common.tcl \
   $(IGR_TOP_RESULTS)/4_1_pre_repair.odb $(IGR_TOP_RESULTS)/4_1_cts.odb
 	mkdir -p $(@D)
 	$(call igr_top_hold,cts,violations,4_1_pre_repair)
 	$(call igr_top_hold,cts,buffers,4_1_cts)
 	$(call igr_top_hold,cts,order,4_1_pre_repair)
 
-$(IGR_TOP_HOLD)/grt_summary.txt: $(IGR_TOP_BUILD)/grt.done $(IGR_TOP_FLOW)/hold_report.tcl \
+$(IGR_TOP_HOLD)/grt_summary.txt: $(IGR_TOP_BUILD)/grt.done $(IGR_TOP_FLOW)/hold_report.tcl $(IGR_TOP_FLOW)/hold_common.tcl \
   $(IGR_TOP_RESULTS)/4_cts.odb $(IGR_TOP_RESULTS)/4_cts.sdc $(IGR_TOP_RESULTS)/5_1_grt.odb
 	mkdir -p $(@D)
 	$(call igr_top_hold,grt,violations,4_cts)
@@ -244,7 +244,7 @@ igr_top_trace = $(IGR_TOP_ECO_ENV) TRACE_DIR=$(IGR_TOP_TRACE) TRACE_PICK=route T
   TRACE_CLOCKS="core_clk hclk scan_clk" TRACE_SPEF=$(if $(filter route,$(1)),,$(IGR_TOP_TRACE)/$(1)_estimate.spef) \
   $(call layout_script,$(IGR_TOP_FLOW)/hold_trace.tcl,$(IGR_TOP_TRACE)/$(1).log)
 
-$(IGR_TOP_TRACE)/table.txt: $(IGR_TOP_BUILD)/eco.done $(IGR_TOP_FLOW)/hold_trace.tcl $(IGR_TOP_FLOW)/hold_trace.py
+$(IGR_TOP_TRACE)/table.txt: $(IGR_TOP_BUILD)/eco.done $(IGR_TOP_FLOW)/hold_trace.tcl $(IGR_TOP_FLOW)/hold_common.tcl $(IGR_TOP_FLOW)/hold_trace.py
 	mkdir -p $(@D)
 	$(call igr_top_trace,route)
 	$(call igr_top_trace,grt)

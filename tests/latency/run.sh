@@ -8,8 +8,8 @@ mkdir -p "$build"
 
 sources="$root/rtl/igr_pkg.sv $(ls $root/rtl/*.sv | grep -v '/igr_pkg.sv$') $root/models/fakeram7_64x256.sv $root/models/fakeregfile_32x46.sv $root/models/ICGx1_ASAP7_75t_R.sv $(ls $root/tb/igr_tb_*.sv)"
 
-# built without C++ optimization: the whole design took 28 minutes to compile at the default -Os
-# and 2 at -O0, and its run 24 s against 4 s
+# built without C++ optimization, as in the depth-2 test, whose build of the whole design took
+# 28 minutes at the default -Os and 2 at -O0; this whole test then took about 5 minutes
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split 20000 --output-split-cfuncs 1000 \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top igr_latency_tb \
   -Mdir "$build/sim" -o sim $sources $root/tests/latency/igr_latency_monitor.sv \

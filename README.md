@@ -53,7 +53,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | four-state run after reset, two seeds or more | no unknown control output, every seed | none, both levels, seeds 1 and 2 | project four-state run, impost_igr_signoff_13 build |
 | line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100% in every mode, no drop | depth-2 test, impost_igr_signoff_13 build |
 | latency, aligned lanes | 11 cycles | 11 from the row's last word; from a word's own lane 13, 118 of 6,319 odd-size words over 11 | latency test in the project's checks of impost_igr_signoff_13 |
-| M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, routing run 10 (same outline and stripes) |
+| M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, impost_igr_signoff_13 build |
 | top timing view against flat timing, every port, both corners | within a few ps (5 ps) | 0 of 86 port groups outside 5 ps, -2.5 to +3.6 ps (49 of 86 in release 1.0); each level's view also within 5 ps of its own reference | impost_igr_handoff_5 on routing run 12, and hand-off run 6 on the clean build of c4ad018 with the same ranges (runs 3 and 4 trace and fix the clock muxes' and joint inputs' arcs) |
 | CI | about 20 minutes | 18 min 40 s, PASS (fresh clone of a17e894, empty home); 31 min 28 s on 504a388 and 4e7b025, before the depth-2 test's simulator build was compiled at -O0 | CI runs of a17e894, 4e7b025 and 504a388 |
 
