@@ -254,7 +254,7 @@ AM lock and BIP-8
 
 After block lock the partition searches both block positions for a marker. Its first marker gives the lane's number and position. A second marker of the same number ``S`` blocks later gives AM lock, and any other block there restarts the search. In lock, each block ``S`` blocks after the last marker is checked. A marker of the lane's number there clears the bad count, and anything else adds one. Four bad markers in a row lose AM lock and restart the search. The lane words are re-phased, by holding block1 back for one word, so that a marker is always block0.
 
-Each marker's ``BIP3`` is compared with the parity computed since the previous marker. The first marker after a search is not checked. A mismatch sets ``bip_err`` in the marker's word.
+Each marker's ``BIP3`` is compared with the parity computed since the previous marker slot. The parity restarts at every marker slot, whether or not the slot holds the lane's marker, and includes the block in the slot, so a spoiled marker gives one ``BIP_ERR`` at the next marker. The first marker after a search is not checked. A mismatch sets ``bip_err`` in the marker's word.
 
 ``marker`` is set only on a marker of the lane's number at its expected position. ``lock`` is the AM lock state once block0 of the word has been judged, so the word of the confirming marker is the first with ``lock`` set, and the word of the fourth bad marker has it clear. Every word taken while block lock holds is written to the elastic buffer. While the lane searches, a change of phase can repeat or drop one block, in words with ``lock`` clear only.
 
@@ -279,7 +279,7 @@ Five 32-bit counters per lane count in lane_clk and wrap. Each is held in Gray c
    * - ``cnt_am_loss_gray``
      - loss of AM lock, including one forced by an elastic buffer overflow
 
-The header counters count the words as they leave the re-phase stage. The two loss counters count every fall of the lock, including a fall caused by a disable or, for AM lock, by a loss of block lock. The counters are cleared by the lane reset alone. hclk adds the two header counters for the ``HDR_ERR`` register.
+The header counters count the words as they leave the re-phase stage. The word whose invalid header loses block lock is not counted. The two loss counters count every fall of the lock, including a fall caused by a disable or, for AM lock, by a loss of block lock. The counters are cleared by the lane reset alone. hclk adds the two header counters for the ``HDR_ERR`` register.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -453,7 +453,7 @@ Each model was seen to fail on a weakened design: without the quiet time, or wit
 Throughput
 ----------
 
-A 400G port lands one word per cycle. Packets of 64 bytes at 400G arrive once per 1.68 cycles and are carried at full rate in every mode with ready high, at ``DESC_DEPTH`` = 2 and at its set value. Packets of 65 to 79 bytes need up to 1.18 words per cycle and 129-byte packets 1.007, so these may run below line rate, with whole packets dropped and counted.
+The lanes of a port carry words at the far end's rate, 103.125 Gb/s a lane (one word per 1.28 ns) +/-100 ppm, which these figures assume. A 400G port lands one word per cycle. Packets of 64 bytes at 400G arrive once per 1.68 cycles and are carried at full rate in every mode with ready high, at ``DESC_DEPTH`` = 2 and at its set value. Packets of 65 to 79 bytes need up to 1.18 words per cycle and 129-byte packets 1.007, so these may run below line rate, with whole packets dropped and counted.
 
 Sizes
 -----
