@@ -469,7 +469,7 @@ The fields are given below. Bits not listed read 0. The reset value is the value
      - ``DROP``
      - RO
      - core
-     - packets dropped whole
+     - packets dropped whole. The counter adds at most one a ``core_clk`` cycle, and up to 15 drops wait for it. Back-to-back packets shorter than 64 bytes can be dropped at one a block, up to 6.25 a cycle at 400G, 3.125 at 200G and 1.5625 at 100G, and a run of them that leaves more than 15 waiting is undercounted.
    * - unit ``g`` +0x8
      - 31:0
      - ``CUT``

@@ -393,7 +393,9 @@ Each port unit follows packet starts and ends. A packet starts at a start block 
 
 An end without data, that is a terminate block without data bytes or a close, takes no entry when the packet's last data block is in the same row, and marks that block as the packet's last instead.
 
-A packet is dropped whole, and counted, when at its start block the words already waiting for the realigner would hold its first block longer than the latency allows. A word counts as waiting once its eighth block, or its packet's end, is in the FIFO. An end that arrives in a later row than the packet's last full word counts as a waiting word of its own, because the realigner spends a cycle on it. A packet is admitted while that backlog, taken as at least one, plus the words finished earlier in the same row is at most three. This leaves room for the two words that its own end can finish in one row, so no word waits more than two cycles. The four units of a half share one FIFO store of four rows of eight blocks, which the mode deals out: all four rows to unit 0 in 2x400G, two rows each to units 0 and 2 in 4x200G and one row to each unit in 8x100G. An admitted packet always finds room, because the two-cycle bound leaves at most 24, 12 and 6 blocks waiting in those modes. A word keeps the rotation of its packet's first block through the FIFO and the banks, and the stream turns it back as it leaves. The check that a descriptor is free is made only at the writer. When several packets are dropped in one row, up to three drops are carried to later cycles for the counter.
+A packet is dropped whole, and counted, when at its start block the words already waiting for the realigner would hold its first block longer than the latency allows. A word counts as waiting once its eighth block, or its packet's end, is in the FIFO. An end that arrives in a later row than the packet's last full word counts as a waiting word of its own, because the realigner spends a cycle on it. A packet is admitted while that backlog, taken as at least one, plus the words finished earlier in the same row is at most three. This leaves room for the two words that its own end can finish in one row, so no word waits more than two cycles. The four units of a half share one FIFO store of four rows of eight blocks, which the mode deals out: all four rows to unit 0 in 2x400G, two rows each to units 0 and 2 in 4x200G and one row to each unit in 8x100G. An admitted packet always finds room, because the two-cycle bound leaves at most 24, 12 and 6 blocks waiting in those modes. A word keeps the rotation of its packet's first block through the FIFO and the banks, and the stream turns it back as it leaves. The check that a descriptor is free is made only at the writer.
+
+The packets dropped in a row are counted together. They are the packet open from an earlier row if it ends short, and every packet that starts in the row except an admitted one, so a row drops at most one more packet than the unit takes blocks in a row. The count reaches the writer two cycles after the row. The writer adds its own drop and passes one drop a cycle to the ``DROP`` counter, which crosses to hclk in Gray code and steps by at most one a cycle. Up to 15 drops wait for the counter, and any beyond these are lost.
 
 Realign
 ~~~~~~~

@@ -7,7 +7,7 @@ import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from igr_tx import LaneGroup, port_lanes
+from igr_tx import LaneGroup, packet_blocks, port_lanes
 from igr_model import receive
 
 SPACING = 256
@@ -303,6 +303,42 @@ def case_err_loss(case):
     case.after_receive = recovery
 
 
+RUNT_BURSTS = 40
+RUNT_GAP = 40
+
+
+def case_runt(case):
+    # Runts are written as blocks only, not as packets, because the model drops them and the
+    # expectation must not list them. The first runt of a burst has at most 6 bytes, so that its
+    # terminate carries an idle byte and the second start can follow at once.
+    g = case.lanes
+    same_row = 0
+    for p in range(g.ports):
+        stream = g.streams[p]
+        at = g.row_start[LEAD_ROWS]
+        for _ in range(RUNT_BURSTS):
+            stream.idle_to(at)
+            ends = []
+            for longest in (6, 7):
+                stream.blocks.extend(packet_blocks(payload(case.rng, case.rng.randint(0, longest))))
+                ends.append(g.row_of(stream.pos - 1))
+            same_row += ends[0] == ends[1]
+            at += 4 + RUNT_GAP
+        stream.idle_to(at)
+        stream.due = stream.pos
+        # ended early, so that the bench reads the counters well before the lanes stop
+        fill(case, p, lambda: mix_length(case.rng), case.traffic_end_row() - 64)
+
+    def count(rx, lines):
+        for port in rx.ports:
+            if port.runts != 2 * RUNT_BURSTS:
+                raise RuntimeError("%s: port %d, the model drops %d runts" % (case.name, port.index, port.runts))
+
+    case.after_receive = count
+    case.notes = ("%d bursts of two runts on each port, %d of all bursts with both ends in one row"
+                  % (RUNT_BURSTS, same_row))
+
+
 CASES = [
     ("workload_2x400", 0, case_workload, "64-byte packets at 400G line rate on both ports"),
     ("mix_2x400", 0, case_mix, "random lengths 64 to 600 and some 1,518 at line rate"),
@@ -321,6 +357,10 @@ CASES = [
     # the bench skews each port's lanes by one marker interval less a core cycle
     ("close_4x200", 1, case_close, "random lengths 64 to 600 and some 1,518 at a marker spacing of 32 blocks",
      {"spacing": 32, "max_skew_words": 2, "first_marker_row": 768, "rows": 1700}),
+    ("runt_2x400", 0, case_runt, "bursts of two back-to-back runts 40 idle blocks apart, then random lengths",
+     {"rows": 1400}),
+    ("runt_4x200", 1, case_runt, "bursts of two back-to-back runts 40 idle blocks apart, then random lengths",
+     {"rows": 1400}),
 ]
 
 

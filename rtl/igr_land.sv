@@ -39,7 +39,7 @@ module igr_land
   logic [3:0]            word_bare;
   logic [3:0]            word_err;
   logic [3:0][5:0]       word_mty;
-  logic [3:0]            track_drop;
+  logic [3:0][3:0]       track_drop;
   logic [3:0]            track_open;
   logic [3:0]            realign_idle;
 
@@ -127,7 +127,7 @@ module igr_land
       .put_write  (put_write[u]),
       .put_row    (row),
       .fifo_wr    (fifo_wr),
-      .drop       (track_drop[u]),
+      .drops      (track_drop[u]),
       .open       (track_open[u])
     );
 

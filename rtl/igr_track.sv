@@ -21,7 +21,7 @@ module igr_track
   output logic [7:0]                   put_write,
   output logic [7:0][RW-1:0]           put_row,
   output logic [$clog2(DEPTH):0]       fifo_wr,
-  output logic                         drop,
+  output logic [3:0]                   drops,
   output logic                         open
 );
 
@@ -89,20 +89,12 @@ module igr_track
   end
 
   // last start of the row, and whether its packet runs past the row
-  logic [WIDTH-1:0] start_before;
   logic [WIDTH-1:0] end_after;
   logic [WIDTH-1:0] new_data;
   logic             cont;
-  logic             many_starts;
 
   always_comb begin
-    logic started;
     logic ended;
-    started = 1'b0;
-    for (int j = 0; j < WIDTH; j++) begin
-      start_before[j] = started;
-      started = started || is_start[j];
-    end
     ended = 1'b0;
     for (int j = WIDTH - 1; j >= 0; j--) begin
       end_after[j] = ended;
@@ -114,10 +106,6 @@ module igr_track
         cont = 1'b1;
     for (int j = 0; j < WIDTH; j++)
       new_data[j] = cont && is_data[j] && !end_after[j];
-    many_starts = 1'b0;
-    for (int j = 0; j < WIDTH; j++)
-      if (is_start[j] && start_before[j])
-        many_starts = 1'b1;
   end
 
   // Data blocks ahead of and behind each place, counted straight from the block classes. The
@@ -298,6 +286,15 @@ module igr_track
     end
   end
 
+  // starts of the row
+  logic [CW-1:0] start_count;
+
+  always_comb begin
+    start_count = '0;
+    for (int j = 0; j < WIDTH; j++)
+      start_count = start_count + CW'(is_start[j]);
+  end
+
   // packet state
   logic [PW-1:0] wr_carry;
   logic [PW-1:0] wr_both;
@@ -313,11 +310,9 @@ module igr_track
       big     <= 1'b0;
       work    <= '0;
       fifo_wr <= '0;
-      drop    <= 1'b0;
     end else begin
       fifo_wr <= admit ? wr_both : wr_carry;
       work    <= work_next;
-      drop    <= ((carry_ends || close) && runt) || many_starts || (|is_start && !admit);
       if (admit) begin
         open <= 1'b1;
         fill <= 3'(new_count);
@@ -331,6 +326,26 @@ module igr_track
     end
   end
 
+  // Dropped packets of a row: the carried packet if it ends short, and every start but an admitted
+  // one. The sum is formed a cycle after the row so that the admission path does not feed an adder.
+  logic          drop_carried;
+  logic [CW-1:0] drop_starts;
+  logic          drop_admitted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_carried  <= 1'b0;
+      drop_starts   <= '0;
+      drop_admitted <= 1'b0;
+      drops         <= '0;
+    end else begin
+      drop_carried  <= (carry_ends || close) && runt;
+      drop_starts   <= start_count;
+      drop_admitted <= admit;
+      drops         <= 4'(drop_starts) + 4'(drop_carried) - 4'(drop_admitted);
+    end
+  end
+
   // checks hold only once a reset has acted, since the state before it is arbitrary
   logic reset_seen;
 
@@ -341,6 +356,7 @@ module igr_track
       reset_seen <= 1'b1;
 
   a_work_no_underflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) work >= 4'(done));
+  a_admit_has_start: assert property (@(posedge clk) disable iff (rst || !reset_seen) !drop_admitted || drop_starts != '0);
   // no word waits more than two cycles for the realigner
   a_work_bounded: assert property (@(posedge clk) disable iff (rst || !reset_seen) busy + 4'(ahead) <= 4'(WAIT_LIMIT + 2));
 

@@ -14,7 +14,7 @@ module igr_writer
   input  logic [3:0]                  word_bare,
   input  logic [3:0]                  word_err,
   input  logic [3:0][5:0]             word_mty,
-  input  logic [3:0]                  track_drop,
+  input  logic [3:0][3:0]             track_drop,
   input  logic [3:0]                  read_grant,
   input  logic [3:0][7:0]             read_addr,
   input  logic [3:0]                  desc_free,
@@ -63,7 +63,7 @@ module igr_writer
     logic [DW-1:0]   desc_used;
     logic            writing;
     logic            read_done;
-    logic [1:0]      owed;
+    logic [3:0]      owed;
     logic [1:0]      stripe;
     logic            full;
 
@@ -129,7 +129,7 @@ module igr_writer
     logic cut;
     logic close;
     logic drop;
-    logic [2:0] drops;
+    logic [4:0] drops;
 
     // a bare end completes the open descriptor and writes nothing
     always_comb begin
@@ -141,7 +141,7 @@ module igr_writer
       ending   = (write[u] && word_eop[u]) || (word_bare[u] && writing);
       close    = ending || cut;
       drop     = word_valid[u] && word_sop[u] && !first_ok;
-      drops    = 3'(owed) + 3'(track_drop[u]) + 3'(drop);
+      drops    = 5'(owed) + 5'(track_drop[u]) + 5'(drop);
     end
 
     always_ff @(posedge clk) begin
@@ -178,9 +178,10 @@ module igr_writer
         desc_addr[u]  <= 8'(wptr);
         ev_pkt[u]     <= ending && !word_err[u];
         ev_cut[u]     <= (ending && word_err[u]) || cut;
-        // drops of tracking and writer may meet, the second one goes out a cycle later
-        ev_drop[u]    <= drops != 3'd0;
-        owed          <= (drops > 3'd4) ? 2'd3 : 2'(drops - 3'(drops != 3'd0));
+        // The counter takes one drop a cycle and the rest wait. Beyond 15 waiting the excess is
+        // lost, which only a sustained stream of short packets can cause.
+        ev_drop[u]    <= drops != 5'd0;
+        owed          <= (drops > 5'd16) ? 4'd15 : 4'(drops - 5'(drops != 5'd0));
       end
     end
 

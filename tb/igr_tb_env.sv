@@ -1345,6 +1345,31 @@ module igr_tb_env (
     start_case("odd_4x200", identity, aligned);
     end_case(400.0, 1'b0);
     check_units(1, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
+    run_runt_bursts();
+  endtask
+
+  // 40 bursts a port of two runts back to back, 40 idle blocks apart, then random lengths. DROP
+  // must rise by exactly 80 on every port, also for the bursts whose two runts end in one row.
+  task automatic run_runt_bursts();
+    string names [2] = '{"runt_2x400", "runt_4x200"};
+    logic [31:0] base [8][4];
+    int deskew [8];
+    no_deskew(deskew);
+    for (int c = 0; c < 2; c++) begin
+      lanes_restart();
+      read_all_units(base);
+      start_case(names[c], identity, aligned);
+      end_case(400.0, 1'b0);
+      check_units(case_mode, base, deskew, CHECK_PKT | CHECK_CUT);
+      for (int p = 0; p < ports_of(case_mode); p++) begin
+        int g;
+        logic [31:0] rise;
+        g = unit_of(case_mode, p);
+        rise = tail_count[g][DROP] - base[g][DROP];
+        note($sformatf("%s unit %0d: DROP rose by %0d for 80 runts", names[c], g, rise));
+        if (rise != 32'd80) fail($sformatf("%s unit %0d: DROP rose by %0d, expected 80", names[c], g, rise));
+      end
+    end
   endtask
 
   // counters of one lane against the expected four

@@ -21,7 +21,8 @@ module harness
   logic [7:0]           put_write;
   logic [7:0][0:0]      row;
   logic [PW-1:0]        fifo_wr;
-  logic                 drop, open;
+  logic [3:0]           drops;
+  logic                 open;
 
   logic [1:0][7:0][63:0] rows_data;
   logic [1:0][7:0][6:0]  rows_flags;
@@ -35,7 +36,7 @@ module harness
     .dec_valid(valid_in), .dec_kind(dec_kind), .dec_nbytes(dec_nbytes),
     .dec_data('0), .dec_fault(dec_fault), .done(done), .places(4'd2),
     .put_data_n(put_data_n), .put_flags(put_flags), .put_write(put_write), .put_row(row),
-    .fifo_wr(fifo_wr), .drop(drop), .open(open));
+    .fifo_wr(fifo_wr), .drops(drops), .open(open));
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     always_ff @(posedge clk)

@@ -22,7 +22,9 @@ for pair in "8 32" "4 16" "2 8"; do
   depth=$2
   for side in frozen candidate; do
     module=igr_track
-    [ $side = frozen ] && module=igr_track_frozen
+    # the drop output became a count of the row's drops, so it is left out of the comparison
+    dropport=drops
+    [ $side = frozen ] && module=igr_track_frozen && dropport=drop
     cat > "$work/${side}_$width.sv" <<WRAP
 module ${side}_top import igr_pkg::*; (
   input  logic                    clk, rst, enable, dec_fault, done,
@@ -36,9 +38,9 @@ module ${side}_top import igr_pkg::*; (
   output logic [7:0]              put_write,
   output logic [7:0][(($depth > 8) ? \$clog2($depth / 8) : 1)-1:0] put_row,
   output logic [\$clog2($depth):0] fifo_wr,
-  output logic                    drop, open
+  output logic                    open
 );
-  $module #(.WIDTH($width), .DEPTH($depth)) u_track (.*);
+  $module #(.WIDTH($width), .DEPTH($depth)) u_track (.*, .$dropport());
 endmodule
 WRAP
   done
