@@ -11,11 +11,16 @@ ci_function_checks = lock,design,bench,coverage$(if $(filter $(1),$(CI_MUTANTS))
 
 # independent groups run side by side; the steps of a group run in order, each a make call of its own,
 # so that it sees the files of the steps before it
-CI_GROUPS = "ci-model ci-function-igr_lane ci-place-igr_lane ci-equiv-igr_lane ci-early-igr_lane ci-floorplan-igr_lane" \
+CI_GROUPS = "ci-model ci-function-igr_lane ci-place-igr_lane ci-equiv-igr_lane ci-early-igr_lane ci-floorplan-igr_lane \
+  ci-floorplan-impost_igr-settings ci-floorplan-impost_igr" \
   "ci-function-impost_igr" "ci-depth2" "ci-early-impost_igr"
 
 .PHONY: ci ci-model ci-depth2 ci-place-igr_lane ci-equiv-igr_lane ci-floorplan-igr_lane \
-  ci-floorplan-impost_igr ci-floorplan-impost_igr-check
+  ci-floorplan-impost_igr-settings ci-floorplan-impost_igr ci-floorplan-impost_igr-check
+
+# Two groups build the top. Every make call of theirs that can reach its synthesis holds this lock, to
+# avoid two synthesis runs writing one folder.
+ci_top_make = mkdir -p $(CI) && flock $(CI)/impost_igr.lock $(MAKE) --no-print-directory
 
 ci:
 	@mkdir -p $(CI)
@@ -73,7 +78,8 @@ ci-equiv-igr_lane: equiv-igr_lane
 ci-early-igr_lane:
 	$(call ci_signoff,igr_lane,--early $(CI_LANE_PLACED)/igr_lane.def,early)
 
-ci-early-impost_igr: synth-impost_igr
+ci-early-impost_igr:
+	$(ci_top_make) synth-impost_igr
 	$(call ci_signoff,impost_igr,--early $(SYNTH)/impost_igr/impost_igr.v,early)
 
 # floorplan and scan targets of the placed design and the flow's settings
@@ -81,11 +87,25 @@ ci-floorplan-igr_lane:
 	$(PYTHON) scripts/check_floorplan.py --def $(CI_LANE_PLACED)/igr_lane.def --settings $(LANE_FLOW)/floorplan.toml \
 	  --config $(LANE_CONFIG) --stage placement $(addprefix --lef ,$(ASAP7_LEFS))
 
-# the top is placed against the routed partition's abstract, which a new make call then finds
-ci-floorplan-impost_igr: synth-impost_igr abstract-igr_lane
-	$(MAKE) --no-print-directory impost_igr_place
+# the top's floorplan targets on its flow's settings and floorplan.json, then on its placed design
+TOP_PLAN = $(IGR_TOP_BUILD)/floorplan/floorplan.json
+TOP_CHECK_LEFS = $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF)
+
+ci-floorplan-impost_igr-settings: abstract-igr_lane
+	$(ci_top_make) $(IGR_TOP_BUILD)/floorplan/floorplan.tcl
+	$(PYTHON) scripts/check_floorplan.py --targets flow/impost_igr/targets.json --pending signoff/pending \
+	  --floorplan $(TOP_PLAN) --netlist $(SYNTH)/impost_igr/impost_igr.v --config flow/impost_igr/config.mk \
+	  --partition-settings $(LANE_FLOW)/floorplan.toml $(addprefix --lef ,$(TOP_CHECK_LEFS))
+	FLOORPLAN_CHECK_PLAN=$(TOP_PLAN) FLOORPLAN_CHECK_NETLIST=$(SYNTH)/impost_igr/impost_igr.v \
+	  FLOORPLAN_CHECK_LEFS="$(strip $(TOP_CHECK_LEFS))" $(PYTHON) -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
+
+# the top is placed against the routed partition's abstract, which a new make call then finds, and
+# globally routed for the datapath band's cut
+ci-floorplan-impost_igr: abstract-igr_lane
+	$(ci_top_make) impost_igr_cut
 	$(MAKE) --no-print-directory ci-floorplan-impost_igr-check
 
 ci-floorplan-impost_igr-check:
-	$(PYTHON) scripts/check_floorplan.py --targets flow/impost_igr/targets.json --def $(IGR_TOP_RESULTS)/3_place.odb.def \
-	  $(addprefix --lef ,$(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(IGR_TOP_LANE_LEF))
+	$(PYTHON) scripts/check_floorplan.py --targets flow/impost_igr/targets.json --pending signoff/pending \
+	  --def $(IGR_TOP_RESULTS)/3_place.odb.def --partition-def $(LANE_FINAL)/igr_lane.def \
+	  --band-cut $(IGR_TOP_BUILD)/reports/band_cut.json $(addprefix --lef ,$(ASAP7_LEFS) $(TOP_CHECK_LEFS))

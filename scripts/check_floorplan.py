@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Check a DEF against its level's floorplan targets. The placed partition is held to floorplan.toml and the
+"""Check a level against its floorplan targets. The placed partition is held to floorplan.toml and the
 flow's settings (utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers) and exits 1
-on any miss, 2 if it can't judge. The top (--targets) is held to targets.json and exits 1 on any miss, on any
-input it can't read and on any key it doesn't know."""
+on any miss, 2 if it can't judge. The top (--targets) is held to targets.json, either as placed or routed (--def)
+or as its flow's settings and floorplan describe it before layout (--floorplan), and exits 1 on any miss that no
+pending row names, on any input it can't read and on any key it doesn't know."""
 
 import argparse
 import bisect
@@ -851,13 +852,21 @@ def nearest_edge(box, die):
 
 
 class TopChecker:
-    def __init__(self, targets, design, macros, units):
+    def __init__(self, targets, design, macros, units, pending=None, partition_def=None, partition_lefs=None,
+                 technology=None):
         self.targets = targets
         self.design = design
         self.macros = macros
         self.units = units
+        self.pending = pending or {}
+        self.partition_def = partition_def
+        self.partition_lefs = partition_lefs
+        self.technology = technology
         self.failed = False
+        self.errors = 0
         self.unchecked = []
+        self.judged = {}
+        self.excused = []
         die = design["die"]
         self.die = die
         self.centre_x = (die[0] + die[2]) / 2
@@ -868,12 +877,17 @@ class TopChecker:
         return value / self.units
 
     def report(self, name, figure, target, ok):
-        print(f"{name:<42} {figure:<52} {target:<20} {'ok' if ok else 'FAIL'}")
-        self.failed |= not ok
+        self.judged[name] = self.judged.get(name, True) and ok
+        verdict = "ok" if ok else "pending" if name in self.pending else "FAIL"
+        if verdict == "pending" and name not in self.excused:
+            self.excused.append(name)
+        print(f"{name:<42} {figure:<52} {target:<20} {verdict}")
+        self.failed |= verdict == "FAIL"
 
     def error(self, name, text):
         print(f"{name:<42} ERROR {text}")
         self.failed = True
+        self.errors += 1
 
     def not_checked(self, name, reason):
         print(f"{name:<42} not checked: {reason}")
@@ -945,7 +959,7 @@ class TopChecker:
             self.report(f"outline.{key}", f"{value:.3f}{unit}", range_text(low, high, unit), within(value, low, high))
 
     # partitions
-    def partitions(self, partition_def, partition_lefs, technology):
+    def partitions(self):
         master = self.targets.text("partitions", "master")
         pattern = self.targets.text("partitions", "instances")
         found = self.placed(master)
@@ -986,26 +1000,16 @@ class TopChecker:
                     and narrowest[0] >= 0)
 
         low, high = self.targets.limits("partitions", "placed_utilization")
-        if partition_def is None:
-            self.not_checked("partitions.placed_utilization", "no partition DEF given (--partition-def)")
-        else:
-            lane = read_def(partition_def)
-            share, core = Checker(lane, partition_lefs, {}, None).placed_share()
-            self.report("partitions.placed_utilization", f"{share:.3f} of {core:.1f} um2", range_text(low, high),
-                        within(share, low, high))
+        self.partition_utilization(low, high)
 
         layer = self.targets.text("partitions", "top_layer")
         abstract = self.lef(master)
         drawn = set(abstract["obs"]) | {shape[0] for pin in abstract["pins"].values() for shape in pin["shapes"]}
         figure = f"abstract up to {top_layer(drawn)}"
         highest = [top_layer(drawn)]
-        if partition_def is not None:
-            routed = read_top_def(partition_def, technology)
-            wiring = routed["signal_layers"] | routed["supply_layers"]
-            if not wiring:
-                raise Unreadable(f"{partition_def} holds no routing")
-            figure += f", routed up to {top_layer(wiring)}"
-            highest.append(top_layer(wiring))
+        for source, layer_found in self.partition_layers():
+            figure += f", {source} up to {layer_found}"
+            highest.append(layer_found)
         self.report("partitions.top_layer", figure, f"max {layer}",
                     all(top and layer_number(top) <= layer_number(layer) for top in highest))
 
@@ -1016,6 +1020,24 @@ class TopChecker:
             raise Unreadable(f"the {master} abstract has no supply pins")
         self.report("partitions.supply_pin_layer", supply_figure(supply), layer,
                     all(layers == {layer} for layers in supply.values()))
+
+    def partition_utilization(self, low, high):
+        if self.partition_def is None:
+            self.not_checked("partitions.placed_utilization", "no partition DEF given (--partition-def)")
+            return
+        lane = read_def(self.partition_def)
+        share, core = Checker(lane, self.partition_lefs, {}, None).placed_share()
+        self.report("partitions.placed_utilization", f"{share:.3f} of {core:.1f} um2", range_text(low, high),
+                    within(share, low, high))
+
+    def partition_layers(self):
+        if self.partition_def is None:
+            return []
+        routed = read_top_def(self.partition_def, self.technology)
+        wiring = routed["signal_layers"] | routed["supply_layers"]
+        if not wiring:
+            raise Unreadable(f"{self.partition_def} holds no routing")
+        return [("routed", top_layer(wiring))]
 
     def edge_row(self, name, found, edge):
         """Instances in one row along a die edge, nothing of the other macros between it and that edge."""
@@ -1306,10 +1328,7 @@ class TopChecker:
             raise Unreadable("the M7 reservation could not be read: "
                              f"the DEF holds no routing blockage on {RESERVED_LAYER}{missing}")
         x0, y0, x1, y1 = self.die
-
-        full = [box for box in rects if box[1] <= y0 and box[3] >= y1 and box[3] - box[1] > box[2] - box[0]]
-        self.report("m7_reservation.direction", f"{len(full)} of {len(rects)} blockages vertical over the full height",
-                    direction, len(full) == len(rects))
+        self.reservation_direction(rects, direction)
 
         stripes = []
         for box in sorted(rects):
@@ -1323,6 +1342,24 @@ class TopChecker:
                     range_text(low, high), within(share, low, high))
         self.report("m7_reservation.stripes", f"{len(stripes)}", f"{count}", len(stripes) == count)
 
+        self.reservation_drawn(stripes)
+
+        if len(stripes) < 2:
+            raise Unreadable("fewer than two M7 stripes, so their spacing cannot be judged")
+        pitches = [self.um(right[0] - left[0]) for left, right in zip(stripes, stripes[1:])]
+        widths = [self.um(right - left) for left, right in stripes]
+        spread = max(max(pitches) - min(pitches), max(widths) - min(widths))
+        figure = f"pitch {min(pitches):.3f} to {max(pitches):.3f} um, width {min(widths):.3f} to {max(widths):.3f} um"
+        target = f"{str(even).lower()} (within {PITCH_TOLERANCE_UM * 1000:g} nm)"
+        self.report("m7_reservation.evenly_spaced", figure, target, (spread <= PITCH_TOLERANCE_UM) == even)
+
+    def reservation_direction(self, rects, direction):
+        x0, y0, x1, y1 = self.die
+        full = [box for box in rects if box[1] <= y0 and box[3] >= y1 and box[3] - box[1] > box[2] - box[0]]
+        self.report("m7_reservation.direction", f"{len(full)} of {len(rects)} blockages vertical over the full height",
+                    direction, len(full) == len(rects))
+
+    def reservation_drawn(self, stripes):
         starts = [left for left, _ in stripes]
         inside = []
         for box in self.design["watched"]:
@@ -1333,15 +1370,6 @@ class TopChecker:
         if inside:
             figure += f", first at x {self.um(inside[0][0]):.3f} y {self.um(inside[0][1]):.3f} um"
         self.report("m7_reservation (M7 drawn in stripes)", figure, "none", not inside)
-
-        if len(stripes) < 2:
-            raise Unreadable("fewer than two M7 stripes, so their spacing cannot be judged")
-        pitches = [self.um(right[0] - left[0]) for left, right in zip(stripes, stripes[1:])]
-        widths = [self.um(right - left) for left, right in stripes]
-        spread = max(max(pitches) - min(pitches), max(widths) - min(widths))
-        figure = f"pitch {min(pitches):.3f} to {max(pitches):.3f} um, width {min(widths):.3f} to {max(widths):.3f} um"
-        target = f"{str(even).lower()} (within {PITCH_TOLERANCE_UM * 1000:g} nm)"
-        self.report("m7_reservation.evenly_spaced", figure, target, (spread <= PITCH_TOLERANCE_UM) == even)
 
     # datapath band, from the global-route report
     def band(self, band_cut):
@@ -1358,55 +1386,405 @@ class TopChecker:
         self.report(name, f"{share:.3f} at x {worst['x_um']} um ({worst['wires']} wires, {worst['tracks']} tracks)",
                     range_text(low, high), within(share, low, high))
 
+    def close(self):
+        """Pending rows against what this run judged, then the closing line; the exit status."""
+        for name in self.pending:
+            row = f"{PENDING_KEY}/{name}"
+            if self.judged.get(name):
+                self.error(row, "the target is met, so its pending row must be removed")
+            elif name in self.judged:
+                continue
+            elif name in self.unchecked:
+                print(f"{row:<42} pending row, its target not judged in this run")
+            elif not self.errors:
+                self.error(row, "names no target of this check")
+        if self.failed:
+            print("CHECK FAIL")
+            return 1
+        notes = []
+        if self.excused:
+            notes.append(f"pending: {', '.join(self.excused)}")
+        if self.unchecked:
+            notes.append(f"not checked: {', '.join(self.unchecked)}")
+        print(("CHECK OPEN" if self.excused else "CHECK PASS") + (f" ({'; '.join(notes)})" if notes else ""))
+        return 0
+
+
+PENDING_KEY = "check_floorplan"
+
+
+def read_pending(path):
+    """Rows of the pending list that belong to this check, one target a row, as {target: reason}."""
+    rows = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split(None, 1)
+        if not words or words[0].split("/")[0] != PENDING_KEY:
+            continue
+        target = words[0][len(PENDING_KEY) + 1:]
+        if not target or re.search(r"[*?\[]", target):
+            raise Unreadable(f"{path} line {number}: a row of this check names exactly one target, "
+                             f"as {PENDING_KEY}/outline.aspect")
+        if len(words) < 2:
+            raise Unreadable(f"{path} line {number}: {words[0]} gives no reason")
+        if target in rows:
+            raise Unreadable(f"{path} line {number}: {words[0]} is listed twice")
+        rows[target] = words[1].strip()
+    return rows
+
+
+def run_top_checks(checker, targets, band_cut=None):
+    checker.run("design", checker.identity)
+    checker.run("outline", checker.outline)
+    checker.run("partitions", checker.partitions)
+    checker.run("macros.fakeram7_64x256", checker.srams)
+    checker.run("macros.fakeregfile_32x46", checker.regfiles)
+    checker.run("pins", checker.pins)
+    checker.run("routing", checker.routing)
+    checker.run("m7_reservation", checker.reservation)
+    checker.run("datapath_band", lambda: checker.band(band_cut))
+    for key in targets.unread():
+        checker.error(key, "unknown key in the targets")
+
 
 def check_top(args):
     try:
         targets = Targets(json.loads(pathlib.Path(args.targets).read_text()))
+        pending = read_pending(args.pending) if args.pending else {}
         macros, technology = read_macro_lefs(args.lef)
         design = read_top_def(args.def_file, technology)
         partition_lefs = read_lefs(args.lef) if args.partition_def else None
-        checker = TopChecker(targets, design, macros, design["units"])
-        checker.run("design", checker.identity)
-        checker.run("outline", checker.outline)
-        checker.run("partitions", lambda: checker.partitions(args.partition_def, partition_lefs, technology))
-        checker.run("macros.fakeram7_64x256", checker.srams)
-        checker.run("macros.fakeregfile_32x46", checker.regfiles)
-        checker.run("pins", checker.pins)
-        checker.run("routing", checker.routing)
-        checker.run("m7_reservation", checker.reservation)
-        checker.run("datapath_band", lambda: checker.band(args.band_cut))
-        for key in targets.unread():
-            checker.error(key, "unknown key in the targets")
+        checker = TopChecker(targets, design, macros, design["units"], pending, args.partition_def, partition_lefs,
+                             technology)
+        run_top_checks(checker, targets, args.band_cut)
     except (Unreadable, Unjudged, OSError, KeyError, ValueError, IndexError, json.JSONDecodeError) as error:
         print(f"CHECK ERROR: {error}")
         return 1
-    if checker.failed:
-        print("CHECK FAIL")
+    return checker.close()
+
+
+# top level, against the flow's settings and floorplan.json, before layout
+
+SETTINGS_UNITS = 1000
+PIN_DEPTH_UM = 0.192
+PIN_WIDTH_UM = 0.024
+PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\b")
+PORT_LIST = re.compile(r"^\s*(?:input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([\w\s,\\]+);\s*$")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+LAYER_RANGE = re.compile(r"^(M\d+)-(M\d+)$")
+
+
+def natural_key(name):
+    """Sort key of Tcl's lsort -dictionary: case folded, digit runs compared as numbers."""
+    return [(0, int(part), "") if part.isdigit() else (1, 0, part.lower()) for part in re.split(r"(\d+)", name)]
+
+
+def read_netlist(path, top, masters):
+    """Port bits and the instances of the given masters in one module of a flat netlist."""
+    ports, instances = [], {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = re.match(rf"^\s*module\s+{re.escape(top)}\b", line) is not None
+                continue
+            if line.startswith("endmodule"):
+                break
+            if PORT_DECLARATION.match(line):
+                match = PORT_LIST.match(line)
+                if not match:
+                    raise Unreadable(f"cannot read the port declaration {line.strip()!r} in {path}")
+                names = [name.strip().lstrip("\\") for name in match.group(3).split(",")]
+                if match.group(1) is None:
+                    ports += names
+                else:
+                    first, last = int(match.group(1)), int(match.group(2))
+                    bits = range(min(first, last), max(first, last) + 1)
+                    ports += [f"{name}[{bit}]" for name in names for bit in bits]
+                continue
+            match = INSTANCE.match(line)
+            if match and match.group(1) in masters:
+                instances[match.group(2).lstrip("\\")] = match.group(1)
+    if not inside:
+        raise Unreadable(f"{path} has no module {top}")
+    if not ports:
+        raise Unreadable(f"module {top} of {path} declares no ports")
+    return ports, instances
+
+
+def layer_range(text, where):
+    match = LAYER_RANGE.match(text)
+    if not match:
+        raise Unreadable(f"cannot read the layer range {text!r} in {where}")
+    low, high = layer_number(match.group(1)), layer_number(match.group(2))
+    return {f"M{number}" for number in range(low, high + 1)}
+
+
+def flow_file(config, key):
+    """A script that the flow's config.mk names, with its own folder in place of $(IMPOST_IGR_FLOW)."""
+    value = config_value(config, key).replace("$(IMPOST_IGR_FLOW)", str(pathlib.Path(config).resolve().parent))
+    if "$" in value:
+        raise Unreadable(f"{key} = {value} in {config} names a variable that this script does not read")
+    return pathlib.Path(value)
+
+
+def router_layers(config):
+    """The layers that the router may use, by the setting that allows them: config.mk's range, and the global
+    router's signal and clock ranges where its script sets them."""
+    low, high = config_value(config, "MIN_ROUTING_LAYER"), config_value(config, "MAX_ROUTING_LAYER")
+    layers = {"config": layer_range(f"{low}-{high}", config)}
+    try:
+        script = flow_file(config, "FASTROUTE_TCL")
+    except Unjudged:
+        return layers
+    for line in script.read_text().splitlines():
+        words = line.split()
+        if not words or words[0] != "set_routing_layers":
+            continue
+        for option, value in zip(words[1::2], words[2::2]):
+            if option not in ("-signal", "-clock"):
+                raise Unreadable(f"cannot read {line.strip()!r} in {script}")
+            layers[option[1:]] = layer_range(value, script)
+    return layers
+
+
+def supply_pin_layers(config):
+    script = flow_file(config, "PDN_TCL")
+    layers = set()
+    for line in script.read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["define_pdn_grid"] and "-pins" in words:
+            value = words[words.index("-pins") + 1]
+            layers.update(value.strip("{}").split())
+    if not layers:
+        raise Unreadable(f"no grid of {script} names the layer of the supply pins (-pins)")
+    return layers
+
+
+def unit_index(name, prefix, leaf):
+    """Half, unit and macro index from a macro's name, as the macro placement script reads them."""
+    half = re.search(rf"{prefix}(\d+)", name)
+    index = re.search(rf"{leaf}(\d+)$", name)
+    rest = re.sub(rf"{leaf}\d+$", "", re.sub(rf"^.*?{prefix}\d+", "", name))
+    numbers = re.findall(r"\d+", rest)
+    if not half or not index or not numbers:
+        raise Unreadable(f"cannot read the slot of {name}")
+    return int(half.group(1)), int(numbers[-1]), int(index.group(1))
+
+
+def slot_key(name, master):
+    if master == "igr_lane":
+        match = re.search(r"u_lane(\d+)$", name)
+        if not match:
+            raise Unreadable(f"partition {name} has no lane number")
+        return int(match.group(1))
+    prefix, leaf = ("u_align", "u_rf") if master == "fakeregfile_32x46" else ("u_land", "u_ram")
+    half, unit, index = unit_index(name, prefix, leaf)
+    return (LANES_PER_HALF * half + unit, index)
+
+
+def read_plan(args):
+    """The design as the flow's settings and floorplan.json place it, in the form that read_top_def gives."""
+    plan = json.loads(pathlib.Path(args.floorplan).read_text())
+    units = SETTINGS_UNITS
+
+    def dbu(value):
+        return round(value * units)
+
+    die = [dbu(value) for value in plan["die"]]
+    slots = {"igr_lane": {entry["lane"]: entry for entry in plan["partitions"]},
+             "fakeregfile_32x46": {(entry["lane"], entry["index"]): entry for entry in plan["regfiles"]},
+             "fakeram7_64x256": {(entry["bank"], entry["index"]): entry for entry in plan["rams"]}}
+    for master, key in (("igr_lane", "partitions"), ("fakeregfile_32x46", "regfiles"), ("fakeram7_64x256", "rams")):
+        if len(slots[master]) != len(plan[key]):
+            raise Unreadable(f"{args.floorplan} gives a slot of its {key} twice")
+    ports, instances = read_netlist(args.netlist, config_value(args.config, "DESIGN_NAME"), set(slots))
+
+    components = {}
+    claims = collections.defaultdict(list)
+    for name, master in sorted(instances.items()):
+        key = slot_key(name, master)
+        claims[(master, key)].append(name)
+        slot = slots[master].get(key)
+        place = None
+        if slot is not None:
+            if slot["orient"] not in ORIENTATION_MATRICES:
+                raise Unreadable(f"slot {key} of {master} has orientation {slot['orient']}")
+            place = (dbu(slot["x"]), dbu(slot["y"]), slot["orient"])
+        components[name] = {"master": master, "place": place}
+
+    pins = {}
+    groups = []
+    for group in plan["pins"]:
+        patterns = group["ports"].split()
+        members = sorted((port for port in ports if port not in pins
+                          and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)), key=natural_key)
+        groups.append((group["ports"], group["edge"], len(members)))
+        if not members:
+            continue
+        if group["edge"] not in EDGES:
+            raise Unreadable(f"pin group {group['ports']} has edge {group['edge']}")
+        gap_from, gap_to = group.get("gap", (0.0, 0.0))
+        step = (group["to"] - group["from"] - (gap_to - gap_from)) / len(members)
+        position = group["from"] + step / 2
+        for port in members:
+            along = position + (gap_to - gap_from if "gap" in group and position >= gap_from else 0.0)
+            position += step
+            low, high = dbu(along - PIN_WIDTH_UM / 2), dbu(along + PIN_WIDTH_UM / 2)
+            depth = dbu(PIN_DEPTH_UM)
+            box = {"S": (low, die[1], high, die[1] + depth), "N": (low, die[3] - depth, high, die[3]),
+                   "W": (die[0], low, die[0] + depth, high), "E": (die[2] - depth, low, die[2], high)}[group["edge"]]
+            pins[port] = {"shapes": [(group["layer"], box)], "use": "SIGNAL", "special": False}
+
+    stripes = [(dbu(low), die[1], dbu(high), die[3]) for low, high in plan["m7"]["positions"]]
+    partition_settings = tomllib.loads(pathlib.Path(args.partition_settings).read_text())
+    return {"name": config_value(args.config, "DESIGN_NAME"), "platform": config_value(args.config, "PLATFORM"),
+            "units": units, "die": die, "components": components, "pins": pins, "ports": ports,
+            "slots": slots, "claims": claims, "pin_groups": groups,
+            "blockages": [("routing", RESERVED_LAYER, box) for box in stripes],
+            "router": router_layers(args.config), "supply_pin_layers": supply_pin_layers(args.config),
+            "partition_settings": partition_settings, "watched": [], "sections": {"BLOCKAGES"}}
+
+
+class SettingsChecker(TopChecker):
+    """The top's targets judged on its flow's settings and floorplan.json. What only a layout shows is left to
+    the check of the placed or routed design."""
+
+    def identity(self):
+        name = self.targets.text("design")
+        self.report("design", f"DESIGN_NAME {self.design['name']}", name, self.design["name"] == name)
+        kit = self.targets.text("kit")
+        self.report("kit", f"PLATFORM {self.design['platform']}", kit, self.design["platform"] == kit)
+
+    def slots(self):
+        """Every macro in a slot of its own and every slot taken, as the macro placement script demands."""
+        for master, slots in self.design["slots"].items():
+            names = [name for name, component in self.design["components"].items()
+                     if component["master"] == master]
+            shared = [claimants for (owner, _), claimants in self.design["claims"].items()
+                      if owner == master and len(claimants) > 1]
+            claimed = {key for owner, key in self.design["claims"] if owner == master}
+            homeless = sorted(name for name in names if self.design["components"][name]["place"] is None)
+            empty = sorted(set(slots) - claimed, key=str)
+            figure = f"{len(names)} instances, {len(slots)} slots"
+            if homeless:
+                figure += f", {homeless[0]} has no slot"
+            if shared:
+                figure += f", {' and '.join(shared[0])} share a slot"
+            if empty:
+                figure += f", slot {empty[0]} is empty"
+            self.report(f"floorplan slots ({master})", figure, "one instance a slot",
+                        not (homeless or shared or empty))
+
+    def pin_groups(self):
+        """Every pin group of floorplan.json finds a port, and every port finds a group, as the pin script demands."""
+        empty = [ports for ports, _, count in self.design["pin_groups"] if count == 0]
+        left = sorted(set(self.design["ports"]) - set(self.design["pins"]), key=natural_key)
+        ports = self.design["ports"]
+        figure = f"{len(self.design['pin_groups'])} groups, {len(self.design['pins'])} of {len(ports)} ports placed"
+        if empty:
+            figure += f", no port for {empty[0]}"
+        if left:
+            figure += f", {left[0]} in no group"
+        self.report("pins (floorplan groups)", figure, "every group and port", not (empty or left))
+
+    def partition_utilization(self, low, high):
+        plan = self.design["partition_settings"]
+        planned = plan["utilization"]
+        held = plan["placed_utilization"]
+        if not isinstance(held, list) or len(held) != 2:
+            raise Unreadable("placed_utilization of the partition's settings is not a range of two numbers")
+        self.report("partitions.placed_utilization", f"planned {planned}, its own check {held[0]} to {held[1]}",
+                    range_text(low, high), all(within(value, low, high) for value in [planned] + held))
+
+    def partition_layers(self):
+        return [("settings", self.design["partition_settings"]["routing"]["top_layer"])]
+
+    def routing(self):
+        limit = self.targets.text("routing", "signal_top_layer")
+        supply_only = self.targets.get("routing", "supply_only_layers")
+        if not isinstance(supply_only, list) or not all(isinstance(layer, str) for layer in supply_only):
+            raise Unreadable("routing.supply_only_layers is not a list of layers")
+        router = self.design["router"]
+        allowed = set().union(*router.values())
+        pin_layers = {layer for pin in self.design["pins"].values() for layer, _ in pin["shapes"]}
+        ranges = ", ".join(f"{source} M{min(map(layer_number, layers))}-{top_layer(layers)}"
+                           for source, layers in router.items())
+        figure = f"router {ranges}; pins up to {top_layer(pin_layers)}"
+        self.report("routing.signal_top_layer", figure, f"max {limit}",
+                    layer_number(top_layer(allowed | pin_layers)) <= layer_number(limit))
+        used = sorted((allowed | pin_layers) & set(supply_only))
+        self.report("routing.supply_only_layers", f"router or pins on {', '.join(used)}" if used
+                    else "no router layer or pin on them", ", ".join(supply_only), not used)
+
+        layer = self.targets.text("routing", "supply_pin_layer")
+        found = self.design["supply_pin_layers"]
+        self.report("routing.supply_pin_layer", f"grid pins on {', '.join(sorted(found))}", layer, found == {layer})
+
+    def reservation_direction(self, rects, direction):
+        self.not_checked("m7_reservation.direction", "floorplan.json gives each stripe as an x span; the blockages' "
+                         "extent is read from the placed design")
+
+    def reservation_drawn(self, stripes):
+        self.not_checked("m7_reservation (M7 drawn in stripes)", "nothing is drawn before layout")
+
+    def band(self, band_cut):
+        self.targets.limits("datapath_band", "horizontal_cut_share")
+        self.not_checked("datapath_band.horizontal_cut_share", "a global-route figure of the placed design")
+
+
+def check_settings(args):
+    try:
+        targets = Targets(json.loads(pathlib.Path(args.targets).read_text()))
+        pending = read_pending(args.pending) if args.pending else {}
+        macros, _ = read_macro_lefs(args.lef)
+        design = read_plan(args)
+        checker = SettingsChecker(targets, design, macros, design["units"], pending)
+        checker.run("floorplan slots", checker.slots)
+        checker.run("pins (floorplan groups)", checker.pin_groups)
+        run_top_checks(checker, targets)
+    except (Unreadable, Unjudged, OSError, KeyError, ValueError, IndexError, TypeError, json.JSONDecodeError,
+            tomllib.TOMLDecodeError) as error:
+        print(f"CHECK ERROR: {error}")
         return 1
-    print("CHECK PASS" + (f" (not checked: {', '.join(checker.unchecked)})" if checker.unchecked else ""))
-    return 0
+    return checker.close()
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", help="the placed partition, or the placed or routed top")
     parser.add_argument("--settings", help="partition: floorplan.toml")
-    parser.add_argument("--config", help="partition: the flow's config.mk")
-    parser.add_argument("--targets", help="top: targets.json, in place of --settings and --config")
+    parser.add_argument("--config", help="the flow's config.mk (the top's with --floorplan)")
+    parser.add_argument("--targets", help="top: targets.json, in place of --settings")
     parser.add_argument("--partition-def", help="top: the partition's routed DEF, for its utilization and layers")
     parser.add_argument("--band-cut", help="top: band_cut.json of the global route")
+    parser.add_argument("--floorplan", help="top: floorplan.json of the floorplan step, in place of --def")
+    parser.add_argument("--netlist", help="top, with --floorplan: the synthesized netlist, for ports and macros")
+    parser.add_argument("--partition-settings", help="top, with --floorplan: the partition's floorplan.toml")
+    parser.add_argument("--pending", help="top: the pending list, whose rows check_floorplan/TARGET excuse a miss")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["final", "placement"], default="final",
                         help="partition: the layout's stage, which sets its utilization range")
     args = parser.parse_args()
+    settings_inputs = (args.netlist, args.partition_settings)
     if args.targets:
-        if args.settings or args.config:
-            parser.error("--targets takes neither --settings nor --config")
+        if args.settings:
+            parser.error("--targets does not take --settings")
+        if args.floorplan:
+            if args.def_file or args.partition_def or args.band_cut:
+                parser.error("--floorplan takes neither --def, --partition-def nor --band-cut")
+            if not args.config or not all(settings_inputs):
+                parser.error("--floorplan needs --config, --netlist and --partition-settings")
+            return check_settings(args)
+        if not args.def_file:
+            parser.error("the top needs --def or --floorplan")
+        if args.config or any(settings_inputs):
+            parser.error("--config, --netlist and --partition-settings belong to --floorplan")
         return check_top(args)
-    if not args.settings or not args.config:
-        parser.error("the partition needs --settings and --config")
-    if args.partition_def or args.band_cut:
-        parser.error("--partition-def and --band-cut belong to the top's check")
+    if not args.def_file or not args.settings or not args.config:
+        parser.error("the partition needs --def, --settings and --config")
+    if args.partition_def or args.band_cut or args.floorplan or args.pending or any(settings_inputs):
+        parser.error("--partition-def, --band-cut, --floorplan, --netlist, --partition-settings and --pending "
+                     "belong to the top's check")
     try:
         settings = tomllib.loads(pathlib.Path(args.settings).read_text())
         design = read_def(args.def_file)

@@ -68,6 +68,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 - The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 118 of 6,319 words of the odd-size case take 12 or 13 cycles, behind a lane that led its row by two or three cycles (latency test at 9a70876).
 - The top's timing view reads `scan_out` setup at the fast corner up to 3.6 ps looser than flat timing, on the unsafe side, from the partitions' boundary (hand-off run 5). The arcs of `scan_clk` come from a session with the test pins free and are not compared, and the typical views are not compared.
 - The top's testbench has 12 runs, the most that sign-off accepts, so a further test must join an existing run or case.
+- CI holds the top to its floorplan targets on its flow's settings and on its placed design, where the outline and the datapath band's cut stand as pending rows. The layers of the signal wiring and any signal wire in the reserved M7 stripes are checked only by `make signoff` on the routed top, because the placed design has no signal wiring. CI has not been timed as a whole since these two steps joined the partition's group, which they lengthen by the partition's route and the top's floorplan, placement and global route.
 - `tests/track_equiv/run.sh` and `tests/rtl_equiv/run.sh` compare units with an earlier commit's copy, so they need the repository's history and are not in CI.
 
 ## Building and testing
@@ -76,7 +77,7 @@ The project needs the machine's `signoff` command, OpenROAD-flow-scripts, OpenST
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off of sources and testbenches with coverage and mutants at both levels, the depth-2 throughput test, the partition through placement with its checks and equivalence, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: model tests, sign-off of sources and testbenches with coverage and mutants at both levels, the depth-2 throughput test, the partition through placement with its checks and equivalence, early sign-off of both levels, and the floorplan checks of the placed partition and of the top, on its flow's settings and on its placed design |
 | `make` | builds both levels from the committed files |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make final-igr_lane` | the partition to GDS and its views for the top |
