@@ -293,6 +293,10 @@ Configuration in the partition
 
 The core side takes ``cfg_lane_enable`` and ``cfg_am_spacing[15:0]`` from its pins and carries them into lane_clk by the four-phase handshake described under registers. It sends only while ``cfg_valid`` is high, which the top raises once its core copy holds the running configuration. After a core reset alone the top's copy holds the defaults until hclk answers its pull, and without this gate the lanes would briefly take the default spacing and lose AM lock. A disabled lane holds block lock and AM lock in reset and writes nothing.
 
+The core side sends its registered pins whenever they differ from the word it last loaded, and also while the lane side has not acknowledged any word since the core side's own reset. The second condition is needed because the word register has no reset. A core reset can cut a transfer after the new word is loaded but before the lane side has seen the request, and a comparison alone would then find nothing to send and leave the lane on its old enable or spacing. After every core reset each partition therefore sends the running word once ``cfg_valid`` rises, which changes nothing on a lane that already holds it. A lane whose recovered clock is stopped takes the word when the clock returns, however long the transfer was held open.
+
+An acknowledge seen after a transfer has started always answers that transfer. The lane side drops an earlier acknowledge at most three lane_clk cycles (3.6 ns) after the request falls, and the acknowledge crosses back within two core_clk cycles. Both fit in the eight-cycle quiet time that precedes every start. While the lane clock is stopped the acknowledge holds its level, and the core side waits for it.
+
 Top datapath
 ------------
 
@@ -442,13 +446,13 @@ Two protocols of the block have reset hazards that a simulation reaches only by 
      - what is checked
      - what it leaves out
    * - configuration handshake
-     - The word never changes under a request that the receiver can see, a settled receiver holds the last word sent, and every write and pull is answered. Up to five writes and resets of either side, three values.
-     - The width of the word, and the count of cycles in the quiet time.
+     - Both uses, the registers sent on a write and the partition's pins that the sender follows by itself. The word never changes under a request that the receiver can see, a settled receiver holds the last word sent, for the pins even after a sender reset cut its transfer, and every write, pin change and pull is answered. Up to five writes and resets of either side, three values.
+     - The width of the word, and the count of cycles in the quiet time, which the model takes to outlast the receiver's synchronizer and its release of the acknowledge.
    * - elastic buffer reset
      - After a reset of either side the reader never sees more words than the buffer holds, never reads a stale word, and never skips or repeats one, and traffic always resumes. Two entries, up to four resets.
      - The depth of eight, the Gray coding (a crossed pointer is either old or new), and the lock machines.
 
-Each model was seen to fail on a weakened design: without the quiet time, or with a sender that starts while its acknowledge is still high (handshake), and with a reset that reaches one side only, or a release before the zero pointers have crossed (buffer).
+Each model was seen to fail on a weakened design: without the quiet time, with a quiet time that ends before the receiver drops its acknowledge, with a sender that starts while its acknowledge is still high, or with pins sent only when they differ from the sender's word (handshake), and with a reset that reaches one side only, or a release before the zero pointers have crossed (buffer).
 
 Throughput
 ----------

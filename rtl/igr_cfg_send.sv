@@ -1,6 +1,7 @@
 module igr_cfg_send #(
   parameter int WIDTH        = 8,
-  parameter int QUIET_CYCLES = 8
+  parameter int QUIET_CYCLES = 8,
+  parameter bit RESEND       = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -25,6 +26,8 @@ module igr_cfg_send #(
   logic   ack_sync;
   logic   pull_sync;
   logic   start;
+  logic   acked;
+  logic   resend;
   logic [$clog2(QUIET_CYCLES+1)-1:0] quiet_count;
   logic   quiet;
 
@@ -79,11 +82,25 @@ module igr_cfg_send #(
 
       // an update in the cycle of a start is sent again, since cfg_in may
       // not show it yet
-      if (update) begin
+      if (update || resend) begin
         pending <= 1'b1;
       end
     end
   end
+
+  // With RESEND the word is sent again after a reset of this side, once
+  // allowed, until the receiver has acknowledged one. The reset can cut a
+  // transfer that the receiver never saw while data already holds its word,
+  // so a user that compares cfg_in with data would find nothing to send.
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      acked <= 1'b0;
+    end else if (state == WAIT_ACK && ack_sync) begin
+      acked <= 1'b1;
+    end
+  end
+
+  assign resend = RESEND && allow && !acked && (state == IDLE) && !pending;
 
   // data has no reset: a reset of this side in mid-transfer must not
   // change the word under a request that the receiver still sees high

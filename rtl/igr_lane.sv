@@ -91,7 +91,10 @@ module igr_lane
     end
   end
 
-  igr_cfg_send #(.WIDTH(16)) u_cfg_send (
+  igr_cfg_send #(
+    .WIDTH  (16),
+    .RESEND (1'b1)
+  ) u_cfg_send (
     .clk        (core_clk),
     .rst        (core_rst),
     .cfg_in     (cfg_pins),

@@ -23,6 +23,7 @@ module igr_lane_tb;
   logic lane_clk = 1'b0;
   logic lane_rst_n;
   logic core_rst_n;
+  bit   lane_clock_stopped = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -31,7 +32,10 @@ module igr_lane_tb;
 
   initial begin
     #0.311;
-    forever #(LANE_PERIOD / 2.0) lane_clk = ~lane_clk;
+    forever begin
+      #(LANE_PERIOD / 2.0);
+      if (!lane_clock_stopped) lane_clk = ~lane_clk;
+    end
   end
 
   // scan_clk runs only in the shift run
@@ -824,6 +828,50 @@ module igr_lane_tb;
     expect_counts(0, 0, 0, 0, 0, 0);
   endtask
 
+  // The pins change while the lane clock is stopped, so the transfer still waits for the lane side
+  // when the core reset cuts it. The clock starts again once cfg_valid is back.
+  task automatic cut_by_core_reset();
+    cycles(12);
+    core_rst_n = 1'b0;
+    #4.0;
+    core_rst_n = 1'b1;
+    cycles(40);
+    lane_clock_stopped = 1'b0;
+  endtask
+
+  task automatic run_cut();
+    cfg_am_spacing = 16'd256;
+    reset_both();
+    generate_blocks(14000, 2, 300, 256, 1 << 30, 256);
+    place_markers(2);
+    play_generated(53, 0);
+    #(LANE_PERIOD * 800.0);
+    if (!stat_am_lock) fail("no AM lock before the first cut transfer");
+    check_on = 1'b0;
+
+    // enable cleared, then set again
+    lane_clock_stopped = 1'b1;
+    cfg_lane_enable = 1'b0;
+    cut_by_core_reset();
+    #100.0;
+    if (stat_block_lock || stat_am_lock) fail("lock status high after the enable was cleared across a core reset");
+    lane_clock_stopped = 1'b1;
+    cfg_lane_enable = 1'b1;
+    cut_by_core_reset();
+    #800.0;
+    if (!stat_am_lock) fail("no AM lock after the enable was set across a core reset");
+
+    // spacing 200 by a plain transfer loses AM lock, and 256 must bring it back
+    cfg_am_spacing = 16'd200;
+    #800.0;
+    if (stat_am_lock) fail("AM lock held at a spacing of 200");
+    lane_clock_stopped = 1'b1;
+    cfg_am_spacing = 16'd256;
+    cut_by_core_reset();
+    #1000.0;
+    if (!stat_am_lock) fail("no AM lock after the spacing was restored across a core reset");
+  endtask
+
   task automatic run_shift();
     cfg_am_spacing = 16'd256;
 
@@ -889,6 +937,7 @@ module igr_lane_tb;
       "overflow": run_overflow();
       "gate":   run_gate();
       "shift":  run_shift();
+      "cut":    run_cut();
       default:  fail($sformatf("unknown test %s", test));
     endcase
     $display("%s: %0d errors", test, errors);

@@ -953,6 +953,69 @@ module igr_tb_env (
       if (value[CUT] != 0) fail($sformatf("unit %0d CUT %0d", g, value[CUT]));
     end
     check_lanes_clean(8'hFF);
+    check_cut_transfers();
+  endtask
+
+  // core reset pulse timed from the edge that ends a write's data phase
+  task automatic write_then_core_reset(logic [11:0] addr, logic [31:0] value, real after_ns, real width_ns);
+    reg_write(addr, value);
+    #(after_ns);
+    core_rst_n = 1'b0;
+    #(width_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic fresh_lanes(logic [7:0] lanes);
+    lanes_restart();
+    replay_lanes();
+    wait_locked(lanes, 3000.0);
+  endtask
+
+  // Core resets 9 to 11 ns after AM_SPACING and LANE_EN writes, while the partitions carry the new
+  // word into their lane clocks. The AM_SPACING write and the last LANE_EN write find a lane clock
+  // stopped, which holds that lane's transfer open across the reset. The datapath is closed.
+  task automatic check_cut_transfers();
+    logic [7:0] running;
+    logic [7:0] enables;
+    logic [31:0] status;
+    reg_write(REG_CTRL, 32'(case_mode << 4));
+    wait_active(case_mode, 1'b0, 2000.0);
+    fresh_lanes(8'hFF);
+
+    // a lane left at 224 blocks loses AM lock within 900 blocks and never finds it again
+    reg_write(REG_AM_SPACING, 32'h00E0);
+    #100.0;
+    lane_clock_on[7] = 1'b0;
+    write_then_core_reset(REG_AM_SPACING, case_spacing, 10.1, 4.5);
+    #60.0;
+    lane_clock_on[7] = 1'b1;
+    #700.0;
+    wait_locked(8'hFF, 1500.0);
+    expect_reg(REG_AM_SPACING, 32'hFFFF, case_spacing, "AM_SPACING after the core reset");
+
+    // disabled lanes must clear at once, and enabled ones relock before the next write
+    running = 8'hFF;
+    for (int k = 0; k < 5; k++) begin
+      bit stopped;
+      real after;
+      stopped = k == 4;
+      after = 9.0 + 0.5 * real'(k);
+      enables = k % 2 == 0 ? 8'h0F : 8'hF0;
+      if (time_left() < 1000.0) fresh_lanes(running);
+      wait_locked(running, 2000.0);
+      if (stopped) lane_clock_on[5] = 1'b0;
+      write_then_core_reset(REG_LANE_EN, 32'(enables), after, 2.0 + 1.2 * real'(k));
+      #60.0;
+      if (stopped) lane_clock_on[5] = 1'b1;
+      #100.0;
+      reg_read(REG_LANE_STATUS, status);
+      if ((status[7:0] & ~enables) != 0 || (status[15:8] & ~enables) != 0 ||
+          (status[7:0] & running & enables) != (running & enables) || (status[15:8] & running & enables) != (running & enables))
+        fail($sformatf("LANE_STATUS %04x after LANE_EN %02x and a core reset %.2f ns after the write%s", status[15:0],
+                       enables, after, stopped ? ", lane 5 clock stopped" : ""));
+      running = enables;
+    end
+    wait_locked(running, 2000.0);
   endtask
 
   // 7: hresetn alone, with a transfer in the first cycle after it
