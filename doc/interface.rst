@@ -433,7 +433,7 @@ The fields are given below. Bits not listed read 0. The reset value is the value
      - ``ALIGNED``
      - RO
      - core
-     - bit ``g``, the port of unit ``g`` is aligned
+     - bit ``g``, the port of unit ``g`` is aligned, which it can be only while the datapath is open
    * - lane ``i`` +0x0
      - 31:0
      - ``HDR_ERR``
@@ -494,7 +494,7 @@ A write to ``CTRL``, ``LANE_EN`` or ``AM_SPACING`` changes the register at the e
 
 The core keeps its own copy of the word. After ``core_rst_n`` the copy holds ``DP_ENABLE`` 0, ``MODE`` 0, ``LANE_EN`` 0xFF and ``AM_SPACING`` 16,384 and asks the register domain once for the running word, which is sent without any register write.
 
-The core applies a received word as follows. The lane enables and the marker spacing go to all eight partitions in the cycle the word arrives. A change of ``MODE``, or ``DP_ENABLE`` at 0, closes the datapath in the next cycle and clears ``DP_ACTIVE``. While the datapath is closed, every open packet ends with error, every port searches for alignment and nothing new is admitted. The new mode takes effect once both halves report that no packet is open, no written word is unread and every queue is empty, at the earliest three cycles after the close. ``ACTIVE_MODE`` changes one cycle before ``DP_ACTIVE`` rises again, so a read that returns ``DP_ACTIVE`` at 1 also returns the mode in force. With ``MODE`` 3 the datapath stays closed and ``ACTIVE_MODE`` reads 3. A word that changes only ``LANE_EN`` or ``AM_SPACING`` leaves the datapath open.
+The core applies a received word as follows. The lane enables and the marker spacing go to all eight partitions in the cycle the word arrives. A change of ``MODE``, or ``DP_ENABLE`` at 0, closes the datapath in the next cycle and clears ``DP_ACTIVE``. While the datapath is closed, every open packet ends with error, no port is aligned, no deskew fault is counted and nothing new is admitted. The deskew keeps following the markers of every lane, so once the datapath opens, each port aligns on the first marker row that it has not read before and whose markers all lie in its deskew buffers, including markers written before the opening. The new mode takes effect once both halves report that no packet is open, no written word is unread and every queue is empty, at the earliest three cycles after the close. ``ACTIVE_MODE`` changes one cycle before ``DP_ACTIVE`` rises again, so a read that returns ``DP_ACTIVE`` at 1 also returns the mode in force. With ``MODE`` 3 the datapath stays closed and ``ACTIVE_MODE`` reads 3. A word that changes only ``LANE_EN`` or ``AM_SPACING`` leaves the datapath open.
 
 Packet streams
 --------------

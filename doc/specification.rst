@@ -331,7 +331,11 @@ Deskew
 
 Each lane has 32 words of 138 bits in three ``fakeregfile_32x46`` macros. Every valid lane word with ``lock`` set is written at the lane's write pointer, and the address of the lane's last marker word is kept. A lane holds lock from a word with ``lock`` set until a word without it, or until it has delivered no valid word for 64 core cycles.
 
-A port deskews as follows. A lane's marker counts for the search while the lane holds lock, and a lane that loses lock drops its marker. A lane that writes another marker before the port holds a marker of every lane counts the newer one. Once every lane of the port has a marker that counts, the port aligns in the next cycle, with each lane's read pointer at its last marker word. A marker written in that cycle is not taken, so the port aligns on the markers that completed the search, and the newer marker is read later in its own row. An aligned port reads one word from each of its lanes in every cycle in which all of them hold one. The deskew read never stalls a lane. The markers of one search must lie within the skew that the buffer can absorb, so the search restarts, and every lane drops its marker, once the first lane has written 28 words after its marker without the markers of all lanes. A marker written in the cycle of this restart opens the new search. A marker written in the cycle in which an aligned port faults, or in which a search ends on a lane-map error, does not.
+Each lane follows its own last marker at all times, whether its port is aligned or searching and whether the datapath is open or closed. A marker counts from the cycle after it is written until the lane has written 28 words after it, the limit of the skew that the buffer absorbs. A lane that writes another marker counts the newer one. A word without ``lock`` drops the lane's marker. A lane that pauses keeps it, because a lane that still holds lock in the partition resumes its word stream where it stopped, and a lane that lost lock resumes with words without ``lock``.
+
+A port that is not aligned searches. Once every lane of the port has a marker that counts and the datapath is open, the port aligns in the next cycle, with each lane's read pointer at its marker word. A marker written in that cycle is not taken, so the port aligns on the markers that completed the search, and the newer marker is read later in its own row. Because the markers are followed before the search begins, a search that begins between the marker words of one row, at the opening of the datapath or after a fault, still finds the markers that the leading lanes wrote before it. An aligned port reads one word from each of its lanes in every cycle in which all of them hold one. The deskew read never stalls a lane. A port that leaves alignment, on a fault or a close of the datapath, drops the markers that its reads have reached and keeps those still ahead of them, so that no marker row is searched twice.
+
+A marker that stops counting before every lane of its port has held a marker together with it is skew beyond the buffer. While the port searches, this is a deskew fault if every lane of the port holds lock and if, when the marker was written, every lane had written at least 28 words with ``lock`` since its last word without ``lock`` and since the core reset. Every lane of the port then drops its marker, and each lane that held none also drops the next marker it writes, which is its late marker of the same row. A port whose lanes are locked but too far apart therefore counts exactly one fault in every marker period. In every other case the marker expires without an event. A lane that does not hold lock has not yet locked or has stopped, which is not skew. A lane with a shorter history may have written its marker of the row before the deskew followed it. A marker kept when its port leaves alignment also expires without an event, because a lane that stalls or is reset fills the other lanes' buffers before its own timeout.
 
 The last word ahead of each lane's marker is kept for the descrambler's seed, whether or not it carries ``lock``, because a lane that locks on this marker has written no word before it.
 
@@ -343,7 +347,7 @@ An aligned port restarts its search, and reports a deskew fault, on any of the f
 * A lane's buffer overflows, or a lane writes a word without ``lock``.
 * A lane of the port delivers no valid word for 64 core cycles. This covers a pulled cable or a stopped recovered clock, in which both locks would otherwise hold.
 
-A deskew fault closes the port's open packet with error and adds one to the port's ``DESKEW_ERR`` counter. Lane faults are judged only while the port is aligned, and skew and lane-map errors only while it searches. A search that reaches the skew limit while every lane of the port holds lock reports skew beyond the buffer as a deskew fault, so a port whose lanes are locked but too far apart counts one in every marker period. While a lane of the port does not hold lock, the search restarts at the limit without an event and waits for that lane, because a lane that has not yet locked, or has stopped, is not skew. The marker number is taken from ``M0`` alone, because the partition has already matched all six bytes. On a fault, the faulty row and the read started after it are dropped, and ``dec_fault`` follows the port's last decoded block.
+A deskew fault closes the port's open packet with error and adds one to the port's ``DESKEW_ERR`` counter. Lane faults are judged only while the port is aligned, and skew and lane-map errors only while it searches. A lane-map error drops every marker of the port. While the datapath is closed, the search runs as described but no port aligns and no fault is counted. The marker number is taken from ``M0`` alone, because the partition has already matched all six bytes. On a fault, the faulty row and the read started after it are dropped, and ``dec_fault`` follows the port's last decoded block.
 
 The marker spacing must exceed twice the sum of the buffer's skew limit and the lane skew (about 2 x (27 + 27) words). The partition flags a marker only at its lane's slot, ``S`` blocks after the one before, so while a lane keeps AM lock its markers reach the deskew exactly ``S/2`` words apart. A marker block that arrives on the wire ahead of its slot is not flagged and passes on as a block of the stream, and its empty slot counts as a bad marker (see AM lock and BIP-8). A marker row whose flags then differ is a deskew fault as listed above.
 

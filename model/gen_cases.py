@@ -321,6 +321,9 @@ CASES = [
     # the bench skews each port's lanes by one marker interval less a core cycle
     ("close_4x200", 1, case_close, "random lengths 64 to 600 and some 1,518 at a marker spacing of 32 blocks",
      {"spacing": 32, "max_skew_words": 2, "first_marker_row": 768, "rows": 1700}),
+    # the bench opens and restarts the deskew search at many points of a marker row
+    ("spaced_4x200", 1, case_mix, "random lengths 64 to 600 and some 1,518 at a marker spacing of 512 blocks",
+     {"spacing": 512, "rows": 5000}),
 ]
 
 

@@ -72,11 +72,19 @@ module igr_deskew
   logic [3:0][5:0]   read_pointer;
   logic [3:0][5:0]   idle_count;
   logic [3:0]        lock_held;
-  logic [3:0]        seen;
-  logic [3:0][4:0]   search_depth;
-  logic [3:0][2:0]   number;
+  logic [3:0][4:0]   history;
   logic [3:0]        read_enable;
   logic [3:0][137:0] row_word;
+  logic [3:0][2:0]   number;
+
+  // each lane's last marker, followed whatever the port does
+  logic [3:0]        held;
+  logic [3:0][5:0]   mark_pointer;
+  logic [3:0][2:0]   mark_number;
+  logic [3:0][4:0]   search_depth;
+  logic [3:0]        matched;
+  logic [3:0]        vouched;
+  logic [3:0]        owed;
 
   // port state
   logic [3:0] read_valid;
@@ -92,6 +100,9 @@ module igr_deskew
   logic [3:0]      lock_dropped;
   logic [3:0]      overflow;
   logic [3:0]      too_deep;
+  logic [3:0]      counted;
+  logic [3:0]      unread;
+  logic [3:0]      history_full;
   logic [3:0]      row_flag;
   logic [3:0]      number_match;
 
@@ -106,7 +117,10 @@ module igr_deskew
       timeout[l]       = ~lane_word[l][WORD_VALID] & (idle_count[l] == 6'(IDLE_CYCLES - 1));
       lock_dropped[l]  = lockless[l] | timeout[l];
       overflow[l]      = write[l] & occupancy[l][5];
-      too_deep[l]      = seen[l] & (search_depth[l] > 5'(SKEW_WORDS));
+      too_deep[l]      = held[l] & (search_depth[l] > 5'(SKEW_WORDS));
+      counted[l]       = held[l] & ~too_deep[l];
+      unread[l]        = occupancy[l] >= 6'(search_depth[l]);
+      history_full[l]  = history[l] >= 5'(SKEW_WORDS);
       row_flag[l]      = row_word[l][WORD_MARKER];
       number_match[l]  = row_word[l][WORD_BLOCK0+2 +: 8] == MARKER_M[number[l]][7:0];
     end
@@ -114,57 +128,66 @@ module igr_deskew
 
   // port search and faults
   // a port aligns in the cycle after its last marker is written, so the map check runs from registers
-  logic [3:0]      all_seen;
+  logic [3:0]      complete;
   logic [3:0][7:0] numbers_held;
   logic [3:0]      map_error;
   logic [3:0]      skew_error;
   logic [3:0]      lane_error;
   logic [3:0]      port_locked;
   logic [3:0]      port_dropped;
-  logic [3:0]      expire;
+  logic [3:0]      port_history;
   logic [3:0]      row_bad;
   logic [3:0]      fault;
-  logic [3:0]      restart;
   logic [3:0]      aligned_next;
+  logic [3:0]      aligning;
+  logic [3:0]      leaving;
   logic [3:0]      read_next;
 
   always_comb begin
     for (int u = 0; u < 4; u++) begin
-      all_seen[u]     = (|port_lanes[u]) & (&(seen | ~port_lanes[u]));
+      complete[u]     = (|port_lanes[u]) & (&(counted | ~port_lanes[u]));
       numbers_held[u] = '0;
       for (int l = 0; l < 4; l++) begin
         if (port_lanes[u][l]) begin
-          numbers_held[u][number[l]] = 1'b1;
+          numbers_held[u][mark_number[l]] = 1'b1;
         end
       end
-      map_error[u]    = all_seen[u] & (numbers_held[u] != number_set);
-      skew_error[u]   = |(port_lanes[u] & too_deep);
+      map_error[u]    = ~aligned[u] & complete[u] & (numbers_held[u] != number_set);
       lane_error[u]   = |(port_lanes[u] & (lockless | overflow | timeout));
       port_locked[u]  = &(lock_held | ~port_lanes[u]);
       port_dropped[u] = |(port_lanes[u] & lock_dropped);
+      port_history[u] = &(history_full | ~port_lanes[u]);
+      // a lane that has just locked or left reset may have written its marker of the row unseen, so an
+      // unmatched marker is skew only if every lane had a full buffer of history when it came
+      skew_error[u]   = ~aligned[u] & port_locked[u] & (|(port_lanes[u] & too_deep & ~matched & vouched));
       row_bad[u]      = ((|(port_lanes[u] & row_flag)) & ~(&(row_flag | ~port_lanes[u])))
                       | (|(port_lanes[u] & row_flag & ~number_match));
-      // a lane without lock is not skew, so the limit then restarts the search without an event
       if (aligned[u]) begin
-        fault[u]  = enable & (lane_error[u] | (read_valid[u] & row_bad[u]));
-        expire[u] = 1'b0;
+        fault[u] = enable & (lane_error[u] | (read_valid[u] & row_bad[u]));
       end else begin
-        fault[u]  = enable & ((skew_error[u] & port_locked[u]) | map_error[u]);
-        expire[u] = skew_error[u] & ~port_locked[u];
+        fault[u] = enable & (skew_error[u] | map_error[u]);
       end
-      restart[u]      = fault[u] | expire[u];
-      aligned_next[u] = enable & ~fault[u] & (aligned[u] | (all_seen[u] & ~port_dropped[u]));
+      aligned_next[u] = enable & ~fault[u] & (aligned[u] | (complete[u] & ~port_dropped[u]));
+      aligning[u]     = aligned_next[u] & ~aligned[u];
+      leaving[u]      = aligned[u] & ~aligned_next[u];
       read_next[u]    = aligned_next[u] & (&(nonempty_next | ~port_lanes[u]));
     end
   end
 
-  // a searching lane points its read at its last marker until the port holds all of them
-  // a marker written as the search restarts opens the new search
-  logic [3:0] hold_marker;
+  // marker tracking
+  // after skew, a lane that held no marker drops its next one, its late marker of the same row
+  logic [3:0] take;
+  logic [3:0] owe;
+  logic [3:0] release_marker;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      hold_marker[l] = marker_write[l] & ~aligned[lane_unit[l]] & ~all_seen[lane_unit[l]];
+      take[l]           = marker_write[l] & ~aligning[lane_unit[l]] & ~owed[l]
+                        & ~(skew_error[lane_unit[l]] & ~held[l]);
+      owe[l]            = skew_error[lane_unit[l]] & ~held[l] & ~marker_write[l];
+      // a port that leaves alignment keeps the markers its reads have not reached
+      release_marker[l] = too_deep[l] | skew_error[lane_unit[l]] | map_error[lane_unit[l]]
+                        | (leaving[lane_unit[l]] & ~unread[l]);
     end
   end
 
@@ -174,7 +197,9 @@ module igr_deskew
       read_pointer  <= '0;
       idle_count    <= '0;
       lock_held     <= '0;
-      seen          <= '0;
+      history       <= '0;
+      held          <= '0;
+      owed          <= '0;
       read_enable   <= '0;
       aligned       <= '0;
       read_valid    <= '0;
@@ -182,10 +207,12 @@ module igr_deskew
     end else begin
       for (int l = 0; l < 4; l++) begin
         write_pointer[l] <= write_pointer[l] + 6'(write[l]);
-        if (hold_marker[l]) begin
+        if (aligned_next[lane_unit[l]]) begin
+          read_pointer[l] <= read_pointer[l] + 6'(read_enable[l]);
+        end else if (take[l]) begin
           read_pointer[l] <= write_pointer[l];
         end else begin
-          read_pointer[l] <= read_pointer[l] + 6'(read_enable[l]);
+          read_pointer[l] <= mark_pointer[l];
         end
         if (lane_word[l][WORD_VALID]) begin
           idle_count[l] <= '0;
@@ -197,10 +224,25 @@ module igr_deskew
         end else if (timeout[l]) begin
           lock_held[l] <= 1'b0;
         end
-        if (restart[lane_unit[l]]) begin
-          seen[l] <= enable & ~lock_dropped[l] & hold_marker[l];
+        // a word without lock ends the lane's history, and a pause alone does not
+        if (lockless[l]) begin
+          history[l] <= '0;
+          held[l]    <= 1'b0;
+          owed[l]    <= 1'b0;
         end else begin
-          seen[l] <= enable & ~lock_dropped[l] & (seen[l] | hold_marker[l]);
+          if (write[l] && !history_full[l]) begin
+            history[l] <= history[l] + 5'd1;
+          end
+          if (take[l]) begin
+            held[l] <= 1'b1;
+          end else if (release_marker[l]) begin
+            held[l] <= 1'b0;
+          end
+          if (marker_write[l]) begin
+            owed[l] <= 1'b0;
+          end else if (owe[l]) begin
+            owed[l] <= 1'b1;
+          end
         end
         read_enable[l] <= read_next[lane_unit[l]];
       end
@@ -213,27 +255,47 @@ module igr_deskew
     end
   end
 
-  // marker number and search depth of each lane
+  // position, number and depth of each lane's marker
   // the depth is counted apart from the pointers to keep the subtractor off the search path
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      if (hold_marker[l]) begin
-        number[l]       <= write_number[l];
+      if (take[l]) begin
+        mark_pointer[l] <= write_pointer[l];
+        mark_number[l]  <= write_number[l];
         search_depth[l] <= 5'd1;
-      end else if (write[l] && search_depth[l] != '1) begin
-        search_depth[l] <= search_depth[l] + 5'd1;
+        matched[l]      <= 1'b0;
+        vouched[l]      <= port_history[lane_unit[l]];
+      end else begin
+        if (write[l] && search_depth[l] != '1) begin
+          search_depth[l] <= search_depth[l] + 5'd1;
+        end
+        if (complete[lane_unit[l]]) begin
+          matched[l] <= 1'b1;
+        end
+        // a lane that stalls or resets fills the other buffers before its own timeout, so a marker kept
+        // from an aligned port expires without an event
+        if (leaving[lane_unit[l]]) begin
+          vouched[l] <= 1'b0;
+        end
+      end
+      if (aligning[lane_unit[l]]) begin
+        number[l] <= mark_number[l];
       end
     end
   end
 
   // the word before a lane's marker seeds the descrambler of the last logical lane
   // a lane that locks on this marker wrote no word before it, so words without lock are taken too
+  logic [3:0][57:0] last_block;
   logic [3:0][57:0] before_marker;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      if (lane_word[l][WORD_VALID] && !seen[l] && !lane_word[l][WORD_MARKER]) begin
-        before_marker[l] <= lane_word[l][WORD_BLOCK1+8 +: 58];
+      if (lane_word[l][WORD_VALID] && !lane_word[l][WORD_MARKER]) begin
+        last_block[l] <= lane_word[l][WORD_BLOCK1+8 +: 58];
+      end
+      if (take[l]) begin
+        before_marker[l] <= last_block[l];
       end
     end
   end
@@ -253,7 +315,7 @@ module igr_deskew
     if (rst) begin
       seed_load <= '0;
     end else begin
-      seed_load <= aligned_next & ~aligned;
+      seed_load <= aligning;
     end
   end
 

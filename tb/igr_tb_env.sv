@@ -754,6 +754,7 @@ module igr_tb_env (
     no_deskew(deskew);
     check_units(case_mode, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
     check_lanes_clean(8'hFF);
+    if (name == "mix_4x200") run_search_points();
   endtask
 
   // configuration writes that change nothing
@@ -1440,6 +1441,176 @@ module igr_tb_env (
       check_lanes_clean(8'hFF);
       check_units(1, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
     end
+  endtask
+
+  // Deskew searches that start or restart between the marker words of one row, at a marker spacing of 512
+  // blocks. The lanes of each port are 25 ns apart, which the buffer absorbs, and the ports are staggered by
+  // 17.5 ns, so that one opening of the datapath or one outage falls at a different point of the row on
+  // each port. Times are taken from the leading marker of port 0 at the pins.
+  localparam real SEARCH_LAG = 25.0;
+  // a CTRL write opens the deskew 7 to 9 ns later than a marker that reaches the pins at the same time
+  // reaches it, as read from the core's enable and the lane words in a skew_4x200 run
+  localparam real SEARCH_OPEN_LATENCY = 8.0;
+
+  real search_lead [4] = '{0.0, 17.5, 35.0, 52.5};
+  real search_open [6] = '{32.5, 35.4, 38.3, 41.2, 44.1, 47.0};
+  real search_hold [2] = '{40.0, 65.0};
+
+  task automatic read_search(output logic [7:0] aligned_now, output int faults [4]);
+    logic [11:0] addr [$];
+    logic [31:0] value [$];
+    addr.push_back(REG_PORT_STATUS);
+    for (int p = 0; p < 4; p++) addr.push_back(unit_counter(unit_of(1, p), DESKEW_ERR));
+    u_ahb.read_list(addr, value);
+    aligned_now = value[0][7:0];
+    for (int p = 0; p < 4; p++) faults[p] = int'(value[1 + p]);
+  endtask
+
+  task automatic wait_units_aligned(logic [7:0] units, real limit_ns, string what);
+    logic [31:0] status;
+    real limit;
+    limit = $realtime + limit_ns;
+    forever begin
+      reg_read(REG_PORT_STATUS, status);
+      if ((status[7:0] & units) == units) break;
+      if ($realtime > limit) begin
+        fail($sformatf("PORT_STATUS %02x, units %02x not aligned within %.0f ns of %s", status[7:0], units, limit_ns, what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_faults(int earlier [4], int later [4], int expected [4], string what);
+    for (int p = 0; p < 4; p++)
+      if (later[p] - earlier[p] != expected[p])
+        fail($sformatf("unit %0d: DESKEW_ERR rose by %0d on %s, expected %0d", unit_of(1, p), later[p] - earlier[p],
+                       what, expected[p]));
+  endtask
+
+  task automatic run_search_points();
+    real arrive [8];
+    real period;
+    real open_at;
+    real stop_at;
+    int earlier [4];
+    int later [4];
+    int none [4] = '{0, 0, 0, 0};
+    int one [4] = '{1, 1, 1, 1};
+    logic [7:0] aligned_now;
+    int marker;
+    int between;
+
+    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD;
+    lanes_restart();
+    read_case("spaced_4x200");
+    sb_mode = 2'd1;
+    configure(3000.0);
+    load_lanes(identity);
+    need_markers(0, 18);
+    for (int p = 0; p < 4; p++) begin
+      arrive[2 * p]     = search_lead[p];
+      arrive[2 * p + 1] = search_lead[p] + SEARCH_LAG;
+    end
+    play(arrive);
+    u_sb.open_window(8'h0F, 1.0e9);
+    period = marker_time(0, 1) - marker_time(0, 0);
+    wait_until(marker_time(7, 2) + 100.0);
+    wait_units_aligned(8'h55, 2.0 * period, "the first lock");
+
+    // openings: a port whose trailing marker reaches the deskew after the opening aligns on that row
+    between = 0;
+    marker = 3;
+    for (int k = 0; k < 6; k++) begin
+      reg_write(REG_CTRL, 32'h10);
+      wait_active(1, 1'b0, 1000.0);
+      read_search(aligned_now, later);
+      if (k > 0) expect_faults(earlier, later, none, $sformatf("opening %0d", k - 1));
+      earlier = later;
+      open_at = marker_time(0, marker) + search_open[k] - SEARCH_OPEN_LATENCY;
+      if (open_at < $realtime) fail($sformatf("opening %0d written %.1f ns late", k, $realtime - open_at));
+      wait_until(open_at);
+      reg_write(REG_CTRL, 32'h11);
+      wait_until(marker_time(7, marker) + 100.0);
+      read_search(aligned_now, later);
+      for (int p = 0; p < 4; p++) begin
+        real x;
+        x = search_open[k] - search_lead[p];
+        if (x > 0.0 && x < SEARCH_LAG) between++;
+        if (x < SEARCH_LAG - 6.0 && !aligned_now[unit_of(1, p)])
+          fail($sformatf("unit %0d not aligned on the row of an opening %.1f ns after its leading marker",
+                         unit_of(1, p), x));
+      end
+      note($sformatf("opening %0d: %.1f ns after the leading marker of port 0, PORT_STATUS %02x", k, search_open[k],
+                     aligned_now));
+      marker++;
+    end
+    reg_write(REG_CTRL, 32'h10);
+    wait_active(1, 1'b0, 1000.0);
+    read_search(aligned_now, later);
+    expect_faults(earlier, later, none, "opening 5");
+    note($sformatf("%0d of 24 openings aimed between the marker words of a row", between));
+    wait_until(marker_time(0, marker) - 60.0);
+    reg_write(REG_CTRL, 32'h11);
+    wait_active(1, 1'b1, 1000.0);
+    wait_until(marker_time(7, marker) + 100.0);
+    wait_units_aligned(8'h55, period, "the last opening");
+
+    // outages of 150 ns on every lane, each counted once
+    for (int k = 0; k < 2; k++) begin
+      read_search(aligned_now, earlier);
+      while (marker_time(0, marker) + search_hold[k] < $realtime + 10.0) marker++;
+      wait_until(marker_time(0, marker) + search_hold[k]);
+      for (int i = 0; i < 8; i++) lane_hold[i] = 1'b1;
+      #150.0;
+      for (int i = 0; i < 8; i++) lane_hold[i] = 1'b0;
+      wait_units_aligned(8'h55, 4.0 * period, $sformatf("outage %0d", k));
+      #50.0;
+      read_search(aligned_now, later);
+      expect_faults(earlier, later, one, $sformatf("outage %0d", k));
+      note($sformatf("outage %0d: %.1f ns after the leading marker of port 0", k, search_hold[k]));
+    end
+    lanes_restart();
+    #400.0;
+    u_sb.finish(1'b1);
+
+    // ports 0 and 1 about 31 and 58 words apart, one fault a marker period; a lane reset on ports 2 and 3
+    read_case("spaced_4x200");
+    configure(3000.0);
+    load_lanes(identity);
+    arrive = '{0.0, 40.0, 5.0, 79.0, 10.0, 35.0, 20.0, 45.0};
+    play(arrive);
+    u_sb.open_window(8'h0F, 1.0e9);
+    wait_until(marker_time(7, 2) + 100.0);
+    wait_units_aligned(8'h50, 2.0 * period, "the first lock");
+    wait_until(marker_time(0, 3) + 200.0);
+    read_search(aligned_now, earlier);
+    // lane 5 trails its port and is reset between the two marker words, lane 6 leads and is reset ahead of its own
+    wait_until(marker_time(4, 4) + 12.0);
+    lane_rst_n[5] = 1'b0;
+    #17.3;
+    lane_rst_n[5] = 1'b1;
+    wait_until(marker_time(6, 4) - 15.0);
+    lane_rst_n[6] = 1'b0;
+    #17.3;
+    lane_rst_n[6] = 1'b1;
+    for (marker = 4; marker <= 8; marker++) begin
+      wait_until(marker_time(0, marker) + 200.0);
+      read_search(aligned_now, later);
+      for (int p = 0; p < 2; p++)
+        if (later[p] - earlier[p] != marker - 3)
+          fail($sformatf("unit %0d: DESKEW_ERR rose by %0d over %0d marker periods with lanes too far apart",
+                         unit_of(1, p), later[p] - earlier[p], marker - 3));
+      if (aligned_now[0] || aligned_now[2]) fail($sformatf("PORT_STATUS %02x with lanes too far apart", aligned_now));
+    end
+    note($sformatf("lanes too far apart: DESKEW_ERR rose by %0d and %0d over 5 marker periods",
+                   later[0] - earlier[0], later[1] - earlier[1]));
+    if (!aligned_now[4] || !aligned_now[6]) fail($sformatf("PORT_STATUS %02x five marker periods after the lane resets", aligned_now));
+    for (int p = 2; p < 4; p++)
+      if (later[p] - earlier[p] != 1)
+        fail($sformatf("unit %0d: DESKEW_ERR rose by %0d on a lane reset, expected 1", unit_of(1, p), later[p] - earlier[p]));
+    lanes_restart();
+    #400.0;
+    u_sb.finish(1'b1);
   endtask
 
   int  swap_2x400 [8] = '{2, 0, 3, 1, 5, 7, 4, 6};
