@@ -361,6 +361,9 @@ CASES = [
      {"rows": 1400}),
     ("runt_4x200", 1, case_runt, "bursts of two back-to-back runts 40 idle blocks apart, then random lengths",
      {"rows": 1400}),
+    # the bench opens and restarts the deskew search at many points of a marker row
+    ("spaced_4x200", 1, case_mix, "random lengths 64 to 600 and some 1,518 at a marker spacing of 512 blocks",
+     {"spacing": 512, "rows": 5000}),
 ]
 
 
