@@ -410,7 +410,9 @@ The writer keeps a count of free words for each port and never overwrites an unr
 Descriptor queues
 ~~~~~~~~~~~~~~~~~
 
-Each port unit has ``DESC_DEPTH`` descriptors, each with the address of its packet's newest written word, the last word's ``mty``, an error bit and a complete bit. A packet's start follows the end of the packet before it, so no start address or length is kept, and a cut-through packet's length needs no bound. A descriptor is opened when the packet's first word reaches the writer and completed with its last word, or with the bare end that follows it. It is freed in the cycle in which the stream issues the read of the packet's last word, and in that cycle it can be opened again. A one-word packet's descriptor is thus free two cycles after it is opened.
+Each port unit has ``DESC_DEPTH`` descriptors, each with the address of its packet's newest written word, the last word's ``mty``, an error bit and a complete bit. A packet's start follows the end of the packet before it, so no start address or length is kept, and a cut-through packet's length needs no bound. A descriptor is opened when the packet's first word reaches the writer and completed with its last word, or with the bare end that follows it.
+
+The stream reads each unit's packets in order, from the unit's oldest descriptor, and keeps a copy of one descriptor for each unit. The oldest descriptor is copied and freed in the first cycle in which it is complete and the unit's previous packet has had its last word read, or has it read in that cycle. A packet that is still being written is read cut-through from its descriptor, and the copy is taken once the packet is complete. A descriptor can be opened again in the cycle in which it is freed. A one-word packet's descriptor is thus free two cycles after it is opened, unless an earlier packet of the unit is still being read, and a unit holds at most ``DESC_DEPTH`` + 1 packets in its banks. The copy is needed because a read can wait behind the other units of the half and behind writes to the same bank.
 
 Output streams
 ~~~~~~~~~~~~~~

@@ -58,10 +58,33 @@ module igr_stream
 
   assign room = 3'(queued) + 3'(issued_valid) + 3'(fetched_valid) < 3'(QUEUE);
 
+  // The descriptor of the packet being read is copied here once the packet is complete, so that
+  // the queue can free it before the reads, which may wait behind other units and behind writes
+  // to the same bank.
+  logic [3:0]      held;
+  logic [3:0][7:0] held_last;
+  logic [3:0]      held_err;
+  logic [3:0][5:0] held_mty;
+  logic [3:0][2:0] held_rot;
+  logic [3:0]      current_valid;
+  logic [3:0]      current_complete;
+  logic [3:0][7:0] current_last;
+  logic [3:0]      current_err;
+  logic [3:0][5:0] current_mty;
+  logic [3:0][2:0] current_rot;
+  logic [3:0]      finish;
+  logic [3:0]      load_held;
+
   always_comb begin
     for (int u = 0; u < 4; u++) begin
-      last_word[u] = head_complete[u] && rptr[u] == head_last[u];
-      request[u]   = head_valid[u] && (head_complete[u] || rptr[u] != head_last[u]) && !collide[u] && room;
+      current_valid[u]    = held[u] || head_valid[u];
+      current_complete[u] = held[u] || head_complete[u];
+      current_last[u]     = held[u] ? held_last[u] : head_last[u];
+      current_err[u]      = held[u] ? held_err[u] : head_err[u];
+      current_mty[u]      = held[u] ? held_mty[u] : head_mty[u];
+      current_rot[u]      = held[u] ? held_rot[u] : head_rot[u];
+      last_word[u] = current_complete[u] && rptr[u] == current_last[u];
+      request[u]   = current_valid[u] && (current_complete[u] || rptr[u] != current_last[u]) && !collide[u] && room;
     end
   end
 
@@ -79,7 +102,33 @@ module igr_stream
   end
 
   assign read_addr = rptr;
-  assign desc_free = read_grant & last_word;
+
+  // the head is freed once complete, unless the packet before it is still being read
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      finish[u]    = read_grant[u] && last_word[u];
+      desc_free[u] = head_valid[u] && head_complete[u] && (!held[u] || finish[u]);
+      load_held[u] = desc_free[u] && (held[u] || !finish[u]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      held <= '0;
+    else
+      held <= load_held | (held & ~finish);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      if (load_held[u]) begin
+        held_last[u] <= head_last[u];
+        held_err[u]  <= head_err[u];
+        held_mty[u]  <= head_mty[u];
+        held_rot[u]  <= head_rot[u];
+      end
+    end
+  end
 
   // beat fields of every unit, picked by the one-hot grant
   beat_t [3:0] offer;
@@ -91,8 +140,8 @@ module igr_stream
     for (int u = 0; u < 4; u++) begin
       offer[u].sop = at_start[u];
       offer[u].eop = last_word[u];
-      offer[u].err = last_word[u] && head_err[u];
-      offer[u].mty = last_word[u] ? head_mty[u] : '0;
+      offer[u].err = last_word[u] && current_err[u];
+      offer[u].mty = last_word[u] ? current_mty[u] : '0;
       case (mode)
         MODE_2X400G: offer[u].port = 2'd0;
         MODE_4X200G: offer[u].port = 2'(u >> 1);
@@ -100,7 +149,7 @@ module igr_stream
       endcase
       if (read_grant[u]) begin
         granted     = granted | offer[u];
-        granted_rot = granted_rot | head_rot[u];
+        granted_rot = granted_rot | current_rot[u];
       end
     end
   end
@@ -250,7 +299,7 @@ module igr_stream
   assign out_mty  = out_beat.mty;
   assign out_port = out_beat.port;
 
-  assign idle = !issued_valid && !fetched_valid && queued == '0;
+  assign idle = !issued_valid && !fetched_valid && queued == '0 && held == '0;
 
   // checks hold only once a reset has acted, since the state before it is arbitrary
   logic reset_seen;

@@ -712,9 +712,11 @@ module igr_tb_env (
     check_lanes_clean(8'hFF);
   endtask
 
-  // 64-byte packets at line rate in every mode, no drop allowed
+  // 64-byte packets at line rate in every mode, then short packets of mixed lengths, no drop allowed
   task automatic run_line_rate_all();
     string names [3] = '{"workload_2x400", "small64_4x200", "small64_8x100"};
+    string short_names [3] = '{"../depth2/cases/sizes_2x400", "../depth2/cases/sizes_4x200",
+                               "../depth2/cases/short_4x200"};
     logic [31:0] base [8][4];
     int deskew [8];
     real pct;
@@ -735,6 +737,39 @@ module igr_tb_env (
         value = tail_count[unit_of(case_mode, p)];
         if (value[DROP] != base[unit_of(case_mode, p)][DROP])
           fail($sformatf("%s unit %0d dropped %0d packets", names[c], unit_of(case_mode, p),
+                         value[DROP] - base[unit_of(case_mode, p)][DROP]));
+      end
+    end
+
+    // one- to three-word packets at line rate, then the same with runs of 80 bytes, 64 bytes and any
+    play_short_cases(short_names);
+  endtask
+
+  // short_2x400 drops a packet at the tracking unit at every depth, a listed miss run on its own
+  task automatic run_line_rate_runs();
+    string short_names [1] = '{"../depth2/cases/short_2x400"};
+    watchdog_ns = 80000.0;
+    reset_all();
+    play_short_cases(short_names);
+  endtask
+
+  task automatic play_short_cases(string short_names []);
+    logic [31:0] base [8][4];
+    int deskew [8];
+    no_deskew(deskew);
+    foreach (short_names[c]) begin
+      lanes_restart();
+      read_all_units(base);
+      start_case(short_names[c], identity, aligned);
+      end_case(400.0, 1'b0);
+      for (int p = 0; p < ports_of(case_mode); p++)
+        if (u_sb.missing[p] != 0) fail($sformatf("%s port %0d: %0d packets missing", case_name, p, u_sb.missing[p]));
+      check_units(case_mode, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
+      for (int p = 0; p < ports_of(case_mode); p++) begin
+        logic [31:0] value [4];
+        value = tail_count[unit_of(case_mode, p)];
+        if (value[DROP] != base[unit_of(case_mode, p)][DROP])
+          fail($sformatf("%s unit %0d dropped %0d packets", case_name, unit_of(case_mode, p),
                          value[DROP] - base[unit_of(case_mode, p)][DROP]));
       end
     end
@@ -1466,6 +1501,7 @@ module igr_tb_env (
       "odd_sizes":   run_odd_sizes();
       "model_errors": run_model_errors();
       "line_rate_all": run_line_rate_all();
+      "line_rate_runs": run_line_rate_runs();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -1,5 +1,6 @@
 #!/bin/sh
-# 64-byte packets at line rate in every mode, at DESC_DEPTH = 2 and at the default depth.
+# 64-byte packets at line rate in every mode, then mixes of one- to three-word packets in 2x400G and
+# 4x200G, at DESC_DEPTH = 2 and at the default depth.
 # Run from anywhere; the simulator builds go under $BUILD (default build/tests/depth2).
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -19,7 +20,7 @@ for top in igr_depth2_tb impost_igr_tb; do
     verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split 20000 --output-split-cfuncs 1000 \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top $top \
       -Mdir "$build/$top" -o sim $sources $bench > "$build/$top.build.log" 2>&1 || exit 0
-    cd "$root" && "$build/$top/sim" +test=line_rate_all +period_ns=1.0 > "$build/$top.log" 2>&1 || true
+    cd "$root" && "$build/$top/sim" +test=${DEPTH2_TEST:-line_rate_all} +period_ns=1.0 > "$build/$top.log" 2>&1 || true
   ) &
 done
 wait
