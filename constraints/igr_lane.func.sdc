@@ -75,16 +75,17 @@ set_max_delay 800.0 -ignore_clock_latency -from [get_ports {lane_rst_n core_rst_
 set_false_path -hold -from [get_ports {lane_rst_n core_rst_n}]
 
 # crossings, lane to core
-set to_core [get_pins {u_elastic.u_write_sync.stage1*/D u_elastic.read_word*/D u_elastic.read_flags*/D u_stat_sync.stage1*/D u_cfg_send.u_sync.stage1*/D}]
-# elastic write pointer (Gray), the buffer words that it qualifies, lock status and the
-# handshake's ack and pull, each into a first synchronizer stage but the words
+set to_core [get_pins {u_elastic.u_write_sync.stage1*/D u_elastic.read_word*/D u_elastic.read_flags*/D u_elastic.read_valid*/D
+  u_elastic.u_beat_sync.stage1*/D u_stat_sync.stage1*/D u_cfg_send.u_sync.stage1*/D}]
+# elastic write pointer (Gray), the buffer words that it qualifies with their epoch bits, the lane
+# beat, lock status and the handshake's ack and pull, each into a first synchronizer stage but the words
 set_max_delay 800.0 -ignore_clock_latency -from [get_clocks lane_clk] -to $to_core
 # no hold check across the asynchronous lane and core clocks
 set_false_path -hold -from [get_clocks lane_clk] -to $to_core
 
 # crossings, core to lane
-set to_lane [get_pins {u_elastic.u_read_sync.stage1*/D u_cfg_recv.u_sync.stage1*/D u_cfg_recv.cfg*/D}]
-# elastic read pointer (Gray), the handshake's req and the configuration word that it qualifies
+set to_lane [get_pins {u_elastic.u_read_sync.stage1*/D u_elastic.u_flush_sync.stage1*/D u_cfg_recv.u_sync.stage1*/D u_cfg_recv.cfg*/D}]
+# elastic read pointer (Gray), the flush epoch, the handshake's req and the configuration word that it qualifies
 set_max_delay 800.0 -ignore_clock_latency -from [get_clocks core_clk] -to $to_lane
 # no hold check across the asynchronous core and lane clocks
 set_false_path -hold -from [get_clocks core_clk] -to $to_lane

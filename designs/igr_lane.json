@@ -59,7 +59,8 @@
       "+test=window",
       "+test=overflow",
       "+test=gate",
-      "+test=shift"
+      "+test=shift",
+      "+test=outage"
     ]
   },
   "spec": "doc/specification.rst",

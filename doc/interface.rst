@@ -526,9 +526,9 @@ Each domain has one reset, and a reset of one domain alone has the effects below
    * - reset
      - effect at the ports
    * - ``lane<i>_rst_n``
-     - Lane ``i`` drops block lock and AM lock, and its bits in ``LANE_STATUS`` clear. Its four counters read 0 within a few ``hclk`` cycles and count again from 0. If the lane's port is aligned, its deskew sees the lane fault, counts it in ``DESKEW_ERR``, ends the port's open packet with a beat that has ``out<h>_eop`` and ``out<h>_err`` set and clears the port's ``ALIGNED`` bit until the lane has relocked and the port is aligned again. The lane's configuration copy returns to its default and is then reloaded from the core. No register, no other lane and no other port changes.
+     - Lane ``i`` drops block lock and AM lock, and its bits in ``LANE_STATUS`` clear. Its four counters read 0 within a few ``hclk`` cycles and count again from 0. If the lane's port is aligned, its deskew sees the lane fault, counts it in ``DESKEW_ERR``, ends the port's open packet with a beat that has ``out<h>_eop`` and ``out<h>_err`` set and clears the port's ``ALIGNED`` bit until the lane has relocked and the port is aligned again. The lane's configuration copy returns to its default and is then reloaded from the core. A lane reset while the lane's clock is stopped takes effect when the clock returns, and the lane delivers nothing before it has locked again. No register, no other lane and no other port changes.
    * - ``core_rst_n``
-     - ``out0_valid`` and ``out1_valid`` fall at once and stay low while the reset is held and synchronized. A packet already started on a stream is not finished, so its last beat never comes. The deskew buffers, banks, descriptor queues and every elastic buffer's read side empty, and the port-unit counters, ``PORT_STATUS`` and ``DP_ACTIVE`` read 0. The lane counters and the AHB-Lite registers keep their values. The core's configuration copy returns to its default and asks for the running word, and the datapath then opens in the running mode if ``DP_ENABLE`` is set. The lanes keep block lock and AM lock, but until the running word arrives, a few ``hclk`` cycles after the reset is released, the partitions are given the default lane enables and marker spacing. A lane whose running spacing is not 16,384 can then check a marker at the wrong block and lose AM lock.
+     - ``out0_valid`` and ``out1_valid`` fall at once and stay low while the reset is held and synchronized. A packet already started on a stream is not finished, so its last beat never comes. The deskew buffers, banks, descriptor queues and every elastic buffer empty, and the port-unit counters, ``PORT_STATUS`` and ``DP_ACTIVE`` read 0. The lane counters and the AHB-Lite registers keep their values. The core's configuration copy returns to its default and asks for the running word, and the datapath then opens in the running mode if ``DP_ENABLE`` is set. The lanes keep block lock and AM lock, but until the running word arrives, a few ``hclk`` cycles after the reset is released, the partitions are given the default lane enables and marker spacing. A lane whose running spacing is not 16,384 can then check a marker at the wrong block and lose AM lock. A lane whose clock is stopped delivers nothing until the clock returns and the lane has locked again, so its port stays unaligned until then.
    * - ``hresetn``
      - ``hreadyout`` falls at once. ``CTRL``, ``LANE_EN`` and ``AM_SPACING`` return to 0, 0xFF and 0x4000 and ``UPDATE_BUSY`` to 0, and no update is sent for them. The core and the lanes keep their running configuration and traffic until the next update, which carries the whole register contents, including any field still at its default. The status bits and counters keep their values, since they live in the other domains.
 

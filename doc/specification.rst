@@ -247,7 +247,7 @@ Lane partition
 Block lock
 ~~~~~~~~~~
 
-The partition registers ``lane_data`` and ``lane_valid``. Block lock follows the block lock state diagram of IEEE 802.3 clause 82, taking the two blocks of a word in order. A sync header is valid when it is ``2'b01`` or ``2'b10``. Out of lock, 64 valid headers in a row give lock and one invalid header causes a slip. In lock, 65 invalid headers within a count of 1,024 headers lose lock and cause a slip. A slip moves the block boundary one bit later, so 66 slips return to the first offset. A slip on block0 leaves block1 of that word unjudged. The blocks are cut from a 197-bit window of the previous and the current word by a shifter in two stages (a coarse step of eight bits, then a fine step), and the lock machine judges the shifted word in the next cycle. Headers are judged only in cycles with ``lane_valid``. A slip discards the three words still in the pipeline, so the longest search takes about 300 valid words.
+The partition registers ``lane_data`` and ``lane_valid``. Block lock follows the block lock state diagram of IEEE 802.3 clause 82, taking the two blocks of a word in order. A sync header is valid when it is ``2'b01`` or ``2'b10``. Out of lock, 64 valid headers in a row give lock and one invalid header causes a slip. In lock, 65 invalid headers within a count of 1,024 headers lose lock and cause a slip. A slip moves the block boundary one bit later, so 66 slips return to the first offset. A slip on block0 leaves block1 of that word unjudged. The blocks are cut from a 197-bit window of the previous and the current word by a shifter in two stages (a coarse step of eight bits, then a fine step), and the lock machine judges the shifted word in the next cycle. Headers are judged only in cycles with ``lane_valid``. A slip discards the three words still in the pipeline, so the longest search takes about 300 valid words. A restart by the elastic buffer's flush clears block lock and the header counts, keeps the offset and drops the two words behind the input registers.
 
 AM lock and BIP-8
 ~~~~~~~~~~~~~~~~~
@@ -255,6 +255,8 @@ AM lock and BIP-8
 After block lock the partition searches both block positions for a marker. Its first marker gives the lane's number and position. A second marker of the same number ``S`` blocks later gives AM lock, and any other block there restarts the search. In lock, each block ``S`` blocks after the last marker is checked. A marker of the lane's number there clears the bad count, and anything else adds one. Four bad markers in a row lose AM lock and restart the search. The lane words are re-phased, by holding block1 back for one word, so that a marker is always block0.
 
 Each marker's ``BIP3`` is compared with the parity computed since the previous marker. The first marker after a search is not checked. A mismatch sets ``bip_err`` in the marker's word.
+
+A restart by the elastic buffer's flush clears AM lock and the search and drops the word in each of the two marker stages.
 
 ``marker`` is set only on a marker of the lane's number at its expected position. ``lock`` is the AM lock state once block0 of the word has been judged, so the word of the confirming marker is the first with ``lock`` set, and the word of the fourth bad marker has it clear. Every word taken while block lock holds is written to the elastic buffer. While the lane searches, a change of phase can repeat or drop one block, in words with ``lock`` clear only.
 
@@ -279,14 +281,18 @@ Five 32-bit counters per lane count in lane_clk and wrap. Each is held in Gray c
    * - ``cnt_am_loss_gray``
      - loss of AM lock, including one forced by an elastic buffer overflow
 
-The header counters count the words as they leave the re-phase stage. The two loss counters count every fall of the lock, including a fall caused by a disable or, for AM lock, by a loss of block lock. The counters are cleared by the lane reset alone. hclk adds the two header counters for the ``HDR_ERR`` register.
+The header counters count the words as they leave the re-phase stage. The two loss counters count every fall of the lock, including a fall caused by a disable or, for AM lock, by a loss of block lock. A restart by the elastic buffer's flush is not counted, because the deskew already counts the lane timeout that causes it. The counters are cleared by the lane reset alone. hclk adds the two header counters for the ``HDR_ERR`` register.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-Every lane word taken in block lock is written, with its flags, into an 8-entry buffer of flip-flops in lane_clk. The core side reads one entry in every cycle in which the buffer is not empty and registers it as ``lane_word``, or clears ``valid``. The pointers cross as 4-bit Gray codes through two-flop synchronizers. A write into a full buffer drops the word and forces AM lock off, so the port deskews again.
+Every lane word taken in block lock is written, with its flags and the lane side's epoch bit, into an 8-entry buffer of flip-flops in lane_clk. The core side reads one entry in every cycle in which the buffer is not empty. An entry of the core side's epoch is registered as ``lane_word``, and any other entry is read and dropped with ``valid`` clear. The pointers cross as 4-bit Gray codes through two-flop synchronizers. A write into a full buffer drops the word and forces AM lock off, so the port deskews again.
 
-The buffer has a reset synchronizer on each side, and both are cleared at once, asynchronously, by either raw reset (``lane_rst_n`` or ``core_rst_n``). Each side leaves this reset four edges of its own clock after both raw resets are high, with its pointer at zero and ``valid`` low. Four stages outlast the zeroing of both pointers (one edge) and the crossing of the zero pointers (two edges of the other clock), so neither side sees the other's pointer jump back while it runs. A reset of either domain therefore empties the buffer and never replays an old word. A scheme that only synchronizes each side's reset into the other fails, because the other side's pointer returns to zero while the first side still reads, which the formal model of the buffer shows.
+The lane side toggles a beat register on every lane_clk edge, and the beat crosses into core_clk through a two-flop synchronizer. When the beat has not changed for 64 core cycles, which is the lane timeout of the deskew, the core side flips its epoch once. It can flip again only after it has delivered a word of the new epoch. The epoch crosses into lane_clk through a two-flop synchronizer, and in the first lane cycle that sees the new value the lane side takes it and restarts its pipeline. Block lock and AM lock clear without a count, the block lock offset is kept, and the words in flight behind the input registers are dropped. The words that the pipeline held over the outage, and those written before the new epoch arrived, carry the old epoch and are dropped by the core side. Every word delivered after a stopped lane_clk was therefore taken after the clock returned, and it carries ``lock`` only after a new block lock and AM lock. A gap in ``lane_valid`` or a disabled lane causes no flush, because the beat goes on, and the lane keeps its locks. An outage shorter than 64 core cycles is not detected by the partition.
+
+The buffer has a reset synchronizer on each side, and both are cleared at once, asynchronously, by either raw reset (``lane_rst_n`` or ``core_rst_n``). Each side holds its pointer at zero and ``valid`` low while its synchronizer holds reset, and leaves it four edges of its own clock after both raw resets are high. It then stays held until its own copy of the other side's pointer reads zero. A side whose clock is stopped keeps its old pointer, so the other side waits for that clock to return instead of reading old entries or running while the pointer later jumps back to zero. The first write comes no earlier than the sixth lane edge after both raw resets are high and the lane clock runs. The read side is out of reset by then, because it needs five core edges and the two-flop crossing of the zero write pointer, so it always sees that zero before the first write. A reset of either domain therefore empties the buffer and never replays an old word, and while the lane clock is stopped the core side delivers nothing until it returns.
+
+Only the lane reset clears the epochs and the flush state of both sides. A core reset therefore leaves the lane's locks alone, and it keeps a flush that was requested before it. The beat count restarts with every beat, so it also runs while the core side is held.
 
 Configuration in the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -445,10 +451,10 @@ Two protocols of the block have reset hazards that a simulation reaches only by 
      - The word never changes under a request that the receiver can see, a settled receiver holds the last word sent, and every write and pull is answered. Up to five writes and resets of either side, three values.
      - The width of the word, and the count of cycles in the quiet time.
    * - elastic buffer reset
-     - After a reset of either side the reader never sees more words than the buffer holds, never reads a stale word, and never skips or repeats one, and traffic always resumes. Two entries, up to four resets.
-     - The depth of eight, the Gray coding (a crossed pointer is either old or new), and the lock machines.
+     - After a reset of either side the reader never sees more words than the buffer holds, never reads a stale word, and never skips or repeats one, and traffic always resumes. Either clock may stop for any time. Two entries, up to four resets.
+     - The depth of eight, the Gray coding (a crossed pointer is either old or new), the flush and its epochs, and the lock machines. The count of edges by which the read side leaves reset before the write side is a guard of the model.
 
-Each model was seen to fail on a weakened design: without the quiet time, or with a sender that starts while its acknowledge is still high (handshake), and with a reset that reaches one side only, or a release before the zero pointers have crossed (buffer).
+Each model was seen to fail on a weakened design: without the quiet time, or with a sender that starts while its acknowledge is still high (handshake), and with a reset that reaches one side only, a read side released by its synchronizer alone without waiting for the write pointer to read zero, a release before the other pointer has crossed, or a write side that may leave reset before the read side (buffer). The write side's wait for a zero read pointer is not needed in the model, because the read side leaves first and cannot move on an empty buffer. It is kept in the design so that the two sides are alike.
 
 Throughput
 ----------
@@ -489,7 +495,7 @@ Implementation units
      - five Gray error counters
    * - ``igr_lane_elastic``
      - partition
-     - elastic buffer and the reset exchange of its two sides
+     - elastic buffer, the reset exchange of its two sides and the flush after a stopped lane clock
    * - ``impost_igr``
      - top
      - partitions, halves, registers, synchronizers, clock muxes

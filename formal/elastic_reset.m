@@ -31,8 +31,8 @@ var
   events_left : 0 .. EVENTS;
   write_zeroed : boolean;
   read_zeroed : boolean;
-  write_zero_crossed : boolean;
-  read_zero_crossed : boolean;
+  write_view_fresh : boolean;
+  read_view_fresh : boolean;
 
 function occupancy(w : pointer_t; r : pointer_t) : 0 .. 2 * ENTRIES;
 begin
@@ -54,14 +54,9 @@ startstate
   events_left := EVENTS;
   write_zeroed := true;
   read_zeroed := true;
-  write_zero_crossed := true;
-  read_zero_crossed := true;
+  write_view_fresh := true;
+  read_view_fresh := true;
 endstartstate;
-
-function zeros_settled() : boolean;
-begin
-  return write_zeroed & read_zeroed & write_zero_crossed & read_zero_crossed;
-end;
 
 -- A reset of either domain is applied at once, asynchronously, to the
 -- buffer's reset synchronizers in both domains.
@@ -75,21 +70,26 @@ rule "reset of either domain"
   events_left := events_left - 1;
   write_zeroed := false;
   read_zeroed := false;
-  write_zero_crossed := false;
-  read_zero_crossed := false;
+  write_view_fresh := false;
+  read_view_fresh := false;
 endrule;
 
--- Each side leaves reset through its own synchronizer, whose stages outlast
--- the zeroing of both pointers and the crossing of the zero pointers. The
--- guards stand for that time.
+-- A side's own synchronizer outlasts the zeroing of its pointer and the
+-- crossing of the other side's pointer as it stood at the reset, which the
+-- guards on zeroed and fresh stand for. It then waits in logic until its copy
+-- of the other pointer reads zero. Either clock may stop for any time, which
+-- the model gets by never firing that side's rules. The write side takes five
+-- lane edges after the later of its zero and the release of both resets,
+-- against five core edges and a zero already crossed for the read side, so
+-- the read side leaves first; the last guard stands for that.
 rule "write side released"
-  write_held & zeros_settled()
+  write_held & write_zeroed & read_view_fresh & read_pointer_view = 0 & !read_held
 ==>
   write_held := false;
 endrule;
 
 rule "read side released"
-  read_held & zeros_settled()
+  read_held & read_zeroed & write_view_fresh & write_pointer_view = 0
 ==>
   read_held := false;
 endrule;
@@ -129,21 +129,17 @@ endrule;
 -- synchronizers pass the present value after any delay; a Gray pointer is
 -- seen either old or new
 rule "write pointer crosses"
-  write_pointer_view != write_pointer | write_zeroed & !write_zero_crossed
+  write_pointer_view != write_pointer | !write_view_fresh
 ==>
   write_pointer_view := write_pointer;
-  if write_zeroed & write_held then
-    write_zero_crossed := true;
-  endif;
+  write_view_fresh := true;
 endrule;
 
 rule "read pointer crosses"
-  read_pointer_view != read_pointer | read_zeroed & !read_zero_crossed
+  read_pointer_view != read_pointer | !read_view_fresh
 ==>
   read_pointer_view := read_pointer;
-  if read_zeroed & read_held then
-    read_zero_crossed := true;
-  endif;
+  read_view_fresh := true;
 endrule;
 
 -- both sides come out of reset and words flow again

@@ -55,6 +55,7 @@ module igr_lane
   logic         am_lock;
   logic         am_loss;
   logic         overflow;
+  logic         restart;
 
   igr_clock_mux u_lane_clk_mux (
     .clk_func  (lane_clk),
@@ -125,6 +126,7 @@ module igr_lane
     .clk        (lane_clock),
     .rst        (lane_rst),
     .enable     (lane_enable),
+    .restart    (restart),
     .lane_data  (lane_data),
     .lane_valid (lane_valid),
     .blocks     (blocks),
@@ -140,6 +142,7 @@ module igr_lane
     .blocks       (blocks),
     .blocks_valid (blocks_valid),
     .block_lock   (block_lock),
+    .restart      (restart),
     .overflow     (overflow),
     .word         (word),
     .am_lock      (am_lock),
@@ -167,6 +170,7 @@ module igr_lane
     .lane_rst_n  (lane_rst_n),
     .write_word  (word),
     .overflow    (overflow),
+    .restart     (restart),
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .lane_word   (lane_word)

@@ -7,6 +7,7 @@ module igr_lane_am_lock
   input  logic [131:0] blocks,
   input  logic         blocks_valid,
   input  logic         block_lock,
+  input  logic         restart,
   input  logic         overflow,
   output logic [137:0] word,
   output logic         am_lock,
@@ -87,8 +88,8 @@ module igr_lane_am_lock
 
   // marker detection and block parity
   always_ff @(posedge clk) begin
-    in_valid                <= blocks_valid;
-    in_locked               <= block_lock;
+    in_valid                <= blocks_valid && !restart;
+    in_locked               <= block_lock && !restart;
     in_block0               <= blocks[65:0];
     in_block1               <= blocks[131:66];
     {in_found0, in_number0} <= find_marker(blocks[1:0], blocks[25:2], blocks[57:34]);
@@ -133,9 +134,9 @@ module igr_lane_am_lock
     end
   end
 
-  // marker lock
+  // marker lock, cleared without a count by a restart
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || restart) begin
       am_lock <= 1'b0;
       am_loss <= 1'b0;
     end else begin
@@ -145,7 +146,7 @@ module igr_lane_am_lock
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !in_locked || overflow || at_slot) begin
+    if (rst || restart || !in_locked || overflow || at_slot) begin
       confirm <= 1'b0;
     end else if (first0 || first1) begin
       confirm <= 1'b1;
@@ -154,7 +155,7 @@ module igr_lane_am_lock
 
   // a new block alignment starts again without re-phase, so no stale block1 is sent
   always_ff @(posedge clk) begin
-    if (rst || !in_locked) begin
+    if (rst || restart || !in_locked) begin
       position <= 1'b0;
     end else if (first0 || first1) begin
       position <= first1;
@@ -212,7 +213,7 @@ module igr_lane_am_lock
   end
 
   always_ff @(posedge clk) begin
-    word[WORD_VALID] <= in_valid;
+    word[WORD_VALID] <= in_valid && !restart;
     if (position) begin
       word[WORD_BLOCK0 +: 66] <= hold_block;
       word[WORD_BLOCK1 +: 66] <= in_block0;

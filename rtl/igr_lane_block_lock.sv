@@ -2,6 +2,7 @@ module igr_lane_block_lock (
   input  logic         clk,
   input  logic         rst,
   input  logic         enable,
+  input  logic         restart,
   input  logic [131:0] lane_data,
   input  logic         lane_valid,
   output logic [131:0] blocks,
@@ -58,13 +59,13 @@ module igr_lane_block_lock (
     endcase
   end
 
-  // a slip drops the words cut at the old offset in all three stages
+  // a slip drops the words cut at the old offset in all three stages, a restart the words behind the input registers
   always_ff @(posedge clk) begin
     coarse       <= coarse_next;
     coarse_shift <= in_shift[2:0];
-    coarse_valid <= in_valid && !in_drop && !slip;
+    coarse_valid <= in_valid && !in_drop && !slip && !restart;
     blocks       <= 132'(coarse >> coarse_shift);
-    blocks_valid <= coarse_valid && !slip;
+    blocks_valid <= coarse_valid && !slip && !restart;
   end
 
   // headers of a word are judged together, block0 first
@@ -86,6 +87,11 @@ module igr_lane_block_lock (
     if (rst || !enable) begin
       block_lock    <= 1'b0;
       offset        <= '0;
+      word_count    <= '0;
+      invalid_count <= '0;
+    end else if (restart) begin
+      // the offset is kept, since the outage that caused the restart need not move it
+      block_lock    <= 1'b0;
       word_count    <= '0;
       invalid_count <= '0;
     end else if (slip) begin
@@ -111,7 +117,7 @@ module igr_lane_block_lock (
     if (rst) begin
       block_loss <= 1'b0;
     end else begin
-      block_loss <= block_lock && (slip || !enable);
+      block_loss <= block_lock && (!enable || slip && !restart);
     end
   end
 

@@ -92,6 +92,11 @@ reason = "buffer words, read only once the write pointer that covers them has cr
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_elastic.beat", "u_elastic.flush_core"]
+reason = "lane beat and flush epoch of the elastic buffer, one bit each"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_cfg_send.req", "u_cfg_recv.ack", "u_cfg_recv.pull"]
 reason = "four-phase configuration handshake"
 

@@ -29,9 +29,15 @@ module igr_lane_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // a stopped recovered clock holds its level
+  bit lane_stopped;
+
   initial begin
     #0.311;
-    forever #(LANE_PERIOD / 2.0) lane_clk = ~lane_clk;
+    forever begin
+      #(LANE_PERIOD / 2.0);
+      if (!lane_stopped) lane_clk = ~lane_clk;
+    end
   end
 
   // scan_clk runs only in the shift run
@@ -855,6 +861,79 @@ module igr_lane_tb;
     if (marker_words < 4) fail($sformatf("only %0d markers delivered on scan_clk", marker_words));
   endtask
 
+  // Outages of the lane clock, each 1 to 4 lines after a marker's line and 2.3 to 2.8 marker periods
+  // long, with the lines of the outage lost. After each, no locked word may come from before the
+  // outage, and the first locked word must be a marker. The third outage also takes a core reset,
+  // the fourth a lane reset, and nothing at all may come out from then until the clock returns.
+  // A gap in lane_valid alone must keep both locks.
+  task automatic run_outage();
+    int  rows [4] = '{1, 2, 3, 4};
+    real periods [4] = '{2.3, 2.45, 2.6, 2.8};
+    int  offset;
+    int  lost;
+    int  resume;
+    int  lane_steps;
+    cfg_am_spacing = 16'd256;
+    reset_both();
+    offset = 53;
+    generate_blocks(12000, 5, 300, 256, 1 << 30, 256);
+    place_markers(5);
+    play_generated(offset, 0);
+    wait (play_index >= 900);
+    if (!stat_am_lock) fail("no AM lock ahead of the outages");
+
+    // lane_valid low for 200 ns
+    lane_steps = steps[3] + steps[4];
+    playing = 1'b0;
+    #200.0;
+    @(negedge lane_side_clk);
+    playing = 1'b1;
+    synced = 1'b0;
+    #(LANE_PERIOD * 400.0);
+    if (steps[3] + steps[4] != lane_steps || !stat_am_lock) fail("a gap in lane_valid lost a lock");
+    if (resyncs != 2) fail($sformatf("%0d synchronisations after a gap in lane_valid, expected 2", resyncs));
+
+    for (int k = 0; k < 4; k++) begin
+      int marker_line;
+      int n;
+      n = 0;
+      while ((offset + 66 * (300 + 256 * n)) / 132 < play_index + 20) n++;
+      marker_line = (offset + 66 * (300 + 256 * n)) / 132;
+      wait (play_index == marker_line + rows[k]);
+      @(posedge lane_clk);
+      lane_stopped = 1'b1;
+      lost = int'(periods[k] * 128.0);
+      // words written before the stop drain first
+      #20.0;
+      synced = 1'b0;
+      need_marker = 1'b1;
+      #180.0;
+      if (k == 2) begin
+        expect_quiet = 1'b1;
+        core_rst_n = 1'b0;
+        #17.0;
+        core_rst_n = 1'b1;
+      end else if (k == 3) begin
+        expect_quiet = 1'b1;
+        lane_rst_n = 1'b0;
+        #23.0;
+        lane_rst_n = 1'b1;
+      end
+      #(real'(lost) * LANE_PERIOD - 200.0);
+      play_index += lost;
+      resume = play_index;
+      last_block = 2 * resume - 3;
+      lane_stopped = 1'b0;
+      #30.0;
+      expect_quiet = 1'b0;
+      #(LANE_PERIOD * 128.0 * 3.5);
+      if (!stat_am_lock) fail($sformatf("outage %0d: no AM lock three marker periods after the clock returned", k));
+      if (resyncs != 3 + k) fail($sformatf("outage %0d: %0d synchronisations, expected %0d", k, resyncs, 3 + k));
+    end
+    wait_stream();
+    expect_counts(0, 0, 0, 0, 0, 0);
+  endtask
+
   initial begin
     forever begin
       #1000.0;
@@ -875,6 +954,7 @@ module igr_lane_tb;
     scan_running = 1'b0;
     cfg_held = 1'b0;
     edge_check = 1'b0;
+    lane_stopped = 1'b0;
     cfg_lane_enable = 1'b1;
     cfg_am_spacing = 16'd256;
     void'($urandom(1234));
@@ -889,6 +969,7 @@ module igr_lane_tb;
       "overflow": run_overflow();
       "gate":   run_gate();
       "shift":  run_shift();
+      "outage": run_outage();
       default:  fail($sformatf("unknown test %s", test));
     endcase
     $display("%s: %0d errors", test, errors);

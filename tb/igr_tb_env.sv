@@ -953,6 +953,7 @@ module igr_tb_env (
       if (value[CUT] != 0) fail($sformatf("unit %0d CUT %0d", g, value[CUT]));
     end
     check_lanes_clean(8'hFF);
+    run_reset_stopped();
   endtask
 
   // 7: hresetn alone, with a transfer in the first cycle after it
@@ -1267,6 +1268,7 @@ module igr_tb_env (
     check_units(0, base, deskew, CHECK_PKT);
     check_lanes_clean(8'b1101_1001);
     expect_reg(REG_LANE_STATUS, 32'hFFFF, 32'hFFFF, "LANE_STATUS");
+    run_outage();
   endtask
 
   // stop playback on every lane, then reset the lanes so that the next case locks afresh
@@ -1440,6 +1442,231 @@ module igr_tb_env (
       check_lanes_clean(8'hFF);
       check_units(1, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
     end
+  endtask
+
+  // stopped recovered clocks: the lines that a lane would have played meanwhile are lost
+  task automatic stop_clock(int lane, real at, real length);
+    wait_until(at);
+    lane_clock_on[lane] = 1'b0;
+    #(length);
+    `IGR_TB_LANE(lane, index += int'(length / lane_period[lane]))
+    lane_clock_on[lane] = 1'b1;
+  endtask
+
+  function automatic real marker_period(int lane, int k);
+    return marker_time(lane, k + 1) - marker_time(lane, k);
+  endfunction
+
+  // port status and the deskew faults of the given port units, read together
+  task automatic read_ports(logic [7:0] units, output logic [7:0] port_up, output logic [31:0] faults [8]);
+    logic [11:0] addr [$];
+    logic [31:0] value [$];
+    int n;
+    addr.push_back(REG_PORT_STATUS);
+    for (int g = 0; g < 8; g++)
+      if (units[g]) addr.push_back(unit_counter(g, DESKEW_ERR));
+    u_ahb.read_list(addr, value);
+    port_up = value[0][7:0];
+    n = 1;
+    for (int g = 0; g < 8; g++) begin
+      faults[g] = '0;
+      if (units[g]) begin
+        faults[g] = value[n];
+        n++;
+      end
+    end
+  endtask
+
+  // until time t, the 8x100G ports must read not aligned and their deskew faults must stay as given
+  task automatic watch_ports_down(logic [7:0] ports, logic [31:0] base [8], real t, string what);
+    logic [7:0] port_up;
+    logic [31:0] faults [8];
+    int reads;
+    reads = 0;
+    while ($realtime < t) begin
+      read_ports(ports, port_up, faults);
+      reads++;
+      for (int p = 0; p < 8; p++)
+        if (ports[p] && (port_up[p] || faults[p] != base[p])) begin
+          fail($sformatf("port %0d %s: ALIGNED %0d, DESKEW_ERR %0d, expected 0 and %0d", p, what, port_up[p],
+                         faults[p], base[p]));
+          ports[p] = 1'b0;
+        end
+      #40.0;
+    end
+    note($sformatf("ports %02x %s: %0d reads", ports, what, reads));
+  endtask
+
+  // A core reset while lanes 1, 3, 5 and 7 have their clocks stopped, 1 to 8 rows after a marker row,
+  // and before it a lane reset of lanes 2 and 6, stopped likewise. Each clock runs again 1.5 us
+  // after its stop. Nothing may be read from the stopped lanes' buffers before then, and each port
+  // aligns again only on markers that its lane writes after its clock returns.
+  int stop_rows [8] = '{0, 1, 2, 3, 0, 5, 8, 7};
+
+  task automatic run_reset_stopped();
+    logic [7:0] stopped;
+    logic [7:0] port_up;
+    logic [31:0] faults [8];
+    logic [31:0] zeros [8];
+    real stop_at [8];
+    real last_stop;
+    real resumed;
+    int delivered_at_reset [8];
+    lanes_restart();
+    read_case("small64_8x100");
+    configure(3000.0);
+    load_lanes(identity);
+    need_markers(1, 12);
+    play(aligned);
+    stopped = 8'b1110_1110;
+    last_stop = 0.0;
+    for (int i = 0; i < 8; i++) begin
+      zeros[i] = '0;
+      if (stopped[i]) begin
+        stop_at[i] = line_time(i, marker_line(i, 4) + stop_rows[i]);
+        if (stop_at[i] > last_stop) last_stop = stop_at[i];
+      end
+    end
+    wait_until(marker_time(1, 4) - 150.0);
+    read_ports(stopped, port_up, faults);
+    if ((port_up & stopped) != stopped) fail($sformatf("PORT_STATUS %02x before the clocks stopped", port_up));
+    u_sb.open_window(stopped, last_stop + 2200.0);
+    for (int i = 0; i < 8; i++)
+      if (stopped[i]) begin
+        automatic int lane = i;
+        fork
+          stop_clock(lane, stop_at[lane], 1500.0);
+        join_none
+      end
+
+    // every stopped port faults once on the lane timeout
+    wait_until(last_stop + 200.0);
+    for (int p = 0; p < 8; p++) faults[p] += 32'(stopped[p]);
+    watch_ports_down(stopped, faults, last_stop + 300.0, "after the lane timeout");
+    lane_rst_n[2] = 1'b0;
+    lane_rst_n[6] = 1'b0;
+    #13.7;
+    lane_rst_n[2] = 1'b1;
+    lane_rst_n[6] = 1'b1;
+    watch_ports_down(8'h44, faults, last_stop + 450.0, "after the lane reset");
+
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #0.1;
+    u_sb.abandon();
+    u_sb.open_window(8'h11, $realtime + 700.0);
+    #23.4;
+    core_rst_n = 1'b1;
+    for (int p = 0; p < 8; p++) delivered_at_reset[p] = u_sb.exact[p];
+    wait_active(case_mode, 1'b1, 2000.0);
+    watch_ports_down(stopped, zeros, last_stop + 1500.0, "after the core reset");
+
+    // no lane can reach AM lock before the second marker after its return
+    resumed = last_stop + 1500.0;
+    wait_until(resumed + 120.0);
+    read_ports(stopped, port_up, faults);
+    if ((port_up & stopped) != 0) fail($sformatf("PORT_STATUS %02x 120 ns after the clocks returned", port_up));
+    end_case(400.0, 1'b0);
+    for (int p = 0; p < 8; p++) begin
+      logic [31:0] value [4];
+      value = tail_count[p];
+      if (value[PKT] != 32'(u_sb.exact[p] - delivered_at_reset[p]))
+        fail($sformatf("unit %0d PKT %0d after the core reset, %0d packets delivered since", p, value[PKT],
+                       u_sb.exact[p] - delivered_at_reset[p]));
+      if (value[DESKEW_ERR] != 0) fail($sformatf("unit %0d DESKEW_ERR %0d after the core reset", p, value[DESKEW_ERR]));
+    end
+    check_lanes_clean(8'hFF);
+  endtask
+
+  // Stopped lanes take an outage of their clock 1 to 4 rows after a marker row, for 2.3 to 2.8 marker
+  // periods. No packet may join bytes from both sides of it, and each port aligns again only on
+  // markers written after it, then holds alignment.
+  int  outage_rows [8] = '{0, 1, 0, 2, 3, 0, 4, 0};
+  real outage_periods [8] = '{0.0, 2.3, 0.0, 2.45, 2.6, 0.0, 2.8, 0.0};
+
+  task automatic outage_case(string name, logic [7:0] stopped);
+    logic [7:0] units;
+    logic [7:0] ports;
+    logic [7:0] port_up;
+    logic [31:0] faults [8];
+    logic [31:0] at_stop [8];
+    logic [31:0] base [8][4];
+    real stop_at [8];
+    real back_at [8];
+    real last_back;
+    real period;
+    int first;
+    int deskew [8];
+    lanes_restart();
+    read_all_units(base);
+    read_case(name);
+    configure(3000.0);
+    load_lanes(identity);
+    play(aligned);
+    units = '0;
+    ports = '0;
+    first = -1;
+    last_back = 0.0;
+    for (int i = 0; i < 8; i++)
+      if (stopped[i]) begin
+        int g;
+        g = unit_of(case_mode, port_of_lane(case_mode, i));
+        if (first < 0) first = i;
+        need_markers(i, 16);
+        units[g] = 1'b1;
+        ports[port_of_lane(case_mode, i)] = 1'b1;
+        stop_at[g] = line_time(i, marker_line(i, 4) + outage_rows[i]);
+        back_at[g] = stop_at[g] + outage_periods[i] * marker_period(i, 4);
+        if (back_at[g] > last_back) last_back = back_at[g];
+      end
+    period = marker_period(first, 4);
+    wait_until(marker_time(first, 4) - 150.0);
+    read_ports(units, port_up, at_stop);
+    if ((port_up & units) != units) fail($sformatf("%s: PORT_STATUS %02x before the clocks stopped", name, port_up));
+    u_sb.open_window(ports, last_back + 3.0 * period);
+    for (int i = 0; i < 8; i++)
+      if (stopped[i]) begin
+        automatic int lane = i;
+        automatic int g = unit_of(case_mode, port_of_lane(case_mode, i));
+        fork
+          stop_clock(lane, stop_at[g], back_at[g] - stop_at[g]);
+        join_none
+      end
+
+    // down from the lane timeout until a marker taken after the return has given AM lock
+    for (int g = 0; g < 8; g++) at_stop[g] += 32'(units[g]);
+    wait_until(marker_time(first, 4) + 200.0);
+    while ($realtime < last_back + 150.0) begin
+      read_ports(units, port_up, faults);
+      for (int g = 0; g < 8; g++)
+        if (units[g] && $realtime > stop_at[g] + 200.0 && $realtime < back_at[g] + 150.0 &&
+            (port_up[g] || faults[g] != at_stop[g]))
+          fail($sformatf("%s unit %0d %.0f ns after its lane clock stopped: ALIGNED %0d, DESKEW_ERR %0d, expected 0 and %0d",
+                         name, g, $realtime - stop_at[g], port_up[g], faults[g], at_stop[g]));
+      #20.0;
+    end
+
+    // aligned again within three marker periods, and no further fault for six
+    wait_until(last_back + 3.0 * period);
+    read_ports(units, port_up, faults);
+    if ((port_up & units) != units)
+      fail($sformatf("%s: PORT_STATUS %02x three marker periods after the outage", name, port_up));
+    wait_until(last_back + 6.0 * period);
+    read_ports(units, port_up, faults);
+    for (int g = 0; g < 8; g++)
+      if (units[g] && (!port_up[g] || faults[g] != at_stop[g]))
+        fail($sformatf("%s unit %0d six marker periods after the outage: ALIGNED %0d, DESKEW_ERR rose by %0d, expected 1",
+                       name, g, port_up[g], faults[g] - at_stop[g] + 1));
+    end_case(400.0, 1'b0);
+    for (int g = 0; g < 8; g++) deskew[g] = -1;
+    check_units(case_mode, base, deskew, CHECK_PKT);
+    check_lanes_clean(8'hFF);
+  endtask
+
+  task automatic run_outage();
+    outage_case("mix_8x100", 8'b0101_1010);
+    outage_case("mix_4x200", 8'b0100_0010);
+    outage_case("mix_2x400", 8'b0001_0000);
   endtask
 
   int  swap_2x400 [8] = '{2, 0, 3, 1, 5, 7, 4, 6};
