@@ -60,7 +60,8 @@
       "+test=overflow",
       "+test=gate",
       "+test=shift",
-      "+test=cut"
+      "+test=cut",
+      "+test=outage"
     ]
   },
   "spec": "doc/specification.rst",
