@@ -1053,6 +1053,9 @@ module igr_tb_env (
       running = enables;
     end
     wait_locked(running, 2000.0);
+
+    // every lane enabled again for the run that follows
+    reg_write(REG_LANE_EN, 32'h00FF);
   endtask
 
   // 7: hresetn alone, with a transfer in the first cycle after it
