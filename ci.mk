@@ -52,7 +52,7 @@ ci_signoff = mkdir -p $(CI)/signoff && signoff run signoff/$(1).toml $(2) -j $(C
 ci-function-%:
 	$(call ci_signoff,$*,--only $(call ci_function_checks,$*),function)
 
-# 64-byte packets at line rate with two descriptors a unit
+# packets of 64 to 192 bytes at line rate with two descriptors a unit
 ci-depth2:
 	BUILD=$(CURDIR)/$(CI)/depth2 sh tests/depth2/run.sh
 

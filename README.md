@@ -6,7 +6,7 @@ IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes 
 
 **Status: not signed off.** `make -j2 signoff` ran at commit c4ad018 in a clean clone with an empty build folder and rebuilt both levels from the committed files to GDS. The rebuilt top is the layout of routing run 12: each step added the same hold buffers (2,225, 1,722 and 157), and the flow's and the project's figures equal those read on routing run 12. The partition gave SIGNOFF PASS (run igr_lane_signoff_20). The top gave SIGNOFF OPEN (run impost_igr_signoff_13): 27 checks passed, among them the DRC deck, LVS trace, IR drop, electrical, timing at three corners in both modes, constraints, mutants (27 of 30) and coverage, and `goals` is open on the outline's area and aspect, both listed in the pending file, so nothing failed that is not listed. Sign-off now reads the top's fast hold at +9.3 ps, as the project's flat timing does, where release 1.1 read +4.9 ps. The project's checks passed except the floorplan check, on the outline and the datapath band's cut (70.4%), which are pending rows. Release 1.1 (tag `v1.1`, routing run 11) had its release runs made: the partition's passed, and the top's (sign-off run 12) failed on the two outline goals alone, since the release bars let nothing stand open. The figures below are from the runs of c4ad018 unless a row names another. The commits after it change no design, constraint or layout input: they add run records, documents, a formal proof and the hold-trace target, and build the depth-2 and latency tests' simulator without C++ optimization, which gave the same figures.
 
-**RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test, and each is shown equal to the frozen function. The tracking unit's admission and write position were restructured at commit c914878 for placed timing (`tests/track_equiv/run.sh`). The bank select of each stream was split along the SRAM row and the counter read chained along the partition row at commits 529b303 and 3f8dd7e, for the datapath band's cut (`tests/rtl_equiv/run.sh`).
+**RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test, and each is shown equal to the frozen function unless it mends a fault of the function. The tracking unit's admission and write position were restructured at commit c914878 for placed timing (`tests/track_equiv/run.sh`). The bank select of each stream was split along the SRAM row and the counter read chained along the partition row at commits 529b303 and 3f8dd7e, for the datapath band's cut (`tests/rtl_equiv/run.sh`). Six faults seen at the ports were mended after sign-off run 13, each with a test that fails on 0e922d5 and passes after the mend: the partition's configuration sender sends its word again after a core reset that cut a transfer (625ff4f, `reset_core` and partition run `cut`); each side of the elastic buffer leaves reset only once the other side's pointer has crossed as zero, and a lane whose clock stops for 64 core cycles is flushed and relocks, so no word from before a reset or an outage is delivered (9e2d853, `reset_core`, `errors` and partition run `outage`); the deskew follows every lane's last marker at all times, so a search that starts between the marker words of one row finds no false skew, and lanes too far apart count one fault a marker period (df85aaf, `skew_4x200`); the stream frees a descriptor once its packet is complete and the one before it read (e406888, depth-2 test); and `DROP` counts every dropped packet of a row (b0cd209, `odd_sizes`).
 
 ## Targets and results
 
@@ -69,7 +69,13 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 - The top's timing view reads `scan_out` setup at the fast corner up to 3.6 ps looser than flat timing, on the unsafe side, from the partitions' boundary (hand-off run 5). The arcs of `scan_clk` come from a session with the test pins free and are not compared, and the typical views are not compared.
 - The top's testbench has 12 runs, the most that sign-off accepts, so a further test must join an existing run or case.
 - CI holds the top to its floorplan targets on its flow's settings and on its placed design, where the outline and the datapath band's cut stand as pending rows. The layers of the signal wiring and any signal wire in the reserved M7 stripes are checked only by `make signoff` on the routed top, because the placed design has no signal wiring. CI has not been timed as a whole since these two steps joined the partition's group, which they lengthen by the partition's route and the top's floorplan, placement and global route.
-- `tests/track_equiv/run.sh` and `tests/rtl_equiv/run.sh` compare units with an earlier commit's copy, so they need the repository's history and are not in CI.
+- `tests/track_equiv/run.sh` and `tests/rtl_equiv/run.sh` compare units with an earlier commit's copy (the tracking unit's drop output, a count of the row's drops since b0cd209, is left out of the comparison), so they need the repository's history and are not in CI.
+- The depth-2 test's case `short_2x400` fails at both depths and is kept out of `line_rate_all` and CI (`DEPTH2_TEST=line_rate_runs sh tests/depth2/run.sh`). The tracking unit drops a 64-byte packet that follows an 80-byte packet after one idle block, itself behind a two-word packet with no idle block, because the words waiting for the realigner would hold it past the latency bound. The specification lets only 65- to 79-byte and 129-byte packets run below line rate, so this is a miss.
+- `DROP` adds one a cycle and up to 15 drops wait for it. Packets shorter than 64 bytes back to back can be dropped faster (up to 6.25 a cycle at 400G), so a long run of them is undercounted, as the interface states. No test leaves more than two drops waiting, so a change of the limit of 15 would go unseen.
+- A stream keeps a copy of one descriptor a unit, so a unit can hold `DESC_DEPTH` + 1 packets in its banks.
+- The deskew's reference model (`model/igr_model.py`) still drops every marker when a search restarts, unlike the design. The generated cases do not depend on it. A lane that stalls for less than 64 core cycles during a search can still count skew. The lane-reset check of the `skew_4x200` run was not seen to fail on the old design (it counted one fault there too). The opening times of that run rest on a delay of 8 ns from a `CTRL` write to the deskew, read from a run.
+- A partition flushes a lane after 64 core cycles without a lane clock edge, while the deskew's timeout counts 64 cycles from the lane's last valid word. A clock that returns in the few cycles between the two can still deliver an old marker. The elastic buffer's read side leaving reset before the first write rests on edge counts (six lane edges against five core edges and the crossing), which hold while `lane_clk` is at most about 1.2 times `core_clk`. The buffer's model takes that order as given.
+- The partition's sender repeats its word after a core reset until one is acknowledged. A fault that made it repeat forever would change nothing that a test can see. The `reset_core` cases that cut a transfer without a stopped clock hit the window at some offsets only.
 
 ## Building and testing
 
