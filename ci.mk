@@ -78,9 +78,11 @@ ci-equiv-igr_lane: equiv-igr_lane
 ci-early-igr_lane:
 	$(call ci_signoff,igr_lane,--early $(CI_LANE_PLACED)/igr_lane.def,early)
 
+# The partition's views are pointed at an empty folder, since another group writes them while this
+# check runs. The partitions are then black boxes, as they are before routing.
 ci-early-impost_igr:
 	$(ci_top_make) synth-impost_igr
-	$(call ci_signoff,impost_igr,--early $(SYNTH)/impost_igr/impost_igr.v,early)
+	$(call ci_signoff,impost_igr,--early $(SYNTH)/impost_igr/impost_igr.v -D lane_views=$(CI)/no_lane_views,early)
 
 # floorplan and scan targets of the placed design and the flow's settings
 ci-floorplan-igr_lane:

@@ -75,6 +75,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 - A stream keeps a copy of one descriptor a unit, so a unit can hold `DESC_DEPTH` + 1 packets in its banks.
 - The deskew's reference model (`model/igr_model.py`) still drops every marker when a search restarts, unlike the design. The generated cases do not depend on it. A lane that stalls for less than 64 core cycles during a search can still count skew. The lane-reset check of the `skew_4x200` run was not seen to fail on the old design (it counted one fault there too). The opening times of that run rest on a delay of 8 ns from a `CTRL` write to the deskew, read from a run.
 - A partition flushes a lane after 64 core cycles without a lane clock edge, while the deskew's timeout counts 64 cycles from the lane's last valid word. A clock that returns in the few cycles between the two can still deliver an old marker. The elastic buffer's read side leaving reset before the first write rests on edge counts (six lane edges against five core edges and the crossing), which hold while `lane_clk` is at most about 1.2 times `core_clk`. The buffer's model takes that order as given.
+- CI's early check of the top reads the synthesized netlist with the partitions as black boxes. With the routed partition's views it fails on the functional false path to `scan_out*` (line 94 of the top's functional constraints), which matches no path before scan is stitched in layout, because the RTL ties `scan_out` low (early run on the netlist of 9927ef1 with the views of a partition routed from 625ff4f).
 - The partition's sender repeats its word after a core reset until one is acknowledged. A fault that made it repeat forever would change nothing that a test can see. The `reset_core` cases that cut a transfer without a stopped clock hit the window at some offsets only.
 
 ## Building and testing
