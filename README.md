@@ -55,7 +55,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | latency, aligned lanes | 11 cycles | 11 from the row's last word; from a word's own lane 13, 118 of 6,319 odd-size words over 11 | latency test in the project's checks of impost_igr_signoff_13 |
 | M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, impost_igr_signoff_13 build |
 | top timing view against flat timing, every port, both corners | within a few ps (5 ps) | 0 of 86 port groups outside 5 ps, -2.5 to +3.6 ps (49 of 86 in release 1.0); each level's view also within 5 ps of its own reference | impost_igr_handoff_5 on routing run 12, and hand-off run 6 on the clean build of c4ad018 with the same ranges (runs 3 and 4 trace and fix the clock muxes' and joint inputs' arcs) |
-| CI | about 20 minutes | 18 min 40 s, PASS (fresh clone of a17e894, empty home); 31 min 28 s on 504a388 and 4e7b025, before the depth-2 test's simulator build was compiled at -O0 | CI runs of a17e894, 4e7b025 and 504a388 |
+| CI | about 20 minutes | 20 min 20 s, PASS (fresh clone of d21fe67, empty home, beside a sign-off run at 10 threads). The longest step is the top's function run with mutants (1,220 s). The top's two floorplan steps (78 s and 188 s) lengthen the partition's group to 449 s | CI run of d21fe67 |
 
 ## Open items
 
@@ -68,7 +68,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 - The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 118 of 6,319 words of the odd-size case take 12 or 13 cycles, behind a lane that led its row by two or three cycles (latency test at 9a70876).
 - The top's timing view reads `scan_out` setup at the fast corner up to 3.6 ps looser than flat timing, on the unsafe side, from the partitions' boundary (hand-off run 5). The arcs of `scan_clk` come from a session with the test pins free and are not compared, and the typical views are not compared.
 - The top's testbench has 12 runs, the most that sign-off accepts, so a further test must join an existing run or case.
-- CI holds the top to its floorplan targets on its flow's settings and on its placed design, where the outline and the datapath band's cut stand as pending rows. The layers of the signal wiring and any signal wire in the reserved M7 stripes are checked only by `make signoff` on the routed top, because the placed design has no signal wiring. CI has not been timed as a whole since these two steps joined the partition's group, which they lengthen by the partition's route and the top's floorplan, placement and global route.
+- CI holds the top to its floorplan targets on its flow's settings and on its placed design, where the outline and the datapath band's cut stand as pending rows. The layers of the signal wiring and any signal wire in the reserved M7 stripes are checked only by `make signoff` on the routed top, because the placed design has no signal wiring.
 - `tests/track_equiv/run.sh` and `tests/rtl_equiv/run.sh` compare units with an earlier commit's copy (the tracking unit's drop output, a count of the row's drops since b0cd209, is left out of the comparison), so they need the repository's history and are not in CI.
 - The depth-2 test's case `short_2x400` fails at both depths and is kept out of `line_rate_all` and CI (`DEPTH2_TEST=line_rate_runs sh tests/depth2/run.sh`). The tracking unit drops a 64-byte packet that follows an 80-byte packet after one idle block, itself behind a two-word packet with no idle block, because the words waiting for the realigner would hold it past the latency bound. The specification lets only 65- to 79-byte and 129-byte packets run below line rate, so this is a miss.
 - `DROP` adds one a cycle and up to 15 drops wait for it. Packets shorter than 64 bytes back to back can be dropped faster (up to 6.25 a cycle at 400G), so a long run of them is undercounted, as the interface states. No test leaves more than two drops waiting, so a change of the limit of 15 would go unseen.
