@@ -170,7 +170,7 @@ The plan counted about 1,580 wires across the band over lanes 0 and 1 (reorder 5
      - 70.4%
      - 71.4%
 
-At the frozen outline the two changes bring the worst cut from 81.5% to 70.4% of the tracks (routing run 10, x = 145.1 um, 3,770 wires), led by the reorder's words into the descramblers and decoders (739) and the bank write words (632). The band's 70.4% against the specification's 70% is an open item.
+At the frozen outline the two changes bring the worst cut from 81.5% to 70.4% of the tracks (routing run 10, x = 145.1 um, 3,770 wires), led by the reorder's words into the descramblers and decoders (739) and the bank write words (632). With the RTL of sign-off run 14, which mends six faults of the function, the worst cut is 74.0% of the tracks at x = 201.35 um (3,950 wires), led by the writer's words into the banks (681), the reorder's words into the descramblers and decoders (654) and the decoders' blocks into tracking and realign (584), as the cut triage of that build counts them. The band's cut against the specification's 70% is an open item.
 
 Output band
 -----------
@@ -421,4 +421,4 @@ Open items
 ----------
 
 * The outline is 690 x 232.47 um (2.97, 160,404 um2) against the goals of 3.7 to 4.3 and 140,000 um2. No outline of about 4:1 tried routed (runs impost_igr_outline_1 to 6).
-* The band's worst cut is 70.4% of its tracks at placement (routing run 10) against the specification's 70%.
+* The band's worst cut is 74.0% of its tracks at placement (sign-off run 14) against the specification's 70%. It was 70.4% in routing run 10, before the six mends of the function.

@@ -1,0 +1,96 @@
+impost_igr sign-off, run 14
+===========================
+
+``make -j2 signoff SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--record`` in a clean clone of commit 0bddb75 with an
+empty build folder. The clone was brought to a1396d0 before the top's sign-off run began, which changes
+only the top's testbench (the cut-transfer check of the ``reset_core`` run enables every lane again
+before the stopped-clock check that follows it), and later to fa47328 for the pending list, the README
+and CI. No input of either layout changed after 0bddb75. Make built both levels from synthesis to GDS,
+ran the sign-off command on the partition (igr_lane_signoff_21) and on the top (this run), and ran the
+project's checks beside the top's run.
+
+The RTL is that of sign-off run 13 with six faults of the function mended: the partition's
+configuration sender after a core reset (625ff4f), the elastic buffer's reset and the flush of a lane
+whose clock stops (9e2d853), the deskew search (df85aaf), the life of a descriptor (e406888) and the
+count of dropped packets (b0cd209). Each has a test that fails on 0e922d5 and passes on this RTL.
+
+Layout
+------
+
+The same flow and floorplan as routing run 12 placed and routed the new netlists::
+
+    partition: 7,908 cells synthesized, 10,701 placed; hold buffers 1,409 (tree), 130 (global route), 101 (ECO)
+    top placement, core_clk slow:  -83.1 ps, 75 endpoints (stream fetch to out_data_n)
+    [INFO RSZ-0032] Inserted 2954 hold buffers.          (tree step)
+    [INFO RSZ-0032] Inserted 3637 hold buffers.          (global route, then 3)
+    [INFO RSZ-0032] Inserted 239 hold buffers.           (ECO step)
+    setup slow  core_clk     wns_ps     13.6             (ECO step's last report)
+    hold  fast  core_clk     wns_ps     10.2
+
+Against routing run 12 the top has 6,833 hold buffers (4,104), a placed core_clk slack of -83.1 ps
+(+3.0 ps) and an ECO-step setup slack of +13.6 ps (+31.8 ps). The datapath band's worst cut at
+placement rose from 70.4% to 74.0% of its tracks (x = 201.35 um, 3,950 wires). The router finished
+with no violation. The partition's worst setup check is now the carry of a lane error counter (``u_counters.u_am_loss``), at
++56.4 ps against +107.2 ps in igr_lane_signoff_20.
+
+Partition
+---------
+
+::
+
+    SIGNOFF PASS igr_lane: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - igr_lane_signoff_20 (c4ad018)
+     - igr_lane_signoff_21 (this build)
+   * - setup slow / hold fast
+     - +107.2 / +11.3 ps
+     - +56.4 / +13.2 ps
+   * - cells synthesized / placed
+     - 7,890 / 10,643
+     - 7,908 / 10,701
+   * - cell area, utilization
+     - 1,786.5 um2, 57.8%
+     - 1,798.1 um2, 58.3%
+   * - static drop
+     - 0.39%
+     - 0.46%
+   * - mutants caught, all / control
+     - 96.7% / 100%
+     - 96.7% / 100%
+   * - coverage, lines / branches
+     - 100% / 100%
+     - 100% / 100%
+
+Top
+---
+
+TOP_RESULT
+
+Project checks
+--------------
+
+::
+
+    gray buses: PASS                     (88 buses; 214.9 / 99.7 ps slow, 99.9 / 47.3 ps fast)
+    clocks: PASS                         (core_clk 535.5 / 84.9 ps slow, 350.5 / 76.3 ps fast)
+    flat timing: PASS                    (four runs; core_clk setup +28.9 ps slow, hold +9.4 ps fast)
+    shift input ends: PASS
+    shift crossing ends: PASS (2361 pins)
+    scan enable ties: PASS               (both levels)
+    slvt share: PASS                     (7.7% top, 0.2% partition)
+    CHECK FAIL                           (floorplan: outline area and aspect, band cut 0.740)
+    fourstate: PASS                      (seeds 1 and 2, both levels)
+    scan: PASS                           (seeds 1 and 2, 4 and 40 chains)
+    odd_sizes: latency ... worst 11 cycles from the row's last word (13 from the block's own lane)
+    depth2: line rate 100% in 2x400G, 4x200G and 8x100G at DESC_DEPTH = 2, no drop
+
+The floorplan check's misses are the pending rows of the outline goals and of the band's cut, and
+``make signoff`` does not pass the pending list to it, so ``signoff-checks`` and with it ``make signoff``
+end with an error. The latency run now also plays the two short-packet cases of the ``odd_sizes`` run:
+7,931 words measured, 188 of them over 11 cycles from the block's own lane.
+
+HANDOFF
