@@ -790,6 +790,7 @@ module igr_tb_env (
     check_units(case_mode, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
     check_lanes_clean(8'hFF);
     if (name == "mix_4x200") run_search_points();
+    if (name == "mix_2x400") run_lane_slips();
   endtask
 
   // configuration writes that change nothing
@@ -1964,6 +1965,96 @@ module igr_tb_env (
     outage_case("mix_8x100", 8'b0101_1010);
     outage_case("mix_4x200", 8'b0100_0010);
     outage_case("mix_2x400", 8'b0001_0000);
+  endtask
+
+  // One lane of a 4x200G port in half 1 loses a word just ahead of a marker and keeps block lock. Its
+  // marker then arrives a word early, off its slot, and is not flagged, so the port reads a row in which
+  // only the other lane carries the marker.
+  task automatic skip_before_marker(int lane, int marker);
+    int pos;
+    int line;
+    int next;
+    `IGR_TB_LANE_GET(lane, pos, marker_pos[marker])
+    `IGR_TB_LANE_GET(lane, line, valid_line[pos / 132 - 1])
+    wait_until(line_time(lane, line) - 20.0);
+    `IGR_TB_LANE_GET(lane, next, index)
+    while (next < line) begin
+      @(posedge lane_clk[lane]);
+      `IGR_TB_LANE_GET(lane, next, index)
+    end
+    if (next != line) fail($sformatf("lane %0d played line %0d before it could be skipped", lane, line));
+    else `IGR_TB_LANE(lane, index += 1)
+  endtask
+
+  // The partial row is a fault. The lane keeps AM lock over three more empty slots, so the next two
+  // markers of the other lane are skew faults, and the fourth empty slot drops AM lock. The lane locks
+  // again on the markers 4 and 5 after the slip, and the port aligns on the second of them.
+  int  slip_rise [6] = '{1, 2, 3, 3, 3, 3};
+  bit  slip_up   [6] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
+  bit  slip_lock [6] = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1};
+
+  task automatic slip_lane(int lane, int marker);
+    int partner;
+    int p;
+    int g;
+    int cut_before;
+    real period;
+    logic [7:0] port_up;
+    logic [31:0] start [8];
+    logic [31:0] faults [8];
+    logic [31:0] status;
+    partner = lane ^ 1;
+    p = port_of_lane(1, lane);
+    g = unit_of(1, p);
+    need_markers(partner, marker + 8);
+    period = marker_period(partner, marker);
+    wait_until(marker_time(partner, marker) - 150.0);
+    read_ports(8'(1 << g), port_up, start);
+    if (!port_up[g]) fail($sformatf("unit %0d not aligned before lane %0d slipped", g, lane));
+    u_sb.open_window(8'(1 << p), marker_time(partner, marker + 5) + 500.0);
+    cut_before = u_sb.with_err[p];
+    skip_before_marker(lane, marker);
+
+    for (int k = 0; k < 6; k++) begin
+      wait_until(marker_time(partner, marker + k) + 0.7 * period);
+      read_ports(8'(1 << g), port_up, faults);
+      reg_read(REG_LANE_STATUS, status);
+      if (port_up[g] != slip_up[k] || faults[g] - start[g] != 32'(slip_rise[k]) || status[8 + lane] != slip_lock[k])
+        fail($sformatf("unit %0d, marker %0d after lane %0d slipped: ALIGNED %0d, DESKEW_ERR rose by %0d, AM lock %0d, expected %0d, %0d and %0d",
+                       g, k, lane, port_up[g], faults[g] - start[g], status[8 + lane], slip_up[k], slip_rise[k], slip_lock[k]));
+      if (k == 0 && u_sb.with_err[p] - cut_before != 1)
+        fail($sformatf("port %0d: %0d packets ended with err on the fault after lane %0d slipped, expected 1", p,
+                       u_sb.with_err[p] - cut_before, lane));
+    end
+
+    // aligned two marker periods later, with no further fault
+    wait_until(marker_time(partner, marker + 7) + 0.7 * period);
+    read_ports(8'(1 << g), port_up, faults);
+    if (!port_up[g] || faults[g] - start[g] != 32'(slip_rise[5]))
+      fail($sformatf("unit %0d seven markers after lane %0d slipped: ALIGNED %0d, DESKEW_ERR rose by %0d", g, lane,
+                     port_up[g], faults[g] - start[g]));
+    note($sformatf("lane %0d slipped a word before marker %0d: DESKEW_ERR of unit %0d rose by %0d, %0d packets ended with err",
+                   lane, marker, g, faults[g] - start[g], u_sb.with_err[p] - cut_before));
+  endtask
+
+  // lane 5 is the upper lane of port 2 and lane 6 the lower lane of port 3
+  task automatic run_lane_slips();
+    logic [31:0] base [8][4];
+    int deskew [8];
+    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD;
+    lanes_restart();
+    read_all_units(base);
+    start_case("mix_4x200", identity, aligned);
+    slip_lane(5, 3);
+    slip_lane(6, 11);
+    end_case(400.0, 1'b0);
+    no_deskew(deskew);
+    deskew[4] = 3;
+    deskew[6] = 3;
+    check_units(1, base, deskew, CHECK_PKT | CHECK_CUT);
+    expect_lane(5, 0, 0, 0, 1);
+    expect_lane(6, 0, 0, 0, 1);
+    check_lanes_clean(8'b1001_1111);
   endtask
 
   int  swap_2x400 [8] = '{2, 0, 3, 1, 5, 7, 4, 6};
