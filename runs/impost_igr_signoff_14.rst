@@ -93,4 +93,18 @@ The floorplan check's misses are the pending rows of the outline goals and of th
 end with an error. The latency run now also plays the two short-packet cases of the ``odd_sizes`` run:
 7,931 words measured, 188 of them over 11 cycles from the block's own lane.
 
-HANDOFF
+Hand-off views
+--------------
+
+``make handoff handoff-compare`` then ran in the same clone on this build (hand-off run 7), beside the
+top's sign-off run::
+
+    views of igr_lane: PASS
+    views of impost_igr: PASS
+    manifest: PASS
+    tolerance 5.0 ps: 0 of 86 rows outside
+    view against flat: PASS
+
+The top's view lies within -1.7 to +1.6 ps of flat timing at the slow corner and -2.3 to +3.9 ps at the
+fast corner, where ``scan_out`` setup is the loosest on the unsafe side, as in hand-off runs 5 and 6
+(+3.6 ps). The comparisons by level (``make handoff-levels``) were not run on this build.

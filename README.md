@@ -14,47 +14,47 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 
 | target | limit | result | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 25 checks (lock read in the working tree: LOCK PASS) | igr_lane_signoff_20 (make signoff at c4ad018) |
+| partition sign-off | SIGNOFF PASS | PASS, 25 checks | igr_lane_signoff_21 (make signoff at 0bddb75) |
 | partition release run | SIGNOFF PASS, nothing open | PASS, 26 checks | `signoff run --release` in a clean clone at 50dbfb6, whose build inputs the release commit leaves unchanged |
-| partition cells | 36,000 ceiling | 7,890 synthesized, 10,643 placed with taps | igr_lane_signoff_20 |
-| partition placed utilization (cells and taps over the core, before fill) | 58%, 56% to 60% held | 57.8% of 3,090 um2 (46.494 x 69.12 um, 1.49:1) | project floorplan check, igr_lane_signoff_17 |
-| partition setup (slow) / hold (fast) | 0 ps | +107.2 / +11.3 ps | igr_lane_signoff_20 |
-| partition mutants caught | 85%, 70% in control | 96.7%, 100% | igr_lane_signoff_20 |
-| partition coverage, lines and branches | 90% | 100%, 100% | igr_lane_signoff_20 |
-| partition static IR drop | 1% | 0.39% | igr_lane_signoff_20 |
+| partition cells | 36,000 ceiling | 7,908 synthesized, 10,701 placed with taps | igr_lane_signoff_21 |
+| partition placed utilization (cells and taps over the core, before fill) | 58%, 56% to 60% held | 57.8% of 3,113 um2 | project floorplan check, igr_lane_signoff_21 build |
+| partition setup (slow) / hold (fast) | 0 ps | +56.4 / +13.2 ps (the worst setup check is a lane error counter's carry) | igr_lane_signoff_21 |
+| partition mutants caught | 85%, 70% in control | 96.7%, 100% | igr_lane_signoff_21 |
+| partition coverage, lines and branches | 90% | 100%, 100% | igr_lane_signoff_21 |
+| partition static IR drop | 1% | 0.46% | igr_lane_signoff_21 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open: goals (the outline's area and aspect, both pending rows) | impost_igr_signoff_13 (make signoff at c4ad018) |
 | top release run | SIGNOFF PASS, nothing open | SIGNOFF FAIL on the two outline goals alone, 28 passed: the release bars fail an open item | impost_igr_signoff_12 (`signoff run --release` at the tag v1.1, routing run 11) |
 | top cells, own logic | 186,000 ceiling | 94,278 counted by sign-off's size check (buffers and ties aside) of 94,587 synthesized; 127,703 placed | impost_igr_signoff_13 |
 | descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 | specification, Sizes |
 | outline, area / aspect | at most 140,000 um2 / 3.7 to 4.3 | 690 x 232.47 um, 160,404 um2 / 2.97: **missed** (pending); the 4:1 outlines tried did not route | impost_igr_signoff_13 goals; runs impost_igr_outline_1 to 6 |
-| datapath band's horizontal cut at placement | about 70% of tracks | 70.4% at x = 145.1 um: **missed** by 0.4 points (81.5% before the bank select and counter chain) | project floorplan check, routing runs 10 to 12 (one placement) |
+| datapath band's horizontal cut at placement | about 70% of tracks | 74.0% at x = 201.35 um: **missed** (pending); 70.4% in routing runs 10 to 12, before the six mends of the function | project floorplan check, impost_igr_signoff_14 build |
 | top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +47.8 / +9.3 ps, shift +278.0 / +9.3 ps; the worst hold is at a memory input (`u_land0.g_bank[0].u_bank.u_ram0/wd_in[167]`), equal to the project's flat timing (+4.9 ps in sign-off run 11) | impost_igr_signoff_13 |
 | top static IR drop | 2% (1% in a partition on top) | 1.78% VDD, 1.84% VSS | impost_igr_signoff_13 |
 | top DRC deck, rules beyond a stock block's | none | none on 332 of 1,656 windows (269,253 markers in rules that stock blocks break too) | impost_igr_signoff_13 |
 | top LVS trace | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | impost_igr_signoff_13 |
 | top power by the workload | reported | 425.9 mW (macros 361.0 mW, partitions at their own 6.16 mW) | impost_igr_signoff_13 |
-| top placed WNS, core_clk (slow, before the tree) | about -5% of the period | +3.0 ps (0 endpoints) | routing runs 10 to 12 (one placement) |
+| top placed WNS, core_clk (slow, before the tree) | about -5% of the period | -83.1 ps (75 endpoints, the stream's fetch into its output register): **missed**; +3.0 ps in routing runs 10 to 12 | impost_igr_signoff_14 build |
 | top router violations | 0 | 0 | routing run 12, impost_igr_signoff_13 |
-| hold cells, tree step / global route / ECO step | a few thousand | 2,225 / 1,722 / 157, 4,104 in all (3,997 in routing run 11, 11,072 in routing run 10, 30,315 in routing run 8) | routing run 12, impost_igr_hold_4, extraction record 1 |
+| hold cells, tree step / global route / ECO step | a few thousand | 2,954 / 3,640 / 239, 6,833 in all (4,104 in routing run 12) | impost_igr_signoff_14 build |
 | top mutants caught | 85%, 70% in control | 90% (27 of 30), 90% (18 of 20); survivor 5 proved equivalent, 95 equivalent by argument | impost_igr_signoff_13 |
 | top coverage, lines and branches | 90% | 99.3%, 97.6% | impost_igr_signoff_13 |
 | top testbench | every run passes, 40 s in all | 12 of 12, 23.3 s, beside the project's checks and other simulation runs (12.9 s in sign-off run 11) | impost_igr_signoff_13 |
 | line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run |
 | lanes 32 ns apart and 100 ppm off, every breakout mode, no block lost | every run passes | `skew_2x400` (ports 31.5, 30.9 ns apart), `skew_4x200` (31.5, 31.4, 21.3, 16.2 ns), `skew_8x100` (one lane a port, lanes offset by up to 31.5 ns): all pass, with lane clocks from -100 to +100 ppm; no block lost means every packet of the reference model arrives byte for byte and in order, no drop or cut is counted, and no lane error counter moves | sign-off bench of impost_igr_signoff_13 |
-| core_clk flat insertion / skew | 600 / 100 ps | 532.7 / 73.8 ps (slow), 344.8 / 62.5 ps (fast) | project clock report, routing run 12 (on OpenROAD's extraction) |
-| lane clocks flat insertion / skew | 350 / 80 ps | 200.2 to 200.5 / 5.4 ps (slow), 120.3 to 120.5 / 5.5 ps (fast) | project clock report, routing run 12 |
-| Gray buses, 88, both corners: delay / spread | 800 / 150 ps | 178.2 / 74.6 ps (slow), 87.8 / 37.6 ps (fast), all 88 met | [Gray-bus report](runs/impost_igr_gray_bus_12.rst), routing run 12 |
-| flat timing, functional, slow / fast | 0 ps | core_clk setup +47.2 ps (slow), hold +9.3 ps (fast); lane hold +14.9 ps (fast); every clock met | project flat timing on OpenROAD's extraction, routing run 12 |
-| flat timing, shift mode, slow / fast | 0 ps | scan_clk hold +29.7 / +9.3 ps, setup met | project flat timing on OpenROAD's extraction, routing run 12 |
-| shift-mode hold exceptions land on scan flops only | every pin | lane inputs: every endpoint a partition's scan flop; top crossings and configuration word: 2,361 of 2,361 pins | project checks, impost_igr_signoff_13 build |
-| scan enable of every scan flop follows scan_en | every flop | pass at both levels | project check, impost_igr_signoff_13 build |
-| SLVT share | 35% of cells | 13.4% top, 0.1% partition | project SLVT count, impost_igr_signoff_13 build |
-| scan chains flushed, routed netlists, two seeds or more | every bit, every seed | 4 chains (partition), 40 chains (top), no wrong bit with seed 1 or 2 | project scan flush, impost_igr_signoff_13 build |
-| four-state run after reset, two seeds or more | no unknown control output, every seed | none, both levels, seeds 1 and 2 | project four-state run, impost_igr_signoff_13 build |
-| line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100% in every mode, no drop | depth-2 test, impost_igr_signoff_13 build |
-| latency, aligned lanes | 11 cycles | 11 from the row's last word; from a word's own lane 13, 118 of 6,319 odd-size words over 11 | latency test in the project's checks of impost_igr_signoff_13 |
-| M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, impost_igr_signoff_13 build |
-| top timing view against flat timing, every port, both corners | within a few ps (5 ps) | 0 of 86 port groups outside 5 ps, -2.5 to +3.6 ps (49 of 86 in release 1.0); each level's view also within 5 ps of its own reference | impost_igr_handoff_5 on routing run 12, and hand-off run 6 on the clean build of c4ad018 with the same ranges (runs 3 and 4 trace and fix the clock muxes' and joint inputs' arcs) |
+| core_clk flat insertion / skew | 600 / 100 ps | 535.5 / 84.9 ps (slow), 350.5 / 76.3 ps (fast) | project clock report, impost_igr_signoff_14 build |
+| lane clocks flat insertion / skew | 350 / 80 ps | 201.0 to 201.3 / 5.9 ps (slow), 119.8 to 120.0 / 6.0 ps (fast) | project clock report, impost_igr_signoff_14 build |
+| Gray buses, 88, both corners: delay / spread | 800 / 150 ps | 214.9 / 99.7 ps (slow), 99.9 / 47.3 ps (fast), all 88 met | project Gray-bus report, impost_igr_signoff_14 build |
+| flat timing, functional, slow / fast | 0 ps | core_clk setup +28.9 ps (slow), hold +9.4 ps (fast); lane hold +14.2 ps (fast); every clock met | project flat timing, impost_igr_signoff_14 build |
+| flat timing, shift mode, slow / fast | 0 ps | scan_clk hold +39.1 / +9.4 ps, setup met | project flat timing, impost_igr_signoff_14 build |
+| shift-mode hold exceptions land on scan flops only | every pin | lane inputs: every endpoint a partition's scan flop; top crossings and configuration word: 2,361 of 2,361 pins | project checks, impost_igr_signoff_14 build |
+| scan enable of every scan flop follows scan_en | every flop | pass at both levels | project check, impost_igr_signoff_14 build |
+| SLVT share | 35% of cells | 7.7% top, 0.2% partition | project SLVT count, impost_igr_signoff_14 build |
+| scan chains flushed, routed netlists, two seeds or more | every bit, every seed | 4 chains (partition), 40 chains (top), no wrong bit with seed 1 or 2 | project scan flush, impost_igr_signoff_14 build |
+| four-state run after reset, two seeds or more | no unknown control output, every seed | none, both levels, seeds 1 and 2 | project four-state run, impost_igr_signoff_14 build |
+| line rate at DESC_DEPTH = 2, every mode | 99.5%, no drop | 100% in every mode with 64-byte packets; no drop with 64- to 192-byte packets in 2x400G and 4x200G, except the case `short_2x400`, a listed miss | depth-2 test, impost_igr_signoff_14 build |
+| latency, aligned lanes | 11 cycles | 11 from the row's last word; from a word's own lane 13, 188 of 7,931 words of the odd-size run over 11 | latency test in the project's checks of impost_igr_signoff_14 |
+| M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, impost_igr_signoff_14 build |
+| top timing view against flat timing, every port, both corners | within a few ps (5 ps) | 0 of 86 port groups outside 5 ps, -1.7 to +1.6 ps (slow), -2.3 to +3.9 ps (fast) | hand-off run 7 on the impost_igr_signoff_14 build |
 | CI | about 20 minutes | 20 min 20 s, PASS (fresh clone of d21fe67, empty home, beside a sign-off run at 10 threads). The longest step is the top's function run with mutants (1,220 s). The top's two floorplan steps (78 s and 188 s) lengthen the partition's group to 449 s | CI run of d21fe67 |
 
 ## Open items
