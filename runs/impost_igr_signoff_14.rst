@@ -68,7 +68,69 @@ Partition
 Top
 ---
 
-TOP_RESULT
+::
+
+    FAIL  mutants      1 of 2 items passed, 2986 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    OPEN  goals        2 of 4 items passed, 0 s
+            fail die_area_um2: 1.604e+05 (at most 1.4e+05) [open: ...]
+            fail die_aspect/min: 2.9681 (at least 3.7) [open: ...]
+    SIGNOFF FAIL impost_igr (not signed off): 26 passed; failed: mutants; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every check but ``mutants`` and ``goals`` passed. The goals' misses are the outline's pending rows. The
+mutant draw follows the RTL's text, so the mends changed it, and five of its 30 survive, one more than
+the bar allows: the three of run 13 (``igr_track.sv:164``, ``igr_land.sv:73``, which
+``formal/unit_depth/run.sh`` proves equivalent, and the partition sender's quiet time) and two that came
+with the mends, ``port_locked[1]`` inverted in half 0's deskew and the first stage of a core-side
+lane-reset synchronizer in ``u_lane1``'s elastic buffer stuck at 1. Both are equivalent by argument and
+were left undecided by sign-off's own proof. The CI function run of 9927ef1 had drawn the same 30, and
+the row ``impost_igr:mutants:all`` was added to the pending list while this run was going, after it had
+read the list. A mutants-only run of the same sources with the row read the check as open. No whole
+run has been made with it. The control draw caught 18 of 20. Its survivor 107, the partial-marker term
+of half 1's row check, is caught by the word-slip check added at dcc92b1 after this run.
+
+The run's folder was emptied by the next run, so the figures below come from its log and its
+``--record`` lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - impost_igr_signoff_13 (c4ad018)
+     - impost_igr_signoff_14 (this build)
+   * - setup slow / hold fast, functional
+     - +47.8 / +9.3 ps
+     - +27.7 / +9.4 ps
+   * - setup slow / hold fast, shift
+     - +278.0 / +9.3 ps
+     - +252.4 / +9.4 ps
+   * - static drop, worse rail
+     - 1.84%
+     - 1.82%
+   * - power by the workload (macros)
+     - 425.9 mW (361.0 mW)
+     - 427.8 mW (361.5 mW)
+   * - cells: synthesized, counted by size, placed
+     - 94,587, 94,278, 127,703
+     - 97,655, 97,420, 135,038
+   * - cell area, utilization
+     - 20,916 um2, 46.5%
+     - 21,707 um2, 47.1%
+   * - mutants caught, all / control
+     - 27 of 30 / 18 of 20
+     - 25 of 30 / 18 of 20
+   * - coverage, lines / branches
+     - 99.3% / 97.6%
+     - 99.5% / 98.1%
+   * - testbench, 12 runs
+     - 23.3 s
+     - 17.4 s
+   * - DRC deck, markers in rules that stock blocks break too
+     - none, 269,253
+     - none, 273,583
+
+The last checks, those of the timing audit, ended 8,341 s into the run, which ran at 10 threads beside
+the project's checks, the hand-off views and two CI runs.
 
 Project checks
 --------------

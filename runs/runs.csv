@@ -78,3 +78,6 @@ impost_igr_hold_5,impost_igr,5_route,not_read,not_read,0.0001,not_read,not_read,
 igr_lane_signoff_20,igr_lane,signoff,0.1072,0.0,0.0113,0,0,1786.5,10643,make -j2 signoff in a clean clone of c4ad018 with an empty build folder; SIGNOFF PASS
 impost_igr_handoff_6,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,make handoff handoff-compare in the clean clone of c4ad018 on sign-off run 13 build; views and manifest PASS; view against flat 0 of 86 rows outside 5 ps (-2.5 to +3.6)
 impost_igr_signoff_13,impost_igr,signoff,0.0478,0.0,0.0093,0,0,20916.0,127703,make -j2 signoff in a clean clone of c4ad018 with an empty build folder on routing run 12 rebuilt; SIGNOFF OPEN (goals: outline area and aspect pending)
+igr_lane_signoff_21,igr_lane,signoff,0.0564,0.0,0.0132,0,0,1798.1,10701,make -j2 signoff in a clean clone of 0bddb75 with an empty build folder (RTL with the six mends); SIGNOFF PASS
+impost_igr_handoff_7,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,make handoff handoff-compare in the clean clone on sign-off run 14 build; views and manifest PASS; view against flat 0 of 86 rows outside 5 ps (-2.3 to +3.9)
+impost_igr_signoff_14,impost_igr,signoff,0.0277,0.0,0.0094,0,0,21706.9,135038,make -j2 signoff in a clean clone of 0bddb75 (top's run at a1396d0) with an empty build folder; SIGNOFF FAIL (mutants 25 of 30; goals open)

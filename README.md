@@ -2,15 +2,15 @@
 
 IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes arrive on their own recovered clocks (830.08 MHz), each as a 132-bit word of 64b/66b blocks. A hardened lane partition, `igr_lane`, placed eight times, gets block lock and marker lock on its lane, checks BIP-8, counts errors and moves the aligned blocks into the 1.0 GHz core clock. The top, `impost_igr`, deskews the lanes of each port on 24 register-file macros, reorders, descrambles and decodes them for the breakout mode (2x400G, 4x200G or 8x100G), realigns each packet to start a 64-byte word and lands it cut-through in eight banks of 16 SRAM macros, from which two 512-bit valid/ready streams carry the packets out. A 32-bit AHB-Lite port sets the mode and reads the counters.
 
-![The top after routing (routing run 12, flow of b1ae8b7)](doc/impost_igr_routed.png)
+![The top after routing (sign-off run 14's build of commit 0bddb75)](doc/impost_igr_routed.png)
 
-**Status: not signed off.** `make -j2 signoff` ran at commit c4ad018 in a clean clone with an empty build folder and rebuilt both levels from the committed files to GDS. The rebuilt top is the layout of routing run 12: each step added the same hold buffers (2,225, 1,722 and 157), and the flow's and the project's figures equal those read on routing run 12. The partition gave SIGNOFF PASS (run igr_lane_signoff_20). The top gave SIGNOFF OPEN (run impost_igr_signoff_13): 27 checks passed, among them the DRC deck, LVS trace, IR drop, electrical, timing at three corners in both modes, constraints, mutants (27 of 30) and coverage, and `goals` is open on the outline's area and aspect, both listed in the pending file, so nothing failed that is not listed. Sign-off now reads the top's fast hold at +9.3 ps, as the project's flat timing does, where release 1.1 read +4.9 ps. The project's checks passed except the floorplan check, on the outline and the datapath band's cut (70.4%), which are pending rows. Release 1.1 (tag `v1.1`, routing run 11) had its release runs made: the partition's passed, and the top's (sign-off run 12) failed on the two outline goals alone, since the release bars let nothing stand open. The figures below are from the runs of c4ad018 unless a row names another. The commits after it change no design, constraint or layout input: they add run records, documents, a formal proof and the hold-trace target, and build the depth-2 and latency tests' simulator without C++ optimization, which gave the same figures.
+**Status: not signed off.** Six faults of the function were mended in the RTL (see RTL freeze below), and `make -j2 signoff` ran at commit 0bddb75 in a clean clone with an empty build folder, with the clone brought to a1396d0, a fix of the top's testbench, before the top's sign-off run began. Both levels were placed and routed again from synthesis with the flow of sign-off run 13. The partition gave SIGNOFF PASS (igr_lane_signoff_21). The top gave SIGNOFF FAIL (impost_igr_signoff_14): 26 checks passed, among them the DRC deck, LVS trace, IR drop, electrical, timing at three corners in both modes, constraints, crossings, equivalence, gate simulation and coverage, `goals` is open on the outline's area and aspect (pending rows), and `mutants` failed with 25 of 30 caught against 26. Two of its five survivors came with the mends and are equivalent by argument. They were added to the pending file during the run, after the run had read it, and a mutants-only run of the same sources then reads the check as open. The project's checks passed except the floorplan check, on the outline and the datapath band's cut (74.0%), which are pending rows. Hand-off run 7 on this build passed. Release 1.1 (tag `v1.1`, routing run 11) stays the release: its release runs were made, the partition's passed, and the top's (sign-off run 12) failed on the two outline goals alone. The figures below are from the runs of this build unless a row names another. The commits after a1396d0 change no design, constraint or layout input: they add the pending rows, run records, documents, CI's early-check setting and a testbench check of a word slip (dcc92b1).
 
 **RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test, and each is shown equal to the frozen function unless it mends a fault of the function. The tracking unit's admission and write position were restructured at commit c914878 for placed timing (`tests/track_equiv/run.sh`). The bank select of each stream was split along the SRAM row and the counter read chained along the partition row at commits 529b303 and 3f8dd7e, for the datapath band's cut (`tests/rtl_equiv/run.sh`). Six faults seen at the ports were mended after sign-off run 13, each with a test that fails on 0e922d5 and passes after the mend: the partition's configuration sender sends its word again after a core reset that cut a transfer (625ff4f, `reset_core` and partition run `cut`); each side of the elastic buffer leaves reset only once the other side's pointer has crossed as zero, and a lane whose clock stops for 64 core cycles is flushed and relocks, so no word from before a reset or an outage is delivered (9e2d853, `reset_core`, `errors` and partition run `outage`); the deskew follows every lane's last marker at all times, so a search that starts between the marker words of one row finds no false skew, and lanes too far apart count one fault a marker period (df85aaf, `skew_4x200`); the stream frees a descriptor once its packet is complete and the one before it read (e406888, depth-2 test); and `DROP` counts every dropped packet of a row (b0cd209, `odd_sizes`).
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`, and `runs/runs.csv` holds one line a run. Sign-off run 13 and partition sign-off run 20 are the `make signoff` of commit c4ad018. Routing run 12 is the same top layout, first built in an experiment build from routing run 11's route; it keeps the floorplan, placement, clock tree, global and detailed route of routing run 11 and changes only the ECO step's parasitics, and the clean build reached it from the synthesis on.
+Each figure names the run that made it; the records are in `runs/`, and `runs/runs.csv` holds one line a run. Sign-off run 14 and partition sign-off run 21 are the `make signoff` of commit 0bddb75, recorded in `runs/impost_igr_signoff_14.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -22,25 +22,25 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | partition mutants caught | 85%, 70% in control | 96.7%, 100% | igr_lane_signoff_21 |
 | partition coverage, lines and branches | 90% | 100%, 100% | igr_lane_signoff_21 |
 | partition static IR drop | 1% | 0.46% | igr_lane_signoff_21 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open: goals (the outline's area and aspect, both pending rows) | impost_igr_signoff_13 (make signoff at c4ad018) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed: mutants (25 of 30 against 26, listed in the pending file after the run had read it); open: goals (the outline's area and aspect, pending rows) | impost_igr_signoff_14 (make signoff at 0bddb75, the top's run at a1396d0) |
 | top release run | SIGNOFF PASS, nothing open | SIGNOFF FAIL on the two outline goals alone, 28 passed: the release bars fail an open item | impost_igr_signoff_12 (`signoff run --release` at the tag v1.1, routing run 11) |
-| top cells, own logic | 186,000 ceiling | 94,278 counted by sign-off's size check (buffers and ties aside) of 94,587 synthesized; 127,703 placed | impost_igr_signoff_13 |
+| top cells, own logic | 186,000 ceiling | 97,420 counted by sign-off's size check (buffers and ties aside) of 97,655 synthesized; 135,038 placed | impost_igr_signoff_14 |
 | descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 | specification, Sizes |
-| outline, area / aspect | at most 140,000 um2 / 3.7 to 4.3 | 690 x 232.47 um, 160,404 um2 / 2.97: **missed** (pending); the 4:1 outlines tried did not route | impost_igr_signoff_13 goals; runs impost_igr_outline_1 to 6 |
+| outline, area / aspect | at most 140,000 um2 / 3.7 to 4.3 | 690 x 232.47 um, 160,404 um2 / 2.97: **missed** (pending); the 4:1 outlines tried did not route | impost_igr_signoff_14 goals; runs impost_igr_outline_1 to 6 |
 | datapath band's horizontal cut at placement | about 70% of tracks | 74.0% at x = 201.35 um: **missed** (pending); 70.4% in routing runs 10 to 12, before the six mends of the function | project floorplan check, impost_igr_signoff_14 build |
-| top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +47.8 / +9.3 ps, shift +278.0 / +9.3 ps; the worst hold is at a memory input (`u_land0.g_bank[0].u_bank.u_ram0/wd_in[167]`), equal to the project's flat timing (+4.9 ps in sign-off run 11) | impost_igr_signoff_13 |
-| top static IR drop | 2% (1% in a partition on top) | 1.78% VDD, 1.84% VSS | impost_igr_signoff_13 |
-| top DRC deck, rules beyond a stock block's | none | none on 332 of 1,656 windows (269,253 markers in rules that stock blocks break too) | impost_igr_signoff_13 |
-| top LVS trace | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | impost_igr_signoff_13 |
-| top power by the workload | reported | 425.9 mW (macros 361.0 mW, partitions at their own 6.16 mW) | impost_igr_signoff_13 |
+| top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +27.7 / +9.4 ps, shift +252.4 / +9.4 ps, equal to the project's flat timing in hold (+9.4 ps); +47.8 / +9.3 ps in sign-off run 13, before the six mends | impost_igr_signoff_14 |
+| top static IR drop | 2% (1% in a partition on top) | 1.82% on the worse rail | impost_igr_signoff_14 |
+| top DRC deck, rules beyond a stock block's | none | none (273,583 markers in rules that stock blocks break too) | impost_igr_signoff_14 |
+| top LVS trace | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | impost_igr_signoff_14 |
+| top power by the workload | reported | 427.8 mW (macros 361.5 mW) | impost_igr_signoff_14 |
 | top placed WNS, core_clk (slow, before the tree) | about -5% of the period | -83.1 ps (75 endpoints, the stream's fetch into its output register): **missed**; +3.0 ps in routing runs 10 to 12 | impost_igr_signoff_14 build |
-| top router violations | 0 | 0 | routing run 12, impost_igr_signoff_13 |
+| top router violations | 0 | 0 | impost_igr_signoff_14 |
 | hold cells, tree step / global route / ECO step | a few thousand | 2,954 / 3,640 / 239, 6,833 in all (4,104 in routing run 12) | impost_igr_signoff_14 build |
-| top mutants caught | 85%, 70% in control | 90% (27 of 30), 90% (18 of 20); survivor 5 proved equivalent, 95 equivalent by argument | impost_igr_signoff_13 |
-| top coverage, lines and branches | 90% | 99.3%, 97.6% | impost_igr_signoff_13 |
-| top testbench | every run passes, 40 s in all | 12 of 12, 23.3 s, beside the project's checks and other simulation runs (12.9 s in sign-off run 11) | impost_igr_signoff_13 |
+| top mutants caught | 85%, 70% in control | 83.3% (25 of 30): **missed** (pending), 90% (18 of 20); survivors 1, 5 and 7 stand from run 13 (5 proved equivalent), 4 and 23 came with the mends and are equivalent by argument; control survivor 107 is caught by a test added after the run (19 of 20 in a mutants-only run of dcc92b1) | impost_igr_signoff_14 |
+| top coverage, lines and branches | 90% | 99.5%, 98.1% | impost_igr_signoff_14 |
+| top testbench | every run passes, 40 s in all | 12 of 12, 17.4 s, beside the project's checks and other simulation runs; 22.4 s with the word-slip test of dcc92b1 in a bench-only run | impost_igr_signoff_14 |
 | line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run |
-| lanes 32 ns apart and 100 ppm off, every breakout mode, no block lost | every run passes | `skew_2x400` (ports 31.5, 30.9 ns apart), `skew_4x200` (31.5, 31.4, 21.3, 16.2 ns), `skew_8x100` (one lane a port, lanes offset by up to 31.5 ns): all pass, with lane clocks from -100 to +100 ppm; no block lost means every packet of the reference model arrives byte for byte and in order, no drop or cut is counted, and no lane error counter moves | sign-off bench of impost_igr_signoff_13 |
+| lanes 32 ns apart and 100 ppm off, every breakout mode, no block lost | every run passes | `skew_2x400` (ports 31.5, 30.9 ns apart), `skew_4x200` (31.5, 31.4, 21.3, 16.2 ns), `skew_8x100` (one lane a port, lanes offset by up to 31.5 ns): all pass, with lane clocks from -100 to +100 ppm; no block lost means every packet of the reference model arrives byte for byte and in order, no drop or cut is counted, and no lane error counter moves | sign-off bench of impost_igr_signoff_14 |
 | core_clk flat insertion / skew | 600 / 100 ps | 535.5 / 84.9 ps (slow), 350.5 / 76.3 ps (fast) | project clock report, impost_igr_signoff_14 build |
 | lane clocks flat insertion / skew | 350 / 80 ps | 201.0 to 201.3 / 5.9 ps (slow), 119.8 to 120.0 / 6.0 ps (fast) | project clock report, impost_igr_signoff_14 build |
 | Gray buses, 88, both corners: delay / spread | 800 / 150 ps | 214.9 / 99.7 ps (slow), 99.9 / 47.3 ps (fast), all 88 met | project Gray-bus report, impost_igr_signoff_14 build |
@@ -60,13 +60,13 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 ## Open items
 
 - The outline is 690 x 232.47 um (160,404 um2, aspect 2.97) against the specification's goals of at most 140,000 um2 and 3.7 to 4.3. After the cut triage, outlines of about 4:1 were placed with the bank select split along the SRAM row and the counter chain: within both goals the band is at most about 48 um (54 um without an output band), and its worst cut still needed 96% to 97% of its tracks, with global route spilling into the strip under the partitions; 750 x 202.5 um (aspect 3.70, 151,875 um2) placed with its band at 87% of its tracks but did not converge in detailed routing in two runs (runs impost_igr_outline_1 to 6). The demand at the cut, 2,800 to 3,200 wires, is set by each half's 512-bit words (four realigned words, four bank write words and the read chain) and the lane buses. Both goals stand as pending rows.
-- The datapath band's worst cut is 70.4% of its tracks at placement against about 70% (routing runs 10 to 12, one placement), led by the reorder's words into the descramblers and decoders (739 wires) and the bank write words (632). It is a pending row of the floorplan check. The router finished with no violation.
-- Hold takes 4,104 buffers. The router's hold repair had padded endpoints that already met the margin (5,706 of global route's 6,381 buffers in routing run 10); it now mends only checks under the margin (runs impost_igr_hold_4 and impost_igr_route_11). Sign-off read the fast hold 5.3 ps below the project's flat timing in routing run 11 (+4.9 against +10.2 ps). The cause was the parasitics: the layout tool's extraction gave lighter clock nets and heavier data wires than OpenROAD's, which is the extraction in sign-off's run folder, and flat timing on OpenROAD's extraction of the same layout read +4.9 ps too (extraction record 1). The ECO step and the final SPEF now use OpenROAD's extraction, and routing run 12 reads +9.3 ps flat, where sign-off run 13 reads +9.3 ps as well, at a memory input of `u_land0`. Between global route and the routed extraction the worst hold falls from +10.1 to +0.1 ps before the ECO step's repair. Hold report 5 traced it to global route's estimate, which prices the 3,461 nets of the clock networks 26% over the extraction in both resistance and capacitance, because its wires are longer and lie lower (40% of the clock wire on M2 and M3 against 24% routed), and prices the memory write-data nets of `u_land1` heavier too. Those memory inputs sat at 12 to 16 ps at global route, above its 10 ps repair margin, and came out at 0.1 to 6 ps. The same clock estimate grows the skew at the checks near the margin by 8.7 ps from the placement estimate to global route (15 ps was read in routing run 10). No change of the flow was tried for it. The partition's ECO step, parasitics and views still use the layout tool's extraction (its sign-off hold is +11.3 ps).
-- The top's release run was made on the tag v1.1 (routing run 11, sign-off run 12) and failed on the open outline goals alone, as the release bars fail any open item. No release run was made on routing run 12, the layout of c4ad018.
-- Three of the top's 30 drawn mutants survive (sign-off run 13, the same draw as runs 11 and 12): the tracking unit's end-item term at the fourth place of unit 2 (`rtl/igr_track.sv:176`), which needs three invalid blocks ahead of a packet end in one row that the reorder never gives; a constant of unit 2's FIFO places in half 1 (`rtl/igr_land.sv:73`), which raises the places from 2 to 6 in 8x100G and so overwrites only an entry three or more behind the write position, while `formal/unit_depth/run.sh` proves that this FIFO never holds more than one unread entry after a pop in that mode, so the mutant is equivalent (the proof runs the tracking unit and the realigner from reset with blocks 2 and 3 invalid, as the decoder gives them in 8x100G, and takes the mode as fixed; the specification's bound of 6 waiting blocks in that mode is loose); and the quiet time of a partition's configuration sender (`u_lane1.u_cfg_send.quiet`). For the last, the sender and receiver alone were run outside the project's checks over 16,579 timings of a lane reset against the handshake: the sender did start a new word under a stale acknowledge, yet the receiver always took the new word, because the request still stays low, then high, for at least two sender cycles, which the receiver samples at both clock ratios. The quiet time guards against a word that changes while the receiver samples it, which a zero-delay simulation does not show. Two of the 20 control mutants survive: bit 3 of a partition sender's quiet count increment inverted (`rtl/igr_cfg_send.sv:45`), which is equivalent, since the count then steps 0, 9, 2, 11, 4, 13, 6, 15, 8 and reaches 8, where the quiet time ends, after eight steps as before, and nothing else reads it; and the register sender's count bit 3 inverted, which delays an update's start by up to eight hclk cycles, for which the specification gives no bound. A new check ends the lane-reset run (a8622f7): the even lanes, then the odd lanes are disabled and every lane enabled again, and `LANE_STATUS` must show lock on exactly the enabled lanes, since no run had disabled a lane before. Sign-off run 13 is the first whole run with it, and gave the same survivors. The counter bit that needed 2^26 counts left the draw with the counter chain; no counter can be preset, so such a bit stays out of a bench's reach. The partition's one survivor is AM lock's overflow guard.
-- The case for survivor 4, a marker spacing below the minimum (`close_4x200` in `model_errors`), depends on a lag window one core cycle wide, which a change of partition or crossing latency can move; the case would still pass and stop catching the mutant. Lane 0 of half 0 never leads in it. The design finding behind it stands: an `AM_SPACING` below the specification's minimum is accepted, and a port can then align one marker interval off with no fault (see the specification, Deskew).
-- The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 118 of 6,319 words of the odd-size case take 12 or 13 cycles, behind a lane that led its row by two or three cycles (latency test at 9a70876).
-- The top's timing view reads `scan_out` setup at the fast corner up to 3.6 ps looser than flat timing, on the unsafe side, from the partitions' boundary (hand-off run 5). The arcs of `scan_clk` come from a session with the test pins free and are not compared, and the typical views are not compared.
+- The datapath band's worst cut is 74.0% of its tracks at placement against about 70% (sign-off run 14's build, 3,950 wires at x = 201.35 um), led by the writer's words into the banks (681 wires), the reorder's words into the descramblers and decoders (654) and the decoders' blocks into tracking and realign (584), as the cut triage's recipe counted them on that build. It was 70.4% in routing runs 10 to 12, before the six mends of the function. It is a pending row of the floorplan check. The router finished with no violation.
+- Hold takes 6,833 buffers on sign-off run 14's build (4,104 in routing run 12), and sign-off and the project's flat timing both read the fast hold at +9.4 ps. The router's hold repair had padded endpoints that already met the margin (5,706 of global route's 6,381 buffers in routing run 10); it now mends only checks under the margin (runs impost_igr_hold_4 and impost_igr_route_11). Sign-off read the fast hold 5.3 ps below the project's flat timing in routing run 11 (+4.9 against +10.2 ps). The cause was the parasitics: the layout tool's extraction gave lighter clock nets and heavier data wires than OpenROAD's, which is the extraction in sign-off's run folder, and flat timing on OpenROAD's extraction of the same layout read +4.9 ps too (extraction record 1). The ECO step and the final SPEF now use OpenROAD's extraction, and routing run 12 reads +9.3 ps flat, where sign-off run 13 reads +9.3 ps as well, at a memory input of `u_land0`. In routing run 12 the worst hold fell from +10.1 to +0.1 ps between global route and the routed extraction, before the ECO step's repair. Hold report 5 traced that to global route's estimate, which prices the 3,461 nets of the clock networks 26% over the extraction in both resistance and capacitance, because its wires are longer and lie lower (40% of the clock wire on M2 and M3 against 24% routed), and prices the memory write-data nets of `u_land1` heavier too. Those memory inputs sat at 12 to 16 ps at global route, above its 10 ps repair margin, and came out at 0.1 to 6 ps. The same clock estimate grows the skew at the checks near the margin by 8.7 ps from the placement estimate to global route (15 ps was read in routing run 10). No change of the flow was tried for it. Hold report 5 was not made again on run 14's build. The partition's ECO step, parasitics and views still use the layout tool's extraction (its sign-off hold is +13.2 ps in igr_lane_signoff_21).
+- The top's release run was made on the tag v1.1 (routing run 11, sign-off run 12) and failed on the open outline goals alone, as the release bars fail any open item. No release run was made on routing run 12 or on sign-off run 14's build.
+- Five of the top's 30 drawn mutants survive in sign-off run 14, one more than the bars allow, so `mutants` is a pending row. The draw follows the RTL's text, so the mends changed it. Three stand from sign-off run 13: the tracking unit's end-item term at the fourth place of unit 2 (`rtl/igr_track.sv:164`), which needs three invalid blocks ahead of a packet end in one row that the reorder never gives; a constant of unit 2's FIFO places in half 1 (`rtl/igr_land.sv:73`), which `formal/unit_depth/run.sh` proves equivalent (it runs the tracking unit and the realigner from reset with blocks 2 and 3 invalid, as the decoder gives them in 8x100G, and takes the mode as fixed; the specification's bound of 6 waiting blocks in that mode is loose); and the quiet time of a partition's configuration sender (`u_lane1.u_cfg_send.quiet`), which guards against a word that changes while the receiver samples it, which a zero-delay simulation does not show. Two came with the mends, and both are equivalent by argument: `port_locked[1]` inverted in half 0's deskew (`rtl/igr_deskew.sv:157`), since unit 1 is a port only in 8x100G, where its single lane's marker completes the search in the cycle after it is taken, so the unmatched-marker term that it gates never rises; and the first stage of the core side's lane-reset synchronizer in `u_lane1`'s elastic buffer stuck at 1 (`rtl/igr_reset_sync.sv:12`), which releases that side one edge early, after which it still waits for its copy of the write pointer to read zero. Sign-off's own proof left both undecided. Of the 20 control mutants, bit 3 of a partition sender's quiet count increment inverted (`rtl/igr_cfg_send.sv:48`) survives and is equivalent, since the count then steps 0, 9, 2, 11, 4, 13, 6, 15, 8 and reaches 8, where the quiet time ends, after eight steps as before; the partial-marker term of half 1's row check stuck at 1 (`rtl/igr_deskew.sv:163`) survived run 14 and is caught by the word-slip check added to the `skew_2x400` run at dcc92b1 (19 of 20 in a mutants-only run). The partition's draw catches 29 of 30 (igr_lane_signoff_21).
+- The case `close_4x200` (in `model_errors`) was written for a mutant of an earlier draw, at a marker spacing below the minimum. It depends on a lag window one core cycle wide, which a change of partition or crossing latency can move, and the mends changed both the partition and the deskew. The case still passes, and whether it still meets its window was not checked. Lane 0 of half 0 never leads in it. The design finding behind it, that an `AM_SPACING` below the specification's minimum is accepted and a port can then align one marker interval off with no fault (see the specification, Deskew), was not checked again on the mended deskew.
+- The latency bound is met when counted from the last word of a row to leave its partition. Counted from the word's last block on its own lane, 188 of 7,931 words of the odd-size run take 12 or 13 cycles, behind a lane that led its row by two or three cycles (latency test of sign-off run 14's build).
+- The top's timing view reads `scan_out` setup at the fast corner up to 3.9 ps looser than flat timing, on the unsafe side, from the partitions' boundary (hand-off run 7; 3.6 ps in hand-off run 5). The arcs of `scan_clk` come from a session with the test pins free and are not compared, and the typical views are not compared.
 - The top's testbench has 12 runs, the most that sign-off accepts, so a further test must join an existing run or case.
 - CI holds the top to its floorplan targets on its flow's settings and on its placed design, where the outline and the datapath band's cut stand as pending rows. The layers of the signal wiring and any signal wire in the reserved M7 stripes are checked only by `make signoff` on the routed top, because the placed design has no signal wiring.
 - `tests/track_equiv/run.sh` and `tests/rtl_equiv/run.sh` compare units with an earlier commit's copy (the tracking unit's drop output, a count of the row's drops since b0cd209, is left out of the comparison), so they need the repository's history and are not in CI.
