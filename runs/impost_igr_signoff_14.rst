@@ -130,7 +130,7 @@ The run's folder was emptied by the next run, so the figures below come from its
      - none, 273,583
 
 The last checks, those of the timing audit, ended 8,341 s into the run, which ran at 10 threads beside
-the project's checks, the hand-off views and two CI runs.
+the project's checks, the hand-off views, a CI run and other simulation runs.
 
 Project checks
 --------------
