@@ -3,7 +3,7 @@ Integration notes
 
 IMPOST-IGR is one of the identical lane groups of the switch die. It is delivered as a hardened block, ``impost_igr``, which holds eight lane partitions (``igr_lane``, placed as ``u_lane0`` to ``u_lane7``), 16 ``fakeram7_64x256`` and 24 ``fakeregfile_32x46`` macros. This section gives what the chip needs to place, connect, clock, power, time and test the block. The derivation of the floorplan's numbers is given in the top-level floorplan document.
 
-Unless a table or sentence names another run, the figures below are those of the top's final layout, routing run 12 (impost_igr_route_12, flow of commit b1ae8b7), and of the partition's sign-off run igr_lane_signoff_17, which is the partition placed in routing run 12. Routing run 12 keeps the floorplan, placement, clock tree and routing of routing runs 10 and 11 and changes only the ECO step, which now times the routed block on OpenROAD's extraction. The project's flat reports name routing run 12 when they were run on its final netlists and parasitics, and the views are those of hand-off run 5. The static drop, the power and the sign-off result are those of the sign-off runs of commit c4ad018, impost_igr_signoff_13 and igr_lane_signoff_20, whose clean build rebuilt the same layouts.
+Unless a table or sentence names another run, the figures below are those of the top's final layout, routing run 12 (impost_igr_route_12, flow of commit b1ae8b7), and of the partition's sign-off run igr_lane_signoff_17, which is the partition placed in routing run 12. Routing run 12 keeps the floorplan, placement, clock tree and routing of routing runs 10 and 11 and changes only the ECO step, which now times the routed block on OpenROAD's extraction. The project's flat reports name routing run 12 when they were run on its final netlists and parasitics, and the views are those of hand-off run 5. The static drop, the power and the sign-off result are those of the sign-off runs of commit c4ad018, impost_igr_signoff_13 and igr_lane_signoff_20, whose clean build rebuilt the same layouts. The RTL has since had six faults of the function mended, and the layout of sign-off run 14 (impost_igr_signoff_14 and igr_lane_signoff_21, commit 0bddb75) replaces routing run 12. The known limitations below and the README give its figures. The tables of the other sections were not made again on it.
 
 Views
 -----
@@ -330,12 +330,12 @@ The AHB-Lite bus must drive ``hready`` high at least once while ``hresetn`` is l
 Known limitations
 -----------------
 
-* The top is not signed off. Sign-off run impost_igr_signoff_13 (routing run 12) reads SIGNOFF OPEN: every check passed but the outline goals (area and aspect), which are open items.
+* The top is not signed off. Sign-off run impost_igr_signoff_14 reads SIGNOFF FAIL: 26 checks passed, the outline goals (area and aspect) are open items, and the mutant check caught 25 of 30 against 26, with two survivors of the mended RTL that are equivalent by argument and listed as pending.
 * The outline of 690 x 232.47 um (160,404 um2, aspect 2.97) misses the specification's goals of at most 140,000 um2 and an aspect of 3.7 to 4.3. Outlines of about 4:1 were placed and taken into routing, and none of them routed (runs impost_igr_outline_1 to 6).
-* The static drop at the top is 1.84% on VSS against 2% (impost_igr_signoff_13), so the top leaves 0.16% of its share.
-* The top's hold margin at the fast corner is small. The ECO step repairs hold to 10 ps on OpenROAD's extraction of the routed block, and both the project's flat timing and sign-off read +9.3 ps at a memory input (``u_land0.g_bank[0].u_bank.u_ram0/wd_in[167]``, routing run 12 and impost_igr_signoff_13). The hold buffers number 4,104 (2,225 at the tree step, 1,722 at global route and 157 in the ECO step).
-* The latency bound of 11 cycles is met from the last word of a row to leave its partition. Counted from a word's last block on its own lane, 118 of 6,319 words of the odd-size case take 12 or 13 cycles (latency test on commit 8a5bf8a).
-* The datapath band's worst cut is 70.4% of its tracks at placement against the specification's 70% (routing runs 10 to 12, one placement). The router finished with no violation.
-* The top's timing view, derated by 5% as the chip will derate it, lies within 5 ps of flat timing of the routed block on all 86 port groups (hand-off run 5). ``scan_out`` setup at the fast corner reads up to 3.6 ps looser than flat timing, which is the unsafe side, from the partitions' boundary. The arcs of ``scan_clk`` come from a session with the test pins free and were not compared. The view also times the scan ports against the functional clocks, because it leaves out exceptions given with ``-through`` or ``-to``.
+* The static drop at the top is 1.82% on the worse rail against 2% (impost_igr_signoff_14), so the top leaves 0.18% of its share.
+* The top's hold margin at the fast corner is small. The ECO step repairs hold to 10 ps on OpenROAD's extraction of the routed block, and both the project's flat timing and sign-off read +9.4 ps (sign-off run 14's build; +9.3 ps at a memory input in routing run 12). The hold buffers number 6,833 (2,954 at the tree step, 3,640 at global route and 239 in the ECO step).
+* The latency bound of 11 cycles is met from the last word of a row to leave its partition. Counted from a word's last block on its own lane, 188 of 7,931 words of the odd-size run take 12 or 13 cycles (latency test of sign-off run 14's build).
+* The datapath band's worst cut is 74.0% of its tracks at placement against the specification's 70% (sign-off run 14's build). The router finished with no violation.
+* The top's timing view, derated by 5% as the chip will derate it, lies within 5 ps of flat timing of the routed block on all 86 port groups (hand-off run 7, sign-off run 14's build). ``scan_out`` setup at the fast corner reads up to 3.9 ps looser than flat timing, which is the unsafe side, from the partitions' boundary. The arcs of ``scan_clk`` come from a session with the test pins free and were not compared. The view also times the scan ports against the functional clocks, because it leaves out exceptions given with ``-through`` or ``-to``.
 * The slow and fast SPEF files hold the same extraction, since the kit's extraction rules have one process model.
 * The memories have a typical view alone, derated by 10% at every corner.
