@@ -36,7 +36,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | top placed WNS, core_clk (slow, before the tree) | about -5% of the period | -83.1 ps (75 endpoints, the stream's fetch into its output register): **missed**; +3.0 ps in routing runs 10 to 12 | impost_igr_signoff_14 build |
 | top router violations | 0 | 0 | impost_igr_signoff_14 |
 | hold cells, tree step / global route / ECO step | a few thousand | 2,954 / 3,640 / 239, 6,833 in all (4,104 in routing run 12) | impost_igr_signoff_14 build |
-| top mutants caught | 85%, 70% in control | 83.3% (25 of 30): **missed** (pending), 90% (18 of 20); survivors 1, 5 and 7 stand from run 13 (5 proved equivalent), 4 and 23 came with the mends and are equivalent by argument; control survivor 107 is caught by a test added after the run (19 of 20 in a mutants-only run of dcc92b1) | impost_igr_signoff_14 |
+| top mutants caught | 85%, 70% in control | 83.3% (25 of 30): **missed** (pending), 90% (18 of 20); three survivors stand from sign-off run 13 (one proved equivalent) and two came with the mends, equivalent by argument; control survivor 107 is caught by a test added after the run (19 of 20 in a mutants-only run of dcc92b1) | impost_igr_signoff_14 |
 | top coverage, lines and branches | 90% | 99.5%, 98.1% | impost_igr_signoff_14 |
 | top testbench | every run passes, 40 s in all | 12 of 12, 17.4 s, beside the project's checks and other simulation runs; 22.4 s with the word-slip test of dcc92b1 in a bench-only run | impost_igr_signoff_14 |
 | line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run |
