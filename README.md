@@ -55,7 +55,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | latency, aligned lanes | 11 cycles | 11 from the row's last word; from a word's own lane 13, 188 of 7,931 words of the odd-size run over 11 | latency test in the project's checks of impost_igr_signoff_14 |
 | M7 tracks kept free | one third | 33.4%, no top shape in a stripe | project floorplan check, impost_igr_signoff_14 build |
 | top timing view against flat timing, every port, both corners | within a few ps (5 ps) | 0 of 86 port groups outside 5 ps, -1.7 to +1.6 ps (slow), -2.3 to +3.9 ps (fast) | hand-off run 7 on the impost_igr_signoff_14 build |
-| CI | about 20 minutes | 20 min 20 s, PASS (fresh clone of d21fe67, empty home, beside a sign-off run at 10 threads). The longest step is the top's function run with mutants (1,220 s). The top's two floorplan steps (78 s and 188 s) lengthen the partition's group to 449 s | CI run of d21fe67 |
+| CI | about 20 minutes | 18 min 47 s, PASS (fresh clone of 1b46bd5, empty home, beside a sign-off run at 10 threads). The longest step is the top's function run with mutants (1,127 s). The top's two floorplan steps (63 s and 186 s) lengthen the partition's group to 504 s | CI runs of 1b46bd5 and d21fe67 (20 min 20 s) |
 
 ## Open items
 
