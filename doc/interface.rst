@@ -451,13 +451,13 @@ The fields are given below. Bits not listed read 0. The reset value is the value
      - ``BLOCK_LOSS``
      - RO
      - lane
-     - losses of block lock
+     - Losses of block lock. The restart of a lane whose recovered clock stopped for 64 core cycles is not counted.
    * - lane ``i`` +0xC
      - 31:0
      - ``AM_LOSS``
      - RO
      - lane
-     - losses of AM lock
+     - Losses of AM lock. The restart of a lane whose recovered clock stopped for 64 core cycles is not counted.
    * - unit ``g`` +0x0
      - 31:0
      - ``PKT``
