@@ -345,7 +345,9 @@ Each lane follows its own last marker at all times, whether its port is aligned 
 
 A port that is not aligned searches. Once every lane of the port has a marker that counts and the datapath is open, the port aligns in the next cycle, with each lane's read pointer at its marker word. A marker written in that cycle is not taken, so the port aligns on the markers that completed the search, and the newer marker is read later in its own row. Because the markers are followed before the search begins, a search that begins between the marker words of one row, at the opening of the datapath or after a fault, still finds the markers that the leading lanes wrote before it. An aligned port reads one word from each of its lanes in every cycle in which all of them hold one. The deskew read never stalls a lane. A port that leaves alignment, on a fault or a close of the datapath, drops the markers that its reads have reached and keeps those still ahead of them, so that no marker row is searched twice.
 
-A marker that stops counting before every lane of its port has held a marker together with it is skew beyond the buffer. While the port searches, this is a deskew fault if every lane of the port holds lock and if, when the marker was written, every lane had written at least 28 words with ``lock`` since its last word without ``lock`` and since the core reset. Every lane of the port then drops its marker, and each lane that held none also drops the next marker it writes, which is its late marker of the same row. A port whose lanes are locked but too far apart therefore counts exactly one fault in every marker period. In every other case the marker expires without an event. A lane that does not hold lock has not yet locked or has stopped, which is not skew. A lane with a shorter history may have written its marker of the row before the deskew followed it. A marker kept when its port leaves alignment also expires without an event, because a lane that stalls or is reset fills the other lanes' buffers before its own timeout.
+A marker that stops counting before every lane of its port has held a marker together with it is skew beyond the buffer. While the port searches, this is a deskew fault if every lane of the port holds lock and if, when the marker was written, every lane had written at least 28 words with ``lock`` since its last word without ``lock`` and since the core reset. Every lane of the port then drops its marker. A lane that held none also drops the next marker it writes if it has written at least ``S/4`` + 28 words since its last marker, or no marker since its last word without ``lock`` or the core reset. The marker that stopped counting has 28 words after it, so such a lane's last marker is at least half a marker period older and belongs to the row before, and the marker it drops is its late marker of this row. A port whose lanes are locked but too far apart therefore counts exactly one fault in every marker period. In every other case the marker expires without an event. A lane that does not hold lock has not yet locked or has stopped, which is not skew. A lane with a shorter history may have written its marker of the row before the deskew followed it. A marker kept when its port leaves alignment also expires without an event, because a lane that stalls or is reset fills the other lanes' buffers before its own timeout.
+
+A lane that pauses while its port is aligned, and then catches up, shows how these rules combine. The other lanes fill their buffers, and the port faults on the first overflow. Their markers of the next row are kept and expire without an event, and the paused lane's marker of that row, written later, is a skew fault. The other lanes wrote their markers of that row recently, so they drop nothing. While the lag exceeds the buffer, their markers of each later row are skew faults, and the paused lane drops its late marker of the row. The port aligns on the first marker row whose markers all lie in the buffer.
 
 The last word ahead of each lane's marker is kept for the descrambler's seed, whether or not it carries ``lock``, because a lane that locks on this marker has written no word before it.
 

@@ -5,6 +5,7 @@ module igr_deskew
   input  logic              rst,
   input  logic [1:0]        mode,
   input  logic              enable,
+  input  logic [15:2]       am_spacing,
   input  logic [3:0][137:0] lane_word,
   output logic [3:0][131:0] row_blocks,
   output logic [3:0]        row_valid,
@@ -85,6 +86,11 @@ module igr_deskew
   logic [3:0]        matched;
   logic [3:0]        vouched;
   logic [3:0]        owed;
+
+  // words each lane still writes before its last marker is old
+  logic [14:0]       owing_age;
+  logic [3:0][14:0]  words_until_old;
+  logic [3:0]        marker_old;
 
   // port state
   logic [3:0] read_valid;
@@ -175,7 +181,8 @@ module igr_deskew
   end
 
   // marker tracking
-  // after skew, a lane that held no marker drops its next one, its late marker of the same row
+  // after skew, a lane that held no marker drops its next one if its last marker is old, so that only its late
+  // marker of the same row is dropped. A leading lane whose marker of the row expired first owes nothing.
   logic [3:0] take;
   logic [3:0] owe;
   logic [3:0] release_marker;
@@ -184,7 +191,7 @@ module igr_deskew
     for (int l = 0; l < 4; l++) begin
       take[l]           = marker_write[l] & ~aligning[lane_unit[l]] & ~owed[l]
                         & ~(skew_error[lane_unit[l]] & ~held[l]);
-      owe[l]            = skew_error[lane_unit[l]] & ~held[l] & ~marker_write[l];
+      owe[l]            = skew_error[lane_unit[l]] & ~held[l] & ~marker_write[l] & marker_old[l];
       // a port that leaves alignment keeps the markers its reads have not reached
       release_marker[l] = too_deep[l] | skew_error[lane_unit[l]] | map_error[lane_unit[l]]
                         | (leaving[lane_unit[l]] & ~unread[l]);
@@ -280,6 +287,36 @@ module igr_deskew
       end
       if (aligning[lane_unit[l]]) begin
         number[l] <= mark_number[l];
+      end
+    end
+  end
+
+  // age of each lane's last marker
+  // a lane's last marker is of the row before if it is at least S/4 words older than the marker that expires,
+  // because markers are S/2 words apart on a locked lane and the expiring marker has 28 words after it
+  always_ff @(posedge clk) begin
+    owing_age <= 15'(am_spacing[15:2]) + 15'(SKEW_WORDS);
+    for (int l = 0; l < 4; l++) begin
+      if (marker_write[l]) begin
+        words_until_old[l] <= owing_age;
+      end else if (write[l] && !marker_old[l]) begin
+        words_until_old[l] <= words_until_old[l] - 15'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marker_old <= '1;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (lockless[l]) begin
+          marker_old[l] <= 1'b1;
+        end else if (marker_write[l]) begin
+          marker_old[l] <= 1'b0;
+        end else if (write[l] && !marker_old[l]) begin
+          marker_old[l] <= words_until_old[l] == 15'd1;
+        end
       end
     end
   end

@@ -791,6 +791,187 @@ module igr_tb_env (
     check_lanes_clean(8'hFF);
     if (name == "mix_4x200") run_search_points();
     if (name == "mix_2x400") run_lane_slips();
+    if (name != "mix_8x100") run_lagging_lanes(mode_of_case(name));
+  endtask
+
+  // A lane of an aligned port pauses for 70 to 90 ns, 4 to 23 rows before a marker row, and then plays
+  // its valid lines back to back, skipping the idle lines of its file, until it is back on time. It lags
+  // by 55 to 75 words and is back in line about 1.3 us later, since 5.5% of the lines are idle. The
+  // port faults on the pause and on the trailing marker of that row, then at most once a marker period,
+  // and aligns again on the first marker row that the buffer absorbs. The lag of a 90 ns pause falls
+  // under 28 words within about 1.05 us, and that row follows within one marker period (328 ns at a
+  // spacing of 512 blocks), hence the bound of 1.5 us.
+  localparam real LAG_REALIGN_NS = 1500.0;
+
+  task automatic pause_lane(int lane, real at, real pause_ns);
+    int behind;
+    int next;
+    bit valid;
+    real start;
+    wait_until(at);
+    lane_hold[lane] = 1'b1;
+    #(pause_ns);
+    lane_hold[lane] = 1'b0;
+    `IGR_TB_LANE_GET(lane, start, play_at)
+    `IGR_TB_LANE_GET(lane, next, index)
+    behind = int'(($realtime - start) / lane_period[lane]) - next;
+    note($sformatf("lane %0d paused %.1f ns from %.1f ns, %0d lines behind", lane, pause_ns, at, behind));
+    while (behind > 0) begin
+      @(posedge lane_clk[lane]);
+      `IGR_TB_LANE_GET(lane, next, index)
+      `IGR_TB_LANE_GET(lane, valid, lines[next][132])
+      if (!valid) begin
+        `IGR_TB_LANE(lane, index += 1)
+        behind--;
+      end
+    end
+  endtask
+
+  // a lane number below zero pauses nothing, and every port of the mode is watched
+  task automatic lag_round(int marker, int lanes [2], int rows [2], real pause [2]);
+    logic [7:0] units;
+    logic [7:0] paused;
+    logic [7:0] ports;
+    logic [7:0] port_up;
+    logic [7:0] went_down;
+    logic [7:0] reported;
+    logic [31:0] at_pause [8];
+    logic [31:0] last [8];
+    logic [31:0] faults [8];
+    real up_at [8];
+    int exact_at_up [8];
+    real pause_at [2];
+    real row_at;
+    real period;
+    real released;
+    real settled;
+    int partner;
+    int sample;
+
+    units = '0;
+    for (int p = 0; p < ports_of(case_mode); p++) units[unit_of(case_mode, p)] = 1'b1;
+    paused = '0;
+    ports = '0;
+    released = 0.0;
+    for (int i = 0; i < 2; i++)
+      if (lanes[i] >= 0) begin
+        paused[unit_of(case_mode, port_of_lane(case_mode, lanes[i]))] = 1'b1;
+        ports[port_of_lane(case_mode, lanes[i])] = 1'b1;
+        pause_at[i] = line_time(lanes[i], marker_line(lanes[i], marker) - rows[i]);
+        if (pause_at[i] + pause[i] > released) released = pause_at[i] + pause[i];
+      end
+    partner = lanes[0] ^ 1;
+    need_markers(partner, marker + 8);
+    row_at = marker_time(partner, marker);
+    period = marker_period(partner, marker);
+    wait_until(row_at - 200.0);
+    read_ports(units, port_up, at_pause);
+    if ((port_up & units) != units) fail($sformatf("%s: PORT_STATUS %02x before the pause", case_name, port_up));
+    u_sb.open_window(ports, released + LAG_REALIGN_NS);
+    fork
+      if (lanes[0] >= 0) pause_lane(lanes[0], pause_at[0], pause[0]);
+      if (lanes[1] >= 0) pause_lane(lanes[1], pause_at[1], pause[1]);
+    join_none
+
+    // faults sampled three quarters into each marker period, where the row's trailing marker has expired
+    last = at_pause;
+    went_down = '0;
+    reported = '0;
+    for (int g = 0; g < 8; g++) up_at[g] = -1.0;
+    sample = 0;
+    settled = released + LAG_REALIGN_NS + period;
+    while ($realtime < settled) begin
+      #40.0;
+      read_ports(units, port_up, faults);
+      for (int g = 0; g < 8; g++) begin
+        if (paused[g]) begin
+          if (!port_up[g]) begin
+            if (up_at[g] >= 0.0 && !reported[g]) begin
+              fail($sformatf("unit %0d lost alignment again %.0f ns after the pause", g, $realtime - released));
+              reported[g] = 1'b1;
+            end
+            went_down[g] = 1'b1;
+          end else if (went_down[g] && up_at[g] < 0.0) begin
+            up_at[g] = $realtime;
+            exact_at_up[g] = u_sb.exact[port_of_lane(case_mode, g)];
+          end
+        end else if (units[g] && !reported[g] && (!port_up[g] || faults[g] != at_pause[g])) begin
+          fail($sformatf("unit %0d beside the pause: ALIGNED %0d, DESKEW_ERR rose by %0d", g, port_up[g],
+                         faults[g] - at_pause[g]));
+          reported[g] = 1'b1;
+        end
+      end
+      if ($realtime >= row_at + (real'(sample) + 0.75) * period) begin
+        for (int g = 0; g < 8; g++)
+          if (paused[g] && faults[g] - last[g] > (sample == 0 ? 2 : 1))
+            fail($sformatf("unit %0d: DESKEW_ERR rose by %0d in marker period %0d of the pause", g,
+                           faults[g] - last[g], sample));
+        last = faults;
+        sample++;
+      end
+      if ((paused & went_down) == paused) begin
+        real latest;
+        latest = 0.0;
+        for (int g = 0; g < 8; g++)
+          if (paused[g]) latest = up_at[g] < 0.0 ? 1.0e9 : (up_at[g] > latest ? up_at[g] : latest);
+        if (latest + period < settled) settled = latest + period;
+      end
+    end
+
+    for (int g = 0; g < 8; g++)
+      if (paused[g]) begin
+        int p;
+        p = port_of_lane(case_mode, g);
+        if (!went_down[g]) fail($sformatf("unit %0d stayed aligned over the pause", g));
+        else if (up_at[g] < 0.0 || up_at[g] > released + LAG_REALIGN_NS)
+          fail($sformatf("unit %0d not aligned within %.0f ns of the pause, DESKEW_ERR rose by %0d", g,
+                         LAG_REALIGN_NS, faults[g] - at_pause[g]));
+        else if (u_sb.exact[p] <= exact_at_up[g])
+          fail($sformatf("unit %0d delivered no packet in the marker period after it aligned again", g));
+        note($sformatf("%s unit %0d: aligned again %.0f ns after the pause, DESKEW_ERR rose by %0d over %0d marker periods",
+                       case_name, g, up_at[g] < 0.0 ? -1.0 : up_at[g] - released, faults[g] - at_pause[g], sample));
+      end
+  endtask
+
+  task automatic run_lagging_lanes(int mode);
+    int lanes [2];
+    int rows [2];
+    real pause [2];
+    real period;
+    watchdog_ns = $realtime + 20000.0;
+    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD;
+    lanes_restart();
+    read_case(mode == 0 ? "mix_2x400" : "spaced_4x200");
+    configure(3000.0);
+    load_lanes(identity);
+    play(aligned);
+    period = marker_period(0, 1);
+    u_sb.open_window(all_ports(mode), marker_time(7, 2) + period);
+    wait_until(marker_time(7, 2) + 100.0);
+    wait_units_aligned(mode == 0 ? 8'h11 : 8'h55, 2.0 * period, "the first lock");
+    if (mode == 0) begin
+      lanes = '{5, -1};
+      rows = '{8, 0};
+      pause = '{70.0, 0.0};
+      lag_round(4, lanes, rows, pause);
+      lanes = '{2, -1};
+      rows = '{20, 0};
+      pause = '{90.0, 0.0};
+      lag_round(12, lanes, rows, pause);
+    end else begin
+      lanes = '{5, 0};
+      rows = '{4, 23};
+      pause = '{70.0, 90.0};
+      lag_round(4, lanes, rows, pause);
+      lanes = '{2, 7};
+      rows = '{12, 18};
+      pause = '{80.0, 85.0};
+      lag_round(11, lanes, rows, pause);
+    end
+    u_sb.open_window(all_ports(mode), 1.0e9);
+    lanes_restart();
+    #400.0;
+    u_sb.finish(1'b1);
   endtask
 
   // configuration writes that change nothing
