@@ -332,7 +332,7 @@ Each stage below is one core_clk cycle. From the edge at which a word's last blo
    * - 9
      - bank write
 
-The latency is at most 11 cycles. The two cycles beyond the nine are the most that a block may wait in the block FIFO, and the tracking stage drops a packet at its start when the words already waiting would make it wait longer.
+The latency is at most 11 cycles. The two cycles beyond the nine are the most that the block completing a word may wait in the block FIFO, and the tracking stage drops a packet whose words the backlog would make wait longer.
 
 Lanes that arrive aligned at the block's pins still leave their partitions up to three core cycles apart, because each crosses through its own elastic buffer from its own clock, and the deskew reads a row only once every word of it is there. The bound is therefore counted from the edge at which the last word of the row that holds the word's last block leaves its partition, which is the edge of the word's last block itself when the rows leave together. Counted from the word's last block on its own lane, the odd-size case (odd_sizes run of the latency test on commit 9a70876) has 118 of 6,319 words at 12 and 13 cycles, all behind a lane that led its row by two or three cycles.
 
@@ -409,9 +409,13 @@ Each port unit follows packet starts and ends. A packet starts at a start block 
 
 An end without data, that is a terminate block without data bytes or a close, takes no entry when the packet's last data block is in the same row, and marks that block as the packet's last instead.
 
-A packet is dropped whole, and counted, when at its start block the words already waiting for the realigner would hold its first block longer than the latency allows. A word counts as waiting once its eighth block, or its packet's end, is in the FIFO. An end that arrives in a later row than the packet's last full word counts as a waiting word of its own, because the realigner spends a cycle on it. A packet is admitted while that backlog, taken as at least one, plus the words finished earlier in the same row is at most three. This leaves room for the two words that its own end can finish in one row, so no word waits more than two cycles. The four units of a half share one FIFO store of four rows of eight blocks, which the mode deals out: all four rows to unit 0 in 2x400G, two rows each to units 0 and 2 in 4x200G and one row to each unit in 8x100G. An admitted packet always finds room, because the two-cycle bound leaves at most 24, 12 and 6 blocks waiting in those modes. A word keeps the rotation of its packet's first block through the FIFO and the banks, and the stream turns it back as it leaves. The check that a descriptor is free is made only at the writer.
+The realigner finishes one word a cycle, and the tracking unit counts the words waiting for it. A word counts as waiting once its eighth block, or its packet's end, is in the FIFO. An end that arrives in a later row than the packet's last full word counts as a waiting word of its own, because the realigner spends a cycle on it. A row's words wait at most two cycles when the backlog, taken as at least one, plus the words that the row finishes is at most four. Every row of a packet finishes at most one word, except the row of its end, which can finish two.
 
-The packets dropped in a row are counted together. They are the packet open from an earlier row if it ends short, and every packet that starts in the row except an admitted one, so a row drops at most one more packet than the unit takes blocks in a row. The count reaches the writer two cycles after the row. The writer adds its own drop and passes one drop a cycle to the ``DROP`` counter, which crosses to hclk in Gray code and steps by at most one a cycle. Up to 15 drops wait for the counter, and any beyond these are lost.
+A packet is admitted at its start block when the backlog plus the words finished earlier in the same row is at most three, which leaves room for the two words of its end in any later row. When that sum is four, the packet is taken on trial, because its first word is finished only in a later row, and a row gap before then lowers the backlog. In the first row that finishes a word of the packet, or ends it, the packet is kept if the backlog plus its words in that row is at most three, or at most four when it ends there with a single word. Otherwise it is dropped whole and counted. Its blocks up to the end of its first word are written with the drop flag on the last of them, as for a short packet, so that the realigner discards the word, and the rest of the packet is ignored. A packet on trial is therefore dropped only when the backlog is still full as its first word is finished, and then only if it is longer than 64 bytes or its first word ends in the last block of a row. Its first blocks can wait three cycles in the FIFO, while the block that completes any word waits at most two.
+
+The four units of a half share one FIFO store of four rows of eight blocks, which the mode deals out: all four rows to unit 0 in 2x400G, two rows each to units 0 and 2 in 4x200G and one row to each unit in 8x100G. An admitted packet always finds room, because no block waits more than three cycles, so the blocks still waiting and the next row together take at most the unit's 32, 16 and 8 blocks in those modes. A word keeps the rotation of its packet's first block through the FIFO and the banks, and the stream turns it back as it leaves. The check that a descriptor is free is made only at the writer.
+
+The packets dropped in a row are counted together. They are the packet open from an earlier row if it ends short or fails its trial, and every packet that starts in the row except an admitted one, so a row drops at most one more packet than the unit takes blocks in a row. The count reaches the writer two cycles after the row. The writer adds its own drop and passes one drop a cycle to the ``DROP`` counter, which crosses to hclk in Gray code and steps by at most one a cycle. Up to 15 drops wait for the counter, and any beyond these are lost.
 
 Realign
 ~~~~~~~

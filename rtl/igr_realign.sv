@@ -267,8 +267,10 @@ module igr_realign #(
     for (int i = 0; i < DEPTH; i++)
       fresh[i] = PW'((PW-1)'(i - int'(wr_seen))) < PW'(fifo_wr - wr_seen);
 
-  // Every block leaves within two cycles of becoming readable, which with the nine fixed
-  // stages gives the latency of eleven.
+  // The block that completes a word, the last one taken in the cycle that closes the word, leaves
+  // within two cycles of becoming readable, which with the nine fixed stages gives the latency of
+  // eleven. The first blocks of a packet taken on trial can wait a cycle longer, behind the words
+  // of the row in which it starts.
   always_comb begin
     wait_ok = 1'b1;
     for (int p = 0; p < 8; p++) begin
@@ -276,7 +278,7 @@ module igr_realign #(
       logic [PW-2:0] index;
       index = (PW-1)'(rd + PW'(p));
       age   = fresh[index] ? 0 : now - stamp[index];
-      if (PW'(p) < popped && age > 2)
+      if (PW'(p) < popped && (age > 3 || (close && PW'(p + 1) == popped && age > 2)))
         wait_ok = 1'b0;
     end
   end

@@ -4,6 +4,7 @@ module igr_track
   parameter int WIDTH = 8,
   parameter int DEPTH = 32,
   parameter int WAIT_LIMIT = 2,
+  parameter bit PROVISIONAL = 1'b1,
   parameter int RW = (DEPTH > 8) ? $clog2(DEPTH / 8) : 1
 ) (
   input  logic                         clk,
@@ -33,6 +34,7 @@ module igr_track
   logic [2:0] fill;
   logic       big;
   logic [3:0] work;
+  logic       trial;
 
   assign wr_low = fifo_wr[2:0];
 
@@ -204,21 +206,37 @@ module igr_track
   logic [3:0]     busy;
   logic [3:0]     room_for;
   logic [WIDTH:0] pick_fits;
+  logic [WIDTH:0] pick_near;
+  logic [WIDTH:0] pick_keep;
   logic           fits;
+  logic           near;
+  logic           reject;
+  logic [1:0]     handed;
 
   always_comb begin
     busy     = (work_now == '0) ? 4'd1 : work_now;
     room_for = (busy > 4'(WAIT_LIMIT + 1)) ? '0 : 4'(WAIT_LIMIT + 1) - busy;
   end
 
+  // A packet that would leave one word too many waiting is still taken on trial, because its own
+  // first word is only finished in a later row. It is kept if that row leaves the backlog within
+  // the limit, or if it ends there with a single word, and otherwise its first word is written
+  // with the drop flag and the rest of it is ignored.
   always_comb begin
     work_now = work - 4'(done);
-    for (int p = 0; p <= WIDTH; p++)
+    for (int p = 0; p <= WIDTH; p++) begin
       pick_fits[p] = 4'(pick_ahead[p]) <= room_for;
+      pick_near[p] = PROVISIONAL && 4'(pick_ahead[p]) <= room_for + 4'd1;
+      pick_keep[p] = pick_ahead[p] == '0 || pick_fits[p] || ((p < WIDTH || halt) && pick_near[p]);
+    end
+    reject = PROVISIONAL && trial && !(|(pick & pick_keep));
     // a row that carries no packet hands nothing ahead
     fits      = !open || |(pick & pick_fits);
-    admit     = cont && enable && !dec_fault && fits;
-    work_next = work_now + 4'(ahead);
+    near      = !open || |(pick & pick_near);
+    // a packet dropped on trial hands over one word, so a start behind it goes on trial
+    admit     = cont && enable && !dec_fault && (fits || near || reject);
+    handed    = reject ? 2'd1 : ahead;
+    work_next = work_now + 4'(handed);
   end
 
   // Entries of the row, in order. An end without data that follows data in the same row
@@ -226,9 +244,18 @@ module igr_track
   logic [WIDTH-1:0]         entry;
   logic [WIDTH-1:0][6:0]    entry_flags;
   logic [WIDTH-1:0][7:0]    entry_bank;
-  logic [7:0]               bank;
   logic                     close_alone;
   logic                     end_alone;
+
+  // Entries, flags and banks as the row stands, and as it stands when the packet on trial is
+  // dropped and keeps only its first word. The drop selects one set after the bank rotation, so
+  // that the late decision stays off the rotation chain.
+  logic [WIDTH-1:0]         entry_kept;
+  logic [WIDTH-1:0]         entry_cut;
+  logic [WIDTH-1:0][6:0]    flags_kept;
+  logic [WIDTH-1:0][6:0]    flags_cut;
+  logic [WIDTH-1:0][7:0]    bank_kept;
+  logic [WIDTH-1:0][7:0]    bank_cut;
 
   always_comb begin
     end_alone   = carry_count == '0;
@@ -238,22 +265,39 @@ module igr_track
       logic err;
       last = bare && carry_last_data[j];
       err  = last && (close || carry_error);
-      entry[j] = carry_data[j] || (carry_end[j] && (term_bytes[j] || end_alone)) || new_data[j];
+      entry_kept[j] = carry_data[j] || (carry_end[j] && (term_bytes[j] || end_alone)) || new_data[j];
+      entry_cut[j]  = (carry_data[j] && 4'(fill) + 4'(data_before[j]) < 4'd8) || new_data[j];
       if (is_data[j])
-        entry_flags[j] = {last && runt, err, last, 4'b1000};
+        flags_kept[j] = {last && runt, err, last, 4'b1000};
       else if (is_term[j])
-        entry_flags[j] = {runt, 1'b0, 1'b1, term_bytes[j], dec_nbytes[j]};
+        flags_kept[j] = {runt, 1'b0, 1'b1, term_bytes[j], dec_nbytes[j]};
       else
-        entry_flags[j] = {runt, 1'b1, 1'b1, 4'd0};
-    end
-    // bank of each entry as a one-hot word, rotated once per entry before it
-    bank = 8'(1) << wr_low;
-    for (int j = 0; j < WIDTH; j++) begin
-      entry_bank[j] = bank;
-      if (entry[j])
-        bank = {bank[6:0], bank[7]};
+        flags_kept[j] = {runt, 1'b1, 1'b1, 4'd0};
+      flags_cut[j] = flags_kept[j];
+      if (carry_data[j] && 4'(fill) + 4'(data_before[j]) == 4'd7)
+        flags_cut[j] = {1'b1, 1'b0, 1'b1, 4'b1000};
     end
   end
+
+  // bank of each entry as a one-hot word, rotated once per entry before it
+  always_comb begin
+    logic [7:0] kept;
+    logic [7:0] cut;
+    kept = 8'(1) << wr_low;
+    cut  = kept;
+    for (int j = 0; j < WIDTH; j++) begin
+      bank_kept[j] = kept;
+      bank_cut[j]  = cut;
+      if (entry_kept[j])
+        kept = {kept[6:0], kept[7]};
+      if (entry_cut[j])
+        cut = {cut[6:0], cut[7]};
+    end
+  end
+
+  assign entry       = reject ? entry_cut : entry_kept;
+  assign entry_flags = reject ? flags_cut : flags_kept;
+  assign entry_bank  = reject ? bank_cut : bank_kept;
 
   // Placement over the eight banks of the storage. The next places of the active width are
   // written in every cycle, entries or not, and only those taken into fifo_wr count. The
@@ -299,9 +343,14 @@ module igr_track
   logic [PW-1:0] wr_carry;
   logic [PW-1:0] wr_both;
 
+  logic [PW-1:0] wr_reject;
+  logic [PW-1:0] wr_after;
+
   // both write positions are formed before the admission settles
-  assign wr_carry = fifo_wr + PW'(carry_entries);
-  assign wr_both  = fifo_wr + PW'(carry_entries) + PW'(new_count);
+  assign wr_carry  = fifo_wr + PW'(carry_entries);
+  assign wr_both   = fifo_wr + PW'(carry_entries) + PW'(new_count);
+  assign wr_reject = fifo_wr + PW'(4'd8 - 4'(fill));
+  assign wr_after  = wr_reject + PW'(new_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -310,14 +359,22 @@ module igr_track
       big     <= 1'b0;
       work    <= '0;
       fifo_wr <= '0;
+      trial   <= 1'b0;
     end else begin
-      fifo_wr <= admit ? wr_both : wr_carry;
-      work    <= work_next;
+      if (reject)
+        fifo_wr <= admit ? wr_after : wr_reject;
+      else
+        fifo_wr <= admit ? wr_both : wr_carry;
+      work <= work_next;
+      if (admit)
+        trial <= PROVISIONAL && !fits;
+      else if (carry_ends || close || ahead != '0)
+        trial <= 1'b0;
       if (admit) begin
         open <= 1'b1;
         fill <= 3'(new_count);
         big  <= 1'b0;
-      end else if (carry_ends || close) begin
+      end else if (carry_ends || close || reject) begin
         open <= 1'b0;
       end else begin
         fill <= total[2:0];
@@ -339,7 +396,7 @@ module igr_track
       drop_admitted <= 1'b0;
       drops         <= '0;
     end else begin
-      drop_carried  <= (carry_ends || close) && runt;
+      drop_carried  <= ((carry_ends || close) && runt) || reject;
       drop_starts   <= start_count;
       drop_admitted <= admit;
       drops         <= 4'(drop_starts) + 4'(drop_carried) - 4'(drop_admitted);
@@ -358,6 +415,6 @@ module igr_track
   a_work_no_underflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) work >= 4'(done));
   a_admit_has_start: assert property (@(posedge clk) disable iff (rst || !reset_seen) !drop_admitted || drop_starts != '0);
   // no word waits more than two cycles for the realigner
-  a_work_bounded: assert property (@(posedge clk) disable iff (rst || !reset_seen) busy + 4'(ahead) <= 4'(WAIT_LIMIT + 2));
+  a_work_bounded: assert property (@(posedge clk) disable iff (rst || !reset_seen) busy + 4'(handed) <= 4'(WAIT_LIMIT + 2));
 
 endmodule

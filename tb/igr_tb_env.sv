@@ -715,8 +715,8 @@ module igr_tb_env (
   // 64-byte packets at line rate in every mode, then short packets of mixed lengths, no drop allowed
   task automatic run_line_rate_all();
     string names [3] = '{"workload_2x400", "small64_4x200", "small64_8x100"};
-    string short_names [3] = '{"../depth2/cases/sizes_2x400", "../depth2/cases/sizes_4x200",
-                               "../depth2/cases/short_4x200"};
+    string short_names [4] = '{"../depth2/cases/sizes_2x400", "../depth2/cases/sizes_4x200",
+                               "../depth2/cases/short_2x400", "../depth2/cases/short_4x200"};
     logic [31:0] base [8][4];
     int deskew [8];
     real pct;
@@ -742,14 +742,6 @@ module igr_tb_env (
     end
 
     // one- to three-word packets at line rate, then the same with runs of 80 bytes, 64 bytes and any
-    play_short_cases(short_names);
-  endtask
-
-  // short_2x400 drops a packet at the tracking unit at every depth, a listed miss run on its own
-  task automatic run_line_rate_runs();
-    string short_names [1] = '{"../depth2/cases/short_2x400"};
-    watchdog_ns = 80000.0;
-    reset_all();
     play_short_cases(short_names);
   endtask
 
@@ -1632,6 +1624,12 @@ module igr_tb_env (
     end_case(400.0, 1'b0);
     check_units(1, base, deskew, CHECK_PKT | CHECK_DROP | CHECK_CUT);
     run_runt_bursts();
+
+    // an 80-byte packet ending two words in the row where a 64-byte packet starts, in a burst
+    begin
+      string burst_names [1] = '{"../depth2/cases/burst_2x400"};
+      play_short_cases(burst_names);
+    end
   endtask
 
   // 40 bursts a port of two runts back to back, 40 idle blocks apart, then random lengths. DROP
@@ -2262,7 +2260,6 @@ module igr_tb_env (
       "odd_sizes":   run_odd_sizes();
       "model_errors": run_model_errors();
       "line_rate_all": run_line_rate_all();
-      "line_rate_runs": run_line_rate_runs();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

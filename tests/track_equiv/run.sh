@@ -1,6 +1,8 @@
 #!/bin/sh
 # The tracking unit's admission and write position were rewritten after the RTL freeze for timing.
 # This proves the unit equal to the frozen one at each width used, by induction over matched registers.
+# The trial admission came later and has no counterpart in the frozen unit, so the candidate is built
+# with it switched off (PROVISIONAL = 0). The proof covers everything but the trial path.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 frozen=${TRACK_FROZEN:-69731ac}
@@ -22,9 +24,14 @@ for pair in "8 32" "4 16" "2 8"; do
   depth=$2
   for side in frozen candidate; do
     module=igr_track
+    params=".WIDTH($width), .DEPTH($depth), .PROVISIONAL(1'b0)"
     # the drop output became a count of the row's drops, so it is left out of the comparison
     dropport=drops
-    [ $side = frozen ] && module=igr_track_frozen && dropport=drop
+    if [ $side = frozen ]; then
+      module=igr_track_frozen
+      params=".WIDTH($width), .DEPTH($depth)"
+      dropport=drop
+    fi
     cat > "$work/${side}_$width.sv" <<WRAP
 module ${side}_top import igr_pkg::*; (
   input  logic                    clk, rst, enable, dec_fault, done,
@@ -40,7 +47,7 @@ module ${side}_top import igr_pkg::*; (
   output logic [\$clog2($depth):0] fifo_wr,
   output logic                    open
 );
-  $module #(.WIDTH($width), .DEPTH($depth)) u_track (.*, .$dropport());
+  $module #($params) u_track (.*, .$dropport());
 endmodule
 WRAP
   done
