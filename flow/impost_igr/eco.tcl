@@ -174,6 +174,12 @@ foreach name $unbuffered {
 foreach net $detoured {
   odb::dbWire_destroy [$net getWire]
 }
+source $::env(IMPOST_IGR_FLOW)/gate_enables.tcl
+foreach net [igr_copy_enable_logic 20] {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set_case_analysis 0 [get_ports test_mode]
 foreach buffer $early_memories {
   foreach master {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {

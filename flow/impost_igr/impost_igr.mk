@@ -188,7 +188,7 @@ $(IGR_TOP_STAMPS)/eco_setup: FORCE
 	$(call igr_top_stamp,$(IGR_TOP_SDC) $(IGR_TOP_FLOW)/shift_merge.sdc $(IGR_TOP_ROOT)/constraints/impost_igr.func.sdc \
 	  $(IGR_TOP_ROOT)/tools/repair_options.tcl $(IGR_TOP_ROOT)/scripts/rcx_extract.tcl \
 	  $(addprefix $(IGR_TOP_FLOW)/,eco.tcl eco_session.tcl eco_def.tcl eco_report.tcl stage_report.tcl parasitics.tcl \
-	  fastroute.tcl))
+	  fastroute.tcl gate_enables.tcl))
 
 $(IGR_TOP_BUILD)/eco.done: $(IGR_TOP_BUILD)/route.done $(IGR_TOP_STAMPS)/eco_setup
 	mkdir -p $(IGR_TOP_ECO)
