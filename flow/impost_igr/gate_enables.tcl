@@ -2,8 +2,8 @@
 # into its enable is that much shorter. The placer puts a gate among the registers it clocks, which can
 # leave it far from the logic that makes its enable (routing run 13: out1_ready went 75 um to the
 # stream's OR2 and back to the output gate, -14 ps). For each gate whose enable misses setup, the last
-# logic cell ahead of the enable is copied beside the gate, and the buffers and inverter pairs between
-# them are taken out.
+# logic cell ahead of the enable is copied beside the gate, on the nets nearest to it that carry its inputs'
+# values, and the buffers and inverter pairs left without a load are taken out.
 proc igr_net_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -15,6 +15,42 @@ proc igr_net_driver { net } {
 
 proc igr_lib_cell { inst } {
   return [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+}
+
+# the net of the same value nearest to a point, back through buffers and inverter pairs
+proc igr_nearest_source { net x y } {
+  set best $net
+  set best_distance ""
+  set inversions 0
+  while { $net ne "NULL" } {
+    set driver [igr_net_driver $net]
+    if { $driver eq "NULL" } {
+      break
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+    if { $inversions % 2 == 0 && ($best_distance eq "" || $distance < $best_distance) } {
+      set best $net
+      set best_distance $distance
+    }
+    set cell [igr_lib_cell [$driver getInst]]
+    if { $cell eq "" } {
+      break
+    }
+    if { [get_property $cell is_inverter] } {
+      incr inversions
+    } elseif { ![get_property $cell is_buffer] } {
+      break
+    }
+    set input NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input $iterm
+      }
+    }
+    set net [$input getNet]
+  }
+  return $best
 }
 
 proc igr_copy_enable_logic { reach } {
@@ -79,7 +115,8 @@ proc igr_copy_enable_logic { reach } {
       continue
     }
 
-    # the copy, its inputs on the logic cell's nets and its output on the enable alone
+    # the copy, each input on the nearest net of the same value as the logic cell's, and its output on
+    # the enable alone
     set name [$gate getName]_enable
     set copy [odb::dbInst_create $block [$logic getMaster] $name]
     set touched {}
@@ -88,8 +125,9 @@ proc igr_copy_enable_logic { reach } {
       if { $net eq "NULL" || ![$iterm isInputSignal] } {
         continue
       }
-      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
-      lappend touched $net
+      set source [igr_nearest_source $net $gate_x $gate_y]
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $source
+      lappend touched $source
     }
     set output_net [odb::dbNet_create $block ${name}_net]
     [$copy findITerm [[$driver getMTerm] getName]] connect $output_net
