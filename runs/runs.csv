@@ -81,3 +81,6 @@ impost_igr_signoff_13,impost_igr,signoff,0.0478,0.0,0.0093,0,0,20916.0,127703,ma
 igr_lane_signoff_21,igr_lane,signoff,0.0564,0.0,0.0132,0,0,1798.1,10701,make -j2 signoff in a clean clone of 0bddb75 with an empty build folder (RTL with the six mends); SIGNOFF PASS
 impost_igr_handoff_7,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,make handoff handoff-compare in the clean clone on sign-off run 14 build; views and manifest PASS; view against flat 0 of 86 rows outside 5 ps (-2.3 to +3.9)
 impost_igr_signoff_14,impost_igr,signoff,0.0277,0.0,0.0094,0,0,21706.9,135038,make -j2 signoff in a clean clone of 0bddb75 (top's run at a1396d0) with an empty build folder; SIGNOFF FAIL (mutants 25 of 30; goals open)
+impost_igr_route_13,impost_igr,6_final,0.0127,0.0,0.0101,0,0,22012.6,136397,netlist of 2c303f8 with the flow of 4e8991d in the clean clone of sign-off run 14; -14.0 ps after routing until the ECO step copied one clock gate's enable logic; 4878 hold buffers
+impost_igr_handoff_8,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,make handoff handoff-compare in the clean clone on routing run 13; views and manifest PASS; view against flat 0 of 86 rows outside 5 ps (-1.8 to +2.0)
+impost_igr_signoff_16,impost_igr,signoff,0.0282,0.0,0.0096,0,0,22012.6,136397,signoff run -j 10 --record in the clean clone at ee51e3b on routing run 13; SIGNOFF OPEN (mutants 24 of 30 and goals pending)
