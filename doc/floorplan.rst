@@ -421,4 +421,4 @@ Open items
 ----------
 
 * The outline is 690 x 232.47 um (2.97, 160,404 um2) against the goals of 3.7 to 4.3 and 140,000 um2. No outline of about 4:1 tried routed (runs impost_igr_outline_1 to 6).
-* The band's worst cut is 74.0% of its tracks at placement (sign-off run 14) against the specification's 70%. It was 70.4% in routing run 10, before the six mends of the function.
+* The band's worst cut is 75.8% of its tracks at placement (routing run 13, x = 144.85 um) against the specification's 70%. It was 74.0% in sign-off run 14's build and 70.4% in routing run 10, before the mends of the function.
