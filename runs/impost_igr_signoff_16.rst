@@ -175,3 +175,8 @@ The partition's sign-off was not run again, since none of its inputs changed. Th
 hold reports, the comparisons by level of the hand-off views and a release run were not made on this
 build. The pause test in 2x400G runs at ``AM_SPACING`` 256 only, and no proof covers the tracking
 unit's trial admission (``tests/track_equiv/run.sh`` proves the unit with it switched off).
+
+The pause test allows two deskew faults in the marker period of the pause (the overflow and the
+paused lane's own late marker) and one in each later period, and the design can count two there. The
+ECO step's message FLW-0791 gives the length of the buffer chain it walked, not the number of cells it
+removed; here the two are equal (both inverters of the chain had no other load).
