@@ -53,6 +53,12 @@ module igr_land
   logic [3:0][7:0][6:0]  put_flags;
   logic [3:0][7:0]       put_write;
   logic [3:0][7:0][1:0]  put_row;
+  logic [3:0]            veto;
+  logic [3:0][1:0]       veto_row;
+  logic [3:0][2:0]       veto_bank;
+  logic [3:0][7:0]       veto_mark;
+  logic [3:0][7:0]       back_write;
+  logic [3:0][7:0][1:0]  back_row;
   logic [3:0][3:0]       places;
   logic [1:0]            mask_wide;
   logic                  mask_middle;
@@ -86,6 +92,9 @@ module igr_land
     logic [ROWS-1:0][7:0][63:0] rows_data;
     logic [ROWS-1:0][7:0][6:0]  rows_flags;
     logic [7:0][RW-1:0]     row;
+    logic [RW-1:0]          vrow;
+    logic [7:0][RW-1:0]     brow;
+    logic [$clog2(D):0]     back_at;
     logic [$clog2(D):0]     fifo_wr;
     logic                   done;
 
@@ -106,6 +115,10 @@ module igr_land
 
     for (genvar k = 0; k < 8; k++) begin : g_bank
       assign put_row[u][k] = 2'(u) | 2'(row[k] & row_mask);
+    end
+    assign veto_row[u] = 2'(u) | 2'(vrow & row_mask);
+    for (genvar k = 0; k < 8; k++) begin : g_back
+      assign back_row[u][k] = 2'(u) | 2'(brow[k] & row_mask);
     end
 
     igr_track #(
@@ -128,7 +141,13 @@ module igr_land
       .put_row    (row),
       .fifo_wr    (fifo_wr),
       .drops      (track_drop[u]),
-      .open       (track_open[u])
+      .open       (track_open[u]),
+      .veto       (veto[u]),
+      .veto_row   (vrow),
+      .veto_bank  (veto_bank[u]),
+      .back_write (back_write[u]),
+      .back_row   (brow),
+      .back_at    (back_at)
     );
 
     igr_realign #(
@@ -141,6 +160,8 @@ module igr_land
       .fifo_data  (rows_data),
       .fifo_flags (rows_flags),
       .fifo_wr    (fifo_wr),
+      .fifo_back  (back_at),
+      .fifo_veto  (veto[u]),
       .word_valid (word_valid[u]),
       .word_data  (word_data[u]),
       .word_sop   (word_sop[u]),
@@ -168,19 +189,50 @@ module igr_land
   for (genvar r = 0; r < 4; r++) begin : g_row
     for (genvar k = 0; k < 8; k++) begin : g_bank
       logic entry_clk;
+      logic entry_write;
+      logic mark;
+      logic [6:0] put;
+
+      // the places from the write position, and in the cycle of a drop after doubt also those from
+      // the position that the unit goes back to
+      assign entry_write = put_write[row_owner[r]][k] && put_row[row_owner[r]][k] == 2'(r)
+                           || veto[row_owner[r]] && back_write[row_owner[r]][k]
+                              && back_row[row_owner[r]][k] == 2'(r);
+      assign mark        = veto_mark[row_owner[r]][k] && veto_row[row_owner[r]] == 2'(r);
+      assign put         = put_flags[row_owner[r]][k];
 
       igr_clock_gate u_gate (
         .clk    (clk),
-        .enable (put_write[row_owner[r]][k] && put_row[row_owner[r]][k] == 2'(r)),
+        .enable (entry_write),
         .gclk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        fifo_data_n[r][k] <= put_data_n[row_owner[r]][k];
-        fifo_flags[r][k]  <= put_flags[row_owner[r]][k];
+        fifo_data_n[r][k]    <= put_data_n[row_owner[r]][k];
+        fifo_flags[r][k][5]  <= put[5];
+        fifo_flags[r][k][3:0] <= put[3:0];
+      end
+
+      // The drop and last flags load on the free clock, so that a packet dropped after doubt can
+      // mark its first word's last entry as a packet end with the drop flag, which makes the
+      // realigner discard the word. The mark goes before a write of the same place, which the
+      // write positions never give in the cycle of a mark.
+      always_ff @(posedge clk) begin
+        if (mark) begin
+          fifo_flags[r][k][6] <= 1'b1;
+          fifo_flags[r][k][4] <= 1'b1;
+        end else if (entry_write) begin
+          fifo_flags[r][k][6] <= put[6];
+          fifo_flags[r][k][4] <= put[4];
+        end
       end
     end
   end
+
+  always_comb
+    for (int u = 0; u < 4; u++)
+      for (int k = 0; k < 8; k++)
+        veto_mark[u][k] = veto[u] && veto_bank[u] == 3'(k);
 
   assign fifo_data = ~fifo_data_n;
 

@@ -9,6 +9,8 @@ module igr_realign #(
   input  logic [DEPTH/8-1:0][7:0][63:0] fifo_data,
   input  logic [DEPTH/8-1:0][7:0][6:0]  fifo_flags,
   input  logic [$clog2(DEPTH):0]        fifo_wr,
+  input  logic [$clog2(DEPTH):0]        fifo_back,
+  input  logic                          fifo_veto,
   output logic                          word_valid,
   output logic [7:0][63:0]              word_data,
   output logic                          word_sop,
@@ -263,9 +265,19 @@ module igr_realign #(
     end
   end
 
+  // After a packet is dropped in doubt, the write position has gone back to fifo_back, and the
+  // entries from there on are new.
+  logic [PW-1:0] fresh_from;
+  logic          vetoed;
+
+  always_ff @(posedge clk)
+    vetoed <= !rst && fifo_veto;
+
+  assign fresh_from = vetoed ? fifo_back : wr_seen;
+
   always_comb
     for (int i = 0; i < DEPTH; i++)
-      fresh[i] = PW'((PW-1)'(i - int'(wr_seen))) < PW'(fifo_wr - wr_seen);
+      fresh[i] = PW'((PW-1)'(i - int'(fresh_from))) < PW'(fifo_wr - fresh_from);
 
   // The block that completes a word, the last one taken in the cycle that closes the word, leaves
   // within two cycles of becoming readable, which with the nine fixed stages gives the latency of

@@ -23,7 +23,13 @@ module igr_track
   output logic [7:0][RW-1:0]           put_row,
   output logic [$clog2(DEPTH):0]       fifo_wr,
   output logic [3:0]                   drops,
-  output logic                         open
+  output logic                         open,
+  output logic                         veto,
+  output logic [RW-1:0]                veto_row,
+  output logic [2:0]                   veto_bank,
+  output logic [7:0]                   back_write,
+  output logic [7:0][RW-1:0]           back_row,
+  output logic [$clog2(DEPTH):0]       back_at
 );
 
   // entry flags: {drop, err, last, has_data, nbytes[2:0]}, with nbytes 0 for eight bytes
@@ -35,6 +41,7 @@ module igr_track
   logic       big;
   logic [3:0] work;
   logic       trial;
+  logic [1:0] doubt;
 
   assign wr_low = fifo_wr[2:0];
 
@@ -211,6 +218,10 @@ module igr_track
   logic           fits;
   logic           near;
   logic           reject;
+  logic           defer;
+  logic           late;
+  logic           ends;
+  logic           keeps;
   logic [1:0]     handed;
 
   always_comb begin
@@ -220,8 +231,14 @@ module igr_track
 
   // A packet that would leave one word too many waiting is still taken on trial, because its own
   // first word is only finished in a later row. It is kept if that row leaves the backlog within
-  // the limit, or if it ends there with a single word, and otherwise its first word is written
-  // with the drop flag and the rest of it is ignored.
+  // the limit, or if it ends there with a single word. If it ends there with two words, its first
+  // word is written with the drop flag and the rest of it is ignored. Otherwise the backlog stands
+  // at three with its first word last, so that word leaves the FIFO three cycles later, and the
+  // decision waits for the next two cycles (doubt). The packet is kept as soon as a cycle brings
+  // no word of it, or it ends with a single word. It is dropped if it ends with two words, or if
+  // the second cycle brings another word of it: the first word's last entry is then marked with
+  // the drop flag in the FIFO (veto) before the realigner reaches it, the write position goes back
+  // to the entry after it, and the rest of the packet is ignored.
   always_comb begin
     work_now = work - 4'(done);
     for (int p = 0; p <= WIDTH; p++) begin
@@ -229,14 +246,20 @@ module igr_track
       pick_near[p] = PROVISIONAL && 4'(pick_ahead[p]) <= room_for + 4'd1;
       pick_keep[p] = pick_ahead[p] == '0 || pick_fits[p] || ((p < WIDTH || halt) && pick_near[p]);
     end
-    reject = PROVISIONAL && trial && !(|(pick & pick_keep));
+    ends   = carry_ends || close;
+    keeps  = |(pick & pick_keep);
+    reject = PROVISIONAL && trial && !keeps && ends;
+    defer  = PROVISIONAL && trial && !keeps && !ends;
+    late   = PROVISIONAL && doubt != '0 && !keeps && (ends || doubt == 2'd1);
     // a row that carries no packet hands nothing ahead
     fits      = !open || |(pick & pick_fits);
     near      = !open || |(pick & pick_near);
-    // a packet dropped on trial hands over one word, so a start behind it goes on trial
-    admit     = cont && enable && !dec_fault && (fits || near || reject);
-    handed    = reject ? 2'd1 : ahead;
-    work_next = work_now + 4'(handed);
+    // a packet dropped on trial hands over one word, so a start behind it goes on trial; behind a
+    // packet dropped after doubt the backlog is at most two
+    admit     = cont && enable && !dec_fault && (fits || near || reject || late);
+    handed    = reject ? 2'd1 : late ? 2'd0 : ahead;
+    // a packet dropped in the second cycle of doubt takes back the word it handed in the first
+    work_next = work_now + 4'(handed) - 4'(late && doubt == 2'd1);
   end
 
   // Entries of the row, in order. An end without data that follows data in the same row
@@ -256,6 +279,7 @@ module igr_track
   logic [WIDTH-1:0][6:0]    flags_cut;
   logic [WIDTH-1:0][7:0]    bank_kept;
   logic [WIDTH-1:0][7:0]    bank_cut;
+  logic [WIDTH-1:0][7:0]    bank_late;
 
   always_comb begin
     end_alone   = carry_count == '0;
@@ -279,38 +303,53 @@ module igr_track
     end
   end
 
-  // bank of each entry as a one-hot word, rotated once per entry before it
+  // bank of each entry as a one-hot word, rotated once per entry before it; a packet dropped
+  // after doubt leaves only the new packet's entries, from the entry after its first word
+  logic [PW-1:0] back_wr;
+
   always_comb begin
     logic [7:0] kept;
     logic [7:0] cut;
+    logic [7:0] back;
     kept = 8'(1) << wr_low;
     cut  = kept;
+    back = 8'(1) << back_wr[2:0];
     for (int j = 0; j < WIDTH; j++) begin
       bank_kept[j] = kept;
       bank_cut[j]  = cut;
+      bank_late[j] = back;
       if (entry_kept[j])
         kept = {kept[6:0], kept[7]};
       if (entry_cut[j])
         cut = {cut[6:0], cut[7]};
+      if (new_data[j])
+        back = {back[6:0], back[7]};
     end
   end
 
-  assign entry       = reject ? entry_cut : entry_kept;
+  assign entry       = late ? new_data : reject ? entry_cut : entry_kept;
   assign entry_flags = reject ? flags_cut : flags_kept;
-  assign entry_bank  = reject ? bank_cut : bank_kept;
+  assign entry_bank  = late ? bank_late : reject ? bank_cut : bank_kept;
 
   // Placement over the eight banks of the storage. The next places of the active width are
   // written in every cycle, entries or not, and only those taken into fifo_wr count. The
   // admission keeps these places clear of unread entries.
   logic [RW-1:0] wr_row;
+  logic [RW-1:0] back_top;
 
-  assign wr_row = RW'(fifo_wr[PW-2:0] >> 3);
+  assign wr_row   = RW'(fifo_wr[PW-2:0] >> 3);
+  assign back_top = RW'(back_wr[PW-2:0] >> 3);
 
-  // a bank below the write position takes the next row
+  // A bank below the write position takes the next row. The places from the position that a packet
+  // dropped after doubt goes back to are given apart, and the FIFO writes them as well in that cycle,
+  // so that the late decision only adds a term to each place's write enable. A place of either set
+  // that lies past the new write position holds no entry, whatever it is given.
   always_comb
     for (int k = 0; k < 8; k++) begin
-      put_row[k]   = RW'(wr_row + RW'(k < int'(wr_low)));
-      put_write[k] = 4'(3'(3'(k) - wr_low)) < places;
+      put_row[k]    = RW'(wr_row + RW'(k < int'(wr_low)));
+      put_write[k]  = 4'(3'(3'(k) - wr_low)) < places;
+      back_row[k]   = RW'(back_top + RW'(k < int'(back_wr[2:0])));
+      back_write[k] = 4'(3'(3'(k) - back_wr[2:0])) < places;
     end
 
   // The data goes out inverted, as the FIFO holds it, so that the select takes the decode
@@ -325,7 +364,7 @@ module igr_track
           put_flags[k] = put_flags[k] | entry_flags[j];
         end
       end
-      if (close_alone && wr_low == 3'(k))
+      if (close_alone && !late && wr_low == 3'(k))
         put_flags[k] = {runt, 1'b1, 1'b1, 4'd0};
     end
   end
@@ -345,12 +384,15 @@ module igr_track
 
   logic [PW-1:0] wr_reject;
   logic [PW-1:0] wr_after;
+  logic [PW-1:0] wr_back;
+  logic [PW-1:0] veto_at;
 
   // both write positions are formed before the admission settles
   assign wr_carry  = fifo_wr + PW'(carry_entries);
   assign wr_both   = fifo_wr + PW'(carry_entries) + PW'(new_count);
   assign wr_reject = fifo_wr + PW'(4'd8 - 4'(fill));
   assign wr_after  = wr_reject + PW'(new_count);
+  assign wr_back   = back_wr + PW'(new_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -360,21 +402,32 @@ module igr_track
       work    <= '0;
       fifo_wr <= '0;
       trial   <= 1'b0;
+      doubt   <= '0;
     end else begin
-      if (reject)
+      if (late)
+        fifo_wr <= admit ? wr_back : back_wr;
+      else if (reject)
         fifo_wr <= admit ? wr_after : wr_reject;
       else
         fifo_wr <= admit ? wr_both : wr_carry;
       work <= work_next;
       if (admit)
-        trial <= PROVISIONAL && !fits;
+        trial <= PROVISIONAL && !fits && !late;
       else if (carry_ends || close || ahead != '0)
         trial <= 1'b0;
+      // doubt runs for the two cycles after the first word's row, and ends once the packet is kept
+      // or dropped
+      if (defer)
+        doubt <= 2'd2;
+      else if (doubt == 2'd2 && !keeps && !ends)
+        doubt <= 2'd1;
+      else
+        doubt <= '0;
       if (admit) begin
         open <= 1'b1;
         fill <= 3'(new_count);
         big  <= 1'b0;
-      end else if (carry_ends || close || reject) begin
+      end else if (carry_ends || close || reject || late) begin
         open <= 1'b0;
       end else begin
         fill <= total[2:0];
@@ -382,6 +435,21 @@ module igr_track
       end
     end
   end
+
+  // Where a packet in doubt would be cut back to, and the entry that ends its first word. These
+  // registers have no reset, since doubt, which alone reads them, is cleared by it.
+  assign veto_at = back_wr - PW'(1);
+
+  always_ff @(posedge clk)
+    if (defer)
+      back_wr <= wr_reject;
+
+  // the FIFO place of the first word's last entry, marked at the edge that ends the drop's cycle,
+  // so that the realigner sees the mark when it reaches the entry a cycle later at the earliest
+  assign veto      = late;
+  assign veto_row  = RW'(veto_at[PW-2:0] >> 3);
+  assign veto_bank = veto_at[2:0];
+  assign back_at   = back_wr;
 
   // Dropped packets of a row: the carried packet if it ends short, and every start but an admitted
   // one. The sum is formed a cycle after the row so that the admission path does not feed an adder.
@@ -396,7 +464,7 @@ module igr_track
       drop_admitted <= 1'b0;
       drops         <= '0;
     end else begin
-      drop_carried  <= ((carry_ends || close) && runt) || reject;
+      drop_carried  <= ((carry_ends || close) && runt) || reject || late;
       drop_starts   <= start_count;
       drop_admitted <= admit;
       drops         <= 4'(drop_starts) + 4'(drop_carried) - 4'(drop_admitted);
@@ -416,5 +484,10 @@ module igr_track
   a_admit_has_start: assert property (@(posedge clk) disable iff (rst || !reset_seen) !drop_admitted || drop_starts != '0);
   // no word waits more than two cycles for the realigner
   a_work_bounded: assert property (@(posedge clk) disable iff (rst || !reset_seen) busy + 4'(handed) <= 4'(WAIT_LIMIT + 2));
+  // a packet in doubt has its first word last of three waiting, so the mark reaches it in time
+  a_doubt_three: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !defer || (work_now == 4'(WAIT_LIMIT + 1) && ahead == 2'd1));
+  a_doubt_holds: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    doubt == '0 || work_now == 4'(WAIT_LIMIT + 1));
 
 endmodule

@@ -720,7 +720,7 @@ module igr_tb_env (
     logic [31:0] base [8][4];
     int deskew [8];
     real pct;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 200000.0;
     reset_all();
     for (int g = 0; g < 8; g++) deskew[g] = -1;
     for (int c = 0; c < 3; c++) begin
@@ -743,16 +743,44 @@ module igr_tb_env (
 
     // one- to three-word packets at line rate, then the same with runs of 80 bytes, 64 bytes and any
     play_short_cases(short_names);
+    run_line_rate_mixed();
   endtask
 
-  task automatic play_short_cases(string short_names []);
+  // Packets of 64 and 80 to 200 bytes with a few long ones and runs of two short ones, at line rate in
+  // 2x400G, then with every gap 9 bytes or more, then the run of nine packets after which a 92-byte
+  // packet was dropped: first with aligned lanes, then with the far end 100 ppm fast and the lanes of
+  // each port up to 30 ns apart. No packet may be missing and DROP stays at zero. The gaps of 9 bytes
+  // or more with skewed lanes are played apart, in line_rate_skewed.
+  real skewed_30 [8] = '{0.0, 30.0, 11.0, 23.0, 30.0, 0.0, 17.0, 6.0};
+
+  task automatic run_line_rate_mixed();
+    string aligned_names [3] = '{"../depth2/cases/mixed_2x400", "../depth2/cases/spaced_2x400",
+                                 "../depth2/cases/doubt_2x400"};
+    string skewed_names [2] = '{"../depth2/cases/mixed_2x400", "../depth2/cases/doubt_2x400"};
+    play_short_cases(aligned_names);
+    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD * (1.0 - 100.0e-6);
+    play_short_cases(skewed_names, skewed_30);
+    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD;
+  endtask
+
+  // spaced_2x400 with the far end 100 ppm fast and the lanes of each port up to 30 ns apart
+  task automatic run_line_rate_skewed();
+    string names [1] = '{"../depth2/cases/spaced_2x400"};
+    watchdog_ns = 40000.0;
+    reset_all();
+    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD * (1.0 - 100.0e-6);
+    play_short_cases(names, skewed_30);
+    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD;
+  endtask
+
+  task automatic play_short_cases(string short_names [], real arrive [8] = aligned);
     logic [31:0] base [8][4];
     int deskew [8];
     no_deskew(deskew);
     foreach (short_names[c]) begin
       lanes_restart();
       read_all_units(base);
-      start_case(short_names[c], identity, aligned);
+      start_case(short_names[c], identity, arrive);
       end_case(400.0, 1'b0);
       for (int p = 0; p < ports_of(case_mode); p++)
         if (u_sb.missing[p] != 0) fail($sformatf("%s port %0d: %0d packets missing", case_name, p, u_sb.missing[p]));
@@ -2260,6 +2288,7 @@ module igr_tb_env (
       "odd_sizes":   run_odd_sizes();
       "model_errors": run_model_errors();
       "line_rate_all": run_line_rate_all();
+      "line_rate_skewed": run_line_rate_skewed();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -23,6 +23,12 @@ module harness
   logic [PW-1:0]        fifo_wr;
   logic [3:0]           drops;
   logic                 open;
+  logic                 veto;
+  logic [0:0]           veto_row;
+  logic [2:0]           veto_bank;
+  logic [PW-1:0]        back_at;
+  logic [7:0]           back_write;
+  logic [7:0][0:0]      back_row;
 
   logic [1:0][7:0][63:0] rows_data;
   logic [1:0][7:0][6:0]  rows_flags;
@@ -36,11 +42,16 @@ module harness
     .dec_valid(valid_in), .dec_kind(dec_kind), .dec_nbytes(dec_nbytes),
     .dec_data('0), .dec_fault(dec_fault), .done(done), .places(4'd2),
     .put_data_n(put_data_n), .put_flags(put_flags), .put_write(put_write), .put_row(row),
-    .fifo_wr(fifo_wr), .drops(drops), .open(open));
+    .fifo_wr(fifo_wr), .drops(drops), .open(open),
+    .veto(veto), .veto_row(veto_row), .veto_bank(veto_bank), .back_write(back_write),
+    .back_row(back_row), .back_at(back_at));
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     always_ff @(posedge clk)
-      if (put_write[k])
+      // as igr_land writes a place, with the mark of a packet dropped after doubt first
+      if (veto && veto_bank == 3'(k))
+        row2_flags[k] <= row2_flags[k] | 7'b101_0000;
+      else if (put_write[k] || (veto && back_write[k]))
         row2_flags[k] <= put_flags[k];
   end
 
@@ -55,6 +66,7 @@ module harness
   igr_realign #(.DEPTH(D)) u_realign (
     .clk(clk), .rst(rst), .row_mask(1'b0), .places(4'd2),
     .fifo_data(rows_data), .fifo_flags(rows_flags), .fifo_wr(fifo_wr),
+    .fifo_back(back_at), .fifo_veto(veto),
     .word_valid(word_valid), .word_data(word_data), .word_sop(word_sop), .word_rot(word_rot),
     .word_eop(word_eop), .word_bare(word_bare), .word_err(word_err), .word_mty(word_mty),
     .done(done), .idle(idle));

@@ -1,4 +1,5 @@
-module igr_depth2_tb;
+// DESC_DEPTH is 2 unless the build sets DEPTH
+module igr_depth2_tb #(parameter int DEPTH = 2);
 
   timeunit 1ns;
   timeprecision 1fs;
@@ -38,7 +39,7 @@ module igr_depth2_tb;
   logic [39:0]       scan_in;
   logic [39:0]       scan_out;
 
-  impost_igr #(.DESC_DEPTH(2)) dut (
+  impost_igr #(.DESC_DEPTH(DEPTH)) dut (
     .lane0_clk (lane_clk[0]), .lane0_rst_n (lane_rst_n[0]), .lane0_data (lane_data[0]), .lane0_valid (lane_valid[0]),
     .lane1_clk (lane_clk[1]), .lane1_rst_n (lane_rst_n[1]), .lane1_data (lane_data[1]), .lane1_valid (lane_valid[1]),
     .lane2_clk (lane_clk[2]), .lane2_rst_n (lane_rst_n[2]), .lane2_data (lane_data[2]), .lane2_valid (lane_valid[2]),

@@ -59,12 +59,102 @@ def case_burst(case):
             run += 1
 
 
+def mixed_lengths(case):
+    # 64 and 80 to 200 bytes (129 left out), a few of 256 to 1,518 bytes, and one pick in four a run of
+    # two packets of 80 to 128 bytes and any third
+    pending = []
+
+    def one():
+        if case.rng.random() < 0.02:
+            return case.rng.randint(256, 1518)
+        while True:
+            n = case.rng.choice([64] + list(range(80, 201)))
+            if n != 129:
+                return n
+
+    def length():
+        if not pending:
+            if case.rng.random() < 0.25:
+                pending.extend([case.rng.randint(80, 128), case.rng.randint(80, 128), one()])
+            else:
+                pending.append(one())
+        return pending.pop(0)
+
+    return length
+
+
+def send_spaced(case, stream, lengths, end):
+    # Each packet starts at the first block after a gap of nominally 12 bytes, counted from the byte
+    # after its data, with a deficit idle count of up to 3: the gap is cut to the block boundary
+    # below while the deficit allows, and is never under 9 bytes.
+    deficit = 0
+    while True:
+        n = lengths()
+        at = stream.pos
+        if at + n // 8 + 3 > end:
+            break
+        packet = stream.send(model.payload(case.rng, n), at=at)
+        last = packet.term * 8 + n % 8
+        nominal = last + 12
+        down = nominal // 8 * 8
+        up = -(-nominal // 8) * 8
+        if nominal - down <= 3 - deficit and down - last >= 9:
+            start = down
+            deficit += nominal - down
+        else:
+            start = up
+            deficit = max(0, deficit - (up - nominal))
+        stream.idle_to(max(stream.pos, start // 8))
+
+
+def case_mixed(case):
+    g = case.lanes
+    for p in range(g.ports):
+        model.fill(case, p, mixed_lengths(case), case.traffic_end_row(), start_row=model.LEAD_ROWS)
+
+
+def case_mixed_spaced(case):
+    g = case.lanes
+    for p in range(g.ports):
+        stream = g.streams[p]
+        stream.idle_to(g.row_start[model.LEAD_ROWS])
+        send_spaced(case, stream, mixed_lengths(case), g.row_start[case.traffic_end_row()])
+
+
+# Nine packets with the gaps between them, in bytes, after which the tracking unit once dropped the
+# 92-byte packet in 2x400G: the 132- and 134-byte packets each end two words in a row, with no row gap
+# between them, and the 92-byte packet's first word follows in the next row.
+RUN_LENGTHS = [154, 88, 105, 149, 126, 132, 134, 92, 124]
+RUN_GAPS = [14, 16, 15, 11, 10, 12, 10, 12]
+
+
+def case_doubt(case):
+    # the run again and again, each starting up to seven blocks later than the last ended, so that it
+    # meets every place in a row and every phase of the row gaps
+    g = case.lanes
+    end = g.row_start[case.traffic_end_row()]
+    for p in range(g.ports):
+        stream = g.streams[p]
+        stream.idle_to(g.row_start[model.LEAD_ROWS])
+        while stream.pos + 200 < end:
+            stream.idle_to(stream.pos + 2 + case.rng.randrange(8))
+            for i, n in enumerate(RUN_LENGTHS):
+                packet = stream.send(model.payload(case.rng, n), at=stream.pos)
+                if i < len(RUN_GAPS):
+                    start = packet.term * 8 + n % 8 + RUN_GAPS[i]
+                    assert start % 8 == 0, (n, RUN_GAPS[i])
+                    stream.idle_to(max(stream.pos, start // 8))
+
+
 CASES = [
     ("sizes_2x400", 0, case_short, "64, 100, 127, 128 and 192 bytes in random order at line rate"),
     ("sizes_4x200", 1, case_short, "64, 100, 127, 128 and 192 bytes in random order at line rate"),
     ("short_2x400", 0, case_short_runs, "as sizes_2x400, with runs of 80 bytes, 64 bytes and any"),
     ("short_4x200", 1, case_short_runs, "as sizes_4x200, with runs of 80 bytes, 64 bytes and any"),
     ("burst_2x400", 0, case_burst, "runs of 100, 128, 80 and 64 bytes with one idle block inside", {"rows": 1500}),
+    ("mixed_2x400", 0, case_mixed, "64 and 80 to 200 bytes, a few up to 1,518, runs of two 80 to 128", {"rows": 6000}),
+    ("spaced_2x400", 0, case_mixed_spaced, "as mixed_2x400, every gap 9 bytes or more", {"rows": 6000}),
+    ("doubt_2x400", 0, case_doubt, "nine packets after which a 92-byte packet was dropped, repeated", {"rows": 3000}),
 ]
 
 

@@ -2,7 +2,8 @@
 # The tracking unit's admission and write position were rewritten after the RTL freeze for timing.
 # This proves the unit equal to the frozen one at each width used, by induction over matched registers.
 # The trial admission came later and has no counterpart in the frozen unit, so the candidate is built
-# with it switched off (PROVISIONAL = 0). The proof covers everything but the trial path.
+# with it switched off (PROVISIONAL = 0), which also keeps a packet out of doubt. The proof covers
+# everything but the trial and doubt paths.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 frozen=${TRACK_FROZEN:-69731ac}
@@ -27,10 +28,14 @@ for pair in "8 32" "4 16" "2 8"; do
     params=".WIDTH($width), .DEPTH($depth), .PROVISIONAL(1'b0)"
     # the drop output became a count of the row's drops, so it is left out of the comparison
     dropport=drops
+    # the mark and the cut-back position of a packet dropped in doubt are new ports; with the trial
+    # switched off no packet is in doubt
+    extra=", .veto(), .veto_row(), .veto_bank(), .back_write(), .back_row(), .back_at()"
     if [ $side = frozen ]; then
       module=igr_track_frozen
       params=".WIDTH($width), .DEPTH($depth)"
       dropport=drop
+      extra=""
     fi
     cat > "$work/${side}_$width.sv" <<WRAP
 module ${side}_top import igr_pkg::*; (
@@ -47,7 +52,7 @@ module ${side}_top import igr_pkg::*; (
   output logic [\$clog2($depth):0] fifo_wr,
   output logic                    open
 );
-  $module #($params) u_track (.*, .$dropport());
+  $module #($params) u_track (.*, .$dropport()$extra);
 endmodule
 WRAP
   done
