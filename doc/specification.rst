@@ -411,7 +411,11 @@ An end without data, that is a terminate block without data bytes or a close, ta
 
 The realigner finishes one word a cycle, and the tracking unit counts the words waiting for it. A word counts as waiting once its eighth block, or its packet's end, is in the FIFO. An end that arrives in a later row than the packet's last full word counts as a waiting word of its own, because the realigner spends a cycle on it. A row's words wait at most two cycles when the backlog, taken as at least one, plus the words that the row finishes is at most four. Every row of a packet finishes at most one word, except the row of its end, which can finish two.
 
-A packet is admitted at its start block when the backlog plus the words finished earlier in the same row is at most three, which leaves room for the two words of its end in any later row. When that sum is four, the packet is taken on trial, because its first word is finished only in a later row, and a row gap before then lowers the backlog. In the first row that finishes a word of the packet, or ends it, the packet is kept if the backlog plus its words in that row is at most three, or at most four when it ends there with a single word. Otherwise it is dropped whole and counted. Its blocks up to the end of its first word are written with the drop flag on the last of them, as for a short packet, so that the realigner discards the word, and the rest of the packet is ignored. A packet on trial is therefore dropped only when the backlog is still full as its first word is finished, and then only if it is longer than 64 bytes or its first word ends in the last block of a row. Its first blocks can wait three cycles in the FIFO, while the block that completes any word waits at most two.
+A packet is admitted at its start block when the backlog plus the words finished earlier in the same row is at most three, which leaves room for the two words of its end in any later row. When that sum is four, the packet is taken on trial, because its first word is finished only in a later row, and a row gap before then lowers the backlog. In the first row that finishes a word of the packet, or ends it, the packet is kept if the backlog plus its words in that row is at most three, or at most four when it ends there with a single word. If it ends there with two words, it is dropped whole and counted: its blocks up to the end of its first word are written with the drop flag on the last of them, as for a short packet, so that the realigner discards the word, and the rest of the packet is ignored.
+
+Otherwise the sum is four with the packet's first word the last of three waiting words, so that word leaves the FIFO three cycles after its row, and the decision waits for the next two cycles (doubt). The packet is kept in the first of them that brings no word of it, a row gap or a row without its word, or that ends it with a single word, since the backlog is then at most two before its end or the end leaves at most three waiting. It is dropped if it ends with two words in either cycle, or if the second cycle brings another word of it. The drop marks the first word's last entry in the FIFO as a packet end with the drop flag, before the realigner reaches it, takes the write position back to the entry after it and writes the row's new entries from there, and ignores the rest of the packet. The words of the packet that were counted after its first word are taken off the backlog, and a packet that starts in the row of the drop is admitted, since the backlog is then at most two. A packet's first blocks can wait three cycles in the FIFO, while the block that completes any word waits at most two.
+
+A packet is thus dropped only when keeping it would make a word wait three cycles within the two cycles after its first word, or, unseen in the cases of allowed sizes at line rate, when it ends with two words in the row of its first word with three words waiting. In 2x400G the rows come one a cycle in runs of up to five between row gaps, and after an idle cycle of the realigner five rows in a run can finish eight words, of which the realigner takes four in those cycles, one more than the three that may wait; a packet in such a run is then dropped, which no admission that keeps every word within its two cycles can avoid.
 
 The four units of a half share one FIFO store of four rows of eight blocks, which the mode deals out: all four rows to unit 0 in 2x400G, two rows each to units 0 and 2 in 4x200G and one row to each unit in 8x100G. An admitted packet always finds room, because no block waits more than three cycles, so the blocks still waiting and the next row together take at most the unit's 32, 16 and 8 blocks in those modes. A word keeps the rotation of its packet's first block through the FIFO and the banks, and the stream turns it back as it leaves. The check that a descriptor is free is made only at the writer.
 
@@ -477,7 +481,7 @@ Each model was seen to fail on a weakened design: without the quiet time, with a
 Throughput
 ----------
 
-The lanes of a port carry words at the far end's rate, 103.125 Gb/s a lane (one word per 1.28 ns) +/-100 ppm, which these figures assume. A 400G port lands one word per cycle. Packets of 64 bytes at 400G arrive once per 1.68 cycles and are carried at full rate in every mode with ready high, at ``DESC_DEPTH`` = 2 and at its set value. Packets of 65 to 79 bytes need up to 1.18 words per cycle and 129-byte packets 1.007, so these may run below line rate, with whole packets dropped and counted.
+The lanes of a port carry words at the far end's rate, 103.125 Gb/s a lane (one word per 1.28 ns) +/-100 ppm, which these figures assume. A 400G port lands one word per cycle. Packets of 64 bytes at 400G arrive once per 1.68 cycles and are carried at full rate in every mode with ready high, at ``DESC_DEPTH`` = 2 and at its set value. Packets of 65 to 79 bytes need up to 1.18 words per cycle and 129-byte packets 1.007, so these may run below line rate, with whole packets dropped and counted. Other sizes are carried at line rate with ready high, within the latency bound. The tracking unit can still drop one of them where a run of rows finishes more words than the realigner takes within the bound (see Tracking and the block FIFO): the depth-2 test's mixes of 64 and 80 to 200 bytes at line rate drop no packet with aligned lanes at depths 2, 4 and 8, while ``+test=line_rate_skewed``, which also plays ``spaced_2x400`` with the far end 100 ppm fast and lanes up to 30 ns apart, drops one packet of 4,340 there, in five rows in a run that finish eight words after an idle cycle of the realigner.
 
 Sizes
 -----

@@ -713,7 +713,7 @@ module igr_tb_env (
   endtask
 
   // 64-byte packets at line rate in every mode, then short packets of mixed lengths, no drop allowed
-  task automatic run_line_rate_all();
+  task automatic run_line_rate_all(bit skewed_spaced = 1'b0);
     string names [3] = '{"workload_2x400", "small64_4x200", "small64_8x100"};
     string short_names [4] = '{"../depth2/cases/sizes_2x400", "../depth2/cases/sizes_4x200",
                                "../depth2/cases/short_2x400", "../depth2/cases/short_4x200"};
@@ -743,33 +743,27 @@ module igr_tb_env (
 
     // one- to three-word packets at line rate, then the same with runs of 80 bytes, 64 bytes and any
     play_short_cases(short_names);
-    run_line_rate_mixed();
+    run_line_rate_mixed(skewed_spaced);
   endtask
 
   // Packets of 64 and 80 to 200 bytes with a few long ones and runs of two short ones, at line rate in
   // 2x400G, then with every gap 9 bytes or more, then the run of nine packets after which a 92-byte
   // packet was dropped: first with aligned lanes, then with the far end 100 ppm fast and the lanes of
-  // each port up to 30 ns apart. No packet may be missing and DROP stays at zero. The gaps of 9 bytes
-  // or more with skewed lanes are played apart, in line_rate_skewed.
+  // each port up to 30 ns apart. No packet may be missing and DROP stays at zero. spaced_2x400 is played
+  // with skewed lanes only in line_rate_skewed, which is line_rate_all with that play added after the
+  // skewed mixed_2x400.
   real skewed_30 [8] = '{0.0, 30.0, 11.0, 23.0, 30.0, 0.0, 17.0, 6.0};
 
-  task automatic run_line_rate_mixed();
+  task automatic run_line_rate_mixed(bit skewed_spaced);
     string aligned_names [3] = '{"../depth2/cases/mixed_2x400", "../depth2/cases/spaced_2x400",
                                  "../depth2/cases/doubt_2x400"};
     string skewed_names [2] = '{"../depth2/cases/mixed_2x400", "../depth2/cases/doubt_2x400"};
+    string all_names [3] = '{"../depth2/cases/mixed_2x400", "../depth2/cases/spaced_2x400",
+                             "../depth2/cases/doubt_2x400"};
     play_short_cases(aligned_names);
     for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD * (1.0 - 100.0e-6);
-    play_short_cases(skewed_names, skewed_30);
-    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD;
-  endtask
-
-  // spaced_2x400 with the far end 100 ppm fast and the lanes of each port up to 30 ns apart
-  task automatic run_line_rate_skewed();
-    string names [1] = '{"../depth2/cases/spaced_2x400"};
-    watchdog_ns = 40000.0;
-    reset_all();
-    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD * (1.0 - 100.0e-6);
-    play_short_cases(names, skewed_30);
+    if (skewed_spaced) play_short_cases(all_names, skewed_30);
+    else play_short_cases(skewed_names, skewed_30);
     for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD;
   endtask
 
@@ -2288,7 +2282,7 @@ module igr_tb_env (
       "odd_sizes":   run_odd_sizes();
       "model_errors": run_model_errors();
       "line_rate_all": run_line_rate_all();
-      "line_rate_skewed": run_line_rate_skewed();
+      "line_rate_skewed": run_line_rate_all(1'b1);
       default:       fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
