@@ -6,7 +6,7 @@ IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes 
 
 **Status: not signed off.** Eight faults of the function have been mended in the RTL since sign-off run 13 (see RTL freeze below), the last two after sign-off run 14. The top was placed and routed again from synthesis of 2c303f8 with the flow of sign-off run 14 (routing run 13), whose ECO step now also copies a clock gate's enable logic beside the gate when the enable misses setup (4e8991d). The sign-off command then ran on it at ee51e3b in the clean clone of sign-off run 14 and gave SIGNOFF OPEN (impost_igr_signoff_16): 26 checks passed, among them the DRC deck, LVS trace, IR drop, electrical, timing at three corners in both modes, constraints, crossings, equivalence, gate simulation and coverage, and two are open on pending rows: `goals` on the outline's area and aspect, and `mutants` with 24 of 30 caught against 26, all six survivors equivalent, one of them proved. The partition's inputs have not changed since 0bddb75, so its layout, views and sign-off (SIGNOFF PASS, igr_lane_signoff_21, read by the top's `levels` check) stand. The project's checks passed on the new build except the floorplan check, on the outline and the datapath band's cut (75.8%), which are pending rows, and hand-off run 8 passed. Release 1.1 (tag `v1.1`, routing run 11) stays the release: its release runs were made, the partition's passed, and the top's (sign-off run 12) failed on the two outline goals alone. The figures below are from the runs of this build unless a row names another. The commits after ee51e3b change no design, constraint or layout input: they give the band-cut pending row its new figure and the mutants row the name of sign-off run 16, and add the pictures, run records and documents.
 
-**RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test, and each is shown equal to the frozen function unless it mends a fault of the function. The tracking unit's admission and write position were restructured at commit c914878 for placed timing (`tests/track_equiv/run.sh`). The bank select of each stream was split along the SRAM row and the counter read chained along the partition row at commits 529b303 and 3f8dd7e, for the datapath band's cut (`tests/rtl_equiv/run.sh`). Six faults seen at the ports were mended after sign-off run 13, each with a test that fails on 0e922d5 and passes after the mend: the partition's configuration sender sends its word again after a core reset that cut a transfer (625ff4f, `reset_core` and partition run `cut`); each side of the elastic buffer leaves reset only once the other side's pointer has crossed as zero, and a lane whose clock stops for 64 core cycles is flushed and relocks, so no word from before a reset or an outage is delivered (9e2d853, `reset_core`, `errors` and partition run `outage`); the deskew follows every lane's last marker at all times, so a search that starts between the marker words of one row finds no false skew, and lanes too far apart count one fault a marker period (df85aaf, `skew_4x200`); the stream frees a descriptor once its packet is complete and the one before it read (e406888, depth-2 test); and `DROP` counts every dropped packet of a row (b0cd209, `odd_sizes`). Two more were mended after that, each with a test that fails on 647a022 and passes after the mend: after a skew fault, a lane without a marker drops its next one only if its last marker is at least S/4 + 28 words old, so a lane that pauses and catches up no longer locks its port out (5273f32, `skew_2x400` and `skew_4x200`); and the tracking unit takes a packet that would leave one word too many waiting on trial and keeps it if the backlog has fallen by its first word, so a 64-byte packet behind an 80-byte packet in a burst of rows is no longer dropped (2c303f8, depth-2 test with `short_2x400`, and `odd_sizes` with case `burst_2x400`). `tests/track_equiv/run.sh` proves the tracking unit with the trial switched off equal to the frozen copy.
+**RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test, and each is shown equal to the frozen function unless it mends a fault of the function. The tracking unit's admission and write position were restructured at commit c914878 for placed timing (`tests/track_equiv/run.sh`). The bank select of each stream was split along the SRAM row and the counter read chained along the partition row at commits 529b303 and 3f8dd7e, for the datapath band's cut (`tests/rtl_equiv/run.sh`). Six faults seen at the ports were mended after sign-off run 13, each with a test that fails on 0e922d5 and passes after the mend: the partition's configuration sender sends its word again after a core reset that cut a transfer (625ff4f, `reset_core` and partition run `cut`); each side of the elastic buffer leaves reset only once the other side's pointer has crossed as zero, and a lane whose clock stops for 64 core cycles is flushed and relocks, so no word from before a reset or an outage is delivered (9e2d853, `reset_core`, `errors` and partition run `outage`); the deskew follows every lane's last marker at all times, so a search that starts between the marker words of one row finds no false skew, and lanes too far apart count one fault a marker period (df85aaf, `skew_4x200`); the stream frees a descriptor once its packet is complete and the one before it read (e406888, depth-2 test); and `DROP` counts every dropped packet of a row (b0cd209, `odd_sizes`). Two more were mended after that, each with a test that fails on 647a022 and passes after the mend: after a skew fault, a lane without a marker drops its next one only if its last marker is at least S/4 + 28 words old, so a lane that pauses and catches up no longer locks its port out (5273f32, `skew_2x400` and `skew_4x200`); and the tracking unit takes a packet that would leave one word too many waiting on trial and keeps it if the backlog has fallen by its first word, so a 64-byte packet behind an 80-byte packet in a burst of rows is no longer dropped (2c303f8, depth-2 test with `short_2x400`, and `odd_sizes` with case `burst_2x400`). One more was mended after sign-off run 16, with a test that fails on d0b1f6d and passes after the mend: a packet on trial whose first word leaves three words waiting is decided over the next two cycles instead of being dropped at once, and a drop then marks its first word in the block FIFO and takes the write position back, so packets of 80 to 200 bytes at line rate in 2x400G are no longer dropped in bursts of rows (8241d5f, depth-2 test with `mixed_2x400`, `spaced_2x400` and `doubt_2x400`, now also at `DESC_DEPTH` = 8). `tests/track_equiv/run.sh` proves the tracking unit with the trial switched off, which keeps a packet out of doubt too, equal to the frozen copy.
 
 ## Targets and results
 
@@ -70,7 +70,8 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 - The top's testbench has 12 runs, the most that sign-off accepts, so a further test must join an existing run or case.
 - CI holds the top to its floorplan targets on its flow's settings and on its placed design, where the outline and the datapath band's cut stand as pending rows. The layers of the signal wiring and any signal wire in the reserved M7 stripes are checked only by `make signoff` on the routed top, because the placed design has no signal wiring.
 - `tests/track_equiv/run.sh` and `tests/rtl_equiv/run.sh` compare units with an earlier commit's copy (the tracking unit's drop output, a count of the row's drops since b0cd209, is left out of the comparison), so they need the repository's history and are not in CI.
-- The tracking unit's trial admission is covered by simulation alone: the realigner's wait assertion, the work bound and the FIFO room assertion in every bench run, the depth-2 cases and the latency test. `tests/track_equiv/run.sh` switches it off (`PROVISIONAL` = 0), and no proof covers it. A packet on trial is still dropped when the backlog is still full as its first word is finished and the packet is longer than 64 bytes or its first word ends in a row's last block, which a 100-byte packet can meet. No case of the allowed sizes at line rate was seen to do so, and nothing shows that none can. The realigner's assertion now holds the block that completes a word to two cycles in the FIFO, the bound that the latency needs, and the other blocks to three.
+- The tracking unit's trial admission and doubt are covered by simulation alone: the realigner's wait assertion, the work bound, the doubt assertions (three words waiting when doubt starts and while it lasts) and the FIFO room assertion in every bench run, the depth-2 cases and the latency test. `tests/track_equiv/run.sh` switches them off (`PROVISIONAL` = 0), and no proof covers them; `formal/unit_depth/run.sh` models the FIFO mark but runs unit 2 in 8x100G only. The realigner's assertion holds the block that completes a word to two cycles in the FIFO, the bound that the latency needs, and the other blocks to three.
+- A packet of an allowed size at line rate in 2x400G can still be dropped. Where five rows in a run finish eight words after a cycle with no word waiting, the realigner takes four in those cycles and one word more than the three that may wait is left, so any admission that keeps the latency bound must drop a packet there. `+test=line_rate_skewed` (`line_rate_all` with `spaced_2x400` also played with the far end 100 ppm fast and lanes up to 30 ns apart) shows it and fails: one packet of 4,340 dropped (port 0, packet 804; rows handing over 2, 1, 2, 1 and 2 words, traced at f4d3e80). It is a listed miss, run apart from the depth-2 run and CI. No aligned play of the depth-2 cases drops a packet. A packet that ends with two words in the row of its first word with three words waiting is still dropped at once, which no case was seen to do.
 - A lane that pauses while its port is aligned can make the port count two faults in the marker period of the pause: the overflow that ends the alignment, and the skew fault of the paused lane's own marker of that row, which is held with full histories after the leading lanes' markers expired without an event. From the next period on the port counts at most one a period until it aligns. The pause test allows two in the first period and one in each later period, so it does not hold the design to at most one fault a period from the start of the lag.
 - The deskew's pause test runs in 4x200G at `AM_SPACING` 512 and in 2x400G at 256, where the lags of 58 to 75 words come close to the rule's S/4 limit of 64. A lag of S/4 words or more would make the rule owe the wrong lane, as before the mend. No 2x400G case runs at 512.
 - `DROP` adds one a cycle and up to 15 drops wait for it. Packets shorter than 64 bytes back to back can be dropped faster (up to 6.25 a cycle at 400G), so a long run of them is undercounted, as the interface states. No test leaves more than two drops waiting, so a change of the limit of 15 would go unseen.
