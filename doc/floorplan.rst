@@ -317,7 +317,7 @@ The tree is built of LVT buffers from BUFx12 up, in clusters of at most 32 sinks
 
 Hold is repaired only where a check is under the 10 ps margin: at the tree step on the placement estimate, at global route on its parasitics and, once the block is routed, in the ECO step. The ECO step times each routed database on OpenROAD's extraction of its DEF, which equals the parasitics that sign-off extracts, because the layout tool's own extraction read the worst memory input 8 ps better (extraction record 1). The last repair gives the margin at sign-off, because hold still moves by about 10 ps between global route and the routed extraction. Global route's estimate prices the clock networks 26% over the extraction in resistance and capacitance, since its wires are longer and lie lower, and prices the memory write-data nets heavier too, so those inputs pass its margin and fall under it once routed (hold report 5). Routing run 12 takes 2,225, 1,722 and 157 hold buffers, and flat timing and sign-off read +9.3 ps at the fast corner (sign-off run 13).
 
-A clock gate takes its clock from high in the tree, about 300 ps ahead of the registers it gates, and the placer puts it among those registers, which can leave it far from the logic that makes its enable. When a gate's enable misses setup after routing, the ECO step copies the last logic cell ahead of the enable next to the gate, takes each input of the copy from the nearest net that carries the same value, and removes the buffers and inverters left without a load. In routing run 13 this moved the OR2 of ``out1_ready`` and the stream's valid bit next to the output clock gate of ``u_land1``, 104 um from the original, and the block's worst setup after routing went from -14.0 to +12.7 ps.
+A clock gate takes its clock from high in the tree, about 300 ps ahead of the registers it gates, and the placer puts it among those registers, which can leave it far from the logic that makes its enable. When a gate's enable misses setup after routing, the ECO step copies the last logic cell ahead of the enable next to the gate, takes each input of the copy from the nearest net that carries the same value, and removes the buffers and inverters left without a load. In routing run 13 this moved the OR2 of ``out1_ready`` and the stream's valid bit next to the output clock gate of ``u_land1``, 104 um from the original, and the block's worst setup after routing went from -14.0 to +12.7 ps. In routing run 14 the block met setup after routing (+22.1 ps), and no clock gate's enable was copied.
 
 .. list-table::
    :header-rows: 1
@@ -423,4 +423,4 @@ Open items
 ----------
 
 * The outline is 690 x 232.47 um (2.97, 160,404 um2) against the goals of 3.7 to 4.3 and 140,000 um2. No outline of about 4:1 tried routed (runs impost_igr_outline_1 to 6).
-* The band's worst cut is 75.8% of its tracks at placement (routing run 13, x = 144.85 um) against the specification's 70%. It was 74.0% in sign-off run 14's build and 70.4% in routing run 10, before the mends of the function.
+* The band's worst cut is 75.5% of its tracks at placement (routing run 14, x = 535.85 um) against the specification's 70%, and 75.8% in routing run 13 (x = 144.85 um). It was 74.0% in sign-off run 14's build and 70.4% in routing run 10, before the mends of the function.
