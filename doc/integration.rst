@@ -333,7 +333,7 @@ Known limitations
 * The top is not signed off. Sign-off run impost_igr_signoff_16 reads SIGNOFF OPEN: 26 checks passed, and the outline goals (area and aspect) and the mutant check, which caught 24 of 30 against 26 with every survivor equivalent, are pending rows.
 * The outline of 690 x 232.47 um (160,404 um2, aspect 2.97) misses the specification's goals of at most 140,000 um2 and an aspect of 3.7 to 4.3. Outlines of about 4:1 were placed and taken into routing, and none of them routed (runs impost_igr_outline_1 to 6).
 * The static drop at the top is 1.83% on the worse rail against 2% (impost_igr_signoff_16), so the top leaves 0.17% of its share.
-* The top's hold margin at the fast corner is small. The ECO step repairs hold to 10 ps on OpenROAD's extraction of the routed block, and both the project's flat timing and sign-off read +9.6 ps (impost_igr_signoff_16 on routing run 13). The hold buffers number 4,878 (2,151 at the tree step, 2,588 at global route and 139 in the ECO step).
+* The top's hold margin at the fast corner is small. The ECO step repairs hold to 10 ps on OpenROAD's extraction of the routed block, and both the project's flat timing and sign-off read +9.3 ps (impost_igr_signoff_17 on routing run 14). The hold buffers number 9,334 (2,267 at the tree step, 6,607 at global route and 460 in the ECO step).
 * The latency bound of 11 cycles is met from the last word of a row to leave its partition. Counted from a word's last block on its own lane, 331 of 9,599 words of the odd-size run take 12 to 14 cycles (latency test of sign-off run 17's build).
 * The datapath band's worst cut is 75.5% of its tracks at placement against the specification's 70% (routing run 14). The router finished with no violation.
 * The top's timing view, derated by 5% as the chip will derate it, lies within 5 ps of flat timing of the routed block on all 86 port groups (hand-off run 8, routing run 13; the views were not made again on routing run 14). ``scan_out`` setup at the fast corner reads up to 1.9 ps looser than flat timing, which is the unsafe side, from the partitions' boundary. The arcs of ``scan_clk`` come from a session with the test pins free and were not compared. The view also times the scan ports against the functional clocks, because it leaves out exceptions given with ``-through`` or ``-to``.

@@ -84,3 +84,5 @@ impost_igr_signoff_14,impost_igr,signoff,0.0277,0.0,0.0094,0,0,21706.9,135038,ma
 impost_igr_route_13,impost_igr,6_final,0.0127,0.0,0.0101,0,0,22012.6,136397,netlist of 2c303f8 with the flow of 4e8991d in the clean clone of sign-off run 14; -14.0 ps after routing until the ECO step copied one clock gate's enable logic; 4878 hold buffers
 impost_igr_handoff_8,impost_igr,handoff,not_read,not_read,not_read,not_read,not_read,not_read,not_read,make handoff handoff-compare in the clean clone on routing run 13; views and manifest PASS; view against flat 0 of 86 rows outside 5 ps (-1.8 to +2.0)
 impost_igr_signoff_16,impost_igr,signoff,0.0282,0.0,0.0096,0,0,22012.6,136397,signoff run -j 10 --record in the clean clone at ee51e3b on routing run 13; SIGNOFF OPEN (mutants 24 of 30 and goals pending)
+impost_igr_route_14,impost_igr,6_final,0.0224,0.0,0.0102,0,0,22848.6,149168,netlist of 8241d5f with the flow of 4e8991d in the clean clone of sign-off run 16; met setup after routing (+22.1 ps) with no enable copied; 9334 hold buffers
+impost_igr_signoff_17,impost_igr,signoff,0.0225,0.0,0.0093,0,0,22848.6,149168,signoff run -j 10 --record in the clean clone at 8241d5f on routing run 14; SIGNOFF OPEN (mutants 24 of 30 and goals pending)

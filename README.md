@@ -10,7 +10,7 @@ IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes 
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`, and `runs/runs.csv` holds one line a run. Sign-off run 16 on routing run 13 is recorded in `runs/impost_igr_signoff_16.rst`. Sign-off run 14 and partition sign-off run 21 are the `make signoff` of commit 0bddb75, recorded in `runs/impost_igr_signoff_14.rst`.
+Each figure names the run that made it; the records are in `runs/`, and `runs/runs.csv` holds one line a run. Sign-off run 17 on routing run 14 is recorded in `runs/impost_igr_signoff_17.rst`, sign-off run 16 on routing run 13 in `runs/impost_igr_signoff_16.rst`. Sign-off run 14 and partition sign-off run 21 are the `make signoff` of commit 0bddb75, recorded in `runs/impost_igr_signoff_14.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -22,25 +22,25 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | partition mutants caught | 85%, 70% in control | 96.7%, 100% | igr_lane_signoff_21 |
 | partition coverage, lines and branches | 90% | 100%, 100% | igr_lane_signoff_21 |
 | partition static IR drop | 1% | 0.46% | igr_lane_signoff_21 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: mutants (24 of 30 against 26, the six survivors equivalent, one proved and five by argument) and goals (the outline's area and aspect), both pending rows | impost_igr_signoff_16 (routing run 13, at ee51e3b) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: mutants (24 of 30 against 26, the six survivors equivalent, one proved and five by argument) and goals (the outline's area and aspect), both pending rows | impost_igr_signoff_17 (routing run 14, at 8241d5f) |
 | top release run | SIGNOFF PASS, nothing open | SIGNOFF FAIL on the two outline goals alone, 28 passed: the release bars fail an open item | impost_igr_signoff_12 (`signoff run --release` at the tag v1.1, routing run 11) |
-| top cells, own logic | 186,000 ceiling | 99,751 counted by sign-off's size check (buffers and ties aside) of 100,060 synthesized; 136,397 placed | impost_igr_signoff_16 |
+| top cells, own logic | 186,000 ceiling | 105,812 counted by sign-off's size check (buffers and ties aside) of 106,112 synthesized; 149,168 placed (100,060 synthesized and 136,397 placed in sign-off run 16) | impost_igr_signoff_17 |
 | descriptor queue depth, DESC_DEPTH | 2 to 8 | 4 | specification, Sizes |
-| outline, area / aspect | at most 140,000 um2 / 3.7 to 4.3 | 690 x 232.47 um, 160,404 um2 / 2.97: **missed** (pending); the 4:1 outlines tried did not route | impost_igr_signoff_16 goals; runs impost_igr_outline_1 to 6 |
+| outline, area / aspect | at most 140,000 um2 / 3.7 to 4.3 | 690 x 232.47 um, 160,404 um2 / 2.97: **missed** (pending); the 4:1 outlines tried did not route | impost_igr_signoff_17 goals; runs impost_igr_outline_1 to 6 |
 | datapath band's horizontal cut at placement | about 70% of tracks | 75.5% at x = 535.85 um (4,031 wires): **missed** (pending); 75.8% in routing run 13, 74.0% in sign-off run 14's build and 70.4% in routing runs 10 to 12, before the last three and the six earlier mends of the function | project floorplan check, routing run 14, sign-off run 17's build |
-| top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +28.2 / +9.6 ps, shift +291.8 / +9.6 ps, equal to the project's flat timing in hold (+9.6 ps); +27.7 / +9.4 ps in sign-off run 14, before the last two mends | impost_igr_signoff_16 |
-| top static IR drop | 2% (1% in a partition on top) | 1.83% on the worse rail (VSS, at a register file of half 0's deskew) | impost_igr_signoff_16 |
-| top DRC deck, rules beyond a stock block's | none | none (281,647 markers in rules that stock blocks break too) | impost_igr_signoff_16 |
-| top LVS trace | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | impost_igr_signoff_16 |
-| top power by the workload | reported | 430.5 mW (macros 361.9 mW) | impost_igr_signoff_16 |
+| top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | functional +22.5 / +9.3 ps, shift +305.2 / +9.3 ps, equal to the project's flat timing (+22.5 / +9.3 ps); +28.2 / +9.6 ps in sign-off run 16 | impost_igr_signoff_17 |
+| top static IR drop | 2% (1% in a partition on top) | 1.83% on the worse rail | impost_igr_signoff_17 |
+| top DRC deck, rules beyond a stock block's | none | none (279,693 markers in rules that stock blocks break too) | impost_igr_signoff_17 |
+| top LVS trace | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | impost_igr_signoff_17 |
+| top power by the workload | reported | 431.9 mW (macros 361.9 mW) | impost_igr_signoff_17 |
 | top placed WNS, core_clk (slow, before the tree) | about -5% of the period | -107.4 ps (1,904 endpoints, the block FIFO's data from the decoder's block kinds through the tracking unit's entry selects): **missed**; -93.1 ps in routing run 13 (the stream's fetch), +3.0 ps in routing runs 10 to 12; the tree step's repair left 4 endpoints and global route's 3, and the routed block met setup before the ECO step | routing run 14 |
-| top router violations | 0 | 0 | impost_igr_signoff_16 |
+| top router violations | 0 | 0 | impost_igr_signoff_17 |
 | hold cells, tree step / global route / ECO step | a few thousand | 2,267 / 6,607 / 460, 9,334 in all (4,878 in routing run 13, 6,833 in sign-off run 14's build); global route's repair found 2,451 endpoints under its margin, against how many in routing run 13 was not read | routing run 14 |
 | top mutants caught | 85%, 70% in control | 80.0% (24 of 30, one more proved equivalent by sign-off): **missed** (pending), 85% (17 of 20) in control; the six survivors are those of sign-off run 16 at their new lines, all equivalent (one proved, five by argument); the three control survivors are equivalent by argument, one of them new with the doubt | impost_igr_signoff_17 |
-| top coverage, lines and branches | 90% | 99.5%, 98.2% | impost_igr_signoff_16 |
-| top testbench | every run passes, 40 s in all | 12 of 12, 33.2 s beside the project's checks, CI and the hand-off run; 24.8 s in the mutants-only run of 2c303f8 | impost_igr_signoff_16 |
+| top coverage, lines and branches | 90% | 99.3%, 98.1% | impost_igr_signoff_17 |
+| top testbench | every run passes, 40 s in all | 12 of 12, 22.3 s of RTL simulation as sign-off reports it (33.2 s in sign-off run 16, beside other runs) | impost_igr_signoff_17 |
 | line rate, 64-byte packets at 400G | 99.5% | 100% | sign-off bench, workload run |
-| lanes 32 ns apart and 100 ppm off, every breakout mode, no block lost | every run passes | `skew_2x400` (ports 31.5, 30.9 ns apart), `skew_4x200` (31.5, 31.4, 21.3, 16.2 ns), `skew_8x100` (one lane a port, lanes offset by up to 31.5 ns): all pass, with lane clocks from -100 to +100 ppm; no block lost means every packet of the reference model arrives byte for byte and in order, no drop or cut is counted, and no lane error counter moves | sign-off bench of impost_igr_signoff_16 |
+| lanes 32 ns apart and 100 ppm off, every breakout mode, no block lost | every run passes | `skew_2x400` (ports 31.5, 30.9 ns apart), `skew_4x200` (31.5, 31.4, 21.3, 16.2 ns), `skew_8x100` (one lane a port, lanes offset by up to 31.5 ns): all pass, with lane clocks from -100 to +100 ppm; no block lost means every packet of the reference model arrives byte for byte and in order, no drop or cut is counted, and no lane error counter moves | sign-off bench of impost_igr_signoff_17 |
 | core_clk flat insertion / skew | 600 / 100 ps | 571.1 / 88.0 ps (slow), 374.7 / 86.2 ps (fast) | project clock report, routing run 14, sign-off run 17's build |
 | lane clocks flat insertion / skew | 350 / 80 ps | 201.1 to 201.3 / 5.9 ps (slow), 119.9 to 120.0 / 6.0 ps (fast) | project clock report, routing run 14, sign-off run 17's build |
 | Gray buses, 88, both corners: delay / spread | 800 / 150 ps | 190.6 / 70.9 ps (slow), 97.2 / 43.9 ps (fast), all 88 met | project Gray-bus report, routing run 14, sign-off run 17's build |
@@ -61,7 +61,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 
 - The outline is 690 x 232.47 um (160,404 um2, aspect 2.97) against the specification's goals of at most 140,000 um2 and 3.7 to 4.3. After the cut triage, outlines of about 4:1 were placed with the bank select split along the SRAM row and the counter chain: within both goals the band is at most about 48 um (54 um without an output band), and its worst cut still needed 96% to 97% of its tracks, with global route spilling into the strip under the partitions; 750 x 202.5 um (aspect 3.70, 151,875 um2) placed with its band at 87% of its tracks but did not converge in detailed routing in two runs (runs impost_igr_outline_1 to 6). The demand at the cut, 2,800 to 3,200 wires, is set by each half's 512-bit words (four realigned words, four bank write words and the read chain) and the lane buses. Both goals stand as pending rows.
 - The datapath band's worst cut is 75.5% of its tracks at placement against about 70% (routing run 14, 4,031 wires at x = 535.85 um), and 75.8% in routing run 13 (4,047 wires at x = 144.85 um). It was 74.0% in sign-off run 14's build (3,950 wires at x = 201.35 um), where the cut triage's recipe counted the writer's words into the banks (681 wires), the reorder's words into the descramblers and decoders (654) and the decoders' blocks into tracking and realign (584), and 70.4% in routing runs 10 to 12, before the mends of the function. The triage was not run on routing runs 13 and 14. It is a pending row of the floorplan check. The router finished with no violation.
-- Hold takes 9,334 buffers in routing run 14 (2,267 at the tree step, 6,607 at global route, 460 in the ECO step), against 4,878 in routing run 13; why global route's repair now finds 2,451 endpoints under its margin was not traced, and the router finished with no violation. Sign-off run 17 reads the fast hold at the value given in the table. Earlier: 4,878 buffers in routing run 13 (6,833 in sign-off run 14's build, 4,104 in routing run 12), and sign-off and the project's flat timing both read the fast hold at +9.6 ps. The router's hold repair had padded endpoints that already met the margin (5,706 of global route's 6,381 buffers in routing run 10); it now mends only checks under the margin (runs impost_igr_hold_4 and impost_igr_route_11). Sign-off read the fast hold 5.3 ps below the project's flat timing in routing run 11 (+4.9 against +10.2 ps). The cause was the parasitics: the layout tool's extraction gave lighter clock nets and heavier data wires than OpenROAD's, which is the extraction in sign-off's run folder, and flat timing on OpenROAD's extraction of the same layout read +4.9 ps too (extraction record 1). The ECO step and the final SPEF now use OpenROAD's extraction, and routing run 12 reads +9.3 ps flat, where sign-off run 13 reads +9.3 ps as well, at a memory input of `u_land0`. In routing run 12 the worst hold fell from +10.1 to +0.1 ps between global route and the routed extraction, before the ECO step's repair. Hold report 5 traced that to global route's estimate, which prices the 3,461 nets of the clock networks 26% over the extraction in both resistance and capacitance, because its wires are longer and lie lower (40% of the clock wire on M2 and M3 against 24% routed), and prices the memory write-data nets of `u_land1` heavier too. Those memory inputs sat at 12 to 16 ps at global route, above its 10 ps repair margin, and came out at 0.1 to 6 ps. The same clock estimate grows the skew at the checks near the margin by 8.7 ps from the placement estimate to global route (15 ps was read in routing run 10). No change of the flow was tried for it. Hold report 5 was not made again on a later build. The partition's ECO step, parasitics and views still use the layout tool's extraction (its sign-off hold is +13.2 ps in igr_lane_signoff_21).
+- Hold takes 9,334 buffers in routing run 14 (2,267 at the tree step, 6,607 at global route, 460 in the ECO step), against 4,878 in routing run 13; why global route's repair now finds 2,451 endpoints under its margin was not traced, and the router finished with no violation. Sign-off run 17 and the project's flat timing both read the fast hold at +9.3 ps. Earlier: 4,878 buffers in routing run 13 (6,833 in sign-off run 14's build, 4,104 in routing run 12), and sign-off and the project's flat timing both read the fast hold at +9.6 ps. The router's hold repair had padded endpoints that already met the margin (5,706 of global route's 6,381 buffers in routing run 10); it now mends only checks under the margin (runs impost_igr_hold_4 and impost_igr_route_11). Sign-off read the fast hold 5.3 ps below the project's flat timing in routing run 11 (+4.9 against +10.2 ps). The cause was the parasitics: the layout tool's extraction gave lighter clock nets and heavier data wires than OpenROAD's, which is the extraction in sign-off's run folder, and flat timing on OpenROAD's extraction of the same layout read +4.9 ps too (extraction record 1). The ECO step and the final SPEF now use OpenROAD's extraction, and routing run 12 reads +9.3 ps flat, where sign-off run 13 reads +9.3 ps as well, at a memory input of `u_land0`. In routing run 12 the worst hold fell from +10.1 to +0.1 ps between global route and the routed extraction, before the ECO step's repair. Hold report 5 traced that to global route's estimate, which prices the 3,461 nets of the clock networks 26% over the extraction in both resistance and capacitance, because its wires are longer and lie lower (40% of the clock wire on M2 and M3 against 24% routed), and prices the memory write-data nets of `u_land1` heavier too. Those memory inputs sat at 12 to 16 ps at global route, above its 10 ps repair margin, and came out at 0.1 to 6 ps. The same clock estimate grows the skew at the checks near the margin by 8.7 ps from the placement estimate to global route (15 ps was read in routing run 10). No change of the flow was tried for it. Hold report 5 was not made again on a later build. The partition's ECO step, parasitics and views still use the layout tool's extraction (its sign-off hold is +13.2 ps in igr_lane_signoff_21).
 - The top's release run was made on the tag v1.1 (routing run 11, sign-off run 12) and failed on the open outline goals alone, as the release bars fail any open item. No release run was made on a later build.
 - Six of the top's 30 drawn mutants survive in sign-off run 17, two more than the bars allow, so `mutants` is a pending row; sign-off proved a seventh equivalent (a constant bit of `back_write` in unit 3, `rtl/igr_track.sv:352`). The draw follows the RTL's text, so the mends changed it, and the six survivors are those of sign-off run 16 at their new lines. One came with the tracking unit's trial admission and is equivalent by argument: `pick_ahead[p] == 0` stuck at 0 in `pick_keep` of unit 0 in half 0 (`rtl/igr_track.sv:247`), since a place with nothing ahead always meets `pick_fits`, which compares `pick_ahead` with `room_for`, so the term adds nothing. Three stand from sign-off run 13: the tracking unit's end-item term at the fourth place of unit 2 (`rtl/igr_track.sv:173`), which needs three invalid blocks ahead of a packet end in one row that the reorder never gives; a constant of unit 2's FIFO places in half 1 (`rtl/igr_land.sv:79`), which `formal/unit_depth/run.sh` proves equivalent (it runs the tracking unit and the realigner from reset with blocks 2 and 3 invalid, as the decoder gives them in 8x100G, and takes the mode as fixed; the specification's bound of 6 waiting blocks in that mode is loose); and the quiet time of a partition's configuration sender (`u_lane1.u_cfg_send.quiet`), which guards against a word that changes while the receiver samples it, which a zero-delay simulation does not show. Two came with the earlier mends, and both are equivalent by argument: `port_locked[1]` inverted in half 0's deskew (`rtl/igr_deskew.sv:163`), since unit 1 is a port only in 8x100G, where its single lane's marker completes the search in the cycle after it is taken, so the unmatched-marker term that it gates never rises; and the first stage of the core side's lane-reset synchronizer in `u_lane1`'s elastic buffer stuck at 1 (`rtl/igr_reset_sync.sv:12`), which releases that side one edge early, after which it still waits for its copy of the write pointer to read zero. Sign-off's own proof left all of these undecided. The control draw catches 17 of 20 (18 of 20 in sign-off run 16). Bit 3 of a partition sender's quiet count increment inverted (`rtl/igr_cfg_send.sv:48`) survives and is equivalent, since the count then steps 0, 9, 2, 11, 4, 13, 6, 15, 8 and reaches 8, where the quiet time ends, after eight steps as before. `near` inverted in the admission of unit 3 in half 0 (`rtl/igr_track.sv:259`) survives and is equivalent by argument: it changes the admission only when `fits` is 0, and unit 3 runs only in 8x100G, where a row of two blocks that starts a packet has at most one word ahead and the backlog never exceeds two words, so `fits` is always 1. The third, new with the doubt, is `!keeps` stuck at 1 in `defer` of unit 1 in half 1 (`rtl/igr_track.sv:252`), equivalent by the same argument, since unit 1 runs only in 8x100G, where `fits` is always 1, so no packet goes on trial and `trial`, which `defer` needs, stays low. The partition's draw catches 29 of 30 (igr_lane_signoff_21).
 - The case `close_4x200` (in `model_errors`) was written for a mutant of an earlier draw, at a marker spacing below the minimum. It depends on a lag window one core cycle wide, which a change of partition or crossing latency can move, and the mends changed both the partition and the deskew. The case still passes, and whether it still meets its window was not checked. Lane 0 of half 0 never leads in it. The design finding behind it, that an `AM_SPACING` below the specification's minimum is accepted and a port can then align one marker interval off with no fault (see the specification, Deskew), was not checked again on the mended deskew.
