@@ -481,7 +481,7 @@ Each model was seen to fail on a weakened design: without the quiet time, with a
 Throughput
 ----------
 
-The lanes of a port carry words at the far end's rate, 103.125 Gb/s a lane (one word per 1.28 ns) +/-100 ppm, which these figures assume. A 400G port lands one word per cycle. Packets of 64 bytes at 400G arrive once per 1.68 cycles and are carried at full rate in every mode with ready high, at ``DESC_DEPTH`` = 2 and at its set value. Packets of 65 to 79 bytes need up to 1.18 words per cycle and 129-byte packets 1.007, so these may run below line rate, with whole packets dropped and counted. Other sizes are carried at line rate with ready high, within the latency bound. The tracking unit can still drop one of them where a run of rows finishes more words than the realigner takes within the bound (see Tracking and the block FIFO): the depth-2 test's mixes of 64 and 80 to 200 bytes at line rate drop no packet with aligned lanes at depths 2, 4 and 8, while ``+test=line_rate_skewed``, which also plays ``spaced_2x400`` with the far end 100 ppm fast and lanes up to 30 ns apart, drops one packet of 4,340 there, in five rows in a run that finish eight words after an idle cycle of the realigner.
+The lanes of a port carry words at the far end's rate, 103.125 Gb/s a lane (one word per 1.28 ns) +/-100 ppm, which these figures assume. A 400G port lands one word per cycle. Packets of 64 bytes at 400G arrive once per 1.68 cycles and are carried at full rate in every mode with ready high, at ``DESC_DEPTH`` = 2 and at its set value. Packets of 65 to 79 bytes need up to 1.18 words per cycle and 129-byte packets 1.007, so these may run below line rate, with whole packets dropped and counted. Other sizes are carried at line rate with ready high, within the latency bound. The tracking unit can still drop one of them where a run of rows finishes more words than the realigner takes within the bound (see Tracking and the block FIFO): the depth-2 test's mixes of 64 and 80 to 200 bytes at line rate drop no packet with aligned lanes at depths 2, 4 and 8 (project checks of sign-off run 17's build, commit 8241d5f), while ``+test=line_rate_skewed``, which also plays ``spaced_2x400`` with the far end 100 ppm fast and lanes up to 30 ns apart, drops one packet of 4,340 there (testbench of f4d3e80 on the same RTL), in five rows in a run that finish eight words after an idle cycle of the realigner.
 
 Sizes
 -----
