@@ -295,6 +295,9 @@ module igr_realign #(
     end
   end
 
+  // a drop after doubt marks an entry that the realigner has not yet taken
+  a_veto_unread: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !fifo_veto || PW'(fifo_back - PW'(1) - rd_next) < PW'(fifo_wr - rd_next));
   a_fifo_wait: assert property (@(posedge clk) disable iff (rst || !reset_seen) wait_ok);
   // the next row may be written in full past the last entry
   a_fifo_room: assert property (@(posedge clk) disable iff (rst || !reset_seen)

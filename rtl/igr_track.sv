@@ -45,6 +45,39 @@ module igr_track
 
   assign wr_low = fifo_wr[2:0];
 
+  // Rows held back a cycle. The copy is loaded with every row, so that holding one only selects it
+  // in the next cycle.
+  logic                   held;
+  logic                   hold;
+  logic [WIDTH-1:0]       last_valid;
+  logic [WIDTH-1:0][2:0]  last_kind;
+  logic [WIDTH-1:0][2:0]  last_nbytes;
+  logic [WIDTH-1:0][63:0] last_data;
+  logic                   last_fault;
+  logic [WIDTH-1:0]       row_valid;
+  logic [WIDTH-1:0][2:0]  row_kind;
+  logic [WIDTH-1:0][2:0]  row_nbytes;
+  logic [WIDTH-1:0][63:0] row_data;
+  logic                   row_fault;
+
+  always_ff @(posedge clk) begin
+    last_valid  <= dec_valid;
+    last_kind   <= dec_kind;
+    last_nbytes <= dec_nbytes;
+    last_data   <= dec_data;
+    last_fault  <= dec_fault;
+  end
+
+  assign row_valid  = held ? last_valid : dec_valid;
+  assign row_kind   = held ? last_kind : dec_kind;
+  assign row_nbytes = held ? last_nbytes : dec_nbytes;
+  assign row_data   = held ? last_data : dec_data;
+  assign row_fault  = held ? last_fault : dec_fault;
+
+  logic arriving;
+
+  assign arriving = |dec_valid;
+
   // block classes
   logic [WIDTH-1:0] is_data;
   logic [WIDTH-1:0] is_term;
@@ -54,11 +87,11 @@ module igr_track
 
   always_comb begin
     for (int j = 0; j < WIDTH; j++) begin
-      is_data[j]  = dec_valid[j] && dec_kind[j] == KIND_DATA;
-      is_term[j]  = dec_valid[j] && dec_kind[j] == KIND_TERM;
-      is_start[j] = dec_valid[j] && dec_kind[j] == KIND_START;
-      is_end[j]   = dec_valid[j] && dec_kind[j] != KIND_DATA;
-      term_bytes[j] = is_term[j] && dec_nbytes[j] != 3'd0;
+      is_data[j]  = row_valid[j] && row_kind[j] == KIND_DATA;
+      is_term[j]  = row_valid[j] && row_kind[j] == KIND_TERM;
+      is_start[j] = row_valid[j] && row_kind[j] == KIND_START;
+      is_end[j]   = row_valid[j] && row_kind[j] != KIND_DATA;
+      term_bytes[j] = is_term[j] && row_nbytes[j] != 3'd0;
     end
   end
 
@@ -93,7 +126,7 @@ module igr_track
     carry_ends  = |carry_end;
     carry_bytes = |(carry_end & term_bytes);
     carry_error = |(carry_end & ~is_term);
-    close       = open && !carry_ends && (dec_fault || !enable);
+    close       = open && !carry_ends && (row_fault || !enable);
     bare        = (carry_ends && !carry_bytes) || close;
   end
 
@@ -160,7 +193,7 @@ module igr_track
   logic [WIDTH:0][CW:0]   pick_entries;
   logic [WIDTH:0][1:0]    pick_ahead;
 
-  assign halt = dec_fault || !enable;
+  assign halt = row_fault || !enable;
 
   always_comb begin
     for (int p = 0; p < WIDTH; p++) begin
@@ -215,6 +248,9 @@ module igr_track
   logic [WIDTH:0] pick_fits;
   logic [WIDTH:0] pick_near;
   logic [WIDTH:0] pick_keep;
+  logic [WIDTH:0] pick_slow;
+  logic [WIDTH:0] pick_short;
+  logic [WIDTH:0] pick_settle;
   logic           fits;
   logic           near;
   logic           reject;
@@ -222,7 +258,12 @@ module igr_track
   logic           late;
   logic           ends;
   logic           keeps;
+  logic           settles;
+  logic           second;
+  logic           slow_end;
+  logic           slow_trial;
   logic [1:0]     handed;
+  logic           doubt_word;
 
   always_comb begin
     busy     = (work_now == '0) ? 4'd1 : work_now;
@@ -239,27 +280,51 @@ module igr_track
   // the second cycle brings another word of it: the first word's last entry is then marked with
   // the drop flag in the FIFO (veto) before the realigner reaches it, the write position goes back
   // to the entry after it, and the rest of the packet is ignored.
+  assign work_now = work - 4'(done);
+
   always_comb begin
-    work_now = work - 4'(done);
     for (int p = 0; p <= WIDTH; p++) begin
       pick_fits[p] = 4'(pick_ahead[p]) <= room_for;
       pick_near[p] = PROVISIONAL && 4'(pick_ahead[p]) <= room_for + 4'd1;
       pick_keep[p] = pick_ahead[p] == '0 || pick_fits[p] || ((p < WIDTH || halt) && pick_near[p]);
     end
+
+    // Packets of 65 to 79 and of 129 bytes may run below line rate. One that ends in doubt is dropped
+    // rather than kept or held, and one that fails its trial is not held. The end's word is the
+    // packet's second in the first cycle of doubt and after a cycle with no word of it, else its third.
+    second = doubt == 2'd2 || !doubt_word;
+    for (int p = 0; p < WIDTH; p++) begin
+      logic [3:0] blocks;
+      blocks        = 4'(fill) + 4'(data_before[p]);
+      pick_slow[p]  = is_term[p] && (second ? blocks == 4'd1 || (blocks == 4'd0 && term_bytes[p])
+                                               || (blocks == 4'd8 && row_nbytes[p] == 3'd1)
+                                            : blocks == 4'd0 && row_nbytes[p] == 3'd1);
+      pick_short[p] = is_term[p] && (blocks == 4'd9 || (blocks == 4'd8 && term_bytes[p]));
+      pick_settle[p] = pick_keep[p] && !pick_slow[p];
+    end
+    pick_slow[WIDTH]   = 1'b0;
+    pick_short[WIDTH]  = 1'b0;
+    pick_settle[WIDTH] = pick_keep[WIDTH] && (pick_ahead[WIDTH] != '0 || doubt == 2'd1 || halt);
     ends   = carry_ends || close;
     keeps  = |(pick & pick_keep);
     reject = PROVISIONAL && trial && !keeps && ends;
     defer  = PROVISIONAL && trial && !keeps && !ends;
-    late   = PROVISIONAL && doubt != '0 && !keeps && (ends || doubt == 2'd1);
+    settles    = |(pick & pick_settle);
+    slow_end   = |(pick & pick_slow);
+    slow_trial = |(pick & pick_short);
+    late   = PROVISIONAL && doubt != '0 && !settles && (ends || doubt == 2'd1);
     // a row that carries no packet hands nothing ahead
     fits      = !open || |(pick & pick_fits);
     near      = !open || |(pick & pick_near);
     // a packet dropped on trial hands over one word, so a start behind it goes on trial; behind a
     // packet dropped after doubt the backlog is at most two
-    admit     = cont && enable && !dec_fault && (fits || near || reject || late);
+    admit     = cont && enable && !row_fault && (fits || near || reject || late);
     handed    = reject ? 2'd1 : late ? 2'd0 : ahead;
+    // A row that would drop any other packet after its trial or doubt is held for a cycle instead,
+    // but not twice in a run. The realigner finishes a word in that cycle, so the row then fits.
+    hold      = PROVISIONAL && !held && !halt && ((late && !slow_end) || (reject && !slow_trial));
     // a packet dropped in the second cycle of doubt takes back the word it handed in the first
-    work_next = work_now + 4'(handed) - 4'(late && doubt == 2'd1);
+    work_next = hold ? work_now : work_now + 4'(handed) - 4'(late && doubt == 2'd1 && doubt_word);
   end
 
   // Entries of the row, in order. An end without data that follows data in the same row
@@ -294,7 +359,7 @@ module igr_track
       if (is_data[j])
         flags_kept[j] = {last && runt, err, last, 4'b1000};
       else if (is_term[j])
-        flags_kept[j] = {runt, 1'b0, 1'b1, term_bytes[j], dec_nbytes[j]};
+        flags_kept[j] = {runt, 1'b0, 1'b1, term_bytes[j], row_nbytes[j]};
       else
         flags_kept[j] = {runt, 1'b1, 1'b1, 4'd0};
       flags_cut[j] = flags_kept[j];
@@ -360,7 +425,7 @@ module igr_track
       put_flags[k]  = '0;
       for (int j = 0; j < WIDTH; j++) begin
         if (entry[j] && entry_bank[j][k]) begin
-          put_data_n[k] = put_data_n[k] | ~dec_data[j];
+          put_data_n[k] = put_data_n[k] | ~row_data[j];
           put_flags[k] = put_flags[k] | entry_flags[j];
         end
       end
@@ -403,7 +468,12 @@ module igr_track
       fifo_wr <= '0;
       trial   <= 1'b0;
       doubt   <= '0;
+      held    <= 1'b0;
+    end else if (hold) begin
+      held <= 1'b1;
+      work <= work_next;
     end else begin
+      held <= held && arriving;
       if (late)
         fifo_wr <= admit ? wr_back : back_wr;
       else if (reject)
@@ -419,7 +489,7 @@ module igr_track
       // or dropped
       if (defer)
         doubt <= 2'd2;
-      else if (doubt == 2'd2 && !keeps && !ends)
+      else if (doubt == 2'd2 && !settles && !ends)
         doubt <= 2'd1;
       else
         doubt <= '0;
@@ -440,13 +510,16 @@ module igr_track
   // registers have no reset, since doubt, which alone reads them, is cleared by it.
   assign veto_at = back_wr - PW'(1);
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (defer)
       back_wr <= wr_reject;
+    if (!hold)
+      doubt_word <= ahead != '0;
+  end
 
   // the FIFO place of the first word's last entry, marked at the edge that ends the drop's cycle,
   // so that the realigner sees the mark when it reaches the entry a cycle later at the earliest
-  assign veto      = late;
+  assign veto      = late && !hold;
   assign veto_row  = RW'(veto_at[PW-2:0] >> 3);
   assign veto_bank = veto_at[2:0];
   assign back_at   = back_wr;
@@ -464,9 +537,9 @@ module igr_track
       drop_admitted <= 1'b0;
       drops         <= '0;
     end else begin
-      drop_carried  <= ((carry_ends || close) && runt) || reject || late;
-      drop_starts   <= start_count;
-      drop_admitted <= admit;
+      drop_carried  <= !hold && (((carry_ends || close) && runt) || reject || late);
+      drop_starts   <= hold ? '0 : start_count;
+      drop_admitted <= admit && !hold;
       drops         <= 4'(drop_starts) + 4'(drop_carried) - 4'(drop_admitted);
     end
   end
@@ -480,14 +553,26 @@ module igr_track
     if (rst)
       reset_seen <= 1'b1;
 
+  // the cycle after a hold, in which the held row is taken again
+  logic retry;
+
+  always @(posedge clk)
+    retry <= hold && !rst;
+
   a_work_no_underflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) work >= 4'(done));
   a_admit_has_start: assert property (@(posedge clk) disable iff (rst || !reset_seen) !drop_admitted || drop_starts != '0);
   // no word waits more than two cycles for the realigner
-  a_work_bounded: assert property (@(posedge clk) disable iff (rst || !reset_seen) busy + 4'(handed) <= 4'(WAIT_LIMIT + 2));
+  a_work_bounded: assert property (@(posedge clk) disable iff (rst || !reset_seen) hold || busy + 4'(handed) <= 4'(WAIT_LIMIT + 2));
   // a packet in doubt has its first word last of three waiting, so the mark reaches it in time
   a_doubt_three: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !defer || (work_now == 4'(WAIT_LIMIT + 1) && ahead == 2'd1));
   a_doubt_holds: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    doubt == '0 || work_now == 4'(WAIT_LIMIT + 1));
+    doubt != 2'd2 || work_now == 4'(WAIT_LIMIT + 1) - 4'(retry));
+  a_doubt_backlog: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    doubt != 2'd1 || (work_now + 4'(retry) >= 4'(WAIT_LIMIT) && work_now + 4'(retry) <= 4'(WAIT_LIMIT + 1)));
+  // a held row gains a finished word and is then kept
+  a_held_gains: assert property (@(posedge clk) disable iff (rst || !reset_seen) !retry || done);
+  a_hold_alone: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(hold && defer));
+  a_held_kept: assert property (@(posedge clk) disable iff (rst || !reset_seen) !retry || !(reject || late));
 
 endmodule
