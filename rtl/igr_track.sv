@@ -68,11 +68,14 @@ module igr_track
     last_fault  <= dec_fault;
   end
 
-  assign row_valid  = held ? last_valid : dec_valid;
-  assign row_kind   = held ? last_kind : dec_kind;
-  assign row_nbytes = held ? last_nbytes : dec_nbytes;
-  assign row_data   = held ? last_data : dec_data;
-  assign row_fault  = held ? last_fault : dec_fault;
+  logic again;
+
+  assign again      = PROVISIONAL && held;
+  assign row_valid  = again ? last_valid : dec_valid;
+  assign row_kind   = again ? last_kind : dec_kind;
+  assign row_nbytes = again ? last_nbytes : dec_nbytes;
+  assign row_data   = again ? last_data : dec_data;
+  assign row_fault  = again ? last_fault : dec_fault;
 
   logic arriving;
 
@@ -322,7 +325,7 @@ module igr_track
     handed    = reject ? 2'd1 : late ? 2'd0 : ahead;
     // A row that would drop any other packet after its trial or doubt is held for a cycle instead,
     // but not twice in a run. The realigner finishes a word in that cycle, so the row then fits.
-    hold      = PROVISIONAL && !held && !halt && ((late && !slow_end) || (reject && !slow_trial));
+    hold      = PROVISIONAL && !again && !halt && ((late && !slow_end) || (reject && !slow_trial));
     // a packet dropped in the second cycle of doubt takes back the word it handed in the first
     work_next = hold ? work_now : work_now + 4'(handed) - 4'(late && doubt == 2'd1 && doubt_word);
   end
