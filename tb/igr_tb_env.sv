@@ -713,7 +713,7 @@ module igr_tb_env (
   endtask
 
   // 64-byte packets at line rate in every mode, then short packets of mixed lengths, no drop allowed
-  task automatic run_line_rate_all(bit skewed_spaced = 1'b0);
+  task automatic run_line_rate_all();
     string names [3] = '{"workload_2x400", "small64_4x200", "small64_8x100"};
     string short_names [4] = '{"../depth2/cases/sizes_2x400", "../depth2/cases/sizes_4x200",
                                "../depth2/cases/short_2x400", "../depth2/cases/short_4x200"};
@@ -743,38 +743,80 @@ module igr_tb_env (
 
     // one- to three-word packets at line rate, then the same with runs of 80 bytes, 64 bytes and any
     play_short_cases(short_names);
-    run_line_rate_mixed(skewed_spaced);
+    run_line_rate_mixed();
   endtask
 
-  // Packets of 64 and 80 to 200 bytes with a few long ones and runs of two short ones, at line rate in
-  // 2x400G, then with every gap 9 bytes or more, then the run of nine packets after which a 92-byte
-  // packet was dropped: first with aligned lanes, then with the far end 100 ppm fast and the lanes of
-  // each port up to 30 ns apart. No packet may be missing and DROP stays at zero. spaced_2x400 is played
-  // with skewed lanes only in line_rate_skewed, which is line_rate_all with that play added after the
-  // skewed mixed_2x400.
+  // 2x400G mixes and repeated runs, aligned and then with the far end 100 ppm fast and skewed lanes
   real skewed_30 [8] = '{0.0, 30.0, 11.0, 23.0, 30.0, 0.0, 17.0, 6.0};
 
-  task automatic run_line_rate_mixed(bit skewed_spaced);
-    string aligned_names [3] = '{"../depth2/cases/mixed_2x400", "../depth2/cases/spaced_2x400",
-                                 "../depth2/cases/doubt_2x400"};
-    string skewed_names [2] = '{"../depth2/cases/mixed_2x400", "../depth2/cases/doubt_2x400"};
-    string all_names [3] = '{"../depth2/cases/mixed_2x400", "../depth2/cases/spaced_2x400",
-                             "../depth2/cases/doubt_2x400"};
-    play_short_cases(aligned_names);
-    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD * (1.0 - 100.0e-6);
-    if (skewed_spaced) play_short_cases(all_names, skewed_30);
-    else play_short_cases(skewed_names, skewed_30);
-    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD;
+  // lateness by port and logical lane, put on the physical lanes by marker number because the case's
+  // lane files are shuffled within each port
+  real quartet_late [8] = '{5.9, 13.5, 7.0, 0.0, 5.9, 13.5, 7.0, 0.0};
+
+  task automatic run_line_rate_mixed();
+    string mixed_names [3] = '{"../depth2/cases/mixed_2x400", "../depth2/cases/spaced_2x400",
+                               "../depth2/cases/doubt_2x400"};
+    string quartet_names [1] = '{"../depth2/cases/quartet_2x400"};
+    // keep this order: the one drop of the skewed spaced_2x400 needs the lane phases that the plays
+    // before it leave
+    play_short_cases(mixed_names);
+    far_end_fast(1'b1);
+    play_short_cases(mixed_names, skewed_30);
+    far_end_fast(1'b0);
+
+    play_short_cases(quartet_names);
+    far_end_fast(1'b1);
+    play_short_cases(quartet_names, skewed_30);
+    play_short_cases(quartet_names, quartet_late, 1'b1);
+    far_end_fast(1'b0);
   endtask
 
-  task automatic play_short_cases(string short_names [], real arrive [8] = aligned);
+  // the aligned plays alone, for the latency test
+  task automatic run_line_rate_aligned();
+    string names [4] = '{"../depth2/cases/mixed_2x400", "../depth2/cases/spaced_2x400",
+                         "../depth2/cases/doubt_2x400", "../depth2/cases/quartet_2x400"};
+    watchdog_ns = 200000.0;
+    reset_all();
+    play_short_cases(names);
+  endtask
+
+  task automatic far_end_fast(bit fast);
+    for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD * (fast ? 1.0 - 100.0e-6 : 1.0);
+  endtask
+
+  // arrival of each physical lane, taken from a table by port and logical lane
+  function automatic void logical_arrival(real late [8], output real arrive [8]);
+    int width;
+    width = 8 / ports_of(case_mode);
+    for (int i = 0; i < 8; i++) begin
+      int n;
+      `IGR_TB_LANE_GET(i, n, marker_num[0])
+      if (n >= 0 && n < width) begin
+        arrive[i] = late[i / width * width + n];
+      end else begin
+        fail($sformatf("%s: lane %0d starts with marker number %0d", case_name, i, n));
+        arrive[i] = 0.0;
+      end
+    end
+  endfunction
+
+  task automatic play_short_cases(string short_names [], real arrive [8] = aligned, bit logical = 1'b0);
     logic [31:0] base [8][4];
     int deskew [8];
     no_deskew(deskew);
     foreach (short_names[c]) begin
       lanes_restart();
       read_all_units(base);
-      start_case(short_names[c], identity, arrive);
+      if (logical) begin
+        real placed [8];
+        read_case(short_names[c]);
+        configure(3000.0);
+        load_lanes(identity);
+        logical_arrival(arrive, placed);
+        play(placed);
+      end else begin
+        start_case(short_names[c], identity, arrive);
+      end
       end_case(400.0, 1'b0);
       for (int p = 0; p < ports_of(case_mode); p++)
         if (u_sb.missing[p] != 0) fail($sformatf("%s port %0d: %0d packets missing", case_name, p, u_sb.missing[p]));
@@ -2281,8 +2323,8 @@ module igr_tb_env (
       "mode_change": run_mode_change();
       "odd_sizes":   run_odd_sizes();
       "model_errors": run_model_errors();
-      "line_rate_all": run_line_rate_all();
-      "line_rate_skewed": run_line_rate_all(1'b1);
+      "line_rate_all", "line_rate_skewed": run_line_rate_all();
+      "line_rate_aligned": run_line_rate_aligned();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

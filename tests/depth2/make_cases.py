@@ -124,26 +124,35 @@ def case_mixed_spaced(case):
 # Nine packets with the gaps between them, in bytes, after which the tracking unit once dropped the
 # 92-byte packet in 2x400G: the 132- and 134-byte packets each end two words in a row, with no row gap
 # between them, and the 92-byte packet's first word follows in the next row.
-RUN_LENGTHS = [154, 88, 105, 149, 126, 132, 134, 92, 124]
-RUN_GAPS = [14, 16, 15, 11, 10, 12, 10, 12]
+DOUBT_LENGTHS = [154, 88, 105, 149, 126, 132, 134, 92, 124]
+DOUBT_GAPS = [14, 16, 15, 11, 10, 12, 10, 12]
+
+# Four packets with the gaps between them, in bytes, that make five rows in a run finish eight words in
+# 2x400G: after a row gap the 134-byte packet and both 133-byte packets each end two words in a row, and
+# the tracking unit dropped the second 133-byte packet at the end of the run.
+QUARTET_LENGTHS = [110, 134, 133, 133]
+QUARTET_GAPS = [18, 10, 11]
 
 
-def case_doubt(case):
-    # the run again and again, each starting up to seven blocks later than the last ended, so that it
-    # meets every place in a row and every phase of the row gaps
-    g = case.lanes
-    end = g.row_start[case.traffic_end_row()]
-    for p in range(g.ports):
-        stream = g.streams[p]
-        stream.idle_to(g.row_start[model.LEAD_ROWS])
-        while stream.pos + 200 < end:
-            stream.idle_to(stream.pos + 2 + case.rng.randrange(8))
-            for i, n in enumerate(RUN_LENGTHS):
-                packet = stream.send(model.payload(case.rng, n), at=stream.pos)
-                if i < len(RUN_GAPS):
-                    start = packet.term * 8 + n % 8 + RUN_GAPS[i]
-                    assert start % 8 == 0, (n, RUN_GAPS[i])
-                    stream.idle_to(max(stream.pos, start // 8))
+def repeated_run(lengths, gaps):
+    # the run again and again, each starting 2 to 9 blocks after the last ended, so that it meets
+    # every place in a row and every phase of the row gaps
+    def build(case):
+        g = case.lanes
+        end = g.row_start[case.traffic_end_row()]
+        for p in range(g.ports):
+            stream = g.streams[p]
+            stream.idle_to(g.row_start[model.LEAD_ROWS])
+            while stream.pos + 200 < end:
+                stream.idle_to(stream.pos + 2 + case.rng.randrange(8))
+                for i, n in enumerate(lengths):
+                    packet = stream.send(model.payload(case.rng, n), at=stream.pos)
+                    if i < len(gaps):
+                        start = packet.term * 8 + n % 8 + gaps[i]
+                        assert start % 8 == 0, (n, gaps[i])
+                        stream.idle_to(max(stream.pos, start // 8))
+
+    return build
 
 
 CASES = [
@@ -154,7 +163,10 @@ CASES = [
     ("burst_2x400", 0, case_burst, "runs of 100, 128, 80 and 64 bytes with one idle block inside", {"rows": 1500}),
     ("mixed_2x400", 0, case_mixed, "64 and 80 to 200 bytes, a few up to 1,518, runs of two 80 to 128", {"rows": 6000}),
     ("spaced_2x400", 0, case_mixed_spaced, "as mixed_2x400, every gap 9 bytes or more", {"rows": 6000}),
-    ("doubt_2x400", 0, case_doubt, "nine packets after which a 92-byte packet was dropped, repeated", {"rows": 3000}),
+    ("doubt_2x400", 0, repeated_run(DOUBT_LENGTHS, DOUBT_GAPS),
+     "nine packets after which a 92-byte packet was dropped, repeated", {"rows": 3000}),
+    ("quartet_2x400", 0, repeated_run(QUARTET_LENGTHS, QUARTET_GAPS),
+     "110, 134, 133 and 133 bytes with gaps of 18, 10 and 11, repeated", {"rows": 3000}),
 ]
 
 

@@ -1,6 +1,7 @@
 #!/bin/sh
 # 64-byte packets at line rate in every mode, then mixes of one- to three-word packets in 2x400G and
-# 4x200G, then mixes of 64 and 80 to 200 bytes in 2x400G, at DESC_DEPTH = 2, 8 and the default depth.
+# 4x200G, then mixes of 64 and 80 to 200 bytes and repeated runs in 2x400G, aligned and skewed, at
+# DESC_DEPTH = 2, 8 and the default depth.
 # Run from anywhere; the simulator builds go under $BUILD (default build/tests/depth2).
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)

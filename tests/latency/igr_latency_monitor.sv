@@ -1,5 +1,6 @@
 module igr_latency_monitor #(
-  parameter int LIMIT = 11
+  parameter int LIMIT = 11,
+  parameter int LANE_LIMIT = 13
 ) (
   input  logic              clk,
   input  logic [1:0]        mode,
@@ -269,9 +270,10 @@ module igr_latency_monitor #(
             if (latency_row > worst_row) worst_row = latency_row;
             // Lanes on their own clocks deliver the words of one row up to three cycles apart
             // through their elastic buffers, and the deskew reads a row once all of it is
-            // there. The bound counts from the row's last word, which is the word's last
-            // block when the lanes are aligned; the count from the block's own lane is shown.
+            // there. LIMIT counts from the row's last word, which is the word's last block
+            // when the lanes are aligned, and LANE_LIMIT from the block's own lane.
             if (latency_row > LIMIT) fail($sformatf("bank %0d: word captured %0d cycles after the row of its last block left lane_word", g, latency_row));
+            if (latency > LANE_LIMIT) fail($sformatf("bank %0d: word captured %0d cycles after its last block left lane_word on its own lane", g, latency));
           end
         if (!found) fail($sformatf("bank %0d: written word matches no word of port %0d", g, p));
       end

@@ -16,7 +16,7 @@ verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split 2
   $root/tests/latency/igr_latency_tb.sv > "$build/build.log" 2>&1
 
 status=0
-for test in workload odd_sizes; do
+for test in workload odd_sizes line_rate_aligned; do
   (cd "$root" && "$build/sim/sim" +test=$test +period_ns=1.0) > "$build/$test.log" 2>&1 || true
   # the bench's own verdict is shown but not judged here: the sign-off bench judges it
   grep -E '^latency:|LATENCY ERROR|^BENCH' "$build/$test.log" | sed "s/^/$test: /"
