@@ -485,7 +485,7 @@ The fields are given below. Bits not listed read 0. The reset value is the value
 
 In the reset column, "core" means the field follows the core datapath and reads 0 after ``core_rst_n``, and "lane" means it follows lane ``i`` and reads 0 after ``lane<i>_rst_n``. None of these fields is changed by ``hresetn``. Every counter wraps at 2^32.
 
-The unit index is ``g = 4h + u`` for unit ``u`` of half ``h``, which is also the port's first lane. The active units are 0 in 2x400G, 0 and 2 in 4x200G and 0 to 3 in 8x100G, in each half. The counters of inactive units do not count. ``DROP`` counts a packet shorter than 64 bytes, a packet refused by the block FIFO or its wait limit, at its start or, on trial, at its first word or in the two cycles after it, and a packet whose first word finds no free bank word or descriptor. ``CUT`` counts a packet that ran out of bank space part way and a packet closed with error by a bad block inside it, a deskew fault or a datapath close. ``DESKEW_ERR`` counts the faults that restart an aligned port and, during the search, skew beyond the buffer or a set of marker numbers that does not form the port.
+The unit index is ``g = 4h + u`` for unit ``u`` of half ``h``, which is also the port's first lane. The active units are 0 in 2x400G, 0 and 2 in 4x200G and 0 to 3 in 8x100G, in each half. The counters of inactive units do not count. ``DROP`` counts a packet shorter than 64 bytes, a packet refused by the block FIFO's wait limit at its start, a packet that the limit refuses on trial or in the two cycles after its first word, when it is 65 to 79 or 129 bytes long or its row follows a held row with no row gap between, and a packet whose first word finds no free bank word or descriptor. ``CUT`` counts a packet that ran out of bank space part way and a packet closed with error by a bad block inside it, a deskew fault or a datapath close. ``DESKEW_ERR`` counts the faults that restart an aligned port and, during the search, skew beyond the buffer or a set of marker numbers that does not form the port.
 
 Configuration updates
 ---------------------

@@ -332,9 +332,9 @@ Each stage below is one core_clk cycle. From the edge at which a word's last blo
    * - 9
      - bank write
 
-The latency is at most 11 cycles. The two cycles beyond the nine are the most that the block completing a word may wait in the block FIFO, and the tracking stage drops a packet whose words the backlog would make wait longer.
+The latency is at most 11 cycles. The two cycles beyond the nine are the most that the block completing a word may wait in the block FIFO. Where keeping a packet would make a word wait longer, the tracking stage drops the packet if it is 65 to 79 or 129 bytes long, and otherwise holds its row for a cycle, so that the words of that row take up to 12 cycles (see Tracking and the block FIFO). A held row needs a run of rows that finishes more words than the realigner can take within the bound, which aligned lanes can give as well as skewed ones, so the bound is missed there by a cycle rather than lose a packet of a size carried at line rate.
 
-Lanes that arrive aligned at the block's pins still leave their partitions up to three core cycles apart, because each crosses through its own elastic buffer from its own clock, and the deskew reads a row only once every word of it is there. The bound is therefore counted from the edge at which the last word of the row that holds the word's last block leaves its partition, which is the edge of the word's last block itself when the rows leave together. Counted from the word's last block on its own lane, the odd-size case (odd_sizes run of the latency test on commit 9a70876) has 118 of 6,319 words at 12 and 13 cycles, all behind a lane that led its row by two or three cycles.
+Lanes that arrive aligned at the block's pins still leave their partitions up to three core cycles apart, because each crosses through its own elastic buffer from its own clock, and the deskew reads a row only once every word of it is there. The bound is therefore counted from the edge at which the last word of the row that holds the word's last block leaves its partition, which is the edge of the word's last block itself when the rows leave together. Counted from the word's last block on its own lane, a word behind a lane that led its row takes up to 13 cycles.
 
 Deskew
 ~~~~~~
@@ -411,15 +411,15 @@ An end without data, that is a terminate block without data bytes or a close, ta
 
 The realigner finishes one word a cycle, and the tracking unit counts the words waiting for it. A word counts as waiting once its eighth block, or its packet's end, is in the FIFO. An end that arrives in a later row than the packet's last full word counts as a waiting word of its own, because the realigner spends a cycle on it. A row's words wait at most two cycles when the backlog, taken as at least one, plus the words that the row finishes is at most four. Every row of a packet finishes at most one word, except the row of its end, which can finish two.
 
-A packet is admitted at its start block when the backlog plus the words finished earlier in the same row is at most three, which leaves room for the two words of its end in any later row. When that sum is four, the packet is taken on trial, because its first word is finished only in a later row, and a row gap before then lowers the backlog. In the first row that finishes a word of the packet, or ends it, the packet is kept if the backlog plus its words in that row is at most three, or at most four when it ends there with a single word. If it ends there with two words, it is dropped whole and counted: its blocks up to the end of its first word are written with the drop flag on the last of them, as for a short packet, so that the realigner discards the word, and the rest of the packet is ignored.
+A packet is admitted at its start block when the backlog plus the words finished earlier in the same row is at most three, which leaves room for the two words of its end in any later row. When that sum is four, the packet is taken on trial, because its first word is finished only in a later row, and a row gap before then lowers the backlog. In the first row that finishes a word of the packet, or ends it, the packet is kept if the backlog plus its words in that row is at most three, or at most four when it ends there with a single word. If it ends there with two words, the row is held (below), unless the packet is 65 to 79 bytes long. Such a packet is dropped whole and counted: its blocks up to the end of its first word are written with the drop flag on the last of them, as for a short packet, so that the realigner discards the word, and the rest of the packet is ignored.
 
-Otherwise the sum is four with the packet's first word the last of three waiting words, so that word leaves the FIFO three cycles after its row, and the decision waits for the next two cycles (doubt). The packet is kept in the first of them that brings no word of it, a row gap or a row without its word, or that ends it with a single word, since the backlog is then at most two before its end or the end leaves at most three waiting. It is dropped if it ends with two words in either cycle, or if the second cycle brings another word of it. The drop marks the first word's last entry in the FIFO as a packet end with the drop flag, before the realigner reaches it, takes the write position back to the entry after it and writes the row's new entries from there, and ignores the rest of the packet. The words of the packet that were counted after its first word are taken off the backlog, and a packet that starts in the row of the drop is admitted, since the backlog is then at most two. A packet's first blocks can wait three cycles in the FIFO, while the block that completes any word waits at most two.
+Otherwise the sum is four with the packet's first word the last of three waiting words, so that word leaves the FIFO three cycles after its row, and the decision waits for the next two cycles (doubt). The packet is kept in the first of them that ends it with a single word, and in the second if that brings no word of it or a single word, since the backlog is then at most two before its end or the end leaves at most three waiting. A first cycle that brings no word of it, a row gap or a row without its word, lowers the backlog and passes the decision to the second, where an end shows the packet's size. A packet of 65 to 79 or of 129 bytes that ends in doubt is dropped. A packet of another size that ends with two words in either cycle, or whose second cycle brings another word with three words waiting, holds its row. The drop marks the first word's last entry in the FIFO as a packet end with the drop flag, before the realigner reaches it, takes the write position back to the entry after it and writes the row's new entries from there, and ignores the rest of the packet. The words of the packet that were counted after its first word are taken off the backlog, and a packet that starts in the row of the drop is admitted, since the backlog is then at most two. A packet's first blocks can wait three cycles in the FIFO, while the block that completes any word waits at most two.
 
-A packet is thus dropped only when keeping it would make a word wait three cycles within the two cycles after its first word, or, unseen in the cases of allowed sizes at line rate, when it ends with two words in the row of its first word with three words waiting. In 2x400G the rows come one a cycle in runs of up to five between row gaps, and after an idle cycle of the realigner five rows in a run can finish eight words, of which the realigner takes four in those cycles, one more than the three that may wait; a packet in such a run is then dropped, which no admission that keeps every word within its two cycles can avoid.
+A row that would drop a packet of another size on trial or in doubt is held for a cycle instead. The unit keeps a copy of every row that it takes, selects the copy in the next cycle and takes the row again. The realigner finishes a word in the held cycle, so the backlog is one lower and the packet is kept. The rows behind it pass through the copy, a cycle late, until the next row gap, and no second row is held in that run, so a packet there is dropped as before. In 2x400G the rows come one a cycle in runs of up to five between row gaps, and after an idle cycle of the realigner five rows in a run can finish eight words, of which the realigner takes four in those cycles, one more than the three that may wait. A packet in such a run can be kept only by a word that waits three cycles, which the hold gives. A packet that starts when the backlog allows not even a trial is dropped at its start.
 
 The four units of a half share one FIFO store of four rows of eight blocks, which the mode deals out: all four rows to unit 0 in 2x400G, two rows each to units 0 and 2 in 4x200G and one row to each unit in 8x100G. An admitted packet always finds room, because no block waits more than three cycles, so the blocks still waiting and the next row together take at most the unit's 32, 16 and 8 blocks in those modes. A word keeps the rotation of its packet's first block through the FIFO and the banks, and the stream turns it back as it leaves. The check that a descriptor is free is made only at the writer.
 
-The packets dropped in a row are counted together. They are the packet open from an earlier row if it ends short or fails its trial, and every packet that starts in the row except an admitted one, so a row drops at most one more packet than the unit takes blocks in a row. The count reaches the writer two cycles after the row. The writer adds its own drop and passes one drop a cycle to the ``DROP`` counter, which crosses to hclk in Gray code and steps by at most one a cycle. Up to 15 drops wait for the counter, and any beyond these are lost.
+The packets dropped in a row are counted together. They are the packet open from an earlier row if it ends short or fails its trial or doubt, and every packet that starts in the row except an admitted one, so a row drops at most one more packet than the unit takes blocks in a row. The count reaches the writer two cycles after the row. The writer adds its own drop and passes one drop a cycle to the ``DROP`` counter, which crosses to hclk in Gray code and steps by at most one a cycle. Up to 15 drops wait for the counter, and any beyond these are lost.
 
 Realign
 ~~~~~~~
@@ -481,7 +481,7 @@ Each model was seen to fail on a weakened design: without the quiet time, with a
 Throughput
 ----------
 
-The lanes of a port carry words at the far end's rate, 103.125 Gb/s a lane (one word per 1.28 ns) +/-100 ppm, which these figures assume. A 400G port lands one word per cycle. Packets of 64 bytes at 400G arrive once per 1.68 cycles and are carried at full rate in every mode with ready high, at ``DESC_DEPTH`` = 2 and at its set value. Packets of 65 to 79 bytes need up to 1.18 words per cycle and 129-byte packets 1.007, so these may run below line rate, with whole packets dropped and counted. Other sizes are carried at line rate with ready high, within the latency bound. The tracking unit can still drop one of them where a run of rows finishes more words than the realigner takes within the bound (see Tracking and the block FIFO): the depth-2 test's mixes of 64 and 80 to 200 bytes at line rate drop no packet with aligned lanes at depths 2, 4 and 8 (project checks of sign-off run 17's build, commit 8241d5f), while ``+test=line_rate_skewed``, which also plays ``spaced_2x400`` with the far end 100 ppm fast and lanes up to 30 ns apart, drops one packet of 4,340 there (testbench of f4d3e80 on the same RTL), in five rows in a run that finish eight words after an idle cycle of the realigner.
+The lanes of a port carry words at the far end's rate, 103.125 Gb/s a lane (one word per 1.28 ns) +/-100 ppm, which these figures assume. A 400G port lands one word per cycle. Packets of 64 bytes at 400G arrive once per 1.68 cycles and are carried at full rate in every mode with ready high, at ``DESC_DEPTH`` = 2 and at its set value. Packets of 65 to 79 bytes need up to 1.18 words per cycle and 129-byte packets 1.007, so these may run below line rate, with whole packets dropped and counted. Other sizes are carried at line rate with ready high. Where a run of rows finishes more words than the realigner takes within the latency bound, the tracking unit holds a row for a cycle rather than drop one of them (see Tracking and the block FIFO).
 
 Sizes
 -----
