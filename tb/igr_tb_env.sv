@@ -780,6 +780,18 @@ module igr_tb_env (
     play_short_cases(names);
   endtask
 
+  // runs of rows that finish more words than may wait, where the tracking unit holds a row, aligned
+  // and skewed; played after skew_2x400, whose lane clocks it sets back
+  task automatic run_quartet();
+    string names [1] = '{"../depth2/cases/quartet_2x400"};
+    watchdog_ns += 20000.0;
+    far_end_fast(1'b0);
+    play_short_cases(names);
+    far_end_fast(1'b1);
+    play_short_cases(names, quartet_late, 1'b1);
+    far_end_fast(1'b0);
+  endtask
+
   task automatic far_end_fast(bit fast);
     for (int i = 0; i < 8; i++) lane_period[i] = LANE_PERIOD * (fast ? 1.0 - 100.0e-6 : 1.0);
   endtask
@@ -2312,7 +2324,7 @@ module igr_tb_env (
     note($sformatf("run %s, core clock %.4f ns", test, core_period));
     case (test)
       "workload":    run_workload();
-      "skew_2x400":  run_skew("mix_2x400", swap_2x400, skew_2x400, ppm_skew);
+      "skew_2x400":  begin run_skew("mix_2x400", swap_2x400, skew_2x400, ppm_skew); run_quartet(); end
       "skew_4x200":  run_skew("mix_4x200", swap_4x200, skew_4x200, ppm_skew);
       "skew_8x100":  run_skew("mix_8x100", identity, skew_8x100, ppm_skew);
       "reset_lane":  run_reset_lane();
