@@ -68,13 +68,16 @@ module igr_track
     last_fault  <= dec_fault;
   end
 
+  // The data has a select of its own, so that the select of the block kinds, which starts the
+  // admission, does not drive the 64 data bits of every block as well.
   logic again;
+  logic held_data;
 
   assign again      = PROVISIONAL && held;
   assign row_valid  = again ? last_valid : dec_valid;
   assign row_kind   = again ? last_kind : dec_kind;
   assign row_nbytes = again ? last_nbytes : dec_nbytes;
-  assign row_data   = again ? last_data : dec_data;
+  assign row_data   = (PROVISIONAL && held_data) ? last_data : dec_data;
   assign row_fault  = again ? last_fault : dec_fault;
 
   logic arriving;
@@ -472,11 +475,14 @@ module igr_track
       trial   <= 1'b0;
       doubt   <= '0;
       held    <= 1'b0;
+      held_data <= 1'b0;
     end else if (hold) begin
-      held <= 1'b1;
-      work <= work_next;
+      held      <= 1'b1;
+      held_data <= 1'b1;
+      work      <= work_next;
     end else begin
-      held <= held && arriving;
+      held      <= held && arriving;
+      held_data <= held && arriving;
       if (late)
         fifo_wr <= admit ? wr_back : back_wr;
       else if (reject)
@@ -522,7 +528,7 @@ module igr_track
 
   // the FIFO place of the first word's last entry, marked at the edge that ends the drop's cycle,
   // so that the realigner sees the mark when it reaches the entry a cycle later at the earliest
-  assign veto      = late && !hold;
+  assign veto      = late && (again || halt || slow_end);
   assign veto_row  = RW'(veto_at[PW-2:0] >> 3);
   assign veto_bank = veto_at[2:0];
   assign back_at   = back_wr;
@@ -575,6 +581,9 @@ module igr_track
     doubt != 2'd1 || (work_now + 4'(retry) >= 4'(WAIT_LIMIT) && work_now + 4'(retry) <= 4'(WAIT_LIMIT + 1)));
   // a held row gains a finished word and is then kept
   a_held_gains: assert property (@(posedge clk) disable iff (rst || !reset_seen) !retry || done);
+  a_held_copies: assert property (@(posedge clk) disable iff (rst || !reset_seen) held_data == held);
+  // the mark, formed without the hold for timing, is a drop after doubt that is not held
+  a_veto_not_held: assert property (@(posedge clk) disable iff (rst || !reset_seen) veto == (late && !hold));
   a_hold_alone: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(hold && defer));
   a_held_kept: assert property (@(posedge clk) disable iff (rst || !reset_seen) !retry || !(reject || late));
 
