@@ -423,4 +423,4 @@ Open items
 ----------
 
 * The outline is 690 x 232.47 um (2.97, 160,404 um2) against the goals of 3.7 to 4.3 and 140,000 um2. No outline of about 4:1 tried routed (runs impost_igr_outline_1 to 6).
-* The band's worst cut is 75.5% of its tracks at placement (routing run 14, x = 535.85 um) against the specification's 70%, and 75.8% in routing run 13 (x = 144.85 um). It was 74.0% in sign-off run 14's build and 70.4% in routing run 10, before the mends of the function.
+* The band's worst cut is 75.2% of its tracks at placement (routing run 16, x = 188.35 um) against the specification's 70%, 78.8% in routing run 15 (the same x), 75.5% in routing run 14 (x = 535.85 um) and 75.8% in routing run 13 (x = 144.85 um). It was 74.0% in sign-off run 14's build and 70.4% in routing run 10, before the mends of the function.

@@ -330,12 +330,12 @@ The AHB-Lite bus must drive ``hready`` high at least once while ``hresetn`` is l
 Known limitations
 -----------------
 
-* The top is not signed off. Sign-off run impost_igr_signoff_16 reads SIGNOFF OPEN: 26 checks passed, and the outline goals (area and aspect) and the mutant check, which caught 24 of 30 against 26 with every survivor equivalent, are pending rows.
+* The top is not signed off. The last whole sign-off run, impost_igr_signoff_17 on routing run 14, reads SIGNOFF OPEN: 26 checks passed, and the outline goals (area and aspect) and the mutant check, which caught 24 of 30 against 26 with every survivor equivalent, are pending rows. The run on the current build, impost_igr_signoff_18 on routing run 16, was killed by the machine's memory limit before eight of its checks reported.
 * The outline of 690 x 232.47 um (160,404 um2, aspect 2.97) misses the specification's goals of at most 140,000 um2 and an aspect of 3.7 to 4.3. Outlines of about 4:1 were placed and taken into routing, and none of them routed (runs impost_igr_outline_1 to 6).
-* The static drop at the top is 1.83% on the worse rail against 2% (impost_igr_signoff_16), so the top leaves 0.17% of its share.
-* The top's hold margin at the fast corner is small. The ECO step repairs hold to 10 ps on OpenROAD's extraction of the routed block, and both the project's flat timing and sign-off read +9.3 ps (impost_igr_signoff_17 on routing run 14). The hold buffers number 9,334 (2,267 at the tree step, 6,607 at global route and 460 in the ECO step).
-* The latency bound of 11 cycles is met from the last word of a row to leave its partition. Counted from a word's last block on its own lane, 331 of 9,599 words of the odd-size run take 12 to 14 cycles (latency test of sign-off run 17's build).
-* The datapath band's worst cut is 75.5% of its tracks at placement against the specification's 70% (routing run 14). The router finished with no violation.
-* The top's timing view, derated by 5% as the chip will derate it, lies within 5 ps of flat timing of the routed block on all 86 port groups (hand-off run 8, routing run 13; the views were not made again on routing run 14). ``scan_out`` setup at the fast corner reads up to 1.9 ps looser than flat timing, which is the unsafe side, from the partitions' boundary. The arcs of ``scan_clk`` come from a session with the test pins free and were not compared. The view also times the scan ports against the functional clocks, because it leaves out exceptions given with ``-through`` or ``-to``.
+* The static drop at the top is 1.83% on the worse rail against 2% (impost_igr_signoff_17), so the top leaves 0.17% of its share; impost_igr_signoff_18's drop check passed on routing run 16 without printing its figure.
+* The top's hold margin at the fast corner is small. The ECO step repairs hold to 10 ps on OpenROAD's extraction of the routed block, and the project's flat timing reads +9.6 ps on routing run 16. The hold buffers number 6,766 (3,973 at the tree step, 2,703 at global route and 90 in the ECO step).
+* The latency bound of 11 cycles is met from the last word of a row to leave its partition, except in a row that the tracking unit holds for a cycle to keep a packet, whose words can take 12 cycles with aligned lanes too (see the specification, Top datapath). Counted from a word's last block on its own lane, a word takes up to 13 cycles.
+* The datapath band's worst cut is 75.2% of its tracks at placement against the specification's 70% (routing run 16). The router finished with no violation.
+* The top's timing view, derated by 5% as the chip will derate it, lies within 5 ps of flat timing of the routed block on all 86 port groups (hand-off run 8, routing run 13; the views were not made again on routing runs 14 to 16). ``scan_out`` setup at the fast corner reads up to 1.9 ps looser than flat timing, which is the unsafe side, from the partitions' boundary. The arcs of ``scan_clk`` come from a session with the test pins free and were not compared. The view also times the scan ports against the functional clocks, because it leaves out exceptions given with ``-through`` or ``-to``.
 * The slow and fast SPEF files hold the same extraction, since the kit's extraction rules have one process model.
 * The memories have a typical view alone, derated by 10% at every corner.

@@ -86,3 +86,6 @@ impost_igr_handoff_8,impost_igr,handoff,not_read,not_read,not_read,not_read,not_
 impost_igr_signoff_16,impost_igr,signoff,0.0282,0.0,0.0096,0,0,22012.6,136397,signoff run -j 10 --record in the clean clone at ee51e3b on routing run 13; SIGNOFF OPEN (mutants 24 of 30 and goals pending)
 impost_igr_route_14,impost_igr,6_final,0.0224,0.0,0.0102,0,0,22848.6,149168,netlist of 8241d5f with the flow of 4e8991d in the clean clone of sign-off run 16; met setup after routing (+22.1 ps) with no enable copied; 9334 hold buffers
 impost_igr_signoff_17,impost_igr,signoff,0.0225,0.0,0.0093,0,0,22848.6,149168,signoff run -j 10 --record in the clean clone at 8241d5f on routing run 14; SIGNOFF OPEN (mutants 24 of 30 and goals pending)
+impost_igr_route_15,impost_igr,6_final,-0.0771,-1.1744,0.0101,0,0,not_read,not_read,netlist of da9ada3 with the flow of 4e8991d in a clean clone on a new machine; setup -12.8 ps after routing and -77.1 ps after the ECO step's enable copies; not taken further
+impost_igr_route_16,impost_igr,6_final,0.0122,0.0,0.0101,0,0,not_read,not_read,netlist of 80437be with the flow of 4e8991d in the same clone; -17.7 ps after routing on one endpoint (out0_ready) closed by the ECO step; 6766 hold buffers
+impost_igr_signoff_18,impost_igr,signoff,not_written,not_written,not_written,0,0,not_written,not_written,signoff run -j 10 --record in the clean clone at 80437be on routing run 16; killed by the memory limit after 19 checks passed and mutants (24 of 30) reported open; no verdict
