@@ -112,6 +112,15 @@ same three survivors at their new lines. ``formal/unit_depth/run.sh``, which pro
 without the limit, the bound was proved in 3,644 s and the bound of zero failed in 2 s, and the limit is
 now 5,400 s.
 
+Afterwards, with the machine to itself, ``signoff run signoff/impost_igr.toml --only
+routing,lvs,clocks,levels,goals -j 8`` ran on the same build in a folder of its own from 02:47::
+
+    PASS  lvs          7 of 7 items passed, 2296 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+``routing``, ``clocks``, ``levels`` and ``goals`` had not reported by 03:50, while the timing audits ran
+again; they were left running at the session's end and have no result here.
+
 Project checks
 --------------
 

@@ -4,7 +4,7 @@ IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes 
 
 ![The top after routing (routing run 16, commit 80437be with the ECO step of 4e8991d)](doc/impost_igr_routed.png)
 
-**Status: not signed off.** Ten faults of the function have been mended in the RTL since sign-off run 13 (see RTL freeze below), the last one after sign-off run 17: the tracking unit holds a row for a cycle rather than drop a packet of a line-rate size (1fe9096, da9ada3, 80437be). The top was placed and routed from synthesis of da9ada3 (routing run 15), which missed setup by 77.1 ps after the ECO step, and again from synthesis of 80437be with the flow of 4e8991d (routing run 16), which met it: +12.2 ps setup and +10.1 ps hold, no router violation. The sign-off command was started on routing run 16 at 80437be (impost_igr_signoff_18) and was killed by the machine's memory limit about 80 minutes in, with CI's simulator builds beside it, so it gave no verdict and no record. Before that, 19 of its checks passed (design, size, structure, placement, crossings, equiv, rtl, coverage, bench, grid, electrical, parasitics, slack, corners, gatesim, power, macros, ir, drc) and `mutants` was open on its pending row (24 of 30, the same count as sign-off run 17). `routing`, `lvs`, `clocks`, `sdc`, `constrained`, `exceptions`, `levels` and `goals` did not report on this build, and no whole run was made again before the session's end. The last whole top run is sign-off run 17 (SIGNOFF OPEN on the pending mutants and outline rows) on routing run 14, whose RTL (8241d5f) drops packets that this build keeps. The partition's inputs have not changed since 0bddb75; make built it again on a new machine, and its sign-off (SIGNOFF PASS, igr_lane_signoff_21) stands. The project's checks on routing run 16 passed except the floorplan check, on the outline and the datapath band's cut (75.2%), which are pending rows, and the latency test's run of the aligned mixes, a listed miss (see Open items). CI passed on db37c7d. The hand-off views were not made again after routing run 13. Release 1.1 (tag `v1.1`, routing run 11) stays the release. Figures below are from routing run 16 and its checks where a row says so, and from sign-off run 17 on routing run 14 where the check did not report in run 18.
+**Status: not signed off.** Ten faults of the function have been mended in the RTL since sign-off run 13 (see RTL freeze below), the last one after sign-off run 17: the tracking unit holds a row for a cycle rather than drop a packet of a line-rate size (1fe9096, da9ada3, 80437be). The top was placed and routed from synthesis of da9ada3 (routing run 15), which missed setup by 77.1 ps after the ECO step, and again from synthesis of 80437be with the flow of 4e8991d (routing run 16), which met it: +12.2 ps setup and +10.1 ps hold, no router violation. The sign-off command was started on routing run 16 at 80437be (impost_igr_signoff_18) and was killed by the machine's memory limit about 80 minutes in, with CI's simulator builds beside it, so it gave no verdict and no record. Before that, 19 of its checks passed (design, size, structure, placement, crossings, equiv, rtl, coverage, bench, grid, electrical, parasitics, slack, corners, gatesim, power, macros, ir, drc) and `mutants` was open on its pending row (24 of 30, the same count as sign-off run 17). `routing`, `lvs`, `clocks`, `sdc`, `constrained`, `exceptions`, `levels` and `goals` did not report in it. A run of `routing`, `lvs`, `clocks`, `levels` and `goals` alone (`--only`, its own folder) was started afterwards: `lvs` passed, and the others had not reported when the session ended. No whole run was made again. The last whole top run is sign-off run 17 (SIGNOFF OPEN on the pending mutants and outline rows) on routing run 14, whose RTL (8241d5f) drops packets that this build keeps. The partition's inputs have not changed since 0bddb75; make built it again on a new machine, and its sign-off (SIGNOFF PASS, igr_lane_signoff_21) stands. The project's checks on routing run 16 passed except the floorplan check, on the outline and the datapath band's cut (75.2%), which are pending rows, and the latency test's run of the aligned mixes, a listed miss (see Open items). CI passed on db37c7d. The hand-off views were not made again after routing run 13. Release 1.1 (tag `v1.1`, routing run 11) stays the release. Figures below are from routing run 16 and its checks where a row says so, and from sign-off run 17 on routing run 14 where the check did not report in run 18.
 
 **RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test, and each is shown equal to the frozen function unless it mends a fault of the function. The tracking unit's admission and write position were restructured at commit c914878 for placed timing (`tests/track_equiv/run.sh`). The bank select of each stream was split along the SRAM row and the counter read chained along the partition row at commits 529b303 and 3f8dd7e, for the datapath band's cut (`tests/rtl_equiv/run.sh`). Six faults seen at the ports were mended after sign-off run 13, each with a test that fails on 0e922d5 and passes after the mend: the partition's configuration sender sends its word again after a core reset that cut a transfer (625ff4f, `reset_core` and partition run `cut`); each side of the elastic buffer leaves reset only once the other side's pointer has crossed as zero, and a lane whose clock stops for 64 core cycles is flushed and relocks, so no word from before a reset or an outage is delivered (9e2d853, `reset_core`, `errors` and partition run `outage`); the deskew follows every lane's last marker at all times, so a search that starts between the marker words of one row finds no false skew, and lanes too far apart count one fault a marker period (df85aaf, `skew_4x200`); the stream frees a descriptor once its packet is complete and the one before it read (e406888, depth-2 test); and `DROP` counts every dropped packet of a row (b0cd209, `odd_sizes`). Two more were mended after that, each with a test that fails on 647a022 and passes after the mend: after a skew fault, a lane without a marker drops its next one only if its last marker is at least S/4 + 28 words old, so a lane that pauses and catches up no longer locks its port out (5273f32, `skew_2x400` and `skew_4x200`); and the tracking unit takes a packet that would leave one word too many waiting on trial and keeps it if the backlog has fallen by its first word, so a 64-byte packet behind an 80-byte packet in a burst of rows is no longer dropped (2c303f8, depth-2 test with `short_2x400`, and `odd_sizes` with case `burst_2x400`). One more was mended after sign-off run 16, with a test that fails on d0b1f6d and passes after the mend: a packet on trial whose first word leaves three words waiting is decided over the next two cycles instead of being dropped at once, and a drop then marks its first word in the block FIFO and takes the write position back, so packets of 80 to 200 bytes at line rate in 2x400G are no longer dropped in bursts of rows (8241d5f, depth-2 test with `mixed_2x400`, `spaced_2x400` and `doubt_2x400`, now also at `DESC_DEPTH` = 8). One more was mended after sign-off run 17, with tests that fail on f1b8858 and pass after the mend: a row that would drop a packet on trial or in doubt is held for a cycle and taken again, unless the packet is 65 to 79 or 129 bytes long, and such a packet that ends in doubt is now dropped rather than kept, so packets of line-rate sizes in runs of rows that finish more words than may wait are no longer dropped, aligned or skewed, and no word takes over 13 cycles from its own lane (1fe9096, da9ada3 and 80437be, depth-2 test with `quartet_2x400` and the skewed `spaced_2x400`, latency test with its own-lane limit of 13). `tests/track_equiv/run.sh` proves the tracking unit with the trial switched off, which keeps a packet out of doubt and every row from being held, equal to the frozen copy.
 
@@ -31,7 +31,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 | top setup (slow) / hold (fast), both modes, sign-off extraction | 0 ps | met in every mode at every corner (sign-off run 18's `slack` check passed; its figures were not written before the run was killed); the project's flat timing reads +12.4 / +9.6 ps. Sign-off run 17 on routing run 14: functional +22.5 / +9.3 ps, shift +305.2 / +9.3 ps | impost_igr_signoff_18 (slack), impost_igr_signoff_17 |
 | top static IR drop | 2% (1% in a partition on top) | within the limit (sign-off run 18's `ir` check passed); 1.83% on the worse rail in sign-off run 17 | impost_igr_signoff_18 (ir), impost_igr_signoff_17 |
 | top DRC deck, rules beyond a stock block's | none | none (279,950 markers in rules that stock blocks break too) | impost_igr_signoff_18 (drc) |
-| top LVS trace | pass | not run on routing run 16; pass in sign-off run 17 (metal and vias traced to the cells' pins; the kit has no LVS deck) | impost_igr_signoff_17 |
+| top LVS trace | pass | pass, 7 of 7 items (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff run --only routing,lvs,clocks,levels,goals` on routing run 16 |
 | top power by the workload | reported | reported by sign-off run 18's `power` check, not written out before the run was killed; 431.9 mW (macros 361.9 mW) in sign-off run 17 | impost_igr_signoff_17 |
 | top placed WNS, core_clk (slow, before the tree) | about -5% of the period | -122.5 ps (3,247 endpoints; the stream's fetch, and the tracking unit's hold register into its write position at -121.9 ps): **missed**; -150.4 ps in routing run 15, -107.4 ps in routing run 14, -93.1 ps in routing run 13, +3.0 ps in routing runs 10 to 12; global route's repair reached +13.1 ps, the routed block missed by 17.7 ps on one endpoint (`out0_ready` into the stream's output gate), and the ECO step's copy of that gate's enable closed it | routing run 16 |
 | top router violations | 0 | 0 (the router's count; sign-off's `routing` check did not report on this build) | routing run 16 |
@@ -59,7 +59,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 
 ## Open items
 
-- The current build (routing run 16, RTL of 80437be) has no whole sign-off run. Sign-off run 18 was killed by the machine's memory limit about 80 minutes in, while CI's simulator builds ran beside it, after 19 checks had passed and `mutants` had reported open; `routing`, `lvs`, `clocks`, `sdc`, `constrained`, `exceptions`, `levels` and `goals` did not report, and the run wrote no record or report. Its timing audits ran on to the end as orphans, and their results were not read. A whole run takes about three hours at 10 threads and needs the machine to itself or with one light job beside it.
+- The current build (routing run 16, RTL of 80437be) has no whole sign-off run. Sign-off run 18 was killed by the machine's memory limit about 80 minutes in, while CI's simulator builds ran beside it, after 19 checks had passed and `mutants` had reported open; `routing`, `lvs`, `clocks`, `sdc`, `constrained`, `exceptions`, `levels` and `goals` did not report, and the run wrote no record or report. In a later `--only` run of `routing`, `lvs`, `clocks`, `levels` and `goals`, `lvs` passed; the rest were still in the timing audits, which took over two hours in sign-off run 18, when the session ended. Its timing audits ran on to the end as orphans, and their results were not read. A whole run takes about three hours at 10 threads and needs the machine to itself or with one light job beside it.
 - CI takes 34 min 59 s against about 20 minutes (CI run of db37c7d, beside sign-off run 18), up from 25 min 18 s, because `line_rate_all` (depth-2 step, 837 s) and the top's `skew_2x400` run (in the function run with mutants, 2,089 s) now play `quartet_2x400`.
 - The outline is 690 x 232.47 um (160,404 um2, aspect 2.97) against the specification's goals of at most 140,000 um2 and 3.7 to 4.3. After the cut triage, outlines of about 4:1 were placed with the bank select split along the SRAM row and the counter chain: within both goals the band is at most about 48 um (54 um without an output band), and its worst cut still needed 96% to 97% of its tracks, with global route spilling into the strip under the partitions; 750 x 202.5 um (aspect 3.70, 151,875 um2) placed with its band at 87% of its tracks but did not converge in detailed routing in two runs (runs impost_igr_outline_1 to 6). The demand at the cut, 2,800 to 3,200 wires, is set by each half's 512-bit words (four realigned words, four bank write words and the read chain) and the lane buses. Both goals stand as pending rows.
 - The datapath band's worst cut is 75.2% of its tracks at placement against about 70% (routing run 16, 4,015 wires at x = 188.35 um), 78.8% in routing run 15, 75.5% in routing run 14 (4,031 wires at x = 535.85 um) and 75.8% in routing run 13 (4,047 wires at x = 144.85 um). It was 74.0% in sign-off run 14's build (3,950 wires at x = 201.35 um), where the cut triage's recipe counted the writer's words into the banks (681 wires), the reorder's words into the descramblers and decoders (654) and the decoders' blocks into tracking and realign (584), and 70.4% in routing runs 10 to 12, before the mends of the function. The triage was not run on routing runs 13 to 16. It is a pending row of the floorplan check. The router finished with no violation.
