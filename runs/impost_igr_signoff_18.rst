@@ -5,9 +5,9 @@ impost_igr sign-off, run 18
 run 16 (the top placed and routed from synthesis of 80437be with the flow of 4e8991d), started at 23:27.
 The machine's memory limit killed the command about 80 minutes in, while CI ran beside it, so the run
 has no verdict, record or report; what it printed before then is below. The machine was
-new, so make built the partition again from its unchanged inputs (the same commit's rules, layout and
-views as at 0bddb75) before the top; its sign-off stands at igr_lane_signoff_21, which the run's
-``levels`` check reads.
+new, so make built the partition again from its inputs, unchanged since 0bddb75, before the top. Its
+sign-off stands at igr_lane_signoff_21; whether the rebuilt layout equals the signed-off one was not
+compared, since the run's ``levels`` check, which reads it, did not report.
 
 The RTL is that of sign-off run 17 with one fault of the function mended, with tests that fail on
 f1b8858 and pass after the mend:
@@ -20,7 +20,8 @@ f1b8858 and pass after the mend:
   packet of ``spaced_2x400``, the new case ``quartet_2x400`` (110, 134, 133 and 133 bytes at every
   offset) lost 3 and 5 packets aligned and 2 and 2 in each skewed play, at all three depths, and the
   latency test's odd-size run had a word at 14 cycles from its own lane. After the mend the depth-2 run
-  passes at ``DESC_DEPTH`` = 2, 4 and 8 with 17 rows held, and the odd-size run is at worst 11 cycles
+  passes at ``DESC_DEPTH`` = 2, 4 and 8 (project checks below; 17 rows held, counted by a diagnostic print
+  in a copy of the RTL of 1fe9096), and the odd-size run is at worst 11 cycles
   from the row's last word and 13 from the word's own lane.
 
 The hold costs a cycle of latency where it acts, with aligned lanes too. The latency test's new run of

@@ -4,7 +4,7 @@ IMPOST-IGR is the ingress of one 800G Ethernet lane group on ASAP7. Eight lanes 
 
 ![The top after routing (routing run 16, commit 80437be with the ECO step of 4e8991d)](doc/impost_igr_routed.png)
 
-**Status: not signed off.** Ten faults of the function have been mended in the RTL since sign-off run 13 (see RTL freeze below), the last one after sign-off run 17: the tracking unit holds a row for a cycle rather than drop a packet of a line-rate size (1fe9096, da9ada3, 80437be). The top was placed and routed from synthesis of da9ada3 (routing run 15), which missed setup by 77.1 ps after the ECO step, and again from synthesis of 80437be with the flow of 4e8991d (routing run 16), which met it: +12.2 ps setup and +10.1 ps hold, no router violation. The sign-off command was started on routing run 16 at 80437be (impost_igr_signoff_18) and was killed by the machine's memory limit about 80 minutes in, with CI's simulator builds beside it, so it gave no verdict and no record. Before that, 19 of its checks passed (design, size, structure, placement, crossings, equiv, rtl, coverage, bench, grid, electrical, parasitics, slack, corners, gatesim, power, macros, ir, drc) and `mutants` was open on its pending row (24 of 30, the same count as sign-off run 17). `routing`, `lvs`, `clocks`, `sdc`, `constrained`, `exceptions`, `levels` and `goals` did not report in it. A run of `routing`, `lvs`, `clocks`, `levels` and `goals` alone (`--only`, its own folder) was started afterwards: `lvs` passed, and the others had not reported when the session ended. No whole run was made again. The last whole top run is sign-off run 17 (SIGNOFF OPEN on the pending mutants and outline rows) on routing run 14, whose RTL (8241d5f) drops packets that this build keeps. The partition's inputs have not changed since 0bddb75; make built it again on a new machine, and its sign-off (SIGNOFF PASS, igr_lane_signoff_21) stands. The project's checks on routing run 16 passed except the floorplan check, on the outline and the datapath band's cut (75.2%), which are pending rows, and the latency test's run of the aligned mixes, a listed miss (see Open items). CI passed on db37c7d. The hand-off views were not made again after routing run 13. Release 1.1 (tag `v1.1`, routing run 11) stays the release. Figures below are from routing run 16 and its checks where a row says so, and from sign-off run 17 on routing run 14 where the check did not report in run 18.
+**Status: not signed off.** Ten faults of the function have been mended in the RTL since sign-off run 13 (see RTL freeze below), the last one after sign-off run 17: the tracking unit holds a row for a cycle rather than drop a packet of a line-rate size (1fe9096, da9ada3, 80437be). The top was placed and routed from synthesis of da9ada3 (routing run 15), which missed setup by 77.1 ps after the ECO step, and again from synthesis of 80437be with the flow of 4e8991d (routing run 16), which met it: +12.2 ps setup and +10.1 ps hold, no router violation. The sign-off command was started on routing run 16 at 80437be (impost_igr_signoff_18) and was killed by the machine's memory limit about 80 minutes in, with CI's simulator builds beside it, so it gave no verdict and no record. Before that, 19 of its checks passed (design, size, structure, placement, crossings, equiv, rtl, coverage, bench, grid, electrical, parasitics, slack, corners, gatesim, power, macros, ir, drc) and `mutants` was open on its pending row (24 of 30, the same count as sign-off run 17). `routing`, `lvs`, `clocks`, `sdc`, `constrained`, `exceptions`, `levels` and `goals` did not report in it. A run of `routing`, `lvs`, `clocks`, `levels` and `goals` alone (`--only`, its own folder) was started afterwards: `lvs` passed, and the others had not reported when the session ended. No whole run was made again. The last whole top run is sign-off run 17 (SIGNOFF OPEN on the pending mutants and outline rows) on routing run 14, whose RTL (8241d5f) drops packets that this build keeps. The partition's inputs have not changed since 0bddb75, and its sign-off (SIGNOFF PASS, igr_lane_signoff_21) stands for them; make built it again on a new machine, and whether the rebuilt layout equals the signed-off one was not compared, since sign-off's `levels` check did not report. The project's checks on routing run 16 passed except the floorplan check, on the outline and the datapath band's cut (75.2%), which are pending rows, and the latency test's run of the aligned mixes, a listed miss (see Open items). CI passed on db37c7d. The hand-off views were not made again after routing run 13. Release 1.1 (tag `v1.1`, routing run 11) stays the release. Figures below are from routing run 16 and its checks where a row says so, and from sign-off run 17 on routing run 14 where the check did not report in run 18.
 
 **RTL freeze** is declared at commit 69731ac with the outline of 690 x 232.47 um. Later RTL changes need a reason from a report, a review finding or a failing test, and each is shown equal to the frozen function unless it mends a fault of the function. The tracking unit's admission and write position were restructured at commit c914878 for placed timing (`tests/track_equiv/run.sh`). The bank select of each stream was split along the SRAM row and the counter read chained along the partition row at commits 529b303 and 3f8dd7e, for the datapath band's cut (`tests/rtl_equiv/run.sh`). Six faults seen at the ports were mended after sign-off run 13, each with a test that fails on 0e922d5 and passes after the mend: the partition's configuration sender sends its word again after a core reset that cut a transfer (625ff4f, `reset_core` and partition run `cut`); each side of the elastic buffer leaves reset only once the other side's pointer has crossed as zero, and a lane whose clock stops for 64 core cycles is flushed and relocks, so no word from before a reset or an outage is delivered (9e2d853, `reset_core`, `errors` and partition run `outage`); the deskew follows every lane's last marker at all times, so a search that starts between the marker words of one row finds no false skew, and lanes too far apart count one fault a marker period (df85aaf, `skew_4x200`); the stream frees a descriptor once its packet is complete and the one before it read (e406888, depth-2 test); and `DROP` counts every dropped packet of a row (b0cd209, `odd_sizes`). Two more were mended after that, each with a test that fails on 647a022 and passes after the mend: after a skew fault, a lane without a marker drops its next one only if its last marker is at least S/4 + 28 words old, so a lane that pauses and catches up no longer locks its port out (5273f32, `skew_2x400` and `skew_4x200`); and the tracking unit takes a packet that would leave one word too many waiting on trial and keeps it if the backlog has fallen by its first word, so a 64-byte packet behind an 80-byte packet in a burst of rows is no longer dropped (2c303f8, depth-2 test with `short_2x400`, and `odd_sizes` with case `burst_2x400`). One more was mended after sign-off run 16, with a test that fails on d0b1f6d and passes after the mend: a packet on trial whose first word leaves three words waiting is decided over the next two cycles instead of being dropped at once, and a drop then marks its first word in the block FIFO and takes the write position back, so packets of 80 to 200 bytes at line rate in 2x400G are no longer dropped in bursts of rows (8241d5f, depth-2 test with `mixed_2x400`, `spaced_2x400` and `doubt_2x400`, now also at `DESC_DEPTH` = 8). One more was mended after sign-off run 17, with tests that fail on f1b8858 and pass after the mend: a row that would drop a packet on trial or in doubt is held for a cycle and taken again, unless the packet is 65 to 79 or 129 bytes long, and such a packet that ends in doubt is now dropped rather than kept, so packets of line-rate sizes in runs of rows that finish more words than may wait are no longer dropped, aligned or skewed, and no word takes over 13 cycles from its own lane (1fe9096, da9ada3 and 80437be, depth-2 test with `quartet_2x400` and the skewed `spaced_2x400`, latency test with its own-lane limit of 13). `tests/track_equiv/run.sh` proves the tracking unit with the trial switched off, which keeps a packet out of doubt and every row from being held, equal to the frozen copy.
 
@@ -72,7 +72,7 @@ Each figure names the run that made it; the records are in `runs/`, and `runs/ru
 - The top's testbench has 12 runs, the most that sign-off accepts, so a further test must join an existing run or case.
 - CI holds the top to its floorplan targets on its flow's settings and on its placed design, where the outline and the datapath band's cut stand as pending rows. The layers of the signal wiring and any signal wire in the reserved M7 stripes are checked only by `make signoff` on the routed top, because the placed design has no signal wiring.
 - `tests/track_equiv/run.sh` and `tests/rtl_equiv/run.sh` compare units with an earlier commit's copy (the tracking unit's drop output, a count of the row's drops since b0cd209, is left out of the comparison), so they need the repository's history and are not in CI.
-- The tracking unit's trial admission, doubt and held row are covered by simulation alone: the realigner's wait, mark and FIFO room assertions, and the unit's work bound, doubt and hold assertions, in every bench run, the depth-2 cases and the latency test; the sign-off bench's `skew_2x400` run holds 15 rows. `tests/track_equiv/run.sh` switches them off (`PROVISIONAL` = 0), and no proof covers them. Of the assertions added with the hold, `a_veto_not_held`, `a_held_copies`, `a_held_gains` and `a_held_kept` were each seen to fail on a copy of the RTL with a fault put in for it (the mark taken without the hold, the data copy never set, a hold with nothing waiting, a hold of a 65- to 79-byte packet in doubt with the mark left to match). `a_veto_unread` and `a_doubt_backlog` were not seen to fail: the fault tried for the first, a mark a cycle late, tripped `a_veto_not_held` first. The two doubt assertions of the earlier mend (`a_doubt_three`, `a_doubt_holds`) were not seen to fail either. The realigner's assertion holds the block that completes a word to two cycles in the FIFO, the bound that the latency needs, and the other blocks to three.
+- The tracking unit's trial admission, doubt and held row are covered by simulation alone: the realigner's wait, mark and FIFO room assertions, and the unit's work bound, doubt and hold assertions, in every bench run, the depth-2 cases and the latency test; the sign-off bench's `skew_2x400` run holds 15 rows (counted by a diagnostic print in a copy of the RTL of da9ada3, whose hold equals that of 80437be in function; not counted on 80437be). `tests/track_equiv/run.sh` switches them off (`PROVISIONAL` = 0), and no proof covers them. Of the assertions added with the hold, `a_veto_not_held`, `a_held_copies`, `a_held_gains` and `a_held_kept` were each seen to fail on a copy of the RTL with a fault put in for it (the mark taken without the hold, the data copy never set, a hold with nothing waiting, a hold of a 65- to 79-byte packet in doubt with the mark left to match). `a_veto_unread` and `a_doubt_backlog` were not seen to fail: the fault tried for the first, a mark a cycle late, tripped `a_veto_not_held` first. The two doubt assertions of the earlier mend (`a_doubt_three`, `a_doubt_holds`) were not seen to fail either. The realigner's assertion holds the block that completes a word to two cycles in the FIFO, the bound that the latency needs, and the other blocks to three.
 - A packet of a line-rate size can still be dropped in two places, neither seen in any case: where a second row would need holding in a run of rows that pass through the copy behind a held row, before the next row gap, and where a packet starts when the backlog allows not even a trial. Packets of 65 to 79 and 129 bytes that end in doubt are now dropped where the doubt kept them before; the specification lets them run below line rate, and dropping them keeps the latency of the words behind them.
 - A lane that pauses while its port is aligned can make the port count two faults in the marker period of the pause: the overflow that ends the alignment, and the skew fault of the paused lane's own marker of that row, which is held with full histories after the leading lanes' markers expired without an event. From the next period on the port counts at most one a period until it aligns. The pause test allows two in the first period and one in each later period, so it does not hold the design to at most one fault a period from the start of the lag.
 - The deskew's pause test runs in 4x200G at `AM_SPACING` 512 and in 2x400G at 256, where the lags of 58 to 75 words come close to the rule's S/4 limit of 64. A lag of S/4 words or more would make the rule owe the wrong lane, as before the mend. No 2x400G case runs at 512.
